@@ -1,0 +1,159 @@
+// ============================================================================
+// dte_pkg.sv
+// Shared sizes and stage bundles
+// ============================================================================
+
+package dte_pkg;
+
+  // ==========================================================================
+  // Sizes
+  // ==========================================================================
+
+  localparam int SLOTS          = 4;
+  localparam int PC_BITS        = 48;
+  localparam int ADDR_BITS      = 48;
+  localparam int LOW_BITS       = 40;
+  localparam int ROW_BITS       = 7;
+  localparam int TAG_BITS       = 6;
+  localparam int STRIDE_BITS    = 16;
+  localparam int CONF_BITS      = 2;
+  localparam int REGIONS        = 4;
+  localparam int REGION_BITS    = 2;
+  localparam int CTX_BITS       = 16;
+  localparam int OPNUM_BITS     = 32;
+  localparam int BANK_SEL_BITS  = 4;
+  localparam int RECORD_BYTES   = 6;
+  localparam int CHUNK_BYTES    = 40;
+  localparam int STAGING_BYTES  = 64;
+  localparam int WORD_BYTES     = 16;
+  localparam int BUFFER_WORDS   = 64;
+  localparam int WPTR_BITS      = 7;
+
+  // ==========================================================================
+  // Slot codes
+  // ==========================================================================
+
+  localparam logic [1:0] CODE_NONE      = 2'b00;
+  localparam logic [1:0] CODE_PREDICTED = 2'b01;
+  localparam logic [1:0] CODE_DELTA     = 2'b10;
+  localparam logic [1:0] CODE_LONG      = 2'b11;
+
+  // ==========================================================================
+  // Configuration held in clk_core
+  // ==========================================================================
+
+  typedef struct packed {
+    logic                  enable;
+    logic                  load_enable;
+    logic                  store_enable;
+    logic [CTX_BITS-1:0]   ctx_match;
+    logic [CTX_BITS-1:0]   ctx_mask;
+    logic [15:0]           sync_interval;
+  } core_config_t;
+
+  // ==========================================================================
+  // C0 capture
+  // ==========================================================================
+
+  typedef struct packed {
+    logic                  valid;
+    logic [PC_BITS-1:0]    pc;
+    logic [ADDR_BITS-1:0]  addr;
+    logic [2:0]            size;
+    logic                  store;
+  } commit_slot_t;
+
+  // ==========================================================================
+  // C1 result, per slot and per group
+  // ==========================================================================
+
+  // Slot state after filter, index, region lookup and conflict check.
+  // prev_addr is the previous traced address in program order (delta base
+  // for a tag miss or a conflict). snapshot holds R3..R0 before the slot's
+  // own region lookup.
+  typedef struct packed {
+    logic                        traced;
+    logic                        conflicted;
+    logic [BANK_SEL_BITS-1:0]    bank;
+    logic [ROW_BITS-1:0]         row;
+    logic [TAG_BITS-1:0]         tag;
+    logic [REGION_BITS-1:0]      region;
+    logic                        region_matched;
+    logic [REGIONS*8-1:0]        snapshot;
+    logic [ADDR_BITS-1:0]        addr;
+    logic [2:0]                  size;
+    logic [ADDR_BITS-1:0]        prev_addr;
+  } slot_info_t;
+
+  typedef struct packed {
+    logic                        traced;
+    logic                        sync;
+    logic                        resume;
+    logic                        context_change;
+    logic [2:0]                  traced_count;
+    logic [OPNUM_BITS-1:0]       opnum;
+    logic [CTX_BITS-1:0]         ctx;
+  } group_info_t;
+
+  // ==========================================================================
+  // C2 bank request and C3 bank result
+  // ==========================================================================
+
+  typedef struct packed {
+    logic                        valid;
+    logic [1:0]                  slot;
+    logic [ROW_BITS-1:0]         row;
+    logic [TAG_BITS-1:0]         tag;
+    logic [LOW_BITS-1:0]         addr;
+    logic [REGION_BITS-1:0]      region;
+    logic                        region_matched;
+  } bank_request_t;
+
+  typedef struct packed {
+    logic                        valid;
+    logic [1:0]                  slot;
+    logic                        tag_hit;
+    logic                        predicted;
+    logic [LOW_BITS-1:0]         predicted_low;
+    logic [REGION_BITS-1:0]      entry_region;
+  } bank_result_t;
+
+  // Stride-table entry as stored in one 64-bit macro word
+  typedef struct packed {
+    logic [TAG_BITS-1:0]         tag;
+    logic [LOW_BITS-1:0]         addr;
+    logic [STRIDE_BITS-1:0]      stride;
+    logic [CONF_BITS-1:0]        conf;
+  } table_entry_t;
+
+  // ==========================================================================
+  // C4 return and C5 record
+  // ==========================================================================
+
+  typedef struct packed {
+    logic                        tag_hit;
+    logic                        predicted;
+    logic [LOW_BITS-1:0]         predicted_low;
+    logic [REGION_BITS-1:0]      entry_region;
+  } slot_result_t;
+
+  typedef struct packed {
+    logic [1:0]                  code;
+    logic [2:0]                  length;
+    logic [RECORD_BYTES*8-1:0]   bytes;
+  } slot_record_t;
+
+  // ==========================================================================
+  // C6 chunk to the packer
+  // ==========================================================================
+
+  // Byte 0 of the chunk is bytes[7:0].
+  typedef struct packed {
+    logic                        valid;
+    logic                        resume;
+    logic [5:0]                  length;
+    logic [2:0]                  traced_count;
+    logic [CHUNK_BYTES*8-1:0]    bytes;
+  } chunk_t;
+
+endpackage

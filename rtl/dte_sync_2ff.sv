@@ -1,0 +1,19 @@
+// ============================================================================
+// dte_sync_2ff.sv
+// Two-stage synchroniser for one level
+// ============================================================================
+
+module dte_sync_2ff (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    q      <= stage1;
+  end
+
+endmodule
