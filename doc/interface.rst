@@ -70,14 +70,19 @@ The ATB master follows the AMBA ATB protocol. Once ``atb_valid`` is 1,
 ``atb_valid``, ``atb_data``, ``atb_bytes`` and ``atb_id`` hold until a cycle in
 which ``atb_ready`` is 1. ``atb_bytes`` is 7 on every beat but the last beat
 of a flushed partial word. Bytes of the trace stream are sent in order, byte
-0 of a beat first. ``atb_id`` is the value of register ATB_ID and changes only
-between beats.
+0 of a beat first. ``atb_id`` is the value of register ATB_ID. The ATB side
+takes a new value only while the packet buffer is empty, so every byte leaves
+with the ID in force when it was written. After its own reset the ATB side
+sends nothing until it has received the configuration.
 
 A flush request (``atb_afvalid`` = 1, held until ``atb_afready``) is answered
 when every byte that the encoder had accepted before the request has been
 sent, including bytes of a partial 16-byte word. ``atb_afready`` is then 1
 for exactly one cycle. Whether bytes of a group that enters the packer in the
-same cycle as the request are sent before ``atb_afready`` is free.
+same cycle as the request are sent before ``atb_afready`` is free. A reset of
+``clk_core`` during a flush completes it: ``atb_afready`` follows once the
+held beat (section 3.1) is accepted. A reset of ``clk_atb`` ends the flush
+without ``atb_afready``, and the requester starts again after the reset.
 
 2 Register ring
 ===============
@@ -121,7 +126,7 @@ Address Name           Access Reset      Meaning
 0x00    CTRL           RW     0x00000006 Bit 0 ENABLE, bit 1 LOAD_EN, bit 2 STORE_EN
 0x01    CTX_MATCH      RW     0x00000000 Bits 15:0, context value to trace
 0x02    CTX_MASK       RW     0x00000000 Bits 15:0, context bits compared
-0x03    SYNC_INTERVAL  RW     0x00000100 Bits 15:0, traced groups between syncs, 0 is off
+0x03    SYNC_INTERVAL  RW     0x00000400 Bits 15:0, traced groups between syncs, 0 is off
 0x04    ATB_ID         RW     0x00000010 Bits 6:0, ATB trace source ID
 0x05    SNAPSHOT       RW     0x00000000 Write: take a status snapshot. Read: bit 0 busy
 0x06    LOST_OPS       RO     0x00000000 Traced operations dropped, from the snapshot
@@ -134,6 +139,9 @@ by a request and acknowledge handshake that each domain repeats without end.
 A write takes effect in both domains within 24 ``clk_ring`` cycles after byte
 5 of its frame. Until a domain has received the configuration after its own
 reset, it acts as if every configuration register held its reset value.
+Every write of CTRL that sets ENABLE while it is 0 also toggles an epoch bit
+that travels with the configuration, so ``clk_core`` sees the restart even
+when ENABLE was 0 for too short a time to reach it.
 
 LOST_OPS and OVERFLOWS count in ``clk_core`` and saturate at 0xFFFFFFFF. A
 write to SNAPSHOT sets busy and asks ``clk_core`` to copy both counters into
@@ -141,7 +149,9 @@ a hold register. Once ``clk_core`` has acknowledged, the ring copies the hold
 register into LOST_OPS and OVERFLOWS and clears busy, within 24 ``clk_ring``
 cycles of the write. LOST_OPS and OVERFLOWS change only then, so a read always
 returns a value that the counters held at one ``clk_core`` edge. A write to
-SNAPSHOT while busy is ignored.
+SNAPSHOT while busy is ignored. A reset of ``clk_core`` clears the counters
+but not the hold register or its acknowledge, so a snapshot under way is not
+disturbed; while ``rst_core_n`` is low the 24-cycle bound does not hold.
 
 3 Resets and clocks
 ===================
@@ -168,10 +178,12 @@ two to three of its own cycles after its reset pin rises.
 
 A reset of ``clk_core`` or ``clk_atb`` alone empties the packet buffer (both
 pointers equal) and clears the staging buffer. A beat that the ATB master
-already offers when ``rst_core_n`` falls is held until ``atb_ready`` accepts
-it; the rest of its word is discarded. The core domain then drops every traced
-group as after an overflow (section 6.3) until it may resume, so the stream
-after the reset starts with a sync packet (section 5.3). A reset of
+offers at the first ``clk_atb`` edge that sees the core logic reset is held
+until ``atb_ready`` accepts it, and the rest of its word is discarded; no beat
+is ever withdrawn. The core domain then drops every traced group as after an
+overflow (section 6.3) until it may resume, and the stream after the reset
+starts with a sync packet, with no overflow packet (section 5.3). Operations
+whose bytes a reset discards are not counted in LOST_OPS. A reset of
 ``clk_core`` also clears the configuration that the core domain holds, which
 it requests again. A reset of ``clk_ring`` alone returns every register to its
 reset value, and the handshake carries ENABLE = 0 to the other domains.
@@ -204,7 +216,8 @@ no state. Changes of CTX_MATCH, CTX_MASK, LOAD_EN and STORE_EN while ENABLE is
 with ENABLE at 0 to follow the filter exactly.
 
 Traced operations are numbered from 0 in program order. The number restarts at
-0 when ENABLE rises in ``clk_core`` and after a reset of ``clk_core``, and
+0 when ENABLE rises in ``clk_core`` or the enable epoch changes (section 2.2),
+and after a reset of ``clk_core``, and
 counts every traced operation, dropped ones too, modulo 2^32.
 
 4.2 Index
@@ -240,7 +253,9 @@ its group, looks them up with ``A[47:40]``:
 
 An operation sees the registers as the earlier slots of its group left them.
 The region snapshot of an operation is the contents of R0 to R3 before its own
-lookup.
+lookup. Each register also holds the address bits 39:0 of the last traced
+operation in its region, which every traced operation writes after its
+lookup; a register that takes a new byte starts from that operation.
 
 4.5 Bank conflicts
 ------------------
@@ -307,10 +322,13 @@ A header is never 0x00. A group is at most 25 bytes.
 The base address ``B`` of a traced operation that is not predicted is:
 
 * the predicted address ``P`` for a tag hit (section 4.6);
-* the previous traced address for a conflicted operation or one that is not a
-  tag hit. The previous traced address is the address of the last traced
-  operation before this one in program order, and is 0 after a reset and at
-  every sync.
+* for a conflicted operation, the address of the earlier slot of its group
+  that holds the same bank;
+* for any other operation that is region-matched, ``{Ri, Li}``, the byte and
+  last address of its region before its own lookup (section 4.4);
+* otherwise the previous traced address, the address of the last traced
+  operation before this one in program order, which is 0 after a reset and
+  at every sync.
 
 With ``D = A - B`` modulo 2^48 read as a signed 48-bit value and ``s`` the
 size code, the delta is ``D >>> s`` with the scaled flag 1 when ``s`` > 0 and
@@ -346,7 +364,8 @@ sync packet is that of the first traced operation after it (section 4.1), and
 its context is that group's ``cmt_ctx``.
 
 A sync is placed before a traced group, the marked group, in these cases: the
-first traced group after ENABLE rises; the first traced group allowed after
+first traced group after ENABLE rises or the enable epoch changes; the first
+traced group allowed after
 an overflow or a reset of ``clk_core`` or ``clk_atb`` (section 6.3); and,
 with SYNC_INTERVAL = N above 0, the group that follows N traced groups after
 the last marked group, that group included. A sync resets the table (all
@@ -395,16 +414,21 @@ event. The table state is not used while groups are dropped.
 6.3 Resuming
 ------------
 
-Dropping ends once the packet buffer holds at most 32 words and staging holds
-fewer than 16 bytes. The packer then appends the overflow packet after the
-bytes left in staging, and asks the filter stage to mark the next traced group
-for a sync. Every traced group between that request and the marked group is
-also dropped and counted in the next overflow packet. The marked group carries
-its sync in its chunk.
+Dropping ends once the packet buffer holds at most 4 words and staging holds
+fewer than 16 bytes, so that the warm-up after the sync has nearly the whole
+buffer. The packer then appends the overflow packet after the bytes left in
+staging, with the count of traced operations dropped up to that point, and
+asks the filter stage to mark the next traced group for a sync. The traced
+groups between that request and the marked group are also dropped. They are
+counted in LOST_OPS but in no overflow packet, and the decoder places itself
+by the operation number of the sync. The marked group carries its sync in its
+chunk.
 
 After a reset of ``clk_core`` or ``clk_atb`` the core domain starts in the
-dropping state with a count of 0, and sends no overflow packet while the count
-is 0.
+dropping state and sends no overflow packet before the sync. A loop whose
+warm-up after a sync needs more than the packet buffer and staging hold
+(1,088 bytes beyond what the ATB port drains meanwhile) overflows again after
+every resume, and its trace is lost until the working set shrinks.
 
 7 Decoder
 =========
@@ -414,8 +438,12 @@ of the core's memory operations with their PC, size and load or store flag,
 and the filter settings in force. It keeps a copy of the table, the region
 registers and the previous traced address, and rebuilds every traced address
 by sections 4 and 5. An overflow packet tells it how many traced operations
-to skip, and the operation number of the following sync confirms its place in
-the sequence.
+were dropped up to the resume, and the operation number of the following sync
+gives its place in the sequence. The decoder looks ahead for the sync opening
+of section 5.4 at every byte. When the eight 0x00 bytes before a 0x80 start
+before the end of the group or packet being read, that group or packet was
+cut: it is discarded and decoding goes on from the sync. This is how the
+decoder finds its place after a reset that it was not told of.
 
 8 Requests that meet
 ====================

@@ -1,0 +1,277 @@
+.. ============================================================================
+.. spec.rst
+.. Kaval-DTE block specification
+.. ============================================================================
+
+==============================
+Kaval-DTE block specification
+==============================
+
+1 Design
+========
+
+Kaval-DTE compresses the data-address trace of one CPU core. Every
+``clk_core`` cycle the core's commit stage offers up to four loads and stores.
+A stride table indexed by PC predicts each address, and only mispredictions
+leave the block, as deltas. The byte stream fills a 1 KB packet buffer that
+drains over a 64-bit AMBA ATB port on ``clk_atb``. A register ring node on
+``clk_ring`` holds the configuration and the status counters. The cluster
+instantiates the block once per core, eight times in all.
+
+The block is built flat as one level, ``kaval_dte``, on ASAP7 at 900 MHz. The
+ports, registers, trace format and every table rule are given in the
+Kaval-DTE interface document, which the decoder follows too. This document
+gives the implementation: pipeline, memories, clocks, floorplan and the
+budgets that the sign-off limits rest on.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The clocks are listed below. Setup uncertainty is 3% of each period, and
+hold uncertainty is 8 ps on every clock.
+
+========= ========== ========== ================ =====================================
+Clock     Period     Setup unc. Entry            Relation
+========= ========== ========== ================ =====================================
+clk_core  1.111 ns   33.3 ps    west             main
+clk_atb   2.222 ns   66.7 ps    east             synchronous 1:2, rising edges aligned
+clk_ring  10 ns      300 ps     north            asynchronous to both
+scan_clk  10 ns      300 ps     north            replaces all three in shift mode
+========= ========== ========== ================ =====================================
+
+Each domain clock passes a clock mux that selects ``scan_clk`` while
+``test_mode`` is 1. No clock is generated inside the block. The
+``clk_core``/``clk_atb`` crossings (packet-buffer pointers, flush request,
+partial-word record and the registered resets) are timed in both directions
+with no exception. The crossings to and from ``clk_ring`` use two-flop
+synchronisers on single levels, and multi-bit values cross only as held data
+qualified by a synchronised handshake level. Their paths are bounded by
+``set_max_delay -ignore_clock_latency`` to one ``clk_core`` period, with the
+hold check removed.
+
+2.2 Modes
+---------
+
+Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0 by case analysis. Mode
+``shift`` holds both at 1 and defines only ``scan_clk``. Eight scan chains
+run from ``scan_in[7:0]`` to ``scan_out[7:0]``.
+
+2.3 Resets
+----------
+
+Each reset pin enters a synchroniser of two non-scan flip-flops with
+asynchronous set and clear (DFFASRHQNx1), which asserts at once and releases
+on the domain clock. A plain register after it gives the domain's logic
+reset, so both of its edges leave a clock edge and it can cross to the other
+synchronous domain as a timed path. The synchroniser output gates the
+domain's port handshakes directly, so no port accepts a transfer in the
+cycles before the logic reset arrives. ``test_mode`` holds every reset
+released. Inside a domain the reset acts synchronously, because no ASAP7 scan
+flip-flop has an asynchronous reset.
+
+The behaviour of each reset alone, and the minimum lengths, are in the
+interface document, section 3.1. The minimum of 4 ``clk_atb`` cycles for
+``rst_core_n`` and ``rst_atb_n`` covers two synchroniser stages, the logic
+reset register and one ``clk_atb`` edge at which the other domain samples the
+registered reset, with one cycle of margin.
+
+3 Pipeline
+==========
+
+3.1 Stages
+----------
+
+All stages below run on ``clk_core`` except the ATB read side. Registers are
+named by the edge that loads them.
+
+====== ========================== ===========================================================
+Edge   Stage                      Work
+====== ========================== ===========================================================
+E0     C0 capture                 Commit port registered at the west edge, no logic ahead
+E1a    C1 filter and index        Filter, bank division by a constant, row and tag
+E1     C1 regions and conflicts   Region lookup in slot order, bank conflicts, previous
+                                  address, operation number, sync and context marks
+E2     C2 request                 Each bank registers its one request beside its macro
+E3     C3 lookup                  Macro read; entry from the macro or a bypass register
+E4     C3 result                  Prediction, new entry and slot result registered
+E5     C4 return, write           Each slot selects its bank's result; macro write
+E6     C5 encode                  Code and record of each slot
+E7     C6 group                   Sync or context packet, header and compacted records
+E8     C7 pack                    Append to staging, overflow, words to the packet buffer
+A0-A2  ATB (clk_atb)              Word read, low and high beats, flush
+====== ========================== ===========================================================
+
+The slot's address, size and control travel from E1 to E5 in a delay line
+beside the bank stages. Latency is not a requirement.
+
+3.2 Table loop
+--------------
+
+The table update is a one-cycle loop. The engine registers a group's result
+and new entry at E4 and writes the macro at E5. The next group reads at E4
+and the one after at E5, both before the write is visible, so two bypass
+registers (newest and previous write, newest wins) supply the entry. Their
+row compares are made from registers one stage earlier, so only a 3:1 select
+sits in the loop.
+
+The loop budget at the slow corner is derived below.
+
+=============================================== ==========
+Item                                            ps
+=============================================== ==========
+Period                                          1111
+Setup uncertainty                               -33
+Macro clock to output, 218 ps with 10% derate   -240
+Flip-flop setup                                 -25
+Local skew                                      -40
+5% OCV on data and unshared clock paths         -51
+Left for select, subtract, compare and update   722
+=============================================== ==========
+
+The macro clock pins sit one tree level ahead of the engine flip-flops
+(section 8), which is the early clock that the macro-input hold needs. The
+40 ps of local skew in the budget covers it.
+
+3.3 Sync and overflow
+---------------------
+
+The sync boundary is decided in C1, before the region lookup, and travels
+with the marked group. Each piece of state is reset when the marked group
+reaches it: region registers, previous address and context in C1, the valid
+bits and both bypass registers in C2, where the valid set of a pending write
+is also cancelled. Overflow is found in C7, which then drops groups until
+the packet buffer is half empty and staging holds less than a word, and
+asks C1 to mark the next traced group. The groups in flight between the
+request and the marked group are dropped too, so nothing that C1 did for a
+dropped group reaches the decoder.
+
+4 Memories
+==========
+
+The memories are listed below. Both table ports run on ``clk_core``. The
+packet buffer is written on ``clk_core`` and read on ``clk_atb``.
+
+==================== ======== ================== ========================================
+Memory               Count    Macro              Contents
+==================== ======== ================== ========================================
+Stride table         NUM_BANKS fakeregfile_128x64 Tag 6, address 40, stride 16, conf 2
+Packet buffer        2        fakeregfile_64x64   64 words of 128 bits, one half each
+==================== ======== ================== ========================================
+
+Each entry's valid bit and 2-bit region index are flip-flops beside the
+macro, so a sync clears the table in one cycle. The macros' Liberty views
+are typical-only, so their timing carries a 10% derate and every figure that
+rests on them is an estimate. A read of a word at the edge of its write
+returns the old word in the simulation models. The packet buffer never reads
+a word at the edge at which it is written, and an assertion in its wrapper
+checks that.
+
+5 Clock gating and power
+========================
+
+Every register group with an enable is behind an integrated clock gate
+(ICGx1, test enable on ``scan_en``): each slot at each stage, each bank
+engine, the valid array by row group, the packer and the ATB side. With trace
+enabled and nothing arriving only the C0 valid flip-flops, the gate enables
+and the clock tree up to the gates switch, which keeps idle power under 15%
+of full load. The supply is one pair, VDD and VSS.
+
+6 Size
+======
+
+Logic scales with ``NUM_BANKS``. The first estimate for 8 banks is 8,000 to
+10,000 flip-flops with the valid and region bits, about 40,000 synthesised
+cells and 46,000 to 50,000 placed instances once repair, the clock trees and
+hold buffers are in. ``NUM_BANKS`` is set within 6 to 12 from the first
+placement with repair, to come nearest 48,000 placed instances. The records of
+those runs are in runs/.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a rectangle 1.4 times as high as it is wide, long side west,
+at 54% starting utilisation of standard cells and macros. The first estimate
+is below. The outline is fixed at RTL freeze from the measured netlist.
+
+================================ ============
+Item                             Value
+================================ ============
+Standard cells with scan         5,800 um2
+Table macros (8 x 8.36 x 33.6)   2,247 um2
+Buffer macros (2 x 8.36 x 28.0)  468 um2
+Core area at 54%                 15,770 um2
+Core width x height              106 x 149 um
+================================ ============
+
+7.2 Regions
+-----------
+
+The data flow runs west to east, and the floorplan follows it. The two table
+columns stand back to back near the middle, so each engine sits beside its
+own macro's pins. Four 128x64 macros stack to 134.4 um, so two columns serve
+8 banks. For more banks, further columns of at most four macros are placed
+by the same rule.
+
+The regions are listed below from west to east.
+
+================= =================================================================
+Region            Contents
+================= =================================================================
+West              Commit pins, clk_core entry, C0 to C2, engines of column A
+Table column A    NUM_BANKS/2 table macros, pins facing west
+Table column B    NUM_BANKS/2 table macros, mirrored, pins facing east
+East              Engines of column B, return crossbar, encoders, group, packer
+East edge         Packet-buffer macros flush with the edge, pins facing west, ATB side
+North edge        Ring node, ring and test pins
+================= =================================================================
+
+Macro pins are on M4 along one long edge. Halos leave room for about five
+hold buffers on each macro input. Signals use M1 to M7. M8 and M9 carry the
+cluster's grid.
+
+7.3 Power grid
+--------------
+
+The grid uses M1 and M2 rails, M5 and M6 straps, M7, and M8 and M9 straps at
+the cluster's grid pitch. M5 straps cross each macro to reach its M4 supply
+pins. The IR drop is analysed with sources on the M9 straps and macro powers
+of 2.0 mW (128x64) and 1.5 mW (64x64), against 3% per rail.
+
+8 Clock trees and hold
+======================
+
+``clk_core`` enters west, ``clk_atb`` east, ``clk_ring`` and ``scan_clk``
+north. Macro clock pins hang on the register tree one level early, 20 to
+40 ps ahead of the register mean, which eases hold at the macro inputs and
+gives time back to the table loop. The targets at every corner are skew of
+at most 80 ps per domain over all its sinks, and mean insertion of at most
+350 ps on ``clk_core`` and ``clk_atb`` at the slow corner with the two means
+within 40 ps. The small ``clk_atb`` tree is padded at its root with the same
+buffer types as ``clk_core``, so that the match tracks over corners.
+
+Hold buffers must stay under 8% of standard-cell area. The sources are the
+macro inputs at the fast corner (50 ps hold), the commit inputs with a
+minimum input delay of zero, the core to ATB crossings in both directions,
+which get no common-path credit, and the scan chains in shift. The early
+macro clocks, the HB delay cells (kept for hold repair only) and chains
+ordered by clock-gate group keep the share down. Chains are stitched by
+location after global placement, balanced within 10% of each other, get a
+lockup latch wherever a chain changes clock domain, and never end on a
+synchroniser's first stage.
+
+9 Verification
+==============
+
+The reference model in model/ has an encoder, which gives the expected byte
+stream, and a decoder, which rebuilds the address trace from any stream, the
+operation sequence and the filter settings. The self-checking testbench in
+tb/ compares the ATB stream with the model and decodes it back to the
+offered addresses. One run is the sustained workload, which prints both
+throughput figures and gives the activity for power. Sign-off is the
+installed ``signoff`` command with the configuration in signoff/.
