@@ -44,12 +44,25 @@ package dte_pkg;
 
   typedef struct packed {
     logic                  enable;
+    logic                  enable_epoch;
     logic                  load_enable;
     logic                  store_enable;
     logic [CTX_BITS-1:0]   ctx_match;
     logic [CTX_BITS-1:0]   ctx_mask;
     logic [15:0]           sync_interval;
   } core_config_t;
+
+  localparam core_config_t CORE_CONFIG_RESET = '{
+    enable:        1'b0,
+    enable_epoch:  1'b0,
+    load_enable:   1'b1,
+    store_enable:  1'b1,
+    ctx_match:     '0,
+    ctx_mask:      '0,
+    sync_interval: 16'h0400
+  };
+
+  localparam logic [6:0] ATB_ID_RESET = 7'h10;
 
   // ==========================================================================
   // C0 capture
