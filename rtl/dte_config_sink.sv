@@ -13,7 +13,8 @@ module dte_config_sink #(
   output logic             request,
   input  logic             ack,
   input  logic [WIDTH-1:0] held,
-  output logic [WIDTH-1:0] config_value
+  output logic [WIDTH-1:0] config_value,
+  output logic             received
 );
 
   import dte_pkg::*;
@@ -68,6 +69,15 @@ module dte_config_sink #(
       config_value <= RESET_VALUE;
     end else begin
       config_value <= held;
+    end
+  end
+
+  // First capture since this domain's reset
+  always_ff @(posedge config_clk) begin
+    if (!reset_n) begin
+      received <= 1'b0;
+    end else begin
+      received <= 1'b1;
     end
   end
 

@@ -37,7 +37,7 @@ module dte_delta_encoder
 
   // The return crossbar clears tag_hit and predicted for a conflicted slot
   assign base_high = slot_info.snapshot[slot_result.entry_region*8 +: 8];
-  assign base      = slot_result.tag_hit ? {base_high, slot_result.predicted_low} : slot_info.prev_addr;
+  assign base      = slot_result.tag_hit ? {base_high, slot_result.predicted_low} : slot_info.miss_base;
 
   assign difference = slot_info.addr - base;
 

@@ -81,9 +81,10 @@ package dte_pkg;
   // ==========================================================================
 
   // Slot state after filter, index, region lookup and conflict check.
-  // prev_addr is the previous traced address in program order (delta base
-  // for a tag miss or a conflict). snapshot holds R3..R0 before the slot's
-  // own region lookup.
+  // miss_base is the delta base used when the slot is not a tag hit: the
+  // same-bank slot for a conflict, the region's last address when region
+  // matched, else the previous traced address. snapshot holds R3..R0 before
+  // the slot's own region lookup.
   typedef struct packed {
     logic                        traced;
     logic                        conflicted;
@@ -95,7 +96,7 @@ package dte_pkg;
     logic [REGIONS*8-1:0]        snapshot;
     logic [ADDR_BITS-1:0]        addr;
     logic [2:0]                  size;
-    logic [ADDR_BITS-1:0]        prev_addr;
+    logic [ADDR_BITS-1:0]        miss_base;
   } slot_info_t;
 
   typedef struct packed {
