@@ -1,0 +1,18 @@
+# ============================================================================
+# flow.mk
+# Tool commands behind the Makefile's targets
+# ============================================================================
+
+# Synthesis: gatesyn runs tools/synth.tcl with the output folder, the top,
+# the top's parameters and the RTL files as words.
+SYNTH_RUN   = gatesyn tools/synth.tcl
+
+# Layout stages: laypnr runs one OpenROAD Tcl script of flow/ and ends.
+LAYOUT_RUN  = laypnr -exit
+
+# Pictures and the project's own checks run in plain OpenROAD, which draws
+# offscreen and reads the DEF that every stage writes.
+VIEW_RUN    = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+CHECK_RUN   = openroad -no_init -exit
+
+SIGNOFF_RUN = signoff run
