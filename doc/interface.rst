@@ -226,7 +226,7 @@ counts every traced operation, dropped ones too, modulo 2^32.
 The table has ``NUM_BANKS`` banks of 128 entries. With the word address
 ``w = PC[47:2]``, ``m = w[15:0]``, the bank is ``m mod NUM_BANKS`` and the
 quotient ``q = m div NUM_BANKS`` gives the row ``q[6:0]`` and the tag
-``q[12:7]``. With 6 banks the quotient has 14 bits, and the tag is
+``q[12:7]``. With 6 or 7 banks the quotient has 14 bits, and the tag is
 ``q[12:7] ^ {5'b0, q[13]}``. For 8 banks this is bank PC[4:2], row PC[11:5]
 and tag PC[17:12].
 

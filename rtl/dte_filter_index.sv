@@ -22,7 +22,7 @@ module dte_filter_index
   localparam int   WORD_BITS          = 16;
   localparam int   QUOTIENT_BITS      = 14;
   localparam int   LOW_QUOTIENT_BITS  = 6;
-  localparam logic FOLD_TAG           = (NUM_BANKS == 6);
+  localparam logic FOLD_TAG           = (NUM_BANKS < 8);
 
   // ==========================================================================
   // Division tables

@@ -1,0 +1,163 @@
+# ============================================================================
+# place.tcl
+# Timing-driven global placement, port buffers and design repair
+# ============================================================================
+
+source flow/settings.tcl
+source flow/libraries.tcl
+
+read_db $layout_dir/2_6_scan.odb
+read_sdc $flow_sdc
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Engine regions
+# ----------------------------------------------------------------------------
+
+# Plain timing-driven placement left four of the eight bank engines across
+# the table column from their own macro's pins. Each engine's cells are
+# held to a region on its macro's pin side, as tall as the macro and as
+# wide as the engine needs at the engine density.
+set units {}
+set unit_file [open $unit_area]
+gets $unit_file
+while {[gets $unit_file line] >= 0} {
+  lappend units [lindex [split $line \t] 0]
+}
+close $unit_file
+
+set engine_macro [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $table_master} continue
+  set name [string map {\\ ""} [$inst getName]]
+  foreach unit $units {
+    if {[string first "$unit." $name] == 0} {
+      dict set engine_macro $unit $inst
+    }
+  }
+}
+
+set engine_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  set dot [string first . $name]
+  while {$dot > 0} {
+    set prefix [string range $name 0 [expr {$dot - 1}]]
+    if {[dict exists $engine_macro $prefix]} {
+      dict lappend engine_cells $prefix $inst
+      break
+    }
+    set dot [string first . $name [expr {$dot + 1}]]
+  }
+}
+
+lassign $macro_keepout keepout_x keepout_y
+set core [$block getCoreArea]
+dict for {unit macro} $engine_macro {
+  set area 0.0
+  foreach inst [dict get $engine_cells $unit] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set box    [$macro getBBox]
+  set height [expr {double([$box dy]) / $dbu}]
+  set width  [expr {$area / ($engine_density * $height)}]
+  if {[$macro getOrient] in {R0 MX}} {
+    set right [expr {double([$box xMin]) / $dbu - $keepout_x}]
+    set left  [expr {max($right - $width, double([$core xMin]) / $dbu)}]
+  } else {
+    set left  [expr {double([$box xMax]) / $dbu + $keepout_x}]
+    set right [expr {min($left + $width, double([$core xMax]) / $dbu)}]
+  }
+
+  set region [odb::dbRegion_create $block $unit]
+  odb::dbBox_create $region \
+    [expr {round($left * $dbu)}] [$box yMin] [expr {round($right * $dbu)}] [$box yMax]
+  $region setRegionType INCLUSIVE
+  foreach inst [dict get $engine_cells $unit] {
+    $region addInst $inst
+  }
+  puts [format "engine region %s: %d cells, %.1f um2, %.2f to %.2f um" \
+    $unit [llength [dict get $engine_cells $unit]] $area $left $right]
+}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven \
+  -density     $place_density \
+  -random_seed $place_seed
+
+write_db  $layout_dir/3_1_global.odb
+write_def $layout_dir/3_1_global.def
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+# Sign-off wants a buffer on every switching port
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
+repair_design
+
+detailed_placement
+check_placement -verbose
+
+write_db  $layout_dir/3_2_place.odb
+write_def $layout_dir/3_2_place.def
+write_verilog $layout_dir/3_2_place.v
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+report_checks -corner slow -path_delay max -group_path_count 5 > $report_dir/3_place_setup.txt
+report_design_area > $report_dir/3_place_area.txt
+
+# Worst slack and total negative slack per capture clock at the slow corner
+set slack_report [open $report_dir/3_place_slack.tsv w]
+puts $slack_report "clock\tworst_ps\ttns_ps\tendpoints"
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  set worst 1e9
+  set total 0.0
+  set count 0
+  foreach end [find_timing_paths -path_group $clock -corner slow -path_delay max \
+                 -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set slack [sta::time_sta_ui [$end slack]]
+    incr count
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+    }
+  }
+  puts $slack_report [format "%s\t%.1f\t%.1f\t%d" $clock $worst $total $count]
+}
+close $slack_report
+
+# Placed instances as sign-off counts them: no fill, decap or tap
+set counted 0
+set counted_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} || [string match DECAP* [$master getName]]} continue
+  incr counted
+  if {![$master isBlock]} {
+    set counted_area [expr {$counted_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set summary [open $report_dir/3_place_summary.txt w]
+puts $summary "placed_instances $counted"
+puts $summary [format "cell_area_um2 %.1f" $counted_area]
+close $summary

@@ -1,0 +1,176 @@
+# ============================================================================
+# settings.tcl
+# Layout settings by stage of the flow
+# ============================================================================
+
+# ============================================================================
+# Design and folders
+# ============================================================================
+
+set design            kaval_dte
+set build_dir         [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/kaval_dte"}]
+set synth_dir         $build_dir/synth
+set layout_dir        $build_dir/layout
+set netlist           $synth_dir/$design.v
+set unit_area         $synth_dir/unit_area.tsv
+set flow_sdc          constraints/kaval_dte.flow.sdc
+set threads           8
+
+# ============================================================================
+# Platform
+# ============================================================================
+
+set platform          $::env(FLOW_HOME)/platforms/asap7
+set lib_dir           $platform/lib/NLDM
+set tech_lef          $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs         {}
+foreach flavour {R L SL} {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+set macro_lefs        [list $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeregfile_64x64.lef]
+set macro_libs        [list $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib]
+
+# Slow and fast corners of the three flavours the netlist mixes
+foreach {corner letters} {slow SS fast FF} {
+  set corner_libs($corner) {}
+  foreach vt {RVT LVT SLVT} {
+    lappend corner_libs($corner) \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${letters}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${letters}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${letters}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${letters}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${letters}_nldm_220123.lib
+  }
+}
+
+# Delay cells wait for hold repair, DFFHQx4 has no scan twin, and scan
+# flops and clock gates come only from the swap and the RTL.
+set dont_use_cells    {*HB* DFFHQx4* SDF* ICG*}
+
+# The platform gives M8 and M9 no resistance, so the extraction rules'
+# values stand in.
+set upper_layer_rc    {M8 8.4e-3 M9 8.9e-3}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set site              asap7sc7p5t
+set utilisation       0.54
+set aspect            1.4
+set core_margin       1.08
+
+# Frozen outline in um (core width and height); empty derives it from the
+# netlist's cell and macro area at the utilisation above.
+set frozen_core       {}
+
+# Signals from M1 to M7; M8 and M9 belong to the cluster grid
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set pin_horizontal    M4
+set pin_vertical      M5
+
+# Side of each interface, by port pattern
+set pin_sides         {
+  left   {cmt_* clk_core rst_core_n}
+  right  {atb_* clk_atb rst_atb_n}
+  top    {ring_* clk_ring rst_ring_n scan_clk test_mode scan_en scan_in* scan_out*}
+}
+
+# Space kept free of pins at each corner of the die
+set pin_corner_space  2.0
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+set table_master      fakeregfile_128x64
+set buffer_master     fakeregfile_64x64
+
+# Table columns hold at most four macros (134.4 um) and come in back to
+# back pairs: column A with its pins west, column B mirrored with its pins
+# east.
+set column_limit      4
+
+# Pin pitch of the macros' M4 tracks, on which their y is held
+set macro_y_grid      0.048
+
+# Rows are cut this far around each macro (x y)
+set macro_keepout     {0.54 0.54}
+
+# Hold buffers planned for each macro input, and how full the strip beside
+# the pins may be placed before repair
+set hold_buffers      5
+set hold_buffer_cell  BUFx2_ASAP7_75t_R
+set hold_strip_fill   40
+
+# Units by region, as patterns on the top-level instance names of the
+# synthesis area report. Bank engines follow their macro's column; units
+# named nowhere share out by area.
+set west_units        {*capture* *filter* *index* *request*}
+set east_units        {*return* *encoder* *group* *packer* *buffer* *atb*}
+
+# Highest density of placed cells in a region before repair
+set region_density    0.65
+
+# ============================================================================
+# Taps
+# ============================================================================
+
+set tap_cell          TAPCELL_ASAP7_75t_R
+set tap_distance      25
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# Rails on M1 and M2, straps on M5 to M7, and M8 and M9 straps at the
+# cluster's grid pitch of 21.6 um. The block's supply pins are its M9 straps.
+set rail_width        0.018
+set strap_m5          {width 0.12  spacing 0.072 pitch 5.4  offset 0.3}
+set strap_m6          {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set strap_m7          {width 0.544 spacing 0.128 pitch 10.8 offset 1.0}
+set cluster_pitch     21.6
+set strap_m8          [list width 1.6 spacing 1.0 pitch $cluster_pitch offset 2.0]
+set strap_m9          [list width 1.6 spacing 1.0 pitch $cluster_pitch offset 2.0]
+set macro_strap_m5    {width 0.12 spacing 0.072 pitch 2.16 offset 0.6}
+
+# The macro grid takes no halo, so the core straps run up to each macro and
+# the rails beside it keep their vias.
+set macro_grid_halo   {0 0 0 0}
+
+# Via arrays spaced for the V6 and V8 rules
+set cut_pitch_m6_m7   {0.34 0.08}
+set cut_pitch_m8_m9   {0.114 0.114}
+
+# ============================================================================
+# Scan flop swap
+# ============================================================================
+
+# Plain rising and falling flops and their scan twins, by drive; the
+# asynchronous-reset flops of the reset synchronisers have none and stay.
+set scan_twins        {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+set scan_enable_port  scan_en
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density     0.60
+set place_seed        1
+set port_buffer_cell  BUFx2_ASAP7_75t_R
+
+# Density at which each bank engine's region beside its macro is sized
+set engine_density    0.50

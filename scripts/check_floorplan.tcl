@@ -1,0 +1,552 @@
+# ============================================================================
+# check_floorplan.tcl
+# Placed design and flow settings against the floorplan targets
+# ============================================================================
+
+# Inputs, from the environment: CHECK_DEF (placed, after repair),
+# CHECK_GLOBAL_DEF (after global placement, before repair) and
+# CHECK_SCAN_DEF (the netlist on the floorplan, before placement), beside
+# the synthesis area report that the settings name.
+
+# ============================================================================
+# Targets of the specification
+# ============================================================================
+
+set target_utilisation   0.54
+set target_aspect        1.4
+set target_tolerance     0.01
+set target_density       0.65
+set target_top_layer     M7
+set target_tap_reach     30.0
+set target_column_limit  4
+set target_banks         {6 12}
+set target_hold_buffers  5
+
+# Side of each interface
+set target_sides {
+  west  {cmt_* clk_core rst_core_n}
+  east  {atb_* clk_atb rst_atb_n}
+  north {ring_* clk_ring rst_ring_n scan_clk test_mode scan_en scan_in* scan_out*}
+}
+
+# ============================================================================
+# Reading
+# ============================================================================
+
+set failures 0
+
+proc check {name passed detail} {
+  puts [format "%-5s %-24s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+  if {!$passed} {
+    incr ::failures
+  }
+}
+
+proc layer_level {name} {
+  expr {[[[ord::get_db_tech] findLayer $name] getRoutingLevel]}
+}
+
+source flow/settings.tcl
+
+foreach variable {CHECK_DEF CHECK_GLOBAL_DEF CHECK_SCAN_DEF} {
+  if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
+    puts "FAIL  inputs                   $variable names no readable DEF"
+    exit 1
+  }
+}
+if {![file readable $unit_area]} {
+  puts "FAIL  inputs                   no synthesis area report $unit_area"
+  exit 1
+}
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+lassign [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] \
+  core_left core_bottom core_right core_top
+
+# Components of another stage's DEF, read as text: {name master status x y},
+# with status UNPLACED and no place for a cell not yet placed
+proc def_components {path} {
+  set file [open $path]
+  set found {}
+  set inside 0
+  while {[gets $file line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} { set inside 1; continue }
+    if {[string match "END COMPONENTS*" $line]} break
+    if {!$inside || ![regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} continue
+    set status UNPLACED
+    set x ""
+    set y ""
+    regexp {\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> status x y
+    lappend found [list $name $master $status $x $y]
+  }
+  close $file
+  return $found
+}
+
+proc master_area {name} {
+  set master [$::db findMaster $name]
+  expr {[um [$master getWidth]] * [um [$master getHeight]]}
+}
+
+# ============================================================================
+# Settings
+# ============================================================================
+
+set signal_top [lindex [split $signal_layers -] end]
+set clock_top  [lindex [split $clock_layers -] end]
+set top_level  [layer_level $target_top_layer]
+
+check settings/utilisation [expr {abs($utilisation - $target_utilisation) < 1e-6}] "utilisation $utilisation"
+check settings/aspect      [expr {abs($aspect - $target_aspect) < 1e-6}] "aspect $aspect"
+check settings/layers \
+  [expr {[layer_level $signal_top] <= $top_level && [layer_level $clock_top] <= $top_level
+         && [layer_level $pin_horizontal] <= $top_level && [layer_level $pin_vertical] <= $top_level}] \
+  "signals $signal_layers, clocks $clock_layers, pins $pin_horizontal and $pin_vertical"
+check settings/taps        [expr {$tap_distance <= $target_tap_reach}] "tap step $tap_distance um"
+check settings/columns     [expr {$column_limit <= $target_column_limit}] "at most $column_limit macros a column"
+check settings/density     [expr {$region_density <= $target_density && $place_density <= $target_density}] \
+  "regions $region_density, placement $place_density"
+check settings/hold_room   [expr {$hold_buffers >= $target_hold_buffers}] "$hold_buffers buffers an input"
+
+# ============================================================================
+# Outline and utilisation
+# ============================================================================
+
+set die_width  [um [$die dx]]
+set die_height [um [$die dy]]
+set ratio [expr {$die_height / $die_width}]
+check outline/aspect [expr {abs($ratio - $target_aspect) <= $target_tolerance * $target_aspect}] \
+  [format "die %.2f x %.2f um, height over width %.3f" $die_width $die_height $ratio]
+
+# Starting utilisation: the scan netlist on the floorplan, cells and
+# macros over the core, taps left out.
+set start_area 0.0
+foreach component [def_components $::env(CHECK_SCAN_DEF)] {
+  set master [$db findMaster [lindex $component 1]]
+  if {[$master getType] ne "CORE_WELLTAP"} {
+    set start_area [expr {$start_area + [master_area [lindex $component 1]]}]
+  }
+}
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+set start_utilisation [expr {$start_area / $core_area}]
+check outline/utilisation [expr {abs($start_utilisation - $target_utilisation) <= $target_tolerance}] \
+  [format "starting utilisation %.1f%% of %.0f um2" [expr {100 * $start_utilisation}] $core_area]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+set tables  {}
+set buffers {}
+foreach inst [$block getInsts] {
+  switch -- [[$inst getMaster] getName] \
+    $table_master  { lappend tables  $inst } \
+    $buffer_master { lappend buffers $inst }
+}
+
+# Pins of the register files lie on the west edge of the unturned master
+proc pins_face {inst} {
+  expr {[$inst getOrient] in {R0 MX} ? "west" : "east"}
+}
+
+proc inside_core {inst} {
+  set box [$inst getBBox]
+  expr {[um [$box xMin]] >= $::core_left - 1e-6 && [um [$box xMax]] <= $::core_right + 1e-6
+        && [um [$box yMin]] >= $::core_bottom - 1e-6 && [um [$box yMax]] <= $::core_top + 1e-6}
+}
+
+set banks [llength $tables]
+lassign $target_banks least most
+check macros/banks [expr {$banks >= $least && $banks <= $most}] "$banks table macros, [llength $buffers] packet-buffer macros"
+
+set outside {}
+foreach inst [concat $tables $buffers] {
+  if {![$inst isPlaced] || ![inside_core $inst]} {
+    lappend outside [$inst getName]
+  }
+}
+check macros/inside_core [expr {[llength $outside] == 0}] "outside or unplaced: [llength $outside] [lrange $outside 0 2]"
+
+# Columns by x; each holds at most the limit, and they pair back to back
+# with column A's pins west and column B's east.
+set column_insts [dict create]
+foreach inst $tables {
+  dict lappend column_insts [[$inst getBBox] xMin] $inst
+}
+set column_edges [lsort -integer [dict keys $column_insts]]
+set expected_columns [expr {2 * int(ceil($banks / (2.0 * $column_limit)))}]
+check macros/columns [expr {[llength $column_edges] == $expected_columns}] \
+  "[llength $column_edges] columns for $banks banks, expected $expected_columns"
+
+set column_faults {}
+set pairs {}
+foreach {edge_a edge_b} $column_edges {
+  set column_a [dict get $column_insts $edge_a]
+  set column_b [expr {$edge_b eq "" ? {} : [dict get $column_insts $edge_b]}]
+  foreach column [list $column_a $column_b] {
+    if {[llength $column] > $column_limit} {
+      lappend column_faults "column of [llength $column]"
+    }
+  }
+  foreach inst $column_a {
+    if {[pins_face $inst] ne "west"} { lappend column_faults "[$inst getName] not facing west" }
+  }
+  foreach inst $column_b {
+    if {[pins_face $inst] ne "east"} { lappend column_faults "[$inst getName] not facing east" }
+  }
+  if {[llength $column_b] && [[[lindex $column_a 0] getBBox] xMax] != $edge_b} {
+    lappend column_faults "columns at [um $edge_a] and [um $edge_b] um not back to back"
+  }
+  lappend pairs [list $column_a $column_b]
+}
+check macros/orientation [expr {[llength $column_faults] == 0}] \
+  "[llength $pairs] back-to-back pairs; faults: [llength $column_faults] [lrange $column_faults 0 2]"
+
+set buffer_faults {}
+foreach inst $buffers {
+  if {[pins_face $inst] ne "west"} { lappend buffer_faults "[$inst getName] not facing west" }
+  if {abs([um [[$inst getBBox] xMax]] - $core_right) > 1e-3} { lappend buffer_faults "[$inst getName] not on the east edge" }
+}
+check macros/packet_buffer [expr {[llength $buffer_faults] == 0}] "faults: [llength $buffer_faults] [lrange $buffer_faults 0 2]"
+
+# ============================================================================
+# Keep-outs and hold-buffer strips
+# ============================================================================
+
+lassign $macro_keepout keepout_x keepout_y
+set macro_boxes {}
+foreach inst [concat $tables $buffers] {
+  set box [$inst getBBox]
+  lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$inst getName]]
+}
+
+set intruders 0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  incr cell_count
+  set box [$inst getBBox]
+  lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x0 y0 x1 y1
+  foreach macro $macro_boxes {
+    lassign $macro mx0 my0 mx1 my1
+    if {$x1 > $mx0 - $keepout_x + 1e-6 && $x0 < $mx1 + $keepout_x - 1e-6
+        && $y1 > $my0 - $keepout_y + 1e-6 && $y0 < $my1 + $keepout_y - 1e-6} {
+      incr intruders
+    }
+  }
+}
+check keepout/cells [expr {$intruders == 0}] "$intruders of $cell_count cells within the keep-out of a macro"
+
+# A partial blockage beside the pin edge of each column and of the packet
+# buffer, wide enough for the planned hold buffers on its switching inputs.
+set hold_cell [$db findMaster $hold_buffer_cell]
+set hold_area [expr {[um [$hold_cell getWidth]] * [um [$hold_cell getHeight]]}]
+
+proc switching_inputs {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm isSpecial]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} { incr count }
+  }
+  return $count
+}
+
+set strips {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    set box [$blockage getBBox]
+    lappend strips [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+
+set stacks {}
+foreach pair $pairs {
+  foreach column $pair {
+    if {[llength $column]} { lappend stacks $column }
+  }
+}
+lappend stacks $buffers
+
+set strip_faults {}
+foreach stack $stacks {
+  set inputs 0
+  set low 1e9
+  set high -1e9
+  foreach inst $stack {
+    incr inputs [switching_inputs $inst]
+    set box [$inst getBBox]
+    set low  [expr {min($low, [um [$box yMin]])}]
+    set high [expr {max($high, [um [$box yMax]])}]
+    set face [pins_face $inst]
+    set edge [um [expr {$face eq "west" ? [$box xMin] : [$box xMax]}]]
+  }
+  set needed [expr {$inputs * $hold_buffers * $hold_area}]
+  set room 0.0
+  foreach strip $strips {
+    lassign $strip x0 y0 x1 y1
+    set near [expr {$face eq "west" ? $edge - $x1 : $x0 - $edge}]
+    if {$near >= 0 && $near <= $keepout_x + 1.0 && $y0 <= $low + 1e-3 && $y1 >= $high - 1e-3} {
+      set room [expr {$room + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+  }
+  if {$room < $needed} {
+    lappend strip_faults [format "%s stack at %.2f um: %.1f um2 of room for %.1f" $face $edge $room $needed]
+  }
+}
+check keepout/hold_strips [expr {[llength $strip_faults] == 0}] \
+  "[llength $stacks] stacks; faults: [llength $strip_faults] [lrange $strip_faults 0 1]"
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+proc port_side {bterm} {
+  set box [$bterm getBBox]
+  set die $::die
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  return inside
+}
+
+set side_faults {}
+set layer_faults {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set expected ""
+  foreach {side patterns} $target_sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set expected $side }
+    }
+  }
+  set side [port_side $bterm]
+  if {$side ne $expected} {
+    lappend side_faults "$name $side"
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        lappend layer_faults $name
+      }
+    }
+  }
+}
+check pins/sides  [expr {[llength $side_faults] == 0}] "misplaced: [llength $side_faults] [lrange $side_faults 0 3]"
+check pins/layers [expr {[llength $layer_faults] == 0}] "above $target_top_layer: [llength $layer_faults] [lrange $layer_faults 0 3]"
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+# Signal wires, where a later stage has routed, stay on M1 to M7
+set high_wires {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      lappend high_wires [$net getName]
+      break
+    }
+  }
+}
+check routing/layers [expr {[llength $high_wires] == 0}] "nets above $target_top_layer: [llength $high_wires] [lrange $high_wires 0 2]"
+
+# ============================================================================
+# Density by region
+# ============================================================================
+
+# Regions run between the core edges and the table column pairs, over the
+# global placement before repair.
+set edges [list $core_left]
+foreach pair $pairs {
+  set first [lindex $pair 0 0]
+  set last  [lindex $pair end 0]
+  lappend edges [um [[$first getBBox] xMin]] [um [[$last getBBox] xMax]]
+}
+lappend edges $core_right
+
+set region_count [expr {[llength $edges] / 2}]
+for {set region 0} {$region < $region_count} {incr region} {
+  set region_cells($region) 0.0
+}
+set global_cells 0
+foreach component [def_components $::env(CHECK_GLOBAL_DEF)] {
+  lassign $component name master_name status x y
+  set master [$db findMaster $master_name]
+  if {$status ne "PLACED" || [$master isBlock]} continue
+  incr global_cells
+  set centre [expr {[um $x] + [um [$master getWidth]] / 2}]
+  for {set region 0} {$region < $region_count} {incr region} {
+    if {$centre >= [lindex $edges [expr {2 * $region}]] && $centre < [lindex $edges [expr {2 * $region + 1}]]} {
+      set region_cells($region) [expr {$region_cells($region) + [master_area $master_name]}]
+    }
+  }
+}
+
+# Free area: the region less its macros and keep-outs
+set density_faults {}
+set density_text {}
+for {set region 0} {$region < $region_count} {incr region} {
+  set left  [lindex $edges [expr {2 * $region}]]
+  set right [lindex $edges [expr {2 * $region + 1}]]
+  set free [expr {($right - $left) * ($core_top - $core_bottom)}]
+  foreach macro $macro_boxes {
+    lassign $macro mx0 my0 mx1 my1
+    set overlap [expr {max(0.0, min($right, $mx1 + $keepout_x) - max($left, $mx0 - $keepout_x))}]
+    set free [expr {$free - $overlap * ($my1 - $my0 + 2 * $keepout_y)}]
+  }
+  set density [expr {$region_cells($region) / $free}]
+  lappend density_text [format "%.1f-%.1f um %.1f%%" $left $right [expr {100 * $density}]]
+  if {$density > $target_density} {
+    lappend density_faults $region
+  }
+}
+check density/regions [expr {$global_cells > 0 && [llength $density_faults] == 0}] \
+  "$global_cells cells before repair; [join $density_text {, }]"
+
+# ============================================================================
+# Bank engines beside their macro's pins
+# ============================================================================
+
+# An engine's cells carry its unit's path; their mean lies on the pin side
+# of the macro's column.
+set units {}
+set unit_file [open $unit_area]
+gets $unit_file
+while {[gets $unit_file line] >= 0} {
+  lappend units [lindex [split $line \t] 0]
+}
+close $unit_file
+
+set engine_of [dict create]
+foreach inst $tables {
+  set name [string map {\\ ""} [$inst getName]]
+  foreach unit $units {
+    if {[string first "$unit." $name] == 0} {
+      dict set engine_of $unit $inst
+    }
+  }
+}
+
+foreach unit [dict keys $engine_of] {
+  set sum($unit) 0.0
+  set count($unit) 0
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  set dot [string first . $name]
+  while {$dot > 0} {
+    set prefix [string range $name 0 [expr {$dot - 1}]]
+    if {[dict exists $engine_of $prefix]} {
+      set box [$inst getBBox]
+      set sum($prefix) [expr {$sum($prefix) + [um [$box xMin]]}]
+      incr count($prefix)
+      break
+    }
+    set dot [string first . $name [expr {$dot + 1}]]
+  }
+}
+
+set engine_faults {}
+dict for {unit inst} $engine_of {
+  if {$count($unit) == 0} {
+    lappend engine_faults "$unit has no cells"
+    continue
+  }
+  set mean [expr {$sum($unit) / $count($unit)}]
+  set box [$inst getBBox]
+  if {[pins_face $inst] eq "west" ? $mean > [um [$box xMin]] : $mean < [um [$box xMax]]} {
+    lappend engine_faults [format "%s at %.1f um" $unit $mean]
+  }
+}
+check engines/pin_side [expr {[dict size $engine_of] == $banks && [llength $engine_faults] == 0}] \
+  "[dict size $engine_of] engines found; faults: [llength $engine_faults] [lrange $engine_faults 0 2]"
+
+# ============================================================================
+# Scan flops
+# ============================================================================
+
+# Every plain flop with a scan twin is swapped, and every scan enable pin
+# is fed from the scan_en port through buffers and pairs of inverters.
+proc from_port {net port} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} { return [expr {$inversions % 2 == 0}] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match INV* $master] || [string match CKINV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+set plain {}
+set scan_flops 0
+set unfed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^([A-Z]+x[0-9]+)_ASAP7_75t_[A-Z]+$} [$master getName] -> base] && [dict exists $scan_twins $base]} {
+    lappend plain [$inst getName]
+  }
+  if {[lsearch -exact [dict values $scan_twins] [lindex [split [$master getName] _] 0]] >= 0} {
+    incr scan_flops
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL" || ![from_port $net $scan_enable_port]} {
+      incr unfed
+    }
+  }
+}
+check scan/swapped [expr {[llength $plain] == 0 && $scan_flops > 0}] \
+  "$scan_flops scan flops, plain flops left: [llength $plain] [lrange $plain 0 2]"
+check scan/enable  [expr {$unfed == 0}] "$unfed scan enable pins not fed from $scan_enable_port"
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+if {$failures} {
+  puts "check_floorplan: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: all checks passed"
