@@ -6,7 +6,7 @@
 module kaval_dte
   import dte_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 7
 ) (
   // Commit port, west
   input  logic         clk_core,

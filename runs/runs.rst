@@ -1,0 +1,23 @@
+.. ============================================================================
+.. runs.rst
+.. Table of flow runs
+.. ============================================================================
+
+==========
+Flow runs
+==========
+
+Each run below was made with the committed scripts at the commit named. The
+figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and ideal
+clocks unless the stage says otherwise. Placed instances exclude fill, decap
+and taps. Area is standard-cell area.
+
+=== ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
+No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC   Instances Area um2
+=== ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
+1   df88a94   8       place     +11.6        0          n/a       n/a      n/a   50,448    7,184
+2   df88a94   7       place     -122.8       -737.6     n/a       n/a      n/a   49,096    6,872
+3   df88a94   6       place     -177.9       -4,040     n/a       n/a      n/a   45,422    6,388
+=== ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
+
+Records of the runs that decided something are in this folder, one file each.
