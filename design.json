@@ -75,7 +75,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=model",
+      "+test=workload",
+      "+test=sync",
+      "+test=overflow",
+      "+test=overflow +seed=2",
+      "+test=table",
+      "+test=config",
+      "+test=reset_alone",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
