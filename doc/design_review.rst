@@ -56,9 +56,12 @@ No. Failing case                                                 Severity Fix   
 13  After a reset of clk_atb or clk_ring, beats left with the    high     The ATB side sends nothing after its reset until it has the   resets
     reset ATB_ID, which is another core's ID                              configuration, and takes a new ATB_ID only with an empty
                                                                           buffer
-14  A stack and heap loop overflowed staging in the fourth group  high     Each region register also holds its last address, which is    regions
-    after every sync, because tag misses took deltas across               the base of a region-matched tag miss
-    regions, and 80% of operations were lost
+14  A stack and heap loop overflowed staging in the fourth group  high     Partly fixed. A region's last address as the base was tried   regions, workload
+    after every sync, because tag misses took deltas across               and withdrawn, because the decoder cannot know an address's
+    regions, and 80% of operations were lost                              region before decoding it. Tag misses now take the previous
+                                                                          address of the same kind (load or store). A cold loop that
+                                                                          mixes regions within loads still sends long records, and
+                                                                          staging (16 B a cycle into the buffer) overflows on it
 15  Half the buffer at resume was less than a 256-PC loop's       high     Resume at 4 words or fewer; SYNC_INTERVAL resets to 1024;     overflow
     warm-up, and the default sync interval of 256 overflowed it           the working-set limit stated
 16  A sync clear on the C2 edge let two older writes land after   medium   The marked group's lookup sees every entry invalid, and the   sync_interval

@@ -253,9 +253,7 @@ its group, looks them up with ``A[47:40]``:
 
 An operation sees the registers as the earlier slots of its group left them.
 The region snapshot of an operation is the contents of R0 to R3 before its own
-lookup. Each register also holds the address bits 39:0 of the last traced
-operation in its region, which every traced operation writes after its
-lookup; a register that takes a new byte starts from that operation.
+lookup.
 
 4.5 Bank conflicts
 ------------------
@@ -322,13 +320,15 @@ A header is never 0x00. A group is at most 25 bytes.
 The base address ``B`` of a traced operation that is not predicted is:
 
 * the predicted address ``P`` for a tag hit (section 4.6);
-* for a conflicted operation, the address of the earlier slot of its group
-  that holds the same bank;
-* for any other operation that is region-matched, ``{Ri, Li}``, the byte and
-  last address of its region before its own lookup (section 4.4);
-* otherwise the previous traced address, the address of the last traced
-  operation before this one in program order, which is 0 after a reset and
-  at every sync.
+* for a conflicted operation, the address of the slot of its group that
+  holds the same bank (the earlier slot that reads the table);
+* otherwise the previous traced address of the same kind, the address of the
+  last traced load (for a load) or store (for a store) before this one in
+  program order. Both are 0 after a reset and at every sync.
+
+Every part of the base is known to the decoder before it reads the record:
+the table, the PCs, the load or store flags and the addresses it has already
+rebuilt.
 
 With ``D = A - B`` modulo 2^48 read as a signed 48-bit value and ``s`` the
 size code, the delta is ``D >>> s`` with the scaled flag 1 when ``s`` > 0 and
@@ -436,7 +436,7 @@ every resume, and its trace is lost until the working set shrinks.
 The decoder takes three inputs: the byte stream, the program-order sequence
 of the core's memory operations with their PC, size and load or store flag,
 and the filter settings in force. It keeps a copy of the table, the region
-registers and the previous traced address, and rebuilds every traced address
+registers and the previous traced load and store addresses, and rebuilds every traced address
 by sections 4 and 5. An overflow packet tells it how many traced operations
 were dropped up to the resume, and the operation number of the following sync
 gives its place in the sequence. The decoder looks ahead for the sync opening

@@ -128,6 +128,7 @@ module dte_filter_index
   logic                                    epoch_seen;
   logic                                    epoch_changed_a;
   logic [ADDR_BITS-1:0]                    addr_a [SLOTS];
+  logic [SLOTS-1:0]                        store_a;
   logic [2:0]                              size_a [SLOTS];
   logic [BANK_SEL_BITS-1:0]                bank_a [SLOTS];
   logic [ROW_BITS-1:0]                     row_a [SLOTS];
@@ -158,6 +159,7 @@ module dte_filter_index
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_a
 
     logic [ADDR_BITS-1:0]       addr_q;
+    logic                       store_q;
     logic [2:0]                 size_q;
     logic [BANK_SEL_BITS-1:0]   bank_q;
     logic [ROW_BITS-1:0]        row_q;
@@ -171,15 +173,17 @@ module dte_filter_index
     );
 
     always_ff @(posedge slot_a_clk[slot]) begin
-      addr_q <= capture_slots[slot].addr;
-      size_q <= size_next[slot];
+      addr_q  <= capture_slots[slot].addr;
+      store_q <= capture_slots[slot].store;
+      size_q  <= size_next[slot];
       bank_q <= bank_next[slot];
       row_q  <= row_next[slot];
       tag_q  <= tag_next[slot];
     end
 
-    assign addr_a[slot] = addr_q;
-    assign size_a[slot] = size_q;
+    assign addr_a[slot]  = addr_q;
+    assign store_a[slot] = store_q;
+    assign size_a[slot]  = size_q;
     assign bank_a[slot] = bank_q;
     assign row_a[slot]  = row_q;
     assign tag_a[slot]  = tag_q;
@@ -210,10 +214,10 @@ module dte_filter_index
   // ==========================================================================
 
   logic [REGIONS-1:0][7:0]          region_byte;
-  logic [REGIONS-1:0][LOW_BITS-1:0] region_last;
   logic [REGIONS-1:0]               region_valid;
   logic [REGION_BITS-1:0]           region_pointer;
-  logic [ADDR_BITS-1:0]             previous_address;
+  logic [ADDR_BITS-1:0]             previous_load;
+  logic [ADDR_BITS-1:0]             previous_store;
   logic [OPNUM_BITS-1:0]            operation_number;
   logic [15:0]                      interval_count;
   logic [CTX_BITS-1:0]              sync_context;
@@ -346,11 +350,12 @@ module dte_filter_index
   end
 
   // --------------------------------------------------------------------------
-  // Conflicts and previous traced address
+  // Conflicts and previous traced address of each kind
   // --------------------------------------------------------------------------
 
   logic [SLOTS-1:0]                   conflicted;
-  logic [SLOTS:0][ADDR_BITS-1:0]      previous_at;
+  logic [SLOTS:0][ADDR_BITS-1:0]      load_at;
+  logic [SLOTS:0][ADDR_BITS-1:0]      store_at;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -362,9 +367,11 @@ module dte_filter_index
   end
 
   always_comb begin
-    previous_at[0] = mark ? '0 : previous_address;
+    load_at[0]  = mark ? '0 : previous_load;
+    store_at[0] = mark ? '0 : previous_store;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      previous_at[slot+1] = traced_a[slot] ? addr_a[slot] : previous_at[slot];
+      load_at[slot+1]  = (traced_a[slot] & ~store_a[slot]) ? addr_a[slot] : load_at[slot];
+      store_at[slot+1] = (traced_a[slot] &  store_a[slot]) ? addr_a[slot] : store_at[slot];
     end
   end
 
@@ -372,12 +379,10 @@ module dte_filter_index
   // Delta base when not a tag hit
   // --------------------------------------------------------------------------
 
-  // A region-matched slot takes its region's last address. An earlier slot of
-  // the group with the same upper byte is the last user of that region, else
-  // the register that the slot hit still holds it. Both are found from
-  // register compares, away from the allocation chain.
+  // A conflicted slot takes the address of the slot that holds its bank;
+  // any other slot the previous traced address of its own kind, so that
+  // loads and stores to distant regions do not cost long records.
   logic [SLOTS-1:0][ADDR_BITS-1:0]    holder_address;
-  logic [SLOTS-1:0][ADDR_BITS-1:0]    region_base;
   logic [SLOTS-1:0][ADDR_BITS-1:0]    base;
 
   always_comb begin
@@ -389,36 +394,12 @@ module dte_filter_index
         end
       end
 
-      region_base[slot] = {upper[slot], LOW_BITS'(0)};
-      for (int index = 0; index < REGIONS; index++) begin
-        if (kept_hit[slot][index]) begin
-          region_base[slot][LOW_BITS-1:0] = region_base[slot][LOW_BITS-1:0] | region_last[index];
-        end
-      end
-      for (int earlier = 0; earlier < slot; earlier++) begin
-        if (traced_a[earlier] & upper_equal[slot][earlier]) begin
-          region_base[slot] = addr_a[earlier];
-        end
-      end
-
       if (conflicted[slot]) begin
         base[slot] = holder_address[slot];
-      end else if (region_matched[slot]) begin
-        base[slot] = region_base[slot];
+      end else if (store_a[slot]) begin
+        base[slot] = store_at[slot];
       end else begin
-        base[slot] = previous_at[slot];
-      end
-    end
-  end
-
-  // Last address of each region
-  logic [REGIONS-1:0][LOW_BITS-1:0]   last_next;
-
-  always_comb begin
-    last_next = region_last;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (traced_a[slot]) begin
-        last_next[region[slot]] = addr_a[slot][LOW_BITS-1:0];
+        base[slot] = load_at[slot];
       end
     end
   end
@@ -503,8 +484,8 @@ module dte_filter_index
   end
 
   always_ff @(posedge state_clk) begin
-    region_last      <= last_next;
-    previous_address <= previous_at[SLOTS];
+    previous_load    <= load_at[SLOTS];
+    previous_store   <= store_at[SLOTS];
     sync_context     <= ctx_a;
   end
 
