@@ -138,7 +138,10 @@ The configuration registers (0x00 to 0x04) reach ``clk_core`` and ``clk_atb``
 by a request and acknowledge handshake that each domain repeats without end.
 A write takes effect in both domains within 24 ``clk_ring`` cycles after byte
 5 of its frame. Until a domain has received the configuration after its own
-reset, it acts as if every configuration register held its reset value.
+reset, it acts as if every configuration register held its reset value. The
+first capture comes between two of the domain's own cycles and 24
+``clk_ring`` cycles after the reset ends, so whether an operation offered in
+that window is traced is free.
 Every write of CTRL that sets ENABLE while it is 0 also toggles an epoch bit
 that travels with the configuration, so ``clk_core`` sees the restart even
 when ENABLE was 0 for too short a time to reach it.
