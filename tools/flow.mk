@@ -15,4 +15,8 @@ LAYOUT_RUN  = laypnr -exit
 VIEW_RUN    = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 CHECK_RUN   = openroad -no_init -exit
 
+# The GDS merge runs on KLayout's Python module
+MERGE_RUN   = $(PYTHON_EXE)
+
 SIGNOFF_RUN = signoff run
+EQUIV_RUN   = tools/equiv.sh

@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# equiv.sh
+# eqcheck of a layout netlist against the RTL
+# ==============================================================================
+#
+# Words: build folder of the design (holding synth/), netlist to prove.
+# eqcheck refuses paths through links and inputs in its own folder, so the
+# job runs in the real build folder with its inputs one folder below.
+
+set -euo pipefail
+
+build=$(realpath "$1")
+netlist=$(realpath "$2")
+top=kaval_dte
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+
+work=$build/equiv
+rm -rf "$work"
+mkdir -p "$work/in"
+
+lib_list=""
+lib_flags=""
+for vt in RVT LVT SLVT; do
+  for group in INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+               AO_${vt}_SS_nldm_211120.lib.gz OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib; do
+    lib_list="$lib_list'$lib_dir/asap7sc7p5t_$group', "
+    lib_flags="$lib_flags --lib $lib_dir/asap7sc7p5t_$group"
+  done
+done
+lib_list="$lib_list'$lib_dir/fakeregfile_128x64.lib', '$lib_dir/fakeregfile_64x64.lib'"
+lib_flags="$lib_flags --lib $lib_dir/fakeregfile_128x64.lib --lib $lib_dir/fakeregfile_64x64.lib"
+
+# Reference without the scan outputs, which only the stitched netlist drives
+files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+gatesyn ref --top $top $lib_flags --remove-port scan_out -o "$work/in/reference.v" $files \
+  > "$work/ref.log" 2>&1 || { tail -5 "$work/ref.log"; echo "EQUIVALENCE FAIL (reference)"; exit 1; }
+
+# Netlist copy with scan_out turned into an inner wire
+python3 - "$netlist" "$work/in/netlist.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+head, sep, rest = text.partition(";")
+head = re.sub(r",\s*scan_out\b", "", head)
+head = re.sub(r"\bscan_out\s*,", "", head)
+rest = re.sub(r"\boutput\s+(\[7:0\]\s+)?scan_out\s*;", r"wire \1scan_out;", rest, count=1)
+if "scan_out" in head:
+    sys.exit("equiv.sh: scan_out left in the port list")
+open(sys.argv[2], "w").write(head + sep + rest)
+PY
+cp "$work/in/reference.v.boxes" "$work/in/netlist.v.boxes"
+cp -r "$build/synth/stages" "$work/in/stages"
+
+cat > "$work/job.yaml" <<YAML
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/netlist.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [$lib_list]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk_core', 'clk_atb', 'clk_ring', 'scan_clk']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+hints: ['in/stages']
+budget_wall_s: 900
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+YAML
+
+cd "$work"
+set +e
+eqcheck --config job.yaml > run.log 2>&1
+status=$?
+set -e
+tail -5 run.log
+if [ $status -ne 0 ]; then
+  echo "EQUIVALENCE FAIL (eqcheck exit $status)"
+  exit 1
+fi
+echo "EQUIVALENCE PASS"
