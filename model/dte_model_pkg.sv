@@ -57,8 +57,7 @@ package dte_model_pkg;
   typedef enum int {
     DTE_ERR_FORMAT,
     DTE_ERR_ADDRESS,
-    DTE_ERR_ACCOUNT,
-    DTE_ERR_AMBIGUOUS
+    DTE_ERR_ACCOUNT
   } dte_error_kind_t;
 
   typedef enum byte {
@@ -66,8 +65,7 @@ package dte_model_pkg;
     DTE_OP_DECODED,
     DTE_OP_WRONG,
     DTE_OP_OVERFLOW,
-    DTE_OP_GAP,
-    DTE_OP_AMBIGUOUS
+    DTE_OP_GAP
   } dte_op_state_t;
 
   // ==========================================================================
@@ -106,11 +104,11 @@ package dte_model_pkg;
                                     output int bank, output int row, output bit [5:0] tag);
     int unsigned m;
     int unsigned q;
-    m    = pc[17:2];
+    m    = 32'(pc[17:2]);
     q    = m / num_banks;
     bank = m % num_banks;
     row  = q & 127;
-    tag  = (q >> 7) & 63;
+    tag  = 6'((q >> 7) & 63);
     if (num_banks < 8)
       tag[0] = tag[0] ^ q[13];
   endfunction
@@ -210,21 +208,22 @@ package dte_model_pkg;
   endfunction
 
   // ==========================================================================
-  // Table, region registers and previous address
+  // Table, region registers and previous addresses
   // ==========================================================================
 
   class dte_tracker;
     int          num_banks;
     dte_entry_t  entries[];
     bit [7:0]    region_byte[4];
-    bit [39:0]   region_last[4];
     bit [3:0]    region_valid;
     bit [1:0]    region_pointer;
-    bit [47:0]   previous;
+    bit [47:0]   previous_load;
+    bit [47:0]   previous_store;
     bit [15:0]   used_banks;
     bit [47:0]   bank_addr[16];
 
     // Lookup of the current operation
+    bit          store;
     bit          conflicted;
     bit          hit;
     int          bank;
@@ -242,13 +241,12 @@ package dte_model_pkg;
     function void clear();
       foreach (entries[i])
         entries[i] = '0;
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 4; i++)
         region_byte[i] = 8'h00;
-        region_last[i] = '0;
-      end
       region_valid   = '0;
       region_pointer = '0;
-      previous       = '0;
+      previous_load  = '0;
+      previous_store = '0;
       used_banks     = '0;
     endfunction
 
@@ -256,7 +254,8 @@ package dte_model_pkg;
       used_banks = '0;
     endfunction
 
-    function void look(bit [47:0] pc);
+    function void look(bit [47:0] pc, bit is_store);
+      store = is_store;
       dte_index(num_banks, pc, bank, row, tag);
       conflicted       = used_banks[bank];
       used_banks[bank] = 1'b1;
@@ -279,47 +278,14 @@ package dte_model_pkg;
       return -1;
     endfunction
 
-    // Base of an unpredicted operation whose address is known
-    function bit [47:0] base_for(bit [47:0] addr);
-      int region;
+    // Base of the current operation when it is not predicted. Nothing in it
+    // depends on the operation's own address, so the decoder uses it as is.
+    function bit [47:0] base();
       if (hit)
         return predicted_addr;
       if (conflicted)
         return bank_addr[bank];
-      region = region_of(addr[47:40]);
-      if (region >= 0)
-        return {region_byte[region], region_last[region]};
-      return previous;
-    endfunction
-
-    // Bases a decoder may try for a record: the one base when the rules give
-    // it without the address, else every region register and the previous
-    // traced address, each kept only if the address it gives selects it
-    function void base_candidates(bit [47:0] d, ref bit [47:0] bases[$]);
-      bases.delete();
-      if (hit) begin
-        bases.push_back(predicted_addr);
-        return;
-      end
-      if (conflicted) begin
-        bases.push_back(bank_addr[bank]);
-        return;
-      end
-      for (int i = 0; i < 4; i++)
-        if (region_valid[i]) begin
-          bit [47:0] candidate;
-          bit [47:0] addr;
-          candidate = {region_byte[i], region_last[i]};
-          addr      = candidate + d;
-          if (region_of(addr[47:40]) == i)
-            bases.push_back(candidate);
-        end
-      begin
-        bit [47:0] addr;
-        addr = previous + d;
-        if (region_of(addr[47:40]) < 0)
-          bases.push_back(previous);
-      end
+      return store ? previous_store : previous_load;
     endfunction
 
     // Region lookup, prediction and entry update; returns the predicted flag
@@ -333,19 +299,18 @@ package dte_model_pkg;
       region  = region_of(addr[47:40]);
       matched = region >= 0;
       if (!matched) begin
-        region                       = region_pointer;
+        region                       = int'(region_pointer);
         region_byte[region_pointer]  = addr[47:40];
         region_valid[region_pointer] = 1'b1;
         region_pointer               = region_pointer + 2'd1;
       end
-      region_last[region] = addr[39:0];
       if (!conflicted)
         bank_addr[bank] = addr;
 
       predicted = 1'b0;
       if (!conflicted) begin
         d         = addr[39:0] - entry.addr;
-        predicted = hit && matched && region == entry.region &&
+        predicted = hit && matched && region == int'(entry.region) &&
                     d == {{24{entry.stride[15]}}, entry.stride};
         next        = entry;
         next.addr   = addr[39:0];
@@ -369,7 +334,10 @@ package dte_model_pkg;
         entries[bank * 128 + row] = next;
       end
 
-      previous = addr;
+      if (store)
+        previous_store = addr;
+      else
+        previous_load = addr;
       return predicted;
     endfunction
   endclass
@@ -471,8 +439,8 @@ package dte_model_pkg;
       for (int i = 0; i < 4; i++) begin
         if (mask[i]) begin
           bit [47:0] base;
-          tracker.look(group.slot[i].pc);
-          base = tracker.base_for(group.slot[i].addr);
+          tracker.look(group.slot[i].pc, group.slot[i].store);
+          base = tracker.base();
           if (tracker.settle(group.slot[i].addr)) begin
             header[2*i +: 2] = 2'b01;
             predicted_ops++;
@@ -508,6 +476,7 @@ package dte_model_pkg;
     bit [47:0]     op_addr[$];
     bit [47:0]     op_pc[$];
     bit [2:0]      op_size[$];
+    bit            op_store[$];
     bit            op_first[$];
     bit [47:0]     op_decoded[$];
     dte_op_state_t op_state[$];
@@ -545,7 +514,6 @@ package dte_model_pkg;
     int unsigned   overflow_ops;
     int unsigned   gap_ops;
     int unsigned   unframed_bytes;
-    int unsigned   ambiguous_ops;
 
     function new(int num_banks = 8);
       tracker = new(num_banks);
@@ -588,6 +556,7 @@ package dte_model_pkg;
             op_addr.push_back(offers[g].group.slot[i].addr);
             op_pc.push_back(offers[g].group.slot[i].pc);
             op_size.push_back(offers[g].group.slot[i].size);
+            op_store.push_back(offers[g].group.slot[i].store);
             op_first.push_back(op_first.size() == offer_first[offer_first.size() - 1]);
             op_decoded.push_back('0);
             op_state.push_back(DTE_OP_PENDING);
@@ -671,6 +640,19 @@ package dte_model_pkg;
             used[i] = header[2*i +: 2] != 2'b00;
           if (used != offer_mask[op_offer[j]])
             continue;
+          // After a sync the table is empty and every base is 0, so the record
+          // of the first traced slot must give the candidate's offered address
+          begin
+            byte unsigned first_record[$];
+            bit           differs;
+            void'(dte_encode_record(op_addr[j], 48'd0, op_size[j], first_record));
+            differs = 1'b0;
+            foreach (first_record[k])
+              if (pos + 16 + k >= stream.size() || stream[pos + 16 + k] != first_record[k])
+                differs = 1'b1;
+            if (differs)
+              continue;
+          end
         end
         return j;
       end
@@ -857,14 +839,12 @@ package dte_model_pkg;
             bit [1:0]     code;
             bit [47:0]    addr;
             bit           predicted;
-            bit           ambiguous;
             int           op;
             if (!offer_mask[offer][i])
               continue;
-            op        = cursor;
-            code      = header[2*i +: 2];
-            ambiguous = 1'b0;
-            tracker.look(op_pc[op]);
+            op   = cursor;
+            code = header[2*i +: 2];
+            tracker.look(op_pc[op], op_store[op]);
             if (code == 2'b01) begin
               if (!tracker.hit)
                 note(DTE_ERR_FORMAT, pos, $sformatf("operation %0d predicted with no tag hit", op));
@@ -906,26 +886,9 @@ package dte_model_pkg;
                 end
                 d = value[47:0];
               end
-              begin
-                bit [47:0] bases[$];
-                tracker.base_candidates(d, bases);
-                if (bases.size() == 0) begin
-                  note(DTE_ERR_FORMAT, pos, $sformatf("no base of operation %0d fits its record", op));
-                  bases.push_back(tracker.previous);
-                end
-                addr = bases[0] + d;
-                if (bases.size() > 1) begin
-                  // The stream alone cannot tell these apart; the offered address
-                  // picks one so that the table stays in step for later findings
-                  ambiguous = 1'b1;
-                  foreach (bases[k])
-                    if (bases[k] + d == op_addr[op])
-                      addr = bases[k] + d;
-                  note(DTE_ERR_AMBIGUOUS, pos, $sformatf("record of operation %0d (pc 0x%012x) fits %0d bases",
-                                                         op, op_pc[op], bases.size()));
-                end
-                void'(dte_encode_record(addr, addr - d, op_size[op], expect_record));
-              end
+              // The record must be the one the rule's base gives for this address
+              addr = tracker.base() + d;
+              void'(dte_encode_record(addr, tracker.base(), op_size[op], expect_record));
               for (int k = 0; k < expect_record.size(); k++)
                 if (k >= length || stream[p + k] != expect_record[k]) begin
                   note(DTE_ERR_FORMAT, pos, $sformatf("record of operation %0d is not the shortest form", op));
@@ -944,10 +907,7 @@ package dte_model_pkg;
             op_decoded[op] = addr;
             op_code[op]    = code;
             op_unit[op]    = pos;
-            if (ambiguous) begin
-              op_state[op] = DTE_OP_AMBIGUOUS;
-              ambiguous_ops++;
-            end else if (addr == op_addr[op]) begin
+            if (addr == op_addr[op]) begin
               op_state[op] = DTE_OP_DECODED;
             end else begin
               op_state[op] = DTE_OP_WRONG;

@@ -340,7 +340,7 @@ class kaval_dte_bench;
       core_since++;
     for (int i = 0; i < 4; i++)
       valid[i] = core_now.slot[i].valid;
-    expected_history[core_cycle % 128] = expected.size();
+    expected_history[int'(core_cycle % 128)] = expected.size();
     if (!checks_on || valid == '0)
       return;
 
@@ -492,7 +492,7 @@ class kaval_dte_bench;
     end
     if (flush_active && flush_first) begin
       flush_first = 1'b0;
-      flush_need  = exact ? expected_history[(core_cycle - 64) % 128] : -1;
+      flush_need  = exact ? expected_history[int'((core_cycle - 64) % 128)] : -1;
     end
   endfunction
 
@@ -534,10 +534,10 @@ class kaval_dte_bench;
     offers_done();
     for (int k = 0; k < limit; k++) begin
       @(posedge pins.clk_atb);
-      if (atb_cycle - last_beat_cycle > quiet)
+      if (atb_cycle - last_beat_cycle > longint'(quiet))
         break;
     end
-    if (atb_cycle - last_beat_cycle <= quiet)
+    if (atb_cycle - last_beat_cycle <= longint'(quiet))
       fail("ATB stream did not go idle");
     ready_percent = saved;
   endtask
@@ -921,7 +921,7 @@ class kaval_dte_bench;
     prefix.push_back(0);
     foreach (dropped[g])
       if (dropped[g] > 0) begin
-        sum += dropped[g];
+        sum += longint'(dropped[g]);
         prefix.push_back(sum);
       end
     for (int k = 1; k < status_time.size(); k++)
@@ -949,9 +949,9 @@ class kaval_dte_bench;
         realtime when;
         when = offer_cycle[g] * core_ps / 1000.0;
         if (when < start)
-          low += dropped[g];
+          low += longint'(dropped[g]);
         if (when < stop)
-          high += dropped[g];
+          high += longint'(dropped[g]);
       end
       found = 1'b0;
       foreach (prefix[p])
@@ -1003,8 +1003,6 @@ class kaval_dte_bench;
     decoder.run(received);
     foreach (decoder.error_text[k]) begin
       bit skip;
-      if (decoder.error_kind[k] == DTE_ERR_AMBIGUOUS)
-        continue;
       skip = decoder.excused(decoder.error_pos[k], cuts);
       if (skip)
         continue;
@@ -1041,9 +1039,6 @@ class kaval_dte_bench;
     end
     if (pending > 0)
       fail($sformatf("%0d traced operations neither decoded nor counted as dropped", pending));
-    if (decoder.ambiguous_ops > 0)
-      fail($sformatf("%0d records fit more than one base, so the stream alone does not give their address",
-                     decoder.ambiguous_ops));
     if (wrong > 0)
       fail($sformatf("%0d operations decoded to a wrong address", wrong));
     foreach (cuts[c]) begin
@@ -1064,9 +1059,9 @@ class kaval_dte_bench;
     $display("SUMMARY test=%s offered=%0d traced=%0d decoded=%0d predicted=%0d overflow_ops=%0d gap_ops=%0d",
              test_name, offers.size(), decoder.op_pc.size(), decoder.decoded_ops, decoder.predicted_ops,
              decoder.overflow_ops, decoder.gap_ops);
-    $display("SUMMARY bytes=%0d beats=%0d syncs=%0d overflow_packets=%0d context_packets=%0d lost_ops=%0d overflows=%0d ambiguous=%0d",
+    $display("SUMMARY bytes=%0d beats=%0d syncs=%0d overflow_packets=%0d context_packets=%0d lost_ops=%0d overflows=%0d",
              received.size(), beats, decoder.sync_pos.size(), decoder.overflow_pos.size(),
-             decoder.context_packets, lost, overflows, decoder.ambiguous_ops);
+             decoder.context_packets, lost, overflows);
   endtask
 
   // ==========================================================================
@@ -1245,7 +1240,7 @@ class kaval_dte_bench;
     int count;
     count = 0;
     foreach (check.error_pos[k])
-      if (check.error_kind[k] != DTE_ERR_AMBIGUOUS && !check.excused(check.error_pos[k], cut_list)) begin
+      if (!check.excused(check.error_pos[k], cut_list)) begin
         count++;
         if (count <= 3)
           $display("  unexcused: byte %0d %s", check.error_pos[k], check.error_text[k]);
@@ -1421,7 +1416,8 @@ class kaval_dte_bench;
     end
 
     // Seven banks: slots 1 and 3 share slot 0's bank and take its address as
-    // base, the store opens R1, and a cold stack load bases on {R1, L1}
+    // base. Cold loads and stores base on the last traced address of their
+    // own kind, whatever region they fall in and whatever lies between.
     cfg    = trace_config(16'd0);
     groups = {};
     group         = dte_ops::idle_group();
@@ -1431,12 +1427,32 @@ class kaval_dte_bench;
     group.slot[2] = dte_ops::store_op(48'h1004, 48'h7fff_0000_0100);
     group.slot[3] = dte_ops::load_op(48'h1038, 48'h0000_0010_0080);
     groups.push_back(group);
-    groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h2000, 48'h7fff_0000_0140)}, 16'h0042));
+    groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h2000, 48'h7fff_0000_0140),
+                                         dte_ops::store_op(48'h2004, 48'h7fff_0000_0180)}, 16'h0042));
+    groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h2008, 48'h7fff_0000_0148)}, 16'h0042));
     want = {};
     append_sync(want, 32'd0, 16'h0042);
-    want = {want, 8'hba, 8'h0b, 8'h00, 8'h20, 8'h8a, 8'h00, 8'hc0, 8'h00, 8'hf0, 8'hff, 8'hfe, 8'h7f, 8'h0a, 8'h01};
-    want = {want, 8'h02, 8'h8a, 8'h00};
+    want = {want, 8'hba, 8'h0b, 8'h00, 8'h20, 8'h8a, 8'h00, 8'h00, 8'h01, 8'h00, 8'h00, 8'hff, 8'h7f, 8'h0a, 8'h01};
+    want = {want, 8'h0b, 8'hc0, 8'h00, 8'hf0, 8'hff, 8'hfe, 8'h7f, 8'h0a, 8'h01};
+    want = {want, 8'h02, 8'h19};
     model_case("bases_7_banks", cfg, groups, want, 7);
+
+    // Load and store bases kept apart, both cleared by the sync of interval two
+    cfg    = trace_config(16'd2);
+    groups = {};
+    groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h3000, 48'h0100),
+                                         dte_ops::store_op(48'h3004, 48'h0200)}, 16'h0777));
+    groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h3008, 48'h0108),
+                                         dte_ops::store_op(48'h300c, 48'h0208)}, 16'h0777));
+    groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h3010, 48'h0110),
+                                         dte_ops::store_op(48'h3014, 48'h0210)}, 16'h0777));
+    want = {};
+    append_sync(want, 32'd0, 16'h0777);
+    want = {want, 8'h0a, 8'h0a, 8'h02, 8'h0a, 8'h04};
+    want = {want, 8'h0a, 8'h19, 8'h19};
+    append_sync(want, 32'd4, 16'h0777);
+    want = {want, 8'h0a, 8'h2a, 8'h02, 8'h2a, 8'h04};
+    model_case("kinds_across_sync", cfg, groups, want);
 
     // Seven zero bytes outside a sync must be caught
     want = {8'h02, 8'h19, 8'h03, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h01};
@@ -1448,7 +1464,7 @@ class kaval_dte_bench;
   endfunction
 
   // Random traces through encoder and decoder, with drops, cuts and spoilt bytes
-  function void model_round_trip(int trial, ref int ops, ref int missed, ref int ambiguous);
+  function void model_round_trip(int trial, ref int ops, ref int missed);
     dte_config_t  cfg;
     dte_encoder   model;
     dte_decoder   check;
@@ -1510,7 +1526,7 @@ class kaval_dte_bench;
             pool_addr[k][47:40] = uppers[$urandom_range(0, 4)];
           else
             pool_addr[k] = {16'($urandom()), 32'($urandom())};
-          group.slot[i]       = $urandom_range(0, 1) ? dte_ops::load_op(pool_pc[k], pool_addr[k]) : dte_ops::store_op(pool_pc[k], pool_addr[k]);
+          group.slot[i]       = ($urandom_range(0, 1) != 0) ? dte_ops::load_op(pool_pc[k], pool_addr[k]) : dte_ops::store_op(pool_pc[k], pool_addr[k]);
           group.slot[i].size  = 3'($urandom_range(0, 7));
         end
       end
@@ -1541,9 +1557,7 @@ class kaval_dte_bench;
 
     check = model_decode(cfg, groups, stream, banks);
     foreach (check.error_text[k])
-      if (check.error_kind[k] != DTE_ERR_AMBIGUOUS)
-        fail($sformatf("round trip %0d: decoder at byte %0d: %s", trial, check.error_pos[k], check.error_text[k]));
-    ambiguous += check.ambiguous_ops;
+      fail($sformatf("round trip %0d: decoder at byte %0d: %s", trial, check.error_pos[k], check.error_text[k]));
     foreach (check.op_state[j])
       if (check.op_state[j] == DTE_OP_PENDING || check.op_state[j] == DTE_OP_WRONG)
         fail($sformatf("round trip %0d: operation %0d not rebuilt", trial, j));
@@ -1559,7 +1573,7 @@ class kaval_dte_bench;
       at     = $urandom_range(0, stream.size() - 1);
       spoilt[at] = spoilt[at] ^ 8'($urandom_range(1, 255));
       check = model_decode(cfg, groups, spoilt, banks);
-      if (check.error_text.size() == check.ambiguous_ops) begin
+      if (check.error_text.size() == 0) begin
         missed++;
         $display("round trip %0d: byte %0d spoilt from 0x%02x to 0x%02x went unseen", trial, at, stream[at], spoilt[at]);
       end
@@ -1594,21 +1608,16 @@ class kaval_dte_bench;
   task test_model();
     int ops;
     int missed;
-    int ambiguous;
     watchdog_us = 100.0;
     power_up();
     model_hand_cases();
-    ops       = 0;
-    missed    = 0;
-    ambiguous = 0;
+    ops    = 0;
+    missed = 0;
     for (int trial = 0; trial < 60; trial++)
-      model_round_trip(trial, ops, missed, ambiguous);
+      model_round_trip(trial, ops, missed);
     if (missed > 0)
       fail($sformatf("%0d spoilt streams decoded without a finding", missed));
-    if (ambiguous > 0)
-      fail($sformatf("round trips: %0d records fit more than one base, so the stream alone does not give their address",
-                     ambiguous));
-    $display("model round trips: %0d operations rebuilt, %0d only by the offered address", ops, ambiguous);
+    $display("model round trips: %0d operations rebuilt", ops);
     finish_run();
   endtask
 
@@ -1627,7 +1636,7 @@ class kaval_dte_bench;
     beat_window   = 1'b1;
     repeat (100) @(posedge pins.clk_atb);
     beat_window = 1'b0;
-    waiting = expected_history[(core_cycle - 40) % 128];
+    waiting = expected_history[int'((core_cycle - 40) % 128)];
     if (waiting - received.size() < 16)
       fail($sformatf("workload left the trace buffer empty in the beat window (%0d of %0d bytes out)",
                      received.size(), waiting));
@@ -1702,7 +1711,7 @@ class kaval_dte_bench;
       cycle = offer_cycle[decoder.op_offer[j]];
       if (cycle >= window_first && cycle <= window_last) begin
         measured++;
-        if (decoder.op_state[j] == DTE_OP_DECODED || decoder.op_state[j] == DTE_OP_AMBIGUOUS)
+        if (decoder.op_state[j] == DTE_OP_DECODED)
           kept++;
       end
     end
@@ -1720,6 +1729,7 @@ class kaval_dte_bench;
   task test_sync();
     int first;
     int count;
+    int held_sync_bytes;
 
     watchdog_us = 300.0;
     power_up();
@@ -1785,8 +1795,25 @@ class kaval_dte_bench;
       train_size.push_back(size);
     end
 
+    // The count of groups since the mark runs on with the interval off and
+    // stops at 0xffff. An interval of 0xffff written after 65,540 groups
+    // then marks the next group, where a count that wrapped would not.
+    drain();
+    restart_trace(trace_config(16'd0));
+    phase("interval count held at its top");
+    for (int g = 0; g < 65540; g++)
+      offer(dte_ops::group_of('{dte_ops::load_op(48'h0000_0050_0200, 48'h0000_0b00_0000 + 48'(8 * g))}));
+    offers_done();
+    configure(trace_config(16'hffff));
+    held_sync_bytes = expected.size();
+    offer(dte_ops::group_of('{dte_ops::load_op(48'h0000_0050_0200, 48'h0000_0b00_0000 + 48'(8 * 65540))}));
+    offers_done();
+
     offer_tail();
     finish_run();
+
+    if (decoder.sync_at_or_after(held_sync_bytes) != held_sync_bytes)
+      fail("no sync before the first group under an interval below the held count");
 
     foreach (train_first[k]) begin
       int missed;
@@ -1884,6 +1911,28 @@ class kaval_dte_bench;
       core_wait(400);
     end
 
+    // The bursts have moved the counters on since the last snapshot, so a
+    // write to an unused address that took a snapshot would show in them
+    begin
+      bit [31:0] lost;
+      bit [31:0] overflows;
+      bit [31:0] last_lost;
+      bit [31:0] last_overflows;
+      last_lost      = status_lost[status_lost.size() - 1];
+      last_overflows = status_overflows[status_overflows.size() - 1];
+      for (int address = 9; address < 128; address++)
+        ring_write(7'(address), $urandom());
+      ring_read(REG_LOST_OPS, lost);
+      ring_read(REG_OVERFLOWS, overflows);
+      if (lost != last_lost || overflows != last_overflows)
+        fail($sformatf("writes to unused addresses changed LOST_OPS %0d to %0d, OVERFLOWS %0d to %0d",
+                       last_lost, lost, last_overflows, overflows));
+      check_configuration();
+      read_status(lost, overflows);
+      if (lost == last_lost)
+        fail("counters did not move after the last snapshot, so the unused-address check proves nothing");
+    end
+
     offer_tail();
     finish_run();
 
@@ -1924,6 +1973,31 @@ class kaval_dte_bench;
   // Test: table
   // ==========================================================================
 
+  // One pass over the rows of the given parity (-1 for all) of every bank,
+  // with the PC of tag 1 at each bank and row. Each group holds four rows
+  // on four banks, and consecutive records are 64 bytes apart.
+  task sweep_pass(int parity, bit [7:0] upper, int step, int gap);
+    dte_op_t ops[$];
+    ops = {};
+    for (int index = 0; index < BANKS * 128; index++) begin
+      int row;
+      int m;
+      row = index / BANKS;
+      if (parity >= 0 && row % 2 != parity)
+        continue;
+      m = (128 + row) * BANKS + index % BANKS;
+      ops.push_back(dte_ops::load_op(48'h0000_00d0_0000 + 48'(4 * m),
+                                     {upper, 40'h00_2000_0000 + 40'(64 * index + 8 * step)}));
+      if (ops.size() == 4) begin
+        offer(dte_ops::group_of(ops));
+        repeat (gap) offer(dte_ops::idle_group());
+        ops = {};
+      end
+    end
+    if (ops.size() > 0)
+      offer(dte_ops::group_of(ops));
+  endtask
+
   task test_table();
     int        first;
     int        check_first[$];
@@ -1962,8 +2036,11 @@ class kaval_dte_bench;
 
     // Five upper bytes in turn keep replacing registers
     phase("five upper bytes");
-    for (int g = 0; g < 40; g++)
-      offer(dte_ops::group_of('{dte_ops::load_op(48'h0000_0080_0200 + 48'(4 * (g % 5)), {8'(8'h10 * (g % 5 + 1)), 40'h00_0000_1000 + 40'(8 * g)})}));
+    for (int g = 0; g < 40; g++) begin
+      int turn;
+      turn = g % 5;
+      offer(dte_ops::group_of('{dte_ops::load_op(48'h0000_0080_0200 + 48'(4 * turn), {8'(16 * (turn + 1)), 40'h00_0000_1000 + 40'(8 * g)})}));
+    end
     offers_done();
     core_wait(50);
 
@@ -2042,6 +2119,47 @@ class kaval_dte_bench;
       check_name.push_back($sformatf("consecutive PCs from offset %0d", start));
     end
 
+    // Every row of every bank: trained, left alone while its neighbouring
+    // rows are written in other regions, and invalid after a sync while its
+    // neighbours are written again
+    restart_trace(trace_config(16'd0));
+    phase("row sweep, training");
+    sweep_pass(-1, 8'h31, 0, 2);
+    sweep_pass(-1, 8'h31, 1, 1);
+    offers_done();
+    first = offers.size();
+    sweep_pass(-1, 8'h31, 2, 0);
+    offers_done();
+    check_first.push_back(first);
+    check_last.push_back(offers.size());
+    check_name.push_back("row sweep, every row");
+    phase("row sweep, regions");
+    sweep_pass(0, 8'h32, 3, 6);
+    offers_done();
+    first = offers.size();
+    sweep_pass(1, 8'h31, 3, 0);
+    offers_done();
+    check_first.push_back(first);
+    check_last.push_back(offers.size());
+    check_name.push_back("row sweep, odd rows after even rows changed region");
+    sweep_pass(1, 8'h33, 4, 6);
+    offers_done();
+    first = offers.size();
+    sweep_pass(0, 8'h32, 4, 0);
+    offers_done();
+    check_first.push_back(first);
+    check_last.push_back(offers.size());
+    check_name.push_back("row sweep, even rows after odd rows changed region");
+    restart_trace(trace_config(16'd0));
+    phase("row sweep, valid bits after a sync");
+    sweep_pass(0, 8'h31, 5, 2);
+    sweep_pass(1, 8'h31, 5, 2);
+    offers_done();
+    restart_trace(trace_config(16'd0));
+    sweep_pass(1, 8'h31, 6, 2);
+    sweep_pass(0, 8'h31, 6, 2);
+    offers_done();
+
     // Random sizes, strides, regions and contexts under back-pressure
     ready_percent = 70;
     for (int round = 0; round < 3; round++) begin
@@ -2073,7 +2191,7 @@ class kaval_dte_bench;
               pool_addr[k][47:40] = 8'($urandom_range(0, 3) * 8'h55);
             else
               pool_addr[k] = {16'($urandom()), 32'($urandom())};
-            group.slot[i]      = $urandom_range(0, 1) ? dte_ops::load_op(pool_pc[k], pool_addr[k]) : dte_ops::store_op(pool_pc[k], pool_addr[k]);
+            group.slot[i]      = ($urandom_range(0, 1) != 0) ? dte_ops::load_op(pool_pc[k], pool_addr[k]) : dte_ops::store_op(pool_pc[k], pool_addr[k]);
             group.slot[i].size = 3'($urandom_range(0, 7));
           end
         offer(group);
@@ -2124,7 +2242,7 @@ class kaval_dte_bench;
 
     // Reset values, masks, read-only and unused addresses
     for (int address = 0; address <= 8; address++)
-      if (address != REG_SNAPSHOT && address != REG_LOST_OPS && address != REG_OVERFLOWS)
+      if (7'(address) != REG_SNAPSHOT && 7'(address) != REG_LOST_OPS && 7'(address) != REG_OVERFLOWS)
         ring_check(7'(address));
     ring_read(REG_LOST_OPS, value);
     if (value != 0)
@@ -2444,6 +2562,46 @@ class kaval_dte_bench;
     core_wait($urandom_range(150, 400));
   endtask
 
+  // Waits for an instant at which all three functional clocks are low, so
+  // that a change of test_mode makes no edge on them
+  task clocks_low();
+    do
+      @(negedge pins.clk_core);
+    while (pins.clk_atb || pins.clk_ring);
+  endtask
+
+  // Test mode with scan_clk still: every register is clocked by scan_clk,
+  // so no output may move while the functional clocks and inputs run on
+  task test_mode_window();
+    logic [63:0] data;
+    logic [2:0]  bytes;
+    logic [6:0]  id;
+    logic [7:0]  ring_data;
+    logic [7:0]  scan_data;
+    logic [2:0]  flags;
+    int          moved;
+    clocks_low();
+    data      = pins.atb_data;
+    bytes     = pins.atb_bytes;
+    id        = pins.atb_id;
+    ring_data = pins.ring_out_data;
+    scan_data = pins.scan_out;
+    flags     = {pins.atb_valid, pins.atb_afready, pins.ring_out_frame};
+    moved     = 0;
+    pins.test_mode = 1'b1;
+    for (int k = 0; k < 60; k++) begin
+      @(negedge pins.clk_core);
+      if (pins.atb_data !== data || pins.atb_bytes !== bytes || pins.atb_id !== id ||
+          pins.ring_out_data !== ring_data || pins.scan_out !== scan_data ||
+          {pins.atb_valid, pins.atb_afready, pins.ring_out_frame} !== flags)
+        moved++;
+    end
+    if (moved > 0)
+      fail($sformatf("outputs moved on %0d of 60 cycles in test mode with scan_clk still", moved));
+    clocks_low();
+    pins.test_mode = 1'b0;
+  endtask
+
   task test_reset_min();
     watchdog_us = 500.0;
 
@@ -2465,6 +2623,8 @@ class kaval_dte_bench;
       offer(group);
     end
     ready_percent = 50;
+    ring_wait(6);
+    test_mode_window();
     offers_done();
     core_wait(20);
     ring_queue.delete();
@@ -2562,32 +2722,65 @@ module kaval_dte_tb;
   kaval_dte_tb_pins pins ();
   kaval_dte_bench   bench;
 
+  // The design's inputs are copies of the pins. With line coverage on, the
+  // simulator was seen never to re-evaluate design logic that reads a pin
+  // the class writes through the virtual interface. The clock loops copy
+  // the pins after each drive step, and the resets and test_mode, which
+  // change between clock edges, pass through edge-triggered copies, whose
+  // events are found by comparing values.
+  logic [3:0]   cmt_valid     = '0;
+  logic [191:0] cmt_pc        = '0;
+  logic [191:0] cmt_addr      = '0;
+  logic [11:0]  cmt_size      = '0;
+  logic [3:0]   cmt_store     = '0;
+  logic [15:0]  cmt_ctx       = '0;
+  logic         atb_ready     = 1'b0;
+  logic         atb_afvalid   = 1'b0;
+  logic [7:0]   ring_in_data  = '0;
+  logic         ring_in_frame = 1'b0;
+  logic         rst_core_pin  = 1'b0;
+  logic         rst_atb_pin   = 1'b0;
+  logic         rst_ring_pin  = 1'b0;
+  logic         test_mode_pin = 1'b0;
+
+  always @(posedge pins.test_mode or negedge pins.test_mode)
+    test_mode_pin = pins.test_mode;
+
+  always @(posedge pins.rst_core_n or negedge pins.rst_core_n)
+    rst_core_pin = pins.rst_core_n;
+
+  always @(posedge pins.rst_atb_n or negedge pins.rst_atb_n)
+    rst_atb_pin = pins.rst_atb_n;
+
+  always @(posedge pins.rst_ring_n or negedge pins.rst_ring_n)
+    rst_ring_pin = pins.rst_ring_n;
+
   kaval_dte dut (
     .clk_core       (pins.clk_core),
-    .rst_core_n     (pins.rst_core_n),
-    .cmt_valid      (pins.cmt_valid),
-    .cmt_pc         (pins.cmt_pc),
-    .cmt_addr       (pins.cmt_addr),
-    .cmt_size       (pins.cmt_size),
-    .cmt_store      (pins.cmt_store),
-    .cmt_ctx        (pins.cmt_ctx),
+    .rst_core_n     (rst_core_pin),
+    .cmt_valid      (cmt_valid),
+    .cmt_pc         (cmt_pc),
+    .cmt_addr       (cmt_addr),
+    .cmt_size       (cmt_size),
+    .cmt_store      (cmt_store),
+    .cmt_ctx        (cmt_ctx),
     .clk_atb        (pins.clk_atb),
-    .rst_atb_n      (pins.rst_atb_n),
+    .rst_atb_n      (rst_atb_pin),
     .atb_data       (pins.atb_data),
     .atb_bytes      (pins.atb_bytes),
     .atb_id         (pins.atb_id),
     .atb_valid      (pins.atb_valid),
-    .atb_ready      (pins.atb_ready),
-    .atb_afvalid    (pins.atb_afvalid),
+    .atb_ready      (atb_ready),
+    .atb_afvalid    (atb_afvalid),
     .atb_afready    (pins.atb_afready),
     .clk_ring       (pins.clk_ring),
-    .rst_ring_n     (pins.rst_ring_n),
-    .ring_in_data   (pins.ring_in_data),
-    .ring_in_frame  (pins.ring_in_frame),
+    .rst_ring_n     (rst_ring_pin),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
     .ring_out_data  (pins.ring_out_data),
     .ring_out_frame (pins.ring_out_frame),
     .scan_clk       (pins.scan_clk),
-    .test_mode      (pins.test_mode),
+    .test_mode      (test_mode_pin),
     .scan_en        (pins.scan_en),
     .scan_in        (pins.scan_in),
     .scan_out       (pins.scan_out)
@@ -2610,8 +2803,17 @@ module kaval_dte_tb;
       pins.clk_atb  = atb_high;
       #(bench.quarter_ps / 1000.0);
       bench.drive_core();
-      if (atb_high)
+      cmt_valid = pins.cmt_valid;
+      cmt_pc    = pins.cmt_pc;
+      cmt_addr  = pins.cmt_addr;
+      cmt_size  = pins.cmt_size;
+      cmt_store = pins.cmt_store;
+      cmt_ctx   = pins.cmt_ctx;
+      if (atb_high) begin
         bench.drive_atb();
+        atb_ready   = pins.atb_ready;
+        atb_afvalid = pins.atb_afvalid;
+      end
       #((bench.half_ps - bench.quarter_ps) / 1000.0);
       pins.clk_core = 1'b0;
       #((bench.core_ps - bench.half_ps - 50) / 1000.0);
@@ -2632,6 +2834,8 @@ module kaval_dte_tb;
       pins.clk_ring  = 1'b1;
       #(2.5);
       bench.drive_ring();
+      ring_in_frame = pins.ring_in_frame;
+      ring_in_data  = pins.ring_in_data;
       #((period_ps / 2 - 2500) / 1000.0);
       pins.clk_ring = 1'b0;
       #((period_ps - period_ps / 2 - 50) / 1000.0);
