@@ -1,9 +1,10 @@
 # ============================================================================
 # Makefile
-# Synthesis and layout of the Kaval-DTE block
+# Synthesis, layout, hand-off views and sign-off of the Kaval-DTE block
 # ============================================================================
 
 include tools/flow.mk
+include ci.mk
 
 DESIGN     := kaval_dte
 BUILD_DIR  ?= build/$(DESIGN)
@@ -12,12 +13,26 @@ RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 
 export BUILD_DIR
 
-SYNTH_DIR  := $(BUILD_DIR)/synth
-LAYOUT_DIR := $(BUILD_DIR)/layout
-NETLIST    := $(SYNTH_DIR)/$(DESIGN).v
-SETTINGS   := flow/settings.tcl flow/libraries.tcl constraints/$(DESIGN).flow.sdc constraints/$(DESIGN).func.sdc
+# Platform views for the GDS merge; the register files have no layout
+PLATFORM      := $(FLOW_HOME)/platforms/asap7
+PLATFORM_TECH := $(PLATFORM)/KLayout/asap7.lyt
+PLATFORM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                 $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
+PLATFORM_GDS  := $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+EMPTY_CELLS   := fakeregfile_.*
 
-.PHONY: synth floorplan place early check-floorplan clean
+SYNTH_DIR   := $(BUILD_DIR)/synth
+LAYOUT_DIR  := $(BUILD_DIR)/layout
+FINAL_DIR   := $(BUILD_DIR)/final
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+REPORT_DIR  := $(BUILD_DIR)/reports
+NETLIST     := $(SYNTH_DIR)/$(DESIGN).v
+SETTINGS    := flow/settings.tcl flow/libraries.tcl constraints/$(DESIGN).flow.sdc constraints/$(DESIGN).func.sdc
+SOURCED     := flow/scan_stitch.tcl flow/clock_report.tcl flow/stage_report.tcl
+
+.PHONY: synth floorplan place cts route finish gds picture handoff signoff \
+        early check-floorplan clean
 
 # ============================================================================
 # Synthesis
@@ -50,18 +65,132 @@ $(LAYOUT_DIR)/2_6_scan.odb:      $(LAYOUT_DIR)/2_5_pdn.odb flow/scan_swap.tcl
 
 place: $(LAYOUT_DIR)/3_2_place.odb $(BUILD_DIR)/reports/3_place.png
 
-$(LAYOUT_DIR)/3_2_place.odb: $(LAYOUT_DIR)/2_6_scan.odb flow/place.tcl $(SETTINGS)
+$(LAYOUT_DIR)/3_2_place.odb: $(LAYOUT_DIR)/2_6_scan.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS)
+
+# ============================================================================
+# Clock trees and repair behind them
+# ============================================================================
+
+cts: $(LAYOUT_DIR)/4_2_cts_repair.odb
+
+$(LAYOUT_DIR)/4_1_cts.odb:        $(LAYOUT_DIR)/3_2_place.odb flow/cts.tcl flow/clock_report.tcl $(SETTINGS)
+$(LAYOUT_DIR)/4_2_cts_repair.odb: $(LAYOUT_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/clock_report.tcl flow/stage_report.tcl $(SETTINGS)
+
+# ============================================================================
+# Routing and the repair round behind it
+# ============================================================================
+
+route: $(LAYOUT_DIR)/5_3_eco.odb
+
+$(LAYOUT_DIR)/5_1_grt.odb:   $(LAYOUT_DIR)/4_2_cts_repair.odb flow/global_route.tcl flow/stage_report.tcl flow/clock_report.tcl $(SETTINGS)
+$(LAYOUT_DIR)/5_2_route.odb: $(LAYOUT_DIR)/5_1_grt.odb flow/detail_route.tcl $(SETTINGS)
+$(LAYOUT_DIR)/5_3_eco.odb:   $(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl $(SETTINGS)
+
+# ============================================================================
+# Fill, final views, GDS and picture
+# ============================================================================
+
+finish: $(LAYOUT_DIR)/6_1_fill.odb
+
+$(LAYOUT_DIR)/6_1_fill.odb: $(LAYOUT_DIR)/5_3_eco.odb flow/finish.tcl flow/stage_report.tcl flow/clock_report.tcl $(SETTINGS)
+
+gds: $(FINAL_DIR)/$(DESIGN).gds
+
+$(FINAL_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/6_1_fill.odb flow/gds_merge.py
+	$(MERGE_RUN) flow/gds_merge.py --def $(FINAL_DIR)/$(DESIGN).def --tech $(PLATFORM_TECH) \
+	  $(addprefix --lef ,$(PLATFORM_LEFS)) $(addprefix --gds ,$(PLATFORM_GDS)) \
+	  --allow-empty '$(EMPTY_CELLS)' --out $@ > $(LAYOUT_DIR)/6_2_gds.log 2>&1 \
+	  || (tail -20 $(LAYOUT_DIR)/6_2_gds.log; false)
+
+picture: $(REPORT_DIR)/6_final.png
+
+$(REPORT_DIR)/6_final.png: $(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl
+	@mkdir -p $(REPORT_DIR)
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$@ $(VIEW_RUN) flow/picture.tcl > $(REPORT_DIR)/picture_final.log 2>&1 \
+	  || (tail -20 $(REPORT_DIR)/picture_final.log; false)
 
 # Each stage's script, its log beside the database it writes
 $(LAYOUT_DIR)/%.odb:
 	@mkdir -p $(LAYOUT_DIR)
-	$(LAYOUT_RUN) $(filter flow/%.tcl,$(filter-out $(SETTINGS),$^)) > $(LAYOUT_DIR)/$*.log 2>&1 \
+	$(LAYOUT_RUN) $(filter flow/%.tcl,$(filter-out $(SETTINGS) $(SOURCED),$^)) > $(LAYOUT_DIR)/$*.log 2>&1 \
 	  || (tail -20 $(LAYOUT_DIR)/$*.log; false)
 
 $(BUILD_DIR)/reports/3_place.png: $(LAYOUT_DIR)/3_2_place.odb flow/picture.tcl
 	@mkdir -p $(BUILD_DIR)/reports
 	PICTURE_DEF=$(LAYOUT_DIR)/3_2_place.def PICTURE_PNG=$@ $(VIEW_RUN) flow/picture.tcl > $(BUILD_DIR)/reports/picture.log 2>&1 \
 	  || (tail -20 $(BUILD_DIR)/reports/picture.log; false)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+VIEW_MODES   := func shift
+VIEW_CORNERS := slow typical fast
+VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+
+handoff: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(VIEW_LIBS) \
+         $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/scan_chains.tsv \
+         $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
+         $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(DESIGN).$(mode).sdc)
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/6_1_fill.odb
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/$(DESIGN).v $@
+
+$(HANDOFF_DIR)/scan_chains.tsv: $(LAYOUT_DIR)/6_1_fill.odb
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(LAYOUT_DIR)/scan_chains.tsv $@
+
+# One extraction serves every corner; each corner gets its named copy
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(LAYOUT_DIR)/6_1_fill.odb
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/$(DESIGN).spef $@
+
+$(HANDOFF_DIR)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).lef: $(LAYOUT_DIR)/6_1_fill.odb flow/abstract.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	$(LAYOUT_RUN) flow/abstract.tcl > $(HANDOFF_DIR)/abstract.log 2>&1 \
+	  || (tail -20 $(HANDOFF_DIR)/abstract.log; false)
+
+# One session for each mode and corner, so that no view takes another
+# corner's delays. The constraints lose their driving cells, which the
+# model would otherwise count into every arc.
+$(HANDOFF_DIR)/view_%.sdc: constraints/$(DESIGN).%.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/6_1_fill.odb flow/timing_view.tcl \
+    $(HANDOFF_DIR)/view_func.sdc $(HANDOFF_DIR)/view_shift.sdc
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(LAYOUT_RUN) flow/timing_view.tcl > $(HANDOFF_DIR)/view_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF_DIR)/view_$*.log; false)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The block's own scripts are added to OWN_CHECKS, each a make target that
+# fails on a miss.
+OWN_CHECKS ?=
+
+include scripts/checks.mk
+
+# From a clean checkout: every stage rebuilt, then the command and the
+# block's own checks. All of them run, and the target fails if any failed.
+signoff:
+	rm -rf $(BUILD_DIR)
+	$(MAKE) gds picture handoff
+	status=0; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 # ============================================================================
 # Checks

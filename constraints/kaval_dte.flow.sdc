@@ -36,3 +36,20 @@ set_input_delay {*}$scan_edge -min 0    [get_ports scan_en]
 
 # test_mode is a static strap that changes only with every clock stopped.
 set_false_path -from [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Chain pins
+# ----------------------------------------------------------------------------
+
+# The functional constraints bound the chain pins without a hold check. The
+# layout must repair their shift hold, so those bounds are taken back and
+# the chain pins get the shift budgets against scan_clk.
+unset_path_exceptions -setup -from [get_ports scan_in*]
+unset_path_exceptions -hold  -from [get_ports scan_in*]
+unset_path_exceptions -setup -to   [get_ports scan_out*]
+unset_path_exceptions -hold  -to   [get_ports scan_out*]
+
+set_input_delay  {*}$scan_edge -max 2500 [get_ports scan_in*]
+set_input_delay  {*}$scan_edge -min 0    [get_ports scan_in*]
+set_output_delay {*}$scan_edge -max 2500 [get_ports scan_out*]
+set_output_delay {*}$scan_edge -min 0    [get_ports scan_out*]

@@ -1,6 +1,6 @@
 # ============================================================================
 # place.tcl
-# Timing-driven global placement, port buffers and design repair
+# Global placement, scan chains, port buffers and repair
 # ============================================================================
 
 source flow/settings.tcl
@@ -98,6 +98,12 @@ write_db  $layout_dir/3_1_global.odb
 write_def $layout_dir/3_1_global.def
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -107,6 +113,14 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
 repair_design
+detailed_placement
+
+# Setup at both corners, with the margin that the tree and the router's
+# wires will take. Repair before legal places saw only a few ends of the
+# C4 return select (-6 ps where the legal design read -104 ps), so it runs
+# on the legalised design.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
 
 detailed_placement
 check_placement -verbose

@@ -11,6 +11,8 @@ set design            kaval_dte
 set build_dir         [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/kaval_dte"}]
 set synth_dir         $build_dir/synth
 set layout_dir        $build_dir/layout
+set final_dir         $build_dir/final
+set handoff_dir       $build_dir/handoff
 set netlist           $synth_dir/$design.v
 set unit_area         $synth_dir/unit_area.tsv
 set flow_sdc          constraints/kaval_dte.flow.sdc
@@ -30,8 +32,9 @@ foreach flavour {R L SL} {
 set macro_lefs        [list $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeregfile_64x64.lef]
 set macro_libs        [list $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib]
 
-# Slow and fast corners of the three flavours the netlist mixes
-foreach {corner letters} {slow SS fast FF} {
+# Slow, typical and fast corners of the three flavours the netlist mixes;
+# the layout stages load slow and fast, the timing views one at a time.
+foreach {corner letters} {slow SS typical TT fast FF} {
   set corner_libs($corner) {}
   foreach vt {RVT LVT SLVT} {
     lappend corner_libs($corner) \
@@ -165,6 +168,26 @@ set scan_twins        {
 set scan_enable_port  scan_en
 
 # ============================================================================
+# Scan chains
+# ============================================================================
+
+# Eight chains from scan_in to scan_out, stitched after global placement.
+# Lockup latches are low-transparent, on the launching flop's clock.
+set scan_chains       8
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+set lockup_cell       DLLx1_ASAP7_75t_R
+set scan_chain_file   $layout_dir/scan_chains.tsv
+
+# First stages of the two-flop synchronisers, kept off the chain ends
+set sync_first_stages {*_sync.stage1*}
+
+# Serpentine row heights in um: gate groups by their centres, flops within
+# a group by their places
+set scan_group_row    12.0
+set scan_flop_row     2.16
+
+# ============================================================================
 # Placement
 # ============================================================================
 
@@ -174,3 +197,75 @@ set port_buffer_cell  BUFx2_ASAP7_75t_R
 
 # Density at which each bank engine's region beside its macro is sized
 set engine_density    0.50
+
+# Setup slack in ps that timing repair after placement aims to keep in hand
+set place_setup_margin 20
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+set domain_clocks     {clk_core clk_atb clk_ring}
+set all_clock_ports   {clk_core clk_atb clk_ring scan_clk}
+
+# SLVT buffers keep the slow-corner insertion under 350 ps; the tree's
+# few hundred cells weigh little in the SLVT share. The skew bound is the
+# tree's own, with a reserve for routing, in ps.
+set cts_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_root_buffer   BUFx16f_ASAP7_75t_SL
+set cts_max_skew      40
+set clock_wire_layer  M5
+
+# Root pads go on these trees until each mean is within this many ps of
+# clk_core's, at most so many a tree
+set padded_clocks     {clk_atb clk_ring}
+set clock_pad_step    12
+set clock_pad_limit   16
+
+# Macro clock pins lie this many ps ahead of the register mean, behind a
+# buffer of their own with about the delay given at the slow corner
+set macro_clock_lead  30
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set macro_buffer_delay 30
+
+# Trunk rule: double width on M5 and M6, double spacing on M4 to M7
+set trunk_width       {M5:M6 *2}
+set trunk_spacing     {M4:M7 *2}
+
+# ============================================================================
+# Repair behind the tree
+# ============================================================================
+
+# Setup and hold slack to keep in hand, in ps. The HB delay cells are
+# freed for hold repair alone, which may add buffers up to the share given.
+set cts_setup_margin  15
+set hold_margin       4
+set hold_cells        {*HB*}
+set hold_buffer_share 8
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Share of each signal layer's capacity that global routing keeps back for
+# the detailed router, and the rounds that each router may take
+set route_adjustment  0.25
+set congestion_rounds 50
+set detail_rounds     64
+
+# Via keep-out over the macros' pin edges, and its reach past the pins (um)
+set pin_keepout_layer M5
+set pin_keepout_reach 0.048
+
+# Setup slack kept in hand on global wires and in the routed repair round,
+# in ps
+set route_setup_margin 10
+set eco_setup_margin  5
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+# The routed database that fill starts from
+set finish_source     5_3_eco
+set fill_cells        {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
