@@ -63,9 +63,9 @@ set utilisation       0.54
 set aspect            1.4
 set core_margin       1.08
 
-# Frozen outline in um (core width and height); empty derives it from the
-# netlist's cell and macro area at the utilisation above.
-set frozen_core       {}
+# Outline frozen at RTL freeze from the 7-bank netlist at 54% (core width
+# and height in um); empty derives it from the netlist's area.
+set frozen_core       {107.406 151.200}
 
 # Signals from M1 to M7; M8 and M9 belong to the cluster grid
 set signal_layers     M2-M7

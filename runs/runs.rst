@@ -8,8 +8,9 @@ Flow runs
 ==========
 
 Each run below was made with the committed scripts at the commit named. The
-figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and ideal
-clocks unless the stage says otherwise. Placed instances exclude fill, decap
+figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, ideal clocks
+at placement and propagated clocks after the tree; hold is at the fast
+corner. The final row is extracted; the DRC column counts router markers. Placed instances exclude fill, decap
 and taps. Area is standard-cell area.
 
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
@@ -18,6 +19,10 @@ No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC  
 1   df88a94   8       place     +11.6        0          n/a       n/a      n/a   50,448    7,184
 2   df88a94   7       place     -122.8       -737.6     n/a       n/a      n/a   49,096    6,872
 3   df88a94   6       place     -177.9       -4,040     n/a       n/a      n/a   45,422    6,388
+4   41bd410   7       place     +73.1        0          n/a       n/a      n/a   46,712    n/a
+5   41bd410   7       cts       +40.5        0          +4.2      n/a      n/a   49,061    n/a
+6   41bd410   7       grt       +32.5        0          +5.0      0        n/a   50,209    n/a
+7   41bd410   7       final     +23.1        0          +3.3      0        1     50,209    7,009
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 
 Records of the runs that decided something are in this folder, one file each.
