@@ -4,7 +4,7 @@
 # ============================================================================
 
 CI_DIR     = $(BUILD_DIR)/ci
-CI_CHECKS  ?= lock,design,bench,mutants
+CI_CHECKS  ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan
 

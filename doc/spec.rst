@@ -182,12 +182,17 @@ of full load. The supply is one pair, VDD and VSS.
 6 Size
 ======
 
+The RTL was frozen at 7 banks after the first pass to GDS. A later RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit.
+
 Logic scales with ``NUM_BANKS``. The first estimate for 8 banks is 8,000 to
 10,000 flip-flops with the valid and region bits, about 40,000 synthesised
 cells and 46,000 to 50,000 placed instances once repair, the clock trees and
 hold buffers are in. ``NUM_BANKS`` is set within 6 to 12 from the first
-placement with repair, to come nearest 48,000 placed instances. The records of
-those runs are in runs/.
+placement with repair, to come nearest 48,000 placed instances. Placement
+with repair gave 45,422, 49,096 and 50,448 instances for 6, 7 and 8 banks,
+so ``NUM_BANKS`` is 7. The records of those runs are in runs/.
 
 7 Floorplan
 ===========
@@ -196,8 +201,8 @@ those runs are in runs/.
 -----------
 
 The outline is a rectangle 1.4 times as high as it is wide, long side west,
-at 54% starting utilisation of standard cells and macros. The first estimate
-is below. The outline is fixed at RTL freeze from the measured netlist.
+at 54% starting utilisation of standard cells and macros. The plan's first
+estimate, for 8 banks, is below.
 
 ================================ ============
 Item                             Value
@@ -208,6 +213,24 @@ Buffer macros (2 x 8.36 x 28.0)  468 um2
 Core area at 54%                 15,770 um2
 Core width x height              106 x 149 um
 ================================ ============
+
+The outline was fixed at RTL freeze from the measured 7-bank netlist, with
+flip-flops counted at the size of their scan twins. The derivation is below.
+The core is snapped to whole sites and rows, and a margin of 1.08 um around
+it carries the pins.
+
+================================ ==============
+Item                             Value
+================================ ==============
+Standard cells with scan         6,338.3 um2
+Table macros (7 x 8.36 x 33.6)   1,966.3 um2
+Buffer macros (2 x 8.36 x 28.0)  468.2 um2
+Core area at 54%                 16,245.7 um2
+Core width x height (snapped)    107.406 x 151.200 um
+Core area (snapped)              16,239.8 um2
+Die width x height               109.566 x 153.360 um
+Die area                         16,803 um2
+================================ ==============
 
 7.2 Regions
 -----------
