@@ -3,110 +3,223 @@
 .. Design review findings and their coverage
 .. ============================================================================
 
-=====================
+=============
 Design review
-=====================
+=============
 
 1 First review of the plan
 ==========================
 
 The plan was reviewed before design work by reviewers who had no part in it
-and worked from the requirements and the plan alone. Each finding below was
-fixed in the plan before the RTL was written. The last column names the bench
-run (``+test=NAME``) or flow run that covers it.
+and worked from the requirements and the plan alone. Each finding was fixed
+in the plan before the RTL was written. The last column names the bench run
+(``+test=NAME``) or the flow run or check that covers it.
 
-=== ============================================================ ======== ============================================================ ==============================
-No. Failing case                                                 Severity Fix                                                          Covered by
-=== ============================================================ ======== ============================================================ ==============================
-1   Sync missed the bypass registers and the pending write, so   high     Sync boundary travels with the marked group; at C2 it clears  sync_interval
-    the group after a sync was sent as predicted from a stale             valid bits, empties both bypass registers and cancels the
-    entry that the decoder had cleared                                    pending valid set; clear wins over set
-2   Overflow recovery never settled: cold groups of 25 B against high     Tag misses sent as deltas from the previous traced address;    overflow, cold_loop
-    16 B in and 4 B out re-overflowed, and a loop of 12 or more           staging sized for the burst; drop until the buffer is half
-    PCs never predicted                                                   empty, then sync with reserved space
-3   The decoder could not realign operations with PCs after      high     Overflow packet carries the dropped count; sync carries the    overflow
-    dropped groups                                                        operation number
-4   One upper-byte register failed stack and heap loops           medium   Four region registers allocated in C1 from addresses alone     regions
-5   The first index aliased for 6, 10 and 12 banks                medium   Bank is w[15:0] mod NUM_BANKS, row and tag from the quotient   index
-6   A reset of one domain left pointers and configuration         high     Registered resets cross as timed paths; pointers set equal;    resets
-    inconsistent                                                          configuration handshake repeated without end
-7   Ports accepted transfers while their logic was in reset       medium   Synchronisers assert asynchronously and gate the ports         resets, reset_min
-8   Lost-operation count could not cross as a toggle with held    medium   Snapshot by request and acknowledge into a hold register      overflow
-    data
-9   Sizing could push NUM_BANKS past what the floorplan holds     high     Columns of at most four macros by rule; CI floorplan check     CI floorplan check
-10  The bank channel was overfilled                               high     Columns back to back, engines on both outer sides, density    CI floorplan check
-                                                                          per region checked
-11  Hold buffers over 8% of cell area on the plan's own figures   high     Early macro clocks, HB cells for hold only, chains ordered     hold-share script (routed run)
-                                                                          by clock-gate group
-12  The loop budget left out skew and clock-path OCV              medium   722 ps carried in the specification; engine on the macro's     bank engine synthesis, sign-off
-                                                                          clock leaf                                                    setup at SS
-=== ============================================================ ======== ============================================================ ==============================
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - 1
+     - Sync missed the bypass registers and the pending write, so the group after a sync was sent as predicted from a stale entry that the decoder had cleared.
+     - high
+     - The sync boundary travels with the marked group. At C2 it clears the valid bits, empties both bypass registers and cancels the pending valid sets; a clear wins over a set.
+     - sync
+   * - 2
+     - Overflow recovery never settled: cold groups of 25 B against 16 B in and 4 B out re-overflowed, and a loop of 12 or more PCs never predicted.
+     - high
+     - Tag misses are sent as deltas from a previous traced address, staging is sized for the burst, and dropping lasts until the buffer is nearly empty.
+     - overflow, sync
+   * - 3
+     - The decoder could not realign operations with PCs after dropped groups.
+     - high
+     - The overflow packet carries the dropped count and the sync carries the operation number.
+     - overflow
+   * - 4
+     - One upper-byte register failed stack and heap loops.
+     - medium
+     - Four region registers are allocated in C1 from the addresses alone.
+     - table
+   * - 5
+     - The first index aliased for 6, 10 and 12 banks.
+     - medium
+     - The bank is w[15:0] mod NUM_BANKS, with row and tag from the quotient.
+     - table
+   * - 6
+     - A reset of one domain left the pointers and the configuration inconsistent.
+     - high
+     - Registered resets cross as timed paths, the pointers are set equal, and the configuration handshake repeats without end.
+     - reset_alone, reset_min
+   * - 7
+     - Ports accepted transfers while their logic was in reset.
+     - medium
+     - The synchronisers assert asynchronously and gate the ports.
+     - reset_alone, reset_min
+   * - 8
+     - The lost-operation count could not cross as a toggle with held data.
+     - medium
+     - A snapshot by request and acknowledge into a hold register.
+     - overflow
+   * - 9
+     - Sizing could push NUM_BANKS past what the floorplan holds.
+     - high
+     - Columns of at most four macros by rule, checked in CI.
+     - CI floorplan check
+   * - 10
+     - The bank channel was overfilled.
+     - high
+     - Columns back to back with the engines on both outer sides, and the density per region checked.
+     - CI floorplan check
+   * - 11
+     - Hold buffers exceeded 8% of cell area on the plan's own figures.
+     - high
+     - Early macro clocks, HB cells for hold only, and chains ordered by clock-gate group.
+     - hold-share check on the routed layout (2.93%)
+   * - 12
+     - The loop budget left out skew and clock-path OCV.
+     - medium
+     - The 722 ps budget is carried in the specification.
+     - bank engine synthesis, sign-off setup at SS
 
 2 Review of the changed plan
 ============================
 
 The trace format, region rule, sync marking and reset handling were changed
 from the first plan before the RTL was written. A reviewer with no part in
-them worked cases through the requirements and the changed plan. The
-findings and their fixes are below.
+them worked cases through the requirements and the changed plan.
 
-=== ============================================================ ======== ============================================================ ==============================
-No. Failing case                                                 Severity Fix                                                          Covered by
-=== ============================================================ ======== ============================================================ ==============================
-13  After a reset of clk_atb or clk_ring, beats left with the    high     The ATB side sends nothing after its reset until it has the   resets
-    reset ATB_ID, which is another core's ID                              configuration, and takes a new ATB_ID only with an empty
-                                                                          buffer
-14  A stack and heap loop overflowed staging in the fourth group  high     Partly fixed. A region's last address as the base was tried   regions, workload
-    after every sync, because tag misses took deltas across               and withdrawn, because the decoder cannot know an address's
-    regions, and 80% of operations were lost                              region before decoding it. Tag misses now take the previous
-                                                                          address of the same kind (load or store). A cold loop that
-                                                                          mixes regions within loads still sends long records, and
-                                                                          staging (16 B a cycle into the buffer) overflows on it
-15  Half the buffer at resume was less than a 256-PC loop's       high     Resume at 4 words or fewer; SYNC_INTERVAL resets to 1024;     overflow
-    warm-up, and the default sync interval of 256 overflowed it           the working-set limit stated
-16  A sync clear on the C2 edge let two older writes land after   medium   The marked group's lookup sees every entry invalid, and the   sync_interval
-    it                                                                    valid sets of both groups still in flight are cancelled
-17  A decoder could read a sync after a cut group as record       medium   The decoder looks ahead for the sync opening and discards a    resets
-    data                                                                  cut group
-18  A copy loop with two iterations per group sent conflicted     medium   The base of a conflicted slot is the earlier slot on the same  workload
-    slots as 3-byte deltas across arrays                                  bank
-19  A reset during a flush left atb_afready undefined             medium   A core reset completes the flush; an ATB reset ends it        flush
-20  After an ATB reset the stream started with an overflow        low      No overflow packet after a reset; discarded bytes are not      resets
-    packet, whose zeros broke the zero-run bound                          counted
-21  The overflow count left out groups dropped after the resume   low      The count covers drops up to the resume; the sync's            overflow
-    request                                                               operation number places the decoder
-22  The held beat on a core reset depended on the reset's phase   low      Rule stated against the first clk_atb edge that sees the      resets
-                                                                          core logic reset
-23  A short core reset during a snapshot could mix hold values    low      A core reset leaves the hold register and its acknowledge     overflow
-                                                                          alone
-24  ENABLE off and on within one handshake period was never seen  low      An epoch bit toggles with each enabling write                 enable
-25  The macro clock could not both share the engine's leaf and    low      Macros one tree level early; the sentence on a shared leaf     hold-share script (routed run)
-    be one level early                                                    removed
-=== ============================================================ ======== ============================================================ ==============================
+The findings and their fixes are listed below.
 
-Cases the reviewer worked through and found sound include the zero-run bound
-of the stream, the absence of a false sync in normal traffic, the chunk and
-staging sizes, the region rule across syncs and conflicts, dropped groups,
-both bypass levels, the table-loop budget, the outline and pin counts, and
-the configuration handshake under a core reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - 13
+     - After a reset of clk_atb or clk_ring, beats left with the reset ATB_ID, which is another core's ID.
+     - high
+     - The ATB side sends nothing after its reset until it holds the configuration, and takes a new ATB_ID only with an empty buffer.
+     - reset_alone, config
+   * - 14
+     - A stack and heap loop overflowed staging in the fourth group after every sync, because tag misses took deltas across regions, and 80% of operations were lost.
+     - high
+     - Partly fixed. A region's last address as the base was tried and withdrawn, because the decoder cannot know an address's region before decoding it. Tag misses now take the previous address of the same kind (load or store). A cold loop whose loads alternate between distant regions still sends long records, and staging overflows on it. Listed as a weakness.
+     - table, workload
+   * - 15
+     - Half the buffer at resume was less than a 256-PC loop's warm-up, and the default sync interval of 256 overflowed it.
+     - high
+     - Resume at 4 words or fewer, SYNC_INTERVAL resets to 1024, and the working-set limit is stated.
+     - overflow
+   * - 16
+     - A sync clear on the C2 edge let two older writes land after it.
+     - medium
+     - The marked group's lookup sees every entry invalid, and the valid sets of both groups still in flight are cancelled.
+     - sync
+   * - 17
+     - A decoder could read a sync after a cut group as record data.
+     - medium
+     - The decoder looks ahead for the sync opening and discards a cut group.
+     - reset_min
+   * - 18
+     - A copy loop with two iterations per group sent conflicted slots as 3-byte deltas across arrays.
+     - medium
+     - The base of a conflicted slot is the slot that holds the same bank.
+     - table
+   * - 19
+     - A reset during a flush left atb_afready undefined.
+     - medium
+     - A core reset completes the flush; an ATB reset ends it.
+     - reset_alone
+   * - 20
+     - After an ATB reset the stream started with an overflow packet, whose zeros broke the zero-run bound.
+     - low
+     - No overflow packet after a reset; discarded bytes are not counted.
+     - reset_alone, reset_min
+   * - 21
+     - The overflow count left out groups dropped after the resume request.
+     - low
+     - The count covers drops up to the resume, and the sync's operation number places the decoder.
+     - overflow
+   * - 22
+     - The held beat on a core reset depended on the reset's phase.
+     - low
+     - The rule is stated against the first clk_atb edge that sees the core logic reset.
+     - reset_alone
+   * - 23
+     - A short core reset during a snapshot could mix hold values.
+     - low
+     - A core reset leaves the hold register and its acknowledge alone.
+     - overflow
+   * - 24
+     - ENABLE off and on within one handshake period was never seen.
+     - low
+     - An epoch bit toggles with each enabling write.
+     - config
+   * - 25
+     - The macro clock could not both share the engine's leaf and be one level early.
+     - low
+     - Macros one tree level early; the sentence on a shared leaf removed.
+     - clock-tree check; the lead is 17.7 ps, below the planned 20 ps (open)
+
+The cases that the reviewer worked through and found sound include the
+zero-run bound of the stream, the absence of a false sync in normal traffic,
+the chunk and staging sizes, the region rule across syncs and conflicts,
+dropped groups, both bypass levels, the table-loop budget, the outline and
+pin counts, and the configuration handshake under a core reset.
+
+Finding 14's first fix, a region's last address as the base, was found
+wrong by the testbench before the RTL froze: about 6% of cold records fitted
+more than one base. It was replaced by the previous address of each kind.
 
 3 Cases from a second reading of the plan
 =========================================
 
 Five further cases were raised by reading the plan and the requirements.
-Each was checked against the design as built, and the results are below.
+Each was checked against the design as built.
 
-=== ============================================================ ======== ============================================================ ==============================
-No. Case                                                         Severity Outcome                                                      Covered by
-=== ============================================================ ======== ============================================================ ==============================
-26  A sync marked in C2 came after C1 had matched the group's      high     Handled by design: the sync is marked in C1 before the region  regions
-    upper byte against the old region registers                           lookup and travels with the group
-27  An address could load its own upper byte into a region         high     Handled by design: a hit needs the region to match before the  regions
-    register and then count as predicted                                  operation's own replacement
-28  A core reset withdrew an offered ATB beat and reached           high     Handled by design: resets cross only as registered signals,    resets
-    clk_atb flops asynchronously                                          and an offered beat is held until accepted
-29  After a one-domain reset the decoder could not find the sync   high     Handled by design: the sync opening cannot occur elsewhere,    resets
-    or its place in the operation sequence                                and the sync carries the operation number
-30  Trace never resumed after overflow with a partial word left     high     Handled by design: resume needs fewer than 16 bytes in         overflow
-    in staging                                                            staging, and the overflow packet follows them
-=== ============================================================ ======== ============================================================ ==============================
+The cases and their outcomes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 18
+
+   * - No.
+     - Case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - 26
+     - A sync marked in C2 came after C1 had matched the group's upper byte against the old region registers.
+     - high
+     - Handled by design: the sync is marked in C1 before the region lookup and travels with the group.
+     - table (a group after a sync whose byte sat in R1)
+   * - 27
+     - An address could load its own upper byte into a region register and then count as predicted.
+     - high
+     - Handled by design: a hit needs the region to match before the operation's own replacement.
+     - table (a register replaced under its own entry)
+   * - 28
+     - A core reset withdrew an offered ATB beat and reached clk_atb flip-flops asynchronously.
+     - high
+     - Handled by design: resets cross only as registered signals, and an offered beat is held until accepted.
+     - reset_alone, reset_min
+   * - 29
+     - After a one-domain reset the decoder could not find the sync or its place in the operation sequence.
+     - high
+     - Handled by design: the sync opening cannot occur elsewhere, and the sync carries the operation number.
+     - reset_min
+   * - 30
+     - Trace never resumed after overflow with a partial word left in staging.
+     - high
+     - Handled by design: resuming needs fewer than 16 bytes in staging, and the overflow packet follows them.
+     - overflow

@@ -154,12 +154,12 @@ dropped group reaches the decoder.
 The memories are listed below. Both table ports run on ``clk_core``. The
 packet buffer is written on ``clk_core`` and read on ``clk_atb``.
 
-==================== ======== ================== ========================================
-Memory               Count    Macro              Contents
-==================== ======== ================== ========================================
-Stride table         NUM_BANKS fakeregfile_128x64 Tag 6, address 40, stride 16, conf 2
-Packet buffer        2        fakeregfile_64x64   64 words of 128 bits, one half each
-==================== ======== ================== ========================================
+============= ========= ================== ========================================
+Memory        Count     Macro              Contents
+============= ========= ================== ========================================
+Stride table  NUM_BANKS fakeregfile_128x64 Tag 6, address 40, stride 16, conf 2
+Packet buffer 2         fakeregfile_64x64  64 words of 128 bits, one half each
+============= ========= ================== ========================================
 
 Each entry's valid bit and 2-bit region index are flip-flops beside the
 macro, so a sync clears the table in one cycle. The macros' Liberty views

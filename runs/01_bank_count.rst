@@ -15,13 +15,13 @@ Larger counts only move further from the target.
 
 The results are below.
 
-===== ================ ========= ================ ================
+===== ================= ========= ================ ================
 Banks Synthesised cells Registers Placed instances Off the target
-===== ================ ========= ================ ================
-6     40,603           10,156    45,422           -2,578
-7     43,908           10,844    49,096           +1,096
-8     44,916           11,532    50,448           +2,448
-===== ================ ========= ================ ================
+===== ================= ========= ================ ================
+6     40,603            10,156    45,422           -2,578
+7     43,908            10,844    49,096           +1,096
+8     44,916            11,532    50,448           +2,448
+===== ================= ========= ================ ================
 
 Seven banks come nearest, so ``NUM_BANKS`` is 7: a column of four macros and
 one of three. Each bank costs about 2,500 cells, but a bank count that is
