@@ -133,15 +133,25 @@ set tap_distance      25
 # ============================================================================
 
 # Rails on M1 and M2, straps on M5 to M7, and M8 and M9 straps at the
-# cluster's grid pitch of 21.6 um. The block's supply pins are its M9 straps.
+# cluster's grid pitch of 21.6 um. The block's supply pins are its M9 straps,
+# which the cluster feeds every 21.6 um from y = 10.8 um.
 set rail_width        0.018
-set strap_m5          {width 0.12  spacing 0.072 pitch 5.4  offset 0.3}
-set strap_m6          {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
-set strap_m7          {width 0.544 spacing 0.128 pitch 10.8 offset 1.0}
+set strap_m5          {width 0.12  spacing 0.072 pitch 5.4  offset 0.3   first GROUND}
+set strap_m6          {width 0.288 spacing 0.096 pitch 5.4  offset 0.513 first GROUND}
+set strap_m7          {width 0.544 spacing 0.128 pitch 10.8 offset 1.0   first GROUND}
 set cluster_pitch     21.6
-set strap_m8          [list width 1.6 spacing 1.0 pitch $cluster_pitch offset 2.0]
-set strap_m9          [list width 1.6 spacing 1.0 pitch $cluster_pitch offset 2.0]
-set macro_strap_m5    {width 0.12 spacing 0.072 pitch 2.16 offset 0.6}
+
+# The drop analysis joins an M9 strap to an M8 crossing only from the south,
+# so a feed reaches the first crossing north of it. Each VDD M8 strap runs
+# through the feed row and each VSS strap 3 um above it, instead of 16 um
+# away; M8 is at its widest.
+set strap_m8          [list width 2.0 spacing 1.0 pitch $cluster_pitch offset 9.72 first POWER]
+set strap_m9          [list width 1.6 spacing 1.0 pitch $cluster_pitch offset 2.0  first GROUND]
+set macro_strap_m5    {width 0.12  spacing 0.072 pitch 2.16 offset 0.6}
+
+# The packet buffer lies east of the last M9 strap, so M7 straps over it
+# join its M6 to the M8 straps above it.
+set macro_strap_m7    {width 0.544 spacing 0.128 pitch 4.32 offset 1.0}
 
 # The macro grid takes no halo, so the core straps run up to each macro and
 # the rails beside it keep their vias.
