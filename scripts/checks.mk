@@ -1,0 +1,135 @@
+# ============================================================================
+# checks.mk
+# Project checks beyond the sign-off command
+# ============================================================================
+
+include tools/checks_tools.mk
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+CHECKS_BUILD     := $(or $(BUILD_DIR),build/kaval_dte)
+CHECKS_DIR       ?= $(CHECKS_BUILD)/checks
+
+# Final layout files, and the layout that the utilisation starts from
+FINAL_DIR        ?= $(CHECKS_BUILD)/final
+FINAL_DEF        ?= $(FINAL_DIR)/kaval_dte.def
+FINAL_NETLIST    ?= $(FINAL_DIR)/kaval_dte.v
+FINAL_SPEF       ?= $(FINAL_DIR)/kaval_dte.spef
+START_DEF        ?= $(CHECKS_BUILD)/layout/2_6_scan.def
+
+# Parasitics of each corner; one extraction serves all three by default
+SPEF_SS          ?= $(FINAL_SPEF)
+SPEF_TT          ?= $(FINAL_SPEF)
+SPEF_FF          ?= $(FINAL_SPEF)
+
+# Constraints that hold repair worked to, both modes at once
+HOLD_SDC         ?= constraints/kaval_dte.flow.sdc
+
+# Chain order written by the stitching
+SCAN_ORDER       ?= $(CHECKS_BUILD)/layout/scan_chains.tsv
+
+# Simulation models and benches
+MACRO_MODELS     ?= tb/models/fakeregfile_128x64.sv tb/models/fakeregfile_64x64.sv
+CELL_MODELS      := $(CHECKS_DIR)/models/cells.v
+RTL_LIST          = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+WORKLOAD_BENCH   ?= model/dte_model_pkg.sv tb/kaval_dte_tb.sv
+WORKLOAD_ARGS    ?= +test=workload
+
+# ============================================================================
+# Commands
+# ============================================================================
+
+CHECKS_OPENROAD  ?= openroad -no_init -exit
+CHECKS_YOSYS     ?= yosys -q -c
+CHECKS_VERILATOR ?= verilator
+CHECKS_TCLSH     ?= tclsh
+
+# $(call run_check,NAME,COMMAND) runs one check with its log in CHECKS_DIR.
+# It passes only on exit 0 with a last CHECK line of PASS; any other end
+# is written as a FAIL line, so a check that cannot run never passes.
+define run_check
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/$(1).result
+	@$(2) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+	  line=$$(grep '^CHECK $(1) ' $(CHECKS_DIR)/$(1).log | tail -1); \
+	  if [ -z "$$line" ]; then line="CHECK $(1) FAIL no verdict, exit $$status, see $(CHECKS_DIR)/$(1).log"; status=1; fi; \
+	  case "$$line" in "CHECK $(1) PASS"*) ;; *) [ $$status -ne 0 ] || status=1 ;; esac; \
+	  case "$$line" in "CHECK $(1) FAIL"*) ;; *) [ $$status -eq 0 ] || line="CHECK $(1) FAIL exit $$status after '$$line', see $(CHECKS_DIR)/$(1).log" ;; esac; \
+	  echo "$$line" | tee $(CHECKS_DIR)/$(1).result; exit $$status
+endef
+
+.PHONY: own-checks check-scan-shift check-reset-x check-hold-share check-clock-tree \
+        check-idle-power check-slvt-share check-utilisation
+
+OWN_CHECKS += check-scan-shift check-reset-x check-hold-share check-clock-tree \
+              check-idle-power check-slvt-share check-utilisation
+
+# ============================================================================
+# Cell models
+# ============================================================================
+
+$(CELL_MODELS): scripts/cell_models.tcl flow/settings.tcl
+	@mkdir -p $(dir $@)
+	MODEL_FILE=$@ $(CHECKS_YOSYS) scripts/cell_models.tcl > $(dir $@)cells.log 2>&1 \
+	  || (tail -5 $(dir $@)cells.log; rm -f $@; false)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check-scan-shift: $(CELL_MODELS)
+	$(call run_check,scan-shift,SCAN_NETLIST=$(FINAL_NETLIST) SCAN_ORDER=$(SCAN_ORDER) \
+	  SCAN_DIR=$(CHECKS_DIR)/scan CELL_MODELS=$(CELL_MODELS) MACRO_MODELS="$(MACRO_MODELS)" \
+	  SCAN_BENCH=tests/cases/scan_shift_tb.sv VERILATOR="$(CHECKS_VERILATOR)" \
+	  $(CHECKS_OPENROAD) scripts/check_scan_shift.tcl)
+
+check-reset-x: $(CELL_MODELS)
+	$(call run_check,reset-x,RESET_X_DIR=$(CHECKS_DIR)/reset_x RESET_X_SIM="$(RESET_X_SIM)" \
+	  RESET_X_FILES="$(CELL_MODELS) $(MACRO_MODELS) $(RTL_LIST) tests/cases/reset_x_tb.sv" \
+	  $(CHECKS_TCLSH) scripts/check_reset_x.tcl)
+
+check-hold-share:
+	$(call run_check,hold-share,HOLD_DEF=$(FINAL_DEF) HOLD_SDC=$(HOLD_SDC) HOLD_DIR=$(CHECKS_DIR)/hold_share \
+	  $(CHECKS_OPENROAD) scripts/check_hold_share.tcl)
+
+check-clock-tree:
+	$(call run_check,clock-tree,CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF_SS=$(SPEF_SS) \
+	  CLOCK_SPEF_TT=$(SPEF_TT) CLOCK_SPEF_FF=$(SPEF_FF) CLOCK_DIR=$(CHECKS_DIR)/clock_tree \
+	  OPENROAD="$(CHECKS_OPENROAD)" $(CHECKS_TCLSH) scripts/check_clock_tree.tcl)
+
+check-idle-power: $(CELL_MODELS)
+	$(call run_check,idle-power,POWER_NETLIST=$(FINAL_NETLIST) POWER_DEF=$(FINAL_DEF) \
+	  POWER_SPEF=$(SPEF_TT) POWER_DIR=$(CHECKS_DIR)/power CELL_MODELS=$(CELL_MODELS) \
+	  MACRO_MODELS="$(MACRO_MODELS)" IDLE_BENCH=tests/cases/idle_trace_tb.sv \
+	  WORKLOAD_BENCH="$(WORKLOAD_BENCH)" WORKLOAD_ARGS="$(WORKLOAD_ARGS)" \
+	  ACTIVITY_TOP=tests/cases/activity_dump.sv VERILATOR="$(CHECKS_VERILATOR)" \
+	  OPENROAD="$(CHECKS_OPENROAD)" $(CHECKS_TCLSH) scripts/check_idle_power.tcl)
+
+check-slvt-share:
+	$(call run_check,slvt-share,SLVT_NETLIST=$(FINAL_NETLIST) \
+	  $(CHECKS_OPENROAD) scripts/check_slvt_share.tcl)
+
+check-utilisation:
+	$(call run_check,utilisation,UTIL_FINAL_DEF=$(FINAL_DEF) UTIL_START_DEF=$(START_DEF) \
+	  $(CHECKS_OPENROAD) scripts/check_utilisation.tcl)
+
+# ============================================================================
+# All checks
+# ============================================================================
+
+# Every check runs even after one fails; the summary holds one line each.
+own-checks:
+	@mkdir -p $(CHECKS_DIR)
+	@for target in $(OWN_CHECKS); do rm -f $(CHECKS_DIR)/$${target#check-}.result; done
+	@status=0; \
+	  for target in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	  done; \
+	  for target in $(OWN_CHECKS); do \
+	    name=$${target#check-}; \
+	    if [ -s $(CHECKS_DIR)/$$name.result ]; then cat $(CHECKS_DIR)/$$name.result; \
+	    else echo "CHECK $$name FAIL no result"; status=1; fi; \
+	  done > $(CHECKS_DIR)/summary.txt; \
+	  echo "own checks: $(CHECKS_DIR)/summary.txt"; cat $(CHECKS_DIR)/summary.txt; exit $$status
