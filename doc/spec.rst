@@ -262,9 +262,12 @@ cluster's grid.
 --------------
 
 The grid uses M1 and M2 rails, M5 and M6 straps, M7, and M8 and M9 straps at
-the cluster's grid pitch. M5 straps cross each macro to reach its M4 supply
-pins. The IR drop is analysed with sources on the M9 straps and macro powers
-of 2.0 mW (128x64) and 1.5 mW (64x64), against 3% per rail.
+the cluster's grid pitch of 21.6 um. M5 straps cross each macro to reach its
+M4 supply pins. The M8 straps lie on the cluster's feed rows, so each feed
+point on M9 meets M8 where it enters the block, and the packet-buffer macros
+at the east edge have M7 straps of their own joined to M6 and M8. The IR
+drop is analysed with sources on the M9 straps at the feed pitch and macro
+powers of 2.0 mW (128x64) and 1.5 mW (64x64), against 3% per rail.
 
 8 Clock trees and hold
 ======================

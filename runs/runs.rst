@@ -23,6 +23,10 @@ No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC  
 5   41bd410   7       cts       +40.5        0          +4.2      n/a      n/a   49,061    n/a
 6   41bd410   7       grt       +32.5        0          +5.0      0        n/a   50,209    n/a
 7   41bd410   7       final     +23.1        0          +3.3      0        1     50,209    7,009
+8   41bd410   7       signoff   +31          0          +7.4      0        0     50,209    7,009
+9   bf66788   7       signoff   +56          0          +5.4      0        0     49,740    6,975
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 
-Records of the runs that decided something are in this folder, one file each.
+Rows 8 and 9 are the whole sign-off runs ``lead1`` (failed on IR drop only)
+and ``lead2`` (SIGNOFF PASS). Records of the runs that decided something are
+in this folder, one file each.
