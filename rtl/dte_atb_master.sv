@@ -192,17 +192,26 @@ module dte_atb_master
 
   dte_clock_gate u_beat_gate (
     .clk         (clk_atb),
-    .enable      (beat_load),
+    .enable      (beat_load | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
 
-  // Beat data, held until accepted
+  // Beat data, held until accepted. The byte count and ID are reset so that
+  // no control output of the port is unknown before the first beat.
+  always_ff @(posedge beat_clk) begin
+    if (!reset_n) begin
+      atb_bytes <= 3'd7;
+      atb_id    <= ATB_ID_RESET;
+    end else if (beat_load) begin
+      atb_bytes <= (word_partial && load_last) ? 3'(word_bytes - 4'd1) : 3'd7;
+      atb_id    <= id_current;
+    end
+  end
+
   always_ff @(posedge beat_clk) begin
     if (beat_load) begin
       atb_data  <= word_high ? buffer_read_data[127:64] : buffer_read_data[63:0];
-      atb_bytes <= (word_partial && load_last) ? 3'(word_bytes - 4'd1) : 3'd7;
-      atb_id    <= id_current;
       beat_last <= load_last;
     end
   end
