@@ -25,8 +25,9 @@ No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC  
 7   41bd410   7       final     +23.1        0          +3.3      0        1     50,209    7,009
 8   41bd410   7       signoff   +31          0          +7.4      0        0     50,209    7,009
 9   bf66788   7       signoff   +56          0          +5.4      0        0     49,740    6,975
+10  5167671   7       signoff   +62          0          +10.5     0        0     50,327    7,059
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 
-Rows 8 and 9 are the whole sign-off runs ``lead1`` (failed on IR drop only)
-and ``lead2`` (SIGNOFF PASS). Records of the runs that decided something are
+Rows 8 to 10 are the whole sign-off runs ``lead1`` (failed on IR drop only),
+``lead2`` and ``lead3`` (both SIGNOFF PASS). Records of the runs that decided something are
 in this folder, one file each.
