@@ -223,3 +223,35 @@ The cases and their outcomes are listed below.
      - high
      - Handled by design: resuming needs fewer than 16 bytes in staging, and the overflow packet follows them.
      - overflow
+
+4 Review of the changed miss base
+=================================
+
+The base of a tag miss was changed to the previous address of the same kind
+after the RTL was written. A reviewer with no part in it worked cases
+through the requirements and the interface by hand, with no simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - 31
+     - A loop whose store shares a bank with an unrelated heap load (PC 0x1000 and 0x101C with 7 banks) takes the load's address as the store's base, sends a 6-byte long record each group, 7 B against 4 B drained, and overflows after about 360 groups and after every resume.
+     - high
+     - Open. The suggested fix takes the same-bank slot's address only when the two slots share the whole index (bank, row and tag), which the decoder knows, and the previous address of the same kind otherwise; it needs the RTL, the model and a byte-rate test.
+     - none yet
+   * - 32
+     - The interface's sync rule and the specification's stage table still named one previous address, against two in the base rule.
+     - low
+     - Fixed in both documents.
+     - text
+
+The cases found sound include the decoder's knowledge of every base, three
+slots on one bank, a load conflicted with a store, every kind of sync,
+dropped groups, resets, the zero-run bound, copy loops with one or two
+iterations per group, and pointer chasing.

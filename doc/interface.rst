@@ -373,7 +373,7 @@ an overflow or a reset of ``clk_core`` or ``clk_atb`` (section 6.3); and,
 with SYNC_INTERVAL = N above 0, the group that follows N traced groups after
 the last marked group, that group included. A sync resets the table (all
 entries invalid), the region registers and pointer, and the previous traced
-address, before the marked group uses any of them. The marked group is then
+load and store addresses, before the marked group uses any of them. The marked group is then
 the first to see the cleared state. A sync carries the marked group's context,
 so no context packet goes with it.
 

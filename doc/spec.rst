@@ -93,7 +93,7 @@ Edge   Stage                      Work
 E0     C0 capture                 Commit port registered at the west edge, no logic ahead
 E1a    C1 filter and index        Filter, bank division by a constant, row and tag
 E1     C1 regions and conflicts   Region lookup in slot order, bank conflicts, previous
-                                  address, operation number, sync and context marks
+                                  load and store addresses, operation number, marks
 E2     C2 request                 Each bank registers its one request beside its macro
 E3     C3 lookup                  Macro read; entry from the macro or a bypass register
 E4     C3 result                  Prediction, new entry and slot result registered
@@ -140,7 +140,7 @@ The macro clock pins sit one tree level ahead of the engine flip-flops
 
 The sync boundary is decided in C1, before the region lookup, and travels
 with the marked group. Each piece of state is reset when the marked group
-reaches it: region registers, previous address and context in C1, the valid
+reaches it: region registers, previous load and store addresses and context in C1, the valid
 bits and both bypass registers in C2, where the valid set of a pending write
 is also cancelled. Overflow is found in C7, which then drops groups until
 the packet buffer is half empty and staging holds less than a word, and
