@@ -92,3 +92,13 @@ min    = 4000
 [[goal]]
 figure = "bench_atb_beats_per_kcycle"
 min    = 1000
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# fixed at RTL freeze: 1.4:1, long side west, 54% starting utilisation of the
+# frozen netlist (die 109.566 x 153.360 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 16803.1
