@@ -323,11 +323,17 @@ A header is never 0x00. A group is at most 25 bytes.
 The base address ``B`` of a traced operation that is not predicted is:
 
 * the predicted address ``P`` for a tag hit (section 4.6);
-* for a conflicted operation, the address of the slot of its group that
-  holds the same bank (the earlier slot that reads the table);
+* for a conflicted operation whose bank, row and tag all equal those of the
+  earlier slot of its group that reads the table on that bank (the holder),
+  the holder's address;
 * otherwise the previous traced address of the same kind, the address of the
   last traced load (for a load) or store (for a store) before this one in
   program order. Both are 0 after a reset and at every sync.
+
+A conflicted operation whose index differs from the holder's only shares a
+bank with it, so the holder's address is no better a base than any other. It
+takes the previous address of its own kind instead, which keeps a store that
+shares a bank with an unrelated load on its own stream of deltas.
 
 Every part of the base is known to the decoder before it reads the record:
 the table, the PCs, the load or store flags and the addresses it has already
@@ -432,6 +438,19 @@ dropping state and sends no overflow packet before the sync. A loop whose
 warm-up after a sync needs more than the packet buffer and staging hold
 (1,088 bytes beyond what the ATB port drains meanwhile) overflows again after
 every resume, and its trace is lost until the working set shrinks.
+
+6.4 Sustained rate
+------------------
+
+The ATB port drains one 8-byte beat every ``clk_atb`` cycle, which is 4 bytes
+per ``clk_core`` cycle. Traced groups that arrive every ``clk_core`` cycle are
+therefore carried without loss while their chunks average at most 4 bytes,
+for example a header and one 1-byte delta record with three slots predicted.
+Above that rate the excess fills the packet buffer and staging (1,088 bytes)
+and then overflows. For an average of ``b`` bytes a group, about
+``1 - 4 / b`` of the traced operations are then lost, and more where the
+warm-up after each resume costs long records. Groups that arrive less
+often are carried at 4 bytes for each ``clk_core`` cycle between them.
 
 7 Decoder
 =========
