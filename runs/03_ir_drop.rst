@@ -4,10 +4,10 @@
 .. ============================================================================
 
 =====================================
-Runs lead1 and lead2: static IR drop
+Runs 8 and 9: static IR drop
 =====================================
 
-The first whole sign-off run (``lead1``, commit 41bd410) passed every check
+The first whole sign-off run (run 8, commit 41bd410) passed every check
 but the static IR drop, which missed the 3% limit at the east packet-buffer
 macro.
 
@@ -42,12 +42,12 @@ Result
 The drops before and after are below.
 
 ========== ================ ================
-Rail       lead1 (41bd410)  lead2 (bf66788)
+Rail       run 8 (41bd410)  run 9 (bf66788)
 ========== ================ ================
 VDD        5.68%, 39.8 mV   2.14%, 15.0 mV
 VSS        5.23%, 36.6 mV   2.48%, 17.4 mV
 ========== ================ ================
 
-The whole run ``lead2`` then ended SIGNOFF PASS, with setup +56 ps at SS and
+The whole run 9 then ended SIGNOFF PASS, with setup +56 ps at SS and
 hold +5.4 ps at FF. The worst point is still at the packet buffer, about
 0.5% under the limit; the east 15.6 um of the die has no M9.

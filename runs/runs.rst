@@ -28,6 +28,6 @@ No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC  
 10  5167671   7       signoff   +62          0          +10.5     0        0     50,327    7,059
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 
-Rows 8 to 10 are the whole sign-off runs ``lead1`` (failed on IR drop only),
-``lead2`` and ``lead3`` (both SIGNOFF PASS). Records of the runs that decided something are
+Rows 8 to 10 are whole sign-off runs: run 8 failed on IR drop only, and
+runs 9 and 10 ended SIGNOFF PASS. A sign-off run is named by its row number. Records of the runs that decided something are
 in this folder, one file each.
