@@ -31,6 +31,20 @@ NETLIST     := $(SYNTH_DIR)/$(DESIGN).v
 SETTINGS    := flow/settings.tcl flow/libraries.tcl constraints/$(DESIGN).flow.sdc constraints/$(DESIGN).func.sdc
 SOURCED     := flow/scan_stitch.tcl flow/clock_report.tcl flow/stage_report.tcl
 
+# A stage is redone when the content of an input changes, not its date.
+# Each input has a checksum file that is rewritten only when the sum
+# differs, and the stages depend on those files.
+STAMP_DIR   := $(BUILD_DIR)/stamps
+content      = $(addprefix $(STAMP_DIR)/,$(addsuffix .md5,$(1)))
+inputs       = $(patsubst $(STAMP_DIR)/%.md5,%,$(1))
+
+$(STAMP_DIR)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: synth floorplan place cts route finish gds picture handoff signoff \
         early check-floorplan clean
 
@@ -40,7 +54,7 @@ SOURCED     := flow/scan_stitch.tcl flow/clock_report.tcl flow/stage_report.tcl
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) tools/synth.tcl constraints/$(DESIGN).func.sdc
+$(NETLIST): $(call content,$(RTL_FILES) tools/synth.tcl constraints/$(DESIGN).func.sdc)
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) $(SYNTH_DIR) $(DESIGN) "$(PARAMETERS)" $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(SYNTH_DIR)/synth.log; false)
@@ -52,12 +66,12 @@ $(NETLIST): $(RTL_FILES) tools/synth.tcl constraints/$(DESIGN).func.sdc
 
 floorplan: $(LAYOUT_DIR)/2_6_scan.odb
 
-$(LAYOUT_DIR)/2_1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(SETTINGS)
-$(LAYOUT_DIR)/2_2_macros.odb:    $(LAYOUT_DIR)/2_1_floorplan.odb flow/macros.tcl
-$(LAYOUT_DIR)/2_3_pins.odb:      $(LAYOUT_DIR)/2_2_macros.odb flow/pins.tcl
-$(LAYOUT_DIR)/2_4_taps.odb:      $(LAYOUT_DIR)/2_3_pins.odb flow/taps.tcl
-$(LAYOUT_DIR)/2_5_pdn.odb:       $(LAYOUT_DIR)/2_4_taps.odb flow/pdn.tcl
-$(LAYOUT_DIR)/2_6_scan.odb:      $(LAYOUT_DIR)/2_5_pdn.odb flow/scan_swap.tcl
+$(LAYOUT_DIR)/2_1_floorplan.odb: $(call content,$(NETLIST) flow/floorplan.tcl $(SETTINGS))
+$(LAYOUT_DIR)/2_2_macros.odb:    $(call content,$(LAYOUT_DIR)/2_1_floorplan.odb flow/macros.tcl)
+$(LAYOUT_DIR)/2_3_pins.odb:      $(call content,$(LAYOUT_DIR)/2_2_macros.odb flow/pins.tcl)
+$(LAYOUT_DIR)/2_4_taps.odb:      $(call content,$(LAYOUT_DIR)/2_3_pins.odb flow/taps.tcl)
+$(LAYOUT_DIR)/2_5_pdn.odb:       $(call content,$(LAYOUT_DIR)/2_4_taps.odb flow/pdn.tcl)
+$(LAYOUT_DIR)/2_6_scan.odb:      $(call content,$(LAYOUT_DIR)/2_5_pdn.odb flow/scan_swap.tcl)
 
 # ============================================================================
 # Placement: global placement, port buffers, repair, legal places
@@ -65,7 +79,7 @@ $(LAYOUT_DIR)/2_6_scan.odb:      $(LAYOUT_DIR)/2_5_pdn.odb flow/scan_swap.tcl
 
 place: $(LAYOUT_DIR)/3_2_place.odb $(BUILD_DIR)/reports/3_place.png
 
-$(LAYOUT_DIR)/3_2_place.odb: $(LAYOUT_DIR)/2_6_scan.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS)
+$(LAYOUT_DIR)/3_2_place.odb: $(call content,$(LAYOUT_DIR)/2_6_scan.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS))
 
 # ============================================================================
 # Clock trees and repair behind them
@@ -73,8 +87,8 @@ $(LAYOUT_DIR)/3_2_place.odb: $(LAYOUT_DIR)/2_6_scan.odb flow/place.tcl flow/scan
 
 cts: $(LAYOUT_DIR)/4_2_cts_repair.odb
 
-$(LAYOUT_DIR)/4_1_cts.odb:        $(LAYOUT_DIR)/3_2_place.odb flow/cts.tcl flow/clock_report.tcl $(SETTINGS)
-$(LAYOUT_DIR)/4_2_cts_repair.odb: $(LAYOUT_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/clock_report.tcl flow/stage_report.tcl $(SETTINGS)
+$(LAYOUT_DIR)/4_1_cts.odb:        $(call content,$(LAYOUT_DIR)/3_2_place.odb flow/cts.tcl flow/clock_report.tcl $(SETTINGS))
+$(LAYOUT_DIR)/4_2_cts_repair.odb: $(call content,$(LAYOUT_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/clock_report.tcl flow/stage_report.tcl $(SETTINGS))
 
 # ============================================================================
 # Routing and the repair round behind it
@@ -82,9 +96,9 @@ $(LAYOUT_DIR)/4_2_cts_repair.odb: $(LAYOUT_DIR)/4_1_cts.odb flow/cts_repair.tcl 
 
 route: $(LAYOUT_DIR)/5_3_eco.odb
 
-$(LAYOUT_DIR)/5_1_grt.odb:   $(LAYOUT_DIR)/4_2_cts_repair.odb flow/global_route.tcl flow/stage_report.tcl flow/clock_report.tcl $(SETTINGS)
-$(LAYOUT_DIR)/5_2_route.odb: $(LAYOUT_DIR)/5_1_grt.odb flow/detail_route.tcl $(SETTINGS)
-$(LAYOUT_DIR)/5_3_eco.odb:   $(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl $(SETTINGS)
+$(LAYOUT_DIR)/5_1_grt.odb:   $(call content,$(LAYOUT_DIR)/4_2_cts_repair.odb flow/global_route.tcl flow/stage_report.tcl flow/clock_report.tcl $(SETTINGS))
+$(LAYOUT_DIR)/5_2_route.odb: $(call content,$(LAYOUT_DIR)/5_1_grt.odb flow/detail_route.tcl $(SETTINGS))
+$(LAYOUT_DIR)/5_3_eco.odb:   $(call content,$(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl $(SETTINGS))
 
 # ============================================================================
 # Fill, final views, GDS and picture
@@ -92,11 +106,11 @@ $(LAYOUT_DIR)/5_3_eco.odb:   $(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl $(SETTINGS
 
 finish: $(LAYOUT_DIR)/6_1_fill.odb
 
-$(LAYOUT_DIR)/6_1_fill.odb: $(LAYOUT_DIR)/5_3_eco.odb flow/finish.tcl flow/stage_report.tcl flow/clock_report.tcl $(SETTINGS)
+$(LAYOUT_DIR)/6_1_fill.odb: $(call content,$(LAYOUT_DIR)/5_3_eco.odb flow/finish.tcl flow/stage_report.tcl flow/clock_report.tcl $(SETTINGS))
 
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
-$(FINAL_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/6_1_fill.odb flow/gds_merge.py
+$(FINAL_DIR)/$(DESIGN).gds: $(call content,$(LAYOUT_DIR)/6_1_fill.odb flow/gds_merge.py)
 	$(MERGE_RUN) flow/gds_merge.py --def $(FINAL_DIR)/$(DESIGN).def --tech $(PLATFORM_TECH) \
 	  $(addprefix --lef ,$(PLATFORM_LEFS)) $(addprefix --gds ,$(PLATFORM_GDS)) \
 	  --allow-empty '$(EMPTY_CELLS)' --out $@ > $(LAYOUT_DIR)/6_2_gds.log 2>&1 \
@@ -104,7 +118,7 @@ $(FINAL_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/6_1_fill.odb flow/gds_merge.py
 
 picture: $(REPORT_DIR)/6_final.png
 
-$(REPORT_DIR)/6_final.png: $(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl
+$(REPORT_DIR)/6_final.png: $(call content,$(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl)
 	@mkdir -p $(REPORT_DIR)
 	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$@ $(VIEW_RUN) flow/picture.tcl > $(REPORT_DIR)/picture_final.log 2>&1 \
 	  || (tail -20 $(REPORT_DIR)/picture_final.log; false)
@@ -112,10 +126,10 @@ $(REPORT_DIR)/6_final.png: $(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl
 # Each stage's script, its log beside the database it writes
 $(LAYOUT_DIR)/%.odb:
 	@mkdir -p $(LAYOUT_DIR)
-	$(LAYOUT_RUN) $(filter flow/%.tcl,$(filter-out $(SETTINGS) $(SOURCED),$^)) > $(LAYOUT_DIR)/$*.log 2>&1 \
+	$(LAYOUT_RUN) $(filter flow/%.tcl,$(filter-out $(SETTINGS) $(SOURCED),$(call inputs,$^))) > $(LAYOUT_DIR)/$*.log 2>&1 \
 	  || (tail -20 $(LAYOUT_DIR)/$*.log; false)
 
-$(BUILD_DIR)/reports/3_place.png: $(LAYOUT_DIR)/3_2_place.odb flow/picture.tcl
+$(BUILD_DIR)/reports/3_place.png: $(call content,$(LAYOUT_DIR)/3_2_place.odb flow/picture.tcl)
 	@mkdir -p $(BUILD_DIR)/reports
 	PICTURE_DEF=$(LAYOUT_DIR)/3_2_place.def PICTURE_PNG=$@ $(VIEW_RUN) flow/picture.tcl > $(BUILD_DIR)/reports/picture.log 2>&1 \
 	  || (tail -20 $(BUILD_DIR)/reports/picture.log; false)
