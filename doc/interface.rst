@@ -231,7 +231,8 @@ The table has ``NUM_BANKS`` banks of 128 entries. With the word address
 quotient ``q = m div NUM_BANKS`` gives the row ``q[6:0]`` and the tag
 ``q[12:7]``. With 6 or 7 banks the quotient has 14 bits, and the tag is
 ``q[12:7] ^ {5'b0, q[13]}``. For 8 banks this is bank PC[4:2], row PC[11:5]
-and tag PC[17:12].
+and tag PC[17:12]. The block is built with ``NUM_BANKS`` = 7, and a decoder
+must use the same value.
 
 4.3 Entries
 -----------
@@ -311,7 +312,7 @@ Code Name      Record
 ==== ========= ===========================================================
 00   none      Slot not traced, no record
 01   predicted No record, the address is the predicted address
-10   delta     1 to 5 bytes, a delta from the base address
+10   delta     1 to 5 bytes, a delta from a base address
 11   long      6 bytes, the 48-bit difference from the base address
 ==== ========= ===========================================================
 
@@ -330,10 +331,14 @@ The base address ``B`` of a traced operation that is not predicted is:
   last traced load (for a load) or store (for a store) before this one in
   program order. Both are 0 after a reset and at every sync.
 
-A conflicted operation whose index differs from the holder's only shares a
-bank with it, so the holder's address is no better a base than any other. It
-takes the previous address of its own kind instead, which keeps a store that
-shares a bank with an unrelated load on its own stream of deltas.
+PCs that differ but give one bank, row and tag (aliases) count as one
+entry here. A conflicted operation whose index differs from the holder's may
+still touch the holder's data through another PC, as an unrolled loop over
+two arrays or a read-modify-write does. It therefore has a second base, the
+holder's address, which it uses in the holder form of the delta record
+(below) exactly when that record is 1 or 2 bytes and shorter than the record
+from ``B``. A store that shares a bank with an unrelated load thus keeps the
+deltas of its own kind, and related slots keep their short deltas.
 
 Every part of the base is known to the decoder before it reads the record:
 the table, the PCs, the load or store flags and the addresses it has already
@@ -346,14 +351,28 @@ fits in 36 bits signed is sent as a delta record of the fewest bytes ``n``
 (1 to 5) whose ``4 + 8(n-1)`` bits hold it signed. Otherwise the long record
 carries ``D`` unscaled, least significant byte first.
 
-The delta record's bytes are listed below.
+The holder form takes ``D = A - H`` with ``H`` the holder's address and the
+same scaling, and is sent with length code 6 when the delta fits in 4 bits
+signed (1 byte) or 7 when it fits in 12 bits (2 bytes). The delta record's
+bytes are listed below.
 
-====== ==========================================================
+====== ==============================================================
 Byte   Bits
-====== ==========================================================
-0      7:4 delta bits 3:0, 3 scaled flag, 2:0 record length ``n``
-1 - 4  delta bits 11:4, 19:12, 27:20, 35:28 as ``n`` requires
-====== ==========================================================
+====== ==============================================================
+0      7:4 delta bits 3:0, 3 scaled flag, 2:0 length code
+1 - 4  delta bits 11:4, 19:12, 27:20, 35:28 as the length requires
+====== ==============================================================
+
+The length code gives the record's bytes and base as listed below.
+
+=========== ======= ==============================
+Length code Bytes   Base
+=========== ======= ==============================
+1 - 5       1 - 5   ``B``
+6           1       ``H`` (holder form)
+7           2       ``H`` (holder form)
+0           none    never sent
+=========== ======= ==============================
 
 5.3 Packets
 -----------
@@ -435,17 +454,20 @@ chunk.
 
 After a reset of ``clk_core`` or ``clk_atb`` the core domain starts in the
 dropping state and sends no overflow packet before the sync. A loop whose
-warm-up after a sync needs more than the packet buffer and staging hold
-(1,088 bytes beyond what the ATB port drains meanwhile) overflows again after
-every resume, and its trace is lost until the working set shrinks.
+warm-up after a sync needs more than the space free at a resume (about
+1,000 of the 1,088 bytes of the packet buffer and staging, beyond what the
+ATB port drains meanwhile) overflows again after every resume, and its trace
+is lost until the working set shrinks.
 
 6.4 Sustained rate
 ------------------
 
 The ATB port drains one 8-byte beat every ``clk_atb`` cycle, which is 4 bytes
-per ``clk_core`` cycle. Traced groups that arrive every ``clk_core`` cycle are
-therefore carried without loss while their chunks average at most 4 bytes,
-for example a header and one 1-byte delta record with three slots predicted.
+per ``clk_core`` cycle. While ``atb_ready`` is 1 in every cycle, traced groups that arrive every
+``clk_core`` cycle are therefore carried without loss while their chunks
+average at most 4 bytes, for example a header and three 1-byte delta records
+with one slot predicted. A funnel that grants the port a share ``r`` of its
+cycles carries ``4r`` bytes per cycle.
 Above that rate the excess fills the packet buffer and staging (1,088 bytes)
 and then overflows. For an average of ``b`` bytes a group, about
 ``1 - 4 / b`` of the traced operations are then lost, and more where the
@@ -455,9 +477,9 @@ often are carried at 4 bytes for each ``clk_core`` cycle between them.
 7 Decoder
 =========
 
-The decoder takes three inputs: the byte stream, the program-order sequence
+The decoder takes four inputs: the byte stream, the program-order sequence
 of the core's memory operations with their PC, size and load or store flag,
-and the filter settings in force. It keeps a copy of the table, the region
+the filter settings in force, and the block's ``NUM_BANKS`` (section 4.2). It keeps a copy of the table, the region
 registers and the previous traced load and store addresses, and rebuilds every traced address
 by sections 4 and 5. An overflow packet tells it how many traced operations
 were dropped up to the resume, and the operation number of the following sync
