@@ -129,8 +129,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 
 handoff: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(VIEW_LIBS) \
-         $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/scan_chains.tsv \
-         $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
+         $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/scan_chains.tsv $(HANDOFF_DIR)/$(DESIGN).spef \
          $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(DESIGN).$(mode).sdc)
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
@@ -141,12 +140,15 @@ $(HANDOFF_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/6_1_fill.odb
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/$(DESIGN).v $@
 
-$(HANDOFF_DIR)/scan_chains.tsv: $(LAYOUT_DIR)/6_1_fill.odb
+# The chain order is traced through the final layout and checked against
+# the stitching's own record
+$(HANDOFF_DIR)/scan_chains.tsv: $(LAYOUT_DIR)/6_1_fill.odb flow/chain_order.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(LAYOUT_DIR)/scan_chains.tsv $@
+	$(LAYOUT_RUN) flow/chain_order.tcl > $(HANDOFF_DIR)/chain_order.log 2>&1 \
+	  || (tail -20 $(HANDOFF_DIR)/chain_order.log; false)
 
-# One extraction serves every corner; each corner gets its named copy
-$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(LAYOUT_DIR)/6_1_fill.odb
+# The kit has one set of extraction rules, so one SPEF serves every corner
+$(HANDOFF_DIR)/$(DESIGN).spef: $(LAYOUT_DIR)/6_1_fill.odb
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/$(DESIGN).spef $@
 
