@@ -124,6 +124,9 @@ $(BUILD_DIR)/reports/3_place.png: $(LAYOUT_DIR)/3_2_place.odb flow/picture.tcl
 # Hand-off views
 # ============================================================================
 
+PYTHON       ?= python3
+STA_RUN      ?= sta -no_init -no_splash -exit
+
 VIEW_MODES   := func shift
 VIEW_CORNERS := slow typical fast
 VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
@@ -173,6 +176,20 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/6_1_fill.odb flow/timing_view.tcl 
 	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(LAYOUT_RUN) flow/timing_view.tcl > $(HANDOFF_DIR)/view_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_DIR)/view_$*.log; false)
+
+# Liberty views read as a black box against flat timing of the final
+# layout, each mode and corner in a session of its own
+COMPARE_DIR := $(BUILD_DIR)/compare
+
+.PHONY: compare-views
+
+compare-views: handoff scripts/compare_views.py
+	@mkdir -p $(COMPARE_DIR)
+	$(PYTHON) scripts/compare_views.py --netlist $(HANDOFF_DIR)/$(DESIGN).v \
+	  --spef $(HANDOFF_DIR)/$(DESIGN).spef --handoff $(HANDOFF_DIR) --out $(COMPARE_DIR) \
+	  --threads 4 --sta "$(STA_RUN)" > $(COMPARE_DIR)/compare.log 2>&1 \
+	  || (tail -20 $(COMPARE_DIR)/compare.log; false)
+	@cat $(COMPARE_DIR)/paths.tsv $(COMPARE_DIR)/clocks.tsv
 
 # ============================================================================
 # Sign-off
