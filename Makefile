@@ -181,7 +181,7 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/6_1_fill.odb flow/timing_view.tcl 
 # layout, each mode and corner in a session of its own
 COMPARE_DIR := $(BUILD_DIR)/compare
 
-.PHONY: compare-views
+.PHONY: compare-views integration-figures
 
 compare-views: handoff scripts/compare_views.py
 	@mkdir -p $(COMPARE_DIR)
@@ -190,6 +190,11 @@ compare-views: handoff scripts/compare_views.py
 	  --threads 4 --sta "$(STA_RUN)" > $(COMPARE_DIR)/compare.log 2>&1 \
 	  || (tail -20 $(COMPARE_DIR)/compare.log; false)
 	@cat $(COMPARE_DIR)/paths.tsv $(COMPARE_DIR)/clocks.tsv
+
+# Pin, clock and slack tables for the integration notes, from the same build
+integration-figures: $(HANDOFF_DIR)/$(DESIGN).lef scripts/integration_figures.py
+	$(PYTHON) scripts/integration_figures.py --lef $(HANDOFF_DIR)/$(DESIGN).lef \
+	  --compare $(COMPARE_DIR) --out $(COMPARE_DIR)/integration_tables.rst
 
 # ============================================================================
 # Sign-off

@@ -1,64 +1,298 @@
 .. ============================================================================
 .. integration.rst
-.. Notes for chip integration
+.. Notes for placing Kaval-DTE in the cluster
 .. ============================================================================
 
 ===========================
 Kaval-DTE integration notes
 ===========================
 
-1 Instances and ring
-====================
-
-The cluster carries one Kaval-DTE per core. The register ring runs through
-all eight instances on ``clk_ring``. A frame addressed to the n-th node on
-the ring carries a hop count of n - 1, so the instances need no strap or
-address pin. Each node adds one ``clk_ring`` cycle of latency. Each instance
-is given its own ATB_ID by the debug host before ENABLE is set, because all
-instances leave reset with the same value (0x10).
-
-2 Clocks and resets
-===================
-
-The clocks and resets are listed below with the side where their pins lie.
-
-=========== ===== =========================================================
-Pin         Side  Requirement
-=========== ===== =========================================================
-clk_core    west  900 MHz cluster clock
-clk_atb     east  450 MHz from the same PLL, rising edges aligned at the pins
-clk_ring    north 100 MHz debug ring clock, asynchronous
-scan_clk    north Tester clock, replaces the three above when test_mode is 1
-rst_core_n  west  Asynchronous, low for at least 4 clk_atb cycles
-rst_atb_n   east  Asynchronous, low for at least 4 clk_atb cycles
-rst_ring_n  north Asynchronous, low for at least 4 clk_ring cycles
-=========== ===== =========================================================
-
-The cluster balances ``clk_core`` and ``clk_atb`` to the block's pins with
-the insertion delays given in the hand-off timing views. Inside the block
-the two trees are matched within 40 ps, so the eight instances can be
-balanced as one group.
-
-3 Hand-off views
-================
-
-The hand-off consists of the GDS, the LEF abstract, Liberty timing views for
-modes ``func`` and ``shift`` at the slow, typical and fast corners, the
-scan-inserted netlist with the chain order, the extracted SPEF and the SDC of
-both modes. ``make handoff`` builds them from a clean checkout.
-
-4 Power
+1 Block
 =======
 
-The block has one supply pair, VDD and VSS. Its grid ends in M8 and M9 straps
-at the cluster's pitch, where the cluster grid joins it, and signals use M1
-to M7 only. The register-file macros are counted at 2.0 mW
-(128x64) and 1.5 mW (64x64) in the IR-drop analysis.
+Kaval-DTE is one flat hard block of 109.566 x 153.360 um, placed once per
+core, eight times in the cluster. Signals use M1 to M7 only. M8 and M9 carry
+the supply straps, which the cluster grid lands on. The register ring runs
+through all eight instances on ``clk_ring``. A frame addressed to the n-th
+node on the ring carries a hop count of n - 1, so no instance needs a strap
+or an address pin. Each node adds one ``clk_ring`` cycle of latency. All
+instances leave reset with ATB_ID 0x10, so the debug host gives each its own
+ATB_ID before it sets ENABLE.
 
-5 Test
+The hand-off holds the GDS, the LEF abstract, Liberty views of modes
+``func`` and ``shift`` at the slow, typical and fast corners, the
+scan-inserted netlist, one extracted SPEF for all corners, the SDC of each
+mode and the scan chain order. ``make handoff`` builds them. Figures in these
+notes come from the layout of commit a9b5f93 and the hand-off views of commit
+7823532, which changed no layout step. ``make compare-views
+integration-figures`` gathers the clock and port tables again from a build.
+
+2 Pins
 ======
 
-``test_mode`` selects ``scan_clk`` for every register and holds the resets
-released. Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, with
-``scan_en`` high for shift. The reset synchronisers' first stages are off
-the chains.
+2.1 Placement
+-------------
+
+The pins are listed below by interface as the LEF abstract gives them. The
+pin placer set the bits of a bus in no index order, so the LEF is the
+reference for each bit's place. Edge pins are 24 nm wide and reach 84 nm into
+the die.
+
+================= ============== ==== ====== ===== ===== ==================== =======================
+Interface         Port           Bits Dir    Side  Layer Span (um)            Order from S or W
+================= ============== ==== ====== ===== ===== ==================== =======================
+Commit            cmt_valid      4    input  west  M4    y 82.188 to 82.476   bit 2 first, mixed
+Commit            cmt_pc         192  input  west  M4    y 2.028 to 151.308   bit 97 first, mixed
+Commit            cmt_addr       192  input  west  M4    y 29.868 to 101.868  bit 47 first, mixed
+Commit            cmt_size       12   input  west  M4    y 43.308 to 46.860   bit 11 first, mixed
+Commit            cmt_store      4    input  west  M4    y 83.052 to 84.396   bit 3 first, mixed
+Commit            cmt_ctx        16   input  west  M4    y 82.572 to 87.660   bit 13 first, mixed
+ATB               atb_data       64   output east  M4    y 59.148 to 65.196   bit 6 first, mixed
+ATB               atb_bytes      3    output east  M4    y 66.828 to 67.116   bit 2 first, descending
+ATB               atb_id         7    output east  M4    y 68.172 to 69.516   bit 4 first, mixed
+ATB               atb_valid      1    output east  M4    y 68.364             single
+ATB               atb_ready      1    input  east  M4    y 66.924             single
+ATB               atb_afvalid    1    input  east  M4    y 67.980             single
+ATB               atb_afready    1    output east  M4    y 68.556             single
+Ring              ring_in_data   8    input  north M5    x 91.308 to 92.556   bit 7 first, mixed
+Ring              ring_in_frame  1    input  north M5    x 90.444             single
+Ring              ring_out_data  8    output north M5    x 92.652 to 93.516   bit 7 first, mixed
+Ring              ring_out_frame 1    output north M5    x 91.020             single
+Test              scan_clk       1    input  north M5    x 94.572             single
+Test              test_mode      1    input  north M5    x 93.036             single
+Test              scan_en        1    input  north M5    x 53.388             single
+Test              scan_in        8    input  north M5    x 2.028 to 107.148   bit 7 first, descending
+Test              scan_out       8    output north M5    x 12.972 to 13.740   bit 0 first, mixed
+Clocks, resets    clk_core       1    input  west  M4    y 110.412            single
+Clocks, resets    rst_core_n     1    input  west  M4    y 79.980             single
+Clocks, resets    clk_atb        1    input  east  M4    y 110.124            single
+Clocks, resets    rst_atb_n      1    input  east  M4    y 77.484             single
+Clocks, resets    clk_ring       1    input  north M5    x 94.476             single
+Clocks, resets    rst_ring_n     1    input  north M5    x 90.348             single
+================= ============== ==== ====== ===== ===== ==================== =======================
+
+2.2 Budgets and slack
+---------------------
+
+Every port budget counts from the mean arrival of its clock at the block's
+registers (section 3), against a BUFx2_ASAP7_75t_R driver and a 4 fF load.
+The budgets and the slack left on the final layout are listed below. Slack is
+from flat timing of the netlist and SPEF with the mode's constraints, less
+the driving cell as in the views, at SS and FF with 5% OCV.
+
+============== ===== =============== ============ ======== ======= ======== =======
+Port           Mode  Clock           Max, min ps  SS setup SS hold FF setup FF hold
+============== ===== =============== ============ ======== ======= ======== =======
+cmt_* in       func  clk_core        445, 0       +171.6   +36.9   +385.9   +11.3
+atb_ready in   func  clk_atb         1000, 0      +474.8   +88.4   +806.7   +29.3
+atb_* out      func  clk_atb         1220, 0      +607.8   +124.9  +781.5   +55.2
+ring_in_* in   func  clk_ring        4500, 0      +4374.2  +80.5   +4806.4  +28.1
+ring_out_* out func  clk_ring        4500, 0      +4888.5  +126.4  +5046.5  +59.5
+scan_in in     shift scan_clk        2500, 0      +6773.3  +79.2   +6993.5  +30.4
+scan_out out   shift scan_clk        2500, 0      +6762.5  +250.7  +7006.4  +107.8
+============== ===== =============== ============ ======== ======= ======== =======
+
+``atb_afvalid`` has the budget of ``atb_ready``. The resets are bounded to
+one period of their own clock with no removal check (section 4). In ``func``
+the scan pins, and in ``shift`` the functional pins, are held still and are
+bounded only by the 10 ns ``scan_clk`` period. ``test_mode`` is a static
+strap with no timing.
+
+3 Clocks
+========
+
+3.1 Insertion
+-------------
+
+The insertion of each clock from its pin to the register clock pins is
+listed below, from flat timing of the final layout with an ideal edge at the
+pin and 5% OCV. Earliest and latest are the early and late arrivals over all
+sinks, the register-file clock pins included. Mean is the register mean
+(midway between early and late) that the port budgets count from. The last
+two columns are the minimum and maximum clock-tree paths in the Liberty
+views, which carry no OCV.
+
+======== ====== ======== ======= ======= ======== ========
+Clock    Corner Earliest Mean    Latest  View min View max
+======== ====== ======== ======= ======= ======== ========
+clk_core SS     247.8    303.4   377.4   261.0    362.1
+clk_core TT     192.4    231.8   292.2   202.7    280.4
+clk_core FF     159.3    193.7   247.6   167.8    237.7
+clk_atb  SS     218.2    297.4   334.1   229.9    321.0
+clk_atb  TT     171.3    229.3   255.0   180.5    245.0
+clk_atb  FF     147.2    193.6   214.7   155.0    206.3
+clk_ring SS     264.1    290.9   317.3   278.2    305.1
+clk_ring TT     203.5    223.4   243.0   214.4    233.6
+clk_ring FF     172.0    188.5   205.9   181.2    198.0
+scan_clk SS     338.6    426.4   508.8   356.6    487.0
+scan_clk TT     266.2    330.2   397.4   280.4    380.4
+scan_clk FF     228.4    279.9   339.6   240.5    325.1
+======== ====== ======== ======= ======= ======== ========
+
+All figures are in ps. The ``scan_clk`` figures are taken with ``scan_en``
+free, because the timer passes no edge through a clock gate whose test
+enable is held at 1. The earliest sinks of ``clk_core`` and ``clk_atb``
+are the register-file clock pins, which lead the registers by design. With
+the ``BUFx2_ASAP7_75t_R`` driver of the sign-off constraints the insertion is
+about 10 ps longer at SS.
+
+3.2 Balancing the instances
+---------------------------
+
+``clk_core`` and ``clk_atb`` come from one PLL with rising edges aligned at
+the block's pins, and their crossings inside the block are timed as
+synchronous paths. The cluster must therefore deliver both clocks to the pins
+of each instance with the same arrival, within the 8 ps hold uncertainty
+that the block was closed with. Inside the block the two means differ by
+6 ps at SS and 0.1 ps at FF, so the eight instances can be balanced as one
+group on both clocks.
+
+The cluster's own launching and capturing registers for the commit and ATB
+ports are clocked later than the block's pins by the mean insertion of the
+table above, so that each port budget holds as closed. A cluster register
+balanced to the views' maximum clock-tree path would instead launch up to
+59 ps late on ``clk_core`` at SS and eat into the commit input budget, and
+one balanced to the minimum would lose hold at the ATB outputs. ``clk_ring``
+is asynchronous to both. The ring runs from ``ring_out_*`` of one instance to
+``ring_in_*`` of the next, and with equal ``clk_ring`` arrival at both pins
+the budgets of 4.5 ns out and 4.5 ns in leave 1 ns of the 10 ns period, less
+300 ps of uncertainty, for the wire between them. ``scan_clk`` reaches every instance in parallel, and the
+chains of different instances are not joined inside the cluster.
+
+4 Resets
+========
+
+Each reset asserts asynchronously at its port and releases on its own clock
+after two flop stages (Kaval-DTE interface, section 3.1). The minimum low
+times and the state at the ports while each reset is low are listed below.
+
+========== =============================== =====================================================
+Reset      Minimum low time                At the ports while low
+========== =============================== =====================================================
+rst_core_n 4 clk_atb cycles (8 clk_core)   cmt_valid ignored; ATB side finishes its held beat
+rst_atb_n  4 clk_atb cycles (8 clk_core)   atb_valid and atb_afready at 0; a flush ends unanswered
+rst_ring_n 4 clk_ring cycles               ring_out_frame at 0, incoming frames ignored
+========== =============================== =====================================================
+
+No order of release is required, because each domain recovers from its own
+reset alone, and each leaves reset two to three of its own cycles after its
+pin rises. A reset of ``clk_core``
+or ``clk_atb`` alone empties the packet buffer, and the stream after it
+starts with a sync packet. A beat that the ATB master had offered is held
+until ``atb_ready`` accepts it and is never withdrawn, and a flush under way
+completes after a core reset. A reset of ``clk_ring`` alone returns every
+register to its reset value, so the other domains then see ENABLE at 0. After
+power-up the ATB side sends nothing until it holds the configuration, and
+tracing starts once ENABLE is written over the ring. ``test_mode`` holds
+every reset released.
+
+5 Power
+=======
+
+5.1 Grid
+--------
+
+The block has one supply pair, VDD and VSS. Its grid is listed below from the
+cell rails up. The M8 and M9 straps are the block's supply pins in the LEF
+abstract and lie at the cluster's grid pitch of 21.6 um, so the cluster's own
+M8 and M9 grid over the block can be the block's straps. The block owns no
+other shape on M8 or M9.
+
+===== =============== ======== ========= =====================================================
+Layer Direction       Width um Pitch um  Place
+===== =============== ======== ========= =====================================================
+M1    horizontal      0.018    0.27      Cell rails
+M2    horizontal      0.018    0.27      Over the M1 rails
+M5    vertical        0.12     5.4       Core straps, and 2.16 um over every register file
+M6    horizontal      0.288    5.4       Core straps
+M7    vertical        0.544    10.8      Core straps, and 4.32 um over the packet buffer
+M8    horizontal      2.0      21.6      VDD at y = 9.8 to 11.8 (+21.6 n), VSS 3 um higher
+M9    vertical        1.6      21.6      VSS at x = 2.28 to 3.88 (+21.6 n), VDD 2.6 um east
+===== =============== ======== ========= =====================================================
+
+The cluster feeds the M9 straps every 21.6 um from y = 10.8 um, where each
+VDD feed meets an M8 VDD strap. The last M9 pair ends at x = 92.88 um, so the
+east 16.7 um of the die, over the packet buffer, is fed through M8 alone.
+
+5.2 Power figures
+-----------------
+
+The power figures are listed below. Standard-cell power is at the typical
+corner over 2,000-cycle windows of the workload at full load (four
+operations every ``clk_core`` cycle) and of trace enabled with nothing
+arriving.
+
+============================================ ======================== =============================================
+Figure                                       Value                    Source
+============================================ ======================== =============================================
+Standard cells, full load, TT                16.4 mW                  Own check idle-power on the layout of 5167671
+Standard cells, idle, TT                     1.50 mW (9.1%)           Own check idle-power on the layout of 5167671
+Register files, for IR drop                  2.0 mW each 128x64 (7),  Sign-off limits, from the plan
+                                             1.5 mW each 64x64 (2)
+Worst static drop, VDD                       [IR_VDD: to be filled]   [sign-off ir run on the final layout]
+Worst static drop, VSS                       [IR_VSS: to be filled]   [sign-off ir run on the final layout]
+============================================ ======================== =============================================
+
+The idle-power check was not run again on the layout of a9b5f93. The limit
+for the static drop is 3% per rail.
+
+6 Test
+======
+
+``test_mode`` at 1 selects ``scan_clk`` at every clock mux and holds the
+resets released. With ``scan_en`` at 1 eight chains shift from
+``scan_in[7:0]`` to ``scan_out[7:0]`` on the rising edge of ``scan_clk``,
+which runs at up to 100 MHz. The chains are listed below.
+
+===== ===== ============================= =============== ================================
+Chain Flops Clocks along the chain        Lockup latches  Note
+===== ===== ============================= =============== ================================
+0     1341  clk_core                      0
+1     1341  clk_core                      0
+2     1341  clk_core                      0
+3     1342  clk_core                      0
+4     1341  clk_core                      0
+5     1341  clk_core                      0
+6     1341  clk_core                      0
+7     1342  clk_core, clk_ring, clk_atb   2 (positions    Latches add no shift cycle
+                                          975 and 1222)
+===== ===== ============================= =============== ================================
+
+The hand-off file ``scan_chains.tsv`` gives every position, with the flop's
+instance, cell and functional clock and whether its stored bit is inverted
+from ``scan_in`` and towards ``scan_out``. Each flop passes its inverted
+output on. The six reset synchroniser flops (two a domain, with asynchronous
+set and clear), the clock gates and the register-file contents stay off the
+chains. The first stages of the two-flop synchronisers are on the chains but
+never at a chain end.
+
+7 Known limits
+==============
+
+The limits known at hand-off are listed below.
+
+* The layout implements the earlier miss base of a conflicted slot. A loop
+  whose store shares a bank with an unrelated load sends a long record every
+  group and overflows the packet buffer (design review, finding 31). The
+  Kaval-DTE interface, section 5.2, states the corrected rule, which the RTL
+  of this layout does not yet follow.
+* A cold loop whose loads alternate between distant regions sends long
+  records after each sync, and staging overflows on it (design review,
+  finding 14).
+* The register files have typical Liberty views only. Their timing carries a
+  10% derate at every corner, so every slack that rests on them is an
+  estimate.
+* ``scan_clk`` skew over all its sinks is 104 ps at SS and 80 ps at TT,
+  against 80 ps, and the register-file clock pins lead the register mean by
+  less than the planned 20 to 40 ps. Both are open in the sign-off pending
+  list. Sign-off setup and hold pass regardless.
+* The Liberty views carry no OCV in their delay and clock-tree arcs, while
+  their setup and hold arcs include the block's. The cluster's 5% derate must
+  therefore apply to the block's cells as to its own.
+* The views leave out path exceptions with ``-through`` or ``-to``, and a
+  bound set with ``-ignore_clock_latency`` becomes an arc that includes the
+  insertion. The held pins (scan pins in ``func``, functional pins in
+  ``shift``) therefore read a few hundred ps apart in views and flat timing.
+* The hand-off SDC counts each port budget from the mean clock arrival with
+  ``at_mean_arrival``, a procedure of the sign-off environment
+  (/opt/signoff/sdc.tcl), which a reader outside it must provide.
