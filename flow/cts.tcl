@@ -32,6 +32,25 @@ proc is_repeater {inst} {
   regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
+proc remove_pad {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc insert_pad {cell pins place name} {
+  set inst [insert_buffer -buffer_cell $cell -load_pins $pins -location $place \
+    -buffer_name $name -net_name ${name}_net]
+  $::block findInst [get_full_name $inst]
+}
+
 # ----------------------------------------------------------------------------
 # Clock muxes
 # ----------------------------------------------------------------------------
@@ -118,6 +137,108 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Late clock gates
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves each clock gate at x1, driving its subtree's root
+# buffer over 10 to 20 um, and the registers behind the slowest gates form
+# the late tail of the tree (up to 42 ps behind the mean at the slow corner,
+# against 27 ps ahead of it at the early end). A gate whose registers come
+# later behind the mean than the earliest register lies ahead of it is taken
+# up one size at a time; a size that gains less than 1 ps is taken back.
+proc gate_registers {gate} {
+  set pins {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_repeater $inst] || [string match ICG* [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[$master isSequential]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc latest_of {pins times} {
+  set latest ""
+  foreach pin $pins {
+    if {[dict exists $times $pin]} {
+      set time [dict get $times $pin]
+      if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+  }
+  return $latest
+}
+
+set gate_report {}
+foreach clock $domain_clocks {
+  set gate_pins [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[clock_pin_latency [get_pins [$inst getName]/CLK] $clock slow] eq ""} continue
+    dict set gate_pins $inst [gate_registers $inst]
+  }
+  set settled {}
+  set raised_count 0
+  while 1 {
+    set times [dict get [::clock_arrival::sinks $clock] slow]
+    set values [dict values $times]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set bound [expr {2 * $mean - [tcl::mathfunc::min {*}$values]}]
+    set raised {}
+    dict for {gate pins} $gate_pins {
+      if {$gate in $settled} continue
+      set latest [latest_of $pins $times]
+      if {$latest eq "" || $latest <= $bound} continue
+      set master [[$gate getMaster] getName]
+      regexp {^([^_]+)(_.*)$} $master -> size flavour
+      set index [lsearch -exact $clock_gate_sizes $size]
+      if {$index < 0 || $index + 1 >= [llength $clock_gate_sizes]} {
+        lappend settled $gate
+        continue
+      }
+      set next [[ord::get_db] findMaster [lindex $clock_gate_sizes $index+1]$flavour]
+      if {$next eq "NULL"} {
+        lappend settled $gate
+        continue
+      }
+      lappend raised [list $gate $latest [$gate getMaster]]
+      $gate swapMaster $next
+    }
+    puts [format "cts: %s register mean %.1f ps, bound %.1f ps, %d gates a size up" \
+      $clock $mean $bound [llength $raised]]
+    if {![llength $raised]} break
+    estimate_parasitics -placement
+    set times [dict get [::clock_arrival::sinks $clock] slow]
+    set taken_back 0
+    foreach entry $raised {
+      lassign $entry gate before master
+      if {[latest_of [dict get $gate_pins $gate] $times] > $before - 1} {
+        $gate swapMaster $master
+        lappend settled $gate
+        incr taken_back
+      } else {
+        incr raised_count
+      }
+    }
+    if {$taken_back} { estimate_parasitics -placement }
+  }
+  set latest [tcl::mathfunc::max {*}[dict values [dict get [::clock_arrival::sinks $clock] slow]]]
+  lappend gate_report [format "%s: %d gate sizes raised, latest register %.1f ps, bound %.1f ps" \
+    $clock $raised_count $latest $bound]
+}
+
+# ----------------------------------------------------------------------------
 # Root padding of the small trees
 # ----------------------------------------------------------------------------
 
@@ -147,59 +268,6 @@ foreach clock $padded_clocks {
 }
 
 # ----------------------------------------------------------------------------
-# scan_clk balance over the three trees
-# ----------------------------------------------------------------------------
-
-# In shift scan_clk reaches every register through the three muxes, which
-# stand at their ports on three sides of the die, so it meets them at
-# different times (122 ps at the clk_core mux against 211 ps at clk_ring's,
-# at the slow corner). The muxes it reaches early get pads on their
-# scan_clk inputs, until its mean behind each lies within a pad step of
-# the latest.
-proc mux_pins {clock source} {
-  set pins {}
-  foreach iterm [$::clock_mux($clock) getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set pin [get_pins [$::clock_mux($clock) getName]/[[$iterm getMTerm] getName]]
-    if {[clock_pin_latency $pin $source slow] ne ""} { lappend pins $pin }
-  }
-  return $pins
-}
-
-proc scan_mean {clock} {
-  set output [get_pins [$::clock_mux($clock) getName]/Y]
-  expr {[clock_pin_latency $output scan_clk slow] - [clock_pin_latency $output $clock slow]
-        + [mean_clock_arrival $clock slow]}
-}
-
-set scan_pads [dict create]
-foreach clock $domain_clocks {
-  dict set scan_pads $clock 0
-}
-while 1 {
-  set latest [tcl::mathfunc::max {*}[lmap clock $domain_clocks { scan_mean $clock }]]
-  set early {}
-  foreach clock $domain_clocks {
-    if {$latest - [scan_mean $clock] >= $clock_pad_step && [dict get $scan_pads $clock] < $clock_pad_limit} {
-      lappend early $clock
-    }
-  }
-  if {![llength $early]} break
-  foreach clock $early {
-    set pins [mux_pins $clock scan_clk]
-    lassign [iterm_place [lindex [$clock_mux($clock) getITerms] 0]] x y
-    insert_buffer -buffer_cell $pad_cell -load_pins $pins -location [list $x $y] \
-      -buffer_name scan_clk_pad -net_name scan_clk_pad_net
-    dict incr scan_pads $clock
-  }
-  estimate_parasitics -placement
-}
-foreach clock $domain_clocks {
-  puts [format "cts: scan_clk mean %.1f ps behind the %s mux with %d pads" \
-    [scan_mean $clock] $clock [dict get $scan_pads $clock]]
-}
-
-# ----------------------------------------------------------------------------
 # Macro clock pins on the register tree
 # ----------------------------------------------------------------------------
 
@@ -207,8 +275,10 @@ foreach clock $domain_clocks {
 # pins of one clock get a buffer of their own beside them. The buffer's
 # input joins the ungated, upright net of the domain's tree whose arrival
 # puts the pins the lead ahead of the register mean at the slow corner;
-# every um of the way to it costs as much as a ps off that aim. A second
-# round corrects the aim by what the first one missed.
+# every um of the way to it costs as much as a ps off that aim, and a net
+# that is early costs only what the trims below leave over. A second round
+# aims again with the delay measured from the chosen net to the macro's
+# pin, which lies 10 to 20 ps behind the buffer's output.
 proc tree_nets {clock} {
   set nets {}
   set queue [list [list [mux_output $clock] 0]]
@@ -239,6 +309,13 @@ proc net_latency {net clock} {
   pin_latency $driver $clock
 }
 
+proc macro_latency {buffer clock} {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { return [pin_latency $iterm $clock] }
+  }
+  return ""
+}
+
 # Buffers by macro and clock
 set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set macro_buffers {}
@@ -259,8 +336,10 @@ foreach entry $macro_clocks {
   $iterm connect [[[lindex [dict get $macro_buffers $key] 0] findITerm Y] getNet]
 }
 
-set lead_report {}
-set correction [dict create]
+# The buffers leave the macros' outlines before any delay is measured
+detailed_placement
+
+set buffer_delays [dict create]
 for {set round 0} {$round < 2} {incr round} {
   dict for {key entry} $macro_buffers {
     lassign $entry buffer clock
@@ -279,14 +358,19 @@ for {set round 0} {$round < 2} {incr round} {
     dict for {key entry} $macro_buffers {
       lassign $entry buffer entry_clock
       if {$entry_clock ne $clock} continue
-      set aim [expr {$mean - $macro_clock_lead - $macro_buffer_delay
-                     - ([dict exists $correction $key] ? [dict get $correction $key] : 0)}]
+      set delay [expr {[dict exists $buffer_delays $key] ? [dict get $buffer_delays $key] : $macro_buffer_delay}]
+      set aim [expr {$mean - $macro_clock_lead - $delay}]
       lassign [iterm_place [$buffer findITerm A]] x y
       set best ""
       set best_cost 1e12
       foreach candidate $candidates {
         lassign $candidate net latency place
-        set cost [expr {abs($latency - $aim) + abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        set miss [expr {$aim - $latency}]
+        if {$miss > 0 && [info exists trim_delay]} {
+          set count [expr {min($macro_trim_limit, round($miss / $trim_delay))}]
+          set miss [expr {$miss - $count * $trim_delay + $count}]
+        }
+        set cost [expr {abs($miss) + abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
         if {$cost < $best_cost} {
           set best_cost $cost
           set best $net
@@ -297,19 +381,70 @@ for {set round 0} {$round < 2} {incr round} {
   }
   estimate_parasitics -placement
 
-  set lead_report {}
-  foreach clock $domain_clocks {
+  dict for {key entry} $macro_buffers {
+    lassign $entry buffer clock
+    dict set buffer_delays $key [expr {[macro_latency $buffer $clock]
+                                       - [net_latency [[$buffer findITerm A] getNet] $clock]}]
+  }
+
+  # One trial trim prices the trims that the second round may count on
+  if {![info exists trim_delay]} {
+    lassign [lindex [dict values $macro_buffers] 0] buffer clock
+    set before [macro_latency $buffer $clock]
+    set trial [insert_pad $macro_trim_cell [list [get_pins [$buffer getName]/A]] \
+      [iterm_place [$buffer findITerm A]] macro_clock_trim]
+    estimate_parasitics -placement
+    set trim_delay [expr {[macro_latency $buffer $clock] - $before}]
+    remove_pad $trial
+    estimate_parasitics -placement
+    puts [format "cts: macro clock trim adds %.1f ps" $trim_delay]
+  }
+}
+
+# Trims in front of the macro buffers, one a round, while each brings the
+# pin nearer the aim. The nets of a small tree lie too far apart in time
+# (clk_atb's root net reached the packet buffer 63 ps ahead of the mean),
+# and a trim that overshoots is taken out again.
+proc macro_misses {} {
+  set misses [dict create]
+  foreach clock $::domain_clocks {
     set mean [mean_clock_arrival $clock slow]
-    dict for {key entry} $macro_buffers {
+    dict for {key entry} $::macro_buffers {
       lassign $entry buffer entry_clock
       if {$entry_clock ne $clock} continue
-      set latency [net_latency [[$buffer findITerm Y] getNet] $clock]
-      set miss [expr {$latency - ($mean - $macro_clock_lead)}]
-      dict set correction $key [expr {([dict exists $correction $key] ? [dict get $correction $key] : 0) + $miss}]
-      lappend lead_report [format "%s on %s: %.1f ps, register mean %.1f ps" \
-        $key [[[$buffer findITerm A] getNet] getName] $latency $mean]
+      dict set misses $key [expr {[macro_latency $buffer $clock] - ($mean - $::macro_clock_lead)}]
     }
   }
+  return $misses
+}
+
+set trims [dict create]
+set settled {}
+while 1 {
+  set misses [macro_misses]
+  set added {}
+  dict for {key miss} $misses {
+    if {$miss >= 0 || $key in $settled} continue
+    if {[dict exists $trims $key] && [llength [dict get $trims $key]] >= $macro_trim_limit} continue
+    set buffer [lindex [dict get $macro_buffers $key] 0]
+    set trim [insert_pad $macro_trim_cell [list [get_pins [$buffer getName]/A]] \
+      [iterm_place [$buffer findITerm A]] macro_clock_trim]
+    dict lappend trims $key $trim
+    lappend added $key
+  }
+  if {![llength $added]} break
+  estimate_parasitics -placement
+  set after [macro_misses]
+  set removed 0
+  foreach key $added {
+    if {abs([dict get $after $key]) >= abs([dict get $misses $key])} {
+      remove_pad [lindex [dict get $trims $key] end]
+      dict set trims $key [lrange [dict get $trims $key] 0 end-1]
+      lappend settled $key
+      incr removed
+    }
+  }
+  if {$removed} { estimate_parasitics -placement }
 }
 
 # ----------------------------------------------------------------------------
@@ -357,6 +492,198 @@ puts "cts: $trunks trunk nets on the wide rule"
 # ----------------------------------------------------------------------------
 
 detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# scan_clk balance over the three trees
+# ----------------------------------------------------------------------------
+
+# In shift scan_clk reaches every register through the three muxes, which
+# stand at their ports on three sides of the die, so it meets them at
+# different times (122 ps at the clk_core mux against 211 ps at clk_ring's,
+# at the slow corner). Skew in shift runs from the earliest sink of any tree
+# to the latest, macro pins included, so the pads on the muxes' scan_clk
+# inputs are chosen on those extremes at each loaded corner, not on the
+# means. No buffer adds less than about 13 ps, so the fine step comes from
+# mixing two cells whose delays differ by a few ps. The plan is measured
+# once placed, and planned again until it stands.
+proc mux_pins {clock source} {
+  set pins {}
+  foreach iterm [$::clock_mux($clock) getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins [$::clock_mux($clock) getName]/[[$iterm getMTerm] getName]]
+    if {[clock_pin_latency $pin $source slow] ne ""} { lappend pins $pin }
+  }
+  return $pins
+}
+
+proc scan_offset {clock corner} {
+  set output [get_pins [$::clock_mux($clock) getName]/Y]
+  expr {[clock_pin_latency $output scan_clk $corner] - [clock_pin_latency $output $clock $corner]}
+}
+
+set layout_corners {slow fast}
+
+# Extremes of each tree, registers and macro pins
+foreach clock $domain_clocks {
+  set macro_pins [lmap entry $macro_clocks {
+    lassign $entry iterm entry_clock
+    if {$entry_clock ne $clock} continue
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }]
+  foreach corner $layout_corners {
+    set times {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
+      set time [clock_pin_latency $pin $clock $corner]
+      if {$time ne ""} { lappend times $time }
+    }
+    foreach pin $macro_pins {
+      lappend times [clock_pin_latency $pin $clock $corner]
+    }
+    set tree_span($clock,$corner) [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+}
+
+proc measure_offsets {} {
+  set ::offsets [dict create]
+  foreach clock $::domain_clocks {
+    foreach corner $::layout_corners {
+      dict set ::offsets $clock,$corner [scan_offset $clock $corner]
+    }
+  }
+}
+
+proc place_scan_pad {clock cell} {
+  set mux $::clock_mux($clock)
+  insert_pad $cell [mux_pins $clock scan_clk] [iterm_place [lindex [$mux getITerms] 0]] scan_clk_pad
+}
+
+# Pad delays, from one trial of each cell on the clk_core mux
+set scan_pad_cells [list $pad_cell $scan_fine_pad]
+measure_offsets
+foreach cell $scan_pad_cells {
+  set trial [place_scan_pad clk_core $cell]
+  estimate_parasitics -placement
+  foreach corner $layout_corners {
+    set pad_delay($cell,$corner) [expr {[scan_offset clk_core $corner] - [dict get $offsets clk_core,$corner]}]
+  }
+  remove_pad $trial
+  estimate_parasitics -placement
+  puts [format "cts: scan_clk pad %s adds %.1f ps slow, %.1f ps fast" \
+    $cell $pad_delay($cell,slow) $pad_delay($cell,fast)]
+}
+
+# Choices of pads for each tree, as counts of the two cells
+set choices {}
+for {set coarse 0} {$coarse <= $clock_pad_limit} {incr coarse} {
+  for {set fine 0} {$fine <= $scan_fine_limit} {incr fine} {
+    lappend choices [list $coarse $fine]
+  }
+}
+
+foreach clock $domain_clocks {
+  dict set scan_pads $clock [dict create $pad_cell {} $scan_fine_pad {}]
+}
+for {set round 0} {$round < 4} {incr round} {
+  measure_offsets
+
+  # Extremes of each tree in shift for every choice of pads
+  foreach clock $domain_clocks {
+    set ends($clock) {}
+    set placed [dict get $scan_pads $clock]
+    foreach choice $choices {
+      lassign $choice coarse fine
+      set added_coarse [expr {$coarse - [llength [dict get $placed $pad_cell]]}]
+      set added_fine   [expr {$fine - [llength [dict get $placed $scan_fine_pad]]}]
+      set extremes {}
+      foreach corner $layout_corners {
+        set shift [expr {[dict get $offsets $clock,$corner] + $added_coarse * $pad_delay($pad_cell,$corner)
+                         + $added_fine * $pad_delay($scan_fine_pad,$corner)}]
+        lassign $tree_span($clock,$corner) early late
+        lappend extremes [expr {$early + $shift}] [expr {$late + $shift}]
+      }
+      lappend ends($clock) [list $choice $extremes [expr {$coarse + $fine}]]
+    }
+  }
+  set current {}
+  foreach corner $layout_corners {
+    set low 1e9
+    set high -1e9
+    foreach clock $domain_clocks {
+      lassign $tree_span($clock,$corner) early late
+      set offset [dict get $offsets $clock,$corner]
+      set low  [expr {min($low, $early + $offset)}]
+      set high [expr {max($high, $late + $offset)}]
+    }
+    lappend current [expr {$high - $low}]
+  }
+
+  # The smallest span over both corners, then the fewest pads
+  lassign $domain_clocks first second third
+  set best ""
+  set best_cost 1e12
+  foreach a $ends($first) {
+    lassign [lindex $a 1] a_slow_low a_slow_high a_fast_low a_fast_high
+    foreach b $ends($second) {
+      lassign [lindex $b 1] b_slow_low b_slow_high b_fast_low b_fast_high
+      set slow_low  [expr {min($a_slow_low, $b_slow_low)}]
+      set slow_high [expr {max($a_slow_high, $b_slow_high)}]
+      set fast_low  [expr {min($a_fast_low, $b_fast_low)}]
+      set fast_high [expr {max($a_fast_high, $b_fast_high)}]
+      set count [expr {[lindex $a 2] + [lindex $b 2]}]
+      foreach c $ends($third) {
+        lassign [lindex $c 1] c_slow_low c_slow_high c_fast_low c_fast_high
+        set cost [expr {max(max($slow_high, $c_slow_high) - min($slow_low, $c_slow_low),
+                            max($fast_high, $c_fast_high) - min($fast_low, $c_fast_low))
+                        + 0.01 * ($count + [lindex $c 2])}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best [list [lindex $a 0] [lindex $b 0] [lindex $c 0]]
+        }
+      }
+    }
+  }
+  puts [format "cts: scan_clk span %s ps now, %.1f ps planned" \
+    [join [lmap span $current { format %.1f $span }] /] $best_cost]
+
+  # Place the plan; stop once it stands
+  set changed 0
+  foreach clock $domain_clocks choice $best {
+    lassign $choice coarse fine
+    foreach cell [list $pad_cell $scan_fine_pad] count [list $coarse $fine] {
+      set placed [dict get $scan_pads $clock $cell]
+      while {[llength $placed] > $count} {
+        remove_pad [lindex $placed end]
+        set placed [lrange $placed 0 end-1]
+        set changed 1
+      }
+      while {[llength $placed] < $count} {
+        lappend placed [place_scan_pad $clock $cell]
+        set changed 1
+      }
+      dict set scan_pads $clock $cell $placed
+    }
+  }
+  if {!$changed} break
+  estimate_parasitics -placement
+}
+
+set scan_report {}
+foreach clock $domain_clocks {
+  set line [format "%s: %d of %s, %d of %s;" $clock \
+    [llength [dict get $scan_pads $clock $pad_cell]] $pad_cell \
+    [llength [dict get $scan_pads $clock $scan_fine_pad]] $scan_fine_pad]
+  foreach corner $layout_corners {
+    lassign $tree_span($clock,$corner) early late
+    set offset [dict get $offsets $clock,$corner]
+    append line [format " %s %.1f to %.1f ps" $corner [expr {$early + $offset}] [expr {$late + $offset}]]
+  }
+  lappend scan_report $line
+  puts "cts: scan_clk $line"
+}
+
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -369,11 +696,20 @@ write_def $layout_dir/4_1_cts.def
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
+
+set lead_report {}
+dict for {key miss} [macro_misses] {
+  set count [expr {[dict exists $trims $key] ? [llength [dict get $trims $key]] : 0}]
+  lappend lead_report [format "%s: %.1f ps off the aim of %.1f ps lead with %d trims" \
+    $key $miss $macro_clock_lead $count]
+}
+
 write_clock_report $report_dir/4_1_cts_clocks.tsv
 with_output_to_variable text { report_clock_skew }
 set file [open $report_dir/4_1_cts_skew.txt w]
 puts $file $text
 puts $file "root pads of $pad_cell: $pads"
-puts $file "scan_clk pads of $pad_cell: $scan_pads"
+puts $file [join $gate_report \n]
 puts $file [join $lead_report \n]
+puts $file [join $scan_report \n]
 close $file

@@ -226,6 +226,9 @@ set cts_root_buffer   BUFx16f_ASAP7_75t_SL
 set cts_max_skew      40
 set clock_wire_layer  M5
 
+# Clock gates behind the late tail of a tree are taken up this ladder
+set clock_gate_sizes  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+
 # Root pads go on these trees until each mean is within this many ps of
 # clk_core's, at most so many a tree
 set padded_clocks     {clk_atb clk_ring}
@@ -237,6 +240,15 @@ set clock_pad_limit   16
 set macro_clock_lead  30
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set macro_buffer_delay 30
+
+# Trims in front of a macro's buffer, at most so many
+set macro_trim_cell   BUFx2_ASAP7_75t_SL
+set macro_trim_limit  6
+
+# scan_clk pads at the muxes mix the root pad cell with this one, at most
+# so many of it a mux
+set scan_fine_pad     BUFx6f_ASAP7_75t_SL
+set scan_fine_limit   3
 
 # Trunk rule: double width on M5 and M6, double spacing on M4 to M7
 set trunk_width       {M5:M6 *2}
