@@ -28,14 +28,104 @@ set setup [worst_slack max]
 set hold  [worst_slack min]
 puts [format "eco: setup %.1f ps, hold %.1f ps on extracted wires" $setup $hold]
 
-# The round runs only where timing misses; a clean route passes unchanged.
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Macro clock trims on the routed wires
+# ----------------------------------------------------------------------------
+
+# The tree stage aims the macro clock pins on placement estimates, and the
+# wide trunk routes bring some pins 10 to 15 ps earlier than estimated,
+# which widens skew. Each pin's lead over its register mean is measured on
+# the extracted wires, and a pin that leads by more than the aim gets the
+# nearest whole number of trims ahead of its buffer. One trial trim on
+# estimated wires gives their delay.
+source flow/clock_report.tcl
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc macro_pin {buffer} {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return ""
+}
+
+proc add_trim {buffer} {
+  set box [[$buffer findITerm A] getBBox]
+  set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+  set trim [insert_buffer -buffer_cell $::macro_trim_cell -load_pins [list [get_pins [$buffer getName]/A]] \
+    -location $place -buffer_name macro_clock_eco_trim -net_name macro_clock_eco_trim_net]
+  $::block findInst [get_full_name $trim]
+}
+
+proc remove_trim {trim} {
+  set input  [[$trim findITerm A] getNet]
+  set output [[$trim findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $trim} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $trim
+  odb::dbNet_destroy $output
+}
+
+set misses {}
+foreach inst [$block getInsts] {
+  if {![string match macro_clock_buffer_* [$inst getName]]} continue
+  foreach clock $domain_clocks {
+    set latency [clock_pin_latency [macro_pin $inst] $clock slow]
+    if {$latency eq ""} continue
+    set miss [expr {[mean_clock_arrival $clock slow] - $latency - $macro_clock_lead}]
+    puts [format "eco: %s %s lead %.1f ps against the aim of %.1f ps" \
+      [get_full_name [macro_pin $inst]] $clock [expr {$miss + $macro_clock_lead}] $macro_clock_lead]
+    if {$miss > 0} { lappend misses [list $inst $clock $miss] }
+  }
+}
+
+set trims 0
+if {[llength $misses]} {
+  lassign [lindex $misses 0] inst clock miss
+  estimate_parasitics -placement
+  set before [clock_pin_latency [macro_pin $inst] $clock slow]
+  set trial [add_trim $inst]
+  set trim_delay [expr {[clock_pin_latency [macro_pin $inst] $clock slow] - $before}]
+  remove_trim $trial
+  puts [format "eco: a macro clock trim adds %.1f ps" $trim_delay]
+
+  foreach entry $misses {
+    lassign $entry inst clock miss
+    set count [expr {min($macro_trim_limit, round($miss / $trim_delay))}]
+    for {set index 0} {$index < $count} {incr index} {
+      add_trim $inst
+      incr trims
+    }
+    puts [format "eco: %s %s gets %d trims for %.1f ps" [$inst getName] $clock $count $miss]
+  }
+
+  extract_parasitics -for_timing
+}
+puts "eco: $trims macro clock trims"
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# The round runs only where timing misses or trims went in; a clean route
+# passes unchanged.
 if {$setup < 0 || $hold < 0} {
-  global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
   set_dont_use $hold_cells
+}
+
+if {$setup < 0 || $hold < 0 || $trims} {
   detailed_placement
   global_route -end_incremental
   detailed_route \
