@@ -379,22 +379,27 @@ module dte_filter_index
   // Delta base when not a tag hit
   // --------------------------------------------------------------------------
 
-  // A conflicted slot takes the address of the slot that holds its bank;
-  // any other slot the previous traced address of its own kind, so that
-  // loads and stores to distant regions do not cost long records.
+  // A conflicted slot takes the address of the slot that holds its bank
+  // only when row and tag match too, since the decoder then knows both
+  // belong to one entry. Every other slot takes the previous traced address
+  // of its own kind, so that loads and stores to distant regions do not
+  // cost long records.
   logic [SLOTS-1:0][ADDR_BITS-1:0]    holder_address;
+  logic [SLOTS-1:0]                   holder_match;
   logic [SLOTS-1:0][ADDR_BITS-1:0]    base;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       holder_address[slot] = '0;
+      holder_match[slot]   = 1'b0;
       for (int earlier = 0; earlier < slot; earlier++) begin
         if (traced_a[earlier] & ~conflicted[earlier] & (bank_a[earlier] == bank_a[slot])) begin
           holder_address[slot] = holder_address[slot] | addr_a[earlier];
+          holder_match[slot]   = holder_match[slot] | ((row_a[earlier] == row_a[slot]) & (tag_a[earlier] == tag_a[slot]));
         end
       end
 
-      if (conflicted[slot]) begin
+      if (conflicted[slot] & holder_match[slot]) begin
         base[slot] = holder_address[slot];
       end else if (store_a[slot]) begin
         base[slot] = store_at[slot];
