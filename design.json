@@ -14,6 +14,7 @@
     "rtl/dte_delta_encoder.sv",
     "rtl/dte_filter_index.sv",
     "rtl/dte_group_assembly.sv",
+    "rtl/dte_holder_delta.sv",
     "rtl/dte_packer.sv",
     "rtl/dte_request_xbar.sv",
     "rtl/dte_reset_sync.sv",

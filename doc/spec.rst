@@ -97,7 +97,8 @@ E1     C1 regions and conflicts   Region lookup in slot order, bank conflicts, p
 E2     C2 request                 Each bank registers its one request beside its macro
 E3     C3 lookup                  Macro read; entry from the macro or a bypass register
 E4     C3 result                  Prediction, new entry and slot result registered
-E5     C4 return, write           Each slot selects its bank's result; macro write
+E5     C4 return, write           Each slot selects its bank's result; macro write;
+                                  holder-form delta of a conflicted slot
 E6     C5 encode                  Code and record of each slot
 E7     C6 group                   Sync or context packet, header and compacted records
 E8     C7 pack                    Append to staging, overflow, words to the packet buffer
@@ -105,7 +106,11 @@ A0-A2  ATB (clk_atb)              Word read, low and high beats, flush
 ====== ========================== ===========================================================
 
 The slot's address, size and control travel from E1 to E5 in a delay line
-beside the bank stages. Latency is not a requirement.
+beside the bank stages. For a conflicted slot on another index than its
+holder, C1 passes on only the holder's slot number, since the holder's
+address travels in its own slot. The holder-form delta is then worked out
+between E4 and E5, where the delay line has slack, and C5 picks the shorter
+record. Latency is not a requirement.
 
 3.2 Table loop
 --------------

@@ -6,12 +6,13 @@
 module dte_delta_encoder
   import dte_pkg::*;
 (
-  input  logic         clk,
-  input  logic         scan_en,
-  input  logic         group_traced,
-  input  slot_info_t   slot_info,
-  input  slot_result_t slot_result,
-  output slot_record_t slot_record
+  input  logic           clk,
+  input  logic           scan_en,
+  input  logic           group_traced,
+  input  slot_info_t     slot_info,
+  input  slot_result_t   slot_result,
+  input  holder_record_t holder_record,
+  output slot_record_t   slot_record
 );
 
   localparam int SHORT_MAX = 5;
@@ -28,6 +29,10 @@ module dte_delta_encoder
   logic                         long_record;
   logic [2:0]                   short_length;
   logic [RECORD_BYTES*8-1:0]    short_bytes;
+  logic [2:0]                   base_length;
+  logic [2:0]                   holder_length;
+  logic                         holder_taken;
+  logic [15:0]                  holder_bytes;
   slot_record_t                 record;
   logic                         record_clk;
 
@@ -110,12 +115,40 @@ module dte_delta_encoder
     end
   end
 
+  // ==========================================================================
+  // Holder form
+  // ==========================================================================
+
+  // The holder form wins only when strictly shorter, so a tie sends the
+  // record from the base.
+  assign base_length   = long_record ? 3'(RECORD_BYTES) : short_length;
+  assign holder_length = holder_record.wide ? 3'd2 : 3'd1;
+  assign holder_taken  = holder_record.valid & (holder_length < base_length);
+
+  always_comb begin
+    holder_bytes = '0;
+    if (holder_record.wide) begin
+      holder_bytes[7:0]  = {holder_record.delta[3:0], holder_record.scaled, LENGTH_HOLDER_WIDE};
+      holder_bytes[15:8] = holder_record.delta[11:4];
+    end else begin
+      holder_bytes[7:0]  = {holder_record.delta[3:0], holder_record.scaled, LENGTH_HOLDER_NARROW};
+    end
+  end
+
+  // ==========================================================================
+  // Slot record
+  // ==========================================================================
+
   always_comb begin
     record = '0;
     if (!slot_info.traced) begin
       record.code = CODE_NONE;
     end else if (slot_result.predicted) begin
       record.code = CODE_PREDICTED;
+    end else if (holder_taken) begin
+      record.code   = CODE_DELTA;
+      record.length = holder_length;
+      record.bytes  = (RECORD_BYTES*8)'(holder_bytes);
     end else if (long_record) begin
       record.code   = CODE_LONG;
       record.length = 3'(RECORD_BYTES);

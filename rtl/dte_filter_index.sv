@@ -16,6 +16,7 @@ module dte_filter_index
   input  commit_slot_t [SLOTS-1:0]    capture_slots,
   input  logic [CTX_BITS-1:0]         capture_ctx,
   output slot_info_t [SLOTS-1:0]      slot_info,
+  output holder_select_t [SLOTS-1:0]  holder_select,
   output group_info_t                 group_info
 );
 
@@ -383,19 +384,24 @@ module dte_filter_index
   // only when row and tag match too, since the decoder then knows both
   // belong to one entry. Every other slot takes the previous traced address
   // of its own kind, so that loads and stores to distant regions do not
-  // cost long records.
+  // cost long records. A conflicted slot on another index keeps the holder
+  // as a second base, and only the holder's slot number goes on, because
+  // the holder's address already travels in its own slot.
   logic [SLOTS-1:0][ADDR_BITS-1:0]    holder_address;
   logic [SLOTS-1:0]                   holder_match;
+  logic [SLOTS-1:0][1:0]              holder_slot;
   logic [SLOTS-1:0][ADDR_BITS-1:0]    base;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       holder_address[slot] = '0;
       holder_match[slot]   = 1'b0;
+      holder_slot[slot]    = '0;
       for (int earlier = 0; earlier < slot; earlier++) begin
         if (traced_a[earlier] & ~conflicted[earlier] & (bank_a[earlier] == bank_a[slot])) begin
           holder_address[slot] = holder_address[slot] | addr_a[earlier];
           holder_match[slot]   = holder_match[slot] | ((row_a[earlier] == row_a[slot]) & (tag_a[earlier] == tag_a[slot]));
+          holder_slot[slot]    = holder_slot[slot] | 2'(earlier);
         end
       end
 
@@ -498,14 +504,15 @@ module dte_filter_index
   // E1 output registers
   // ==========================================================================
 
-  slot_info_t [SLOTS-1:0]   slot_next;
-  slot_info_t               slot_q [SLOTS];
-  logic [SLOTS-1:0]         slot_traced_q;
-  logic [SLOTS-1:0]         slot_e1_clk;
-  group_info_t              group_next;
-  group_info_t              group_q;
-  logic                     group_traced_q;
-  logic                     group_e1_clk;
+  slot_info_t [SLOTS-1:0]       slot_next;
+  slot_info_t                   slot_q [SLOTS];
+  holder_select_t [SLOTS-1:1]   holder_next;
+  logic [SLOTS-1:0]             slot_traced_q;
+  logic [SLOTS-1:0]             slot_e1_clk;
+  group_info_t                  group_next;
+  group_info_t                  group_q;
+  logic                         group_traced_q;
+  logic                         group_e1_clk;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -520,6 +527,13 @@ module dte_filter_index
       slot_next[slot].addr           = addr_a[slot];
       slot_next[slot].size           = size_a[slot];
       slot_next[slot].miss_base      = base[slot];
+    end
+  end
+
+  always_comb begin
+    for (int slot = 1; slot < SLOTS; slot++) begin
+      holder_next[slot].valid = conflicted[slot] & ~holder_match[slot];
+      holder_next[slot].slot  = holder_slot[slot];
     end
   end
 
@@ -559,6 +573,19 @@ module dte_filter_index
     end
 
     assign slot_q[slot] = info_q;
+
+    // Slot 0 is never conflicted
+    if (slot == 0) begin : g_no_holder
+      assign holder_select[slot] = '0;
+    end else begin : g_holder
+      holder_select_t holder_q;
+
+      always_ff @(posedge slot_e1_clk[slot]) begin
+        holder_q <= holder_next[slot];
+      end
+
+      assign holder_select[slot] = holder_q;
+    end
 
   end
 

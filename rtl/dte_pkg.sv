@@ -28,6 +28,7 @@ package dte_pkg;
   localparam int WORD_BYTES     = 16;
   localparam int BUFFER_WORDS   = 64;
   localparam int WPTR_BITS      = 7;
+  localparam int HOLDER_BITS    = 12;
 
   // ==========================================================================
   // Slot codes
@@ -37,6 +38,10 @@ package dte_pkg;
   localparam logic [1:0] CODE_PREDICTED = 2'b01;
   localparam logic [1:0] CODE_DELTA     = 2'b10;
   localparam logic [1:0] CODE_LONG      = 2'b11;
+
+  // Length codes of the holder form
+  localparam logic [2:0] LENGTH_HOLDER_NARROW = 3'd6;
+  localparam logic [2:0] LENGTH_HOLDER_WIDE   = 3'd7;
 
   // ==========================================================================
   // Configuration held in clk_core
@@ -82,9 +87,9 @@ package dte_pkg;
 
   // Slot state after filter, index, region lookup and conflict check.
   // miss_base is the delta base used when the slot is not a tag hit: the
-  // same-bank slot for a conflict, the region's last address when region
-  // matched, else the previous traced address. snapshot holds R3..R0 before
-  // the slot's own region lookup.
+  // holder's address for a conflict on the holder's own index, else the
+  // previous traced address of the slot's kind. snapshot holds R3..R0
+  // before the slot's own region lookup.
   typedef struct packed {
     logic                        traced;
     logic                        conflicted;
@@ -98,6 +103,12 @@ package dte_pkg;
     logic [2:0]                  size;
     logic [ADDR_BITS-1:0]        miss_base;
   } slot_info_t;
+
+  // A conflicted slot on another index than its holder's, and the holder
+  typedef struct packed {
+    logic                        valid;
+    logic [1:0]                  slot;
+  } holder_select_t;
 
   typedef struct packed {
     logic                        traced;
@@ -150,6 +161,16 @@ package dte_pkg;
     logic [LOW_BITS-1:0]         predicted_low;
     logic [REGION_BITS-1:0]      entry_region;
   } slot_result_t;
+
+  // Holder form of a conflicted slot's delta record. valid is set when the
+  // holder has another index and the scaled delta fits 12 bits, and wide
+  // selects the 2-byte record.
+  typedef struct packed {
+    logic                        valid;
+    logic                        wide;
+    logic                        scaled;
+    logic [HOLDER_BITS-1:0]      delta;
+  } holder_record_t;
 
   typedef struct packed {
     logic [1:0]                  code;

@@ -193,11 +193,12 @@ module kaval_dte
   // C0 capture and C1 filter and index
   // ==========================================================================
 
-  commit_slot_t [SLOTS-1:0] capture_slots;
-  logic [CTX_BITS-1:0]      capture_ctx;
-  logic                     resume_request;
-  slot_info_t [SLOTS-1:0]   slot_info_e1;
-  group_info_t              group_info_e1;
+  commit_slot_t [SLOTS-1:0]   capture_slots;
+  logic [CTX_BITS-1:0]        capture_ctx;
+  logic                       resume_request;
+  slot_info_t [SLOTS-1:0]     slot_info_e1;
+  holder_select_t [SLOTS-1:0] holder_select_e1;
+  group_info_t                group_info_e1;
 
   dte_capture u_capture (
     .clk           (clk_core_int),
@@ -225,6 +226,7 @@ module kaval_dte
     .capture_slots  (capture_slots),
     .capture_ctx    (capture_ctx),
     .slot_info      (slot_info_e1),
+    .holder_select  (holder_select_e1),
     .group_info     (group_info_e1)
   );
 
@@ -261,10 +263,11 @@ module kaval_dte
   end
 
   // ==========================================================================
-  // Delay line, C4 return, C5 encode, C6 group
+  // Delay line, C4 return and holder delta, C5 encode, C6 group
   // ==========================================================================
 
   slot_info_t [SLOTS-1:0]     slot_info_e4;
+  holder_select_t [SLOTS-1:0] holder_select_e4;
   group_info_t                group_info_e4;
   slot_info_t [SLOTS-1:0]     slot_info_e5;
   group_info_t                group_info_e5;
@@ -272,19 +275,22 @@ module kaval_dte
   logic [SLOTS-1:0]           slot_traced_e4;
   logic [SLOTS-1:0]           slot_conflicted_e4;
   slot_result_t [SLOTS-1:0]   slot_result_e5;
+  holder_record_t [SLOTS-1:0] holder_record_e5;
   slot_record_t [SLOTS-1:0]   slot_record_e6;
   chunk_t                     chunk_e7;
 
   dte_delay_line u_delay_line (
-    .clk           (clk_core_int),
-    .reset_n       (core_reset_n),
-    .scan_en       (scan_en),
-    .slot_info     (slot_info_e1),
-    .group_info    (group_info_e1),
-    .slot_info_e4  (slot_info_e4),
-    .group_info_e4 (group_info_e4),
-    .slot_info_e5  (slot_info_e5),
-    .group_info_e5 (group_info_e5)
+    .clk              (clk_core_int),
+    .reset_n          (core_reset_n),
+    .scan_en          (scan_en),
+    .slot_info        (slot_info_e1),
+    .holder_select    (holder_select_e1),
+    .group_info       (group_info_e1),
+    .slot_info_e4     (slot_info_e4),
+    .holder_select_e4 (holder_select_e4),
+    .group_info_e4    (group_info_e4),
+    .slot_info_e5     (slot_info_e5),
+    .group_info_e5    (group_info_e5)
   );
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_e4
@@ -306,14 +312,24 @@ module kaval_dte
     .slot_results    (slot_result_e5)
   );
 
+  dte_holder_delta u_holder_delta (
+    .clk           (clk_core_int),
+    .scan_en       (scan_en),
+    .group_traced  (group_info_e4.traced),
+    .slot_info     (slot_info_e4),
+    .holder_select (holder_select_e4),
+    .holder_record (holder_record_e5)
+  );
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_encoder
     dte_delta_encoder u_encoder (
-      .clk          (clk_core_int),
-      .scan_en      (scan_en),
-      .group_traced (group_info_e5.traced),
-      .slot_info    (slot_info_e5[slot]),
-      .slot_result  (slot_result_e5[slot]),
-      .slot_record  (slot_record_e6[slot])
+      .clk           (clk_core_int),
+      .scan_en       (scan_en),
+      .group_traced  (group_info_e5.traced),
+      .slot_info     (slot_info_e5[slot]),
+      .slot_result   (slot_result_e5[slot]),
+      .holder_record (holder_record_e5[slot]),
+      .slot_record   (slot_record_e6[slot])
     );
   end
 
