@@ -388,14 +388,17 @@ module dte_packer
     end
   end
 
-  // Groups dropped at the edge that emits the overflow packet go into the
-  // next packet, so the packet carries only the registered count. A flag
-  // beside the count keeps its zero test off the append path.
+  // The packet carries only the registered count, so groups dropped at the
+  // resume edge, and those dropped after it until the marked group, are in
+  // no overflow packet (LOST_OPS still counts them). A flag beside the count
+  // keeps its zero test off the append path.
+  logic        drop_counted;
   logic [31:0] base_drop_count;
   logic [31:0] next_drop_count;
 
+  assign drop_counted    = chunk_dropped && !resume_due && !((state == PACK_RESUME) && !chunk.resume);
   assign base_drop_count = packet_due ? 32'd0 : drop_count;
-  assign next_drop_count = chunk_dropped ? add_saturating(base_drop_count, chunk.traced_count) : base_drop_count;
+  assign next_drop_count = drop_counted ? add_saturating(base_drop_count, chunk.traced_count) : base_drop_count;
 
   always_ff @(posedge drop_clk) begin
     if (!reset_n || !run) begin
@@ -403,7 +406,7 @@ module dte_packer
       drop_pending <= 1'b0;
     end else if (chunk_dropped || packet_due) begin
       drop_count   <= next_drop_count;
-      drop_pending <= (chunk_dropped && chunk.traced_count != 3'd0) || (drop_pending && !packet_due);
+      drop_pending <= (drop_counted && chunk.traced_count != 3'd0) || (drop_pending && !packet_due);
     end
   end
 
