@@ -138,13 +138,15 @@ $(BUILD_DIR)/reports/3_place.png: $(call content,$(LAYOUT_DIR)/3_2_place.odb flo
 # Hand-off views
 # ============================================================================
 
+PYTHON       ?= python3
+STA_RUN      ?= sta -no_init -no_splash -exit
+
 VIEW_MODES   := func shift
 VIEW_CORNERS := slow typical fast
 VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 
 handoff: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(VIEW_LIBS) \
-         $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/scan_chains.tsv \
-         $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
+         $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/scan_chains.tsv $(HANDOFF_DIR)/$(DESIGN).spef \
          $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(DESIGN).$(mode).sdc)
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
@@ -155,12 +157,15 @@ $(HANDOFF_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/6_1_fill.odb
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/$(DESIGN).v $@
 
-$(HANDOFF_DIR)/scan_chains.tsv: $(LAYOUT_DIR)/6_1_fill.odb
+# The chain order is traced through the final layout and checked against
+# the stitching's own record
+$(HANDOFF_DIR)/scan_chains.tsv: $(LAYOUT_DIR)/6_1_fill.odb flow/chain_order.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(LAYOUT_DIR)/scan_chains.tsv $@
+	$(LAYOUT_RUN) flow/chain_order.tcl > $(HANDOFF_DIR)/chain_order.log 2>&1 \
+	  || (tail -20 $(HANDOFF_DIR)/chain_order.log; false)
 
-# One extraction serves every corner; each corner gets its named copy
-$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(LAYOUT_DIR)/6_1_fill.odb
+# The kit has one set of extraction rules, so one SPEF serves every corner
+$(HANDOFF_DIR)/$(DESIGN).spef: $(LAYOUT_DIR)/6_1_fill.odb
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/$(DESIGN).spef $@
 
@@ -185,6 +190,25 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/6_1_fill.odb flow/timing_view.tcl 
 	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(LAYOUT_RUN) flow/timing_view.tcl > $(HANDOFF_DIR)/view_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_DIR)/view_$*.log; false)
+
+# Liberty views read as a black box against flat timing of the final
+# layout, each mode and corner in a session of its own
+COMPARE_DIR := $(BUILD_DIR)/compare
+
+.PHONY: compare-views integration-figures
+
+compare-views: handoff scripts/compare_views.py
+	@mkdir -p $(COMPARE_DIR)
+	$(PYTHON) scripts/compare_views.py --netlist $(HANDOFF_DIR)/$(DESIGN).v \
+	  --spef $(HANDOFF_DIR)/$(DESIGN).spef --handoff $(HANDOFF_DIR) --out $(COMPARE_DIR) \
+	  --threads 4 --sta "$(STA_RUN)" > $(COMPARE_DIR)/compare.log 2>&1 \
+	  || (tail -20 $(COMPARE_DIR)/compare.log; false)
+	@cat $(COMPARE_DIR)/paths.tsv $(COMPARE_DIR)/clocks.tsv
+
+# Pin, clock and slack tables for the integration notes, from the same build
+integration-figures: $(HANDOFF_DIR)/$(DESIGN).lef scripts/integration_figures.py
+	$(PYTHON) scripts/integration_figures.py --lef $(HANDOFF_DIR)/$(DESIGN).lef \
+	  --compare $(COMPARE_DIR) --out $(COMPARE_DIR)/integration_tables.rst
 
 # ============================================================================
 # Sign-off
