@@ -84,7 +84,9 @@
       "+test=config",
       "+test=reset_alone",
       "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2"
+      "+test=reset_min +seed=2",
+      "+test=conflict_loop",
+      "+test=region_alternate"
     ]
   },
   "spec": "doc/interface.rst",

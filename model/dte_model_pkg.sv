@@ -221,10 +221,13 @@ package dte_model_pkg;
     bit [47:0]   previous_store;
     bit [15:0]   used_banks;
     bit [47:0]   bank_addr[16];
+    int          bank_row[16];
+    bit [5:0]    bank_tag[16];
 
     // Lookup of the current operation
     bit          store;
     bit          conflicted;
+    bit          same_index;
     bit          hit;
     int          bank;
     int          row;
@@ -259,12 +262,15 @@ package dte_model_pkg;
       dte_index(num_banks, pc, bank, row, tag);
       conflicted       = used_banks[bank];
       used_banks[bank] = 1'b1;
+      same_index       = conflicted && bank_row[bank] == row && bank_tag[bank] == tag;
       hit              = 1'b0;
       entry            = '0;
       predicted_addr   = '0;
       if (!conflicted) begin
-        entry = entries[bank * 128 + row];
-        hit   = entry.valid && entry.tag == tag;
+        bank_row[bank] = row;
+        bank_tag[bank] = tag;
+        entry          = entries[bank * 128 + row];
+        hit            = entry.valid && entry.tag == tag;
       end
       if (hit)
         predicted_addr = {region_byte[entry.region], entry.addr + {{24{entry.stride[15]}}, entry.stride}};
@@ -280,10 +286,12 @@ package dte_model_pkg;
 
     // Base of the current operation when it is not predicted. Nothing in it
     // depends on the operation's own address, so the decoder uses it as is.
+    // A conflicted slot takes the holder's address only on a whole index
+    // match, since a slot that shares just the bank is unrelated to it.
     function bit [47:0] base();
       if (hit)
         return predicted_addr;
-      if (conflicted)
+      if (same_index)
         return bank_addr[bank];
       return store ? previous_store : previous_load;
     endfunction

@@ -1415,9 +1415,10 @@ class kaval_dte_bench;
         $display("model negative %0d: %s", spoil, check.error_text[0]);
     end
 
-    // Seven banks: slots 1 and 3 share slot 0's bank and take its address as
-    // base. Cold loads and stores base on the last traced address of their
-    // own kind, whatever region they fall in and whatever lies between.
+    // Seven banks: slots 1 and 3 share slot 0's bank but not its row, so they
+    // take the previous load as base. Cold loads and stores base on the last
+    // traced address of their own kind, whatever region they fall in and
+    // whatever lies between.
     cfg    = trace_config(16'd0);
     groups = {};
     group         = dte_ops::idle_group();
@@ -1432,10 +1433,30 @@ class kaval_dte_bench;
     groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h2008, 48'h7fff_0000_0148)}, 16'h0042));
     want = {};
     append_sync(want, 32'd0, 16'h0042);
-    want = {want, 8'hba, 8'h0b, 8'h00, 8'h20, 8'h8a, 8'h00, 8'h00, 8'h01, 8'h00, 8'h00, 8'hff, 8'h7f, 8'h0a, 8'h01};
+    want = {want, 8'hba, 8'h0b, 8'h00, 8'h20, 8'h8a, 8'h00, 8'h00, 8'h01, 8'h00, 8'h00, 8'hff, 8'h7f, 8'h8a, 8'h00};
     want = {want, 8'h0b, 8'hc0, 8'h00, 8'hf0, 8'hff, 8'hfe, 8'h7f, 8'h0a, 8'h01};
     want = {want, 8'h02, 8'h19};
     model_case("bases_7_banks", cfg, groups, want, 7);
+
+    // Holder's address against the previous one of the own kind. PC 0x41000
+    // aliases 0x1000 exactly and 0x42000 aliases 0x2000, so those slots take
+    // the holder's address across kinds; 0x101c shares only the bank and
+    // takes the previous store, which it also updates for the next group.
+    cfg    = trace_config(16'd0);
+    groups = {};
+    groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h1000, 48'h0000_0020_0000),
+                                         dte_ops::store_op(48'h41000, 48'h0000_0020_0010),
+                                         dte_ops::store_op(48'h101c, 48'h0000_0030_0000),
+                                         dte_ops::load_op(48'h1000, 48'h0000_0020_0008)}, 16'h0043));
+    groups.push_back(dte_ops::group_of('{dte_ops::store_op(48'h101c, 48'h0000_0030_0008)}, 16'h0043));
+    groups.push_back(dte_ops::group_of('{dte_ops::store_op(48'h2000, 48'h7fff_0000_0000),
+                                         dte_ops::load_op(48'h42000, 48'h7fff_0000_0040)}, 16'h0043));
+    want = {};
+    append_sync(want, 32'd0, 16'h0043);
+    want = {want, 8'haa, 8'h0b, 8'h00, 8'h40, 8'h29, 8'heb, 8'hff, 8'h1f, 8'h19};
+    want = {want, 8'h02, 8'h19};
+    want = {want, 8'h0b, 8'hf8, 8'hff, 8'hcf, 8'hff, 8'hfe, 8'h7f, 8'h8a, 8'h00};
+    model_case("holder_index_7_banks", cfg, groups, want, 7);
 
     // Load and store bases kept apart, both cleared by the sync of interval two
     cfg    = trace_config(16'd2);
@@ -2676,6 +2697,230 @@ class kaval_dte_bench;
   endtask
 
   // ==========================================================================
+  // Stream cost and replay
+  // ==========================================================================
+
+  // Stream bytes of the carried groups of offers [first, last), in all and
+  // in group records alone. A sync, context or overflow packet counts with
+  // the group that follows it.
+  function void stream_cost(int first, int last, output int bytes, output int records, output int groups);
+    int unit_offer[int];
+    int pending;
+    foreach (decoder.op_unit[j])
+      if (decoder.op_unit[j] >= 0)
+        unit_offer[decoder.op_unit[j]] = decoder.op_offer[j];
+    bytes   = 0;
+    records = 0;
+    groups  = 0;
+    pending = 0;
+    foreach (decoder.unit_start[u]) begin
+      int size;
+      size = decoder.unit_end[u] - decoder.unit_start[u];
+      if (!unit_offer.exists(decoder.unit_start[u])) begin
+        pending += size;
+        continue;
+      end
+      if (unit_offer[decoder.unit_start[u]] >= first && unit_offer[decoder.unit_start[u]] < last) begin
+        bytes   += pending + size;
+        records += size;
+        groups++;
+      end
+      pending = 0;
+    end
+  endfunction
+
+  // Encodes the offers again with the groups that the stream dropped left
+  // out, and an overflow packet and a sync at each resume. The packet counts
+  // are those the decoder accepted. Returns the first byte where the port
+  // differs from it, or -1 when both are equal.
+  function int replay_difference(ref byte unsigned replay[$]);
+    dte_encoder model;
+    bit         dropping;
+    bit [31:0]  counted;
+    model    = new(BANKS);
+    dropping = 1'b0;
+    counted  = '0;
+    replay   = {};
+    foreach (offers[g]) begin
+      int first;
+      int count;
+      bit dropped;
+      if (g == 0 || offers[g].epoch != offers[g - 1].epoch) begin
+        model.cfg = offers[g].cfg;
+        model.restart();
+      end else begin
+        model.set_config(offers[g].cfg);
+      end
+      first   = decoder.offer_first[g];
+      count   = $countones(decoder.offer_mask[g]);
+      dropped = count > 0 && decoder.op_state[first] inside {DTE_OP_OVERFLOW, DTE_OP_GAP};
+      if (dropped) begin
+        if (decoder.op_state[first] == DTE_OP_OVERFLOW)
+          counted += 32'(model.drop_group(offers[g].group));
+        else
+          void'(model.drop_group(offers[g].group));
+        dropping = 1'b1;
+        continue;
+      end
+      if (dropping && count > 0) begin
+        if (counted != 0)
+          replay = {replay, 8'h00, 8'h02, counted[7:0], counted[15:8], counted[23:16], counted[31:24]};
+        model.force_sync();
+        dropping = 1'b0;
+        counted  = '0;
+      end
+      void'(model.encode_group(offers[g].group, replay));
+    end
+    for (int k = 0; k < received.size() || k < replay.size(); k++)
+      if (k >= received.size() || k >= replay.size() || received[k] != replay[k])
+        return k;
+    return -1;
+  endfunction
+
+  // ==========================================================================
+  // Test: conflict_loop
+  // ==========================================================================
+
+  localparam int CONFLICT_GROUPS = 3000;
+
+  // A heap load and a frame store on one bank but different rows (PC 0x1000
+  // and 0x101c at seven banks), one group every core cycle, in both slot
+  // orders. The conflicted slot must take its own kind's previous address.
+  task test_conflict_loop();
+    string order_name[2];
+    int    order_first[2];
+    int    order_last[2];
+    int    model_bytes[2];
+    int    model_groups[2];
+    real   port_rate[2];
+    bit    same;
+
+    watchdog_us = 200.0;
+    power_up();
+    exact      = 1'b1;
+    order_name = '{"load then store", "store then load"};
+
+    for (int order = 0; order < 2; order++) begin
+      int bytes_before;
+      int groups_before;
+      restart_trace(trace_config(16'd0));
+      phase($sformatf("conflict loop, %s", order_name[order]));
+      bytes_before       = expected.size();
+      groups_before      = encoder.traced_groups;
+      order_first[order] = offers.size();
+      for (int g = 0; g < CONFLICT_GROUPS; g++) begin
+        dte_op_t heap_load;
+        dte_op_t frame_store;
+        heap_load   = dte_ops::load_op((order == 0) ? 48'h1000 : 48'h101c, 48'h0000_1000_0000 + 48'(8 * g));
+        frame_store = dte_ops::store_op((order == 0) ? 48'h101c : 48'h1000, 48'h7ffe_ff00_0000 + 48'(8 * g));
+        if (order == 0)
+          offer(dte_ops::group_of('{heap_load, frame_store}));
+        else
+          offer(dte_ops::group_of('{frame_store, heap_load}));
+        @(posedge pins.clk_core);
+      end
+      offers_done();
+      order_last[order]   = offers.size();
+      model_bytes[order]  = expected.size() - bytes_before;
+      model_groups[order] = encoder.traced_groups - groups_before;
+      offer_tail();
+      drain();
+    end
+
+    finish_run();
+
+    // Figures first, since the first $error may end the run
+    for (int order = 0; order < 2; order++) begin
+      int bytes;
+      int records;
+      int groups;
+      stream_cost(order_first[order], order_last[order], bytes, records, groups);
+      port_rate[order] = (groups > 0) ? real'(bytes) / real'(groups) : 0.0;
+      $display("FIGURE conflict_loop %s: %0d of %0d groups carried, %0.3f bytes per group (model %0.3f)",
+               order_name[order], groups, order_last[order] - order_first[order], port_rate[order],
+               real'(model_bytes[order]) / real'(model_groups[order]));
+    end
+    same = first_mismatch < 0 && compared == expected.size();
+
+    if (decoder.overflow_pos.size() != 0) begin
+      errors++;
+      $error("conflict loop: %0d overflow packets in the stream", decoder.overflow_pos.size());
+    end
+    if (!same) begin
+      errors++;
+      $error("conflict loop: stream differs from the model's from byte %0d (%0d bytes against %0d)",
+             first_mismatch, compared, expected.size());
+    end
+    for (int order = 0; order < 2; order++)
+      if (port_rate[order] > 4.0) begin
+        errors++;
+        $error("conflict loop, %s: %0.3f bytes per group, above the 4 bytes the ATB port drains per cycle",
+               order_name[order], port_rate[order]);
+      end
+  endtask
+
+  // ==========================================================================
+  // Test: region_alternate
+  // ==========================================================================
+
+  localparam int ALTERNATE_PCS    = 256;
+  localparam int ALTERNATE_GROUPS = 3000;
+
+  // A loop of 256 load PCs, heap and stack in turn, one group every core
+  // cycle. Its first pass after every sync is cold, and each tag miss takes
+  // the previous load, in the other region, as base. This measures the loss
+  // on that weakness; only the stream itself is checked.
+  task test_region_alternate();
+    loop_program  loop;
+    int           first;
+    int           last;
+    int           bytes;
+    int           records;
+    int           groups;
+    int           difference;
+    bit [31:0]    lost;
+    byte unsigned replay[$];
+
+    watchdog_us = 200.0;
+    power_up();
+    restart_trace(trace_config(16'd0));
+    loop = new();
+    for (int k = 0; k < ALTERNATE_PCS; k++)
+      if (k % 2 == 0)
+        loop.add(48'h0000_00e0_0000 + 48'(4 * k), 48'h0000_2000_0000 + 48'(k * 48'h1_0000), 8);
+      else
+        loop.add(48'h0000_00e0_0000 + 48'(4 * k), 48'h7ffe_ffff_0000 - 48'(k * 48'h100), -8);
+
+    phase("heap and stack loads in turn");
+    first = offers.size();
+    for (int g = 0; g < ALTERNATE_GROUPS; g++) begin
+      offer(loop.group());
+      @(posedge pins.clk_core);
+    end
+    offers_done();
+    last = offers.size();
+
+    offer_tail();
+    finish_run();
+
+    lost = status_lost[status_lost.size() - 1];
+    stream_cost(first, last, bytes, records, groups);
+    $display("FIGURE region_alternate lost %0d of %0d traced operations (%0.1f%%), %0d overflows",
+             lost, decoder.op_pc.size(), 100.0 * real'(lost) / real'(decoder.op_pc.size()),
+             status_overflows[status_overflows.size() - 1]);
+    $display("FIGURE region_alternate %0d of %0d groups carried, %0.3f bytes per carried group (%0.3f in records)",
+             groups, last - first, (groups > 0) ? real'(bytes) / real'(groups) : 0.0,
+             (groups > 0) ? real'(records) / real'(groups) : 0.0);
+
+    difference = replay_difference(replay);
+    if (difference >= 0) begin
+      errors++;
+      $error("region alternate: stream differs from the model's replay at byte %0d (%0d bytes against %0d)",
+             difference, received.size(), replay.size());
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2695,20 +2940,25 @@ class kaval_dte_bench;
 
   task run();
     case (test_name)
-      "model":       test_model();
-      "workload":    test_workload();
-      "sync":        test_sync();
-      "overflow":    test_overflow();
-      "table":       test_table();
-      "config":      test_config();
-      "reset_alone": test_reset_alone();
-      "reset_min":   test_reset_min();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "model":            test_model();
+      "workload":         test_workload();
+      "sync":             test_sync();
+      "overflow":         test_overflow();
+      "table":            test_table();
+      "config":           test_config();
+      "reset_alone":      test_reset_alone();
+      "reset_min":        test_reset_min();
+      "conflict_loop":    test_conflict_loop();
+      "region_alternate": test_region_alternate();
+      default:            fail($sformatf("unknown test %s", test_name));
     endcase
-    if (errors == 0)
+    // The simulator's exit code follows $error, not the printed verdict
+    if (errors == 0) begin
       $display("BENCH PASS");
-    else
+    end else begin
       $display("BENCH FAIL (%0d errors)", errors);
+      $error("test %s failed with %0d errors", test_name, errors);
+    end
   endtask
 
 endclass
