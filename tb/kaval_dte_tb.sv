@@ -2788,6 +2788,7 @@ class kaval_dte_bench;
   // orders. The conflicted slot must take its own kind's previous address.
   task test_conflict_loop();
     string order_name[2];
+    string order_tag[2];
     int    order_first[2];
     int    order_last[2];
     int    model_bytes[2];
@@ -2799,6 +2800,7 @@ class kaval_dte_bench;
     power_up();
     exact      = 1'b1;
     order_name = '{"load then store", "store then load"};
+    order_tag  = '{"load_first", "store_first"};
 
     for (int order = 0; order < 2; order++) begin
       int bytes_before;
@@ -2836,9 +2838,10 @@ class kaval_dte_bench;
       int groups;
       stream_cost(order_first[order], order_last[order], bytes, records, groups);
       port_rate[order] = (groups > 0) ? real'(bytes) / real'(groups) : 0.0;
-      $display("FIGURE conflict_loop %s: %0d of %0d groups carried, %0.3f bytes per group (model %0.3f)",
+      $display("conflict loop, %s: %0d of %0d groups carried, %0.3f bytes per group (model %0.3f)",
                order_name[order], groups, order_last[order] - order_first[order], port_rate[order],
                real'(model_bytes[order]) / real'(model_groups[order]));
+      $display("FIGURE conflict_bytes_per_group_%s %0.3f", order_tag[order], port_rate[order]);
     end
     same = first_mismatch < 0 && compared == expected.size();
 
@@ -2905,12 +2908,13 @@ class kaval_dte_bench;
 
     lost = status_lost[status_lost.size() - 1];
     stream_cost(first, last, bytes, records, groups);
-    $display("FIGURE region_alternate lost %0d of %0d traced operations (%0.1f%%), %0d overflows",
-             lost, decoder.op_pc.size(), 100.0 * real'(lost) / real'(decoder.op_pc.size()),
-             status_overflows[status_overflows.size() - 1]);
-    $display("FIGURE region_alternate %0d of %0d groups carried, %0.3f bytes per carried group (%0.3f in records)",
+    $display("region alternate: LOST_OPS %0d of %0d traced operations, %0d overflows",
+             lost, decoder.op_pc.size(), status_overflows[status_overflows.size() - 1]);
+    $display("region alternate: %0d of %0d groups carried, %0.3f bytes per carried group (%0.3f in records)",
              groups, last - first, (groups > 0) ? real'(bytes) / real'(groups) : 0.0,
              (groups > 0) ? real'(records) / real'(groups) : 0.0);
+    $display("FIGURE alternate_lost_percent %0.1f", 100.0 * real'(lost) / real'(decoder.op_pc.size()));
+    $display("FIGURE alternate_bytes_per_group %0.3f", (groups > 0) ? real'(bytes) / real'(groups) : 0.0);
 
     difference = replay_difference(replay);
     if (difference >= 0) begin
