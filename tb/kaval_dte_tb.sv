@@ -2440,6 +2440,12 @@ class kaval_dte_bench;
   task test_reset_alone();
     dte_config_t cfg;
     bit [31:0]   value;
+    bit [31:0]   lost_before;
+    bit [31:0]   overflows_before;
+    bit [31:0]   lost_after;
+    bit [31:0]   overflows_after;
+    realtime     written;
+    bit          write_done;
 
     watchdog_us = 400.0;
     power_up();
@@ -2522,6 +2528,44 @@ class kaval_dte_bench;
     phase("after the ring reset");
     traffic_on = 1'b1;
     core_wait(800);
+
+    // Snapshot under way across a core reset. The reset falls after the core
+    // has loaded the hold register and before the ring copies it, about 13
+    // and 40 ns after byte 5 of the write, so the read must give the counts
+    // from before the reset, which clears the counters themselves.
+    phase("snapshot across a core reset");
+    ready_hold_low = 1'b1;
+    core_wait(2000);
+    ready_hold_low = 1'b0;
+    traffic_stop();
+    drain();
+    read_status(lost_before, overflows_before);
+    if (lost_before == 0 || overflows_before == 0)
+      fail($sformatf("no drops before the snapshot across a core reset (LOST_OPS %0d, OVERFLOWS %0d)",
+                     lost_before, overflows_before));
+    written    = snapshot_written;
+    write_done = 1'b0;
+    fork
+      begin
+        ring_write(REG_SNAPSHOT, 32'd1);
+        write_done = 1'b1;
+      end
+    join_none
+    wait (snapshot_written != written);
+    #(18.0);
+    core_reset_begin();
+    core_release(9);
+    wait (write_done);
+    value = 32'd1;
+    for (int k = 0; k < 8 && value[0]; k++)
+      ring_read(REG_SNAPSHOT, value);
+    ring_read(REG_LOST_OPS, lost_after);
+    ring_read(REG_OVERFLOWS, overflows_after);
+    if (value[0] || lost_after != lost_before || overflows_after != overflows_before)
+      fail($sformatf("snapshot across a core reset read LOST_OPS %0d and OVERFLOWS %0d, %0d and %0d before it",
+                     lost_after, overflows_after, lost_before, overflows_before));
+    core_first_commit(48'h0000_00b1_0100, 48'h0000_1400_1000);
+    core_restart();
 
     traffic_stop();
     offer_tail();
