@@ -85,8 +85,8 @@
       "+test=reset_alone",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
-      "+test=conflict_loop",
-      "+test=region_alternate"
+      "+test=conflict",
+      "+test=rate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -156,6 +156,57 @@ package dte_model_pkg;
     return 2'b10;
   endfunction
 
+  // Holder form of the delta record (length code 6 or 7), or an empty record
+  // when the delta from the holder needs more than 12 bits
+  function automatic void dte_holder_record(bit [47:0] addr, bit [47:0] holder, bit [2:0] size,
+                                            ref byte unsigned record[$]);
+    bit [47:0] d;
+    longint    delta;
+    bit        scaled;
+    int        s;
+    bit [63:0] bits;
+
+    record = {};
+    d      = addr - holder;
+    s      = dte_size_shift(size);
+    delta  = dte_sext48(d);
+    scaled = 1'b0;
+    if (s > 0 && (d & ((48'd1 << s) - 48'd1)) == 48'd0) begin
+      delta  = delta >>> s;
+      scaled = 1'b1;
+    end
+    bits = 64'(delta);
+    if (delta >= -64'sd8 && delta < 64'sd8) begin
+      record.push_back({bits[3:0], scaled, 3'd6});
+    end else if (delta >= -64'sd2048 && delta < 64'sd2048) begin
+      record.push_back({bits[3:0], scaled, 3'd7});
+      record.push_back(bits[11:4]);
+    end
+  endfunction
+
+  // Record of one unpredicted operation from its base, or in the holder form
+  // when the operation has a holder on another index and that form is shorter
+  function automatic bit [1:0] dte_encode_slot(bit [47:0] addr, bit [47:0] base, bit has_holder,
+                                               bit [47:0] holder, bit [2:0] size,
+                                               ref byte unsigned record[$]);
+    byte unsigned from_base[$];
+    byte unsigned from_holder[$];
+    bit [1:0]     code;
+
+    code = dte_encode_record(addr, base, size, from_base);
+    if (has_holder) begin
+      dte_holder_record(addr, holder, size, from_holder);
+      if (from_holder.size() > 0 && from_holder.size() < from_base.size()) begin
+        foreach (from_holder[k])
+          record.push_back(from_holder[k]);
+        return 2'b10;
+      end
+    end
+    foreach (from_base[k])
+      record.push_back(from_base[k]);
+    return code;
+  endfunction
+
   // ==========================================================================
   // Zero-run bound
   // ==========================================================================
@@ -235,7 +286,7 @@ package dte_model_pkg;
     dte_entry_t  entry;
     bit [47:0]   predicted_addr;
 
-    function new(int num_banks = 8);
+    function new(int num_banks);
       this.num_banks = num_banks;
       entries = new[num_banks * 128];
       clear();
@@ -294,6 +345,16 @@ package dte_model_pkg;
       if (same_index)
         return bank_addr[bank];
       return store ? previous_store : previous_load;
+    endfunction
+
+    // A conflicted slot on another index than its holder's may also use the
+    // holder's address as base, in the holder form
+    function bit has_holder();
+      return conflicted && !same_index;
+    endfunction
+
+    function bit [47:0] holder_addr();
+      return bank_addr[bank];
     endfunction
 
     // Region lookup, prediction and entry update; returns the predicted flag
@@ -368,7 +429,7 @@ package dte_model_pkg;
     int unsigned syncs;
     int unsigned context_packets;
 
-    function new(int num_banks = 8);
+    function new(int num_banks);
       tracker = new(num_banks);
       cfg     = dte_reset_config();
       restart();
@@ -447,14 +508,18 @@ package dte_model_pkg;
       for (int i = 0; i < 4; i++) begin
         if (mask[i]) begin
           bit [47:0] base;
+          bit        has_holder;
+          bit [47:0] holder;
           tracker.look(group.slot[i].pc, group.slot[i].store);
-          base = tracker.base();
+          base       = tracker.base();
+          has_holder = tracker.has_holder();
+          holder     = tracker.holder_addr();
           if (tracker.settle(group.slot[i].addr)) begin
             header[2*i +: 2] = 2'b01;
             predicted_ops++;
           end else begin
-            header[2*i +: 2] = dte_encode_record(group.slot[i].addr, base,
-                                                 group.slot[i].size, records);
+            header[2*i +: 2] = dte_encode_slot(group.slot[i].addr, base, has_holder, holder,
+                                               group.slot[i].size, records);
           end
           number = number + 32'd1;
           count++;
@@ -523,7 +588,7 @@ package dte_model_pkg;
     int unsigned   gap_ops;
     int unsigned   unframed_bytes;
 
-    function new(int num_banks = 8);
+    function new(int num_banks);
       tracker = new(num_banks);
     endfunction
 
@@ -860,12 +925,21 @@ package dte_model_pkg;
             end else begin
               bit [47:0]    d;
               int           length;
+              bit           from_holder;
               byte unsigned expect_record[$];
+              from_holder = 1'b0;
               if (code == 2'b11) begin
                 length = 6;
               end else begin
                 length = (p < stream.size()) ? int'(stream[p][2:0]) : 1;
-                if (length < 1 || length > 5) begin
+                if (length >= 6) begin
+                  from_holder = 1'b1;
+                  length      = length - 5;
+                  if (!tracker.has_holder())
+                    note(DTE_ERR_FORMAT, pos, $sformatf("holder form for operation %0d with no holder on another index",
+                                                        op));
+                end
+                if (length < 1) begin
                   note(DTE_ERR_FORMAT, pos, $sformatf("delta record length %0d at byte %0d", length, p));
                   broken = 1'b1;
                   continue;
@@ -894,9 +968,10 @@ package dte_model_pkg;
                 end
                 d = value[47:0];
               end
-              // The record must be the one the rule's base gives for this address
-              addr = tracker.base() + d;
-              void'(dte_encode_record(addr, tracker.base(), op_size[op], expect_record));
+              // The record must be the one the rules give for this address
+              addr = (from_holder ? tracker.holder_addr() : tracker.base()) + d;
+              void'(dte_encode_slot(addr, tracker.base(), tracker.has_holder(), tracker.holder_addr(),
+                                    op_size[op], expect_record));
               for (int k = 0; k < expect_record.size(); k++)
                 if (k >= length || stream[p + k] != expect_record[k]) begin
                   note(DTE_ERR_FORMAT, pos, $sformatf("record of operation %0d is not the shortest form", op));

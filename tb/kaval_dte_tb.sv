@@ -147,7 +147,7 @@ endclass
 // Bench
 // ============================================================================
 
-class kaval_dte_bench;
+class kaval_dte_bench #(int BANKS = 7);
 
   // ==========================================================================
   // Registers
@@ -166,9 +166,6 @@ class kaval_dte_bench;
 
   // Ring cycles from byte 5 of a write until both domains use it, with margin
   localparam int CONFIG_SETTLE = 27;
-
-  // The design's NUM_BANKS, which the bench cannot read from the instance
-  localparam int BANKS = 7;
 
   // ==========================================================================
   // Run control and findings
@@ -833,11 +830,13 @@ class kaval_dte_bench;
 
   string phase_name[$];
   int    phase_offer[$];
+  int    phase_expected[$];
 
   // Names the offers from here on, for the summary of wrong addresses
   function void phase(string name);
     phase_name.push_back(name);
     phase_offer.push_back(offers.size());
+    phase_expected.push_back(expected.size());
   endfunction
 
   function string phase_of(int offer);
@@ -1457,6 +1456,46 @@ class kaval_dte_bench;
     want = {want, 8'h02, 8'h19};
     want = {want, 8'h0b, 8'hf8, 8'hff, 8'hcf, 8'hff, 8'hfe, 8'h7f, 8'h8a, 8'h00};
     model_case("holder_index_7_banks", cfg, groups, want, 7);
+
+    // Holder form at seven banks: PCs 0x101c, 0x1038 and 0x1054 share the
+    // bank of 0x1000 on other rows. The first store is one byte from the
+    // holder (length code 6) against three from the previous store, the
+    // stack store goes long either way, and the last store is two bytes
+    // below the holder (code 7). In the next group the store is one byte
+    // below the holder, whose own record is based on its prediction.
+    cfg    = trace_config(16'd0);
+    groups = {};
+    groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h1000, 48'h0000_0020_0000),
+                                         dte_ops::store_op(48'h101c, 48'h0000_0020_0008),
+                                         dte_ops::store_op(48'h1038, 48'h7fff_0000_0000),
+                                         dte_ops::store_op(48'h1054, 48'h0000_001f_fc00)}, 16'h0044));
+    groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h1000, 48'h0000_0020_0100),
+                                         dte_ops::store_op(48'h101c, 48'h0000_0020_00f8)}, 16'h0044));
+    want = {};
+    append_sync(want, 32'd0, 16'h0044);
+    want = {want, 8'hba, 8'h0b, 8'h00, 8'h40, 8'h1e, 8'hf8, 8'hff, 8'hdf, 8'hff, 8'hfe, 8'h7f, 8'h0f, 8'hf8};
+    want = {want, 8'h0a, 8'h0a, 8'h02, 8'hfe};
+    model_case("holder_form_7_banks", cfg, groups, want, 7);
+
+    // The same stream with the first store in its base form, or the
+    // holder form on the holder itself, must be reported
+    for (int spoil = 0; spoil < 2; spoil++) begin
+      byte unsigned bad[$];
+      bad = want;
+      if (spoil == 0) begin
+        bad[19] = 8'h1b;
+        bad.insert(20, 8'h40);
+        bad.insert(20, 8'h00);
+      end else begin
+        bad[29] = 8'h0e;
+        bad.delete(30);
+      end
+      check = model_decode(cfg, groups, bad, 7);
+      if (check.error_text.size() == 0)
+        fail($sformatf("decoder missed spoilt holder stream %0d", spoil));
+      else
+        $display("model negative holder %0d: %s", spoil, check.error_text[0]);
+    end
 
     // Load and store bases kept apart, both cleared by the sync of interval two
     cfg    = trace_config(16'd2);
@@ -2773,22 +2812,189 @@ class kaval_dte_bench;
     end
   endfunction
 
-  // Encodes the offers again with the groups that the stream dropped left
-  // out, and an overflow packet and a sync at each resume. The packet counts
-  // are those the decoder accepted. Returns the first byte where the port
-  // differs from it, or -1 when both are equal.
-  function int replay_difference(ref byte unsigned replay[$]);
+  // ==========================================================================
+  // Phases of the conflict and rate runs
+  // ==========================================================================
+
+  // Every phase restarts the trace, so its stream begins with a sync. A
+  // failed check is printed at once and raised with $error only after all
+  // figures are out, since the first $error may end the run.
+  string phase_tag[int];
+  int    phase_body_end[int];
+  real   phase_model_rate[int];
+  string check_failures[$];
+
+  function void phase_check(bit ok, string text);
+    if (ok)
+      return;
+    errors++;
+    check_failures.push_back(text);
+    $display("ERROR %s", text);
+  endfunction
+
+  function void raise_failures();
+    foreach (check_failures[k])
+      $error("%s", check_failures[k]);
+  endfunction
+
+  // Names a phase, with the prefix of its FIGURE lines
+  function void tagged_phase(string name, string tag);
+    phase(name);
+    phase_tag[phase_name.size() - 1] = tag;
+  endfunction
+
+  function void phase_bounds(int p, output int first, output int last);
+    first = phase_offer[p];
+    last  = (p + 1 < phase_name.size()) ? phase_offer[p + 1] : offers.size();
+  endfunction
+
+  // Start of a phase in the port's stream: the sync ahead of its first
+  // carried group, or -1
+  function int phase_port_start(int p);
+    int first;
+    int last;
+    phase_bounds(p, first, last);
+    foreach (decoder.op_unit[j])
+      if (decoder.op_offer[j] >= first && decoder.op_offer[j] < last && decoder.op_unit[j] >= 0) begin
+        int start;
+        start = -1;
+        foreach (decoder.sync_pos[k])
+          if (decoder.sync_pos[k] <= decoder.op_unit[j])
+            start = decoder.sync_pos[k];
+        return start;
+      end
+    return -1;
+  endfunction
+
+  function int phase_port_end(int p);
+    for (int q = p + 1; q < phase_name.size(); q++)
+      if (phase_port_start(q) >= 0)
+        return phase_port_start(q);
+    return received.size();
+  endfunction
+
+  // First byte of the phase where the port differs from a model stream,
+  // counted from the phase start, or -1 when both are equal
+  function int phase_difference(int p, const ref byte unsigned model_stream[$], input int model_first,
+                                input int model_last);
+    int port_first;
+    int port_last;
+    port_first = phase_port_start(p);
+    port_last  = phase_port_end(p);
+    if (port_first < 0)
+      return 0;
+    for (int k = 0; k < port_last - port_first || k < model_last - model_first; k++)
+      if (k >= port_last - port_first || k >= model_last - model_first ||
+          received[port_first + k] != model_stream[model_first + k])
+        return k;
+    return -1;
+  endfunction
+
+  // Traced, dropped and wrongly decoded operations of a phase
+  function void phase_operations(int p, output int traced, output int dropped, output int wrong,
+                                 output int pending);
+    int first;
+    int last;
+    phase_bounds(p, first, last);
+    traced  = 0;
+    dropped = 0;
+    wrong   = 0;
+    pending = 0;
+    foreach (decoder.op_offer[j])
+      if (decoder.op_offer[j] >= first && decoder.op_offer[j] < last) begin
+        traced++;
+        case (decoder.op_state[j])
+          DTE_OP_OVERFLOW, DTE_OP_GAP: dropped++;
+          DTE_OP_WRONG:                wrong++;
+          DTE_OP_PENDING:              pending++;
+          default:                     ;
+        endcase
+      end
+  endfunction
+
+  // Prints the figures of one phase, over its groups before the tail, and
+  // checks the decode of the whole phase
+  function void phase_report(int p, output real rate, output real lost_percent);
+    int    first;
+    int    last;
+    int    bytes;
+    int    records;
+    int    groups;
+    int    traced;
+    int    dropped;
+    int    wrong;
+    int    pending;
+    int    body_dropped;
+    string model_text;
+    phase_bounds(p, first, last);
+    phase_operations(p, traced, dropped, wrong, pending);
+    phase_check(wrong == 0 && pending == 0,
+                $sformatf("%s: %0d operations decoded to a wrong address, %0d not accounted for",
+                          phase_name[p], wrong, pending));
+
+    last         = phase_body_end[p];
+    traced       = 0;
+    body_dropped = 0;
+    foreach (decoder.op_offer[j])
+      if (decoder.op_offer[j] >= first && decoder.op_offer[j] < last) begin
+        traced++;
+        if (decoder.op_state[j] inside {DTE_OP_OVERFLOW, DTE_OP_GAP})
+          body_dropped++;
+      end
+    stream_cost(first, last, bytes, records, groups);
+    rate         = (groups > 0) ? real'(bytes) / real'(groups) : 0.0;
+    lost_percent = (traced > 0) ? 100.0 * real'(body_dropped) / real'(traced) : 0.0;
+    model_text   = phase_model_rate.exists(p) ? $sformatf(" (model %0.3f)", phase_model_rate[p]) : "";
+    $display("%s: %0d of %0d groups carried, %0.3f bytes per group%s, %0d of %0d operations dropped",
+             phase_name[p], groups, last - first, rate, model_text, body_dropped, traced);
+    $display("FIGURE %s_bytes_per_group %0.3f", phase_tag[p], rate);
+  endfunction
+
+  // Checks of a phase against the exact model: no overflow, the model's
+  // bytes and, where limit is above 0, at most limit bytes per group
+  function void exact_phase_checks(int p, real limit);
+    real rate;
+    real lost_percent;
+    int  difference;
+    int  model_last;
+    int  traced;
+    int  dropped;
+    int  wrong;
+    int  pending;
+    phase_report(p, rate, lost_percent);
+    phase_operations(p, traced, dropped, wrong, pending);
+    model_last = (p + 1 < phase_expected.size()) ? phase_expected[p + 1] : expected.size();
+    difference = phase_difference(p, expected, phase_expected[p], model_last);
+    phase_check(dropped == 0, $sformatf("%s: %0d operations dropped by overflow", phase_name[p], dropped));
+    phase_check(difference < 0, $sformatf("%s: stream differs from the model's at byte %0d of the phase",
+                                          phase_name[p], difference));
+    if (limit > 0.0)
+      phase_check(rate <= limit, $sformatf("%s: %0.3f bytes per group, above the %0.1f the ATB port drains per cycle",
+                                           phase_name[p], rate, limit));
+  endfunction
+
+  // Offers what the stream carried to a fresh model, with an overflow
+  // packet and a sync at each resume and the packet counts the decoder
+  // accepted, and notes where each phase starts in that replay
+  function void replay_stream(ref byte unsigned replay[$], ref int starts[$]);
     dte_encoder model;
     bit         dropping;
     bit [31:0]  counted;
-    model    = new(BANKS);
-    dropping = 1'b0;
-    counted  = '0;
-    replay   = {};
+    int         next_phase;
+    model      = new(BANKS);
+    dropping   = 1'b0;
+    counted    = '0;
+    replay     = {};
+    starts     = {};
+    next_phase = 0;
     foreach (offers[g]) begin
       int first;
       int count;
       bit dropped;
+      while (next_phase < phase_offer.size() && phase_offer[next_phase] <= g) begin
+        starts.push_back(replay.size());
+        next_phase++;
+      end
       if (g == 0 || offers[g].epoch != offers[g - 1].epoch) begin
         model.cfg = offers[g].cfg;
         model.restart();
@@ -2815,30 +3021,136 @@ class kaval_dte_bench;
       end
       void'(model.encode_group(offers[g].group, replay));
     end
-    for (int k = 0; k < received.size() || k < replay.size(); k++)
-      if (k >= received.size() || k >= replay.size() || received[k] != replay[k])
-        return k;
-    return -1;
+    while (next_phase < phase_offer.size()) begin
+      starts.push_back(replay.size());
+      next_phase++;
+    end
   endfunction
 
+  // Offers one phase of groups, one every core cycle, then a tail, and
+  // keeps the model's bytes per group over the phase's own groups
+  task offer_phase(dte_group_t groups[$]);
+    int bytes_before;
+    int groups_before;
+    int p;
+    p             = phase_name.size() - 1;
+    bytes_before  = expected.size();
+    groups_before = encoder.traced_groups;
+    foreach (groups[g]) begin
+      offer(groups[g]);
+      @(posedge pins.clk_core);
+    end
+    offers_done();
+    phase_body_end[p] = offers.size();
+    if (exact && encoder.traced_groups > groups_before)
+      phase_model_rate[p] = real'(expected.size() - bytes_before) / real'(encoder.traced_groups - groups_before);
+    offer_tail();
+    drain();
+  endtask
+
   // ==========================================================================
-  // Test: conflict_loop
+  // Test: conflict
   // ==========================================================================
 
-  localparam int CONFLICT_GROUPS = 3000;
+  localparam int CONFLICT_GROUPS  = 3000;
+  localparam int PAIR_GROUPS      = 3000;
+  localparam int HISTOGRAM_GROUPS = 3000;
+  localparam int ALIAS_GROUPS     = 2000;
 
   // A heap load and a frame store on one bank but different rows (PC 0x1000
-  // and 0x101c at seven banks), one group every core cycle, in both slot
-  // orders. The conflicted slot must take its own kind's previous address.
-  task test_conflict_loop();
-    string order_name[2];
-    string order_tag[2];
-    int    order_first[2];
-    int    order_last[2];
-    int    model_bytes[2];
-    int    model_groups[2];
-    real   port_rate[2];
-    bit    same;
+  // and 0x101c at seven banks), in both slot orders. The conflicted slot
+  // takes its own kind's previous address, the holder being far away.
+  function void conflict_loop_groups(int order, ref dte_group_t groups[$]);
+    groups = {};
+    for (int g = 0; g < CONFLICT_GROUPS; g++) begin
+      dte_op_t heap_load;
+      dte_op_t frame_store;
+      heap_load   = dte_ops::load_op((order == 0) ? 48'h1000 : 48'h101c, 48'h0000_1000_0000 + 48'(8 * g));
+      frame_store = dte_ops::store_op((order == 0) ? 48'h101c : 48'h1000, 48'h7ffe_ff00_0000 + 48'(8 * g));
+      if (order == 0)
+        groups.push_back(dte_ops::group_of('{heap_load, frame_store}));
+      else
+        groups.push_back(dte_ops::group_of('{frame_store, heap_load}));
+    end
+  endfunction
+
+  // Loop over two arrays unrolled twice: a[i] and b[i] at PC 0x1000 and
+  // 0x1004, a[i+1] and b[i+1] at 0x101c and 0x1020, b 1 MB above a. The
+  // second pair conflicts with the first on other rows; the holder form
+  // carries each as one byte from its holder.
+  function void unrolled_pair_groups(ref dte_group_t groups[$]);
+    bit [47:0] a;
+    bit [47:0] b;
+    groups = {};
+    a      = 48'h0000_1000_0000;
+    b      = a + 48'h10_0000;
+    for (int g = 0; g < PAIR_GROUPS; g++)
+      groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h1000, a + 48'(16 * g)),
+                                           dte_ops::load_op(48'h1004, b + 48'(16 * g)),
+                                           dte_ops::load_op(48'h101c, a + 48'(16 * g + 8)),
+                                           dte_ops::load_op(48'h1020, b + 48'(16 * g + 8))}));
+  endfunction
+
+  // Histogram update h[key[i]]++: key load at PC 0x0ffc (stride 4), bin load
+  // at 0x1000 and bin store at 0x101c, 256 bins of 4 bytes, random keys. The
+  // store conflicts with the load on another row and repeats its address.
+  function void histogram_groups(ref dte_group_t groups[$]);
+    bit [47:0] keys;
+    bit [47:0] bin_base;
+    groups   = {};
+    keys     = 48'h0000_0800_0000;
+    bin_base = 48'h0000_0900_0000;
+    for (int g = 0; g < HISTOGRAM_GROUPS; g++) begin
+      bit [47:0] bin;
+      bin = bin_base + 48'(4 * $urandom_range(0, 255));
+      groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h0ffc, keys + 48'(4 * g), 3'd2),
+                                           dte_ops::load_op(48'h1000, bin, 3'd2),
+                                           dte_ops::store_op(48'h101c, bin, 3'd2)}));
+    end
+  endfunction
+
+  // Aliases at seven banks: PC 0x41000 gives the word index of 0x1000, and
+  // 0x38000 differs from 0x0e00 in the word index but gives the same bank,
+  // row and tag. Each pair is one entry, so the later slot of a pair takes
+  // the holder's address as its base and never the holder form. The slot
+  // order changes every 16 groups, so the holders keep their predictions.
+  function void alias_group_groups(ref dte_group_t groups[$]);
+    bit [47:0] heap;
+    bit [47:0] stack;
+    int        pattern;
+    groups = {};
+    heap   = 48'h0000_0400_0000;
+    stack  = 48'h7ffd_0000_0000;
+    for (int g = 0; g < ALIAS_GROUPS; g++) begin
+      bit [47:0] a;
+      bit [47:0] y;
+      bit [47:0] a_near;
+      bit [47:0] y_near;
+      a      = heap + 48'(8 * g);
+      y      = stack - 48'(16 * g);
+      a_near = a + 48'(8 * ($urandom_range(0, 12) - 6));
+      y_near = y + 48'(8 * (($urandom_range(0, 9) == 0) ? $urandom_range(0, 400) - 200 : $urandom_range(0, 12) - 6));
+      if (g % 16 == 0)
+        pattern = $urandom_range(0, 3);
+      case (pattern)
+        0: groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h1000, a), dte_ops::store_op(48'h41000, a_near),
+                                                dte_ops::load_op(48'h0e00, y), dte_ops::store_op(48'h38000, y_near)}));
+        1: groups.push_back(dte_ops::group_of('{dte_ops::store_op(48'h41000, a_near), dte_ops::load_op(48'h1000, a),
+                                                dte_ops::store_op(48'h38000, y_near), dte_ops::load_op(48'h0e00, y)}));
+        2: groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h0e00, y), dte_ops::load_op(48'h1000, a),
+                                                dte_ops::load_op(48'h38000, y_near), dte_ops::store_op(48'h41000, a_near)}));
+        default: groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h38000, y_near), dte_ops::store_op(48'h0e00, y),
+                                                      dte_ops::load_op(48'h1000, a)}));
+      endcase
+    end
+  endfunction
+
+  task test_conflict();
+    dte_group_t groups[$];
+    string      order_name[2];
+    string      order_tag[2];
+    real        rate;
+    real        lost_percent;
 
     watchdog_us = 200.0;
     power_up();
@@ -2847,125 +3159,105 @@ class kaval_dte_bench;
     order_tag  = '{"load_first", "store_first"};
 
     for (int order = 0; order < 2; order++) begin
-      int bytes_before;
-      int groups_before;
       restart_trace(trace_config(16'd0));
-      phase($sformatf("conflict loop, %s", order_name[order]));
-      bytes_before       = expected.size();
-      groups_before      = encoder.traced_groups;
-      order_first[order] = offers.size();
-      for (int g = 0; g < CONFLICT_GROUPS; g++) begin
-        dte_op_t heap_load;
-        dte_op_t frame_store;
-        heap_load   = dte_ops::load_op((order == 0) ? 48'h1000 : 48'h101c, 48'h0000_1000_0000 + 48'(8 * g));
-        frame_store = dte_ops::store_op((order == 0) ? 48'h101c : 48'h1000, 48'h7ffe_ff00_0000 + 48'(8 * g));
-        if (order == 0)
-          offer(dte_ops::group_of('{heap_load, frame_store}));
-        else
-          offer(dte_ops::group_of('{frame_store, heap_load}));
-        @(posedge pins.clk_core);
-      end
-      offers_done();
-      order_last[order]   = offers.size();
-      model_bytes[order]  = expected.size() - bytes_before;
-      model_groups[order] = encoder.traced_groups - groups_before;
-      offer_tail();
-      drain();
+      tagged_phase($sformatf("conflict loop, %s", order_name[order]), {"conflict_loop_", order_tag[order]});
+      conflict_loop_groups(order, groups);
+      offer_phase(groups);
     end
+
+    restart_trace(trace_config(16'd0));
+    tagged_phase("unrolled pair", "unrolled_pair");
+    unrolled_pair_groups(groups);
+    offer_phase(groups);
+
+    restart_trace(trace_config(16'd0));
+    tagged_phase("histogram", "histogram");
+    histogram_groups(groups);
+    offer_phase(groups);
+
+    restart_trace(trace_config(16'd0));
+    tagged_phase("alias group", "alias_group");
+    alias_group_groups(groups);
+    offer_phase(groups);
 
     finish_run();
 
-    // Figures first, since the first $error may end the run
-    for (int order = 0; order < 2; order++) begin
-      int bytes;
-      int records;
-      int groups;
-      stream_cost(order_first[order], order_last[order], bytes, records, groups);
-      port_rate[order] = (groups > 0) ? real'(bytes) / real'(groups) : 0.0;
-      $display("conflict loop, %s: %0d of %0d groups carried, %0.3f bytes per group (model %0.3f)",
-               order_name[order], groups, order_last[order] - order_first[order], port_rate[order],
-               real'(model_bytes[order]) / real'(model_groups[order]));
-      $display("FIGURE conflict_bytes_per_group_%s %0.3f", order_tag[order], port_rate[order]);
-    end
-    same = first_mismatch < 0 && compared == expected.size();
-
-    if (decoder.overflow_pos.size() != 0) begin
-      errors++;
-      $error("conflict loop: %0d overflow packets in the stream", decoder.overflow_pos.size());
-    end
-    if (!same) begin
-      errors++;
-      $error("conflict loop: stream differs from the model's from byte %0d (%0d bytes against %0d)",
-             first_mismatch, compared, expected.size());
-    end
-    for (int order = 0; order < 2; order++)
-      if (port_rate[order] > 4.0) begin
-        errors++;
-        $error("conflict loop, %s: %0.3f bytes per group, above the 4 bytes the ATB port drains per cycle",
-               order_name[order], port_rate[order]);
-      end
+    for (int p = 0; p < 4; p++)
+      exact_phase_checks(p, 4.0);
+    exact_phase_checks(4, 0.0);
+    raise_failures();
   endtask
 
   // ==========================================================================
-  // Test: region_alternate
+  // Test: rate
   // ==========================================================================
 
   localparam int ALTERNATE_PCS    = 256;
   localparam int ALTERNATE_GROUPS = 3000;
+  localparam int RELOAD_GROUPS    = 3000;
 
-  // A loop of 256 load PCs, heap and stack in turn, one group every core
-  // cycle. Its first pass after every sync is cold, and each tag miss takes
-  // the previous load, in the other region, as base. This measures the loss
-  // on that weakness; only the stream itself is checked.
-  task test_region_alternate();
-    loop_program  loop;
-    int           first;
-    int           last;
-    int           bytes;
-    int           records;
-    int           groups;
-    int           difference;
-    bit [31:0]    lost;
-    byte unsigned replay[$];
-
-    watchdog_us = 200.0;
-    power_up();
-    restart_trace(trace_config(16'd0));
-    loop = new();
+  // A loop of 256 load PCs, heap and stack in turn. Its first pass after
+  // every sync is cold, and each tag miss takes the previous load, in the
+  // other region, as base, so the loop overflows again after every resume.
+  function void region_alternate_groups(ref dte_group_t groups[$]);
+    loop_program loop;
+    loop   = new();
+    groups = {};
     for (int k = 0; k < ALTERNATE_PCS; k++)
       if (k % 2 == 0)
         loop.add(48'h0000_00e0_0000 + 48'(4 * k), 48'h0000_2000_0000 + 48'(k * 48'h1_0000), 8);
       else
         loop.add(48'h0000_00e0_0000 + 48'(4 * k), 48'h7ffe_ffff_0000 - 48'(k * 48'h100), -8);
+    for (int g = 0; g < ALTERNATE_GROUPS; g++)
+      groups.push_back(loop.group());
+  endfunction
 
-    phase("heap and stack loads in turn");
-    first = offers.size();
-    for (int g = 0; g < ALTERNATE_GROUPS; g++) begin
-      offer(loop.group());
-      @(posedge pins.clk_core);
-    end
-    offers_done();
-    last = offers.size();
+  // A heap walk at PC 0x1000 and a reload of one stack slot at 0x101c, on
+  // one bank but another row. The reload's base is the heap load and the
+  // holder is far too, so every group sends a long record.
+  function void stack_reload_groups(ref dte_group_t groups[$]);
+    groups = {};
+    for (int g = 0; g < RELOAD_GROUPS; g++)
+      groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h1000, 48'h0000_1000_0000 + 48'(8 * g)),
+                                           dte_ops::load_op(48'h101c, 48'h7fff_ffff_e010)}));
+  endfunction
 
-    offer_tail();
+  // Both phases overflow, so each is checked against a replay of what the
+  // stream carried and the loss is only measured
+  task test_rate();
+    dte_group_t   groups[$];
+    byte unsigned replay[$];
+    int           starts[$];
+    real          rate;
+    real          lost_percent;
+
+    watchdog_us = 200.0;
+    power_up();
+
+    restart_trace(trace_config(16'd0));
+    tagged_phase("heap and stack loads in turn", "region_alternate");
+    region_alternate_groups(groups);
+    offer_phase(groups);
+
+    restart_trace(trace_config(16'd0));
+    tagged_phase("stack slot reload", "stack_reload");
+    stack_reload_groups(groups);
+    offer_phase(groups);
+
     finish_run();
+    replay_stream(replay, starts);
 
-    lost = status_lost[status_lost.size() - 1];
-    stream_cost(first, last, bytes, records, groups);
-    $display("region alternate: LOST_OPS %0d of %0d traced operations, %0d overflows",
-             lost, decoder.op_pc.size(), status_overflows[status_overflows.size() - 1]);
-    $display("region alternate: %0d of %0d groups carried, %0.3f bytes per carried group (%0.3f in records)",
-             groups, last - first, (groups > 0) ? real'(bytes) / real'(groups) : 0.0,
-             (groups > 0) ? real'(records) / real'(groups) : 0.0);
-    $display("FIGURE alternate_lost_percent %0.1f", 100.0 * real'(lost) / real'(decoder.op_pc.size()));
-    $display("FIGURE alternate_bytes_per_group %0.3f", (groups > 0) ? real'(bytes) / real'(groups) : 0.0);
-
-    difference = replay_difference(replay);
-    if (difference >= 0) begin
-      errors++;
-      $error("region alternate: stream differs from the model's replay at byte %0d (%0d bytes against %0d)",
-             difference, received.size(), replay.size());
+    for (int p = 0; p < 2; p++) begin
+      int difference;
+      phase_report(p, rate, lost_percent);
+      $display("FIGURE %s_lost_percent %0.1f", phase_tag[p], lost_percent);
+      difference = phase_difference(p, replay, starts[p], (p + 1 < starts.size()) ? starts[p + 1] : replay.size());
+      phase_check(difference < 0, $sformatf("%s: stream differs from the model's replay at byte %0d of the phase",
+                                            phase_name[p], difference));
     end
+    $display("rate: LOST_OPS %0d, %0d overflows", status_lost[status_lost.size() - 1],
+             status_overflows[status_overflows.size() - 1]);
+    raise_failures();
   endtask
 
   // ==========================================================================
@@ -2996,8 +3288,8 @@ class kaval_dte_bench;
       "config":           test_config();
       "reset_alone":      test_reset_alone();
       "reset_min":        test_reset_min();
-      "conflict_loop":    test_conflict_loop();
-      "region_alternate": test_region_alternate();
+      "conflict":         test_conflict();
+      "rate":             test_rate();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     // The simulator's exit code follows $error, not the printed verdict
@@ -3017,8 +3309,13 @@ endclass
 
 module kaval_dte_tb;
 
-  kaval_dte_tb_pins pins ();
-  kaval_dte_bench   bench;
+  // The block's NUM_BANKS as built (Kaval-DTE interface, section 4.2). The
+  // bench may neither set nor read the design's parameter, because the
+  // same bench runs on netlists; the model and decoder take this one.
+  localparam int NUM_BANKS = 7;
+
+  kaval_dte_tb_pins                    pins ();
+  kaval_dte_bench #(.BANKS(NUM_BANKS))  bench;
 
   // The design's inputs are copies of the pins. With line coverage on, the
   // simulator was seen never to re-evaluate design logic that reads a pin
