@@ -3112,12 +3112,12 @@ class kaval_dte_bench #(int BANKS = 7);
   // Aliases at seven banks: PC 0x41000 gives the word index of 0x1000, and
   // 0x38000 differs from 0x0e00 in the word index but gives the same bank,
   // row and tag. Each pair is one entry, so the later slot of a pair takes
-  // the holder's address as its base and never the holder form. The slot
-  // order changes every 16 groups, so the holders keep their predictions.
+  // the holder's address as its base and never the holder form. Slot order
+  // and kinds change at random, and the holder of each pair keeps to its
+  // stride, so the entry's prediction holds whichever PC reads it.
   function void alias_group_groups(ref dte_group_t groups[$]);
     bit [47:0] heap;
     bit [47:0] stack;
-    int        pattern;
     groups = {};
     heap   = 48'h0000_0400_0000;
     stack  = 48'h7ffd_0000_0000;
@@ -3130,16 +3130,14 @@ class kaval_dte_bench #(int BANKS = 7);
       y      = stack - 48'(16 * g);
       a_near = a + 48'(8 * ($urandom_range(0, 12) - 6));
       y_near = y + 48'(8 * (($urandom_range(0, 9) == 0) ? $urandom_range(0, 400) - 200 : $urandom_range(0, 12) - 6));
-      if (g % 16 == 0)
-        pattern = $urandom_range(0, 3);
-      case (pattern)
+      case ($urandom_range(0, 3))
         0: groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h1000, a), dte_ops::store_op(48'h41000, a_near),
                                                 dte_ops::load_op(48'h0e00, y), dte_ops::store_op(48'h38000, y_near)}));
-        1: groups.push_back(dte_ops::group_of('{dte_ops::store_op(48'h41000, a_near), dte_ops::load_op(48'h1000, a),
-                                                dte_ops::store_op(48'h38000, y_near), dte_ops::load_op(48'h0e00, y)}));
+        1: groups.push_back(dte_ops::group_of('{dte_ops::store_op(48'h41000, a), dte_ops::load_op(48'h1000, a_near),
+                                                dte_ops::store_op(48'h38000, y), dte_ops::load_op(48'h0e00, y_near)}));
         2: groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h0e00, y), dte_ops::load_op(48'h1000, a),
                                                 dte_ops::load_op(48'h38000, y_near), dte_ops::store_op(48'h41000, a_near)}));
-        default: groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h38000, y_near), dte_ops::store_op(48'h0e00, y),
+        default: groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h38000, y), dte_ops::store_op(48'h0e00, y_near),
                                                       dte_ops::load_op(48'h1000, a)}));
       endcase
     end
