@@ -85,7 +85,9 @@
       "+test=config",
       "+test=reset_alone",
       "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2"
+      "+test=reset_min +seed=2",
+      "+test=conflict",
+      "+test=rate"
     ]
   },
   "spec": "doc/interface.rst",
