@@ -113,8 +113,8 @@ The findings and their fixes are listed below.
    * - 14
      - A stack and heap loop overflowed staging in the fourth group after every sync, because tag misses took deltas across regions, and 80% of operations were lost.
      - high
-     - Partly fixed. A region's last address as the base was tried and withdrawn, because the decoder cannot know an address's region before decoding it. Tag misses now take the previous address of the same kind (load or store). A cold loop whose loads alternate between distant regions still sends long records, and staging overflows on it. Listed as a weakness.
-     - table, workload
+     - Partly fixed. A region's last address as the base was tried and withdrawn, because the decoder cannot know an address's region before decoding it. Tag misses now take the previous address of the same kind (load or store). A cold loop whose loads alternate between distant regions still sends long records, and staging overflows on it. Listed as a weakness: the bench measures 32 B a carried group and 87% of operations lost on such a loop.
+     - table, workload, rate (region alternate phase)
    * - 15
      - Half the buffer at resume was less than a 256-PC loop's warm-up, and the default sync interval of 256 overflowed it.
      - high
@@ -243,8 +243,8 @@ through the requirements and the interface by hand, with no simulation.
    * - 31
      - A loop whose store shares a bank with an unrelated heap load (PC 0x1000 and 0x101C with 7 banks) takes the load's address as the store's base, sends a 6-byte long record each group, 7 B against 4 B drained, and overflows after about 360 groups and after every resume.
      - high
-     - Open. The suggested fix takes the same-bank slot's address only when the two slots share the whole index (bank, row and tag), which the decoder knows, and the previous address of the same kind otherwise; it needs the RTL, the model and a byte-rate test.
-     - none yet
+     - Fixed after freeze. The holder's address is the base only when bank, row and tag match; otherwise the previous address of the same kind, or the holder form of finding 33 where that is shorter. The loop sends 2 B a group.
+     - conflict (conflict loop phase)
    * - 32
      - The interface's sync rule and the specification's stage table still named one previous address, against two in the base rule.
      - low
@@ -255,3 +255,51 @@ The cases found sound include the decoder's knowledge of every base, three
 slots on one bank, a load conflicted with a store, every kind of sync,
 dropped groups, resets, the zero-run bound, copy loops with one or two
 iterations per group, and pointer chasing.
+
+5 Review of the conflicted-slot base
+====================================
+
+The fix of finding 31 was reviewed in the same way, from the requirements,
+the plan and the changed rule alone, with cases worked by hand at 7 and 8
+banks. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - 33
+     - A conflicted slot whose index differs from the holder's lost the holder as its base, even where both touch one datum through two PCs. An unrolled loop over two arrays 1 MB apart (loads at 0x1000, 0x1004, 0x101C and 0x1020) went from 3 B to 7 B a group, and a 256-bin histogram read-modify-write from 3.97 B to 4.90 B.
+     - high
+     - Fixed. Such a slot also has the holder's address as a base and sends the holder form (length code 6 or 7, 1 or 2 bytes) when that record is shorter.
+     - conflict (unrolled pair and histogram phases)
+   * - 34
+     - The previous address of the same kind is not the slot's own stream. A heap load with a stack reload on one bank, or a loop with a second store between two instances, still sends a long record and 7 B a group.
+     - medium
+     - Open, listed as a weakness. A per-bank entry of the last conflicted index and address in C1 would cure it, at about 430 flip-flops and a new one-cycle loop, and is not taken after freeze.
+     - rate (stack reload phase, 7.09 B a group, 43% lost)
+   * - 35
+     - PCs that differ but give one bank, row and tag (0x1000 and 0x41000, or 0x0E00 and 0x38000 at 7 banks) pass the index compare and take an unrelated holder's address.
+     - low
+     - Stated in the interface: aliases count as one entry. No worse than before the change.
+     - conflict (alias group phase)
+   * - 36
+     - The interface gave the decoder no way to know ``NUM_BANKS``, on which every conflict depends.
+     - low
+     - Fixed in the interface: the built value is 7, and it is a decoder input.
+     - text
+   * - 37
+     - The sustained rate holds only with ``atb_ready`` at 1, and the space free at a resume is about 1,000 B, not 1,088 B.
+     - low
+     - Fixed in the interface, with the rate under a funnel's share of cycles.
+     - text
+
+The cases found sound include the motivating loop (7 B down to 2 B a group),
+copy loops with one and two iterations per group, three and four slots on
+one bank, a load and a store on one PC, the marked group, dropped groups and
+resume, the sync-finding bound, gather and pointer-chase loops, and the
+figures of the sustained rate.
