@@ -278,12 +278,28 @@ powers of 2.0 mW (128x64) and 1.5 mW (64x64), against 3% per rail.
 ======================
 
 ``clk_core`` enters west, ``clk_atb`` east, ``clk_ring`` and ``scan_clk``
-north. Macro clock pins hang on the register tree one level early, 20 to
-40 ps ahead of the register mean, which eases hold at the macro inputs and
-gives time back to the table loop. The targets at every corner are skew of
-at most 80 ps per domain over all its sinks, and mean insertion of at most
-350 ps on ``clk_core`` and ``clk_atb`` at the slow corner with the two means
-within 40 ps. The small ``clk_atb`` tree is padded at its root with the same
+north. Macro clock pins hang on the register tree one level early, aimed at
+30 ps ahead of the register mean at the slow corner, which eases hold at the
+macro inputs and gives time back to the table loop. The lead is a means to
+hold, not a target of its own, and it adds to skew. The clock-tree stage aims
+it on placement estimates, and the ECO stage trims pins that the routed
+wires leave early. The lead shrinks at the faster corners, since the
+register tree's buffers speed up more than the macro buffer's short branch.
+The build of run 11 gave the figures below.
+
+============================================ ============================
+Figure                                       Run 11
+============================================ ============================
+Lead, ``clk_core`` mean (SS, FF)             30.0 ps, 9.3 ps
+Lead, ``clk_atb`` mean (SS, FF)              36.4 ps, 20.5 ps
+Largest lead at SS (bank 1 read clock)       38.1 ps
+Worst hold slack at a macro input, FF        +19.9 ps (func and shift)
+Hold buffers on nets into macro inputs       567 (0.57% of cell area)
+============================================ ============================
+
+The targets at every corner are skew of at most 80 ps per domain over all
+its sinks, and mean insertion of at most 350 ps on ``clk_core`` and
+``clk_atb`` at the slow corner with the two means within 40 ps. The small ``clk_atb`` tree is padded at its root with the same
 buffer types as ``clk_core``, so that the match tracks over corners.
 
 Hold buffers must stay under 8% of standard-cell area. The sources are the
