@@ -45,7 +45,7 @@ $(STAMP_DIR)/%.md5: % FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place cts route finish gds picture handoff signoff \
+.PHONY: synth floorplan place cts route finish gds picture readme-picture handoff signoff \
         early check-floorplan clean
 
 # ============================================================================
@@ -128,6 +128,13 @@ $(LAYOUT_DIR)/%.odb:
 	@mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_RUN) $(filter flow/%.tcl,$(filter-out $(SETTINGS) $(SOURCED),$(call inputs,$^))) > $(LAYOUT_DIR)/$*.log 2>&1 \
 	  || (tail -20 $(LAYOUT_DIR)/$*.log; false)
+
+# The README's picture is the final layout at 0.3 um a pixel, committed as
+# doc/layout.png
+readme-picture: $(call content,$(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl)
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.3 \
+	  $(VIEW_RUN) flow/picture.tcl > $(REPORT_DIR)/picture_readme.log 2>&1 \
+	  || (tail -20 $(REPORT_DIR)/picture_readme.log; false)
 
 $(BUILD_DIR)/reports/3_place.png: $(call content,$(LAYOUT_DIR)/3_2_place.odb flow/picture.tcl)
 	@mkdir -p $(BUILD_DIR)/reports

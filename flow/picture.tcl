@@ -12,7 +12,8 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(PICTURE_DEF)
 
 # Cells and macros only, without the supply straps
-save_image -resolution 0.15 \
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.15}]
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)
