@@ -229,11 +229,15 @@ include scripts/checks.mk
 
 # From a clean checkout: every stage rebuilt, then the command and the
 # block's own checks. All of them run, and the target fails if any failed.
+# The command's cores are pinned like the flow's threads, so that a rerun
+# repeats the draws and the figures.
+SIGNOFF_JOBS ?= 8
+
 signoff:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) gds picture handoff
 	status=0; \
-	$(SIGNOFF_RUN) signoff/$(DESIGN).toml || status=1; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
