@@ -23,8 +23,8 @@ The hand-off holds the GDS, the LEF abstract, Liberty views of modes
 ``func`` and ``shift`` at the slow, typical and fast corners, the
 scan-inserted netlist, one extracted SPEF for all corners, the SDC of each
 mode and the scan chain order. ``make handoff`` builds them. Figures in these
-notes come from the layout of commit a9b5f93 and the hand-off views of commit
-7823532, which changed no layout step. ``make compare-views
+notes come from the layout of run 11 (commit 6782039), whose views were
+written again at commit 81da693, which changed no layout step. ``make compare-views
 integration-figures`` gathers the clock and port tables again from a build.
 
 2 Pins
@@ -41,34 +41,34 @@ the die.
 ================= ============== ==== ====== ===== ===== ==================== =======================
 Interface         Port           Bits Dir    Side  Layer Span (um)            Order from S or W
 ================= ============== ==== ====== ===== ===== ==================== =======================
-Commit            cmt_valid      4    input  west  M4    y 82.188 to 82.476   bit 2 first, mixed
+Commit            cmt_valid      4    input  west  M4    y 76.908 to 77.196   bit 2 first, mixed
 Commit            cmt_pc         192  input  west  M4    y 2.028 to 151.308   bit 97 first, mixed
-Commit            cmt_addr       192  input  west  M4    y 29.868 to 101.868  bit 47 first, mixed
-Commit            cmt_size       12   input  west  M4    y 43.308 to 46.860   bit 11 first, mixed
-Commit            cmt_store      4    input  west  M4    y 83.052 to 84.396   bit 3 first, mixed
-Commit            cmt_ctx        16   input  west  M4    y 82.572 to 87.660   bit 13 first, mixed
-ATB               atb_data       64   output east  M4    y 59.148 to 65.196   bit 6 first, mixed
-ATB               atb_bytes      3    output east  M4    y 66.828 to 67.116   bit 2 first, descending
-ATB               atb_id         7    output east  M4    y 68.172 to 69.516   bit 4 first, mixed
-ATB               atb_valid      1    output east  M4    y 68.364             single
-ATB               atb_ready      1    input  east  M4    y 66.924             single
-ATB               atb_afvalid    1    input  east  M4    y 67.980             single
-ATB               atb_afready    1    output east  M4    y 68.556             single
-Ring              ring_in_data   8    input  north M5    x 91.308 to 92.556   bit 7 first, mixed
-Ring              ring_in_frame  1    input  north M5    x 90.444             single
-Ring              ring_out_data  8    output north M5    x 92.652 to 93.516   bit 7 first, mixed
-Ring              ring_out_frame 1    output north M5    x 91.020             single
-Test              scan_clk       1    input  north M5    x 94.572             single
-Test              test_mode      1    input  north M5    x 93.036             single
-Test              scan_en        1    input  north M5    x 53.388             single
+Commit            cmt_addr       192  input  west  M4    y 25.548 to 105.900  bit 187 first, mixed
+Commit            cmt_size       12   input  west  M4    y 41.676 to 47.148   bit 11 first, mixed
+Commit            cmt_store      4    input  west  M4    y 77.580 to 79.116   bit 3 first, mixed
+Commit            cmt_ctx        16   input  west  M4    y 77.676 to 83.244   bit 11 first, mixed
+ATB               atb_data       64   output east  M4    y 59.148 to 65.196   bit 10 first, mixed
+ATB               atb_bytes      3    output east  M4    y 65.964 to 66.444   bit 0 first, ascending
+ATB               atb_id         7    output east  M4    y 67.212 to 68.652   bit 4 first, mixed
+ATB               atb_valid      1    output east  M4    y 68.844 to 68.844   single
+ATB               atb_ready      1    input  east  M4    y 66.828 to 66.828   single
+ATB               atb_afvalid    1    input  east  M4    y 68.748 to 68.748   single
+ATB               atb_afready    1    output east  M4    y 69.132 to 69.132   single
+Ring              ring_in_data   8    input  north M5    x 94.284 to 95.244   bit 0 first, mixed
+Ring              ring_in_frame  1    input  north M5    x 93.516 to 93.516   single
+Ring              ring_out_data  8    output north M5    x 95.532 to 96.492   bit 1 first, mixed
+Ring              ring_out_frame 1    output north M5    x 94.188 to 94.188   single
+Test              scan_clk       1    input  north M5    x 97.836 to 97.836   single
+Test              test_mode      1    input  north M5    x 96.108 to 96.108   single
+Test              scan_en        1    input  north M5    x 57.612 to 57.612   single
 Test              scan_in        8    input  north M5    x 2.028 to 107.148   bit 7 first, descending
-Test              scan_out       8    output north M5    x 12.972 to 13.740   bit 0 first, mixed
-Clocks, resets    clk_core       1    input  west  M4    y 110.412            single
-Clocks, resets    rst_core_n     1    input  west  M4    y 79.980             single
-Clocks, resets    clk_atb        1    input  east  M4    y 110.124            single
-Clocks, resets    rst_atb_n      1    input  east  M4    y 77.484             single
-Clocks, resets    clk_ring       1    input  north M5    x 94.476             single
-Clocks, resets    rst_ring_n     1    input  north M5    x 90.348             single
+Test              scan_out       8    output north M5    x 14.700 to 15.468   bit 7 first, mixed
+Clocks, resets    clk_core       1    input  west  M4    y 111.564 to 111.564 single
+Clocks, resets    rst_core_n     1    input  west  M4    y 75.468 to 75.468   single
+Clocks, resets    clk_atb        1    input  east  M4    y 111.372 to 111.372 single
+Clocks, resets    rst_atb_n      1    input  east  M4    y 75.276 to 75.276   single
+Clocks, resets    clk_ring       1    input  north M5    x 97.932 to 97.932   single
+Clocks, resets    rst_ring_n     1    input  north M5    x 93.900 to 93.900   single
 ================= ============== ==== ====== ===== ===== ==================== =======================
 
 2.2 Budgets and slack
@@ -83,13 +83,13 @@ the driving cell as in the views, at SS and FF with 5% OCV.
 ============== ===== =============== ============ ======== ======= ======== =======
 Port           Mode  Clock           Max, min ps  SS setup SS hold FF setup FF hold
 ============== ===== =============== ============ ======== ======= ======== =======
-cmt_* in       func  clk_core        445, 0       +171.6   +36.9   +385.9   +11.3
-atb_ready in   func  clk_atb         1000, 0      +474.8   +88.4   +806.7   +29.3
-atb_* out      func  clk_atb         1220, 0      +607.8   +124.9  +781.5   +55.2
-ring_in_* in   func  clk_ring        4500, 0      +4374.2  +80.5   +4806.4  +28.1
-ring_out_* out func  clk_ring        4500, 0      +4888.5  +126.4  +5046.5  +59.5
-scan_in in     shift scan_clk        2500, 0      +6773.3  +79.2   +6993.5  +30.4
-scan_out out   shift scan_clk        2500, 0      +6762.5  +250.7  +7006.4  +107.8
+cmt_* in       func  clk_core        445, 0       +183.5   +111.1  +393.4   +47.8
+atb_ready in   func  clk_atb         1000, 0      +475.4   +133.1  +807.0   +50.4
+atb_* out      func  clk_atb         1220, 0      +656.2   +122.8  +806.5   +55.4
+ring_in_* in   func  clk_ring        4500, 0      +4434.0  +86.8   +4838.9  +32.5
+ring_out_* out func  clk_ring        4500, 0      +4892.4  +125.8  +5050.5  +59.8
+scan_in in     shift scan_clk        2500, 0      +6818.6  +70.1   +7002.0  +39.9
+scan_out out   shift scan_clk        2500, 0      +6756.9  +187.7  +7007.5  +76.0
 ============== ===== =============== ============ ======== ======= ======== =======
 
 ``atb_afvalid`` has the budget of ``atb_ready``. The resets are bounded to
@@ -115,18 +115,18 @@ views, which carry no OCV.
 ======== ====== ======== ======= ======= ======== ========
 Clock    Corner Earliest Mean    Latest  View min View max
 ======== ====== ======== ======= ======= ======== ========
-clk_core SS     247.8    303.4   377.4   261.0    362.1
-clk_core TT     192.4    231.8   292.2   202.7    280.4
-clk_core FF     159.3    193.7   247.6   167.8    237.7
-clk_atb  SS     218.2    297.4   334.1   229.9    321.0
-clk_atb  TT     171.3    229.3   255.0   180.5    245.0
-clk_atb  FF     147.2    193.6   214.7   155.0    206.3
-clk_ring SS     264.1    290.9   317.3   278.2    305.1
-clk_ring TT     203.5    223.4   243.0   214.4    233.6
-clk_ring FF     172.0    188.5   205.9   181.2    198.0
-scan_clk SS     338.6    426.4   508.8   356.6    487.0
-scan_clk TT     266.2    330.2   397.4   280.4    380.4
-scan_clk FF     228.4    279.9   339.6   240.5    325.1
+clk_core SS     221.4    283.7   340.8   233.2    326.7
+clk_core TT     171.9    215.1   267.6   181.1    256.8
+clk_core FF     145.1    178.6   228.6   152.9    219.4
+clk_atb  SS     223.8    277.2   303.6   235.8    292.0
+clk_atb  TT     173.9    213.0   232.6   183.3    223.7
+clk_atb  FF     147.6    179.0   194.9   155.4    187.5
+clk_ring SS     250.2    276.4   301.4   263.7    290.0
+clk_ring TT     192.5    212.1   231.7   202.9    223.0
+clk_ring FF     162.3    178.7   196.8   170.9    189.4
+scan_clk SS     329.6    396.2   456.9   347.1    437.0
+scan_clk TT     258.1    305.0   360.4   271.9    344.9
+scan_clk FF     219.9    256.9   309.4   231.7    296.1
 ======== ====== ======== ======= ======= ======== ========
 
 All figures are in ps. The ``scan_clk`` figures are taken with ``scan_en``
@@ -144,14 +144,14 @@ the block's pins, and their crossings inside the block are timed as
 synchronous paths. The cluster must therefore deliver both clocks to the pins
 of each instance with the same arrival, within the 8 ps hold uncertainty
 that the block was closed with. Inside the block the two means differ by
-6 ps at SS and 0.1 ps at FF, so the eight instances can be balanced as one
-group on both clocks.
+6.5 ps at SS and 0.4 ps at FF, so the eight instances can be balanced as
+one group on both clocks.
 
 The cluster's own launching and capturing registers for the commit and ATB
 ports are clocked later than the block's pins by the mean insertion of the
 table above, so that each port budget holds as closed. A cluster register
 balanced to the views' maximum clock-tree path would instead launch up to
-59 ps late on ``clk_core`` at SS and eat into the commit input budget, and
+43 ps late on ``clk_core`` at SS and eat into the commit input budget, and
 one balanced to the minimum would lose hold at the ATB outputs. ``clk_ring``
 is asynchronous to both. The ring runs from ``ring_out_*`` of one instance to
 ``ring_in_*`` of the next, and with equal ``clk_ring`` arrival at both pins
@@ -225,16 +225,16 @@ arriving.
 ============================================ ======================== =============================================
 Figure                                       Value                    Source
 ============================================ ======================== =============================================
-Standard cells, full load, TT                16.4 mW                  Own check idle-power on the layout of 5167671
-Standard cells, idle, TT                     1.50 mW (9.1%)           Own check idle-power on the layout of 5167671
+Standard cells, full load, TT                17.19 mW                 Own check idle-power, run 11
+Standard cells, idle, TT                     1.53 mW (8.9%)           Own check idle-power, run 11
 Register files, for IR drop                  2.0 mW each 128x64 (7),  Sign-off limits, from the plan
                                              1.5 mW each 64x64 (2)
-Worst static drop, VDD                       [IR_VDD: to be filled]   [sign-off ir run on the final layout]
-Worst static drop, VSS                       [IR_VSS: to be filled]   [sign-off ir run on the final layout]
+Worst static drop, VDD                       2.15%, 15.1 mV           Sign-off ir, run 11
+Worst static drop, VSS                       2.49%, 17.5 mV           Sign-off ir, run 11
 ============================================ ======================== =============================================
 
-The idle-power check was not run again on the layout of a9b5f93. The limit
-for the static drop is 3% per rail.
+Both drops peak at the east packet-buffer macro (104.3, 15.0 um), which
+the M8 straps alone feed. The limit for the static drop is 3% per rail.
 
 6 Test
 ======
@@ -247,15 +247,15 @@ which runs at up to 100 MHz. The chains are listed below.
 ===== ===== ============================= =============== ================================
 Chain Flops Clocks along the chain        Lockup latches  Note
 ===== ===== ============================= =============== ================================
-0     1341  clk_core                      0
-1     1341  clk_core                      0
-2     1341  clk_core                      0
-3     1342  clk_core                      0
-4     1341  clk_core                      0
-5     1341  clk_core                      0
-6     1341  clk_core                      0
-7     1342  clk_core, clk_ring, clk_atb   2 (positions    Latches add no shift cycle
-                                          975 and 1222)
+0     1351  clk_core                      0
+1     1351  clk_core                      0
+2     1352  clk_core                      0
+3     1351  clk_core                      0
+4     1351  clk_core                      0
+5     1352  clk_core                      0
+6     1351  clk_core                      0
+7     1352  clk_core, clk_ring, clk_atb   2 (positions    Latches add no shift cycle
+                                          985 and 1232)
 ===== ===== ============================= =============== ================================
 
 The hand-off file ``scan_chains.tsv`` gives every position, with the flop's
@@ -271,21 +271,18 @@ never at a chain end.
 
 The limits known at hand-off are listed below.
 
-* The layout implements the earlier miss base of a conflicted slot. A loop
-  whose store shares a bank with an unrelated load sends a long record every
-  group and overflows the packet buffer (design review, finding 31). The
-  Kaval-DTE interface, section 5.2, states the corrected rule, which the RTL
-  of this layout does not yet follow.
 * A cold loop whose loads alternate between distant regions sends long
-  records after each sync, and staging overflows on it (design review,
-  finding 14).
+  records after each sync, and staging overflows on it. The bench measures
+  87% of its operations lost (design review, finding 14).
+* A heap load with a reload of one stack slot on the same bank sends a long
+  record every group, 7 bytes against the 4 the ATB port drains, and loses
+  43% of its operations (design review, finding 34).
+* The sustained rate of 4 bytes a ``clk_core`` cycle holds only while
+  ``atb_ready`` is 1. A funnel that grants the port a share of its cycles
+  lowers the rate in proportion (Kaval-DTE interface, section 6.4).
 * The register files have typical Liberty views only. Their timing carries a
   10% derate at every corner, so every slack that rests on them is an
   estimate.
-* ``scan_clk`` skew over all its sinks is 104 ps at SS and 80 ps at TT,
-  against 80 ps, and the register-file clock pins lead the register mean by
-  less than the planned 20 to 40 ps. Both are open in the sign-off pending
-  list. Sign-off setup and hold pass regardless.
 * The Liberty views carry no OCV in their delay and clock-tree arcs, while
   their setup and hold arcs include the block's. The cluster's 5% derate must
   therefore apply to the block's cells as to its own.

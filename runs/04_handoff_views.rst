@@ -46,16 +46,16 @@ func   FF     hold           9.4 / 11.3     27.4 / 29.3    55.2 / 55.2     59.5 
 3.1 ps low on hold in the view (SS 4374.4 / 4374.2 and 77.4 / 80.5). The
 scan pins in ``shift`` are listed below in the same form.
 
-====== ====== ============== ==============
-Corner Check  scan_in in     scan_out out
-====== ====== ============== ==============
+====== ====== =============== ===============
+Corner Check  scan_in in      scan_out out
+====== ====== =============== ===============
 SS     setup  6773.4 / 6773.3 6759.0 / 6762.5
-SS     hold   76.7 / 79.2    250.6 / 250.7
+SS     hold   76.7 / 79.2     250.6 / 250.7
 TT     setup  6918.1 / 6918.0 6915.6 / 6918.0
-TT     hold   48.3 / 50.3    161.2 / 161.2
+TT     hold   48.3 / 50.3     161.2 / 161.2
 FF     setup  6993.5 / 6993.5 7004.3 / 7006.4
-FF     hold   28.6 / 30.4    107.8 / 107.8
-====== ====== ============== ==============
+FF     hold   28.6 / 30.4     107.8 / 107.8
+====== ====== =============== ===============
 
 Every budgeted path agrees within 3.9 ps, and no view slack is more than
 0.2 ps above the flat one. Input hold reads 1.8 to 3.1 ps low in
@@ -116,5 +116,31 @@ Not run
 The comparison used the open timer only. The views were not read in a
 cluster context with a real clock tree ahead of the pins, so their tables
 above an input slew of 0 ps were not checked. The sign-off IR-drop check
-and the idle-power check were not run on this layout. The ``write_timing_model`` step warned that it leaves out path
-exceptions with ``-through`` or ``-to``, which only the held pins carry.
+and the idle-power check were not run on this layout. The
+``write_timing_model`` step warned that it leaves out path exceptions with
+``-through`` or ``-to``, which only the held pins carry.
+
+Layout of run 11
+================
+
+The comparison was run again, unchanged, on the layout of run 11 (commit
+6782039, views written at commit 81da693). Every budgeted path but one
+agrees within 3.9 ps, and no view slack is more than 0.2 ps above the flat
+one. The worst differences at SS are listed below in ps, view against flat.
+
+============== ====== =============== ===============
+Path           Check  View / flat     Difference
+============== ====== =============== ===============
+cmt_* in       hold   108.8 / 111.1   -2.2
+atb_ready in   setup  466.5 / 475.4   -9.0
+atb_ready in   hold   124.0 / 133.1   -9.1
+atb_* out      setup  653.1 / 656.2   -3.1
+ring_out_* out setup  4888.6 / 4892.4 -3.9
+scan_out out   setup  6754.1 / 6756.9 -2.9
+============== ====== =============== ===============
+
+``atb_ready`` now reads 5 to 9 ps low in the view on both checks, against
+3.5 ps on the earlier layout, so the view is pessimistic there. The cause
+was not traced. The clock insertion
+of the views lies 8 to 20 ps inside the flat earliest and latest at every
+corner, as before, and the integration notes give the figures.
