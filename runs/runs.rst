@@ -27,10 +27,13 @@ No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC  
 9   bf66788   7       signoff   +56          0          +5.4      0        0     49,740    6,975
 10  5167671   7       signoff   +62          0          +10.5     0        0     50,327    7,059
 11  6782039   7       signoff   +32.8        0          +12.1     0        0     52,751    7,276
+12  0dea967   7       signoff   +32.8        0          +12.1     0        0     52,751    7,276
+13  0dea967   7       release   +32.8        0          +12.1     0        0     52,751    7,276
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 
-Rows 8 to 11 are whole sign-off runs: run 8 failed on IR drop only, and
-runs 9 to 11 ended SIGNOFF PASS. Run 11 is the first on the RTL changed by
+Rows 8 to 13 are whole sign-off runs: run 8 failed on IR drop only, and
+runs 9 to 13 ended SIGNOFF PASS. Run 12 is ``make signoff`` in a fresh
+clone, and run 13 the release bars on its build. Run 11 is the first on the RTL changed by
 design review findings 31 and 33, rebuilt from an empty build folder. A
 sign-off run is named by its row number. Records of the runs that decided something are
 in this folder, one file each.
