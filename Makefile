@@ -176,9 +176,10 @@ $(HANDOFF_DIR)/$(DESIGN).spef: $(LAYOUT_DIR)/6_1_fill.odb
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/$(DESIGN).spef $@
 
-$(HANDOFF_DIR)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
+$(HANDOFF_DIR)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc $(LAYOUT_DIR)/6_1_fill.odb flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+	SDC_MODE=$* $(LAYOUT_RUN) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/sdc_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF_DIR)/sdc_$*.log; false)
 
 $(HANDOFF_DIR)/$(DESIGN).lef: $(LAYOUT_DIR)/6_1_fill.odb flow/abstract.tcl
 	@mkdir -p $(HANDOFF_DIR)
