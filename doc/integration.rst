@@ -22,10 +22,13 @@ ATB_ID before it sets ENABLE.
 The hand-off holds the GDS, the LEF abstract, Liberty views of modes
 ``func`` and ``shift`` at the slow, typical and fast corners, the
 scan-inserted netlist, one extracted SPEF for all corners, the SDC of each
-mode and the scan chain order. ``make handoff`` builds them. Figures in these
-notes come from the layout of run 11 (commit 6782039), whose views were
-written again at commit 81da693, which changed no layout step. ``make compare-views
-integration-figures`` gathers the clock and port tables again from a build.
+mode and the scan chain order. ``make handoff`` builds them. Each port budget
+counts from the register nearest its clock's mean arrival, and the hand-off
+SDC names that register's clock pin as found on the final layout. Figures in
+these notes come from the layout of run 11 (commit 6782039), whose views
+were written again at commit 81da693, which changed no layout step. ``make
+compare-views integration-figures`` gathers the clock and port tables again
+from a build.
 
 2 Pins
 ======
@@ -290,6 +293,3 @@ The limits known at hand-off are listed below.
   bound set with ``-ignore_clock_latency`` becomes an arc that includes the
   insertion. The held pins (scan pins in ``func``, functional pins in
   ``shift``) therefore read a few hundred ps apart in views and flat timing.
-* The hand-off SDC counts each port budget from the mean clock arrival with
-  ``at_mean_arrival``, a procedure of the sign-off environment
-  (/opt/signoff/sdc.tcl), which a reader outside it must provide.
