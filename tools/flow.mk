@@ -7,6 +7,9 @@
 # the top's parameters and the RTL files as words.
 SYNTH_RUN   = gatesyn tools/synth.tcl
 
+# The synthesis log's timing estimate line, printed after each run
+SYNTH_SUMMARY = grep -E 'FLOW-040'
+
 # Layout stages: laypnr runs one OpenROAD Tcl script of flow/ and ends.
 LAYOUT_RUN  = laypnr -exit
 
