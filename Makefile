@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Synthesis, layout, hand-off views and sign-off of the Kaval-DTE block
+# Build, hand-off and sign-off targets of Kaval-DTE
 # ============================================================================
 
 include tools/flow.mk
@@ -13,13 +13,15 @@ RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 
 export BUILD_DIR
 
-# Platform views for the GDS merge; the register files have no layout
+# Platform views for the GDS merge
 PLATFORM      := $(FLOW_HOME)/platforms/asap7
 PLATFORM_TECH := $(PLATFORM)/KLayout/asap7.lyt
 PLATFORM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
                  $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                  $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
 PLATFORM_GDS  := $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+# The register files have no layout, so their cells stay empty
 EMPTY_CELLS   := fakeregfile_.*
 
 SYNTH_DIR   := $(BUILD_DIR)/synth
@@ -58,7 +60,7 @@ $(NETLIST): $(call content,$(RTL_FILES) tools/synth.tcl constraints/$(DESIGN).fu
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) $(SYNTH_DIR) $(DESIGN) "$(PARAMETERS)" $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(SYNTH_DIR)/synth.log; false)
-	@grep -E 'FLOW-040' $(SYNTH_DIR)/synth.log
+	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
 
 # ============================================================================
 # Floorplan: outline, macros, pins, taps, power grid, scan flops
@@ -115,6 +117,7 @@ $(FINAL_DIR)/$(DESIGN).gds: $(call content,$(LAYOUT_DIR)/6_1_fill.odb flow/gds_m
 	  $(addprefix --lef ,$(PLATFORM_LEFS)) $(addprefix --gds ,$(PLATFORM_GDS)) \
 	  --allow-empty '$(EMPTY_CELLS)' --out $@ > $(LAYOUT_DIR)/6_2_gds.log 2>&1 \
 	  || (tail -20 $(LAYOUT_DIR)/6_2_gds.log; false)
+	git describe --always --dirty > $(FINAL_DIR)/commit.txt
 
 picture: $(REPORT_DIR)/6_final.png
 
@@ -216,7 +219,8 @@ compare-views: handoff scripts/compare_views.py
 # Pin, clock and slack tables for the integration notes, from the same build
 integration-figures: $(HANDOFF_DIR)/$(DESIGN).lef scripts/integration_figures.py
 	$(PYTHON) scripts/integration_figures.py --lef $(HANDOFF_DIR)/$(DESIGN).lef \
-	  --compare $(COMPARE_DIR) --out $(COMPARE_DIR)/integration_tables.rst
+	  --compare $(COMPARE_DIR) --commit-file $(FINAL_DIR)/commit.txt \
+	  --out $(COMPARE_DIR)/integration_tables.rst
 
 # ============================================================================
 # Sign-off

@@ -56,7 +56,7 @@ proc insert_pad {cell pins place name} {
 # ----------------------------------------------------------------------------
 
 # Each domain port feeds one clock mux, whose output roots the domain's
-# tree; scan_clk reaches all three muxes.
+# tree. scan_clk reaches all three muxes.
 foreach clock $domain_clocks {
   set net [[$block findBTerm $clock] getNet]
   foreach iterm [$net getITerms] {
@@ -68,9 +68,9 @@ foreach clock $domain_clocks {
   puts "cts: $clock through mux [$clock_mux($clock) getName]"
 }
 
-# Each domain's mux stands beside its port, so that the tree starts at the
-# die's edge where the plan has the clock enter; left to the placer, it sat
-# three buffers (90 ps at the slow corner) in from the port.
+# Each clock mux is placed beside its port, so the tree starts at the die's
+# edge. Left to the placer, a mux sat three buffers (90 ps at the slow
+# corner) inside the block.
 foreach clock $domain_clocks {
   set bterm [$block findBTerm $clock]
   set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -121,8 +121,8 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off"
 # Trees
 # ----------------------------------------------------------------------------
 
-# The platform prices clock wires at its signal value; the trunks run on
-# M5 and M6, so M5 stands for them.
+# The platform gives clock wires the RC of signal wires. The trunks run on
+# M5 and M6, so the M5 RC is used.
 set_wire_rc -clock -layer $clock_wire_layer
 
 clock_tree_synthesis \
@@ -145,7 +145,7 @@ estimate_parasitics -placement
 # the late tail of the tree (up to 42 ps behind the mean at the slow corner,
 # against 27 ps ahead of it at the early end). A gate whose registers come
 # later behind the mean than the earliest register lies ahead of it is taken
-# up one size at a time; a size that gains less than 1 ps is taken back.
+# up one size at a time, and a size that gains less than 1 ps is taken back.
 proc gate_registers {gate} {
   set pins {}
   set queue [list [[$gate findITerm GCLK] getNet]]
@@ -243,8 +243,8 @@ foreach clock $domain_clocks {
 # ----------------------------------------------------------------------------
 
 # The small clk_atb tree gets buffers at its root, of the type that starts
-# the clk_core tree, until the two register means meet at the slow corner;
-# the same cells keep the match over corners. clk_ring is padded alike,
+# the clk_core tree, until the two register means meet at the slow corner.
+# The same cells keep the match over corners. clk_ring is padded alike,
 # since scan_clk reaches all three trees in shift.
 foreach iterm [[mux_output clk_core] getITerms] {
   if {[$iterm isInputSignal]} {
@@ -273,10 +273,10 @@ foreach clock $padded_clocks {
 
 # A macro clock pin loads its net like some fifty flops, so each macro's
 # pins of one clock get a buffer of their own beside them. The buffer's
-# input joins the ungated, upright net of the domain's tree whose arrival
-# puts the pins the lead ahead of the register mean at the slow corner;
-# every um of the way to it costs as much as a ps off that aim, and a net
-# that is early costs only what the trims below leave over. A second round
+# input joins the ungated, non-inverted net of the domain's tree whose
+# arrival puts the pins the lead ahead of the register mean at the slow
+# corner. Every um of the way to it costs as much as a ps off that aim, and
+# a net that is early costs only what the trims below leave over. A second round
 # aims again with the delay measured from the chosen net to the macro's
 # pin, which lies 10 to 20 ps behind the buffer's output.
 proc tree_nets {clock} {
@@ -387,7 +387,7 @@ for {set round 0} {$round < 2} {incr round} {
                                        - [net_latency [[$buffer findITerm A] getNet] $clock]}]
   }
 
-  # One trial trim prices the trims that the second round may count on
+  # Trim delay, measured by one trial insertion
   if {![info exists trim_delay]} {
     lassign [lindex [dict values $macro_buffers] 0] buffer clock
     set before [macro_latency $buffer $clock]
@@ -505,8 +505,8 @@ estimate_parasitics -placement
 # to the latest, macro pins included, so the pads on the muxes' scan_clk
 # inputs are chosen on those extremes at each loaded corner, not on the
 # means. No buffer adds less than about 13 ps, so the fine step comes from
-# mixing two cells whose delays differ by a few ps. The plan is measured
-# once placed, and planned again until it stands.
+# mixing two cells whose delays differ by a few ps. The chosen pads are
+# placed and measured, and the choice is repeated until it no longer changes.
 proc mux_pins {clock source} {
   set pins {}
   foreach iterm [$::clock_mux($clock) getITerms] {
@@ -647,7 +647,7 @@ for {set round 0} {$round < 4} {incr round} {
   puts [format "cts: scan_clk span %s ps now, %.1f ps planned" \
     [join [lmap span $current { format %.1f $span }] /] $best_cost]
 
-  # Place the plan; stop once it stands
+  # Pads placed, repeated until unchanged
   set changed 0
   foreach clock $domain_clocks choice $best {
     lassign $choice coarse fine

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Repair round on the routed design for what is left
+# Macro clock trims and timing repair after routing
 # ============================================================================
 
 source flow/settings.tcl
@@ -16,7 +16,7 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 
 # ----------------------------------------------------------------------------
-# What is left
+# Slack on extracted wires
 # ----------------------------------------------------------------------------
 
 proc worst_slack {delay} {
@@ -115,8 +115,7 @@ puts "eco: $trims macro clock trims"
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# The round runs only where timing misses or trims went in; a clean route
-# passes unchanged.
+# Timing repair on a miss
 if {$setup < 0 || $hold < 0} {
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
@@ -125,6 +124,7 @@ if {$setup < 0 || $hold < 0} {
   set_dont_use $hold_cells
 }
 
+# Reroute after repair or trims
 if {$setup < 0 || $hold < 0 || $trims} {
   detailed_placement
   global_route -end_incremental

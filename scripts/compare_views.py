@@ -51,8 +51,9 @@ def wrapper(netlist, path):
 
 
 # The timer passes no rising edge through a clock gate whose SE is held at
-# 1, which leaves the gated flops of shift mode untimed. scan_en is freed
-# in shift, in both sessions alike; it reaches only SE pins.
+# 1, which leaves the gated flops of shift mode untimed. The case analysis
+# on scan_en is therefore removed in shift, in both sessions. It reaches
+# only SE pins.
 def reports(out, clocks, mode):
     lines = ["unset_case_analysis [get_ports scan_en]"] if mode == "shift" else []
     for clock in clocks:

@@ -8,7 +8,6 @@ import argparse
 import collections
 import csv
 import re
-import subprocess
 
 INTERFACES = [
     ("Commit",  ["cmt_valid", "cmt_pc", "cmt_addr", "cmt_size", "cmt_store", "cmt_ctx"]),
@@ -102,8 +101,9 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--compare", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--commit-file", required=True)
     args = parser.parse_args()
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    commit = open(args.commit_file).read().strip()
 
     sections = [f"Figures from the build of commit {commit}.", ""]
     sections.append(table(["Interface", "Port", "Bits", "Dir", "Side", "Layer", "Span (um)", "Order from S or W"],
