@@ -10,8 +10,8 @@ Design review
 1 First review of the plan
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked from the requirements and the plan alone. Each finding was fixed
+The plan was reviewed independently before design work, from the
+requirements and the plan alone. Each finding was fixed
 in the plan before the RTL was written. The last column names the bench run
 (``+test=NAME``) or the flow run or check that covers it.
 
@@ -29,7 +29,7 @@ The findings are listed below.
    * - 1
      - Sync missed the bypass registers and the pending write, so the group after a sync was sent as predicted from a stale entry that the decoder had cleared.
      - high
-     - The sync boundary travels with the marked group. At C2 it clears the valid bits, empties both bypass registers and cancels the pending valid sets; a clear wins over a set.
+     - The sync boundary travels with the marked group. At C2 it clears the valid bits, empties both bypass registers and cancels the pending valid sets, and a clear wins over a set.
      - sync
    * - 2
      - Overflow recovery never settled: cold groups of 25 B against 16 B in and 4 B out re-overflowed, and a loop of 12 or more PCs never predicted.
@@ -80,7 +80,7 @@ The findings are listed below.
      - Hold buffers exceeded 8% of cell area on the plan's own figures.
      - high
      - Early macro clocks, HB cells for hold only, and chains ordered by clock-gate group.
-     - hold-share check on the routed layout (2.93%)
+     - hold-share check (3.38% in run 11)
    * - 12
      - The loop budget left out skew and clock-path OCV.
      - medium
@@ -91,8 +91,8 @@ The findings are listed below.
 ============================
 
 The trace format, region rule, sync marking and reset handling were changed
-from the first plan before the RTL was written. A reviewer with no part in
-them worked cases through the requirements and the changed plan.
+from the first plan before the RTL was written. Cases were then worked
+through independently, from the requirements and the changed plan.
 
 The findings and their fixes are listed below.
 
@@ -113,7 +113,7 @@ The findings and their fixes are listed below.
    * - 14
      - A stack and heap loop overflowed staging in the fourth group after every sync, because tag misses took deltas across regions, and 80% of operations were lost.
      - high
-     - Partly fixed. A region's last address as the base was tried and withdrawn, because the decoder cannot know an address's region before decoding it. Tag misses now take the previous address of the same kind (load or store). A cold loop whose loads alternate between distant regions still sends long records, and staging overflows on it. Listed as a weakness: the bench measures 32 B a carried group and 87% of operations lost on such a loop.
+     - Partly fixed. A region's last address as the base was tried and withdrawn, because the decoder cannot know an address's region before decoding it. Tag misses now take the previous address of the same kind (load or store). A cold loop whose loads alternate between distant regions still sends long records, and staging overflows on it. Listed as a weakness. The bench measures 32 B a carried group and 87% of operations lost on such a loop.
      - table, workload, rate (region alternate phase)
    * - 15
      - Half the buffer at resume was less than a 256-PC loop's warm-up, and the default sync interval of 256 overflowed it.
@@ -138,12 +138,12 @@ The findings and their fixes are listed below.
    * - 19
      - A reset during a flush left atb_afready undefined.
      - medium
-     - A core reset completes the flush; an ATB reset ends it.
+     - A core reset completes the flush, and an ATB reset ends it.
      - reset_alone
    * - 20
      - After an ATB reset the stream started with an overflow packet, whose zeros broke the zero-run bound.
      - low
-     - No overflow packet after a reset; discarded bytes are not counted.
+     - No overflow packet after a reset, and discarded bytes are not counted.
      - reset_alone, reset_min
    * - 21
      - The overflow count left out groups dropped after the resume request.
@@ -168,10 +168,10 @@ The findings and their fixes are listed below.
    * - 25
      - The macro clock could not both share the engine's leaf and be one level early.
      - low
-     - Macros one tree level early; the sentence on a shared leaf removed.
-     - clock-tree check; the lead is 30.0 ps at SS on clk_core in run 11, with ECO trims on the routed wires
+     - Macro clocks one tree level early, with no shared leaf.
+     - clock-tree check, with a lead of 30.0 ps at SS on clk_core in run 11 after ECO trims on the routed wires
 
-The cases that the reviewer worked through and found sound include the
+The cases found sound include the
 zero-run bound of the stream, the absence of a false sync in normal traffic,
 the chunk and staging sizes, the region rule across syncs and conflicts,
 dropped groups, both bypass levels, the table-loop budget, the outline and
@@ -201,35 +201,36 @@ The cases and their outcomes are listed below.
    * - 26
      - A sync marked in C2 came after C1 had matched the group's upper byte against the old region registers.
      - high
-     - Handled by design: the sync is marked in C1 before the region lookup and travels with the group.
+     - Handled by design. The sync is marked in C1 before the region lookup and travels with the group.
      - table (a group after a sync whose byte sat in R1)
    * - 27
      - An address could load its own upper byte into a region register and then count as predicted.
      - high
-     - Handled by design: a hit needs the region to match before the operation's own replacement.
+     - Handled by design. A hit needs the region to match before the operation's own replacement.
      - table (a register replaced under its own entry)
    * - 28
      - A core reset withdrew an offered ATB beat and reached clk_atb flip-flops asynchronously.
      - high
-     - Handled by design: resets cross only as registered signals, and an offered beat is held until accepted.
+     - Handled by design. Resets cross only as registered signals, and an offered beat is held until accepted.
      - reset_alone, reset_min
    * - 29
      - After a one-domain reset the decoder could not find the sync or its place in the operation sequence.
      - high
-     - Handled by design: the sync opening cannot occur elsewhere, and the sync carries the operation number.
+     - Handled by design. The sync opening cannot occur elsewhere, and the sync carries the operation number.
      - reset_min
    * - 30
      - Trace never resumed after overflow with a partial word left in staging.
      - high
-     - Handled by design: resuming needs fewer than 16 bytes in staging, and the overflow packet follows them.
+     - Handled by design. Resuming needs fewer than 16 bytes in staging, and the overflow packet follows them.
      - overflow
 
 4 Review of the changed miss base
 =================================
 
 The base of a tag miss was changed to the previous address of the same kind
-after the RTL was written. A reviewer with no part in it worked cases
-through the requirements and the interface by hand, with no simulation.
+after the RTL was written. Cases were worked by hand, independently, from
+the requirements and the interface, with no simulation. The findings are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +244,7 @@ through the requirements and the interface by hand, with no simulation.
    * - 31
      - A loop whose store shares a bank with an unrelated heap load (PC 0x1000 and 0x101C with 7 banks) takes the load's address as the store's base, sends a 6-byte long record each group, 7 B against 4 B drained, and overflows after about 360 groups and after every resume.
      - high
-     - Fixed after freeze. The holder's address is the base only when bank, row and tag match; otherwise the previous address of the same kind, or the holder form of finding 33 where that is shorter. The loop sends 2 B a group.
+     - Fixed after freeze. The holder's address is the base only when bank, row and tag match, and otherwise the previous address of the same kind, or the holder form of finding 33 where that is shorter. The loop sends 2 B a group.
      - conflict (conflict loop phase)
    * - 32
      - The interface's sync rule and the specification's stage table still named one previous address, against two in the base rule.
@@ -285,12 +286,12 @@ banks. The findings are listed below.
    * - 35
      - PCs that differ but give one bank, row and tag (0x1000 and 0x41000, or 0x0E00 and 0x38000 at 7 banks) pass the index compare and take an unrelated holder's address.
      - low
-     - Stated in the interface: aliases count as one entry. No worse than before the change.
+     - Stated in the interface, where aliases count as one entry. No worse than before the change.
      - conflict (alias group phase)
    * - 36
      - The interface gave the decoder no way to know ``NUM_BANKS``, on which every conflict depends.
      - low
-     - Fixed in the interface: the built value is 7, and it is a decoder input.
+     - Fixed in the interface, which gives the built value of 7 as a decoder input.
      - text
    * - 37
      - The sustained rate holds only with ``atb_ready`` at 1, and the space free at a resume is about 1,000 B, not 1,088 B.

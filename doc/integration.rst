@@ -22,9 +22,7 @@ ATB_ID before it sets ENABLE.
 The hand-off holds the GDS, the LEF abstract, Liberty views of modes
 ``func`` and ``shift`` at the slow, typical and fast corners, the
 scan-inserted netlist, one extracted SPEF for all corners, the SDC of each
-mode and the scan chain order. ``make handoff`` builds them. Each port budget
-counts from the register nearest its clock's mean arrival, and the hand-off
-SDC names that register's clock pin as found on the final layout. Figures in
+mode and the scan chain order. ``make handoff`` builds them. Figures in
 these notes come from the layout of run 11 (commit 6782039), whose views
 were written again at commit 81da693, which changed no layout step. ``make
 compare-views integration-figures`` gathers the clock and port tables again
@@ -77,8 +75,9 @@ Clocks, resets    rst_ring_n     1    input  north M5    x 93.900 to 93.900   si
 2.2 Budgets and slack
 ---------------------
 
-Every port budget counts from the mean arrival of its clock at the block's
-registers (section 3), against a BUFx2_ASAP7_75t_R driver and a 4 fF load.
+Every port budget counts from the register nearest its clock's mean arrival
+(section 3), against a BUFx2_ASAP7_75t_R driver and a 4 fF load. The
+hand-off SDC names that register's clock pin as found on the final layout.
 The budgets and the slack left on the final layout are listed below. Slack is
 from flat timing of the netlist and SPEF with the mode's constraints, less
 the driving cell as in the views, at SS and FF with 5% OCV.
@@ -132,8 +131,8 @@ scan_clk TT     258.1    305.0   360.4   271.9    344.9
 scan_clk FF     219.9    256.9   309.4   231.7    296.1
 ======== ====== ======== ======= ======= ======== ========
 
-All figures are in ps. The ``scan_clk`` figures are taken with ``scan_en``
-free, because the timer passes no edge through a clock gate whose test
+All figures are in ps. The ``scan_clk`` figures are taken with the case
+analysis on ``scan_en`` removed, because the timer passes no edge through a clock gate whose test
 enable is held at 1. The earliest sinks of ``clk_core`` and ``clk_atb``
 are the register-file clock pins, which lead the registers by design. With
 the ``BUFx2_ASAP7_75t_R`` driver of the sign-off constraints the insertion is
@@ -172,8 +171,8 @@ times and the state at the ports while each reset is low are listed below.
 ========== =============================== =====================================================
 Reset      Minimum low time                At the ports while low
 ========== =============================== =====================================================
-rst_core_n 4 clk_atb cycles (8 clk_core)   cmt_valid ignored; ATB side finishes its held beat
-rst_atb_n  4 clk_atb cycles (8 clk_core)   atb_valid and atb_afready at 0; a flush ends unanswered
+rst_core_n 4 clk_atb cycles (8 clk_core)   cmt_valid ignored, held ATB beat still completes
+rst_atb_n  4 clk_atb cycles (8 clk_core)   atb_valid and atb_afready at 0, flush ended unanswered
 rst_ring_n 4 clk_ring cycles               ring_out_frame at 0, incoming frames ignored
 ========== =============================== =====================================================
 
@@ -228,9 +227,9 @@ arriving.
 ============================================ ======================== =============================================
 Figure                                       Value                    Source
 ============================================ ======================== =============================================
-Standard cells, full load, TT                17.19 mW                 Own check idle-power, run 11
-Standard cells, idle, TT                     1.53 mW (8.9%)           Own check idle-power, run 11
-Register files, for IR drop                  2.0 mW each 128x64 (7),  Sign-off limits, from the plan
+Standard cells, full load, TT                17.19 mW                 Project check idle-power, run 11
+Standard cells, idle, TT                     1.53 mW (8.9%)           Project check idle-power, run 11
+Register files, for IR drop                  2.0 mW each 128x64 (7),  Block specification, section 7.3
                                              1.5 mW each 64x64 (2)
 Worst static drop, VDD                       2.15%, 15.1 mV           Sign-off ir, run 11
 Worst static drop, VSS                       2.49%, 17.5 mV           Sign-off ir, run 11

@@ -79,8 +79,9 @@ A flush request (``atb_afvalid`` = 1, held until ``atb_afready``) is answered
 when every byte that the encoder had accepted before the request has been
 sent, including bytes of a partial 16-byte word. ``atb_afready`` is then 1
 for exactly one cycle. Whether bytes of a group that enters the packer in the
-same cycle as the request are sent before ``atb_afready`` is free. A reset of
-``clk_core`` during a flush completes it: ``atb_afready`` follows once the
+same cycle as the request are sent before ``atb_afready`` is not specified.
+A reset of ``clk_core`` during a flush does not end it, and ``atb_afready``
+follows once the
 held beat (section 3.1) is accepted. A reset of ``clk_atb`` ends the flush
 without ``atb_afready``, and the requester starts again after the reset.
 
@@ -110,7 +111,7 @@ A node that receives a frame whose done flag is 1 forwards it unchanged. With
 the done flag 0 and a hop count above 0 it forwards the hop byte less one. With
 the done flag 0 and a hop count of 0 the frame is the node's own: the node
 forwards the hop byte as 0x80 and executes the command. For a read, bytes 2 to
-5 leave with the register's value; an unused address reads 0. For a write, the
+5 leave with the register's value, which is 0 for an unused address. For a write, the
 data bytes leave unchanged, and the register takes the data after byte 5 has
 arrived. A frame that ends before its sixth byte is forwarded but not executed.
 Bytes past the sixth are forwarded unchanged.
@@ -141,7 +142,7 @@ A write takes effect in both domains within 24 ``clk_ring`` cycles after byte
 reset, it acts as if every configuration register held its reset value. The
 first capture comes between two of the domain's own cycles and 24
 ``clk_ring`` cycles after the reset ends, so whether an operation offered in
-that window is traced is free.
+that window is traced is not specified.
 Every write of CTRL that sets ENABLE while it is 0 also toggles an epoch bit
 that travels with the configuration, so ``clk_core`` sees the restart even
 when ENABLE was 0 for too short a time to reach it.
@@ -154,7 +155,7 @@ cycles of the write. LOST_OPS and OVERFLOWS change only then, so a read always
 returns a value that the counters held at one ``clk_core`` edge. A write to
 SNAPSHOT while busy is ignored. A reset of ``clk_core`` clears the counters
 but not the hold register or its acknowledge, so a snapshot under way is not
-disturbed; while ``rst_core_n`` is low the 24-cycle bound does not hold.
+disturbed. The 24-cycle bound does not hold while ``rst_core_n`` is low.
 
 3 Resets and clocks
 ===================
@@ -182,8 +183,8 @@ two to three of its own cycles after its reset pin rises.
 A reset of ``clk_core`` or ``clk_atb`` alone empties the packet buffer (both
 pointers equal) and clears the staging buffer. A beat that the ATB master
 offers at the first ``clk_atb`` edge that sees the core logic reset is held
-until ``atb_ready`` accepts it, and the rest of its word is discarded; no beat
-is ever withdrawn. The core domain then drops every traced group as after an
+until ``atb_ready`` accepts it, and the rest of its word is discarded. No beat
+is withdrawn. The core domain then drops every traced group as after an
 overflow (section 6.3) until it may resume, and the stream after the reset
 starts with a sync packet, with no overflow packet (section 5.3). Operations
 whose bytes a reset discards are not counted in LOST_OPS. A reset of
@@ -215,8 +216,8 @@ its valid bit is 1, LOAD_EN (for a load) or STORE_EN (for a store) is 1, and
 ``(cmt_ctx & CTX_MASK) == (CTX_MATCH & CTX_MASK)``. A traced group has at
 least one traced slot. Groups without a traced slot leave no trace and change
 no state. Changes of CTX_MATCH, CTX_MASK, LOAD_EN and STORE_EN while ENABLE is
-1 take effect at a group boundary that is free; a decoder needs them changed
-with ENABLE at 0 to follow the filter exactly.
+1 take effect at a group boundary that is not specified. A decoder needs them
+changed with ENABLE at 0 to follow the filter exactly.
 
 Traced operations are numbered from 0 in program order. The number restarts at
 0 when ENABLE rises in ``clk_core`` or the enable epoch changes (section 2.2),
@@ -486,7 +487,7 @@ were dropped up to the resume, and the operation number of the following sync
 gives its place in the sequence. The decoder looks ahead for the sync opening
 of section 5.4 at every byte. When the eight 0x00 bytes before a 0x80 start
 before the end of the group or packet being read, that group or packet was
-cut: it is discarded and decoding goes on from the sync. This is how the
+cut, so it is discarded and decoding goes on from the sync. This is how the
 decoder finds its place after a reset that it was not told of.
 
 8 Requests that meet
@@ -504,7 +505,7 @@ Lookup of a row written by the last group   Sees that write (bypass, newest wins
 Lookup of a row written two groups before   Sees that write (second bypass level)
 Sync against a pending table write          The sync wins: the entry reads invalid
 Overflow against a due sync                 The group is dropped; the resume sync replaces it
-Flush against a group entering the packer   Order free (section 1.2)
+Flush against a group entering the packer   Either order (section 1.2)
 Packet-buffer word read and written         Never at one edge: the read side sees a word only
                                             after its write
 Ring write against its domain handshake     The domains take the old or the new value, never a mix

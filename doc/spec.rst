@@ -20,9 +20,7 @@ instantiates the block once per core, eight times in all.
 
 The block is built flat as one level, ``kaval_dte``, on ASAP7 at 900 MHz. The
 ports, registers, trace format and every table rule are given in the
-Kaval-DTE interface document, which the decoder follows too. This document
-gives the implementation: pipeline, memories, clocks, floorplan and the
-budgets that the sign-off limits rest on.
+Kaval-DTE interface document, which the decoder follows too.
 
 2 Clocks, resets and modes
 ==========================
@@ -196,8 +194,8 @@ Logic scales with ``NUM_BANKS``. The first estimate for 8 banks is 8,000 to
 cells and 46,000 to 50,000 placed instances once repair, the clock trees and
 hold buffers are in. ``NUM_BANKS`` is set within 6 to 12 from the first
 placement with repair, to come nearest 48,000 placed instances. Placement
-with repair gave 45,422, 49,096 and 50,448 instances for 6, 7 and 8 banks,
-so ``NUM_BANKS`` is 7. The records of those runs are in runs/.
+with repair (runs 1 to 3) gave 45,422, 49,096 and 50,448 instances for 6,
+7 and 8 banks, so ``NUM_BANKS`` is 7.
 
 7 Floorplan
 ===========

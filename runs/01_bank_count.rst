@@ -4,7 +4,7 @@
 .. ============================================================================
 
 ===========================
-Run 1 to 3: bank count
+Runs 1 to 3: bank count
 ===========================
 
 The specification sets ``NUM_BANKS`` within 6 to 12 from the first
@@ -29,11 +29,11 @@ not a power of two adds division logic in C1 and a wider return select, so
 7 banks save only 1,000 synthesised cells against 8.
 
 The worst clk_core path at 7 banks after placement is the C4 return select
-(-122.8 ps): weak xp33 gates drive the long wires from the bank engines of
+(-122.8 ps), where weak xp33 gates drive the long wires from the bank engines of
 both columns. Placement ran ``repair_design`` only, with no timing repair,
 and at 8 banks the same path met with 11.6 ps to spare. Timing repair after
 placement is the next step for this path.
 
-The synthesis figure of 11,532 registers at 8 banks is above the plan's
-estimate of 8,000 to 9,000, because the C1-to-C5 delay line carries the whole
+The synthesis figure of 11,532 registers at 8 banks is above the first
+estimate of 8,000 to 10,000 flip-flops (block specification, section 6), because the C1-to-C5 delay line carries the whole
 slot record (2,668 flip-flops).

@@ -17,7 +17,7 @@ Placement repair
 Timing repair that ran before legalisation saw -6 ps, but the legal design
 read -104.2 ps (TNS -447 ps) on the C4 return select, where an OAI22xp33
 drove a wire with a 398 ps slew. Repair now runs after detailed placement,
-and the same path reads +72.6 ps.
+and in run 4 the worst path reads +73.1 ps.
 
 Clock trees
 ===========
@@ -36,14 +36,14 @@ Clock muxes moved beside their ports                   303          74
 
 The mux had sat three buffers (about 90 ps) inside the block. scan_clk
 reached the clk_core mux 80 to 90 ps before the other two, which gave
-134 to 143 ps of skew in shift; pads on that mux input brought it to
+134 to 143 ps of skew in shift. Pads on that mux input brought it to
 73.5 ps.
 
 Routing
 =======
 
 After an RTL change moved table column B by 1.026 um, detailed routing left
-471 markers on M4 at the column's pin edge: an M5 track fell inside the
+471 markers on M4 at the column's pin edge, because an M5 track fell inside the
 24 nm macro pins, and the router dropped vias there, 24 nm from the macros'
 supply stripes. An M5 keep-out over each macro's pin edge left one marker,
 the 32 nm gap between the two packet-buffer macros' M4 obstructions, which
@@ -52,7 +52,7 @@ the sign-off routing and DRC checks accept. Global routing had no overflow.
 DRC
 ===
 
-The first whole sign-off run found 34 markers of M4.S.2. They came from the
+A sign-off DRC run before run 8 found 34 markers of M4.S.2. They came from the
 LEF pin shapes that the GDS merge put into the empty register-file cells.
 The merge now leaves those cells empty, and DRC passes.
 
@@ -64,10 +64,11 @@ scan input, because the layout SDC inherited the functional mode's hold
 exception on ``scan_in``. The layout SDC now takes those exceptions back and
 sets the shift budgets.
 
-Open
-====
+Left after this pass
+====================
 
-The macro clock pins lead the register mean by 17.7 ps (slow) and 4.6 ps
+The macro clock pins led the register mean by 17.7 ps (slow) and 4.6 ps
 (fast) on clk_core, below the planned 20 to 40 ps. Global routing added
 1,163 hold buffers after a 4 ps hold margin at the tree stage, which a
-larger margin there would move earlier.
+larger margin there would move earlier. The lead was closed in run 11, at
+30.0 ps at SS on clk_core (block specification, section 8).

@@ -50,4 +50,5 @@ VSS        5.23%, 36.6 mV   2.48%, 17.4 mV
 
 The whole run 9 then ended SIGNOFF PASS, with setup +56 ps at SS and
 hold +5.4 ps at FF. The worst point is still at the packet buffer, about
-0.5% under the limit; the east 15.6 um of the die has no M9.
+0.5% under the limit. The east 16.7 um of the die (15.6 um of the core)
+has no M9.

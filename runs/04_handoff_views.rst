@@ -12,8 +12,9 @@ read as a black box in a wrapper of the block's ports, with the same SDC as
 the view was written from (the mode's constraints less their driving cells),
 and compared with flat timing of the final netlist and SPEF under that SDC.
 Each mode and corner ran in a session of its own. The layout is that of
-commit a9b5f93, and the views and the comparison script (``make
-compare-views``) are those of commit 7823532 and its successor.
+run 10, rebuilt unchanged at commit a9b5f93, and the views and the
+comparison script (``make compare-views``) are those of commit 7823532 and
+its successor.
 
 Budgets
 =======

@@ -48,11 +48,11 @@ in the run.
   and BUFx2 trims go ahead of a macro buffer while they bring the pin nearer
   its aim.
 * The earliest and latest sink of each tree, macro pins included, are
-  measured at the slow and the fast corner. Each pad cell is priced by one
-  trial (BUFx16f 16.0 and 10.8 ps, BUFx6f 12.8 and 8.2 ps), and every mix of
+  measured at the slow and the fast corner. The delay of each pad cell is measured
+  by one trial insertion (BUFx16f 16.0 and 10.8 ps, BUFx6f 12.8 and 8.2 ps), and every mix of
   the two on each mux is searched for the smallest span over both corners,
-  which gives a step finer than either cell. The plan is placed and
-  measured again until it stands.
+  which gives a step finer than either cell. The chosen pads are placed
+  and measured, and the choice is repeated until it no longer changes.
 
 The placement estimate gave 63.7 ps at SS against 64.4 ps on the routed
 layout, so no later rebalance was needed.
@@ -61,8 +61,9 @@ Result
 ======
 
 Skew and mean insertion in ps, over all sinks with macro clock pins, before
-(layout of commit a9b5f93, the frozen flow) and after (the new stage,
-rebuilt from an empty build folder), are below.
+(the layout of run 10, rebuilt unchanged at commit a9b5f93) and after (the
+new clock-tree stage, rebuilt from an empty build folder at commit 0204f89),
+are below.
 
 ========= ===== ====== =========== ========== =========== ==========
 Clock     Mode  Corner Skew before Skew after Mean before Mean after
@@ -85,5 +86,5 @@ The register-file clock pins now lead the register mean by 32.0 ps on
 ``clk_core`` and 35.3 ps on ``clk_atb`` at SS, the least being 20.8 ps at
 bank 2. A run of ``signoff --only slack,electrical`` on that build passed
 (setup +49.9 ps at SS, hold +10.5 ps at FF in shift). The layout stage loads
-only the slow and fast libraries, so TT is judged by the check alone. The
-figures of the final build, with the changed RTL, are in the run table.
+only the slow and fast libraries, so TT is judged by the check alone. Run
+11 gives the figures with the changed RTL (runs/06_run11.rst).

@@ -13,7 +13,7 @@ first layout of the RTL changed after freeze by design review findings 31
 and 33 (whole-index holder base and holder form of the delta record) and by
 the packer's overflow count, which the bench run ``rate`` found counting
 groups dropped after a resume request. The flow carries the scan_clk balance
-on each tree's extremes (run record 05) and, new in this run, macro clock
+on each tree's extremes (runs/05_scan_clk_skew.rst) and, new in this run, macro clock
 trims in the ECO stage.
 
 Skew on the first layout of the new RTL
@@ -35,8 +35,9 @@ led by 51.8 ps. The macro buffers hang on trunk nets, whose wide routes are
 faster than the placement estimate the stage aims with, so the error is one
 of sign and grows with the distance from the trunk. The ECO stage now
 measures each macro clock pin's lead on the extracted wires and puts the
-nearest whole number of BUFx2 trims (18.4 ps each, priced by one trial)
-ahead of its buffer. Banks 0 and 5 got one trim each.
+nearest whole number of BUFx2 trims (18.4 ps each, measured by one trial insertion)
+ahead of its buffer. Banks 0 and 5 got one trim each. The skew before and
+after the trims is below.
 
 ================== ====================== ==========
 Figure             First build, no trims  Run 11
@@ -54,7 +55,7 @@ Result
 ======
 
 The run ended SIGNOFF PASS, with 28 checks passed and frozen, antenna,
-rebuilt, levels, faults and record not applicable. Every own check passed
+rebuilt, levels, faults and record not applicable. Every project check passed
 on the same build (``make own-checks``).
 
 .. code-block:: text

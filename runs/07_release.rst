@@ -10,7 +10,7 @@ Runs 12 and 13: release
 The release candidate is commit 0dea967. Run 12 is ``make signoff`` in a
 fresh clone of it with an empty build folder: every stage rebuilt to GDS and
 the hand-off views with 8 threads, then the sign-off command on 8 cores and
-every own check. Run 13 is ``signoff run --release`` on the same build.
+every project check. Run 13 is ``signoff run --release`` on the same build.
 
 Run 12
 ======
@@ -42,7 +42,8 @@ main figure within 2% of run 11's.
    CHECK slvt-share PASS 5.9% SLVT (3112 of 52742 cells), limit 28%
    CHECK utilisation PASS final 59.8%, start 55.0% (target 54%)
 
-``make signoff`` ended with exit status 0 after 34 minutes on 11 cores.
+``make signoff`` ended with exit status 0 after 34 minutes, with the flow's
+threads and the command's cores pinned at 8.
 The hold-buffer share is 3.38% of standard-cell area, split by source as
 above, and idle standard-cell power is 8.9% of full load.
 
@@ -65,5 +66,5 @@ The antenna check is not applicable on this kit, and no hand-off view is
 listed for the rebuilt check, so the committed files hold no view to compare.
 The DRC deck ran on 36 of the die's 176 windows, as the command draws them.
 Macro timing rests on typical-only register-file views with a 10% derate.
-The comparison of the Liberty views with flat timing (run record 04) was
+The comparison of the Liberty views with flat timing (runs/04_handoff_views.rst) was
 made on the build of run 11, which is equal to this one, and not again here.

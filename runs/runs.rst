@@ -9,9 +9,10 @@ Flow runs
 
 Each run below was made with the committed scripts at the commit named. The
 figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, ideal clocks
-at placement and propagated clocks after the tree; hold is at the fast
-corner. The final row is extracted; the DRC column counts router markers. Placed instances exclude fill, decap
-and taps. Area is standard-cell area.
+at placement and propagated clocks after the tree. Hold is at the fast
+corner. Figures from the final stage on are on extracted wires, and the DRC
+column counts router markers. Placed instances exclude fill, decap and
+taps. Area is standard-cell area.
 
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC   Instances Area um2
@@ -31,8 +32,9 @@ No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC  
 13  0dea967   7       release   +32.8        0          +12.1     0        0     52,751    7,276
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 
-Rows 8 to 13 are whole sign-off runs: run 8 failed on IR drop only, and
-runs 9 to 13 ended SIGNOFF PASS. Run 12 is ``make signoff`` in a fresh
+Rows 8 to 13 are whole sign-off runs. Run 8 failed on IR drop only, and
+runs 9 to 13 ended SIGNOFF PASS. Run 10 failed the project's clock-tree
+check in shift (104 ps against 80 ps). Run 12 is ``make signoff`` in a fresh
 clone, and run 13 the release bars on its build. Run 11 is the first on the RTL changed by
 design review findings 31 and 33, rebuilt from an empty build folder. A
 sign-off run is named by its row number. Records of the runs that decided something are
