@@ -3,11 +3,11 @@
 .. Release 1.0 runs
 .. ============================================================================
 
-=======================
-Runs 12 and 13: release
-=======================
+=============================
+Runs 12 to 15: release
+=============================
 
-The release candidate is commit 0dea967. Run 12 is ``make signoff`` in a
+The first release candidate was commit 0dea967. Run 12 is ``make signoff`` in a
 fresh clone of it with an empty build folder: every stage rebuilt to GDS and
 the hand-off views with 8 threads, then the sign-off command on 8 cores and
 every project check. Run 13 is ``signoff run --release`` on the same build.
@@ -58,6 +58,38 @@ run 12.
    PASS  record       26 of 26 items passed
    SIGNOFF PASS kaval_dte: 29 passed; not applicable: frozen, antenna,
      rebuilt, levels, faults
+
+Runs 14 and 15
+==============
+
+After run 13 the hand-off SDC was changed to name, for each port budget,
+the reference register that the constraints pick on the final layout, so
+that it reads without the sign-off environment. Flow comments were mended,
+and the GDS step now writes the commit of the build. These are flow
+changes, so the release runs were repeated on the new candidate, commit
+6b64d47, in a fresh clone with an empty build folder and the same pinned
+threads and cores.
+
+.. code-block:: text
+
+   run 14, make signoff
+   SIGNOFF PASS kaval_dte: 29 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults
+   CHECK scan-shift PASS ...   CHECK reset-x PASS ...
+   CHECK hold-share PASS 3.38% ...   CHECK clock-tree PASS worst skew 66 ps ...
+   CHECK idle-power PASS idle 1.533 mW is 8.9% of full load 17.185 mW ...
+   CHECK slvt-share PASS 5.9% ...   CHECK utilisation PASS final 59.8% ...
+   exit status 0 after 36 minutes
+
+   run 15, signoff run --release
+   SIGNOFF PASS kaval_dte: 29 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults
+
+The final DEF of run 14 is equal byte for byte to that of run 11, and the
+hand-off SDCs name the clock pins of
+``u_delay_line.g_stage[3].slot_q[528]`` (``clk_core``),
+``u_atb_master.atb_data[60]`` (``clk_atb``), ``u_ring_node.lost_ops[15]``
+(``clk_ring``) and ``u_delay_line.g_stage[3].slot_q[533]`` (``scan_clk``).
 
 Not run or not judged
 =====================

@@ -30,12 +30,15 @@ No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC  
 11  6782039   7       signoff   +32.8        0          +12.1     0        0     52,751    7,276
 12  0dea967   7       signoff   +32.8        0          +12.1     0        0     52,751    7,276
 13  0dea967   7       release   +32.8        0          +12.1     0        0     52,751    7,276
+14  6b64d47   7       signoff   +32.8        0          +12.1     0        0     52,751    7,276
+15  6b64d47   7       release   +32.8        0          +12.1     0        0     52,751    7,276
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 
-Rows 8 to 13 are whole sign-off runs. Run 8 failed on IR drop only, and
-runs 9 to 13 ended SIGNOFF PASS. Run 10 failed the project's clock-tree
-check in shift (104 ps against 80 ps). Run 12 is ``make signoff`` in a fresh
-clone, and run 13 the release bars on its build. Run 11 is the first on the RTL changed by
+Rows 8 to 15 are whole sign-off runs. Run 8 failed on IR drop only, and
+runs 9 to 15 ended SIGNOFF PASS. Run 10 failed the project's clock-tree
+check in shift (104 ps against 80 ps). Runs 12 and 14 are ``make signoff`` in
+a fresh clone of a release candidate, and runs 13 and 15 the release bars
+on their builds. Run 11 is the first on the RTL changed by
 design review findings 31 and 33, rebuilt from an empty build folder. A
 sign-off run is named by its row number. Records of the runs that decided something are
 in this folder, one file each.
