@@ -75,18 +75,53 @@ set clock_layers      M4-M7
 # Pins
 # ============================================================================
 
+# Edge pins are 24 nm wide on their layer's tracks and reach 84 nm into the
+# die: M4 on the west and east edges, M5 on the north edge.
 set pin_horizontal    M4
 set pin_vertical      M5
-
-# Side of each interface, by port pattern
-set pin_sides         {
-  left   {cmt_* clk_core rst_core_n}
-  right  {atb_* clk_atb rst_atb_n}
-  top    {ring_* clk_ring rst_ring_n scan_clk test_mode scan_en scan_in* scan_out*}
-}
+set pin_depth         0.084
 
 # Space kept free of pins at each corner of the die
 set pin_corner_space  2.0
+
+# Commit port, west, centred on the edge. Each slot's fields stand together
+# in ascending bit order (valid, store, size, addr, pc), slot 0 to the south.
+# The cycle's context and the core reset sit between slots 1 and 2, since
+# the context match gates all four slots; clk_core keeps its place between
+# slots 2 and 3. Seven M4 tracks a pin give each slot 33.6 um, so its 69
+# capture registers stand in one column of rows in front of its pins.
+set commit_pitch      0.336
+set commit_gap        3
+
+# ATB master, east, in index order from the south. The group starts a
+# corner space above the packet buffer, so no pin lies on the buffer's span
+# of the edge.
+set atb_pitch         0.192
+set atb_ports         {atb_data atb_bytes atb_id atb_valid atb_ready atb_afvalid atb_afready}
+
+# Register ring, north. The instances stand in one row, each east of the
+# one before it, so ring_in takes the west end and ring_out the east end.
+# The two groups mirror each other, which lets the nine wires from one
+# instance's ring_out to the next one's ring_in nest without crossing.
+set ring_pitch        0.192
+set ring_in_west      3.036
+set ring_out_east     106.284
+
+# Pins that keep the places of release 1.0: port, edge, offset along the
+# edge in um from the south or west, and for a bus the pitch and its bits
+# in that order
+set held_pins         {
+  {rst_atb_n   right 75.276}
+  {clk_atb     right 111.372}
+  {scan_in     top   2.028   0.096 {7 6 5 4}}
+  {scan_out    top   14.700  0.096 {7 6 5 4 3 2 1 0}}
+  {scan_en     top   57.612}
+  {rst_ring_n  top   93.900}
+  {test_mode   top   96.108}
+  {scan_clk    top   97.836}
+  {clk_ring    top   97.932}
+  {scan_in     top   106.860 0.096 {3 2 1 0}}
+}
 
 # ============================================================================
 # Macros
