@@ -87,6 +87,71 @@ dict for {unit macro} $engine_macro {
 }
 
 # ----------------------------------------------------------------------------
+# Capture columns
+# ----------------------------------------------------------------------------
+
+# In slot order, placement alone left some capture registers up to 114 um
+# from their commit pins, drawn toward the logic of other slots. The
+# registers that each group of commit pins feeds directly are held to a
+# column at the west edge, as tall as the group's pins and as wide as the
+# registers need at the capture density.
+set commit_pins {}
+foreach bterm [$block getBTerms] {
+  if {[string match cmt_* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend commit_pins [list [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}] $bterm]
+  }
+}
+set commit_pins [lsort -real -index 0 $commit_pins]
+
+# Groups are split where the plan leaves empty places between them
+set groups {}
+set group {}
+foreach pin $commit_pins {
+  if {[llength $group] && [lindex $pin 0] - [lindex $group end 0] > 1.5 * $commit_pitch} {
+    lappend groups $group
+    set group {}
+  }
+  lappend group $pin
+}
+lappend groups $group
+
+set core_left [expr {double([$core xMin]) / $dbu}]
+foreach group $groups {
+  set low  [expr {[lindex $group 0 0] - $commit_pitch / 2}]
+  set high [expr {[lindex $group end 0] + $commit_pitch / 2}]
+  set flops {}
+  set area 0.0
+  set widest 0.0
+  foreach pin $group {
+    set net [[lindex $pin 1] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[[$iterm getMTerm] getName] ne "D" || ![$master isSequential]} continue
+      lappend flops $inst
+      set width  [expr {double([$master getWidth]) / $dbu}]
+      set area   [expr {$area + $width * [$master getHeight] / $dbu}]
+      set widest [expr {max($widest, $width)}]
+    }
+  }
+  if {[llength $flops] == 0} continue
+  set width [expr {max($area / ($capture_density * ($high - $low)), $widest)}]
+
+  set name   [format "capture_%.0f" $low]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [$core xMin] [expr {round($low * $dbu)}] \
+    [expr {round(($core_left + $width) * $dbu)}] [expr {round($high * $dbu)}]
+  $region setRegionType INCLUSIVE
+  foreach inst $flops {
+    $region addInst $inst
+  }
+  puts [format "capture column %s: %d registers, %.1f um2, %.2f um wide, %.2f to %.2f um" \
+    $name [llength $flops] $area $width $low $high]
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 

@@ -243,6 +243,10 @@ set port_buffer_cell  BUFx2_ASAP7_75t_R
 # Density at which each bank engine's region beside its macro is sized
 set engine_density    0.50
 
+# Density at which each column of capture registers behind the commit pins
+# is sized
+set capture_density   0.50
+
 # Setup slack in ps that timing repair after placement aims to keep in hand
 set place_setup_margin 20
 
