@@ -229,7 +229,7 @@ Figure                                       Value                    Source
 ============================================ ======================== =============================================
 Standard cells, full load, TT                17.19 mW                 Project check idle-power, run 11
 Standard cells, idle, TT                     1.53 mW (8.9%)           Project check idle-power, run 11
-Register files, for IR drop                  2.0 mW each 128x64 (7),  Block specification, section 7.3
+Register files, for IR drop                  2.0 mW each 128x64 (7),  Block specification, section 7.4
                                              1.5 mW each 64x64 (2)
 Worst static drop, VDD                       2.15%, 15.1 mV           Sign-off ir, run 11
 Worst static drop, VSS                       2.49%, 17.5 mV           Sign-off ir, run 11
