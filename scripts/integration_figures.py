@@ -74,6 +74,8 @@ def pin_table(lef):
             axis = "y" if sides[0] in ("west", "east") else "x"
             span = f"{axis} {min(along):.3f} to {max(along):.3f}"
             bits = [int(re.search(r"\[(\d+)\]", place[3]).group(1)) for place in order if "[" in place[3]]
+            steps = sorted(b[1] - a[1] for a, b in zip(order, order[1:]))
+            pitch = f"{steps[0]:.3f}" if steps else ""
             if len(bits) < 2:
                 sequence = "single"
             elif bits == sorted(bits):
@@ -83,7 +85,7 @@ def pin_table(lef):
             else:
                 sequence = f"bit {bits[0]} first, mixed"
             rows.append([interface, bus, str(len(members)), members[0][1].get("direction", ""),
-                         "/".join(sides), "/".join(layers), span, sequence])
+                         "/".join(sides), "/".join(layers), pitch, span, sequence])
     return rows
 
 
@@ -106,7 +108,8 @@ def main():
     commit = open(args.commit_file).read().strip()
 
     sections = [f"Figures from the build of commit {commit}.", ""]
-    sections.append(table(["Interface", "Port", "Bits", "Dir", "Side", "Layer", "Span (um)", "Order from S or W"],
+    sections.append(table(["Interface", "Port", "Bits", "Dir", "Side", "Layer", "Pitch (um)", "Span (um)",
+                           "Order from S or W"],
                           pin_table(args.lef)))
 
     clocks = list(csv.DictReader(open(f"{args.compare}/clocks.tsv"), delimiter="\t"))
