@@ -22,12 +22,25 @@ set target_column_limit  4
 set target_banks         {6 12}
 set target_hold_buffers  5
 
-# Side of each interface
-set target_sides {
-  west  {cmt_* clk_core rst_core_n}
-  east  {atb_* clk_atb rst_atb_n}
-  north {ring_* clk_ring rst_ring_n scan_clk test_mode scan_en scan_in* scan_out*}
+# Edge and layer of each interface, by port pattern
+set target_pins {
+  commit  west   M4  {cmt_* clk_core rst_core_n}
+  atb     east   M4  {atb_* clk_atb rst_atb_n}
+  ring    north  M5  {ring_* clk_ring rst_ring_n}
+  scan    north  M5  {scan_* test_mode}
 }
+
+# Pin order, south to north or west to east. A port stands for its bits in
+# ascending order, or descending with "down". The commit port's slot count
+# is the width of its valid port, and the ports after a slot follow it.
+set target_slot_fields   {cmt_valid cmt_store cmt_size cmt_addr cmt_pc}
+set target_after_slot    {1 {rst_core_n cmt_ctx} 2 {clk_core}}
+set target_slot_pitch    0.336
+set target_atb_order     {atb_data atb_bytes atb_id atb_valid atb_ready atb_afvalid atb_afready}
+set target_ring_in       {ring_in_frame {ring_in_data down}}
+set target_ring_out      {ring_out_data ring_out_frame}
+set target_scan_in       {{scan_in down}}
+set target_scan_out      {{scan_out down}}
 
 # ============================================================================
 # Reading
@@ -327,38 +340,264 @@ check keepout/hold_strips [expr {[llength $strip_faults] == 0}] \
 proc port_side {bterm} {
   set box [$bterm getBBox]
   set die $::die
-  if {[$box xMin] <= [$die xMin]} { return west }
-  if {[$box xMax] >= [$die xMax]} { return east }
-  if {[$box yMax] >= [$die yMax]} { return north }
-  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box xMin] < [$die xMin] || [$box xMax] > [$die xMax]
+      || [$box yMin] < [$die yMin] || [$box yMax] > [$die yMax]} { return outside }
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  if {[$box yMax] == [$die yMax]} { return north }
+  if {[$box yMin] == [$die yMin]} { return south }
   return inside
 }
 
-set side_faults {}
+# Shape, edge and layer of every signal port
+foreach {interface side layer patterns} $target_pins {
+  set pin_patterns($interface) $patterns
+  set pin_edge($interface) $side
+}
+set port_names   {}
+set port_bits    [dict create]
+set pin_places   [dict create]
+set shape_faults {}
+set side_faults  {}
 set layer_faults {}
+set high_pins    {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
-  set expected ""
-  foreach {side patterns} $target_sides {
+  lappend port_names $name
+  if {[regexp {^(.+)\[(\d+)\]$} $name -> port bit]} {
+    dict lappend port_bits $port $bit
+  }
+
+  set expected_side  ""
+  set expected_layer ""
+  foreach {interface side layer patterns} $target_pins {
     foreach pattern $patterns {
-      if {[string match $pattern $name]} { set expected $side }
-    }
-  }
-  set side [port_side $bterm]
-  if {$side ne $expected} {
-    lappend side_faults "$name $side"
-  }
-  foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
-        lappend layer_faults $name
+      if {[string match $pattern $name]} {
+        set expected_side  $side
+        set expected_layer $layer
       }
     }
   }
+
+  set boxes {}
+  foreach pin [$bterm getBPins] {
+    lappend boxes {*}[$pin getBoxes]
+  }
+  if {[llength $boxes] != 1} {
+    lappend shape_faults "$name [llength $boxes] shapes"
+  }
+  if {[llength $boxes] == 0} {
+    lappend side_faults "$name none"
+    continue
+  }
+
+  set side [port_side $bterm]
+  if {$side ne $expected_side} {
+    lappend side_faults "$name $side"
+  }
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {[$layer getName] ne $expected_layer} {
+      lappend layer_faults "$name [$layer getName]"
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
+      lappend high_pins $name
+    }
+  }
+
+  # Along the planned edge, so a pin off its edge still has its order
+  set box [$bterm getBBox]
+  if {($expected_side eq "" ? $side : $expected_side) in {west east}} {
+    set along [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+  } else {
+    set along [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+  }
+  dict set pin_places $name [list $side $along [um [$box yMin]]]
 }
+check pins/shapes [expr {[llength $port_names] > 0 && [llength $shape_faults] == 0}] \
+  "[llength $port_names] signal ports; not one shape: [llength $shape_faults] [lrange $shape_faults 0 3]"
 check pins/sides  [expr {[llength $side_faults] == 0}] "misplaced: [llength $side_faults] [lrange $side_faults 0 3]"
-check pins/layers [expr {[llength $layer_faults] == 0}] "above $target_top_layer: [llength $layer_faults] [lrange $layer_faults 0 3]"
+check pins/layers [expr {[llength $layer_faults] == 0 && [llength $high_pins] == 0}] \
+  "off their layer: [concat [llength $layer_faults] [lrange $layer_faults 0 3]]; above $target_top_layer: [llength $high_pins] [lrange $high_pins 0 3]"
+
+# Bits of a port in the design, or the port itself
+proc bits_of {port {direction up}} {
+  if {![dict exists $::port_bits $port]} {
+    return [list $port]
+  }
+  set indices [lsort -integer [dict get $::port_bits $port]]
+  if {$direction eq "down"} {
+    set indices [lreverse $indices]
+  }
+  lmap index $indices { string cat $port "\[" $index "\]" }
+}
+
+proc sequence {items} {
+  set names {}
+  foreach item $items {
+    lappend names {*}[bits_of {*}$item]
+  }
+  return $names
+}
+
+# Pins of a sequence sorted along their edge, each against the name
+# expected in its place
+proc order_faults {names} {
+  set faults {}
+  set present {}
+  set placed {}
+  foreach name $names {
+    if {[dict exists $::pin_places $name]} {
+      lappend present $name
+      lappend placed [list [lindex [dict get $::pin_places $name] 1] $name]
+    } else {
+      lappend faults "$name has no pin"
+    }
+  }
+  set previous ""
+  foreach expected $present place [lsort -real -index 0 $placed] {
+    lassign $place along actual
+    if {$previous ne "" && abs($along - [lindex $previous 0]) < 1e-4} {
+      lappend faults "$actual on [lindex $previous 1]"
+    }
+    if {$actual ne $expected} {
+      lappend faults "$actual in place of $expected"
+    }
+    set previous $place
+  }
+  return $faults
+}
+
+# Other pins of the edge standing within a run
+proc run_faults {names edge} {
+  set alongs {}
+  foreach name $names {
+    if {[dict exists $::pin_places $name]} {
+      lappend alongs [lindex [dict get $::pin_places $name] 1]
+    }
+  }
+  if {[llength $alongs] == 0} {
+    return {}
+  }
+  set low  [tcl::mathfunc::min {*}$alongs]
+  set high [tcl::mathfunc::max {*}$alongs]
+  set faults {}
+  dict for {name place} $::pin_places {
+    lassign $place side along
+    if {$side eq $edge && $along > $low && $along < $high && $name ni $names} {
+      lappend faults "$name within [lindex $names 0] to [lindex $names end]"
+    }
+  }
+  return $faults
+}
+
+proc left_out {names patterns} {
+  set faults {}
+  foreach name $::port_names {
+    foreach pattern $patterns {
+      if {[string match $pattern $name] && $name ni $names} {
+        lappend faults "$name left out"
+        break
+      }
+    }
+  }
+  return $faults
+}
+
+# Commit port, west
+set commit        {}
+set slot_names    {}
+set commit_faults {}
+set slots [llength [bits_of cmt_valid]]
+if {![dict exists $port_bits cmt_valid]} {
+  lappend commit_faults "no cmt_valid bus"
+}
+foreach field $target_slot_fields {
+  set field_bits($field) [bits_of $field]
+  set width($field) [expr {[llength $field_bits($field)] / $slots}]
+  if {$width($field) * $slots != [llength $field_bits($field)]} {
+    lappend commit_faults "$field of [llength $field_bits($field)] bits over $slots slots"
+  }
+}
+for {set slot 0} {$slot < $slots} {incr slot} {
+  set names {}
+  foreach field $target_slot_fields {
+    set low [expr {$slot * $width($field)}]
+    lappend names {*}[lrange $field_bits($field) $low [expr {$low + $width($field) - 1}]]
+  }
+  lappend slot_names $names
+  lappend commit {*}$names
+  if {[dict exists $target_after_slot $slot]} {
+    lappend commit {*}[sequence [dict get $target_after_slot $slot]]
+  }
+}
+lappend commit_faults {*}[order_faults $commit] {*}[run_faults $commit $pin_edge(commit)] \
+  {*}[left_out $commit $pin_patterns(commit)]
+check pins/commit_order [expr {[llength $commit_faults] == 0}] \
+  "[llength $commit] pins in $slots slots; faults: [llength $commit_faults] [lrange $commit_faults 0 2]"
+
+set pitch_faults {}
+set slot 0
+foreach names $slot_names {
+  set alongs {}
+  foreach name $names {
+    if {[dict exists $pin_places $name]} {
+      lappend alongs [lindex [dict get $pin_places $name] 1]
+    }
+  }
+  set alongs [lsort -real $alongs]
+  foreach here [lrange $alongs 0 end-1] next [lrange $alongs 1 end] {
+    if {abs($next - $here - $target_slot_pitch) > 1e-4} {
+      lappend pitch_faults [format "slot %d: %.3f um at %.3f um" $slot [expr {$next - $here}] $here]
+    }
+  }
+  incr slot
+}
+check pins/commit_pitch [expr {$slots > 0 && [llength $pitch_faults] == 0}] \
+  "$slots slots at $target_slot_pitch um; faults: [llength $pitch_faults] [lrange $pitch_faults 0 2]"
+
+# ATB master, east, above the packet buffer
+set atb [sequence $target_atb_order]
+set atb_faults [concat [order_faults $atb] [run_faults $atb $pin_edge(atb)] [left_out $atb atb_*]]
+check pins/atb_order [expr {[llength $atb_faults] == 0}] \
+  "[llength $atb] pins; faults: [llength $atb_faults] [lrange $atb_faults 0 2]"
+
+set buffer_top 0.0
+foreach inst $buffers {
+  set buffer_top [expr {max($buffer_top, [um [[$inst getBBox] yMax]])}]
+}
+set low_pins {}
+set east_pins 0
+dict for {name place} $pin_places {
+  lassign $place side along bottom
+  if {$side ne "east"} continue
+  incr east_pins
+  if {$bottom < $buffer_top} {
+    lappend low_pins $name
+  }
+}
+check pins/atb_height [expr {[llength $buffers] > 0 && $east_pins > 0 && [llength $low_pins] == 0}] \
+  [format "%d east pins, packet buffer top %.3f um; below: %d %s" \
+    $east_pins $buffer_top [llength $low_pins] [lrange $low_pins 0 3]]
+
+# Register ring, north: ring_in west of ring_out, each in one run
+set ring_in  [sequence $target_ring_in]
+set ring_out [sequence $target_ring_out]
+set ring [concat $ring_in $ring_out]
+set ring_faults [concat [order_faults $ring] \
+  [run_faults $ring_in $pin_edge(ring)] [run_faults $ring_out $pin_edge(ring)] \
+  [left_out $ring {ring_in_* ring_out_*}]]
+check pins/ring_order [expr {[llength $ring_faults] == 0}] \
+  "[llength $ring] pins; faults: [llength $ring_faults] [lrange $ring_faults 0 2]"
+
+# Scan, north
+set scan_in  [sequence $target_scan_in]
+set scan_out [sequence $target_scan_out]
+set scan_faults [concat [order_faults $scan_in] [order_faults $scan_out] \
+  [left_out [concat $scan_in $scan_out] {scan_in* scan_out*}]]
+check pins/scan_order [expr {[llength $scan_faults] == 0}] \
+  "[llength $scan_in] in, [llength $scan_out] out; faults: [llength $scan_faults] [lrange $scan_faults 0 2]"
 
 # ============================================================================
 # Routing layers
