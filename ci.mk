@@ -6,7 +6,7 @@
 CI_DIR     = $(BUILD_DIR)/ci
 CI_CHECKS  ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-probe floorplan-probe
 
 # Each step appends PASS or FAIL to the summary, so one failure does not hide
 # the others; the last step prints the count and fails if anything did.
@@ -17,6 +17,7 @@ ci:
 	-@$(MAKE) --no-print-directory ci-equiv
 	-@$(MAKE) --no-print-directory ci-early
 	-@$(MAKE) --no-print-directory ci-floorplan
+	-@$(MAKE) --no-print-directory ci-floorplan-probe
 	@python3 scripts/ci_summary.py $(CI_DIR)/summary.txt
 
 ci-function:
@@ -35,3 +36,31 @@ ci-early:
 
 ci-floorplan:
 	@scripts/ci_step.sh $(CI_DIR) floorplan $(MAKE) --no-print-directory check-floorplan
+
+# The floorplan check runs on a copy of the placed design with two commit
+# bits swapped. The step passes only when the check fails and an order
+# line names both bits, so a check that passes everything is caught.
+PROBE_DIR  = $(CI_DIR)/floorplan-probe
+PROBE_BITS = cmt_addr[5] cmt_addr[6]
+
+ci-floorplan-probe:
+	@scripts/ci_step.sh $(CI_DIR) floorplan-probe $(MAKE) --no-print-directory floorplan-probe
+
+# This file is read before the Makefile sets LAYOUT_DIR, so the probe names
+# no prerequisite and takes the placement that ci-flow left.
+floorplan-probe:
+	@mkdir -p $(PROBE_DIR)
+	python3 scripts/swap_pins.py $(LAYOUT_DIR)/3_2_place.def $(PROBE_DIR)/3_2_place.def \
+	  '$(word 1,$(PROBE_BITS))' '$(word 2,$(PROBE_BITS))'
+	@CHECK_DEF=$(PROBE_DIR)/3_2_place.def CHECK_GLOBAL_DEF=$(LAYOUT_DIR)/3_1_global.def \
+	  CHECK_SCAN_DEF=$(LAYOUT_DIR)/2_6_scan.def \
+	  $(CHECK_RUN) scripts/check_floorplan.tcl > $(PROBE_DIR)/check.log 2>&1; \
+	status=$$?; grep '^FAIL' $(PROBE_DIR)/check.log; \
+	if [ $$status -eq 0 ]; then \
+	  echo "probe: the check passed with $(PROBE_BITS) swapped"; exit 1; \
+	fi; \
+	if ! grep '^FAIL  pins/[a-z]*_order ' $(PROBE_DIR)/check.log \
+	     | grep -F '$(word 1,$(PROBE_BITS))' | grep -qF '$(word 2,$(PROBE_BITS))'; then \
+	  echo "probe: no order failure names $(PROBE_BITS)"; exit 1; \
+	fi; \
+	echo "probe: the check failed on the order of $(PROBE_BITS)"
