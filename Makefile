@@ -48,7 +48,7 @@ $(STAMP_DIR)/%.md5: % FORCE
 FORCE:
 
 .PHONY: synth floorplan place cts route finish gds picture readme-picture handoff signoff \
-        early check-floorplan clean
+        early check-floorplan port-report clean
 
 # ============================================================================
 # Synthesis
@@ -259,6 +259,16 @@ check-floorplan: $(LAYOUT_DIR)/3_2_place.odb
 	CHECK_DEF=$(LAYOUT_DIR)/3_2_place.def CHECK_GLOBAL_DEF=$(LAYOUT_DIR)/3_1_global.def \
 	  CHECK_SCAN_DEF=$(LAYOUT_DIR)/2_6_scan.def \
 	  $(CHECK_RUN) scripts/check_floorplan.tcl
+
+# Port slack and wire length of one stage, to judge a pin plan before
+# detailed routing
+PORT_STAGE ?= 5_1_grt
+
+port-report: $(LAYOUT_DIR)/$(PORT_STAGE).odb
+	@mkdir -p $(REPORT_DIR)
+	PORT_STAGE=$(PORT_STAGE) $(LAYOUT_RUN) flow/port_report.tcl > $(REPORT_DIR)/$(PORT_STAGE)_ports.log 2>&1 \
+	  || (tail -20 $(REPORT_DIR)/$(PORT_STAGE)_ports.log; false)
+	@cat $(REPORT_DIR)/$(PORT_STAGE)_ports.tsv $(REPORT_DIR)/$(PORT_STAGE)_wires.txt
 
 clean:
 	rm -rf $(BUILD_DIR)
