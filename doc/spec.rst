@@ -250,8 +250,8 @@ The regions are listed below from west to east.
 Region            Contents
 ================= =================================================================
 West              Commit pins, clk_core entry, C0 to C2, engines of column A
-Table column A    NUM_BANKS/2 table macros, pins facing west
-Table column B    NUM_BANKS/2 table macros, mirrored, pins facing east
+Table column A    Half of the table macros, rounded up (4 of 7), pins facing west
+Table column B    The other table macros (3 of 7), mirrored, pins facing east
 East              Engines of column B, return crossbar, encoders, group, packer
 East edge         Packet-buffer macros flush with the edge, pins facing west, ATB side
 North edge        Ring node, ring and test pins
@@ -273,19 +273,19 @@ from the south or west corner of the die.
 
 The plan of each interface is listed below.
 
-================== ===== ===== ========== ==================== ===============================================
+================== ===== ===== ========== ==================== ================================================
 Interface          Edge  Layer Pitch (um) Offsets (um)         Order
-================== ===== ===== ========== ==================== ===============================================
-Commit, 4 slots    west  M4    0.336      y 3.468 to 149.964   Slot 0 to 3 from the south. Each slot holds its
+================== ===== ===== ========== ==================== ================================================
+Commit, 4 slots    west  M4    0.288      y 14.652 to 138.780  Slot 0 to 3 from the south. Each slot holds its
                                                                ``cmt_valid``, ``cmt_store``, ``cmt_size``,
                                                                ``cmt_addr`` and ``cmt_pc`` bits in ascending
-                                                               order, 101 pins over 33.6 um
-``cmt_ctx``        west  M4    0.336      y 73.692 to 78.732   Between slots 1 and 2, ascending
-``rst_core_n``     west  M4               y 73.356             Below ``cmt_ctx[0]``
-``clk_core``       west  M4               y 115.020            Between slots 2 and 3
-ATB                east  M4    0.192      y 59.148 to 73.932   ``atb_data[0]`` to ``[63]``, ``atb_bytes``,
-                                                               ``atb_id``, ``atb_valid``, ``atb_ready``,
-                                                               ``atb_afvalid``, ``atb_afready`` from the south
+                                                               order, 101 pins over 28.8 um
+``cmt_ctx``        west  M4    0.288      y 74.556 to 78.876   Between slots 1 and 2, ascending
+``rst_core_n``     west  M4               y 143.100            North of the commit span
+``clk_core``       west  M4               y 145.116            North of ``rst_core_n``
+ATB                east  M4    0.192      y 59.148 to 73.932   ``atb_data``, ``atb_bytes``, ``atb_id``, each
+                                                               ascending, then ``atb_valid``, ``atb_ready``,
+                                                               ``atb_afvalid``, ``atb_afready``, from the south
 ``rst_atb_n``      east  M4               y 75.276             Place of release 1.0
 ``clk_atb``        east  M4               y 111.372            Place of release 1.0
 ``ring_in_*``      north M5    0.192      x 3.036 to 4.572     ``ring_in_frame``, then ``ring_in_data[7]`` to
@@ -298,43 +298,46 @@ ATB                east  M4    0.192      y 59.148 to 73.932   ``atb_data[0]`` t
 Ring clock, reset, north M5               x 57.612 to 97.932   ``scan_en`` 57.612, ``rst_ring_n`` 93.900,
 test controls                                                  ``test_mode`` 96.108, ``scan_clk`` 97.836,
                                                                ``clk_ring`` 97.932, places of release 1.0
-================== ===== ===== ========== ==================== ===============================================
+================== ===== ===== ========== ==================== ================================================
 
-The commit port carries 420 pins, which with ``clk_core`` and
-``rst_core_n`` leaves about 0.35 um of the 149 um west edge to each pin.
-Seven M4 tracks (0.336 um) a pin give each slot 33.6 um. A slot feeds 69
-capture registers: valid, store, three size bits, 48 address bits and the
-16 PC bits that index the table (bits 2 to 17). The 68 that take a pin
-directly are held to a column at the west edge behind the slot's pins,
-sized at 50% density (about 1.5 um wide), so that no register strays
-toward another slot's logic. The valid register, which the port enable
-gates, is placed freely.
-The unread PC bits (0, 1 and 18 to 47 of each slot) keep their pins and
-their places in the order, and are not connected inside. The context is
-captured once a cycle and its match gates all four slots, so its pins and
-registers sit between slots 1 and 2, at the middle of the edge. The
-groups are three empty places apart, and ``clk_core`` has three empty
-places on each side.
+The commit port carries 420 pins. The load-store unit abuts the west edge
+and meets them one to one, so the clock and reset of the core cannot stand
+among them: a pin inside the abutted span can be reached only through the
+load-store unit. They stand north of the commit span instead, where the
+cluster reaches them above the load-store unit. Six M4 tracks (0.288 um) a
+pin put the commit span on 124 um of the edge, centred, and give each slot
+28.8 um. A slot feeds 69 capture registers: valid, store, three size bits,
+48 address bits and the 16 PC bits that index the table (bits 2 to 17). The
+68 that take a pin directly are held to a column at the west edge behind the
+slot's pins, sized at 50% density (about 1.7 um wide), so that no register
+strays toward another slot's logic. The valid register, which the port
+enable gates, is placed freely. The hold buffers that the zero minimum
+input delay needs stand east of the column. The unread PC bits (0, 1 and 18
+to 47 of each slot) keep their pins and their places in the order, and are
+not connected inside. The context is captured once a cycle and its match
+gates all four slots, so its pins and registers sit between slots 1 and 2,
+at the middle of the edge. The groups are three empty places apart.
 
 The ATB master reads the packet buffer at its west face and drives the ATB
 pins from registers beside it. The pins start 2 um above the buffer, which
 keeps them off the buffer's span of the edge, and four tracks a pin put all
-78 of them within 15 um of the buffer's top.
+78 of them within 17 um of the buffer's top.
 
 The ring pins assume that the cluster places the eight instances in one row,
-all unmirrored, each against its core's load-store unit on its west edge,
-with the ring running from the westmost instance to the eastmost. Each
-instance's ``ring_out_*`` is then at its east end and the next instance's
-``ring_in_*`` at its west end, so the nine wires between them cross only
-the core between the two instances. The two groups are in mirrored order,
-so the wires nest on one vertical and one horizontal layer without crossing:
-``ring_out_frame`` and ``ring_in_frame`` face each other innermost, and bit
-0 of each runs outermost. A cluster that mirrors alternate instances keeps
-the pairs facing each other but gives up the nesting.
+all unrotated and unmirrored, each against its core's load-store unit on its
+west edge, with the ring running from the westmost instance to the eastmost.
+Each instance's ``ring_out_*`` is then at its east end and the next
+instance's ``ring_in_*`` at its west end, so the nine wires between them
+cross only the core between the two instances. The two groups are in
+mirrored order, so the wires nest on one vertical and one horizontal layer
+without crossing: ``ring_out_frame`` and ``ring_in_frame`` face each other
+innermost, and bit 0 of each runs outermost. An instance mirrored about the
+vertical axis would turn its commit port away from its load-store unit, and
+one mirrored about the horizontal axis would put the ring on the south edge,
+so the plan holds only for unmirrored instances.
 
-The clocks, resets and test pins keep the places of release 1.0, except
-that ``clk_core`` moved 3.5 um north and ``rst_core_n`` 2.1 um south to join
-the commit plan, and ``scan_out`` took index order on its old span.
+The ATB clock and reset, the ring clock and reset and the test pins keep the
+places of release 1.0, and ``scan_out`` took index order on its old span.
 
 7.4 Power grid
 --------------

@@ -111,9 +111,7 @@ set gap [lrepeat $commit_gap -]
 set commit {}
 for {set slot 0} {$slot < $slots} {incr slot} {
   if {$slot == $slots / 2} {
-    lappend commit {*}$gap rst_core_n {*}[port_bits cmt_ctx] {*}$gap
-  } elseif {$slot == $slots - 1} {
-    lappend commit {*}$gap clk_core {*}$gap
+    lappend commit {*}$gap {*}[port_bits cmt_ctx] {*}$gap
   } elseif {$slot > 0} {
     lappend commit {*}$gap
   }
@@ -123,10 +121,14 @@ for {set slot 0} {$slot < $slots} {incr slot} {
   }
 }
 
+# The commit span is centred; the core's reset and clock follow it north.
 set span [expr {([llength $commit] - 1) * $commit_pitch}]
 lassign [track_at $pin_horizontal [expr {($die_height - $span) / 2}]] commit_first
-if {$commit_first < $pin_corner_space || $commit_first + $span > $die_height - $pin_corner_space} {
-  error "pins: the commit port's $span um do not fit the west edge"
+lassign $core_pin_gaps reset_gap clock_gap
+lappend commit {*}[lrepeat $reset_gap -] rst_core_n {*}[lrepeat $clock_gap -] clk_core
+set reach [expr {$commit_first + ([llength $commit] - 1) * $commit_pitch}]
+if {$commit_first < $pin_corner_space || $reach > $die_height - $pin_corner_space} {
+  error "pins: the commit port and core pins do not fit the west edge"
 }
 place_sequence $commit left $commit_first $commit_pitch
 

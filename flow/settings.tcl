@@ -86,12 +86,14 @@ set pin_corner_space  2.0
 
 # Commit port, west, centred on the edge. Each slot's fields stand together
 # in ascending bit order (valid, store, size, addr, pc), slot 0 to the south.
-# The cycle's context and the core reset sit between slots 1 and 2, since
-# the context match gates all four slots; clk_core keeps its place between
-# slots 2 and 3. Seven M4 tracks a pin give each slot 33.6 um, so its 69
-# capture registers stand in one column of rows in front of its pins.
-set commit_pitch      0.336
+# The cycle's context sits between slots 1 and 2, since its match gates all
+# four slots. Six M4 tracks a pin give each slot 28.8 um, so its capture
+# registers stand in one column behind its pins. The load-store unit abuts
+# the commit span alone: rst_core_n and clk_core stand north of it, this
+# many empty places apart, where the cluster can reach them.
+set commit_pitch      0.288
 set commit_gap        3
+set core_pin_gaps     {14 6}
 
 # ATB master, east, in index order from the south. The group starts a
 # corner space above the packet buffer, so no pin lies on the buffer's span

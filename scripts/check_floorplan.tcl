@@ -34,8 +34,8 @@ set target_pins {
 # ascending order, or descending with "down". The commit port's slot count
 # is the width of its valid port, and the ports after a slot follow it.
 set target_slot_fields   {cmt_valid cmt_store cmt_size cmt_addr cmt_pc}
-set target_after_slot    {1 {rst_core_n cmt_ctx} 2 {clk_core}}
-set target_slot_pitch    0.336
+set target_after_slot    {1 {cmt_ctx} 3 {rst_core_n clk_core}}
+set target_slot_pitch    0.288
 set target_atb_order     {atb_data atb_bytes atb_id atb_valid atb_ready atb_afvalid atb_afready}
 set target_ring_in       {ring_in_frame {ring_in_data down}}
 set target_ring_out      {ring_out_data ring_out_frame}
