@@ -304,3 +304,59 @@ copy loops with one and two iterations per group, three and four slots on
 one bank, a load and a store on one PC, the marked group, dropped groups and
 resume, the sync-finding bound, gather and pointer-chase loops, and the
 figures of the sustained rate.
+
+6 Review of the pin plan
+========================
+
+The pin plan of the block specification, section 7.3, was reviewed
+independently from the requirements, the plan and the specification's
+clock and floorplan sections, by working its counts, offsets and cases by
+hand. The plan under review had ``clk_core`` and ``rst_core_n`` among the
+commit pins at a pitch of 0.336 um. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - 38
+     - ``clk_core`` (y 115.020) and ``rst_core_n`` (y 73.356) stood inside the span that the load-store unit abuts, 1.344 and 0.336 um from commit pins. An abutted M4 pin can be met only by a pin of the neighbour at the same place, so the cluster could reach them only through the load-store unit, whose delay would then enter the ``clk_core`` and ``clk_atb`` edge alignment.
+     - high
+     - Fixed. Six tracks a pin (0.288 um) put the commit span on y 14.652 to 138.780, centred, and ``rst_core_n`` and ``clk_core`` stand north of it at y 143.100 and 145.116.
+     - floorplan check (``pins/commit_order``)
+   * - 39
+     - With the capture registers held at the pins and a minimum input delay of 0, each commit input was estimated to need about 178 ps of hold delay at FF, five HB4 cells on 288 inputs, which the 1.5 um column cannot hold.
+     - medium
+     - Measured instead. The estimate leaves out that the input delays count from a register at the clock's mean arrival. At global route the column raised the hold buffers charged to ports from 0.65% to 0.93% of cell area, the share of release 1.0, and they stand east of the column. The column was kept for the setup slack and the relief of congestion that it gives back (Pin plan and re-close record).
+     - hold-share check
+   * - 40
+     - The specification said a cluster that mirrors alternate instances keeps the ring groups facing each other. Mirrored about the vertical axis, an instance's ``ring_in_*`` moves to its east end and each hop gains about 100 um.
+     - low
+     - Fixed. The specification states that the plan holds for unmirrored instances only, since a mirrored instance turns its commit port away from its load-store unit or its ring to the south edge.
+     - text
+   * - 41
+     - The ring budgets of 4.5 ns at each side leave 5.5 ns inside the upstream instance and 5.2 ns inside the downstream one, which with a direct wire exceed the 10 ns period, so two instances that each pass sign-off do not by themselves guarantee a hop.
+     - low
+     - The budgets are the requirements'. The integration notes give the slack at each ring port, from which the delays inside the block follow (under 1 ns on each side), so a direct hop composes with room.
+     - integration notes, section 2.2
+   * - 42
+     - The specification put the 78 ATB pins within 15 um of the buffer's top, against 16.8 um, and gave no bit order for ``atb_bytes`` and ``atb_id``.
+     - low
+     - Fixed in the specification.
+     - text
+   * - 43
+     - At 7 banks the index aliases too (PC 0x0 and 0x38000 give bank 0, row 0, tag 0), and "NUM_BANKS/2 table macros" a column is no whole number.
+     - low
+     - The interface, section 4.2, folds the tag at 6 and 7 banks and counts aliases as one entry (finding 35). The region table now gives the split of 4 and 3.
+     - text
+
+The cases found sound include the count of places on the west edge, every
+offset on its track, the corner space, the gaps between groups and to the
+held pins, the capture column's width, the ATB output budget, the nesting of
+the ring wires between unmirrored instances, the cost of ``ring_in_*`` at
+the far corner against its 5.2 ns, the unread PC bits, and the edges and
+layers against the requirements.
