@@ -23,10 +23,9 @@ The hand-off holds the GDS, the LEF abstract, Liberty views of modes
 ``func`` and ``shift`` at the slow, typical and fast corners, the
 scan-inserted netlist, one extracted SPEF for all corners, the SDC of each
 mode and the scan chain order. ``make handoff`` builds them. Figures in
-these notes come from the layout of run 11 (commit 6782039), whose views
-were written again at commit 81da693, which changed no layout step. ``make
-compare-views integration-figures`` gathers the clock and port tables again
-from a build.
+these notes come from the layout of run 17 (commit e7bbd19), the first on
+the pin plan of release 1.1. ``make compare-views integration-figures``
+gathers the pin, clock and port tables again from a build.
 
 2 Pins
 ======
@@ -34,43 +33,55 @@ from a build.
 2.1 Placement
 -------------
 
-The pins are listed below by interface as the LEF abstract gives them. The
-pin placer set the bits of a bus in no index order, so the LEF is the
-reference for each bit's place. Edge pins are 24 nm wide and reach 84 nm into
-the die.
+The pins follow the pin plan of the block specification, section 7.3, which
+is the change from release 1.0. Every bus is in index order, every pin has a
+place computed from the plan, and no pin moves between builds. The commit
+port leaves the west edge slot by slot, each slot's valid, store, size,
+address and PC bits together, so the commit buses below read ascending from
+the south with the other slots' fields between them. The load-store unit's
+edge must cover y 14.652 to 138.780 um and reach no further north, since
+``rst_core_n`` and ``clk_core`` stand north of that span, where the cluster
+reaches them. The ring pins assume the eight instances in one row, all
+unmirrored, with the ring running from west to east. Each ``ring_out_*``
+group then faces the next instance's ``ring_in_*`` across the core between
+them, in mirrored order, so that the nine wires nest without crossing.
 
-================= ============== ==== ====== ===== ===== ==================== =======================
-Interface         Port           Bits Dir    Side  Layer Span (um)            Order from S or W
-================= ============== ==== ====== ===== ===== ==================== =======================
-Commit            cmt_valid      4    input  west  M4    y 76.908 to 77.196   bit 2 first, mixed
-Commit            cmt_pc         192  input  west  M4    y 2.028 to 151.308   bit 97 first, mixed
-Commit            cmt_addr       192  input  west  M4    y 25.548 to 105.900  bit 187 first, mixed
-Commit            cmt_size       12   input  west  M4    y 41.676 to 47.148   bit 11 first, mixed
-Commit            cmt_store      4    input  west  M4    y 77.580 to 79.116   bit 3 first, mixed
-Commit            cmt_ctx        16   input  west  M4    y 77.676 to 83.244   bit 11 first, mixed
-ATB               atb_data       64   output east  M4    y 59.148 to 65.196   bit 10 first, mixed
-ATB               atb_bytes      3    output east  M4    y 65.964 to 66.444   bit 0 first, ascending
-ATB               atb_id         7    output east  M4    y 67.212 to 68.652   bit 4 first, mixed
-ATB               atb_valid      1    output east  M4    y 68.844 to 68.844   single
-ATB               atb_ready      1    input  east  M4    y 66.828 to 66.828   single
-ATB               atb_afvalid    1    input  east  M4    y 68.748 to 68.748   single
-ATB               atb_afready    1    output east  M4    y 69.132 to 69.132   single
-Ring              ring_in_data   8    input  north M5    x 94.284 to 95.244   bit 0 first, mixed
-Ring              ring_in_frame  1    input  north M5    x 93.516 to 93.516   single
-Ring              ring_out_data  8    output north M5    x 95.532 to 96.492   bit 1 first, mixed
-Ring              ring_out_frame 1    output north M5    x 94.188 to 94.188   single
-Test              scan_clk       1    input  north M5    x 97.836 to 97.836   single
-Test              test_mode      1    input  north M5    x 96.108 to 96.108   single
-Test              scan_en        1    input  north M5    x 57.612 to 57.612   single
-Test              scan_in        8    input  north M5    x 2.028 to 107.148   bit 7 first, descending
-Test              scan_out       8    output north M5    x 14.700 to 15.468   bit 7 first, mixed
-Clocks, resets    clk_core       1    input  west  M4    y 111.564 to 111.564 single
-Clocks, resets    rst_core_n     1    input  west  M4    y 75.468 to 75.468   single
-Clocks, resets    clk_atb        1    input  east  M4    y 111.372 to 111.372 single
-Clocks, resets    rst_atb_n      1    input  east  M4    y 75.276 to 75.276   single
-Clocks, resets    clk_ring       1    input  north M5    x 97.932 to 97.932   single
-Clocks, resets    rst_ring_n     1    input  north M5    x 93.900 to 93.900   single
-================= ============== ==== ====== ===== ===== ==================== =======================
+The pins are listed below by interface as the LEF abstract gives them. Edge
+pins are 24 nm wide and reach 84 nm into the die. Pitch is the smallest
+spacing between the bits of a bus.
+
+================= ============== ==== ====== ===== ===== ========== ==================== =======================
+Interface         Port           Bits Dir    Side  Layer Pitch (um) Span (um)            Order from S or W
+================= ============== ==== ====== ===== ===== ========== ==================== =======================
+Commit            cmt_valid      4    input  west  M4    29.952     y 14.652 to 109.980  bit 0 first, ascending
+Commit            cmt_pc         192  input  west  M4    0.288      y 29.916 to 138.780  bit 0 first, ascending
+Commit            cmt_addr       192  input  west  M4    0.288      y 16.092 to 124.956  bit 0 first, ascending
+Commit            cmt_size       12   input  west  M4    0.288      y 15.228 to 111.132  bit 0 first, ascending
+Commit            cmt_store      4    input  west  M4    29.952     y 14.940 to 110.268  bit 0 first, ascending
+Commit            cmt_ctx        16   input  west  M4    0.288      y 74.556 to 78.876   bit 0 first, ascending
+ATB               atb_data       64   output east  M4    0.192      y 59.148 to 71.244   bit 0 first, ascending
+ATB               atb_bytes      3    output east  M4    0.192      y 71.436 to 71.820   bit 0 first, ascending
+ATB               atb_id         7    output east  M4    0.192      y 72.012 to 73.164   bit 0 first, ascending
+ATB               atb_valid      1    output east  M4               y 73.356 to 73.356   single
+ATB               atb_ready      1    input  east  M4               y 73.548 to 73.548   single
+ATB               atb_afvalid    1    input  east  M4               y 73.740 to 73.740   single
+ATB               atb_afready    1    output east  M4               y 73.932 to 73.932   single
+Ring              ring_in_data   8    input  north M5    0.192      x 3.228 to 4.572     bit 7 first, descending
+Ring              ring_in_frame  1    input  north M5               x 3.036 to 3.036     single
+Ring              ring_out_data  8    output north M5    0.192      x 104.748 to 106.092 bit 0 first, ascending
+Ring              ring_out_frame 1    output north M5               x 106.284 to 106.284 single
+Test              scan_clk       1    input  north M5               x 97.836 to 97.836   single
+Test              test_mode      1    input  north M5               x 96.108 to 96.108   single
+Test              scan_en        1    input  north M5               x 57.612 to 57.612   single
+Test              scan_in        8    input  north M5    0.096      x 2.028 to 107.148   bit 7 first, descending
+Test              scan_out       8    output north M5    0.096      x 14.700 to 15.372   bit 7 first, descending
+Clocks and resets clk_core       1    input  west  M4               y 145.116 to 145.116 single
+Clocks and resets rst_core_n     1    input  west  M4               y 143.100 to 143.100 single
+Clocks and resets clk_atb        1    input  east  M4               y 111.372 to 111.372 single
+Clocks and resets rst_atb_n      1    input  east  M4               y 75.276 to 75.276   single
+Clocks and resets clk_ring       1    input  north M5               x 97.932 to 97.932   single
+Clocks and resets rst_ring_n     1    input  north M5               x 93.900 to 93.900   single
+================= ============== ==== ====== ===== ===== ========== ==================== =======================
 
 2.2 Budgets and slack
 ---------------------
@@ -85,14 +96,32 @@ the driving cell as in the views, at SS and FF with 5% OCV.
 ============== ===== =============== ============ ======== ======= ======== =======
 Port           Mode  Clock           Max, min ps  SS setup SS hold FF setup FF hold
 ============== ===== =============== ============ ======== ======= ======== =======
-cmt_* in       func  clk_core        445, 0       +183.5   +111.1  +393.4   +47.8
-atb_ready in   func  clk_atb         1000, 0      +475.4   +133.1  +807.0   +50.4
-atb_* out      func  clk_atb         1220, 0      +656.2   +122.8  +806.5   +55.4
-ring_in_* in   func  clk_ring        4500, 0      +4434.0  +86.8   +4838.9  +32.5
-ring_out_* out func  clk_ring        4500, 0      +4892.4  +125.8  +5050.5  +59.8
-scan_in in     shift scan_clk        2500, 0      +6818.6  +70.1   +7002.0  +39.9
-scan_out out   shift scan_clk        2500, 0      +6756.9  +187.7  +7007.5  +76.0
+cmt_* in       func  clk_core        445, 0       +198.6   +92.3   +415.3   +34.1
+atb_ready in   func  clk_atb         1000, 0      +369.3   +101.3  +773.2   +32.5
+atb_* out      func  clk_atb         1220, 0      +671.7   +125.3  +815.9   +55.7
+ring_in_* in   func  clk_ring        4500, 0      +4396.0  +60.7   +4824.3  +22.1
+ring_out_* out func  clk_ring        4500, 0      +4871.8  +146.0  +5042.7  +68.1
+scan_in in     shift scan_clk        2500, 0      +6783.9  +72.7   +6983.1  +25.5
+scan_out out   shift scan_clk        2500, 0      +6820.4  +219.9  +7021.1  +97.8
 ============== ===== =============== ============ ======== ======= ======== =======
+
+Inside the block a ring input takes about 0.8 ns to its register and a ring
+output about 0.3 ns from its register at SS (the 10 ns period less the
+4.5 ns budget, the 300 ps uncertainty and the slack), so a direct wire from
+one instance's ``ring_out_*`` to the next one's ``ring_in_*`` has most of
+the period.
+
+The Liberty views read ``atb_ready`` 9.1 ps low on setup and 11.6 ps low on
+hold at SS against the flat slack above, and 5 ps low at FF. The views are
+written by the place-and-route tool's timer, which times the inputs of a
+gate that carry one signal as switching together. OpenSTA, which gives the
+flat figures and which sign-off uses, times each input alone. On
+``atb_ready``'s paths the ``clk_atb`` clock mux carries ``clk_atb`` on two
+inputs of its OA222 cell, and a gate of the ATB master carries one net on
+two inputs of an AO33 cell, so the view's setup and hold constraints are
+both larger. Both checks are pessimistic by that amount and need no
+correction. The same effect puts the hold of ``cmt_*``, ``ring_in_*`` and
+``scan_in`` 2 to 3.4 ps low in the views.
 
 ``atb_afvalid`` has the budget of ``atb_ready``. The resets are bounded to
 one period of their own clock with no removal check (section 4). In ``func``
@@ -114,29 +143,29 @@ sinks, the register-file clock pins included. Mean is the register mean
 two columns are the minimum and maximum clock-tree paths in the Liberty
 views, which carry no OCV.
 
-======== ====== ======== ======= ======= ======== ========
-Clock    Corner Earliest Mean    Latest  View min View max
-======== ====== ======== ======= ======= ======== ========
-clk_core SS     221.4    283.7   340.8   233.2    326.7
-clk_core TT     171.9    215.1   267.6   181.1    256.8
-clk_core FF     145.1    178.6   228.6   152.9    219.4
-clk_atb  SS     223.8    277.2   303.6   235.8    292.0
-clk_atb  TT     173.9    213.0   232.6   183.3    223.7
-clk_atb  FF     147.6    179.0   194.9   155.4    187.5
-clk_ring SS     250.2    276.4   301.4   263.7    290.0
-clk_ring TT     192.5    212.1   231.7   202.9    223.0
-clk_ring FF     162.3    178.7   196.8   170.9    189.4
-scan_clk SS     329.6    396.2   456.9   347.1    437.0
-scan_clk TT     258.1    305.0   360.4   271.9    344.9
-scan_clk FF     219.9    256.9   309.4   231.7    296.1
-======== ====== ======== ======= ======= ======== ========
+======== ====== ======== ===== ====== ======== ========
+Clock    Corner Earliest Mean  Latest View min View max
+======== ====== ======== ===== ====== ======== ========
+clk_core SS     231.7    291.3 345.7  243.9    331.6
+clk_core TT     179.3    221.6 268.8  188.9    258.1
+clk_core FF     151.6    184.5 227.3  159.7    218.3
+clk_atb  SS     239.4    287.5 312.5  252.2    300.1
+clk_atb  TT     186.2    222.5 241.4  196.2    231.9
+clk_atb  FF     158.4    188.4 204.8  166.8    196.9
+clk_ring SS     266.7    292.4 319.0  281.0    307.0
+clk_ring TT     205.7    224.6 243.7  216.8    234.4
+clk_ring FF     173.6    189.2 205.5  182.8    197.7
+scan_clk SS     342.6    410.3 472.3  360.6    451.9
+scan_clk TT     266.4    315.2 368.3  280.6    352.6
+scan_clk FF     226.4    265.0 312.9  238.4    299.5
+======== ====== ======== ===== ====== ======== ========
 
 All figures are in ps. The ``scan_clk`` figures are taken with the case
 analysis on ``scan_en`` removed, because the timer passes no edge through a clock gate whose test
 enable is held at 1. The earliest sinks of ``clk_core`` and ``clk_atb``
 are the register-file clock pins, which lead the registers by design. With
 the ``BUFx2_ASAP7_75t_R`` driver of the sign-off constraints the insertion is
-about 10 ps longer at SS.
+about 13 ps longer at SS.
 
 3.2 Balancing the instances
 ---------------------------
@@ -146,14 +175,14 @@ the block's pins, and their crossings inside the block are timed as
 synchronous paths. The cluster must therefore deliver both clocks to the pins
 of each instance with the same arrival, within the 8 ps hold uncertainty
 that the block was closed with. Inside the block the two means differ by
-6.5 ps at SS and 0.4 ps at FF, so the eight instances can be balanced as
+3.8 ps at SS and 3.9 ps at FF, so the eight instances can be balanced as
 one group on both clocks.
 
 The cluster's own launching and capturing registers for the commit and ATB
 ports are clocked later than the block's pins by the mean insertion of the
 table above, so that each port budget holds as closed. A cluster register
 balanced to the views' maximum clock-tree path would instead launch up to
-43 ps late on ``clk_core`` at SS and eat into the commit input budget, and
+40 ps late on ``clk_core`` at SS and eat into the commit input budget, and
 one balanced to the minimum would lose hold at the ATB outputs. ``clk_ring``
 is asynchronous to both. The ring runs from ``ring_out_*`` of one instance to
 ``ring_in_*`` of the next, and with equal ``clk_ring`` arrival at both pins
@@ -227,12 +256,12 @@ arriving.
 ============================================ ======================== =============================================
 Figure                                       Value                    Source
 ============================================ ======================== =============================================
-Standard cells, full load, TT                17.19 mW                 Project check idle-power, run 11
-Standard cells, idle, TT                     1.53 mW (8.9%)           Project check idle-power, run 11
+Standard cells, full load, TT                16.45 mW                 Project check idle-power, run 17
+Standard cells, idle, TT                     1.35 mW (8.2%)           Project check idle-power, run 17
 Register files, for IR drop                  2.0 mW each 128x64 (7),  Block specification, section 7.4
                                              1.5 mW each 64x64 (2)
-Worst static drop, VDD                       2.15%, 15.1 mV           Sign-off ir, run 11
-Worst static drop, VSS                       2.49%, 17.5 mV           Sign-off ir, run 11
+Worst static drop, VDD                       2.15%, 15.1 mV           Sign-off ir, run 17
+Worst static drop, VSS                       2.49%, 17.4 mV           Sign-off ir, run 17
 ============================================ ======================== =============================================
 
 Both drops peak at the east packet-buffer macro (104.3, 15.0 um), which
