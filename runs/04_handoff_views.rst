@@ -142,6 +142,58 @@ scan_out out   setup  6754.1 / 6756.9 -2.9
 
 ``atb_ready`` now reads 5 to 9 ps low in the view on both checks, against
 3.5 ps on the earlier layout, so the view is pessimistic there. The cause
-was not traced. The clock insertion
+is traced in the last section. The clock insertion
 of the views lies 8 to 20 ps inside the flat earliest and latest at every
 corner, as before, and the integration notes give the figures.
+
+Layout of run 17
+================
+
+On the layout of run 17 (commit e7bbd19), the pin plan of release 1.1, every
+budgeted path agrees within 4.3 ps except ``atb_ready``, which the view reads
+9.1 ps low on setup and 11.6 ps low on hold at SS, 6.2 and 6.0 ps at TT, and
+4.9 and 5.0 ps at FF.
+
+The cause is the timer, not the model. The views are written by the
+place-and-route tool's timer, which by default times the inputs of a gate
+that carry one signal as switching together. OpenSTA, which gives the flat
+figures and which sign-off uses, times each input alone. On the layout of
+run 11 three gates on ``atb_ready``'s worst paths carried one signal on two
+inputs, and the writer's delay calculation reported them so (SS):
+
+.. code-block:: text
+
+   _4440_ (OA222x2, clk_atb on B2 and C2)  B2 ^ -> Y ^   Inputs that switch together: delay 3.043
+   u_atb_master._0342_ (AO33x2, one net on A1 and B1)   Inputs that switch together: delay 9.34
+   u_atb_master._0504_ (AO32x1)                         Inputs that switch together: delay -5.97
+
+The first is the ``clk_atb`` clock mux, which carries the clock on two of
+its inputs, so the late capture clock is 3.2 ps later. The second adds 9.8
+ps to the data on the setup path, and the third takes 5.7 ps from it on the
+hold path. All three make the constraints larger, so setup and hold both
+read low, by 8.9 and 9.1 ps. The hand computation from the flat and the
+writer's own reports gave the view's table entries exactly (setup 388.16 ps,
+hold 124.28 ps at SS). The same effect puts the hold of ``cmt_*``,
+``ring_in_*`` and ``scan_in`` 2 to 3.4 ps low.
+
+Three checks confirmed it. Flat timing in the writer's own timer read every
+input path of the run 11 views to 0.0 ps at every corner. A view written
+once with the writer's joint-input timing turned off read ``atb_ready``
+within 0.9 ps of OpenSTA, the rest being the slew that each timer keeps at
+the clock mux's output. On the layout of run 17 the writer's own flat
+timing of ``atb_ready`` at SS read setup 358.0 ps and hold 90.3 ps with
+joint inputs, and 371.2 and 103.1 ps without, on the same clock mux and an
+AO33x2 (``u_atb_master._0334_``, 86.6 ps against 77.2 ps). The views are
+kept as written: they are pessimistic by that amount and need no
+correction, and the integration notes say so.
+
+Single arcs over several endpoints, table interpolation, the OCV derates
+and the reference-latency shift of the comparison were ruled out: the model
+takes the worst endpoint of each check as flat timing does, both tables
+have an index point at 0 ps slew, the derates are applied alike, and a
+shift of the reference would move setup and hold in opposite directions.
+Moving the comparison's flat session to the writer's timer was tried and
+not kept, because that timer captures output paths at the reference
+register's early arrival with a reconvergence credit, which put the output
+rows 20 to 44 ps apart. Why the gap was 3.5 ps on the layout of run 10 was
+not checked. No view was read in a cluster context.

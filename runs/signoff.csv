@@ -10,16 +10,16 @@ kaval_dte,bench_region_alternate_lost_percent,87.4
 kaval_dte,bench_stack_reload_bytes_per_group,7.088
 kaval_dte,bench_stack_reload_lost_percent,43.1
 kaval_dte,bench_unrolled_pair_bytes_per_group,3.008
-kaval_dte,cell_area_um2,7258.32
+kaval_dte,cell_area_um2,7163.12
 kaval_dte,core_area_um2,16239.8
 kaval_dte,die_area_um2,16803
 kaval_dte,excepted_endpoints,1398
 kaval_dte,exceptions,28
-kaval_dte,hold_slack_ns,0.008038
+kaval_dte,hold_slack_ns,0.011756
 kaval_dte,max_delays_ns,13.333
 kaval_dte,period_ns,1.111
-kaval_dte,power_mw,71.5095
-kaval_dte,setup_slack_ns,0.036271
+kaval_dte,power_mw,71.3634
+kaval_dte,setup_slack_ns,0.111482
 kaval_dte,synth_cells,43399
 kaval_dte,timed_endpoints,45238
-kaval_dte,wire_length_um,420566
+kaval_dte,wire_length_um,413127
