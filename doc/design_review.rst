@@ -331,7 +331,7 @@ commit pins at a pitch of 0.336 um. The findings are listed below.
    * - 39
      - With the capture registers held at the pins and a minimum input delay of 0, each commit input was estimated to need about 178 ps of hold delay at FF, five HB4 cells on 288 inputs, which the 1.5 um column cannot hold.
      - medium
-     - Measured instead. The estimate leaves out that the input delays count from a register at the clock's mean arrival. At global route the column raised the hold buffers charged to ports from 0.65% to 0.93% of cell area, the share of release 1.0, and they stand east of the column. The column was kept for the setup slack and the relief of congestion that it gives back (Pin plan and re-close record).
+     - Measured instead. The estimate leaves out that the input delays count from a register at the clock's mean arrival. At global route the column raised the hold buffers charged to ports from 0.65% to 0.93% of cell area, against 0.87% for release 1.0 at that stage, and they stand east of the column. Run 17 ended at 0.96%. The column was kept for the setup slack and the relief of congestion that it gives back (Pin plan and re-close record).
      - hold-share check
    * - 40
      - The specification said a cluster that mirrors alternate instances keeps the ring groups facing each other. Mirrored about the vertical axis, an instance's ``ring_in_*`` moves to its east end and each hop gains about 100 um.

@@ -14,6 +14,30 @@ empty build folder with 8 threads, and was judged at placement and global
 route against the build of release 1.0 (run 11's layout, rebuilt byte for
 byte in run 14) before detailed routing.
 
+Plans at placement
+==================
+
+At placement, with ideal clocks and before hold repair, the plans were
+compared on the setup slack of the ports and the wire length. The build
+of plan A with capture columns was not kept at this stage, so only the
+other three are listed below.
+
+================================ =========== =========== ===========
+Figure at placement              Release 1.0 A, free     B, columns
+================================ =========== =========== ===========
+Commit inputs, SS setup (ps)     319.7       336.5       394.9
+``atb_ready``, SS setup (ps)     425.3       584.8       512.2
+ATB outputs, SS setup (ps)       661.3       704.3       667.6
+``ring_in_*``, SS setup (ps)     4634.3      4415.4      4463.9
+``ring_out_*``, SS setup (ps)    4905.3      4898.5      4860.6
+Signal wire length, HPWL (um)    357,398     351,681     348,626
+================================ =========== =========== ===========
+
+Hold at placement carries no clock tree and no repair, so it was judged at
+global route only. ``ring_in_*`` lost about 200 ps of its 4.6 ns at
+placement because its pins moved from beside the ring node, at the
+north-east, to the far west corner.
+
 Plans at global route
 =====================
 
@@ -50,9 +74,9 @@ from 144 to 1,027. Holding each slot's capture registers to a column behind
 its pins brought the mean distance from 15.6 to 5.5 um, the congested
 cells to 84 and the commit setup slack back to 165 ps. The registers at
 the pins need more hold delay, which raised the hold buffers charged to
-ports from 0.65% to 0.93%, the share of release 1.0. Plan B kept the
-columns, and its shorter span gave the lowest wire length, congestion and
-hold-buffer share of all four.
+ports from 0.65% to 0.93%, against 0.87% for release 1.0. Plan B kept the
+columns, and gave the lowest wire length, congestion and hold-buffer share
+of all four.
 
 The worst commit path in every plan is a valid bit to the clock gate of
 the capture registers. The gate's enable is the OR of the four valid bits,
