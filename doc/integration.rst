@@ -24,7 +24,8 @@ The hand-off holds the GDS, the LEF abstract, Liberty views of modes
 scan-inserted netlist, one extracted SPEF for all corners, the SDC of each
 mode and the scan chain order. ``make handoff`` builds them. Figures in
 these notes come from the layout of run 17 (commit e7bbd19), the first on
-the pin plan of release 1.1. ``make compare-views integration-figures``
+the pin plan. Release 1.1 (commit e955bcc, run 18) rebuilt that layout
+byte for byte. ``make compare-views integration-figures``
 gathers the pin, clock and port tables again from a build.
 
 2 Pins

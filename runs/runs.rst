@@ -34,13 +34,15 @@ No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC  
 15  6b64d47   7       release   +32.8        0          +12.1     0        0     52,751    7,276
 16  d7fc9a7   7       signoff   +36.3        0          +8.0      0        0     52,845    7,258
 17  e7bbd19   7       signoff   +111.5       0          +11.8     0        0     51,664    7,163
+18  e955bcc   7       signoff   +111.5       0          +11.8     0        0     51,664    7,163
+19  e955bcc   7       release   +111.5       0          +11.8     0        0     51,664    7,163
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 
-Rows 8 to 17 are whole sign-off runs. Run 8 failed on IR drop only, and
-runs 9 to 17 ended SIGNOFF PASS. Run 10 failed the project's clock-tree
-check in shift (104 ps against 80 ps). Runs 12 and 14 are ``make signoff`` in
-a fresh clone of a release candidate, and runs 13 and 15 the release bars
-on their builds. Run 11 is the first on the RTL changed by
+Rows 8 to 19 are whole sign-off runs. Run 8 failed on IR drop only, and
+runs 9 to 19 ended SIGNOFF PASS. Run 10 failed the project's clock-tree
+check in shift (104 ps against 80 ps). Runs 12, 14 and 18 are ``make
+signoff`` in a fresh clone of a release candidate, and runs 13, 15 and 19
+the release bars on their builds. Run 11 is the first on the RTL changed by
 design review findings 31 and 33, rebuilt from an empty build folder. Runs
 16 and 17 are the first on the pin plan, before and after its review, and a
 build of the first plan without capture columns (commit 4a228ca) is
