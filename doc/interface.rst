@@ -133,7 +133,21 @@ Address Name           Access Reset      Meaning
 0x06    LOST_OPS       RO     0x00000000 Traced operations dropped, from the snapshot
 0x07    OVERFLOWS      RO     0x00000000 Overflow events, from the snapshot
 0x08    IDENT          RO     0x4B445445 Identification
+0x09    GEOMETRY       RO     0x01008007 Table geometry and trace format, fields below
 ======= ============== ====== ========== =============================================
+
+Addresses 0x0A to 0x7F are unused and read 0. GEOMETRY is a constant of the
+build, with the fields listed below. Its reset value above is that of the
+built ``NUM_BANKS`` of 7. A build at another bank count reads that count in
+BANKS, so a debug host can configure its decoder from the block alone.
+
+====== ======= ===== ==========================================================
+Bits   Field   Value Meaning
+====== ======= ===== ==========================================================
+7:0    BANKS   7     ``NUM_BANKS``, the table banks of section 4.2
+23:8   ROWS    128   Rows of each bank
+31:24  FORMAT  1     Revision of the trace stream of section 5
+====== ======= ===== ==========================================================
 
 The configuration registers (0x00 to 0x04) reach ``clk_core`` and ``clk_atb``
 by a request and acknowledge handshake that each domain repeats without end.
@@ -233,7 +247,7 @@ quotient ``q = m div NUM_BANKS`` gives the row ``q[6:0]`` and the tag
 ``q[12:7]``. With 6 or 7 banks the quotient has 14 bits, and the tag is
 ``q[12:7] ^ {5'b0, q[13]}``. For 8 banks this is bank PC[4:2], row PC[11:5]
 and tag PC[17:12]. The block is built with ``NUM_BANKS`` = 7, and a decoder
-must use the same value.
+must use the value that GEOMETRY gives (section 2.2).
 
 4.3 Entries
 -----------
