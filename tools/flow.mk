@@ -23,3 +23,7 @@ MERGE_RUN   = $(PYTHON_EXE)
 
 SIGNOFF_RUN = signoff run
 EQUIV_RUN   = tools/equiv.sh
+
+# Registers that differ between the start netlist and the new one, for the
+# functional ECO: eqcheck, register by register
+ECO_DIFF_RUN = tools/eco_diff.sh
