@@ -8,6 +8,10 @@ include ci.mk
 
 DESIGN     := kaval_dte
 BUILD_DIR  ?= build/$(DESIGN)
+
+# Release 1.2 is the layout of release 1.1 with a functional ECO (FLOW =
+# eco). FLOW = full runs every stage on the present RTL.
+FLOW       ?= eco
 PARAMETERS ?=
 RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -103,12 +107,69 @@ $(LAYOUT_DIR)/5_2_route.odb: $(call content,$(LAYOUT_DIR)/5_1_grt.odb flow/detai
 $(LAYOUT_DIR)/5_3_eco.odb:   $(call content,$(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl $(SETTINGS))
 
 # ============================================================================
+# Functional ECO on the layout of release 1.1
+# ============================================================================
+
+# The start is release 1.1 itself: its RTL comes back from rtl/ by a patch,
+# the full flow builds it in a folder of its own, and its final DEF must
+# equal release 1.1's byte for byte.
+START_ROOT   := build/start
+START_BUILD  := $(START_ROOT)/$(DESIGN)
+START_RTL    := $(patsubst rtl/%,$(START_ROOT)/rtl/%,$(RTL_FILES))
+START_DEF    := $(START_BUILD)/final/$(DESIGN).def
+ECO_DIR      := $(LAYOUT_DIR)/eco
+ECO_MAX_CELLS := 120
+LEF_FILES    := $(PLATFORM_LEFS)
+
+.PHONY: start eco
+
+start: $(START_DEF)
+
+$(START_DEF): FORCE
+	rm -rf $(START_ROOT)/rtl
+	mkdir -p $(START_ROOT)
+	cp -r rtl $(START_ROOT)/rtl
+	patch -p1 -s --fuzz=0 -d $(START_ROOT) < eco/release_1_1.patch
+	cd $(START_ROOT) && md5sum --quiet -c $(CURDIR)/eco/release_1_1.rtl.md5 \
+	  || (echo "start: the patched RTL is not release 1.1's"; false)
+	$(MAKE) --no-print-directory finish FLOW=full BUILD_DIR=$(START_BUILD) RTL_FILES="$(START_RTL)"
+	md5sum < $@ | cut -d' ' -f1 | cmp -s - eco/release_1_1.def.md5 \
+	  || (echo "start: the final DEF differs from release 1.1's"; false)
+
+eco: $(LAYOUT_DIR)/6_1_fill.odb
+
+ifneq ($(BUILD_DIR),$(START_BUILD))
+$(START_BUILD)/synth/$(DESIGN).v: $(START_DEF) ;
+endif
+
+# Changed registers from the two netlists, their cones as a patch, and the
+# patch applied to the start's final database, which the stage fills and
+# writes out as the final layout. The files that the hand-off and the
+# checks read from earlier stages come from the start unchanged.
+ifneq ($(FLOW),full)
+$(LAYOUT_DIR)/6_1_fill.odb: $(call content,$(START_DEF) $(NETLIST) $(START_BUILD)/synth/$(DESIGN).v \
+    scripts/eco_cones.py flow/function_eco.tcl flow/stage_report.tcl flow/clock_report.tcl $(SETTINGS))
+	@mkdir -p $(ECO_DIR)
+	cp $(addprefix $(START_BUILD)/layout/,2_6_scan.def 3_1_global.def 3_2_place.def 3_2_place.v scan_chains.tsv) $(LAYOUT_DIR)/
+	$(ECO_DIFF_RUN) $(START_BUILD)/synth/$(DESIGN).v $(NETLIST) $(ECO_DIR)/diff > $(ECO_DIR)/diff.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/diff.log; false)
+	cp $(ECO_DIR)/diff/changed.txt $(ECO_DIR)/changed.txt
+	$(PYTHON) scripts/eco_cones.py --netlist $(NETLIST) --changed $(ECO_DIR)/changed.txt \
+	  $(addprefix --lef ,$(LEF_FILES)) --max-cells $(ECO_MAX_CELLS) \
+	  --out $(ECO_DIR)/patch.tsv --summary $(ECO_DIR)/cones.json
+	ECO_START=$(START_BUILD) $(LAYOUT_RUN) flow/function_eco.tcl > $(LAYOUT_DIR)/5_4_function_eco.log 2>&1 \
+	  || (tail -20 $(LAYOUT_DIR)/5_4_function_eco.log; false)
+endif
+
+# ============================================================================
 # Fill, final views, GDS and picture
 # ============================================================================
 
 finish: $(LAYOUT_DIR)/6_1_fill.odb
 
+ifeq ($(FLOW),full)
 $(LAYOUT_DIR)/6_1_fill.odb: $(call content,$(LAYOUT_DIR)/5_3_eco.odb flow/finish.tcl flow/stage_report.tcl flow/clock_report.tcl $(SETTINGS))
+endif
 
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
@@ -239,7 +300,7 @@ include scripts/checks.mk
 SIGNOFF_JOBS ?= 8
 
 signoff:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(START_ROOT)
 	$(MAKE) gds picture handoff
 	status=0; \
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \

@@ -25,7 +25,7 @@ ci-function:
 	  $(SIGNOFF_RUN) signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(CI_DIR)/function
 
 ci-flow:
-	@scripts/ci_step.sh $(CI_DIR) flow $(MAKE) --no-print-directory place
+	@scripts/ci_step.sh $(CI_DIR) flow $(MAKE) --no-print-directory place FLOW=full
 
 ci-equiv:
 	@scripts/ci_step.sh $(CI_DIR) equivalence $(EQUIV_RUN) $(BUILD_DIR) $(LAYOUT_DIR)/3_2_place.v
@@ -35,7 +35,7 @@ ci-early:
 	  $(SIGNOFF_RUN) signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/3_2_place.def --out $(CI_DIR)/early
 
 ci-floorplan:
-	@scripts/ci_step.sh $(CI_DIR) floorplan $(MAKE) --no-print-directory check-floorplan
+	@scripts/ci_step.sh $(CI_DIR) floorplan $(MAKE) --no-print-directory check-floorplan FLOW=full
 
 # The floorplan check runs on a copy of the placed design with two commit
 # bits swapped. The step passes only when the check fails and an order

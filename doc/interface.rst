@@ -116,6 +116,14 @@ data bytes leave unchanged, and the register takes the data after byte 5 has
 arrived. A frame that ends before its sixth byte is forwarded but not executed.
 Bytes past the sixth are forwarded unchanged.
 
+The node counts bytes from the first cycle in which it sees ``ring_in_frame``
+at 1 with its port enabled. A frame that is already open when the port
+enables after a reset (section 3.1) is therefore taken from its middle. Its
+tail can come back as a short frame with another register's value, so a
+host must send its first frame no earlier than three ``clk_ring`` cycles
+after ``rst_ring_n`` rises, and accept a read only from a returned frame of
+six bytes whose hop byte is 0x80.
+
 2.2 Registers
 -------------
 
@@ -136,18 +144,29 @@ Address Name           Access Reset      Meaning
 0x09    GEOMETRY       RO     0x01008007 Table geometry and trace format, fields below
 ======= ============== ====== ========== =============================================
 
-Addresses 0x0A to 0x7F are unused and read 0. GEOMETRY is a constant of the
-build, with the fields listed below. Its reset value above is that of the
-built ``NUM_BANKS`` of 7. A build at another bank count reads that count in
-BANKS, so a debug host can configure its decoder from the block alone.
+Addresses 0x0A to 0x7F are unused and read 0. A write to a read-only or
+unused address is ignored, and its data bytes leave unchanged.
+
+GEOMETRY is a constant of the build, with the fields listed below. Its reset
+value above is that of the built ``NUM_BANKS`` of 7. A build at another bank
+count reads that count in BANKS, so a debug host can configure its decoder
+from the block alone.
 
 ====== ======= ===== ==========================================================
 Bits   Field   Value Meaning
 ====== ======= ===== ==========================================================
 7:0    BANKS   7     ``NUM_BANKS``, the table banks of section 4.2
-23:8   ROWS    128   Rows of each bank
-31:24  FORMAT  1     Revision of the trace stream of section 5
+23:8   ROWS    128   Entries of each bank, one a row, 128 in format 1
+31:24  FORMAT  1     Revision of the trace format, sections 4 to 7
 ====== ======= ===== ==========================================================
+
+FORMAT covers every rule that a decoder mirrors: the table and its updates,
+the stream, packing and overflow, and the fields of GEOMETRY. It is raised
+by any change that a decoder would see. Revision 1 is the format of releases
+1.0 to 1.2. Releases 1.0 and 1.1 have no GEOMETRY and read 0 at 0x09, which a
+decoder takes as 7 banks of 128 entries in format 1. A decoder refuses a
+FORMAT that it does not know, BANKS outside 6 to 12, and ROWS other than 128
+in format 1, rather than decode on a guess.
 
 The configuration registers (0x00 to 0x04) reach ``clk_core`` and ``clk_atb``
 by a request and acknowledge handshake that each domain repeats without end.
@@ -494,7 +513,7 @@ often are carried at 4 bytes for each ``clk_core`` cycle between them.
 
 The decoder takes four inputs: the byte stream, the program-order sequence
 of the core's memory operations with their PC, size and load or store flag,
-the filter settings in force, and the block's ``NUM_BANKS`` (section 4.2). It keeps a copy of the table, the region
+the filter settings in force, and the block's GEOMETRY (section 2.2). It keeps a copy of the table, the region
 registers and the previous traced load and store addresses, and rebuilds every traced address
 by sections 4 and 5. An overflow packet tells it how many traced operations
 were dropped up to the resume, and the operation number of the following sync

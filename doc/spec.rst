@@ -398,3 +398,81 @@ tb/ compares the ATB stream with the model and decodes it back to the
 offered addresses. One run is the sustained workload, which prints both
 throughput figures and gives the activity for power. Sign-off is the
 installed ``signoff`` command with the configuration in signoff/.
+
+10 Functional ECO
+=================
+
+Release 1.2 adds the GEOMETRY register (interface specification, section
+2.2) to the signed-off layout of release 1.1 by an ECO, not by a new place
+and route. The design of record in rtl/ holds the change. The ECO starts
+from release 1.1's final routed database, rebuilt from committed files. The
+patch in eco/ gives back release 1.1's RTL from rtl/. It is applied to a
+copy without fuzz, each patched file must match release 1.1's checksum, and
+the full flow then builds the copy at 8 threads. Its final DEF must equal
+release 1.1's byte for byte. A patch back to the old RTL was chosen over a
+second copy of it, because it keeps one design of record and shows the
+change itself, and because the checksums stop it as soon as rtl/ moves on
+without it. The flow scripts of release 1.1 are unchanged.
+
+The ECO stage then works on the start as listed below.
+
+1. The new RTL is synthesised with the flow's own script.
+2. The start's netlist and the new one are compared register by register,
+   and the compare points that differ are the changed registers. A
+   difference list that is cut short, a point left undecided, or a register
+   in one netlist only stops the stage.
+3. The fan-in cone of each changed register is copied from the new netlist
+   into the database, down to register outputs, ports and macro outputs of
+   the start. A port is joined behind its port buffer. More than 120 cells
+   to copy stops the stage, since a change that large is not this one.
+4. Each changed register's data pin moves to its new cone. Cells left with
+   no load are swept, repeatedly, with their nets.
+5. Fill is removed, and each new cell is placed at the mean of its placed
+   neighbours and legalised with every start cell locked.
+6. The nets that gained or lost a pin are rerouted incrementally. Slew and
+   hold are then repaired on the extracted wires with every start cell held
+   untouched, so repair can only size new cells or add buffers, and pads
+   only ends that miss hold. Any net that the repair changed is rerouted.
+7. The stage stops if any start cell moved or changed size. It writes the
+   cells added and removed and the nets rerouted to
+   ``layout/eco/changes.tsv``, fills, and writes the final views.
+
+For GEOMETRY the comparison names the data inputs of ``data_shift`` bits 0,
+1, 2, 15 and 24 in the ring node, the bits that are 1 in 0x01008007. The
+sign-off equivalence check proves the final netlist equal to the new
+synthesis, and the RTL check compares it with rtl/. Rerunning the stage
+gives the same database.
+
+The sign-off configuration compares the final layout with the start under
+the keeps listed below. Fill is not counted by the placement keep, and the
+cells that the stage swept are listed by name with their reason.
+
+============ =================================================================
+Keep         Meaning
+============ =================================================================
+ports        The block's ports, names and directions
+pins         Pin shapes and places
+pin_order    Pin edges and order
+outline      Die and core
+clock_tree   Clock tree cells, places and sinks
+placement    No start cell moved or removed, but the 25 swept gates
+============ =================================================================
+
+The change is bounded by the goals below, set from what the stage needs.
+
+================ ======== =====================================================
+Figure           Bound    Reason
+================ ======== =====================================================
+cells_added      120      The cone bound, repair buffers included
+cells_removed    60       The old cones of the changed bits at most
+cells_moved      0        Start cells are locked
+cells_resized    0        Start cells are held untouched in repair
+nets_rerouted    400      New nets, nets that gained or lost pins, and the
+                          neighbours that the router moves
+================ ======== =====================================================
+
+What integration holds from release 1.1 but no keep covers is compared by
+the run record: clock insertion and skew by domain and corner, the scan
+chain order of the hand-off (no flop is added, so it must be equal), and
+the hand-off timing views and LEF. The project's own checks run on the ECO's
+layout as on any other.

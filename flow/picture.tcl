@@ -11,9 +11,23 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
+# Cells named in a file, one a line, are marked, and a window in um
+# narrows the picture
+if {[info exists ::env(PICTURE_MARKS)]} {
+  set marks [open $::env(PICTURE_MARKS)]
+  while {[gets $marks name] >= 0} {
+    if {$name ne ""} { select -type Inst -name $name -highlight 0 }
+  }
+  close $marks
+}
+set window {}
+if {[info exists ::env(PICTURE_AREA)]} {
+  set window [list -area $::env(PICTURE_AREA)]
+}
+
 # Cells and macros only, without the supply straps
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.15}]
-save_image -resolution $resolution \
+save_image -resolution $resolution {*}$window \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)

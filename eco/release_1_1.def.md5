@@ -1,0 +1,1 @@
+9b565461b6ec08d8f412356fbea6c22d
