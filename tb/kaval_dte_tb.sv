@@ -162,7 +162,13 @@ class kaval_dte_bench #(int BANKS = 7);
   localparam bit [6:0]  REG_LOST_OPS      = 7'h06;
   localparam bit [6:0]  REG_OVERFLOWS     = 7'h07;
   localparam bit [6:0]  REG_IDENT         = 7'h08;
+  localparam bit [6:0]  REG_GEOMETRY      = 7'h09;
   localparam bit [31:0] IDENT_VALUE       = 32'h4B445445;
+
+  // GEOMETRY fields that the model's table and decoder are written for
+  localparam bit [15:0] GEOMETRY_ROWS     = 16'd128;
+  localparam bit [7:0]  GEOMETRY_FORMAT   = 8'd1;
+  localparam bit [31:0] GEOMETRY_VALUE    = {GEOMETRY_FORMAT, GEOMETRY_ROWS, 8'(BANKS)};
 
   // Ring cycles from byte 5 of a write until both domains use it, with margin
   localparam int CONFIG_SETTLE = 27;
@@ -292,6 +298,7 @@ class kaval_dte_bench #(int BANKS = 7);
   bit [15:0]    reg_sync_interval;
   bit [6:0]     reg_atb_id;
   realtime      snapshot_written;
+  int           decode_banks     = 0;
 
   // Status reads
   realtime      status_time[$];
@@ -562,6 +569,7 @@ class kaval_dte_bench #(int BANKS = 7);
       REG_SYNC_INTERVAL: return {16'd0, reg_sync_interval};
       REG_ATB_ID:        return {25'd0, reg_atb_id};
       REG_IDENT:         return IDENT_VALUE;
+      REG_GEOMETRY:      return GEOMETRY_VALUE;
       default:           return 32'd0;
     endcase
   endfunction
@@ -726,6 +734,24 @@ class kaval_dte_bench #(int BANKS = 7);
     ring_read(address, value);
     if (value !== register_value(address))
       fail($sformatf("register 0x%02x reads 0x%08x, expected 0x%08x", address, value, register_value(address)));
+  endtask
+
+  // The decoder takes its bank count from the block, as a debug host does.
+  // The index is defined for 6 to 8 banks only, so another count fails
+  // here and the decode runs on the nearest one.
+  task read_geometry();
+    bit [31:0] value;
+    ring_read(REG_GEOMETRY, value);
+    if (value[23:8] != GEOMETRY_ROWS)
+      fail($sformatf("GEOMETRY ROWS is %0d, the model's table has %0d", value[23:8], GEOMETRY_ROWS));
+    if (value[31:24] != GEOMETRY_FORMAT)
+      fail($sformatf("GEOMETRY FORMAT is %0d, the model decodes revision %0d", value[31:24], GEOMETRY_FORMAT));
+    decode_banks = int'(value[7:0]);
+    if (decode_banks < 6 || decode_banks > 8) begin
+      fail($sformatf("GEOMETRY BANKS is %0d, outside the 6 to 8 that the index defines", decode_banks));
+      decode_banks = (decode_banks < 6) ? 6 : 8;
+    end
+    $display("GEOMETRY 0x%08x: decoder set to %0d banks", value, decode_banks);
   endtask
 
   // ==========================================================================
@@ -997,7 +1023,11 @@ class kaval_dte_bench #(int BANKS = 7);
     end
     read_status(lost, overflows);
 
-    decoder = new(BANKS);
+    if (decode_banks == 0) begin
+      fail("GEOMETRY was not read before the decode");
+      read_geometry();
+    end
+    decoder = new(decode_banks);
     decoder.load(offers);
     decoder.run(received);
     foreach (decoder.error_text[k]) begin
@@ -1082,6 +1112,7 @@ class kaval_dte_bench #(int BANKS = 7);
     pins.rst_ring_n = 1'b1;
     checks_on  = 1'b1;
     ring_wait(6);
+    read_geometry();
   endtask
 
   // ==========================================================================
@@ -2748,6 +2779,7 @@ class kaval_dte_bench #(int BANKS = 7);
       @(posedge pins.clk_ring);
     ring_check(REG_CTRL);
     ring_check(REG_IDENT);
+    read_geometry();
     ring_wait(CONFIG_SETTLE);
 
     traffic_loop = make_loop(20, 48'h0000_00c0_0000, 48'h0000_1600_0000, 8);
@@ -3309,7 +3341,9 @@ module kaval_dte_tb;
 
   // The block's NUM_BANKS as built (Kaval-DTE interface, section 4.2). The
   // bench may neither set nor read the design's parameter, because the
-  // same bench runs on netlists; the model and decoder take this one.
+  // same bench runs on netlists. The encoder model, the stimulus and the
+  // check of GEOMETRY take this one, and the decoder takes the count that
+  // GEOMETRY reads.
   localparam int NUM_BANKS = 7;
 
   kaval_dte_tb_pins                    pins ();
