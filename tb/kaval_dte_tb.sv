@@ -2331,20 +2331,25 @@ class kaval_dte_bench #(int BANKS = 7);
     watchdog_us = 400.0;
     power_up();
 
-    // Reset values, masks, read-only and unused addresses
-    for (int address = 0; address <= 8; address++)
-      if (7'(address) != REG_SNAPSHOT && 7'(address) != REG_LOST_OPS && 7'(address) != REG_OVERFLOWS)
-        ring_check(7'(address));
-    ring_read(REG_LOST_OPS, value);
-    if (value != 0)
-      fail($sformatf("LOST_OPS reads 0x%08x after reset", value));
-    ring_read(REG_OVERFLOWS, value);
-    if (value != 0)
-      fail($sformatf("OVERFLOWS reads 0x%08x after reset", value));
-    ring_read(REG_SNAPSHOT, value);
-    if (value != 0)
-      fail($sformatf("SNAPSHOT reads 0x%08x after reset", value));
-    unused = '{7'h09, 7'h10, 7'h40, 7'h7f};
+    // Register sweep, every address once
+    begin
+      int differ;
+      differ = 0;
+      for (int address = 0; address < 128; address++) begin
+        ring_read(7'(address), value);
+        if (value !== register_value(7'(address))) begin
+          differ++;
+          fail($sformatf("register 0x%02x reads 0x%08x after reset, expected 0x%08x", address, value,
+                         register_value(7'(address))));
+        end
+      end
+      $display("register sweep: 128 addresses read, %0d differ", differ);
+      if (differ > 0)
+        fail($sformatf("register sweep: %0d of 128 addresses differ from the register map", differ));
+    end
+
+    // Masks, read-only and unused addresses
+    unused = '{7'h0a, 7'h10, 7'h49, 7'h7f};
     foreach (unused[k]) begin
       ring_write(unused[k], 32'hffff_ffff);
       ring_check(unused[k]);
@@ -2357,7 +2362,7 @@ class kaval_dte_bench #(int BANKS = 7);
     end
     ring_write(REG_CTRL, 32'hffff_fff8);
     ring_check(REG_CTRL);
-    unused = '{REG_LOST_OPS, REG_OVERFLOWS, REG_IDENT};
+    unused = '{REG_LOST_OPS, REG_OVERFLOWS, REG_IDENT, REG_GEOMETRY};
     foreach (unused[k]) begin
       ring_write(unused[k], 32'h1234_5678);
       ring_check(unused[k]);
