@@ -178,3 +178,39 @@ reason = "in the resume state staging holds at most 21 bytes, under 16 at the re
 module = "dte_packer"
 text   = ["return sum[32] ? 32'hFFFF_FFFF : sum[31:0];"]
 reason = "the counters saturate only after 2^32 dropped operations or overflow events, over a second of the block's time and hours of simulation"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# Decoder bank count, seen by the runs whose PCs share banks
+[[fault]]
+patch = "tests/faults/decoder_bank_count.patch"
+fails = "bench:run/test=table"
+
+# GEOMETRY address decode, seen by the register sweep
+[[fault]]
+patch = "tests/faults/geometry_moved.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/geometry_alias.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/ident_at_geometry.patch"
+fails = "bench:run/test=config"
+
+# BANKS reaches only the decoder in the runs without the sweep
+[[fault]]
+patch = "tests/faults/geometry_banks_off.patch"
+fails = "bench:run/test=table"
+
+# ROWS and FORMAT, seen by the read at the start of every run
+[[fault]]
+patch = "tests/faults/geometry_rows_bit.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/geometry_format_zero.patch"
+fails = "bench:run/test=workload"
