@@ -116,16 +116,16 @@ $(LAYOUT_DIR)/5_3_eco.odb:   $(call content,$(LAYOUT_DIR)/5_2_route.odb flow/eco
 START_ROOT   := build/start
 START_BUILD  := $(START_ROOT)/$(DESIGN)
 START_RTL    := $(patsubst rtl/%,$(START_ROOT)/rtl/%,$(RTL_FILES))
-START_DEF    := $(START_BUILD)/final/$(DESIGN).def
+ECO_START_DEF := $(START_BUILD)/final/$(DESIGN).def
 ECO_DIR      := $(LAYOUT_DIR)/eco
 ECO_MAX_CELLS := 120
 LEF_FILES    := $(PLATFORM_LEFS)
 
 .PHONY: start eco
 
-start: $(START_DEF)
+start: $(ECO_START_DEF)
 
-$(START_DEF): FORCE
+$(ECO_START_DEF): FORCE
 	rm -rf $(START_ROOT)/rtl
 	mkdir -p $(START_ROOT)
 	cp -r rtl $(START_ROOT)/rtl
@@ -138,8 +138,24 @@ $(START_DEF): FORCE
 
 eco: $(LAYOUT_DIR)/6_1_fill.odb
 
+# Release 1.1's hand-off views from the start, and the ECO's views, pins and
+# chain order against them
+.PHONY: start-handoff compare-start
+
+start-handoff: $(ECO_START_DEF)
+	$(MAKE) --no-print-directory handoff FLOW=full BUILD_DIR=$(START_BUILD) RTL_FILES="$(START_RTL)"
+
+compare-start: start-handoff handoff scripts/compare_releases.py scripts/worst_paths.tcl
+	$(PYTHON) scripts/compare_releases.py --start $(START_BUILD)/handoff --eco $(HANDOFF_DIR) \
+	  > $(REPORT_DIR)/compare_start.txt
+	for build in $(START_BUILD) $(BUILD_DIR); do for corner in slow fast; do \
+	  PATHS_CORNER=$$corner PATHS_NETLIST=$$build/final/$(DESIGN).v PATHS_SPEF=$$build/final/$(DESIGN).spef \
+	    $(STA_RUN) scripts/worst_paths.tcl | sed -n "s|^PATH|$$build|p"; \
+	done; done > $(REPORT_DIR)/worst_paths.tsv
+	cat $(REPORT_DIR)/compare_start.txt $(REPORT_DIR)/worst_paths.tsv
+
 ifneq ($(BUILD_DIR),$(START_BUILD))
-$(START_BUILD)/synth/$(DESIGN).v: $(START_DEF) ;
+$(START_BUILD)/synth/$(DESIGN).v: $(ECO_START_DEF) ;
 endif
 
 # Changed registers from the two netlists, their cones as a patch, and the
@@ -147,7 +163,7 @@ endif
 # writes out as the final layout. The files that the hand-off and the
 # checks read from earlier stages come from the start unchanged.
 ifneq ($(FLOW),full)
-$(LAYOUT_DIR)/6_1_fill.odb: $(call content,$(START_DEF) $(NETLIST) $(START_BUILD)/synth/$(DESIGN).v \
+$(LAYOUT_DIR)/6_1_fill.odb: $(call content,$(ECO_START_DEF) $(NETLIST) $(START_BUILD)/synth/$(DESIGN).v \
     scripts/eco_cones.py flow/function_eco.tcl flow/stage_report.tcl flow/clock_report.tcl $(SETTINGS))
 	@mkdir -p $(ECO_DIR)
 	cp $(addprefix $(START_BUILD)/layout/,2_6_scan.def 3_1_global.def 3_2_place.def 3_2_place.v scan_chains.tsv) $(LAYOUT_DIR)/

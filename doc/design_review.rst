@@ -360,3 +360,96 @@ held pins, the capture column's width, the ATB output budget, the nesting of
 the ring wires between unmirrored instances, the cost of ``ring_in_*`` at
 the far corner against its 5.2 ns, the unread PC bits, and the edges and
 layers against the requirements.
+
+7 Review of the GEOMETRY register and its ECO
+=============================================
+
+The GEOMETRY register (interface specification, section 2.2), its read path
+in ``clk_ring``, the decoder's use of it and the ECO of the block
+specification, section 10, were reviewed independently before the ECO was
+run for the release. The review simulated the ring node at 7 and 12 banks,
+ran the bench on the new RTL and on release 1.1's, applied the reverse
+patch to altered copies, and read the log of a trial ECO run. The findings
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - 44
+     - The change stands in rtl/, and release 1.1 is rebuilt through a patch back to it. The requirements describe an ECO the other way round: the frozen RTL stays, and the change is a patch that make applies to a copy, with a sign-off configuration of its own.
+     - high
+     - Not adopted. rtl/ stays the one design of record, so the bench, CI, the equivalence proof and the RTL check follow the design that is shipped. What the requirements ask the direction to secure holds: make rebuilds release 1.1's database from the checkout, each patched file must match release 1.1's checksum, and the start's final DEF must equal release 1.1's byte for byte. Release 1.1's flow scripts are unchanged, and the ECO adds a stage and make rules of its own. The block's one sign-off configuration judges the ECO's layout, with the [frozen] table and goals on the change. The departure from the requirements' wording is stated here and in the README.
+     - ``make start`` (patch, checksums)
+   * - 45
+     - The RTL landed before the bench followed. The config run still expected 0 at 0x09 and failed with ``register 0x09 reads 0x01008007``.
+     - high
+     - Fixed. The bench reads GEOMETRY at the start of every run, configures its decoder from BANKS, and the config run reads every address from 0x00 to 0x7F against the register table. Both land with the RTL.
+     - bench, config run
+   * - 46
+     - Hold repair over the whole design, on estimated wires, resized 21 start cells (ring port buffers and release 1.1's hold buffers) and inserted 847 buffers in the trial, and the stage stopped on its own guard.
+     - high
+     - Fixed. Repair runs after the new nets are routed and extracted, with every start cell held untouched and only ends that miss hold padded. The stage still stops if any start cell moved or changed size. On the release run, repair resized four new cells for slew and added no buffer, since the routed new paths meet hold. The router's one marker is the standing one between the packet-buffer macros, also in release 1.1.
+     - [frozen] goals ``cells_moved`` and ``cells_resized`` = 0, slack
+   * - 47
+     - A read frame that opens while the ring port is still disabled after a reset is taken from its middle, and comes back as a four-byte frame with CTRL's value where BANKS belongs. This is release 1.0's behaviour, met when a host reads GEOMETRY right after the reset.
+     - medium
+     - The ring node is unchanged. The interface specification, section 2.1, now states the case and the host's rule: send the first frame at least three ``clk_ring`` cycles after ``rst_ring_n`` rises, and accept a read only from a six-byte frame whose hop byte is 0x80.
+     - text
+   * - 48
+     - Releases 1.0 and 1.1 read 0 at 0x09, and a decoder configured from that would divide by zero banks. Section 7 still named ``NUM_BANKS`` as the decoder's input.
+     - medium
+     - Fixed in the interface specification. A GEOMETRY of 0 is taken as 7 banks of 128 entries in format 1, a decoder refuses BANKS outside 6 to 12, and section 7 names GEOMETRY. The model decoder follows these rules.
+     - model run
+   * - 49
+     - FORMAT covered only the stream of section 5, although every table rule of sections 4 to 7 is part of what the decoder mirrors. No rule said when it changes or what a decoder does with an unknown value.
+     - medium
+     - Fixed in the interface specification. FORMAT covers sections 4 to 7 and GEOMETRY's fields, is raised by any change that a decoder would see, is 1 for releases 1.0 to 1.2, and an unknown value is refused.
+     - model run, fault ``geometry_format_zero``
+   * - 50
+     - The bench runs only at 7 banks, so a BANKS field tied to the constant 7, or a top that does not pass ``NUM_BANKS`` to the ring node, passes every run.
+     - medium
+     - A project check elaborates the block at 6, 7, 8 and 12 banks and reads GEOMETRY over the ring at each. The parameter's default stays, since the check catches a lost connection.
+     - geometry-banks check
+   * - 51
+     - The keeps leave out what integration relies on besides geometry: clock wires and insertion, the scan chain order, the timing views, and the project's own checks.
+     - medium
+     - The run record compares insertion and skew by domain, the hand-off chain order (equal) and the timing views and LEF with release 1.1's, and the project's checks run on the ECO's layout in ``make signoff``.
+     - run record of the ECO, own checks
+   * - 52
+     - Nothing bounds which registers the comparison may flag. A change elsewhere, in a 1.111 ns path, would be copied and placed next to its loads without a stop.
+     - medium
+     - The stage stops when more than 120 cells are to be copied, which was seen to fail with a bound of 20, and the goals bound cells added and removed. The changed registers are written to the run record, and sign-off proves the final netlist equal to the new synthesis.
+     - goals, ``equiv``
+   * - 53
+     - Fill removal and the sweep were not reconciled with the placement keep.
+     - low
+     - The placement keep does not count fill. The 25 swept gates are listed by name with their reason, and the stage writes the same list.
+     - ``frozen`` placement
+   * - 54
+     - The reverse patch applied with fuzz to an altered copy and left RTL that was not release 1.1's, which only the DEF checksum after a full build would catch. The thread count behind the byte-equal start was not stated.
+     - low
+     - Fixed. The patch is applied without fuzz, every patched file is checked against release 1.1's checksum before synthesis, and the specification states the 8 threads.
+     - ``make start``
+   * - 55
+     - ROWS can only be checked, since the index of section 4.2 fixes 128 rows.
+     - low
+     - ROWS is described as the entries of each bank, 128 in format 1, and a decoder refuses any other value.
+     - model run
+   * - 56
+     - Section 7 named ``NUM_BANKS``, no text said that a write to a read-only register is ignored, and the README said that the commits after release 1.1 change documents only.
+     - low
+     - Fixed in the interface specification and the README.
+     - text
+
+The cases found sound include the encoding and reset value (0x01008007,
+byte order, 12 banks in BANKS), the 7-bit decode with no alias of 0x09, a
+write to 0x09 left without effect, a ring reset in the middle of a read,
+the setup margin of the read path, the decoder set-up before any trace
+byte, the pairing of all 11,005 registers by name, a cone with no flop or
+tie cell, an unchanged chain, and FORMAT 1 for all three releases.

@@ -23,10 +23,23 @@ The hand-off holds the GDS, the LEF abstract, Liberty views of modes
 ``func`` and ``shift`` at the slow, typical and fast corners, the
 scan-inserted netlist, one extracted SPEF for all corners, the SDC of each
 mode and the scan chain order. ``make handoff`` builds them. Figures in
-these notes come from the layout of run 17 (commit e7bbd19), the first on
-the pin plan. Release 1.1 (commit e955bcc, run 18) rebuilt that layout
-byte for byte. ``make compare-views integration-figures``
-gathers the pin, clock and port tables again from a build.
+these notes come from the layout of release 1.2, run 20: release 1.1's
+layout (run 18) with the GEOMETRY register added by a functional ECO.
+``make compare-views integration-figures`` gathers the pin, clock and port
+tables again from a build.
+
+Release 1.2 changes no pin, no LEF shape and no chain. A debug host now
+reads the bank count, the table's rows and the trace format from GEOMETRY
+at ring address 0x09 (Kaval-DTE interface, section 2.2), where release 1.1
+read 0. ``make compare-start`` compares the hand-off views with release
+1.1's. The LEF pins, size and obstructions and the chain order are equal.
+In the Liberty views only the ring inputs move by more than 3 ps: their
+setup constraint grows by up to 0.41 ns at SS (0.17 ns at FF), since the
+new read-value cones stand up to 21 um from their registers, which leaves
+4.0 ns of the 4.5 ns budget. The ``clk_ring`` minimum period arc grows by
+65 ps at SS, the ``ring_in_frame`` and ``ring_out_data[7]`` arcs by up to
+8 ps, and neighbouring routes move the setup of ``scan_in[2]`` to
+``scan_in[5]`` by up to 2.2 ps.
 
 2 Pins
 ======
@@ -97,16 +110,16 @@ the driving cell as in the views, at SS and FF with 5% OCV.
 ============== ===== =============== ============ ======== ======= ======== =======
 Port           Mode  Clock           Max, min ps  SS setup SS hold FF setup FF hold
 ============== ===== =============== ============ ======== ======= ======== =======
-cmt_* in       func  clk_core        445, 0       +198.6   +92.3   +415.3   +34.1
+cmt_* in       func  clk_core        445, 0       +199.2   +93.0   +414.3   +33.0
 atb_ready in   func  clk_atb         1000, 0      +369.3   +101.3  +773.2   +32.5
 atb_* out      func  clk_atb         1220, 0      +671.7   +125.3  +815.9   +55.7
-ring_in_* in   func  clk_ring        4500, 0      +4396.0  +60.7   +4824.3  +22.1
-ring_out_* out func  clk_ring        4500, 0      +4871.8  +146.0  +5042.7  +68.1
-scan_in in     shift scan_clk        2500, 0      +6783.9  +72.7   +6983.1  +25.5
-scan_out out   shift scan_clk        2500, 0      +6820.4  +219.9  +7021.1  +97.8
+ring_in_* in   func  clk_ring        4500, 0      +4035.4  +58.0   +4672.3  +22.8
+ring_out_* out func  clk_ring        4500, 0      +4871.5  +146.1  +5042.6  +68.1
+scan_in in     shift scan_clk        2500, 0      +6783.7  +73.4   +6983.0  +25.5
+scan_out out   shift scan_clk        2500, 0      +6820.3  +219.6  +7021.0  +97.7
 ============== ===== =============== ============ ======== ======= ======== =======
 
-Inside the block a ring input takes about 0.8 ns to its register and a ring
+Inside the block a ring input takes about 1.2 ns to its register and a ring
 output about 0.3 ns from its register at SS (the 10 ns period less the
 4.5 ns budget, the 300 ps uncertainty and the slack), so a direct wire from
 one instance's ``ring_out_*`` to the next one's ``ring_in_*`` has most of
@@ -147,18 +160,18 @@ views, which carry no OCV.
 ======== ====== ======== ===== ====== ======== ========
 Clock    Corner Earliest Mean  Latest View min View max
 ======== ====== ======== ===== ====== ======== ========
-clk_core SS     231.7    291.3 345.7  243.9    331.6
-clk_core TT     179.3    221.6 268.8  188.9    258.1
-clk_core FF     151.6    184.5 227.3  159.7    218.3
+clk_core SS     231.8    291.3 345.7  244.0    331.7
+clk_core TT     179.3    221.6 268.8  189.0    258.1
+clk_core FF     151.7    184.5 227.3  159.8    218.3
 clk_atb  SS     239.4    287.5 312.5  252.2    300.1
 clk_atb  TT     186.2    222.5 241.4  196.2    231.9
 clk_atb  FF     158.4    188.4 204.8  166.8    196.9
-clk_ring SS     266.7    292.4 319.0  281.0    307.0
-clk_ring TT     205.7    224.6 243.7  216.8    234.4
-clk_ring FF     173.6    189.2 205.5  182.8    197.7
-scan_clk SS     342.6    410.3 472.3  360.6    451.9
-scan_clk TT     266.4    315.2 368.3  280.6    352.6
-scan_clk FF     226.4    265.0 312.9  238.4    299.5
+clk_ring SS     266.7    292.5 319.0  281.1    307.0
+clk_ring TT     205.8    224.6 243.7  216.8    234.5
+clk_ring FF     173.7    189.3 205.5  182.9    197.7
+scan_clk SS     342.6    410.1 472.2  360.6    451.7
+scan_clk TT     266.4    315.1 368.2  280.5    352.4
+scan_clk FF     226.3    264.9 312.7  238.4    299.3
 ======== ====== ======== ===== ====== ======== ========
 
 All figures are in ps. The ``scan_clk`` figures are taken with the case

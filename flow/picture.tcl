@@ -25,9 +25,15 @@ if {[info exists ::env(PICTURE_AREA)]} {
   set window [list -area $::env(PICTURE_AREA)]
 }
 
+# With marks the wires are left out, so the cells show
+set wires {}
+if {[info exists ::env(PICTURE_MARKS)]} {
+  set wires {-display_option {Nets/Signal false} -display_option {Nets/Clock false}}
+}
+
 # Cells and macros only, without the supply straps
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.15}]
-save_image -resolution $resolution {*}$window \
+save_image -resolution $resolution {*}$window {*}$wires \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)

@@ -1,0 +1,37 @@
+# ============================================================================
+# worst_paths.tcl
+# Worst paths of the ring node and register files, one corner
+# ============================================================================
+
+source flow/settings.tcl
+
+set corner $::env(PATHS_CORNER)
+foreach lib [concat $corner_libs($corner) $macro_libs] {
+  read_liberty $lib
+}
+read_verilog $::env(PATHS_NETLIST)
+link_design kaval_dte
+read_spef $::env(PATHS_SPEF)
+set ::clock_tree_built 1
+read_sdc constraints/kaval_dte.func.sdc
+set_propagated_clock [all_clocks]
+
+set delay [expr {$corner eq "fast" ? "min" : "max"}]
+set ring_cells [get_cells {u_ring_node.*}]
+set memories   [get_cells * -filter "is_memory"]
+set selections [list \
+  "into the ring node"   [list -to [get_pins -of_objects $ring_cells -filter "direction == input"]] \
+  "out of the ring node" [list -from [get_pins -of_objects $ring_cells -filter "direction == output"]] \
+  "from ring_in_*"       [list -from [get_ports {ring_in_*}]] \
+  "to ring_out_*"        [list -to [get_ports {ring_out_*}]] \
+  "into the register files" [list -to [get_pins -of_objects $memories -filter "direction == input"]]]
+
+foreach {name selection} $selections {
+  set path [lindex [find_timing_paths {*}$selection -path_delay $delay -group_path_count 1] 0]
+  if {$path eq ""} {
+    puts "PATH\t$corner\t$delay\t$name\tnone"
+    continue
+  }
+  puts [format "PATH\t%s\t%s\t%s\t%.1f\t%s\t%s" $corner $delay $name [expr {[get_property $path slack] * 1.0}] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
