@@ -165,10 +165,8 @@ class kaval_dte_bench #(int BANKS = 7);
   localparam bit [6:0]  REG_GEOMETRY      = 7'h09;
   localparam bit [31:0] IDENT_VALUE       = 32'h4B445445;
 
-  // GEOMETRY fields that the model's table and decoder are written for
-  localparam bit [15:0] GEOMETRY_ROWS     = 16'd128;
-  localparam bit [7:0]  GEOMETRY_FORMAT   = 8'd1;
-  localparam bit [31:0] GEOMETRY_VALUE    = {GEOMETRY_FORMAT, GEOMETRY_ROWS, 8'(BANKS)};
+  // GEOMETRY of the built count, in the format that the model decodes
+  localparam bit [31:0] GEOMETRY_VALUE    = {8'(DTE_FORMAT), 16'(DTE_ROWS), 8'(BANKS)};
 
   // Ring cycles from byte 5 of a write until both domains use it, with margin
   localparam int CONFIG_SETTLE = 27;
@@ -737,19 +735,18 @@ class kaval_dte_bench #(int BANKS = 7);
   endtask
 
   // The decoder takes its bank count from the block, as a debug host does.
-  // The index is defined for 6 to 8 banks only, so another count fails
-  // here and the decode runs on the nearest one.
+  // After a refusal the run goes on with the built count, so that the
+  // other checks still report.
   task read_geometry();
-    bit [31:0] value;
+    bit [31:0]     value;
+    dte_geometry_t geometry;
     ring_read(REG_GEOMETRY, value);
-    if (value[23:8] != GEOMETRY_ROWS)
-      fail($sformatf("GEOMETRY ROWS is %0d, the model's table has %0d", value[23:8], GEOMETRY_ROWS));
-    if (value[31:24] != GEOMETRY_FORMAT)
-      fail($sformatf("GEOMETRY FORMAT is %0d, the model decodes revision %0d", value[31:24], GEOMETRY_FORMAT));
-    decode_banks = int'(value[7:0]);
-    if (decode_banks < 6 || decode_banks > 8) begin
-      fail($sformatf("GEOMETRY BANKS is %0d, outside the 6 to 8 that the index defines", decode_banks));
-      decode_banks = (decode_banks < 6) ? 6 : 8;
+    geometry = dte_geometry(value);
+    if (!geometry.accepted) begin
+      fail($sformatf("GEOMETRY 0x%08x refused by the decoder: %s", value, geometry.refusal));
+      decode_banks = BANKS;
+    end else begin
+      decode_banks = geometry.banks;
     end
     $display("GEOMETRY 0x%08x: decoder set to %0d banks", value, decode_banks);
   endtask
@@ -1555,7 +1552,7 @@ class kaval_dte_bench #(int BANKS = 7);
   endfunction
 
   // Random traces through encoder and decoder, with drops, cuts and spoilt bytes
-  function void model_round_trip(int trial, ref int ops, ref int missed);
+  function void model_round_trip(int trial, int banks, ref int ops, ref int missed);
     dte_config_t  cfg;
     dte_encoder   model;
     dte_decoder   check;
@@ -1566,7 +1563,6 @@ class kaval_dte_bench #(int BANKS = 7);
     longint       pool_stride[10];
     bit [7:0]     uppers[5];
     bit [15:0]    contexts[4];
-    int           banks;
     int           worst;
     int           where;
     bit [15:0]    intervals[6];
@@ -1596,7 +1592,6 @@ class kaval_dte_bench #(int BANKS = 7);
       endcase
     end
 
-    banks = 6 + trial % 3;
     model = new(banks);
     model.set_config(cfg);
     for (int g = 0; g < 300; g++) begin
@@ -1696,6 +1691,34 @@ class kaval_dte_bench #(int BANKS = 7);
     end
   endfunction
 
+  // GEOMETRY words against the decoder rules. Each accepted count also gets
+  // a round trip through encoder and decoder at that count.
+  function void model_geometry_cases(ref int ops, ref int missed);
+    bit [31:0] words[9];
+    int        banks[9];
+    words = '{32'h0000_0000, 32'h0100_8007, 32'h0100_8006, 32'h0100_800C, 32'h0100_8005,
+              32'h0100_800D, 32'h0200_8007, 32'h0101_0007, 32'h0000_8007};
+    banks = '{7, 7, 6, 12, 0, 0, 0, 0, 0};
+    foreach (words[k]) begin
+      dte_geometry_t geometry;
+      geometry = dte_geometry(words[k]);
+      if (banks[k] == 0) begin
+        if (geometry.accepted)
+          fail($sformatf("geometry 0x%08x: accepted with %0d banks, must be refused", words[k], geometry.banks));
+        else
+          $display("model geometry 0x%08x: refused, %s", words[k], geometry.refusal);
+      end else if (!geometry.accepted) begin
+        fail($sformatf("geometry 0x%08x: refused (%s), must give %0d banks", words[k], geometry.refusal, banks[k]));
+      end else if (geometry.banks != banks[k] || geometry.rows != DTE_ROWS || geometry.format != DTE_FORMAT) begin
+        fail($sformatf("geometry 0x%08x: gives %0d banks, %0d rows, format %0d, must give %0d banks",
+                       words[k], geometry.banks, geometry.rows, geometry.format, banks[k]));
+      end else begin
+        model_round_trip(60 + k, geometry.banks, ops, missed);
+        $display("model geometry 0x%08x: %0d banks, round trip done", words[k], geometry.banks);
+      end
+    end
+  endfunction
+
   task test_model();
     int ops;
     int missed;
@@ -1705,7 +1728,8 @@ class kaval_dte_bench #(int BANKS = 7);
     ops    = 0;
     missed = 0;
     for (int trial = 0; trial < 60; trial++)
-      model_round_trip(trial, ops, missed);
+      model_round_trip(trial, 6 + trial % 3, ops, missed);
+    model_geometry_cases(ops, missed);
     if (missed > 0)
       fail($sformatf("%0d spoilt streams decoded without a finding", missed));
     $display("model round trips: %0d operations rebuilt", ops);
