@@ -60,11 +60,11 @@ define run_check
 	  echo "$$line" | tee $(CHECKS_DIR)/$(1).result; exit $$status
 endef
 
-.PHONY: own-checks check-scan-shift check-reset-x check-hold-share check-clock-tree \
-        check-idle-power check-slvt-share check-utilisation
+.PHONY: own-checks check-scan-shift check-reset-x check-geometry-banks check-hold-share \
+        check-clock-tree check-idle-power check-slvt-share check-utilisation
 
-OWN_CHECKS += check-scan-shift check-reset-x check-hold-share check-clock-tree \
-              check-idle-power check-slvt-share check-utilisation
+OWN_CHECKS += check-scan-shift check-reset-x check-geometry-banks check-hold-share \
+              check-clock-tree check-idle-power check-slvt-share check-utilisation
 
 # ============================================================================
 # Cell models
@@ -89,6 +89,10 @@ check-reset-x: $(CELL_MODELS)
 	$(call run_check,reset-x,RESET_X_DIR=$(CHECKS_DIR)/reset_x RESET_X_SIM="$(RESET_X_SIM)" \
 	  RESET_X_FILES="$(CELL_MODELS) $(MACRO_MODELS) $(RTL_LIST) tests/cases/reset_x_tb.sv" \
 	  $(CHECKS_TCLSH) scripts/check_reset_x.tcl)
+
+check-geometry-banks: $(CELL_MODELS)
+	$(call run_check,geometry-banks,$(GEOMETRY_BANKS_SIM) $(CELL_MODELS) $(MACRO_MODELS) \
+	  $(RTL_LIST) tests/cases/geometry_banks_tb.sv)
 
 check-hold-share:
 	$(call run_check,hold-share,HOLD_DEF=$(FINAL_DEF) HOLD_SDC=$(HOLD_SDC) HOLD_DIR=$(CHECKS_DIR)/hold_share \
