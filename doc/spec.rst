@@ -399,6 +399,34 @@ offered addresses. One run is the sustained workload, which prints both
 throughput figures and gives the activity for power. Sign-off is the
 installed ``signoff`` command with the configuration in signoff/.
 
+Every run reads GEOMETRY over the ring once the block is out of reset. ROWS
+must be 128 and FORMAT 1, the table size and stream revision that the model
+is written for, and the decoder is built with the bank count that BANKS
+gives, as a debug host's decoder is. The encoder keeps the built
+``NUM_BANKS``, so a wrong BANKS shows as a failed decode. That failure needs
+operations that share a bank or an entry, which the table, overflow,
+conflict and rate runs offer and the others do not. The config run also
+reads every ring address from 0x00 to 0x7F once after reset and compares it
+with the register table of the interface document (section 2.2), that is,
+the reset values, the built GEOMETRY and 0 at unused addresses.
+
+The sign-off configuration plants seven faults, each of which must fail a
+named bench run. They are listed below.
+
+======================= ======== ================================================
+Fault                   Run      Change
+======================= ======== ================================================
+decoder_bank_count      table    Decoder built with one bank more than BANKS
+geometry_moved          config   GEOMETRY answers at 0x0A in place of 0x09
+geometry_alias          config   GEOMETRY also answers at 0x49
+ident_at_geometry       config   IDENT answers at 0x09
+geometry_banks_off      table    BANKS reads ``NUM_BANKS`` + 1
+geometry_rows_bit       workload Bit 15 of ROWS flipped
+geometry_format_zero    workload FORMAT reads 0
+======================= ======== ================================================
+
+10 Functional ECO
+=================
 
 Release 1.2 adds the GEOMETRY register (interface specification, section
 2.2) to the signed-off layout of release 1.1 by an ECO, not by a new place
@@ -474,32 +502,3 @@ the run record: clock insertion and skew by domain and corner, the scan
 chain order of the hand-off (no flop is added, so it must be equal), and
 the hand-off timing views and LEF. The project's own checks run on the ECO's
 layout as on any other.
-=======
-Every run reads GEOMETRY over the ring once the block is out of reset. ROWS
-must be 128 and FORMAT 1, the table size and stream revision that the model
-is written for, and the decoder is built with the bank count that BANKS
-gives, as a debug host's decoder is. The encoder keeps the built
-``NUM_BANKS``, so a wrong BANKS shows as a failed decode. That failure needs
-operations that share a bank or an entry, which the table, overflow,
-conflict and rate runs offer and the others do not. The config run also
-reads every ring address from 0x00 to 0x7F once after reset and compares it
-with the register table of the interface document (section 2.2), that is,
-the reset values, the built GEOMETRY and 0 at unused addresses.
-
-The sign-off configuration plants seven faults, each of which must fail a
-named bench run. They are listed below.
-
-======================= ======== ================================================
-Fault                   Run      Change
-======================= ======== ================================================
-decoder_bank_count      table    Decoder built with one bank more than BANKS
-geometry_moved          config   GEOMETRY answers at 0x0A in place of 0x09
-geometry_alias          config   GEOMETRY also answers at 0x49
-ident_at_geometry       config   IDENT answers at 0x09
-geometry_banks_off      table    BANKS reads ``NUM_BANKS`` + 1
-geometry_rows_bit       workload Bit 15 of ROWS flipped
-geometry_format_zero    workload FORMAT reads 0
-======================= ======== ================================================
-
-10 Functional ECO
-==========
