@@ -399,16 +399,25 @@ offered addresses. One run is the sustained workload, which prints both
 throughput figures and gives the activity for power. Sign-off is the
 installed ``signoff`` command with the configuration in signoff/.
 
-Every run reads GEOMETRY over the ring once the block is out of reset. ROWS
-must be 128 and FORMAT 1, the table size and stream revision that the model
-is written for, and the decoder is built with the bank count that BANKS
-gives, as a debug host's decoder is. The encoder keeps the built
-``NUM_BANKS``, so a wrong BANKS shows as a failed decode. That failure needs
-operations that share a bank or an entry, which the table, overflow,
-conflict and rate runs offer and the others do not. The config run also
-reads every ring address from 0x00 to 0x7F once after reset and compares it
-with the register table of the interface document (section 2.2), that is,
-the reset values, the built GEOMETRY and 0 at unused addresses.
+Every run reads GEOMETRY over the ring once the block is out of reset. The
+model's decoder takes the word by the decoder rules of the interface
+specification (section 2.2), as a debug host's decoder does, so a refused
+word fails the run and an accepted one gives the decoder its bank count. The
+encoder keeps the built ``NUM_BANKS``, so a wrong BANKS shows as a failed
+decode. That failure needs operations that share a bank or an entry, which
+the table, overflow, conflict and rate runs offer and the others do not. The
+config run also reads every ring address from 0x00 to 0x7F once after reset
+and compares it with the register table of the interface document (section
+2.2), that is, the reset values, the built GEOMETRY and 0 at unused
+addresses.
+
+The model run checks the decoder rules on nine words. The words 0 and
+0x01008007 give 7 banks, 0x01008006 gives 6 and 0x0100800C gives 12, each
+followed by a round trip through encoder and decoder at that count, while
+BANKS of 5 or 13, FORMAT 0 or 2 and ROWS of 256 are refused. Because the
+bench builds 7 banks only, the own check geometry-banks builds the block at
+every count from 6 to 12, reads GEOMETRY over the ring from each build and
+requires its own count in BANKS (``make check-geometry-banks``).
 
 The sign-off configuration plants seven faults, each of which must fail a
 named bench run. They are listed below.
