@@ -414,7 +414,7 @@ are listed below.
    * - 50
      - The bench runs only at 7 banks, so a BANKS field tied to the constant 7, or a top that does not pass ``NUM_BANKS`` to the ring node, passes every run.
      - medium
-     - A project check elaborates the block at 6, 7, 8 and 12 banks and reads GEOMETRY over the ring at each. The parameter's default stays, since the check catches a lost connection.
+     - A project check builds the block at every count from 6 to 12 and reads GEOMETRY over the ring from each. With BANKS tied to 7 it fails on six of the seven builds. The parameter's default stays, since the check catches a lost connection.
      - geometry-banks check
    * - 51
      - The keeps leave out what integration relies on besides geometry: clock wires and insertion, the scan chain order, the timing views, and the project's own checks.

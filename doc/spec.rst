@@ -361,17 +361,22 @@ hold, not a target of its own, and it adds to skew. The clock-tree stage aims
 it on placement estimates, and the ECO stage trims pins that the routed
 wires leave early. The lead shrinks at the faster corners, since the
 register tree's buffers speed up more than the macro buffer's short branch.
-The build of run 11 gave the figures below.
+The layout of release 1.2 (run 20) gave the figures below. Its clock tree
+is release 1.1's, which the ECO leaves in place.
 
 ============================================ ============================
-Figure                                       Run 11
+Figure                                       Run 20
 ============================================ ============================
-Lead, ``clk_core`` mean (SS, FF)             30.0 ps, 9.3 ps
-Lead, ``clk_atb`` mean (SS, FF)              36.4 ps, 20.5 ps
-Largest lead at SS (bank 1 read clock)       38.1 ps
-Worst hold slack at a macro input, FF        +19.9 ps (func and shift)
-Hold buffers on nets into macro inputs       567 (0.57% of cell area)
+Lead, ``clk_core`` mean (SS, FF)             28.7 ps, 10.6 ps
+Lead, ``clk_atb`` mean (SS, FF)              29.8 ps, 18.2 ps
+Largest lead at SS (bank 3 read clock)       37.4 ps
+Worst hold slack at a macro input, FF        +39.5 ps (func)
+Hold buffers on nets into macro inputs       470 (0.48% of cell area)
 ============================================ ============================
+
+The leads come from the final stage's clock report, the hold slack from
+OpenSTA on the final netlist and SPEF without derates (``make
+compare-start``), and the buffers from the project's hold-share check.
 
 The targets at every corner are skew of at most 80 ps per domain over all
 its sinks, and mean insertion of at most 350 ps on ``clk_core`` and
