@@ -16,6 +16,9 @@ LAYOUT_RUN  = laypnr -exit
 # Pictures and the project's own checks run in plain OpenROAD, which draws
 # offscreen and reads the DEF that every stage writes.
 VIEW_RUN    = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# Marking cells needs the GUI's selection, which runs offscreen too
+MARK_RUN    = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit
 CHECK_RUN   = openroad -no_init -exit
 
 # The GDS merge runs on KLayout's Python module
