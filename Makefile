@@ -140,7 +140,7 @@ eco: $(LAYOUT_DIR)/6_1_fill.odb
 
 # Release 1.1's hand-off views from the start, and the ECO's views, pins and
 # chain order against them
-.PHONY: start-handoff compare-start
+.PHONY: start-handoff compare-start eco-picture
 
 start-handoff: $(ECO_START_DEF)
 	$(MAKE) --no-print-directory handoff FLOW=full BUILD_DIR=$(START_BUILD) RTL_FILES="$(START_RTL)"
@@ -176,6 +176,17 @@ $(LAYOUT_DIR)/6_1_fill.odb: $(call content,$(ECO_START_DEF) $(NETLIST) $(START_B
 	ECO_START=$(START_BUILD) $(LAYOUT_RUN) flow/function_eco.tcl > $(LAYOUT_DIR)/5_4_function_eco.log 2>&1 \
 	  || (tail -20 $(LAYOUT_DIR)/5_4_function_eco.log; false)
 endif
+
+# The ECO's new cells marked on the north of the die, around the ring node,
+# committed as the run record's picture
+ECO_PICTURE ?= runs/10_geometry_eco.png
+
+eco-picture: $(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl
+	@mkdir -p $(REPORT_DIR)
+	grep '^added' $(ECO_DIR)/changes.tsv | cut -f2 > $(REPORT_DIR)/eco_marks.txt
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(ECO_PICTURE) PICTURE_MARKS=$(REPORT_DIR)/eco_marks.txt \
+	  PICTURE_RESOLUTION=0.06 PICTURE_AREA="15 118 90 152" $(MARK_RUN) flow/picture.tcl \
+	  > $(REPORT_DIR)/picture_eco.log 2>&1 || (tail -20 $(REPORT_DIR)/picture_eco.log; false)
 
 # ============================================================================
 # Fill, final views, GDS and picture

@@ -270,12 +270,12 @@ arriving.
 ============================================ ======================== =============================================
 Figure                                       Value                    Source
 ============================================ ======================== =============================================
-Standard cells, full load, TT                16.45 mW                 Project check idle-power, run 17
-Standard cells, idle, TT                     1.35 mW (8.2%)           Project check idle-power, run 17
+Standard cells, full load, TT                16.41 mW                 Project check idle-power, run 20
+Standard cells, idle, TT                     1.35 mW (8.2%)           Project check idle-power, run 20
 Register files, for IR drop                  2.0 mW each 128x64 (7),  Block specification, section 7.4
                                              1.5 mW each 64x64 (2)
-Worst static drop, VDD                       2.15%, 15.1 mV           Sign-off ir, run 17
-Worst static drop, VSS                       2.49%, 17.4 mV           Sign-off ir, run 17
+Worst static drop, VDD                       2.15%, 15.1 mV           Sign-off ir, run 20
+Worst static drop, VSS                       2.49%, 17.4 mV           Sign-off ir, run 20
 ============================================ ======================== =============================================
 
 Both drops peak at the east packet-buffer macro (104.3, 15.0 um), which

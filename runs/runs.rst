@@ -36,15 +36,20 @@ No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC  
 17  e7bbd19   7       signoff   +111.5       0          +11.8     0        0     51,664    7,163
 18  e955bcc   7       signoff   +111.5       0          +11.8     0        0     51,664    7,163
 19  e955bcc   7       release   +111.5       0          +11.8     0        0     51,664    7,163
+20  3a87bac   7       signoff   +109.8       0          +11.8     0        0     51,687    7,165
+21  3a87bac   7       signoff   +109.8       0          +11.8     0        0     51,687    7,165
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 
-Rows 8 to 19 are whole sign-off runs. Run 8 failed on IR drop only, and
-runs 9 to 19 ended SIGNOFF PASS. Run 10 failed the project's clock-tree
+Rows 8 to 21 are whole sign-off runs. Run 8 failed on IR drop only, and
+runs 9 to 21 ended SIGNOFF PASS. Run 10 failed the project's clock-tree
 check in shift (104 ps against 80 ps). Runs 12, 14 and 18 are ``make
 signoff`` in a fresh clone of a release candidate, and runs 13, 15 and 19
 the release bars on their builds. Run 11 is the first on the RTL changed by
 design review findings 31 and 33, rebuilt from an empty build folder. Runs
 16 and 17 are the first on the pin plan, before and after its review, and a
 build of the first plan without capture columns (commit 4a228ca) is
-described in their record. A sign-off run is named by its row number. Records of the runs that decided something are
+described in their record. Runs 20 and 21 judge release 1.1's layout with the
+GEOMETRY register added by a functional ECO. Run 21 is the same build,
+with the bench and model of the decoder rules, recorded into
+runs/signoff.csv. A sign-off run is named by its row number. Records of the runs that decided something are
 in this folder, one file each.
