@@ -38,13 +38,15 @@ No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC  
 19  e955bcc   7       release   +111.5       0          +11.8     0        0     51,664    7,163
 20  3a87bac   7       signoff   +109.8       0          +11.8     0        0     51,687    7,165
 21  3a87bac   7       signoff   +109.8       0          +11.8     0        0     51,687    7,165
+22  4e70d52   7       signoff   +109.8       0          +11.8     0        0     51,687    7,165
+23  4e70d52   7       release   +109.8       0          +11.8     0        0     51,687    7,165
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 
-Rows 8 to 21 are whole sign-off runs. Run 8 failed on IR drop only, and
-runs 9 to 21 ended SIGNOFF PASS. Run 10 failed the project's clock-tree
-check in shift (104 ps against 80 ps). Runs 12, 14 and 18 are ``make
-signoff`` in a fresh clone of a release candidate, and runs 13, 15 and 19
-the release bars on their builds. Run 11 is the first on the RTL changed by
+Rows 8 to 23 are whole sign-off runs. Run 8 failed on IR drop only, and
+runs 9 to 23 ended SIGNOFF PASS. Run 10 failed the project's clock-tree
+check in shift (104 ps against 80 ps). Runs 12, 14, 18 and 22 are ``make
+signoff`` in a fresh clone of a release candidate, and runs 13, 15, 19 and
+23 the release bars on their builds. Run 11 is the first on the RTL changed by
 design review findings 31 and 33, rebuilt from an empty build folder. Runs
 16 and 17 are the first on the pin plan, before and after its review, and a
 build of the first plan without capture columns (commit 4a228ca) is
