@@ -9,11 +9,13 @@ include ci.mk
 DESIGN     := kaval_dte
 BUILD_DIR  ?= build/$(DESIGN)
 
-# Release 1.2 is the layout of release 1.1 with a functional ECO (FLOW =
-# eco). FLOW = full runs every stage on the present RTL.
-FLOW       ?= eco
-PARAMETERS ?=
-RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The design of record is release 1.1, frozen: FLOW = full runs every stage
+# on rtl/. Release 1.2 is a functional ECO on its routed database (FLOW =
+# eco, in a build folder of its own, see below).
+FLOW        ?= full
+PARAMETERS  ?=
+DESIGN_JSON ?= design.json
+RTL_FILES   ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 export BUILD_DIR
 
@@ -107,73 +109,94 @@ $(LAYOUT_DIR)/5_2_route.odb: $(call content,$(LAYOUT_DIR)/5_1_grt.odb flow/detai
 $(LAYOUT_DIR)/5_3_eco.odb:   $(call content,$(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl $(SETTINGS))
 
 # ============================================================================
-# Functional ECO on the layout of release 1.1
+# Functional ECO: release 1.2 on the routed database of release 1.1
 # ============================================================================
 
-# The start is release 1.1 itself: its RTL comes back from rtl/ by a patch,
-# the full flow builds it in a folder of its own, and its final DEF must
-# equal release 1.1's byte for byte.
-START_ROOT   := build/start
-START_BUILD  := $(START_ROOT)/$(DESIGN)
-START_RTL    := $(patsubst rtl/%,$(START_ROOT)/rtl/%,$(RTL_FILES))
-ECO_START_DEF := $(START_BUILD)/final/$(DESIGN).def
-ECO_DIR      := $(LAYOUT_DIR)/eco
+# The checkout's rtl/ and flow build release 1.1 in FROZEN_BUILD. Release
+# 1.2 adds the GEOMETRY register as a functional ECO on that database: every
+# RTL, model, bench, test and fault change is one patch, eco/geometry.patch,
+# applied to a copy of the files it touches in ECO_SRC. The ECO's synthesis,
+# layout, views and checks live in ECO_BUILD, beside the frozen build.
+FROZEN_BUILD  := build/$(DESIGN)
+ECO_BUILD     := build/$(DESIGN)_geometry
+ECO_SRC       := $(ECO_BUILD)/src
+ECO_PATCH     := eco/geometry.patch
+ECO_SUMS      := eco/geometry.md5
+ECO_DESIGN    := $(ECO_SRC)/design.json
+ECO_TOUCHED   := $(shell sed -n 's|^--- a/||p' $(ECO_PATCH))
+ECO_START_DEF := $(FROZEN_BUILD)/final/$(DESIGN).def
+ECO_DIR       := $(LAYOUT_DIR)/eco
 ECO_MAX_CELLS := 120
-LEF_FILES    := $(PLATFORM_LEFS)
+LEF_FILES     := $(PLATFORM_LEFS)
 
-.PHONY: start eco
+# A make of the ECO's build folder, on the patched sources
+ECO_MAKE       = $(MAKE) --no-print-directory FLOW=eco BUILD_DIR=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN)
 
-start: $(ECO_START_DEF)
+.PHONY: eco-src frozen-check eco eco-gds eco-handoff eco-checks eco-picture compare-start
 
-$(ECO_START_DEF): FORCE
-	rm -rf $(START_ROOT)/rtl
-	mkdir -p $(START_ROOT)
-	cp -r rtl $(START_ROOT)/rtl
-	patch -p1 -s --fuzz=0 -d $(START_ROOT) < eco/release_1_1.patch
-	cd $(START_ROOT) && md5sum --quiet -c $(CURDIR)/eco/release_1_1.rtl.md5 \
-	  || (echo "start: the patched RTL is not release 1.1's"; false)
-	$(MAKE) --no-print-directory finish FLOW=full BUILD_DIR=$(START_BUILD) RTL_FILES="$(START_RTL)"
-	md5sum < $@ | cut -d' ' -f1 | cmp -s - eco/release_1_1.def.md5 \
-	  || (echo "start: the final DEF differs from release 1.1's"; false)
+# The patched copy: the files that the patch touches, copied from the
+# checkout, the patch applied without fuzz, every patched file checked
+# against release 1.2's, and the design file pointed at the copy. It is
+# cheap, so it is written anew each time.
+eco-src: scripts/eco_design.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_TOUCHED) $(ECO_SRC)/
+	patch -p1 -s --fuzz=0 -d $(ECO_SRC) < $(ECO_PATCH)
+	cd $(ECO_SRC) && md5sum --quiet -c $(CURDIR)/$(ECO_SUMS) \
+	  || (echo "eco-src: the patched sources are not release 1.2's"; false)
+	$(PYTHON) scripts/eco_design.py --design design.json --sums $(ECO_SUMS) --src $(ECO_SRC) --out $(ECO_DESIGN)
 
-eco: $(LAYOUT_DIR)/6_1_fill.odb
+# The frozen design's final DEF must be release 1.1's, run 18's, byte for
+# byte, before the ECO starts from it.
+frozen-check:
+	$(MAKE) --no-print-directory finish
+	md5sum < $(ECO_START_DEF) | cut -d' ' -f1 | cmp -s - eco/release_1_1.def.md5 \
+	  || (echo "frozen-check: the final DEF differs from release 1.1's"; false)
 
-# Release 1.1's hand-off views from the start, and the ECO's views, pins and
-# chain order against them
-.PHONY: start-handoff compare-start eco-picture
+eco: frozen-check eco-src
+	$(ECO_MAKE) finish
 
-start-handoff: $(ECO_START_DEF)
-	$(MAKE) --no-print-directory handoff FLOW=full BUILD_DIR=$(START_BUILD) RTL_FILES="$(START_RTL)"
+eco-gds: eco
+	$(ECO_MAKE) gds
 
-compare-start: start-handoff handoff scripts/compare_releases.py scripts/worst_paths.tcl
-	$(PYTHON) scripts/compare_releases.py --start $(START_BUILD)/handoff --eco $(HANDOFF_DIR) \
-	  > $(REPORT_DIR)/compare_start.txt
-	for build in $(START_BUILD) $(BUILD_DIR); do for corner in slow fast; do \
+eco-handoff: eco-gds
+	$(ECO_MAKE) handoff
+
+# The project checks on the ECO's layout and the patched sources, the
+# GEOMETRY build at 6 to 12 banks among them
+eco-checks:
+	$(ECO_MAKE) own-checks
+
+# Release 1.1's views from the frozen build against release 1.2's from the
+# ECO: pins, chain order and the Liberty arcs, then the worst paths of both
+compare-start: handoff eco-handoff scripts/compare_releases.py scripts/worst_paths.tcl
+	@mkdir -p $(ECO_BUILD)/reports
+	$(PYTHON) scripts/compare_releases.py --start $(FROZEN_BUILD)/handoff --eco $(ECO_BUILD)/handoff \
+	  > $(ECO_BUILD)/reports/compare_start.txt
+	for build in $(FROZEN_BUILD) $(ECO_BUILD); do for corner in slow fast; do \
 	  PATHS_CORNER=$$corner PATHS_NETLIST=$$build/final/$(DESIGN).v PATHS_SPEF=$$build/final/$(DESIGN).spef \
 	    $(STA_RUN) scripts/worst_paths.tcl | sed -n "s|^PATH|$$build|p"; \
-	done; done > $(REPORT_DIR)/worst_paths.tsv
-	cat $(REPORT_DIR)/compare_start.txt $(REPORT_DIR)/worst_paths.tsv
-
-ifneq ($(BUILD_DIR),$(START_BUILD))
-$(START_BUILD)/synth/$(DESIGN).v: $(ECO_START_DEF) ;
-endif
+	done; done > $(ECO_BUILD)/reports/worst_paths.tsv
+	cat $(ECO_BUILD)/reports/compare_start.txt $(ECO_BUILD)/reports/worst_paths.tsv
 
 # Changed registers from the two netlists, their cones as a patch, and the
-# patch applied to the start's final database, which the stage fills and
-# writes out as the final layout. The files that the hand-off and the
-# checks read from earlier stages come from the start unchanged.
-ifneq ($(FLOW),full)
-$(LAYOUT_DIR)/6_1_fill.odb: $(call content,$(ECO_START_DEF) $(NETLIST) $(START_BUILD)/synth/$(DESIGN).v \
+# patch applied to the frozen design's final database, which the stage
+# fills and writes out as the ECO's final layout. The files that the
+# hand-off and the checks read from earlier stages come from the frozen
+# build unchanged.
+ifeq ($(FLOW),eco)
+$(LAYOUT_DIR)/6_1_fill.odb: $(call content,$(ECO_START_DEF) $(NETLIST) $(FROZEN_BUILD)/synth/$(DESIGN).v \
     scripts/eco_cones.py flow/function_eco.tcl flow/stage_report.tcl flow/clock_report.tcl $(SETTINGS))
 	@mkdir -p $(ECO_DIR)
-	cp $(addprefix $(START_BUILD)/layout/,2_6_scan.def 3_1_global.def 3_2_place.def 3_2_place.v scan_chains.tsv) $(LAYOUT_DIR)/
-	$(ECO_DIFF_RUN) $(START_BUILD)/synth/$(DESIGN).v $(NETLIST) $(ECO_DIR)/diff > $(ECO_DIR)/diff.log 2>&1 \
+	cp $(addprefix $(FROZEN_BUILD)/layout/,2_6_scan.def 3_1_global.def 3_2_place.def 3_2_place.v scan_chains.tsv) $(LAYOUT_DIR)/
+	$(ECO_DIFF_RUN) $(FROZEN_BUILD)/synth/$(DESIGN).v $(NETLIST) $(ECO_DIR)/diff > $(ECO_DIR)/diff.log 2>&1 \
 	  || (tail -20 $(ECO_DIR)/diff.log; false)
 	cp $(ECO_DIR)/diff/changed.txt $(ECO_DIR)/changed.txt
 	$(PYTHON) scripts/eco_cones.py --netlist $(NETLIST) --changed $(ECO_DIR)/changed.txt \
 	  $(addprefix --lef ,$(LEF_FILES)) --max-cells $(ECO_MAX_CELLS) \
 	  --out $(ECO_DIR)/patch.tsv --summary $(ECO_DIR)/cones.json
-	ECO_START=$(START_BUILD) $(LAYOUT_RUN) flow/function_eco.tcl > $(LAYOUT_DIR)/5_4_function_eco.log 2>&1 \
+	ECO_START=$(FROZEN_BUILD) $(LAYOUT_RUN) flow/function_eco.tcl > $(LAYOUT_DIR)/5_4_function_eco.log 2>&1 \
 	  || (tail -20 $(LAYOUT_DIR)/5_4_function_eco.log; false)
 endif
 
@@ -181,7 +204,11 @@ endif
 # committed as the run record's picture
 ECO_PICTURE ?= runs/10_geometry_eco.png
 
-eco-picture: $(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl
+eco-picture: eco
+	$(ECO_MAKE) marked-picture
+
+.PHONY: marked-picture
+marked-picture: $(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl
 	@mkdir -p $(REPORT_DIR)
 	grep '^added' $(ECO_DIR)/changes.tsv | cut -f2 > $(REPORT_DIR)/eco_marks.txt
 	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(ECO_PICTURE) PICTURE_MARKS=$(REPORT_DIR)/eco_marks.txt \
@@ -320,19 +347,26 @@ OWN_CHECKS ?=
 
 include scripts/checks.mk
 
-# From a clean checkout: every stage rebuilt, then the command and the
-# block's own checks. All of them run, and the target fails if any failed.
-# The command's cores are pinned like the flow's threads, so that a rerun
-# repeats the draws and the figures.
+# From a clean checkout: the frozen design rebuilt, the command on its
+# configuration and the block's own checks on its layout; then the ECO
+# built on it, the command on the ECO's configuration with its own output
+# folder, and the own checks on the ECO's layout and patched sources. All
+# of them run, and the target fails if any failed. The command's cores are
+# pinned like the flow's threads, so that a rerun repeats the draws and the
+# figures.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT  ?= build/signoff
 
 signoff:
-	rm -rf $(BUILD_DIR) $(START_ROOT)
+	rm -rf $(FROZEN_BUILD) $(ECO_BUILD)
 	$(MAKE) gds picture handoff
 	status=0; \
-	$(SIGNOFF_RUN) signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
-	exit $$status
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-handoff || status=1; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_geometry.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN)_geometry || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	echo "signoff: exit $$status"; exit $$status
 
 # ============================================================================
 # Checks
@@ -359,4 +393,4 @@ port-report: $(LAYOUT_DIR)/$(PORT_STAGE).odb
 	@cat $(REPORT_DIR)/$(PORT_STAGE)_ports.tsv $(REPORT_DIR)/$(PORT_STAGE)_wires.txt
 
 clean:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(FROZEN_BUILD) $(ECO_BUILD)

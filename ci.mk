@@ -1,6 +1,7 @@
 # ============================================================================
 # ci.mk
-# Landing checks: bench, flow to placement, equivalence, early sign-off
+# Landing checks: bench, flow to placement, equivalence, early sign-off,
+# and the functional ECO's design and bench
 # ============================================================================
 
 CI_DIR     = $(BUILD_DIR)/ci
@@ -18,6 +19,7 @@ ci:
 	-@$(MAKE) --no-print-directory ci-early
 	-@$(MAKE) --no-print-directory ci-floorplan
 	-@$(MAKE) --no-print-directory ci-floorplan-probe
+	-@$(MAKE) --no-print-directory ci-geometry
 	@python3 scripts/ci_summary.py $(CI_DIR)/summary.txt
 
 ci-function:
@@ -25,7 +27,7 @@ ci-function:
 	  $(SIGNOFF_RUN) signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(CI_DIR)/function
 
 ci-flow:
-	@scripts/ci_step.sh $(CI_DIR) flow $(MAKE) --no-print-directory place FLOW=full
+	@scripts/ci_step.sh $(CI_DIR) flow $(MAKE) --no-print-directory place
 
 ci-equiv:
 	@scripts/ci_step.sh $(CI_DIR) equivalence $(EQUIV_RUN) $(BUILD_DIR) $(LAYOUT_DIR)/3_2_place.v
@@ -35,7 +37,7 @@ ci-early:
 	  $(SIGNOFF_RUN) signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/3_2_place.def --out $(CI_DIR)/early
 
 ci-floorplan:
-	@scripts/ci_step.sh $(CI_DIR) floorplan $(MAKE) --no-print-directory check-floorplan FLOW=full
+	@scripts/ci_step.sh $(CI_DIR) floorplan $(MAKE) --no-print-directory check-floorplan
 
 # The floorplan check runs on a copy of the placed design with two commit
 # bits swapped. The step passes only when the check fails and an order
@@ -64,3 +66,10 @@ floorplan-probe:
 	  echo "probe: no order failure names $(PROBE_BITS)"; exit 1; \
 	fi; \
 	echo "probe: the check failed on the order of $(PROBE_BITS)"
+
+# The ECO's sources patched in their build folder, and the command's design
+# and bench checks on its own configuration, so that the GEOMETRY bench
+# runs on every landing
+ci-geometry:
+	@scripts/ci_step.sh $(CI_DIR) geometry sh -c '$(MAKE) --no-print-directory eco-src && \
+	  $(SIGNOFF_RUN) signoff/$(DESIGN)_geometry.toml --only design,bench --out $(CI_DIR)/geometry'

@@ -33,8 +33,12 @@ SCAN_ORDER       ?= $(CHECKS_BUILD)/layout/scan_chains.tsv
 # Simulation models and benches
 MACRO_MODELS     ?= tb/models/fakeregfile_128x64.sv tb/models/fakeregfile_64x64.sv
 CELL_MODELS      := $(CHECKS_DIR)/models/cells.v
-RTL_LIST          = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-WORKLOAD_BENCH   ?= model/dte_model_pkg.sv tb/kaval_dte_tb.sv
+# RTL and bench come from the design file: design.json for the frozen
+# design, the patched copy's for the ECO
+CHECKS_DESIGN    := $(or $(DESIGN_JSON),design.json)
+RTL_LIST          = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECKS_DESIGN))
+WORKLOAD_BENCH   ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(CHECKS_DESIGN))
+GEOMETRY_BENCH   ?= $(ECO_SRC)/tests/cases/geometry_banks_tb.sv
 WORKLOAD_ARGS    ?= +test=workload
 
 # ============================================================================
@@ -63,8 +67,13 @@ endef
 .PHONY: own-checks check-scan-shift check-reset-x check-geometry-banks check-hold-share \
         check-clock-tree check-idle-power check-slvt-share check-utilisation
 
-OWN_CHECKS += check-scan-shift check-reset-x check-geometry-banks check-hold-share \
-              check-clock-tree check-idle-power check-slvt-share check-utilisation
+OWN_CHECKS += check-scan-shift check-reset-x check-hold-share check-clock-tree \
+              check-idle-power check-slvt-share check-utilisation
+
+# The GEOMETRY register exists in the ECO's sources only
+ifeq ($(FLOW),eco)
+OWN_CHECKS += check-geometry-banks
+endif
 
 # ============================================================================
 # Cell models
@@ -92,7 +101,7 @@ check-reset-x: $(CELL_MODELS)
 
 check-geometry-banks: $(CELL_MODELS)
 	$(call run_check,geometry-banks,$(GEOMETRY_BANKS_SIM) $(CELL_MODELS) $(MACRO_MODELS) \
-	  $(RTL_LIST) tests/cases/geometry_banks_tb.sv)
+	  $(RTL_LIST) $(GEOMETRY_BENCH))
 
 check-hold-share:
 	$(call run_check,hold-share,HOLD_DEF=$(FINAL_DEF) HOLD_SDC=$(HOLD_SDC) HOLD_DIR=$(CHECKS_DIR)/hold_share \

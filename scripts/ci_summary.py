@@ -5,7 +5,7 @@
 
 import sys
 
-EXPECTED = ["function", "flow", "equivalence", "early", "floorplan", "floorplan-probe"]
+EXPECTED = ["function", "flow", "equivalence", "early", "floorplan", "floorplan-probe", "geometry"]
 
 path = sys.argv[1]
 try:

@@ -15,52 +15,6 @@ def   = "build/kaval_dte/final/kaval_dte.def"
 gds   = "build/kaval_dte/final/kaval_dte.gds"
 
 # ------------------------------------------------------------------------------
-# Functional ECO
-# ------------------------------------------------------------------------------
-
-# The final layout is release 1.1's with the GEOMETRY register added by a
-# functional ECO (block specification, section 10). The start is release
-# 1.1's final DEF, rebuilt from the same files.
-[frozen]
-start  = "build/start/kaval_dte/final/kaval_dte.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-  "u_ring_node._0535_", "u_ring_node._0538_", "u_ring_node._0540_",
-  "u_ring_node._0543_", "u_ring_node._0548_", "u_ring_node._0549_",
-  "u_ring_node._0551_", "u_ring_node._0554_", "u_ring_node._0556_",
-  "u_ring_node._0559_", "u_ring_node._0560_", "u_ring_node._0561_",
-  "u_ring_node._0563_", "u_ring_node._0564_", "u_ring_node._0565_",
-  "u_ring_node._0566_", "u_ring_node._0567_", "u_ring_node._0568_",
-  "u_ring_node._0618_", "u_ring_node._0619_", "u_ring_node._0620_",
-  "u_ring_node._0621_", "u_ring_node._0632_", "u_ring_node._0633_",
-  "u_ring_node._0634_",
-]
-reason = "each of these 25 gates belonged to the read-value cone of a changed bit of u_ring_node.data_shift (bits 0, 1, 2, 15 and 24); once those data pins moved to the copied cones nothing loaded them, and the ECO swept them (the stage's changes.tsv lists the same 25)"
-
-# Bounds on the change, from what the ECO stage needs: the copied cones and
-# any repair buffers stay under the cone bound of 120 cells, no start cell
-# moves or changes size, and the rerouted nets stay near the 175 measured.
-[[goal]]
-figure = "cells_added"
-max    = 120
-
-[[goal]]
-figure = "cells_removed"
-max    = 60
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 400
-
-# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
@@ -224,39 +178,3 @@ reason = "in the resume state staging holds at most 21 bytes, under 16 at the re
 module = "dte_packer"
 text   = ["return sum[32] ? 32'hFFFF_FFFF : sum[31:0];"]
 reason = "the counters saturate only after 2^32 dropped operations or overflow events, over a second of the block's time and hours of simulation"
-
-# ------------------------------------------------------------------------------
-# Faults
-# ------------------------------------------------------------------------------
-
-# Decoder bank count, seen by the runs whose PCs share banks
-[[fault]]
-patch = "tests/faults/decoder_bank_count.patch"
-fails = "bench:run/test=table"
-
-# GEOMETRY address decode, seen by the register sweep
-[[fault]]
-patch = "tests/faults/geometry_moved.patch"
-fails = "bench:run/test=config"
-
-[[fault]]
-patch = "tests/faults/geometry_alias.patch"
-fails = "bench:run/test=config"
-
-[[fault]]
-patch = "tests/faults/ident_at_geometry.patch"
-fails = "bench:run/test=config"
-
-# BANKS reaches only the decoder in the runs without the sweep
-[[fault]]
-patch = "tests/faults/geometry_banks_off.patch"
-fails = "bench:run/test=table"
-
-# ROWS and FORMAT, seen by the read at the start of every run
-[[fault]]
-patch = "tests/faults/geometry_rows_bit.patch"
-fails = "bench:run/test=workload"
-
-[[fault]]
-patch = "tests/faults/geometry_format_zero.patch"
-fails = "bench:run/test=workload"
