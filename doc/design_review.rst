@@ -384,8 +384,8 @@ are listed below.
    * - 44
      - The change stands in rtl/, and release 1.1 is rebuilt through a patch back to it. The requirements describe an ECO the other way round: the frozen RTL stays, and the change is a patch that make applies to a copy, with a sign-off configuration of its own.
      - high
-     - Not adopted. rtl/ stays the one design of record, so the bench, CI, the equivalence proof and the RTL check follow the design that is shipped. What the requirements ask the direction to secure holds: make rebuilds release 1.1's database from the checkout, each patched file must match release 1.1's checksum, and the start's final DEF must equal release 1.1's byte for byte. Release 1.1's flow scripts are unchanged, and the ECO adds a stage and make rules of its own. The block's one sign-off configuration judges the ECO's layout, with the [frozen] table and goals on the change. The departure from the requirements' wording is stated here and in the README.
-     - ``make start`` (patch, checksums)
+     - Not adopted in release 1.2, which kept the change in rtl/ and stated the departure. Adopted in release 1.2.1, where the structure follows the requirements. rtl/, the model, the bench and the tests are release 1.1's again and make builds its database from them, with a final DEF equal to run 18's. The change is a patch in eco/ that make applies to a copy in the build folder and checks against release 1.2's checksums. The ECO runs on the frozen build's routed database and gives run 22's final DEF. It has its own sign-off configuration with the same limits, the [frozen] table, the change goals and the seven faults planted on the copy. Both configurations passed in one ``make signoff`` (run record 12).
+     - ``make eco-src`` (patch, checksums), both configurations in ``make signoff``
    * - 45
      - The RTL landed before the bench followed. The config run still expected 0 at 0x09 and failed with ``register 0x09 reads 0x01008007``.
      - high
@@ -434,8 +434,8 @@ are listed below.
    * - 54
      - The reverse patch applied with fuzz to an altered copy and left RTL that was not release 1.1's, which only the DEF checksum after a full build would catch. The thread count behind the byte-equal start was not stated.
      - low
-     - Fixed. The patch is applied without fuzz, every patched file is checked against release 1.1's checksum before synthesis, and the specification states the 8 threads.
-     - ``make start``
+     - Fixed. The patch is applied without fuzz, every patched file is checked against release 1.1's checksum before synthesis, and the specification states the 8 threads. In release 1.2.1 the patch runs forward, to release 1.2's sources, under the same rules.
+     - ``make eco-src``
    * - 55
      - ROWS can only be checked, since the index of section 4.2 fixes 128 rows.
      - low

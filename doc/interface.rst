@@ -141,14 +141,16 @@ Address Name           Access Reset      Meaning
 0x06    LOST_OPS       RO     0x00000000 Traced operations dropped, from the snapshot
 0x07    OVERFLOWS      RO     0x00000000 Overflow events, from the snapshot
 0x08    IDENT          RO     0x4B445445 Identification
-0x09    GEOMETRY       RO     0x01008007 Table geometry and trace format, fields below
+0x09    GEOMETRY       RO     0x01008007 Table geometry and trace format, from release 1.2
 ======= ============== ====== ========== =============================================
 
 Addresses 0x0A to 0x7F are unused and read 0. A write to a read-only or
 unused address is ignored, and its data bytes leave unchanged.
 
-GEOMETRY is a constant of the build, with the fields listed below. Its reset
-value above is that of the built ``NUM_BANKS`` of 7. A build at another bank
+GEOMETRY is present from release 1.2 on. Releases 1.0 and 1.1 have no
+register at 0x09 and read 0 there. GEOMETRY is a constant of the build, with
+the fields listed below. Its reset value above is that of the built
+``NUM_BANKS`` of 7. A build at another bank
 count reads that count in BANKS, so a debug host can configure its decoder
 from the block alone.
 
@@ -163,8 +165,8 @@ Bits   Field   Value Meaning
 FORMAT covers every rule that a decoder mirrors: the table and its updates,
 the stream, packing and overflow, and the fields of GEOMETRY. It is raised
 by any change that a decoder would see. Revision 1 is the format of releases
-1.0 to 1.2. Releases 1.0 and 1.1 have no GEOMETRY and read 0 at 0x09, which a
-decoder takes as 7 banks of 128 entries in format 1. A decoder refuses a
+1.0 to 1.2. A decoder takes the 0 that releases 1.0 and 1.1 read at 0x09 as
+7 banks of 128 entries in format 1. A decoder refuses a
 FORMAT that it does not know, BANKS outside 6 to 12, and ROWS other than 128
 in format 1, rather than decode on a guess.
 

@@ -404,7 +404,9 @@ offered addresses. One run is the sustained workload, which prints both
 throughput figures and gives the activity for power. Sign-off is the
 installed ``signoff`` command with the configuration in signoff/.
 
-Every run reads GEOMETRY over the ring once the block is out of reset. The
+From release 1.2 on, the model and the bench know GEOMETRY, and the ECO's
+patch carries them (section 10). Every run of that bench reads GEOMETRY over
+the ring once the block is out of reset. The
 model's decoder takes the word by the decoder rules of the interface
 specification (section 2.2), as a debug host's decoder does, so a refused
 word fails the run and an accepted one gives the decoder its bank count. The
@@ -424,8 +426,8 @@ bench builds 7 banks only, the own check geometry-banks builds the block at
 every count from 6 to 12, reads GEOMETRY over the ring from each build and
 requires its own count in BANKS (``make check-geometry-banks``).
 
-The sign-off configuration plants seven faults, each of which must fail a
-named bench run. They are listed below.
+The ECO's sign-off configuration plants seven faults on the patched copy,
+each of which must fail a named bench run. They are listed below.
 
 ======================= ======== ================================================
 Fault                   Run      Change
@@ -444,15 +446,19 @@ geometry_format_zero    workload FORMAT reads 0
 
 Release 1.2 adds the GEOMETRY register (interface specification, section
 2.2) to the signed-off layout of release 1.1 by an ECO, not by a new place
-and route. The design of record in rtl/ holds the change. The ECO starts
-from release 1.1's final routed database, rebuilt from committed files. The
-patch in eco/ gives back release 1.1's RTL from rtl/. It is applied to a
-copy without fuzz, each patched file must match release 1.1's checksum, and
-the full flow then builds the copy at 8 threads. Its final DEF must equal
-release 1.1's byte for byte. A patch back to the old RTL was chosen over a
-second copy of it, because it keeps one design of record and shows the
-change itself, and because the checksums stop it as soon as rtl/ moves on
-without it. The flow scripts of release 1.1 are unchanged.
+and route. Release 1.1 is the frozen design. Its RTL, model, bench, tests,
+flow scripts and constraints stay in the checkout as they were, and make
+builds its database from them in ``build/kaval_dte/``, with a final DEF
+equal to release 1.1's byte for byte. Every RTL, model, bench, test and fault
+change of the register is one patch in eco/. Make copies the files that it
+touches to ``build/kaval_dte_geometry/src/``, applies it there without fuzz,
+and checks each patched or added file against release 1.2's checksum. A
+design file written beside the copy names the patched files in place of the
+checkout's, so that synthesis, the bench, mutants, coverage and the project
+checks of the ECO read release 1.2's sources. The ECO's synthesis, layout,
+views and checks are kept in ``build/kaval_dte_geometry/``. Its start is the
+frozen build's final routed database in the same build folder, whose DEF is
+checked against release 1.1's before the stage runs.
 
 The ECO stage then works on the start as listed below.
 
@@ -480,11 +486,13 @@ The ECO stage then works on the start as listed below.
 For GEOMETRY the comparison names the data inputs of ``data_shift`` bits 0,
 1, 2, 15 and 24 in the ring node, the bits that are 1 in 0x01008007. The
 sign-off equivalence check proves the final netlist equal to the new
-synthesis, and the RTL check compares it with rtl/. Rerunning the stage
-gives the same database.
+synthesis, and the RTL check compares it with the patched RTL. Rerunning
+the stage gives the same database.
 
-The sign-off configuration compares the final layout with the start under
-the keeps listed below. Fill is not counted by the placement keep, and the
+The ECO has a sign-off configuration of its own, beside the frozen
+design's, with the same locked limits. Its bench runs the seven faults of
+release 1.2 on the patched copy. It compares the final layout with the
+start under the keeps listed below. Fill is not counted by the placement keep, and the
 cells that the stage swept are listed by name with their reason.
 
 ============ =================================================================
@@ -514,5 +522,6 @@ nets_rerouted    400      New nets, nets that gained or lost pins, and the
 What integration holds from release 1.1 but no keep covers is compared by
 the run record: clock insertion and skew by domain and corner, the scan
 chain order of the hand-off (no flop is added, so it must be equal), and
-the hand-off timing views and LEF. The project's own checks run on the ECO's
-layout as on any other.
+the hand-off timing views and LEF. The project's own checks run on both
+layouts, and the bank-count check on the ECO's patched RTL. The release's
+hand-off views are the ECO's.
