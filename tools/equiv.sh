@@ -4,7 +4,8 @@
 # eqcheck of a layout netlist against the RTL
 # ==============================================================================
 #
-# Words: build folder of the design (holding synth/), netlist to prove.
+# Words: build folder of the design (holding synth/), netlist to prove, and
+# optionally the design file that names the RTL (design.json by default).
 # eqcheck refuses paths through links and inputs in its own folder, so the
 # job runs in the real build folder with its inputs one folder below.
 
@@ -12,6 +13,7 @@ set -euo pipefail
 
 build=$(realpath "$1")
 netlist=$(realpath "$2")
+design=${3:-design.json}
 top=kaval_dte
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
@@ -32,7 +34,7 @@ lib_list="$lib_list'$lib_dir/fakeregfile_128x64.lib', '$lib_dir/fakeregfile_64x6
 lib_flags="$lib_flags --lib $lib_dir/fakeregfile_128x64.lib --lib $lib_dir/fakeregfile_64x64.lib"
 
 # Reference without the scan outputs, which only the stitched netlist drives
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 gatesyn ref --top $top $lib_flags --remove-port scan_out -o "$work/in/reference.v" $files \
   > "$work/ref.log" 2>&1 || { tail -5 "$work/ref.log"; echo "EQUIVALENCE FAIL (reference)"; exit 1; }
 
