@@ -125,20 +125,30 @@ ECO_SUMS      := eco/geometry.md5
 ECO_DESIGN    := $(ECO_SRC)/design.json
 ECO_TOUCHED   := $(shell sed -n 's|^--- a/||p' $(ECO_PATCH))
 ECO_START_DEF := $(FROZEN_BUILD)/final/$(DESIGN).def
+FROZEN_SUMS   := eco/release_1_1.md5
 ECO_DIR       := $(LAYOUT_DIR)/eco
 ECO_MAX_CELLS := 120
 LEF_FILES     := $(PLATFORM_LEFS)
 
-# A make of the ECO's build folder, on the patched sources
+# A make of the ECO's build folder, on the patched sources. Any other build
+# folder or design file would mix the two builds, so it stops.
 ECO_MAKE       = $(MAKE) --no-print-directory FLOW=eco BUILD_DIR=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN)
 
-.PHONY: eco-src frozen-check eco eco-gds eco-handoff eco-checks eco-picture compare-start
+ifeq ($(FLOW),eco)
+ifneq ($(BUILD_DIR) $(DESIGN_JSON),$(ECO_BUILD) $(ECO_DESIGN))
+$(error FLOW=eco needs BUILD_DIR=$(ECO_BUILD) and DESIGN_JSON=$(ECO_DESIGN); use the eco targets)
+endif
+endif
 
-# The patched copy: the files that the patch touches, copied from the
-# checkout, the patch applied without fuzz, every patched file checked
-# against release 1.2's, and the design file pointed at the copy. It is
-# cheap, so it is written anew each time.
+.PHONY: eco-src frozen-check eco eco-gds eco-handoff eco-checks eco-picture compare-start \
+        eco-compare-views eco-integration-figures
+
+# The patched copy: the checkout's frozen sources checked against release
+# 1.1's, the files that the patch touches copied, the patch applied without
+# fuzz, every patched file checked against release 1.2's, and the design
+# file pointed at the copy. It is cheap, so it is written anew each time.
 eco-src: scripts/eco_design.py
+	md5sum --quiet -c $(FROZEN_SUMS) || (echo "eco-src: the checkout's sources are not release 1.1's"; false)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp --parents $(ECO_TOUCHED) $(ECO_SRC)/
@@ -165,12 +175,24 @@ eco-handoff: eco-gds
 
 # The project checks on the ECO's layout and the patched sources, the
 # GEOMETRY build at 6 to 12 banks among them
-eco-checks:
+eco-checks: eco-src
 	$(ECO_MAKE) own-checks
+
+# The ECO's views against flat timing of its layout, and the integration
+# tables from them
+eco-compare-views: eco-handoff
+	$(ECO_MAKE) compare-views
+
+eco-integration-figures: eco-compare-views
+	$(ECO_MAKE) integration-figures
 
 # Release 1.1's views from the frozen build against release 1.2's from the
 # ECO: pins, chain order and the Liberty arcs, then the worst paths of both
-compare-start: handoff eco-handoff scripts/compare_releases.py scripts/worst_paths.tcl
+# The two builds are made one after the other, since the ECO's make also
+# reaches the frozen build.
+compare-start: scripts/compare_releases.py scripts/worst_paths.tcl
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory eco-handoff
 	@mkdir -p $(ECO_BUILD)/reports
 	$(PYTHON) scripts/compare_releases.py --start $(FROZEN_BUILD)/handoff --eco $(ECO_BUILD)/handoff \
 	  > $(ECO_BUILD)/reports/compare_start.txt

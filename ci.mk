@@ -30,7 +30,7 @@ ci-flow:
 	@scripts/ci_step.sh $(CI_DIR) flow $(MAKE) --no-print-directory place
 
 ci-equiv:
-	@scripts/ci_step.sh $(CI_DIR) equivalence $(EQUIV_RUN) $(BUILD_DIR) $(LAYOUT_DIR)/3_2_place.v
+	@scripts/ci_step.sh $(CI_DIR) equivalence $(EQUIV_RUN) $(BUILD_DIR) $(LAYOUT_DIR)/3_2_place.v $(DESIGN_JSON)
 
 ci-early:
 	@scripts/ci_step.sh $(CI_DIR) early \
@@ -67,9 +67,9 @@ floorplan-probe:
 	fi; \
 	echo "probe: the check failed on the order of $(PROBE_BITS)"
 
-# The ECO's sources patched in their build folder, and the command's design
-# and bench checks on its own configuration, so that the GEOMETRY bench
-# runs on every landing
+# The ECO's sources patched in their build folder, and the command's
+# function checks on its own configuration, so that the GEOMETRY bench,
+# mutants and coverage run on every landing
 ci-geometry:
 	@scripts/ci_step.sh $(CI_DIR) geometry sh -c '$(MAKE) --no-print-directory eco-src && \
-	  $(SIGNOFF_RUN) signoff/$(DESIGN)_geometry.toml --only design,bench --out $(CI_DIR)/geometry'
+	  $(SIGNOFF_RUN) signoff/$(DESIGN)_geometry.toml --only $(CI_CHECKS) --out $(CI_DIR)/geometry'

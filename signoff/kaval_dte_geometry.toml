@@ -5,8 +5,9 @@
 # ==============================================================================
 
 # The same locked limits as the frozen design's configuration. The design
-# file is the patched copy's (make eco-src), so that design, bench, mutants
-# and coverage read release 1.2's sources.
+# file is the patched copy's, so that design, bench, mutants and coverage
+# read release 1.2's sources. make eco-src writes the copy anew and checks
+# it; run it (or make eco) before the command.
 include  = "signoff/kaval_dte.limits.toml"
 design   = "build/kaval_dte_geometry/src/design.json"
 patience = 6
