@@ -22,11 +22,14 @@ ATB_ID before it sets ENABLE.
 The hand-off holds the GDS, the LEF abstract, Liberty views of modes
 ``func`` and ``shift`` at the slow, typical and fast corners, the
 scan-inserted netlist, one extracted SPEF for all corners, the SDC of each
-mode and the scan chain order. ``make handoff`` builds them. Figures in
-these notes come from the layout of release 1.2, run 20: release 1.1's
-layout (run 18) with the GEOMETRY register added by a functional ECO.
-``make compare-views integration-figures`` gathers the pin, clock and port
-tables again from a build.
+mode and the scan chain order. The release's hand-off is release 1.2's,
+which ``make eco-handoff`` builds in ``build/kaval_dte_geometry/handoff/``
+from the ECO's layout. ``make handoff`` builds release 1.1's views from the
+frozen design in ``build/kaval_dte/handoff/``. Figures in these notes come
+from the layout of release 1.2, run 20: release 1.1's layout (run 18) with
+the GEOMETRY register added by a functional ECO. Release 1.2.1 rebuilds
+both layouts byte for byte. ``make eco-integration-figures`` gathers the
+pin, clock and port tables again from the ECO's build.
 
 Release 1.2 changes no pin, no LEF shape and no chain. A debug host now
 reads the bank count, the table's rows and the trace format from GEOMETRY
