@@ -453,3 +453,69 @@ write to 0x09 left without effect, a ring reset in the middle of a read,
 the setup margin of the read path, the decoder set-up before any trace
 byte, the pairing of all 11,005 registers by name, a cone with no flop or
 tie cell, an unchanged chain, and FORMAT 1 for all three releases.
+
+8 Review of the ECO restructure
+===============================
+
+Release 1.2.1 keeps release 1.1 in the checkout and carries the GEOMETRY
+register as a patch on a copy (block specification, section 10). The
+restructure was reviewed independently at its first commit, with the
+requirements, the plan and the repository. The review compared the sources
+with releases 1.1 and 1.2, applied the patch, ran the ECO's design and bench
+checks and the bank-count check on the patched copy and on the checkout,
+edited a scratch copy of the RTL to see what held it, and read the fault
+report of a trial run. It ran no full build or sign-off. The findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - 57
+     - runs/signoff.csv still held release 1.2's figures under the frozen configuration's name and no rows for the ECO's. A run of the ECO's configuration with the record check printed ``runs/signoff.csv has no row for kaval_dte_geometry`` and failed, while the frozen configuration passed against the wrong figures (``2.857, recorded as 2.854``) because every difference lay inside the bound.
+     - high
+     - Fixed. Run 24 recorded the frozen configuration and gave back release 1.1's rows exactly. Run 25 recorded the ECO's and added rows equal to release 1.2's.
+     - record check of both configurations
+   * - 58
+     - The README, the integration notes, the block specification, the eco/ README, the tools README and finding 44 still described the change in rtl/ and ``make start``, and sent the integrator to ``make handoff``, which now gives release 1.1's views.
+     - high
+     - Fixed in text. The release's hand-off is ``make eco-handoff`` in ``build/kaval_dte_geometry/handoff/``, and the ECO has its own view comparison and integration-table targets.
+     - text
+   * - 59
+     - CI ran only design and bench on the ECO's configuration, so the GEOMETRY RTL and bench lost the mutants and coverage that CI ran on them in release 1.2.
+     - medium
+     - Fixed. The CI step of the ECO runs lock, design, bench, mutants and coverage on its configuration.
+     - CI step geometry
+   * - 60
+     - Nothing held the checkout's untouched sources to release 1.1 except the final DEF's checksum after a full build, outside CI. With ``!resume_due &&`` removed from ``drop_counted`` in ``rtl/dte_packer.sv``, ``make eco-src`` and the ECO's design and bench checks all passed.
+     - medium
+     - Fixed. ``make eco-src`` first checks 60 files of release 1.1 (RTL, model, bench, tests, constraints, design file, flow scripts but the picture script, synthesis script) against their checksums, and CI runs it. On the same edit it stops with ``the checkout's sources are not release 1.1's``.
+     - ``make eco-src``, CI step geometry
+   * - 61
+     - ``make eco-checks`` and a direct run of the command on the ECO's configuration read whatever the patched copy held, stale or not.
+     - low
+     - ``make eco-checks`` now writes and checks the copy first, as ``make eco``, ``make signoff`` and CI do. A direct run of the command cannot do so, and the configuration's header says to run ``make eco-src`` first. This stays listed in the README.
+     - ``make eco-checks``
+   * - 62
+     - ``FLOW=eco`` was taken with any build folder or design file, ``make -j compare-start`` could build the frozen folder from two makes at once, and the equivalence script read design.json alone.
+     - low
+     - Fixed. ``FLOW=eco`` stops unless it names the ECO's build folder and design file (seen to stop on ``make FLOW=eco finish``), compare-start builds the two folders in turn, and the equivalence script takes the design file.
+     - make
+   * - 63
+     - .ci/run did not install ``patch``, the CI output of the ECO lies in the frozen build's folder, and no run record covered the byte-equal DEFs that the restructure claimed.
+     - low
+     - .ci/run installs ``patch``. The CI output stays in CI's own folder, apart from both layouts. Run record 12 gives both checksums.
+     - run record 12
+
+The cases found sound include release 1.1's sources, constraints and sign-off
+configuration equal to commit e955bcc, the patch equal to its stated
+generator, all 13 checksums equal to release 1.2, a design file that points
+every patched file at the copy by a relative path, the bank-count check
+passing on the patched RTL and failing on the checkout, faults that failed
+with GEOMETRY messages, and separate stamps, checks and output folders for
+the two builds.

@@ -3,9 +3,9 @@
 .. Runs 16 and 17: the pin plan and its re-close
 .. ============================================================================
 
-============================================
+=============================================
 Runs 16 and 17: the pin plan and its re-close
-============================================
+=============================================
 
 Release 1.0 left the bits of every bus to the pin placer, which set them in
 mixed order. The pin plan of the block specification, section 7.3, now

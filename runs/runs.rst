@@ -40,10 +40,16 @@ No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC  
 21  3a87bac   7       signoff   +109.8       0          +11.8     0        0     51,687    7,165
 22  4e70d52   7       signoff   +109.8       0          +11.8     0        0     51,687    7,165
 23  4e70d52   7       release   +109.8       0          +11.8     0        0     51,687    7,165
+24  60cd610   7       signoff   +111.5       0          +11.8     0        0     51,664    7,163
+25  60cd610   7       signoff   +109.8       0          +11.8     0        0     51,687    7,165
+26  a378803   7       signoff   +111.5       0          +11.8     0        0     51,664    7,163
+27  a378803   7       signoff   +109.8       0          +11.8     0        0     51,687    7,165
+28  a378803   7       release   +111.5       0          +11.8     0        0     51,664    7,163
+29  a378803   7       release   +109.8       0          +11.8     0        0     51,687    7,165
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 
-Rows 8 to 23 are whole sign-off runs. Run 8 failed on IR drop only, and
-runs 9 to 23 ended SIGNOFF PASS. Run 10 failed the project's clock-tree
+Rows 8 to 29 are whole sign-off runs. Run 8 failed on IR drop only, and
+runs 9 to 29 ended SIGNOFF PASS. Run 10 failed the project's clock-tree
 check in shift (104 ps against 80 ps). Runs 12, 14, 18 and 22 are ``make
 signoff`` in a fresh clone of a release candidate, and runs 13, 15, 19 and
 23 the release bars on their builds. Run 11 is the first on the RTL changed by
@@ -53,5 +59,10 @@ build of the first plan without capture columns (commit 4a228ca) is
 described in their record. Runs 20 and 21 judge release 1.1's layout with the
 GEOMETRY register added by a functional ECO. Run 21 is the same build,
 with the bench and model of the decoder rules, recorded into
-runs/signoff.csv. A sign-off run is named by its row number. Records of the runs that decided something are
+runs/signoff.csv. From run 24 on, release 1.1's layout is the frozen design,
+judged by signoff/kaval_dte.toml (runs 24, 26 and 28), and release 1.2's
+is the ECO on it, judged by signoff/kaval_dte_geometry.toml (runs 25, 27
+and 29). Runs 24 and 25 recorded a row set for each configuration, runs 26
+and 27 are one ``make signoff`` in a fresh clone of release 1.2.1, and runs
+28 and 29 the release bars on that build. A sign-off run is named by its row number. Records of the runs that decided something are
 in this folder, one file each.
