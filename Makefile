@@ -6,13 +6,12 @@
 include tools/flow.mk
 include ci.mk
 
+# DESIGN names the top module and its files; CONFIG the speed grade's
+# sign-off configuration and build folder.
 DESIGN     := kaval_dte
-BUILD_DIR  ?= build/$(DESIGN)
+CONFIG     := kaval_dte_1g
+BUILD_DIR  ?= build/$(CONFIG)
 
-# The design of record is release 1.1, frozen: FLOW = full runs every stage
-# on rtl/. Release 1.2 is a functional ECO on its routed database (FLOW =
-# eco, in a build folder of its own, see below).
-FLOW        ?= full
 PARAMETERS  ?=
 DESIGN_JSON ?= design.json
 RTL_FILES   ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -109,143 +108,12 @@ $(LAYOUT_DIR)/5_2_route.odb: $(call content,$(LAYOUT_DIR)/5_1_grt.odb flow/detai
 $(LAYOUT_DIR)/5_3_eco.odb:   $(call content,$(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl $(SETTINGS))
 
 # ============================================================================
-# Functional ECO: release 1.2 on the routed database of release 1.1
-# ============================================================================
-
-# The checkout's rtl/ and flow build release 1.1 in FROZEN_BUILD. Release
-# 1.2 adds the GEOMETRY register as a functional ECO on that database: every
-# RTL, model, bench, test and fault change is one patch, eco/geometry.patch,
-# applied to a copy of the files it touches in ECO_SRC. The ECO's synthesis,
-# layout, views and checks live in ECO_BUILD, beside the frozen build.
-FROZEN_BUILD  := build/$(DESIGN)
-ECO_BUILD     := build/$(DESIGN)_geometry
-ECO_SRC       := $(ECO_BUILD)/src
-ECO_PATCH     := eco/geometry.patch
-ECO_SUMS      := eco/geometry.md5
-ECO_DESIGN    := $(ECO_SRC)/design.json
-ECO_TOUCHED   := $(shell sed -n 's|^--- a/||p' $(ECO_PATCH))
-ECO_START_DEF := $(FROZEN_BUILD)/final/$(DESIGN).def
-FROZEN_SUMS   := eco/release_1_1.md5
-ECO_DIR       := $(LAYOUT_DIR)/eco
-ECO_MAX_CELLS := 120
-LEF_FILES     := $(PLATFORM_LEFS)
-
-# A make of the ECO's build folder, on the patched sources. Any other build
-# folder or design file would mix the two builds, so it stops.
-ECO_MAKE       = $(MAKE) --no-print-directory FLOW=eco BUILD_DIR=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN)
-
-ifeq ($(FLOW),eco)
-ifneq ($(BUILD_DIR) $(DESIGN_JSON),$(ECO_BUILD) $(ECO_DESIGN))
-$(error FLOW=eco needs BUILD_DIR=$(ECO_BUILD) and DESIGN_JSON=$(ECO_DESIGN); use the eco targets)
-endif
-endif
-
-.PHONY: eco-src frozen-check eco eco-gds eco-handoff eco-checks eco-picture compare-start \
-        eco-compare-views eco-integration-figures
-
-# The patched copy: the checkout's frozen sources checked against release
-# 1.1's, the files that the patch touches copied, the patch applied without
-# fuzz, every patched file checked against release 1.2's, and the design
-# file pointed at the copy. It is cheap, so it is written anew each time.
-eco-src: scripts/eco_design.py
-	md5sum --quiet -c $(FROZEN_SUMS) || (echo "eco-src: the checkout's sources are not release 1.1's"; false)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_TOUCHED) $(ECO_SRC)/
-	patch -p1 -s --fuzz=0 -d $(ECO_SRC) < $(ECO_PATCH)
-	cd $(ECO_SRC) && md5sum --quiet -c $(CURDIR)/$(ECO_SUMS) \
-	  || (echo "eco-src: the patched sources are not release 1.2's"; false)
-	$(PYTHON) scripts/eco_design.py --design design.json --sums $(ECO_SUMS) --src $(ECO_SRC) --out $(ECO_DESIGN)
-
-# The frozen design's final DEF must be release 1.1's, run 18's, byte for
-# byte, before the ECO starts from it.
-frozen-check:
-	$(MAKE) --no-print-directory finish
-	md5sum < $(ECO_START_DEF) | cut -d' ' -f1 | cmp -s - eco/release_1_1.def.md5 \
-	  || (echo "frozen-check: the final DEF differs from release 1.1's"; false)
-
-eco: frozen-check eco-src
-	$(ECO_MAKE) finish
-
-eco-gds: eco
-	$(ECO_MAKE) gds
-
-eco-handoff: eco-gds
-	$(ECO_MAKE) handoff
-
-# The project checks on the ECO's layout and the patched sources, the
-# GEOMETRY build at 6 to 12 banks among them
-eco-checks: eco-src
-	$(ECO_MAKE) own-checks
-
-# The ECO's views against flat timing of its layout, and the integration
-# tables from them
-eco-compare-views: eco-handoff
-	$(ECO_MAKE) compare-views
-
-eco-integration-figures: eco-compare-views
-	$(ECO_MAKE) integration-figures
-
-# Release 1.1's views from the frozen build against release 1.2's from the
-# ECO: pins, chain order and the Liberty arcs, then the worst paths of both
-# The two builds are made one after the other, since the ECO's make also
-# reaches the frozen build.
-compare-start: scripts/compare_releases.py scripts/worst_paths.tcl
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory eco-handoff
-	@mkdir -p $(ECO_BUILD)/reports
-	$(PYTHON) scripts/compare_releases.py --start $(FROZEN_BUILD)/handoff --eco $(ECO_BUILD)/handoff \
-	  > $(ECO_BUILD)/reports/compare_start.txt
-	for build in $(FROZEN_BUILD) $(ECO_BUILD); do for corner in slow fast; do \
-	  PATHS_CORNER=$$corner PATHS_NETLIST=$$build/final/$(DESIGN).v PATHS_SPEF=$$build/final/$(DESIGN).spef \
-	    $(STA_RUN) scripts/worst_paths.tcl | sed -n "s|^PATH|$$build|p"; \
-	done; done > $(ECO_BUILD)/reports/worst_paths.tsv
-	cat $(ECO_BUILD)/reports/compare_start.txt $(ECO_BUILD)/reports/worst_paths.tsv
-
-# Changed registers from the two netlists, their cones as a patch, and the
-# patch applied to the frozen design's final database, which the stage
-# fills and writes out as the ECO's final layout. The files that the
-# hand-off and the checks read from earlier stages come from the frozen
-# build unchanged.
-ifeq ($(FLOW),eco)
-$(LAYOUT_DIR)/6_1_fill.odb: $(call content,$(ECO_START_DEF) $(NETLIST) $(FROZEN_BUILD)/synth/$(DESIGN).v \
-    scripts/eco_cones.py flow/function_eco.tcl flow/stage_report.tcl flow/clock_report.tcl $(SETTINGS))
-	@mkdir -p $(ECO_DIR)
-	cp $(addprefix $(FROZEN_BUILD)/layout/,2_6_scan.def 3_1_global.def 3_2_place.def 3_2_place.v scan_chains.tsv) $(LAYOUT_DIR)/
-	$(ECO_DIFF_RUN) $(FROZEN_BUILD)/synth/$(DESIGN).v $(NETLIST) $(ECO_DIR)/diff > $(ECO_DIR)/diff.log 2>&1 \
-	  || (tail -20 $(ECO_DIR)/diff.log; false)
-	cp $(ECO_DIR)/diff/changed.txt $(ECO_DIR)/changed.txt
-	$(PYTHON) scripts/eco_cones.py --netlist $(NETLIST) --changed $(ECO_DIR)/changed.txt \
-	  $(addprefix --lef ,$(LEF_FILES)) --max-cells $(ECO_MAX_CELLS) \
-	  --out $(ECO_DIR)/patch.tsv --summary $(ECO_DIR)/cones.json
-	ECO_START=$(FROZEN_BUILD) $(LAYOUT_RUN) flow/function_eco.tcl > $(LAYOUT_DIR)/5_4_function_eco.log 2>&1 \
-	  || (tail -20 $(LAYOUT_DIR)/5_4_function_eco.log; false)
-endif
-
-# The ECO's new cells marked on the north of the die, around the ring node,
-# committed as the run record's picture
-ECO_PICTURE ?= runs/10_geometry_eco.png
-
-eco-picture: eco
-	$(ECO_MAKE) marked-picture
-
-.PHONY: marked-picture
-marked-picture: $(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl
-	@mkdir -p $(REPORT_DIR)
-	grep '^added' $(ECO_DIR)/changes.tsv | cut -f2 > $(REPORT_DIR)/eco_marks.txt
-	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(ECO_PICTURE) PICTURE_MARKS=$(REPORT_DIR)/eco_marks.txt \
-	  PICTURE_RESOLUTION=0.06 PICTURE_AREA="15 118 90 152" $(MARK_RUN) flow/picture.tcl \
-	  > $(REPORT_DIR)/picture_eco.log 2>&1 || (tail -20 $(REPORT_DIR)/picture_eco.log; false)
-
-# ============================================================================
 # Fill, final views, GDS and picture
 # ============================================================================
 
 finish: $(LAYOUT_DIR)/6_1_fill.odb
 
-ifeq ($(FLOW),full)
 $(LAYOUT_DIR)/6_1_fill.odb: $(call content,$(LAYOUT_DIR)/5_3_eco.odb flow/finish.tcl flow/stage_report.tcl flow/clock_report.tcl $(SETTINGS))
-endif
 
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
@@ -369,25 +237,20 @@ OWN_CHECKS ?=
 
 include scripts/checks.mk
 
-# From a clean checkout: the frozen design rebuilt, the command on its
-# configuration and the block's own checks on its layout; then the ECO
-# built on it, the command on the ECO's configuration with its own output
-# folder, and the own checks on the ECO's layout and patched sources. All
-# of them run, and the target fails if any failed. The command's cores are
-# pinned like the flow's threads, so that a rerun repeats the draws and the
-# figures.
+# From a clean checkout: the layout rebuilt to GDS, picture and hand-off
+# views, the command on the grade's configuration, and every project check
+# on its layout. All of them run, and the target fails if any failed. The
+# command's cores are pinned like the flow's threads, so that a rerun
+# repeats the draws and the figures.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT  ?= build/signoff
 
 signoff:
-	rm -rf $(FROZEN_BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD_DIR)
 	$(MAKE) gds picture handoff
 	status=0; \
-	$(SIGNOFF_RUN) signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	$(SIGNOFF_RUN) signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-handoff || status=1; \
-	$(SIGNOFF_RUN) signoff/$(DESIGN)_geometry.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN)_geometry || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
 	echo "signoff: exit $$status"; exit $$status
 
 # ============================================================================
@@ -396,7 +259,7 @@ signoff:
 
 # Constraints and taps of every mode on the placed design
 early: $(LAYOUT_DIR)/3_2_place.odb
-	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/3_2_place.def
+	$(SIGNOFF_RUN) signoff/$(CONFIG).toml --early $(LAYOUT_DIR)/3_2_place.def
 
 # Floorplan and scan targets on the placed design and the flow's settings
 check-floorplan: $(LAYOUT_DIR)/3_2_place.odb
@@ -415,4 +278,4 @@ port-report: $(LAYOUT_DIR)/$(PORT_STAGE).odb
 	@cat $(REPORT_DIR)/$(PORT_STAGE)_ports.tsv $(REPORT_DIR)/$(PORT_STAGE)_wires.txt
 
 clean:
-	rm -rf $(FROZEN_BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD_DIR)

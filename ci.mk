@@ -1,7 +1,7 @@
 # ============================================================================
 # ci.mk
-# Landing checks: bench, flow to placement, equivalence, early sign-off,
-# and the functional ECO's design and bench
+# Landing checks: the command's function checks, flow to placement,
+# equivalence, early sign-off and the floorplan check with its probe
 # ============================================================================
 
 CI_DIR     = $(BUILD_DIR)/ci
@@ -19,12 +19,11 @@ ci:
 	-@$(MAKE) --no-print-directory ci-early
 	-@$(MAKE) --no-print-directory ci-floorplan
 	-@$(MAKE) --no-print-directory ci-floorplan-probe
-	-@$(MAKE) --no-print-directory ci-geometry
 	@python3 scripts/ci_summary.py $(CI_DIR)/summary.txt
 
 ci-function:
 	@scripts/ci_step.sh $(CI_DIR) function \
-	  $(SIGNOFF_RUN) signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(CI_DIR)/function
+	  $(SIGNOFF_RUN) signoff/$(CONFIG).toml --only $(CI_CHECKS) --out $(CI_DIR)/function
 
 ci-flow:
 	@scripts/ci_step.sh $(CI_DIR) flow $(MAKE) --no-print-directory place
@@ -34,7 +33,7 @@ ci-equiv:
 
 ci-early:
 	@scripts/ci_step.sh $(CI_DIR) early \
-	  $(SIGNOFF_RUN) signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/3_2_place.def --out $(CI_DIR)/early
+	  $(SIGNOFF_RUN) signoff/$(CONFIG).toml --early $(LAYOUT_DIR)/3_2_place.def --out $(CI_DIR)/early
 
 ci-floorplan:
 	@scripts/ci_step.sh $(CI_DIR) floorplan $(MAKE) --no-print-directory check-floorplan
@@ -66,10 +65,3 @@ floorplan-probe:
 	  echo "probe: no order failure names $(PROBE_BITS)"; exit 1; \
 	fi; \
 	echo "probe: the check failed on the order of $(PROBE_BITS)"
-
-# The ECO's sources patched in their build folder, and the command's
-# function checks on its own configuration, so that the GEOMETRY bench,
-# mutants and coverage run on every landing
-ci-geometry:
-	@scripts/ci_step.sh $(CI_DIR) geometry sh -c '$(MAKE) --no-print-directory eco-src && \
-	  $(SIGNOFF_RUN) signoff/$(DESIGN)_geometry.toml --only $(CI_CHECKS) --out $(CI_DIR)/geometry'

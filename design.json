@@ -29,13 +29,13 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "clk_atb",
-      "period_ns": 2.222,
-      "target_ns": 2.222
+      "period_ns": 2.0,
+      "target_ns": 2.0
     },
     {
       "port": "clk_ring",

@@ -18,12 +18,12 @@ set_case_analysis 0 [get_ports scan_en]
 
 # clk_core and clk_atb come from one PLL with rising edges aligned at the
 # pins, so their crossings are timed as synchronous paths both ways.
-create_clock -name clk_core -period 1111 -waveform {0 555.5} [get_ports clk_core]
-create_clock -name clk_atb  -period 2222 -waveform {0 1111}  [get_ports clk_atb]
+create_clock -name clk_core -period 1000 -waveform {0 500}   [get_ports clk_core]
+create_clock -name clk_atb  -period 2000 -waveform {0 1000}  [get_ports clk_atb]
 create_clock -name clk_ring -period 10000                    [get_ports clk_ring]
 
-set_clock_uncertainty -setup 33.3 [get_clocks clk_core]
-set_clock_uncertainty -setup 66.7 [get_clocks clk_atb]
+set_clock_uncertainty -setup 30   [get_clocks clk_core]
+set_clock_uncertainty -setup 60   [get_clocks clk_atb]
 set_clock_uncertainty -setup 300  [get_clocks clk_ring]
 set_clock_uncertainty -hold  8    [get_clocks {clk_core clk_atb clk_ring}]
 
@@ -96,22 +96,22 @@ set_output_delay {*}$ring_edge -min 0    $ring_outputs
 # keeps the bits of a word together, and has no hold check.
 
 # Configuration and toggles from the ring node into clk_core
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # No hold check between clocks without an edge relation
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
 # Status copies and acknowledges from clk_core to the ring node
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # No hold check between clocks without an edge relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # Configuration and toggles from the ring node into clk_atb
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_atb]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_atb]
 # No hold check between clocks without an edge relation
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_atb]
 
 # Acknowledges from clk_atb to the ring node
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_atb] -to [get_clocks clk_ring]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_atb] -to [get_clocks clk_ring]
 # No hold check between clocks without an edge relation
 set_false_path -hold -from [get_clocks clk_atb] -to [get_clocks clk_ring]
 
@@ -124,12 +124,12 @@ set_false_path -hold -from [get_clocks clk_atb] -to [get_clocks clk_ring]
 # period of its own clock.
 
 # rst_core_n within one clk_core period
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
 # No removal check at an asynchronous pin
 set_false_path -hold -from [get_ports rst_core_n]
 
 # rst_atb_n within one clk_atb period
-set_max_delay 2222 -ignore_clock_latency -from [get_ports rst_atb_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_atb_n]
 # No removal check at an asynchronous pin
 set_false_path -hold -from [get_ports rst_atb_n]
 

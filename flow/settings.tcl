@@ -8,7 +8,7 @@
 # ============================================================================
 
 set design            kaval_dte
-set build_dir         [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/kaval_dte"}]
+set build_dir         [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/kaval_dte_1g"}]
 set synth_dir         $build_dir/synth
 set layout_dir        $build_dir/layout
 set final_dir         $build_dir/final

@@ -97,6 +97,51 @@ package dte_model_pkg;
   endfunction
 
   // ==========================================================================
+  // Decoder geometry
+  // ==========================================================================
+
+  localparam int DTE_FORMAT       = 1;
+  localparam int DTE_ROWS         = 128;
+  localparam int DTE_MIN_BANKS    = 6;
+  localparam int DTE_MAX_BANKS    = 12;
+  localparam int DTE_LEGACY_BANKS = 7;
+
+  typedef struct {
+    bit    accepted;
+    int    format;
+    int    rows;
+    int    banks;
+    string refusal;
+  } dte_geometry_t;
+
+  // Decoder settings from a GEOMETRY word, or the reason to refuse it.
+  // Releases 1.0 and 1.1 read 0 there and were built with seven banks, so
+  // only the whole word of 0 stands for them; a FORMAT of 0 alone is refused.
+  function automatic dte_geometry_t dte_geometry(bit [31:0] word);
+    dte_geometry_t geometry;
+    geometry.format  = int'(word[31:24]);
+    geometry.rows    = int'(word[23:8]);
+    geometry.banks   = int'(word[7:0]);
+    geometry.refusal = "";
+    if (word == 32'd0) begin
+      geometry.format = DTE_FORMAT;
+      geometry.rows   = DTE_ROWS;
+      geometry.banks  = DTE_LEGACY_BANKS;
+    end
+
+    if (geometry.format != DTE_FORMAT)
+      geometry.refusal = $sformatf("FORMAT %0d is not known", geometry.format);
+    else if (geometry.banks < DTE_MIN_BANKS || geometry.banks > DTE_MAX_BANKS)
+      geometry.refusal = $sformatf("BANKS %0d is outside %0d to %0d", geometry.banks, DTE_MIN_BANKS,
+                                   DTE_MAX_BANKS);
+    else if (geometry.rows != DTE_ROWS)
+      geometry.refusal = $sformatf("ROWS %0d is not %0d in format %0d", geometry.rows, DTE_ROWS,
+                                   geometry.format);
+    geometry.accepted = geometry.refusal == "";
+    return geometry;
+  endfunction
+
+  // ==========================================================================
   // Index and record coding
   // ==========================================================================
 

@@ -30,6 +30,9 @@ package dte_pkg;
   localparam int WPTR_BITS      = 7;
   localparam int HOLDER_BITS    = 12;
 
+  // Trace format revision, read back in GEOMETRY
+  localparam int FORMAT_REVISION = 1;
+
   // ==========================================================================
   // Slot codes
   // ==========================================================================

@@ -3,7 +3,9 @@
 // Register ring node with configuration and status
 // ============================================================================
 
-module dte_ring_node (
+module dte_ring_node #(
+  parameter int NUM_BANKS = 7
+) (
   input  logic                  ring_clk,
   input  logic                  ring_reset_n,
   input  logic                  ring_port_enable,
@@ -39,10 +41,12 @@ module dte_ring_node (
   localparam logic [6:0]  ADDR_LOST_OPS      = 7'h06;
   localparam logic [6:0]  ADDR_OVERFLOWS     = 7'h07;
   localparam logic [6:0]  ADDR_IDENT         = 7'h08;
+  localparam logic [6:0]  ADDR_GEOMETRY      = 7'h09;
 
   localparam logic [2:0]  CTRL_RESET          = 3'b110;
   localparam logic [15:0] SYNC_INTERVAL_RESET = CORE_CONFIG_RESET.sync_interval;
   localparam logic [31:0] IDENT_VALUE         = 32'h4B44_5445;
+  localparam logic [31:0] GEOMETRY_VALUE      = {8'(FORMAT_REVISION), 16'(2 ** ROW_BITS), 8'(NUM_BANKS)};
 
   localparam logic [2:0]  LAST_BYTE           = 3'd5;
   localparam logic [2:0]  PAST_LAST_BYTE      = 3'd6;
@@ -168,6 +172,7 @@ module dte_ring_node (
       ADDR_LOST_OPS:      read_value = lost_ops;
       ADDR_OVERFLOWS:     read_value = overflows;
       ADDR_IDENT:         read_value = IDENT_VALUE;
+      ADDR_GEOMETRY:      read_value = GEOMETRY_VALUE;
       default:            read_value = '0;
     endcase
   end

@@ -129,7 +129,9 @@ module kaval_dte
   logic [31:0]  lost_ops;
   logic [31:0]  overflows;
 
-  dte_ring_node u_ring_node (
+  dte_ring_node #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_ring_node (
     .ring_clk            (clk_ring_int),
     .ring_reset_n        (ring_reset_n),
     .ring_port_enable    (ring_port_enable),

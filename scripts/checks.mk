@@ -9,7 +9,7 @@ include tools/checks_tools.mk
 # Inputs
 # ============================================================================
 
-CHECKS_BUILD     := $(or $(BUILD_DIR),build/kaval_dte)
+CHECKS_BUILD     := $(or $(BUILD_DIR),build/kaval_dte_1g)
 CHECKS_DIR       ?= $(CHECKS_BUILD)/checks
 
 # Final layout files, and the layout that the utilisation starts from
@@ -33,12 +33,11 @@ SCAN_ORDER       ?= $(CHECKS_BUILD)/layout/scan_chains.tsv
 # Simulation models and benches
 MACRO_MODELS     ?= tb/models/fakeregfile_128x64.sv tb/models/fakeregfile_64x64.sv
 CELL_MODELS      := $(CHECKS_DIR)/models/cells.v
-# RTL and bench come from the design file: design.json for the frozen
-# design, the patched copy's for the ECO
+# RTL and bench come from the design file
 CHECKS_DESIGN    := $(or $(DESIGN_JSON),design.json)
 RTL_LIST          = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECKS_DESIGN))
 WORKLOAD_BENCH   ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(CHECKS_DESIGN))
-GEOMETRY_BENCH   ?= $(ECO_SRC)/tests/cases/geometry_banks_tb.sv
+GEOMETRY_BENCH   ?= tests/cases/geometry_banks_tb.sv
 WORKLOAD_ARGS    ?= +test=workload
 
 # ============================================================================
@@ -67,13 +66,8 @@ endef
 .PHONY: own-checks check-scan-shift check-reset-x check-geometry-banks check-hold-share \
         check-clock-tree check-idle-power check-slvt-share check-utilisation
 
-OWN_CHECKS += check-scan-shift check-reset-x check-hold-share check-clock-tree \
-              check-idle-power check-slvt-share check-utilisation
-
-# The GEOMETRY register exists in the ECO's sources only
-ifeq ($(FLOW),eco)
-OWN_CHECKS += check-geometry-banks
-endif
+OWN_CHECKS += check-scan-shift check-reset-x check-geometry-banks check-hold-share \
+              check-clock-tree check-idle-power check-slvt-share check-utilisation
 
 # ============================================================================
 # Cell models

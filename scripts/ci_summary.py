@@ -5,7 +5,7 @@
 
 import sys
 
-EXPECTED = ["function", "flow", "equivalence", "early", "floorplan", "floorplan-probe", "geometry"]
+EXPECTED = ["function", "flow", "equivalence", "early", "floorplan", "floorplan-probe"]
 
 path = sys.argv[1]
 try:

@@ -162,7 +162,11 @@ class kaval_dte_bench #(int BANKS = 7);
   localparam bit [6:0]  REG_LOST_OPS      = 7'h06;
   localparam bit [6:0]  REG_OVERFLOWS     = 7'h07;
   localparam bit [6:0]  REG_IDENT         = 7'h08;
+  localparam bit [6:0]  REG_GEOMETRY      = 7'h09;
   localparam bit [31:0] IDENT_VALUE       = 32'h4B445445;
+
+  // GEOMETRY of the built count, in the format that the model decodes
+  localparam bit [31:0] GEOMETRY_VALUE    = {8'(DTE_FORMAT), 16'(DTE_ROWS), 8'(BANKS)};
 
   // Ring cycles from byte 5 of a write until both domains use it, with margin
   localparam int CONFIG_SETTLE = 27;
@@ -292,6 +296,7 @@ class kaval_dte_bench #(int BANKS = 7);
   bit [15:0]    reg_sync_interval;
   bit [6:0]     reg_atb_id;
   realtime      snapshot_written;
+  int           decode_banks     = 0;
 
   // Status reads
   realtime      status_time[$];
@@ -562,6 +567,7 @@ class kaval_dte_bench #(int BANKS = 7);
       REG_SYNC_INTERVAL: return {16'd0, reg_sync_interval};
       REG_ATB_ID:        return {25'd0, reg_atb_id};
       REG_IDENT:         return IDENT_VALUE;
+      REG_GEOMETRY:      return GEOMETRY_VALUE;
       default:           return 32'd0;
     endcase
   endfunction
@@ -726,6 +732,23 @@ class kaval_dte_bench #(int BANKS = 7);
     ring_read(address, value);
     if (value !== register_value(address))
       fail($sformatf("register 0x%02x reads 0x%08x, expected 0x%08x", address, value, register_value(address)));
+  endtask
+
+  // The decoder takes its bank count from the block, as a debug host does.
+  // After a refusal the run goes on with the built count, so that the
+  // other checks still report.
+  task read_geometry();
+    bit [31:0]     value;
+    dte_geometry_t geometry;
+    ring_read(REG_GEOMETRY, value);
+    geometry = dte_geometry(value);
+    if (!geometry.accepted) begin
+      fail($sformatf("GEOMETRY 0x%08x refused by the decoder: %s", value, geometry.refusal));
+      decode_banks = BANKS;
+    end else begin
+      decode_banks = geometry.banks;
+    end
+    $display("GEOMETRY 0x%08x: decoder set to %0d banks", value, decode_banks);
   endtask
 
   // ==========================================================================
@@ -997,7 +1020,11 @@ class kaval_dte_bench #(int BANKS = 7);
     end
     read_status(lost, overflows);
 
-    decoder = new(BANKS);
+    if (decode_banks == 0) begin
+      fail("GEOMETRY was not read before the decode");
+      read_geometry();
+    end
+    decoder = new(decode_banks);
     decoder.load(offers);
     decoder.run(received);
     foreach (decoder.error_text[k]) begin
@@ -1082,6 +1109,7 @@ class kaval_dte_bench #(int BANKS = 7);
     pins.rst_ring_n = 1'b1;
     checks_on  = 1'b1;
     ring_wait(6);
+    read_geometry();
   endtask
 
   // ==========================================================================
@@ -1524,7 +1552,7 @@ class kaval_dte_bench #(int BANKS = 7);
   endfunction
 
   // Random traces through encoder and decoder, with drops, cuts and spoilt bytes
-  function void model_round_trip(int trial, ref int ops, ref int missed);
+  function void model_round_trip(int trial, int banks, ref int ops, ref int missed);
     dte_config_t  cfg;
     dte_encoder   model;
     dte_decoder   check;
@@ -1535,7 +1563,6 @@ class kaval_dte_bench #(int BANKS = 7);
     longint       pool_stride[10];
     bit [7:0]     uppers[5];
     bit [15:0]    contexts[4];
-    int           banks;
     int           worst;
     int           where;
     bit [15:0]    intervals[6];
@@ -1565,7 +1592,6 @@ class kaval_dte_bench #(int BANKS = 7);
       endcase
     end
 
-    banks = 6 + trial % 3;
     model = new(banks);
     model.set_config(cfg);
     for (int g = 0; g < 300; g++) begin
@@ -1665,6 +1691,34 @@ class kaval_dte_bench #(int BANKS = 7);
     end
   endfunction
 
+  // GEOMETRY words against the decoder rules. Each accepted count also gets
+  // a round trip through encoder and decoder at that count.
+  function void model_geometry_cases(ref int ops, ref int missed);
+    bit [31:0] words[9];
+    int        banks[9];
+    words = '{32'h0000_0000, 32'h0100_8007, 32'h0100_8006, 32'h0100_800C, 32'h0100_8005,
+              32'h0100_800D, 32'h0200_8007, 32'h0101_0007, 32'h0000_8007};
+    banks = '{7, 7, 6, 12, 0, 0, 0, 0, 0};
+    foreach (words[k]) begin
+      dte_geometry_t geometry;
+      geometry = dte_geometry(words[k]);
+      if (banks[k] == 0) begin
+        if (geometry.accepted)
+          fail($sformatf("geometry 0x%08x: accepted with %0d banks, must be refused", words[k], geometry.banks));
+        else
+          $display("model geometry 0x%08x: refused, %s", words[k], geometry.refusal);
+      end else if (!geometry.accepted) begin
+        fail($sformatf("geometry 0x%08x: refused (%s), must give %0d banks", words[k], geometry.refusal, banks[k]));
+      end else if (geometry.banks != banks[k] || geometry.rows != DTE_ROWS || geometry.format != DTE_FORMAT) begin
+        fail($sformatf("geometry 0x%08x: gives %0d banks, %0d rows, format %0d, must give %0d banks",
+                       words[k], geometry.banks, geometry.rows, geometry.format, banks[k]));
+      end else begin
+        model_round_trip(60 + k, geometry.banks, ops, missed);
+        $display("model geometry 0x%08x: %0d banks, round trip done", words[k], geometry.banks);
+      end
+    end
+  endfunction
+
   task test_model();
     int ops;
     int missed;
@@ -1674,7 +1728,8 @@ class kaval_dte_bench #(int BANKS = 7);
     ops    = 0;
     missed = 0;
     for (int trial = 0; trial < 60; trial++)
-      model_round_trip(trial, ops, missed);
+      model_round_trip(trial, 6 + trial % 3, ops, missed);
+    model_geometry_cases(ops, missed);
     if (missed > 0)
       fail($sformatf("%0d spoilt streams decoded without a finding", missed));
     $display("model round trips: %0d operations rebuilt", ops);
@@ -2300,20 +2355,25 @@ class kaval_dte_bench #(int BANKS = 7);
     watchdog_us = 400.0;
     power_up();
 
-    // Reset values, masks, read-only and unused addresses
-    for (int address = 0; address <= 8; address++)
-      if (7'(address) != REG_SNAPSHOT && 7'(address) != REG_LOST_OPS && 7'(address) != REG_OVERFLOWS)
-        ring_check(7'(address));
-    ring_read(REG_LOST_OPS, value);
-    if (value != 0)
-      fail($sformatf("LOST_OPS reads 0x%08x after reset", value));
-    ring_read(REG_OVERFLOWS, value);
-    if (value != 0)
-      fail($sformatf("OVERFLOWS reads 0x%08x after reset", value));
-    ring_read(REG_SNAPSHOT, value);
-    if (value != 0)
-      fail($sformatf("SNAPSHOT reads 0x%08x after reset", value));
-    unused = '{7'h09, 7'h10, 7'h40, 7'h7f};
+    // Register sweep, every address once
+    begin
+      int differ;
+      differ = 0;
+      for (int address = 0; address < 128; address++) begin
+        ring_read(7'(address), value);
+        if (value !== register_value(7'(address))) begin
+          differ++;
+          fail($sformatf("register 0x%02x reads 0x%08x after reset, expected 0x%08x", address, value,
+                         register_value(7'(address))));
+        end
+      end
+      $display("register sweep: 128 addresses read, %0d differ", differ);
+      if (differ > 0)
+        fail($sformatf("register sweep: %0d of 128 addresses differ from the register map", differ));
+    end
+
+    // Masks, read-only and unused addresses
+    unused = '{7'h0a, 7'h10, 7'h49, 7'h7f};
     foreach (unused[k]) begin
       ring_write(unused[k], 32'hffff_ffff);
       ring_check(unused[k]);
@@ -2326,7 +2386,7 @@ class kaval_dte_bench #(int BANKS = 7);
     end
     ring_write(REG_CTRL, 32'hffff_fff8);
     ring_check(REG_CTRL);
-    unused = '{REG_LOST_OPS, REG_OVERFLOWS, REG_IDENT};
+    unused = '{REG_LOST_OPS, REG_OVERFLOWS, REG_IDENT, REG_GEOMETRY};
     foreach (unused[k]) begin
       ring_write(unused[k], 32'h1234_5678);
       ring_check(unused[k]);
@@ -2748,6 +2808,7 @@ class kaval_dte_bench #(int BANKS = 7);
       @(posedge pins.clk_ring);
     ring_check(REG_CTRL);
     ring_check(REG_IDENT);
+    read_geometry();
     ring_wait(CONFIG_SETTLE);
 
     traffic_loop = make_loop(20, 48'h0000_00c0_0000, 48'h0000_1600_0000, 8);
@@ -3309,7 +3370,9 @@ module kaval_dte_tb;
 
   // The block's NUM_BANKS as built (Kaval-DTE interface, section 4.2). The
   // bench may neither set nor read the design's parameter, because the
-  // same bench runs on netlists; the model and decoder take this one.
+  // same bench runs on netlists. The encoder model, the stimulus and the
+  // check of GEOMETRY take this one, and the decoder takes the count that
+  // GEOMETRY reads.
   localparam int NUM_BANKS = 7;
 
   kaval_dte_tb_pins                    pins ();

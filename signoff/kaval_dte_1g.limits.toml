@@ -1,7 +1,11 @@
 # ==============================================================================
-# kaval_dte.limits.toml
-# Kaval-DTE sign-off limits from the specification
+# kaval_dte_1g.limits.toml
+# Kaval-DTE 1 GHz speed grade sign-off limits
 # ==============================================================================
+
+# The specification's limits with clk_core at 1 GHz and clk_atb at 500 MHz.
+# Port budgets stay in absolute time, because the abutted load-store unit,
+# the trace funnel and the ring do not change with this block's grade.
 
 kind  = "block"
 kit   = "asap7"
@@ -17,9 +21,10 @@ top_layer = "M7"
 # Macro power for IR drop
 # ------------------------------------------------------------------------------
 
+# 2.0 and 1.5 mW at 900 MHz, scaled with frequency to 1 GHz and rounded up
 [power]
-macro_mw.fakeregfile_128x64 = 2.0
-macro_mw.fakeregfile_64x64  = 1.5
+macro_mw.fakeregfile_128x64 = 2.23
+macro_mw.fakeregfile_64x64  = 1.67
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -28,14 +33,14 @@ macro_mw.fakeregfile_64x64  = 1.5
 [[timing.clock]]
 name           = "clk_core"
 modes          = ["func"]
-period_ns      = 1.111
-uncertainty_ns = [0.008, 0.0333]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name           = "clk_atb"
 modes          = ["func"]
-period_ns      = 2.222
-uncertainty_ns = [0.008, 0.0667]
+period_ns      = 2.0
+uncertainty_ns = [0.008, 0.060]
 
 [[timing.clock]]
 name           = "clk_ring"
@@ -97,8 +102,8 @@ min    = 1000
 # Outline
 # ------------------------------------------------------------------------------
 
-# fixed at RTL freeze: 1.4:1, long side west, 54% starting utilisation of the
-# frozen netlist (die 109.566 x 153.360 um)
+# the 900 MHz grade's die (109.566 x 153.360 um), so that either grade fills
+# the same place in the cluster
 [[goal]]
 figure = "die_area_um2"
 max    = 16803.1

@@ -1,70 +1,20 @@
 # ==============================================================================
-# kaval_dte_geometry.toml
-# Sign-off configuration of release 1.2: the GEOMETRY register added to the
-# frozen layout of release 1.1 by a functional ECO
+# kaval_dte_1g.toml
+# Sign-off configuration of the 1 GHz speed grade (release 2.0)
 # ==============================================================================
 
-# The same locked limits as the frozen design's configuration. The design
-# file is the patched copy's, so that design, bench, mutants and coverage
-# read release 1.2's sources. make eco-src writes the copy anew and checks
-# it; run it (or make eco) before the command.
-include  = "signoff/kaval_dte.limits.toml"
-design   = "build/kaval_dte_geometry/src/design.json"
+# The locked 1 GHz limits; the design file names release 1.2's RTL and the
+# locked bench and model, with clk_core at 1.0 ns and clk_atb at 2.0 ns.
+include  = "signoff/kaval_dte_1g.limits.toml"
+design   = "design.json"
 patience = 6
 
 related_clocks = [["clk_core", "clk_atb"]]
 
 [files]
-synth = "build/kaval_dte_geometry/synth/kaval_dte.v"
-def   = "build/kaval_dte_geometry/final/kaval_dte.def"
-gds   = "build/kaval_dte_geometry/final/kaval_dte.gds"
-
-# ------------------------------------------------------------------------------
-# Functional ECO
-# ------------------------------------------------------------------------------
-
-# The final layout is release 1.1's with the GEOMETRY register added by a
-# functional ECO (block specification, section 10). The start is the
-# frozen design's final DEF, built from the checkout in the same build
-# folder.
-[frozen]
-start  = "build/kaval_dte/final/kaval_dte.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-  "u_ring_node._0535_", "u_ring_node._0538_", "u_ring_node._0540_",
-  "u_ring_node._0543_", "u_ring_node._0548_", "u_ring_node._0549_",
-  "u_ring_node._0551_", "u_ring_node._0554_", "u_ring_node._0556_",
-  "u_ring_node._0559_", "u_ring_node._0560_", "u_ring_node._0561_",
-  "u_ring_node._0563_", "u_ring_node._0564_", "u_ring_node._0565_",
-  "u_ring_node._0566_", "u_ring_node._0567_", "u_ring_node._0568_",
-  "u_ring_node._0618_", "u_ring_node._0619_", "u_ring_node._0620_",
-  "u_ring_node._0621_", "u_ring_node._0632_", "u_ring_node._0633_",
-  "u_ring_node._0634_",
-]
-reason = "each of these 25 gates belonged to the read-value cone of a changed bit of u_ring_node.data_shift (bits 0, 1, 2, 15 and 24); once those data pins moved to the copied cones nothing loaded them, and the ECO swept them (the stage's changes.tsv lists the same 25)"
-
-# Bounds on the change, from what the ECO stage needs: the copied cones and
-# any repair buffers stay under the cone bound of 120 cells, no start cell
-# moves or changes size, and the rerouted nets stay near the 175 measured.
-[[goal]]
-figure = "cells_added"
-max    = 120
-
-[[goal]]
-figure = "cells_removed"
-max    = 60
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 400
+synth = "build/kaval_dte_1g/synth/kaval_dte.v"
+def   = "build/kaval_dte_1g/final/kaval_dte.def"
+gds   = "build/kaval_dte_1g/final/kaval_dte.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -235,45 +185,34 @@ reason = "the counters saturate only after 2^32 dropped operations or overflow e
 # Faults
 # ------------------------------------------------------------------------------
 
-# Release 1.2's fault patches come with the ECO's patch, and each is planted
-# on the patched copy that the ECO's bench reads: patch -d changes to the
-# copy first, and reads the fault's patch from there.
-
 # Decoder bank count, seen by the runs whose PCs share banks
 [[fault]]
-name  = "decoder_bank_count"
-build = "patch -p1 --fuzz=0 -d build/kaval_dte_geometry/src -i tests/faults/decoder_bank_count.patch"
+patch = "tests/faults/decoder_bank_count.patch"
 fails = "bench:run/test=table"
 
 # GEOMETRY address decode, seen by the register sweep
 [[fault]]
-name  = "geometry_moved"
-build = "patch -p1 --fuzz=0 -d build/kaval_dte_geometry/src -i tests/faults/geometry_moved.patch"
+patch = "tests/faults/geometry_moved.patch"
 fails = "bench:run/test=config"
 
 [[fault]]
-name  = "geometry_alias"
-build = "patch -p1 --fuzz=0 -d build/kaval_dte_geometry/src -i tests/faults/geometry_alias.patch"
+patch = "tests/faults/geometry_alias.patch"
 fails = "bench:run/test=config"
 
 [[fault]]
-name  = "ident_at_geometry"
-build = "patch -p1 --fuzz=0 -d build/kaval_dte_geometry/src -i tests/faults/ident_at_geometry.patch"
+patch = "tests/faults/ident_at_geometry.patch"
 fails = "bench:run/test=config"
 
 # BANKS reaches only the decoder in the runs without the sweep
 [[fault]]
-name  = "geometry_banks_off"
-build = "patch -p1 --fuzz=0 -d build/kaval_dte_geometry/src -i tests/faults/geometry_banks_off.patch"
+patch = "tests/faults/geometry_banks_off.patch"
 fails = "bench:run/test=table"
 
 # ROWS and FORMAT, seen by the read at the start of every run
 [[fault]]
-name  = "geometry_rows_bit"
-build = "patch -p1 --fuzz=0 -d build/kaval_dte_geometry/src -i tests/faults/geometry_rows_bit.patch"
+patch = "tests/faults/geometry_rows_bit.patch"
 fails = "bench:run/test=workload"
 
 [[fault]]
-name  = "geometry_format_zero"
-build = "patch -p1 --fuzz=0 -d build/kaval_dte_geometry/src -i tests/faults/geometry_format_zero.patch"
+patch = "tests/faults/geometry_format_zero.patch"
 fails = "bench:run/test=workload"
