@@ -227,6 +227,18 @@ integration-figures: $(HANDOFF_DIR)/$(DESIGN).lef scripts/integration_figures.py
 	  --compare $(COMPARE_DIR) --commit-file $(FINAL_DIR)/commit.txt \
 	  --out $(COMPARE_DIR)/integration_tables.rst
 
+# Worst path of each budget of the specification on the final layout, at
+# the slow corner for setup and the fast one for hold
+.PHONY: budget-paths
+
+budget-paths: $(LAYOUT_DIR)/6_1_fill.odb scripts/worst_paths.tcl
+	@mkdir -p $(REPORT_DIR)
+	for corner in slow fast; do \
+	  PATHS_CORNER=$$corner PATHS_NETLIST=$(FINAL_DIR)/$(DESIGN).v PATHS_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
+	    $(STA_RUN) scripts/worst_paths.tcl | sed -n 's/^PATH\t//p'; \
+	done > $(REPORT_DIR)/budget_paths.tsv
+	cat $(REPORT_DIR)/budget_paths.tsv
+
 # ============================================================================
 # Sign-off
 # ============================================================================

@@ -18,9 +18,13 @@ drains over a 64-bit AMBA ATB port on ``clk_atb``. A register ring node on
 ``clk_ring`` holds the configuration and the status counters. The cluster
 instantiates the block once per core, eight times in all.
 
-The block is built flat as one level, ``kaval_dte``, on ASAP7 at 900 MHz. The
-ports, registers, trace format and every table rule are given in the
-Kaval-DTE interface document, which the decoder follows too.
+The block is built flat as one level, ``kaval_dte``, on ASAP7. Release 2.0
+is the 1 GHz speed grade (``clk_core`` 1 GHz, ``clk_atb`` 500 MHz), laid out
+afresh with the function of release 1.2 on the die and pin plan of release
+1.1. Releases 1.0 to 1.2 are the 900 MHz grade. Section 11 derives the
+budgets of the faster grade. The ports, registers, trace format and every
+table rule are given in the Kaval-DTE interface document, which the decoder
+follows too.
 
 2 Clocks, resets and modes
 ==========================
@@ -28,14 +32,15 @@ Kaval-DTE interface document, which the decoder follows too.
 2.1 Clocks
 ----------
 
-The clocks are listed below. Setup uncertainty is 3% of each period, and
-hold uncertainty is 8 ps on every clock.
+The clocks of the 1 GHz grade are listed below. Setup uncertainty is 3% of
+each period, and hold uncertainty is 8 ps on every clock. The 900 MHz grade
+ran ``clk_core`` at 1.111 ns and ``clk_atb`` at 2.222 ns.
 
 ========= ========== ========== ================ =====================================
 Clock     Period     Setup unc. Entry            Relation
 ========= ========== ========== ================ =====================================
-clk_core  1.111 ns   33.3 ps    west             main
-clk_atb   2.222 ns   66.7 ps    east             synchronous 1:2, rising edges aligned
+clk_core  1.0 ns     30 ps      west             main
+clk_atb   2.0 ns     60 ps      east             synchronous 1:2, rising edges aligned
 clk_ring  10 ns      300 ps     north            asynchronous to both
 scan_clk  10 ns      300 ps     north            replaces all three in shift mode
 ========= ========== ========== ================ =====================================
@@ -120,19 +125,9 @@ registers (newest and previous write, newest wins) supply the entry. Their
 row compares are made from registers one stage earlier, so only a 3:1 select
 sits in the loop.
 
-The loop budget at the slow corner is derived below.
-
-=============================================== ==========
-Item                                            ps
-=============================================== ==========
-Period                                          1111
-Setup uncertainty                               -33
-Macro clock to output, 218 ps with 10% derate   -240
-Flip-flop setup                                 -25
-Local skew                                      -40
-5% OCV on data and unshared clock paths         -51
-Left for select, subtract, compare and update   722
-=============================================== ==========
+The loop budget at the slow corner is derived in section 11.3. At 1 GHz it
+leaves 619 ps for the select, subtract, compare and update, against 722 ps at
+900 MHz.
 
 The macro clock pins sit one tree level ahead of the engine flip-flops
 (section 8), which is the early clock that the macro-input hold needs. The
@@ -217,8 +212,12 @@ Core area at 54%                 15,770 um2
 Core width x height              106 x 149 um
 ================================ ============
 
-The outline was fixed at RTL freeze from the measured 7-bank netlist, with
-flip-flops counted at the size of their scan twins. The derivation is below.
+The outline was fixed at RTL freeze of the 900 MHz grade from the measured
+7-bank netlist, with flip-flops counted at the size of their scan twins, and
+the 1 GHz grade keeps it. Its netlist, synthesised for the shorter period,
+fills 55.7% of the core at the start. The floorplan check holds the die to
+the frozen outline and the regions to their density bound of 65%, and
+reports the starting utilisation. The derivation is below.
 The core is snapped to whole sites and rows, and a margin of 1.08 um around
 it carries the pins.
 
@@ -319,9 +318,10 @@ gates all four slots, so its pins and registers sit between slots 1 and 2,
 at the middle of the edge. The groups are three empty places apart.
 
 The ATB master reads the packet buffer at its west face and drives the ATB
-pins from registers beside it. The pins start 2 um above the buffer, which
-keeps them off the buffer's span of the edge, and four tracks a pin put all
-78 of them within 17 um of the buffer's top.
+pins from registers beside it. The pins start about 2 um above the buffer,
+which keeps them off the buffer's span of the edge, and four tracks a pin
+put all 78 of them within 17 um of the buffer's top. The first pin is held at
+59.148 um, its place in release 1.1.
 
 The ring pins assume that the cluster places the eight instances in one row,
 all unrotated and unmirrored, each against its core's load-store unit on its
@@ -339,6 +339,20 @@ so the plan holds only for unmirrored instances.
 The ATB clock and reset, the ring clock and reset and the test pins keep the
 places of release 1.0, and ``scan_out`` took index order on its old span.
 
+Every pin's layer and shape in release 1.1 is kept in a table
+(``constraints/kaval_dte.pins.tsv``, written by ``scripts/pin_places.tcl``
+from release 1.1's final DEF). The floorplan check holds each layout to it,
+so both grades present the same 541 pins to the cluster.
+
+The two packet-buffer macros stack at the east edge. Their M4 obstructions
+are wide metal, which needs 72 nm from other M4, and a stacked macro stands
+on the 48 nm pin grid. Up to release 1.2 the upper macro stood 32 nm above
+the lower one, and the router reported one spacing marker between the two
+obstructions in every build. From release 2.0 a stacked macro either abuts
+the one below or keeps the wide-metal spacing, so the upper buffer macro
+stands 80 nm above the lower one. The table macros are 33.6 um high, a
+whole number of grid steps, and still abut.
+
 7.4 Power grid
 --------------
 
@@ -348,7 +362,8 @@ M4 supply pins. The M8 straps lie on the cluster's feed rows, so each feed
 point on M9 meets M8 where it enters the block, and the packet-buffer macros
 at the east edge have M7 straps of their own joined to M6 and M8. The IR
 drop is analysed with sources on the M9 straps at the feed pitch and macro
-powers of 2.0 mW (128x64) and 1.5 mW (64x64), against 3% per rail.
+powers of 2.23 mW (128x64) and 1.67 mW (64x64), the specification's 2.0 and
+1.5 mW at 900 MHz scaled to 1 GHz, against 3% per rail.
 
 8 Clock trees and hold
 ======================
@@ -404,8 +419,8 @@ offered addresses. One run is the sustained workload, which prints both
 throughput figures and gives the activity for power. Sign-off is the
 installed ``signoff`` command with the configuration in signoff/.
 
-From release 1.2 on, the model and the bench know GEOMETRY, and the ECO's
-patch carries them (section 10). Every run of that bench reads GEOMETRY over
+From release 1.2 on, the model and the bench know GEOMETRY. Every run of the
+bench reads GEOMETRY over
 the ring once the block is out of reset. The
 model's decoder takes the word by the decoder rules of the interface
 specification (section 2.2), as a debug host's decoder does, so a refused
@@ -426,8 +441,8 @@ bench builds 7 banks only, the own check geometry-banks builds the block at
 every count from 6 to 12, reads GEOMETRY over the ring from each build and
 requires its own count in BANKS (``make check-geometry-banks``).
 
-The ECO's sign-off configuration plants seven faults on the patched copy,
-each of which must fail a named bench run. They are listed below.
+The sign-off configuration plants seven faults, each of which must fail a
+named bench run. They are listed below.
 
 ======================= ======== ================================================
 Fault                   Run      Change
@@ -444,23 +459,27 @@ geometry_format_zero    workload FORMAT reads 0
 10 Functional ECO
 =================
 
-Release 1.2 adds the GEOMETRY register (interface specification, section
+Release 1.2 added the GEOMETRY register (interface specification, section
 2.2) to the signed-off layout of release 1.1 by an ECO, not by a new place
-and route. Release 1.1 is the frozen design. Its RTL, model, bench, tests,
-flow scripts and constraints stay in the checkout as they were, and make
-builds its database from them in ``build/kaval_dte/``, with a final DEF
-equal to release 1.1's byte for byte. Every RTL, model, bench, test and fault
-change of the register is one patch in eco/. Make copies the files that it
-touches to ``build/kaval_dte_geometry/src/``, applies it there without fuzz,
-and checks each patched or added file against release 1.2's checksum. A
-design file written beside the copy names the patched files in place of the
-checkout's, so that synthesis, the bench, mutants, coverage and the project
-checks of the ECO read release 1.2's sources. The ECO's synthesis, layout,
-views and checks are kept in ``build/kaval_dte_geometry/``. Its start is the
-frozen build's final routed database in the same build folder, whose DEF is
-checked against release 1.1's before the stage runs.
+and route. Release 2.0 takes that function into the checkout and lays it out
+afresh, so the patch, its checksums and the ECO's configuration are no
+longer in the checkout. The ECO stage (``flow/function_eco.tcl``), the cone
+copy (``scripts/eco_cones.py``) and the register comparison stay as the
+team's ECO tools. They were last run for release 1.2, from the Makefile of
+that release, as described below.
 
-The ECO stage then works on the start as listed below.
+In release 1.2, release 1.1 was the frozen design. Its RTL, model, bench,
+tests, flow scripts and constraints stayed in the checkout as they were, and
+make built its database from them with a final DEF equal to release 1.1's
+byte for byte. Every RTL, model, bench, test and fault change of the
+register was one patch, which make applied without fuzz to a copy of the
+files it touched and checked against release 1.2's checksums. A design file
+beside the copy named the patched files, so that synthesis, the bench,
+mutants, coverage and the project checks of the ECO read release 1.2's
+sources. The start was the frozen build's final routed database, whose DEF
+was checked against release 1.1's before the stage ran.
+
+The ECO stage works on the start as listed below.
 
 1. The new RTL is synthesised with the flow's own script.
 2. The start's netlist and the new one are compared register by register,
@@ -489,10 +508,10 @@ sign-off equivalence check proves the final netlist equal to the new
 synthesis, and the RTL check compares it with the patched RTL. Rerunning
 the stage gives the same database.
 
-The ECO has a sign-off configuration of its own, beside the frozen
-design's, with the same locked limits. Its bench runs the seven faults of
-release 1.2 on the patched copy. It compares the final layout with the
-start under the keeps listed below. Fill is not counted by the placement keep, and the
+In release 1.2 the ECO had a sign-off configuration of its own, beside the
+frozen design's, with the same limits. Its bench ran the seven faults on the
+patched copy. It compared the final layout with the start under the keeps
+listed below. Fill is not counted by the placement keep, and the
 cells that the stage swept are listed by name with their reason.
 
 ============ =================================================================
@@ -506,7 +525,7 @@ clock_tree   Clock tree cells, places and sinks
 placement    No start cell moved or removed, but the 25 swept gates
 ============ =================================================================
 
-The change is bounded by the goals below, set from what the stage needs.
+The change was bounded by the goals below, set from what the stage needs.
 
 ================ ======== =====================================================
 Figure           Bound    Reason
@@ -519,9 +538,125 @@ nets_rerouted    400      New nets, nets that gained or lost pins, and the
                           neighbours that the router moves
 ================ ======== =====================================================
 
-What integration holds from release 1.1 but no keep covers is compared by
+What integration held from release 1.1 but no keep covered was compared by
 the run record: clock insertion and skew by domain and corner, the scan
-chain order of the hand-off (no flop is added, so it must be equal), and
-the hand-off timing views and LEF. The project's own checks run on both
-layouts, and the bank-count check on the ECO's patched RTL. The release's
-hand-off views are the ECO's.
+chain order of the hand-off, and the hand-off timing views and LEF. The
+project's own checks ran on both layouts. A later ECO on the 1 GHz
+database takes the same stage and tools, with the spare cells of section
+7.5 for metal-only fixes.
+
+11 Speed grade of 1 GHz
+=======================
+
+Release 2.0 is the function of release 1.2 laid out afresh at ``clk_core``
+1 GHz and ``clk_atb`` 500 MHz, still 1:2 from one PLL with rising edges
+aligned, on the die and pin plan of release 1.1. Either grade therefore fills
+the same place in the cluster. ``clk_ring`` and ``scan_clk`` stay at
+100 MHz. The port budgets keep their absolute times, because the load-store
+unit, the trace funnel and the ring do not change with the block's grade.
+Setup is judged at SS 0.63 V 100 C with 5% OCV. The figures of this section
+marked run 31 are the sign-off command's on the first 1 GHz layout (run 30),
+and those marked as estimates rest on the register files' typical-only views.
+
+11.1 Port budgets
+-----------------
+
+What each port budget leaves inside the block is the period less the budget
+and the setup uncertainty, as listed below. The launching or capturing
+register, its clock's offset from the domain's mean arrival, setup time,
+OCV and the wire to the edge all come out of it.
+
+==================== ========= ======== =========== =========== ==================
+Interface            Budget    Period   Left, 1 GHz Left, 900   Worst setup, run 31
+==================== ========= ======== =========== =========== ==================
+Commit inputs        445 ps    1.0 ns   525 ps      633 ps      +49.7 ps
+ATB inputs           1.0 ns    2.0 ns   940 ps      1,155 ps    +287 ps (estimate)
+ATB outputs          1.22 ns   2.0 ns   720 ps      935 ps      +366 ps (estimate)
+Ring inputs          4.5 ns    10 ns    5,200 ps    5,200 ps    +4,302 ps
+Ring outputs         4.5 ns    10 ns    5,200 ps    5,200 ps    +4,883 ps
+==================== ========= ======== =========== =========== ==================
+
+The commit inputs are the tight case. The worst one ends at the enable of
+the capture stage's clock gate, whose clock pin lies about 160 ps ahead of
+the register mean that the budget counts from, and which needs 68 ps of
+gating setup at SS. The minimum input delay of zero also puts about 100 ps
+of hold buffers on the same path. Of the 525 ps, about 250 ps are left for
+the port buffer, the valid decode and the wire, and run 31 kept 49.7 ps of
+it. The ATB and ring figures come from OpenSTA on the final netlist and the
+flow's extraction (``make budget-paths``), which read up to 15 ps more
+optimistic than the sign-off command on ``clk_core`` paths.
+
+11.2 Register files
+-------------------
+
+The register files have typical views only, so every path through them
+carries a 10% derate and is an estimate. A read costs 218 ps of clock to
+output, 240 ps with the derate. The macro clock pins lead the register mean
+by about 30 ps at SS (section 8), which gives that time back to the read
+paths and takes it from the write paths, whose setup at the macro inputs is
+checked against the earlier clock. Hold at the macro inputs needs about
+50 ps at FF and is met with hold buffers in the strips beside the pins.
+
+11.3 Table loop
+---------------
+
+The one-cycle table update loop (section 3.2) closes through the bank bypass
+beside the macro outputs. Its budget at 1 GHz is derived below.
+
+=============================================== ========== ==========
+Item                                            1 GHz, ps  900 MHz, ps
+=============================================== ========== ==========
+Period                                          1000       1111
+Setup uncertainty                               -30        -33
+Macro clock to output, 218 ps with 10% derate   -240       -240
+Flip-flop setup                                 -25        -25
+Local skew                                      -40        -40
+5% OCV on data and unshared clock paths         -46        -51
+Left for select, subtract, compare and update   619        722
+=============================================== ========== ==========
+
+The 3:1 bypass select and the compare registers one stage earlier stay as
+they are. The worst read path of the loop, from a table macro's output into
+the newest-entry register, kept +49 ps at SS in the OpenSTA estimate of
+run 30, so the loop needs no change of RTL at 1 GHz.
+
+11.4 Holder delta
+-----------------
+
+At 900 MHz the worst ``clk_core`` path of release 1.1 was the holder delta,
+from the E4 delay-line register through the 48-bit subtract, with +111.5 ps.
+The same logic at 1.0 ns would keep about +3 ps (111 ps less period, 3 ps
+less uncertainty). With synthesis and repair aimed at 1.0 ns, run 31 gave
++50.6 ps on that path, and the worst ``clk_core`` path became the return
+crossbar's result from the delay line (+32.9 ps). No RTL change was needed
+for either, so the cycle behaviour of the interface specification stands
+unchanged.
+
+11.5 Crossings between clk_core and clk_atb
+-------------------------------------------
+
+The two clocks are timed as one synchronous pair, in both directions and
+without exceptions. A path from ``clk_core`` to ``clk_atb`` launched on the
+``clk_core`` edge between two ``clk_atb`` edges is captured one ``clk_core``
+period later, so both directions have 1,000 ps (1,111 ps at 900 MHz) less
+setup uncertainty. Hold is checked on coincident edges with no common clock
+path, so it rests on the two trees' mean insertions lying within 40 ps of
+each other. Run 31 gave +300 ps of setup on the ``clk_atb`` side
+(packet-buffer write pointer into the read pointer), and OpenSTA gave
++45 ps and +52 ps of hold at FF, ``clk_core`` to ``clk_atb`` and back.
+
+11.6 Hold, power and clock trees
+--------------------------------
+
+Hold is fixed at SS, TT and FF in both modes with the same sources as at
+900 MHz (section 8). The faster clock makes repair size more cells up, which
+lowers the fast corner's delays, and the hold buffers stay under 8% of
+standard-cell area. The macro powers for IR drop scale with frequency to
+2.23 mW (128x64) and 1.67 mW (64x64), and the standard cells' power scales
+the same way, so the drop of 2.49% on the worse rail at 900 MHz was expected
+to rise to about 2.8%, under the 3% limit. Run 31 gave 2.78%. The idle
+power share is a ratio of two powers at the same clock, so it does not move
+with the grade. The clock trees keep their structure and targets, skew of
+at most 80 ps per domain and mean insertion of at most 350 ps on
+``clk_core`` and ``clk_atb`` with the means within 40 ps, since insertion
+does not depend on the period.

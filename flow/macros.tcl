@@ -157,10 +157,16 @@ proc strip_width {names} {
 }
 
 # Macros stand on the M4 track grid, which puts their pins on tracks, and
-# a column stacks from the top of the macro below.
-proc place_at {name x y orientation} {
-  global block dbu macro_y_grid
+# a stack starts at the top of the macro below. Their M4 obstructions are
+# wide metal, so a stacked macro either abuts the one below or keeps the
+# wide-metal spacing from it.
+proc place_at {name x y orientation {stacked 0}} {
+  global block dbu macro_y_grid macro_stack_space
+  set below $y
   set y [expr {ceil($y / $macro_y_grid - 1e-6) * $macro_y_grid}]
+  while {$stacked && $y - $below > 1e-6 && $y - $below < $macro_stack_space - 1e-6} {
+    set y [expr {$y + $macro_y_grid}]
+  }
   place_macro -macro_name $name -orientation $orientation -exact \
     -location [list [format %.3f $x] [format %.3f $y]]
   expr {double([[[$block findInst $name] getBBox] yMax]) / $dbu}
@@ -182,7 +188,7 @@ foreach name $buffers {
   set master [[$block findInst $name] getMaster]
   set width [expr {double([$master getWidth]) / $dbu}]
   set buffer_width [expr {max($buffer_width, $width)}]
-  set y [place_at $name [expr {$core_right - $width}] $y R0]
+  set y [place_at $name [expr {$core_right - $width}] $y R0 [expr {$y > $core_bottom}]]
 }
 set buffer_top $y
 set buffer_strip [strip_width $buffers]
@@ -223,7 +229,7 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     set y [expr {$core_bottom + ($core_height - [llength $names] * $macro_height) / 2}]
     set bottom ""
     foreach name $names {
-      set y [place_at $name $left $y $orientation]
+      set y [place_at $name $left $y $orientation [expr {$bottom ne ""}]]
       if {$bottom eq ""} {
         set bottom [expr {$y - $macro_height}]
       }

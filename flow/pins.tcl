@@ -148,7 +148,11 @@ set atb {}
 foreach port $atb_ports {
   lappend atb {*}[port_bits $port]
 }
-lassign [track_at $pin_horizontal [expr {$buffer_top + $pin_corner_space}]] atb_first
+lassign [track_at $pin_horizontal $atb_first_pin] atb_first
+if {abs($atb_first - $atb_first_pin) > 1e-6 || $atb_first <= $buffer_top} {
+  error [format "pins: the first ATB pin at %.3f um is off its track or not above the packet buffer (%.3f um)" \
+    $atb_first_pin $buffer_top]
+}
 place_sequence $atb right $atb_first $atb_pitch
 
 # ----------------------------------------------------------------------------

@@ -81,6 +81,10 @@ set pin_horizontal    M4
 set pin_vertical      M5
 set pin_depth         0.084
 
+# Every pin's layer and shape as release 1.1 placed them, which the
+# floorplan check holds the layout to
+set pin_plan          constraints/kaval_dte.pins.tsv
+
 # Space kept free of pins at each corner of the die
 set pin_corner_space  2.0
 
@@ -95,11 +99,14 @@ set commit_pitch      0.288
 set commit_gap        3
 set core_pin_gaps     {14 6}
 
-# ATB master, east, in index order from the south. The group starts a
-# corner space above the packet buffer, so no pin lies on the buffer's span
-# of the edge.
+# ATB master, east, in index order from the south, above the packet
+# buffer, so no pin lies on the buffer's span of the edge
 set atb_pitch         0.192
 set atb_ports         {atb_data atb_bytes atb_id atb_valid atb_ready atb_afvalid atb_afready}
+
+# First ATB pin in um from the south edge, held at its release 1.1 place,
+# a corner space above the packet buffer as it stood then
+set atb_first_pin     59.148
 
 # Register ring, north. The instances stand in one row, each east of the
 # one before it, so ring_in takes the west end and ring_out the east end.
@@ -139,6 +146,9 @@ set column_limit      4
 
 # Pin pitch of the macros' M4 tracks, on which their y is held
 set macro_y_grid      0.048
+
+# Spacing of wide M4 from other M4, which the macros' obstructions are
+set macro_stack_space 0.072
 
 # Rows are cut this far around each macro (x y)
 set macro_keepout     {0.54 0.54}

@@ -13,6 +13,7 @@
 # ============================================================================
 
 set target_utilisation   0.54
+set target_die           {109.566 153.360}
 set target_aspect        1.4
 set target_tolerance     0.01
 set target_density       0.65
@@ -146,8 +147,13 @@ set ratio [expr {$die_height / $die_width}]
 check outline/aspect [expr {abs($ratio - $target_aspect) <= $target_tolerance * $target_aspect}] \
   [format "die %.2f x %.2f um, height over width %.3f" $die_width $die_height $ratio]
 
-# Starting utilisation: the scan netlist on the floorplan, cells and
-# macros over the core, taps left out.
+# The outline was fixed at RTL freeze of the 900 MHz grade at 54%, and
+# both grades keep it. The starting utilisation (the scan netlist on the
+# floorplan, cells and macros over the core, taps left out) is reported
+# only, since the region density below bounds what placement can take.
+check outline/frozen [expr {abs($die_width - [lindex $target_die 0]) < 1e-6 && abs($die_height - [lindex $target_die 1]) < 1e-6}] \
+  [format "die %.3f x %.3f um, frozen %.3f x %.3f um" $die_width $die_height {*}$target_die]
+
 set start_area 0.0
 foreach component [def_components $::env(CHECK_SCAN_DEF)] {
   set master [$db findMaster [lindex $component 1]]
@@ -157,8 +163,8 @@ foreach component [def_components $::env(CHECK_SCAN_DEF)] {
 }
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set start_utilisation [expr {$start_area / $core_area}]
-check outline/utilisation [expr {abs($start_utilisation - $target_utilisation) <= $target_tolerance}] \
-  [format "starting utilisation %.1f%% of %.0f um2" [expr {100 * $start_utilisation}] $core_area]
+puts [format "INFO  outline/utilisation      starting utilisation %.1f%% of %.0f um2" \
+  [expr {100 * $start_utilisation}] $core_area]
 
 # ============================================================================
 # Macros
@@ -420,6 +426,42 @@ check pins/shapes [expr {[llength $port_names] > 0 && [llength $shape_faults] ==
 check pins/sides  [expr {[llength $side_faults] == 0}] "misplaced: [llength $side_faults] [lrange $side_faults 0 3]"
 check pins/layers [expr {[llength $layer_faults] == 0 && [llength $high_pins] == 0}] \
   "off their layer: [concat [llength $layer_faults] [lrange $layer_faults 0 3]]; above $target_top_layer: [llength $high_pins] [lrange $high_pins 0 3]"
+
+# Every pin at its place in the plan's table, release 1.1's, so that either
+# speed grade fills the same place in the cluster
+set planned [dict create]
+if {[catch {open $pin_plan} plan_file]} {
+  check pins/places 0 "no pin plan $pin_plan"
+} else {
+  while {[gets $plan_file line] >= 0} {
+    if {[string index $line 0] eq "#"} continue
+    lassign [split $line \t] name layer x0 y0 x1 y1
+    dict lappend planned $name [list $layer $x0 $y0 $x1 $y1]
+  }
+  close $plan_file
+  set place_faults {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set shapes {}
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {![dict exists $planned $name]} {
+      lappend place_faults "$name unplanned"
+    } elseif {[lsort $shapes] ne [lsort [dict get $planned $name]]} {
+      lappend place_faults "$name [lindex $shapes 0]"
+    }
+    dict unset planned $name
+  }
+  foreach name [dict keys $planned] {
+    lappend place_faults "$name missing"
+  }
+  check pins/places [expr {[llength $port_names] > 0 && [llength $place_faults] == 0}] \
+    "[llength $port_names] pins against $pin_plan; off their place: [llength $place_faults] [lrange $place_faults 0 2]"
+}
 
 # Bits of a port in the design, or the port itself
 proc bits_of {port {direction up}} {

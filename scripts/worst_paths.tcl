@@ -1,6 +1,6 @@
 # ============================================================================
 # worst_paths.tcl
-# Worst paths of the ring node and register files, one corner
+# Worst path of each budget of the specification, one corner
 # ============================================================================
 
 source flow/settings.tcl
@@ -17,14 +17,24 @@ read_sdc constraints/kaval_dte.func.sdc
 set_propagated_clock [all_clocks]
 
 set delay [expr {$corner eq "fast" ? "min" : "max"}]
-set ring_cells [get_cells {u_ring_node.*}]
-set memories   [get_cells * -filter "is_memory"]
+set ring_cells   [get_cells {u_ring_node.*}]
+set memories     [get_cells * -filter "is_memory"]
+set core_flops   [all_registers -clock clk_core]
+set atb_flops    [all_registers -clock clk_atb]
 set selections [list \
-  "into the ring node"   [list -to [get_pins -of_objects $ring_cells -filter "direction == input"]] \
-  "out of the ring node" [list -from [get_pins -of_objects $ring_cells -filter "direction == output"]] \
-  "from ring_in_*"       [list -from [get_ports {ring_in_*}]] \
-  "to ring_out_*"        [list -to [get_ports {ring_out_*}]] \
-  "into the register files" [list -to [get_pins -of_objects $memories -filter "direction == input"]]]
+  "commit inputs"             [list -from [get_ports {cmt_*}]] \
+  "ATB inputs"                [list -from [get_ports {atb_ready atb_afvalid}]] \
+  "ATB outputs"               [list -to [get_ports {atb_data* atb_bytes* atb_id* atb_valid atb_afready}]] \
+  "from ring_in_*"            [list -from [get_ports {ring_in_*}]] \
+  "to ring_out_*"             [list -to [get_ports {ring_out_*}]] \
+  "into the ring node"        [list -to [get_pins -of_objects $ring_cells -filter "direction == input"]] \
+  "out of the ring node"      [list -from [get_pins -of_objects $ring_cells -filter "direction == output"]] \
+  "register-file reads"       [list -from $memories] \
+  "into the register files"   [list -to [get_pins -of_objects $memories -filter "direction == input"]] \
+  "into the holder delta"     [list -to [get_pins u_holder_delta.*/D]] \
+  "clk_core to clk_atb"       [list -from $core_flops -to $atb_flops] \
+  "clk_atb to clk_core"       [list -from $atb_flops -to $core_flops] \
+  "clk_core to clk_core"      [list -from $core_flops -to $core_flops]]
 
 foreach {name selection} $selections {
   set path [lindex [find_timing_paths {*}$selection -path_delay $delay -group_path_count 1] 0]
