@@ -27,7 +27,7 @@ The ports are listed below by interface. Slot ``i`` of a commit bus uses bits
 ================== ====== ===== ========= ==================================================
 Port               Dir    Width Clock     Meaning
 ================== ====== ===== ========= ==================================================
-clk_core           in     1     .         Core clock, 900 MHz
+clk_core           in     1     .         Core clock, 1 GHz (900 MHz up to release 1.2)
 rst_core_n         in     1     async     Core domain reset, active low
 cmt_valid          in     4     clk_core  Slot holds a committed load or store
 cmt_pc             in     192   clk_core  PC of each slot
@@ -35,7 +35,7 @@ cmt_addr           in     192   clk_core  Virtual address of each slot
 cmt_size           in     12    clk_core  Access size of each slot, log2 of bytes (0 to 4)
 cmt_store          in     4     clk_core  1 for a store, 0 for a load
 cmt_ctx            in     16    clk_core  Context ID of the cycle's group
-clk_atb            in     1     .         Trace clock, 450 MHz, same PLL as clk_core
+clk_atb            in     1     .         Trace clock, half clk_core, same PLL
 rst_atb_n          in     1     async     Trace domain reset, active low
 atb_data           out    64    clk_atb   Trace data, byte 0 in bits 7:0
 atb_bytes          out    3     clk_atb   Valid bytes of the beat minus one

@@ -64,3 +64,110 @@ proc write_clock_report {path} {
   }
   close $clock_report
 }
+
+# ----------------------------------------------------------------------------
+# Late clock gates
+# ----------------------------------------------------------------------------
+
+# Registers behind a clock gate, through repeaters and further gates
+proc gate_registers {gate} {
+  set pins {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[$master isSequential]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc latest_of {pins times} {
+  set latest ""
+  foreach pin $pins {
+    if {[dict exists $times $pin]} {
+      set time [dict get $times $pin]
+      if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+  }
+  return $latest
+}
+
+# Each domain's gates whose registers lie later behind the register mean at
+# the slow corner than the earliest register lies ahead of it go up the
+# clock_gate_sizes ladder one size a round. A size that gains less than
+# 1 ps is taken back. The refresh script brings the parasitics up to date
+# after a swap; on extracted wires the timer follows the swap alone.
+proc raise_late_gates {refresh} {
+  global domain_clocks clock_gate_sizes
+  set block [ord::get_db_block]
+  set report {}
+  foreach clock $domain_clocks {
+    set gate_pins [dict create]
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} continue
+      if {[clock_pin_latency [get_pins [$inst getName]/CLK] $clock slow] eq ""} continue
+      dict set gate_pins $inst [gate_registers $inst]
+    }
+    set settled {}
+    set raised_count 0
+    while 1 {
+      set times [dict get [::clock_arrival::sinks $clock] slow]
+      set values [dict values $times]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set bound [expr {2 * $mean - [tcl::mathfunc::min {*}$values]}]
+      set raised {}
+      dict for {gate pins} $gate_pins {
+        if {$gate in $settled} continue
+        set latest [latest_of $pins $times]
+        if {$latest eq "" || $latest <= $bound} continue
+        set master [[$gate getMaster] getName]
+        regexp {^([^_]+)(_.*)$} $master -> size flavour
+        set index [lsearch -exact $clock_gate_sizes $size]
+        if {$index < 0 || $index + 1 >= [llength $clock_gate_sizes]} {
+          lappend settled $gate
+          continue
+        }
+        set next [[ord::get_db] findMaster [lindex $clock_gate_sizes $index+1]$flavour]
+        if {$next eq "NULL"} {
+          lappend settled $gate
+          continue
+        }
+        lappend raised [list $gate $latest [$gate getMaster]]
+        $gate swapMaster $next
+      }
+      puts [format "gates: %s register mean %.1f ps, bound %.1f ps, %d gates a size up" \
+        $clock $mean $bound [llength $raised]]
+      if {![llength $raised]} break
+      eval $refresh
+      set times [dict get [::clock_arrival::sinks $clock] slow]
+      set taken_back 0
+      foreach entry $raised {
+        lassign $entry gate before master
+        if {[latest_of [dict get $gate_pins $gate] $times] > $before - 1} {
+          $gate swapMaster $master
+          lappend settled $gate
+          incr taken_back
+        } else {
+          incr raised_count
+        }
+      }
+      if {$taken_back} { eval $refresh }
+    }
+    set latest [tcl::mathfunc::max {*}[dict values [dict get [::clock_arrival::sinks $clock] slow]]]
+    lappend report [format "%s: %d gate sizes raised, latest register %.1f ps, bound %.1f ps" \
+      $clock $raised_count $latest $bound]
+  }
+  return $report
+}

@@ -29,6 +29,23 @@ set hold  [worst_slack min]
 puts [format "eco: setup %.1f ps, hold %.1f ps on extracted wires" $setup $hold]
 
 global_route -start_incremental
+source flow/clock_report.tcl
+
+# ----------------------------------------------------------------------------
+# Late clock gates on the routed wires
+# ----------------------------------------------------------------------------
+
+# The tree stage sizes the clock gates on placement estimates. A routed
+# subtree root far from its gate can still leave the gate's registers late
+# (run 32: one x1 gate driving 13 fF gave 112 ps of skew at the slow
+# corner), so the same ladder runs again on the extracted wires.
+set gate_report [raise_late_gates {}]
+set gates_raised 0
+foreach line $gate_report {
+  puts "eco: $line"
+  regexp {: (\d+) gate sizes raised} $line -> count
+  incr gates_raised $count
+}
 
 # ----------------------------------------------------------------------------
 # Macro clock trims on the routed wires
@@ -40,7 +57,6 @@ global_route -start_incremental
 # the extracted wires, and a pin that leads by more than the aim gets the
 # nearest whole number of trims ahead of its buffer. One trial trim on
 # estimated wires gives their delay.
-source flow/clock_report.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -115,8 +131,10 @@ puts "eco: $trims macro clock trims"
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Timing repair on a miss
-if {$setup < 0 || $hold < 0} {
+# Timing repair where the slack is under the margin that repair keeps in
+# hand, since a hold slack of a few ps on these wires (run 32: +0.7 ps)
+# came out negative once fill was in
+if {$setup < $eco_setup_margin || $hold < $hold_margin} {
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
   unset_dont_use $hold_cells
@@ -124,8 +142,8 @@ if {$setup < 0 || $hold < 0} {
   set_dont_use $hold_cells
 }
 
-# Reroute after repair or trims
-if {$setup < 0 || $hold < 0 || $trims} {
+# Reroute after repair, gate sizes or trims
+if {$setup < $eco_setup_margin || $hold < $hold_margin || $gates_raised || $trims} {
   detailed_placement
   global_route -end_incremental
   detailed_route \

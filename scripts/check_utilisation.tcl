@@ -5,8 +5,13 @@
 
 source flow/settings.tcl
 
+# The outline was sized at 54% for the 900 MHz grade and frozen, and the
+# 1 GHz grade keeps it with a larger netlist. The start may lie from one
+# point under the plan up to the density that the regions are given.
 set target_pct    54.0
 set tolerance_pct 1.0
+set frozen_core   [expr {[lindex $frozen_core 0] * [lindex $frozen_core 1]}]
+set ceiling_pct   [expr {100.0 * $region_density}]
 
 proc fail {text} {
   puts "CHECK utilisation FAIL $text"
@@ -158,13 +163,17 @@ lassign [def_utilisation $::env(UTIL_FINAL_DEF)] final_pct final_cells final_mac
 puts [format "utilisation: start %.1f um2 of cells and %.1f um2 of macros in %.1f um2" $start_cells $start_macros $start_core]
 puts [format "utilisation: final %.1f um2 of cells and %.1f um2 of macros in %.1f um2" $final_cells $final_macros $final_core]
 
-set figure [format "final %.1f%%, start %.1f%% (target %.0f%%), cells %.0f to %.0f um2" \
-  $final_pct $start_pct $target_pct $start_cells $final_cells]
+set figure [format "final %.1f%%, start %.1f%% (from %.0f%% to %.0f%%), cells %.0f to %.0f um2" \
+  $final_pct $start_pct [expr {$target_pct - $tolerance_pct}] $ceiling_pct $start_cells $final_cells]
 if {abs($final_core - $start_core) > 1e-3} {
   puts "CHECK utilisation FAIL $figure; the core changed from $start_core to $final_core um2"
   exit 1
 }
-if {abs($start_pct - $target_pct) > $tolerance_pct} {
+if {abs($start_core - $frozen_core) > 1e-3} {
+  puts "CHECK utilisation FAIL $figure; the core of $start_core um2 is not the frozen $frozen_core um2"
+  exit 1
+}
+if {$start_pct < $target_pct - $tolerance_pct || $start_pct > $ceiling_pct} {
   puts "CHECK utilisation FAIL $figure"
   exit 1
 }
