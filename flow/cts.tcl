@@ -131,6 +131,40 @@ clock_tree_synthesis \
   -max_skew  $cts_max_skew \
   -apply_ndr none
 
+# ----------------------------------------------------------------------------
+# Tree buffers into the engine regions
+# ----------------------------------------------------------------------------
+
+# The legaliser keeps cells of no region out of the engine regions, so a
+# gate's subtree inside an engine was pushed across the table column, up to
+# 20 um from its registers (run 32: 112 ps of skew behind one bank 0 gate).
+# A tree buffer whose registers all lie in one region joins that region.
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst getRegion] ne "NULL"} continue
+  set regions {}
+  set queue [list [[$inst findITerm Y] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match clkbuf_* [$load getName]]} {
+        lappend queue [[$load findITerm Y] getNet]
+      } elseif {[[$load getMaster] isSequential]} {
+        set region [$load getRegion]
+        lappend regions [expr {$region eq "NULL" ? "" : [$region getName]}]
+      }
+    }
+  }
+  set regions [lsort -unique $regions]
+  if {[llength $regions] == 1 && [lindex $regions 0] ne ""} {
+    [$block findRegion [lindex $regions 0]] addInst $inst
+    incr joined
+  }
+}
+puts "cts: $joined tree buffers joined their registers' region"
+
 # Port budgets and the means below count from the built tree
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

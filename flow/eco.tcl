@@ -12,8 +12,18 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Extracted wires for both corners. Extraction alone left the fast corner
+# 18 ps kinder on hold than the final stage's reading (run 34), which reads
+# the written SPEF for each corner, as the ECO stage now does.
 set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+proc extract_corners {} {
+  extract_parasitics -for_timing
+  write_spef $::layout_dir/5_3_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::layout_dir/5_3_eco.spef
+  }
+}
+extract_corners
 
 # ----------------------------------------------------------------------------
 # Slack on extracted wires
@@ -55,7 +65,8 @@ foreach line $gate_report {
 # wide trunk routes bring some pins 10 to 15 ps earlier than estimated,
 # which widens skew. Each pin's lead over its register mean is measured on
 # the extracted wires, and a pin that leads by more than the aim gets the
-# nearest whole number of trims ahead of its buffer. One trial trim on
+# nearest whole number of trims ahead of its buffer, as far as it lies more
+# than macro_trim_skew before the latest register. One trial trim on
 # estimated wires gives their delay.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -97,8 +108,10 @@ foreach inst [$block getInsts] {
     set latency [clock_pin_latency [macro_pin $inst] $clock slow]
     if {$latency eq ""} continue
     set miss [expr {[mean_clock_arrival $clock slow] - $latency - $macro_clock_lead}]
-    puts [format "eco: %s %s lead %.1f ps against the aim of %.1f ps" \
-      [get_full_name [macro_pin $inst]] $clock [expr {$miss + $macro_clock_lead}] $macro_clock_lead]
+    set spread [expr {[tcl::mathfunc::max {*}[dict values [dict get [::clock_arrival::sinks $clock] slow]]] - $latency}]
+    puts [format "eco: %s %s lead %.1f ps against the aim of %.1f ps, %.1f ps before the latest register" \
+      [get_full_name [macro_pin $inst]] $clock [expr {$miss + $macro_clock_lead}] $macro_clock_lead $spread]
+    set miss [expr {min($miss, $spread - $macro_trim_skew)}]
     if {$miss > 0} { lappend misses [list $inst $clock $miss] }
   }
 }
@@ -123,7 +136,7 @@ if {[llength $misses]} {
     puts [format "eco: %s %s gets %d trims for %.1f ps" [$inst getName] $clock $count $miss]
   }
 
-  extract_parasitics -for_timing
+  extract_corners
 }
 puts "eco: $trims macro clock trims"
 
@@ -152,7 +165,7 @@ if {$setup < $eco_setup_margin || $hold < $hold_margin || $gates_raised || $trim
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer    [lindex [split $signal_layers -] end]
 
-  extract_parasitics -for_timing
+  extract_corners
   puts [format "eco: after the round setup %.1f ps, hold %.1f ps" \
     [worst_slack max] [worst_slack min]]
 }

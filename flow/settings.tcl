@@ -292,9 +292,13 @@ set macro_clock_lead  30
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set macro_buffer_delay 30
 
-# Trims in front of a macro's buffer, at most so many
+# Trims in front of a macro's buffer, at most so many. A trim delays the
+# macro's reads, which the table loop needs at 1 GHz, so a pin is trimmed
+# only where it lies more than this many ps before the domain's latest
+# register, which keeps 10 ps of the 80 ps skew target for routing.
 set macro_trim_cell   BUFx2_ASAP7_75t_SL
 set macro_trim_limit  6
+set macro_trim_skew   70
 
 # scan_clk pads at the muxes mix the root pad cell with this one, at most
 # so many of it a mux
