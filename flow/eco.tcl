@@ -12,9 +12,8 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Extracted wires for both corners. Extraction alone left the fast corner
-# 18 ps kinder on hold than the final stage's reading (run 34), which reads
-# the written SPEF for each corner, as the ECO stage now does.
+# The extracted wires are read back for each corner, as the final stage
+# reads them, so that both judge hold on the same parasitics
 set_extraction_rules_file $platform/rcx_patterns.rules
 proc extract_corners {} {
   extract_parasitics -for_timing
