@@ -81,12 +81,13 @@ $(LAYOUT_DIR)/2_5_pdn.odb:       $(call content,$(LAYOUT_DIR)/2_4_taps.odb flow/
 $(LAYOUT_DIR)/2_6_scan.odb:      $(call content,$(LAYOUT_DIR)/2_5_pdn.odb flow/scan_swap.tcl)
 
 # ============================================================================
-# Placement: global placement, port buffers, repair, legal places
+# Placement: global placement, port buffers, repair, legal places, spares
 # ============================================================================
 
-place: $(LAYOUT_DIR)/3_2_place.odb $(BUILD_DIR)/reports/3_place.png
+place: $(LAYOUT_DIR)/3_3_spares.odb $(BUILD_DIR)/reports/3_place.png
 
-$(LAYOUT_DIR)/3_2_place.odb: $(call content,$(LAYOUT_DIR)/2_6_scan.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS))
+$(LAYOUT_DIR)/3_2_place.odb:  $(call content,$(LAYOUT_DIR)/2_6_scan.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS))
+$(LAYOUT_DIR)/3_3_spares.odb: $(call content,$(LAYOUT_DIR)/3_2_place.odb flow/spares.tcl $(SETTINGS))
 
 # ============================================================================
 # Clock trees and repair behind them
@@ -94,7 +95,7 @@ $(LAYOUT_DIR)/3_2_place.odb: $(call content,$(LAYOUT_DIR)/2_6_scan.odb flow/plac
 
 cts: $(LAYOUT_DIR)/4_2_cts_repair.odb
 
-$(LAYOUT_DIR)/4_1_cts.odb:        $(call content,$(LAYOUT_DIR)/3_2_place.odb flow/cts.tcl flow/clock_report.tcl $(SETTINGS))
+$(LAYOUT_DIR)/4_1_cts.odb:        $(call content,$(LAYOUT_DIR)/3_3_spares.odb flow/cts.tcl flow/clock_report.tcl $(SETTINGS))
 $(LAYOUT_DIR)/4_2_cts_repair.odb: $(call content,$(LAYOUT_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/clock_report.tcl flow/stage_report.tcl $(SETTINGS))
 
 # ============================================================================

@@ -6,7 +6,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 
-read_db $layout_dir/3_2_place.odb
+read_db $layout_dir/3_3_spares.odb
 read_sdc $flow_sdc
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

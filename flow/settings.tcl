@@ -253,6 +253,32 @@ set capture_density   0.50
 set place_setup_margin 20
 
 # ============================================================================
+# Placement: spare cells
+# ============================================================================
+
+# Clusters of spare gates for metal-only changes, written after placement
+# and before the tree. Every input is tied low and every output left open.
+# ASAP7 has no MUX2, so AO22x1 with one of the inverters on its select
+# stands in.
+set spare_prefix      spare
+set spare_tie_cell    TIELOx1_ASAP7_75t_R
+set spare_cells       {
+  inv1  INVx1_ASAP7_75t_R
+  inv2  INVx1_ASAP7_75t_R
+  buf   BUFx2_ASAP7_75t_R
+  nand2 NAND2xp5_ASAP7_75t_R
+  nor2  NOR2xp33_ASAP7_75t_R
+  aoi21 AOI21xp5_ASAP7_75t_R
+  oai21 OAI21xp5_ASAP7_75t_R
+  ao22  AO22x1_ASAP7_75t_R
+}
+
+# Grid pitch in x and y (um). One cluster stands at the centre of each grid
+# cell that lies on a free row. The core split 8 by 11 gives 68 such cells
+# on the floorplan, 544 gates against 1% of the 54,900 placed instances.
+set spare_pitch       {13.426 13.746}
+
+# ============================================================================
 # Clock trees
 # ============================================================================
 
