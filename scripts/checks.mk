@@ -64,10 +64,10 @@ define run_check
 endef
 
 .PHONY: own-checks check-scan-shift check-reset-x check-geometry-banks check-hold-share \
-        check-clock-tree check-idle-power check-slvt-share check-utilisation
+        check-clock-tree check-idle-power check-slvt-share check-utilisation check-spares
 
 OWN_CHECKS += check-scan-shift check-reset-x check-geometry-banks check-hold-share \
-              check-clock-tree check-idle-power check-slvt-share check-utilisation
+              check-clock-tree check-idle-power check-slvt-share check-utilisation check-spares
 
 # ============================================================================
 # Cell models
@@ -121,6 +121,10 @@ check-slvt-share:
 check-utilisation:
 	$(call run_check,utilisation,UTIL_FINAL_DEF=$(FINAL_DEF) UTIL_START_DEF=$(START_DEF) \
 	  $(CHECKS_OPENROAD) scripts/check_utilisation.tcl)
+
+check-spares:
+	$(call run_check,spares,SPARES_DEF=$(FINAL_DEF) \
+	  $(CHECKS_OPENROAD) scripts/check_spares.tcl)
 
 # ============================================================================
 # All checks
