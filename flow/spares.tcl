@@ -202,7 +202,7 @@ for {set row 0} {$row < $rows} {incr row} {
     set base [format "%s_r%02d_c%02d" $spare_prefix $row $column]
 
     set tie [add_spare ${base}_tie $tie_master $x $y]
-    set net [odb::dbNet_create $block ${base}_tie]
+    set net [odb::dbNet_create $block ${base}_tie_net]
     foreach iterm [$tie getITerms] {
       if {[$iterm isOutputSignal]} { $iterm connect $net }
     }
