@@ -263,7 +263,7 @@ if {![llength $places]} {
 foreach problem $problems {
   puts "spares: $problem"
 }
-set figure [format "%d spare gates, %.2f%% of %d placed instances (%.1f to %.1f%%), %d cells, %d ties" \
+set figure [format "%d spare gates, %.2f%% of %d placed instances (%.1f to %.1f%%), %d cells in the mix, %d ties" \
   [llength $gates] $share $counted $share_low_pct $share_high_pct [dict size $kinds] [llength $ties]]
 if {$worst ne ""} {
   append figure [format ", farthest free place %.2f pitches away" $worst]
