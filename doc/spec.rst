@@ -365,6 +365,45 @@ drop is analysed with sources on the M9 straps at the feed pitch and macro
 powers of 2.23 mW (128x64) and 1.67 mW (64x64), the specification's 2.0 and
 1.5 mW at 900 MHz scaled to 1 GHz, against 3% per rail.
 
+7.5 Spare cells
+---------------
+
+Spare gates let a later fix change the metal layers alone. A stage between
+placement and the clock tree puts one cluster of eight gates at the centre
+of each cell of a grid over the core, 8 columns by 11 rows at a pitch of
+13.426 by 13.746 um. A grid cell whose centre falls in a macro, its
+keep-out or a hold-buffer strip gets none, which leaves 68 clusters. Each
+gate takes the free sites nearest its point, so no placed cell moves, and a
+spare inside an engine or capture region joins that region. The mix of a
+cluster is listed below.
+
+============ ======================== ======================================
+Gate         Cell                     Use
+============ ======================== ======================================
+inv1, inv2   INVx1_ASAP7_75t_R        Inversion, or the select of the mux
+buf          BUFx2_ASAP7_75t_R        Repeater or delay
+nand2, nor2  NAND2xp5, NOR2xp33       Two-input logic
+aoi21, oai21 AOI21xp5, OAI21xp5       Three-input logic
+ao22         AO22x1_ASAP7_75t_R       2:1 mux with an inverter on the select
+tie          TIELOx1_ASAP7_75t_R      Holds every input of the cluster low
+============ ======================== ======================================
+
+ASAP7 has no 2:1 mux cell, so the AO22 stands in. The 544 gates are about
+1% of the placed instances. Every input is on its cluster's tie net and
+every output is open. The gates are named ``spare_rROW_cCOLUMN_GATE`` and
+are marked dont_touch, so repair and resizing leave them alone. The spare
+check counts them on the final layout (``make check-spares``): 0.8% to 1.5%
+of placed instances, every gate of the mix, inputs on a spare tie cell
+only, no output loaded, and a spare within one pitch of every free place.
+
+The clusters hold no flip-flop. A trial with one DFFHQNx1 a cluster, clock
+and data tied low, passed the sign-off command's structure, equivalence,
+RTL, clock and slack checks, but the project's clock-tree check counts a
+flop with a tied clock as a sink without a clock, and a spare flop is on
+no scan chain. A fix reconnects spares with new wires only. No flow stage
+makes such a fix yet, and the functional ECO stage of section 10 places new
+cells instead.
+
 8 Clock trees and hold
 ======================
 
@@ -542,8 +581,9 @@ What integration held from release 1.1 but no keep covered was compared by
 the run record: clock insertion and skew by domain and corner, the scan
 chain order of the hand-off, and the hand-off timing views and LEF. The
 project's own checks ran on both layouts. A later ECO on the 1 GHz
-database takes the same stage and tools, with the spare cells of section
-7.5 for metal-only fixes.
+database can take the same stage and tools. It places new cells, so it is
+not a metal-only change. The spare cells of section 7.5 serve such a change,
+for which no flow stage exists yet.
 
 11 Speed grade of 1 GHz
 =======================
