@@ -174,8 +174,25 @@ source flow/scan_stitch.tcl
 
 estimate_parasitics -placement
 
-# Sign-off wants a buffer on every switching port
+# Sign-off wants a buffer on every switching port. Timing repair may take
+# a port buffer out or replace it (run 36 lost rst_core_n's behind the
+# tree), so the buffer on each port's net is held as it is, whether the
+# port buffering or the placer's own repair put it there.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set facing [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+    if {$facing && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "place: $port_buffers port buffers held"
 
 repair_design
 detailed_placement
