@@ -519,3 +519,70 @@ every patched file at the copy by a relative path, the bank-count check
 passing on the patched RTL and failing on the checkout, faults that failed
 with GEOMETRY messages, and separate stamps, checks and output folders for
 the two builds.
+
+9 Review of the 1 GHz speed grade
+=================================
+
+Release 2.0 lays out release 1.2's function afresh at 1 GHz on release
+1.1's die and pin plan (block specification, section 11). Section 11, the
+packet-buffer spacing and the pin-place table were reviewed independently at
+their first commit (402c560), with the specification and the repository.
+The review read the first 1 GHz layout's sign-off report (run 31) and the
+second layout (run 32), ran the project's clock-tree, utilisation and
+scan-shift checks on them and on copies with spare flip-flops added, and
+timed the budgets' paths in OpenSTA. It ran no full build or sign-off. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - 64
+     - The project's clock-tree check failed on run 32 with 112 ps of ``clk_core`` and ``scan_clk`` skew at SS (limit 80 ps), from ``g_bank[6]``'s macro read clock to ``g_bank[0].u_engine.previous_entry[17]``. Bank 0's gated subtree had its buffers east of the table column, 20 um from its 64 registers, and its x1 gate drove 13.1 fF with a 205 ps slew. Section 11.6 still quoted run 30's 75.8 ps.
+     - high
+     - Fixed at the cause. The legaliser keeps cells of no region out of the engine regions, so a tree buffer whose registers all lie in one region now joins it, and the ECO stage sizes late clock gates again on the routed wires. Skew at SS fell to 74 ps (run 35) and 72 ps in the release layout (run 39). The macro clock trims, which cost the table loop 20 ps in run 34, now trim only for skew.
+     - check clock-tree
+   * - 65
+     - The utilisation check still required a start of 54% +-1 and failed every 1 GHz build (``start 55.7%``), though the floorplan check had been changed.
+     - medium
+     - Fixed. It holds the start core to the frozen outline and the start between 53% and the 65% region density. It failed on a copy with the top row removed.
+     - check utilisation
+   * - 66
+     - Section 11 quoted two layouts under one label: the ATB, ring, loop and crossing-hold figures came from OpenSTA on run 32, the rest from the sign-off command on run 30, and run 31's verdict (FAIL, the faults out of disk space, no record rows) was not given.
+     - medium
+     - Fixed in text. Section 11 now takes every sign-off figure from the release run and the OpenSTA figures from the same layout, in columns of their own, with the verdict. The disk was cleared, run 33 passed the faults, and the release build's rows are recorded.
+     - section 11, runs/signoff.csv
+   * - 67
+     - Spare flip-flops would fail two project checks: the clock-tree check counts a flop with a tied clock as a sink without a clock, and the scan-shift check fails a scan flop on no chain, since chains are stitched before the spare stage. The hold-share check counts every HB cell as a hold buffer.
+     - medium
+     - The spare clusters hold no flip-flop and no HB cell (section 7.5). A trial with one flop a cluster passed the sign-off command's structure, equivalence, RTL, clock and slack checks but was not kept. The spare check fails on a layout without spares and on a spare input moved to a functional net.
+     - check spares
+   * - 68
+     - Section 10 promised metal-only fixes with spare cells of a section 7.5 that did not exist, while the functional ECO stage creates and legalises new cells.
+     - medium
+     - Fixed in text. Section 7.5 describes the spares, and sections 7.5 and 10 say that no stage makes a metal-only fix yet. It stays listed in the README.
+     - text
+   * - 69
+     - The commit-input arithmetic of section 11.1 did not add up (525 - 160 - 68 - 100 is 197 ps, not about 250), and the gate's clock is 132 ps ahead of the mean, not 160.
+     - low
+     - Fixed in text with the release layout's path.
+     - section 11.1
+   * - 70
+     - The flow's final report showed -1.3 ps of shift hold at FF on ``scan_in[4]``, where the shift constraints give +15.5 ps, because the flow's combined constraints take the reference of ``scan_in`` about 17 ps earlier.
+     - low
+     - The ECO stage now repairs where hold lies under the 4 ps margin in the flow's view, the more pessimistic one, and reads its extracted wires back for each corner. The release layout's flow view shows +4.4 ps, and the sign-off command judges shift in its own mode.
+     - ECO stage, slack check
+
+The cases found sound include the holder-delta and loop arithmetic, the ATB
+output budget of 720 ps counted from the register that the port budget's
+reference picks, the absence of a shared clock path between ``clk_core`` and
+``clk_atb``, the IR-drop prediction (2.49% times 1.111 against 2.78%
+measured), the SLVT share with spares, the 80 nm macro spacing, and all 541
+pins equal to the pin-place table. Not checked by the review: the sign-off
+command's structure, equivalence and RTL checks with spares, idle power with
+spares, DRC and LVS of the new spacing, and the typical corner.

@@ -412,25 +412,36 @@ north. Macro clock pins hang on the register tree one level early, aimed at
 30 ps ahead of the register mean at the slow corner, which eases hold at the
 macro inputs and gives time back to the table loop. The lead is a means to
 hold, not a target of its own, and it adds to skew. The clock-tree stage aims
-it on placement estimates, and the ECO stage trims pins that the routed
-wires leave early. The lead shrinks at the faster corners, since the
+it on placement estimates. The ECO stage trims a pin that the routed wires
+leave early only as far as it lies more than 70 ps before the domain's
+latest register, because a trim delays the macro's reads, which the table
+loop needs at 1 GHz. The lead shrinks at the faster corners, since the
 register tree's buffers speed up more than the macro buffer's short branch.
-The layout of release 1.2 (run 20) gave the figures below. Its clock tree
-is release 1.1's, which the ECO leaves in place.
+The layout of release 2.0 (run 39) gave the figures below, with those of
+release 1.2 (run 20) beside them.
 
-============================================ ============================
-Figure                                       Run 20
-============================================ ============================
-Lead, ``clk_core`` mean (SS, FF)             28.7 ps, 10.6 ps
-Lead, ``clk_atb`` mean (SS, FF)              29.8 ps, 18.2 ps
-Largest lead at SS (bank 3 read clock)       37.4 ps
-Worst hold slack at a macro input, FF        +39.5 ps (func)
-Hold buffers on nets into macro inputs       470 (0.48% of cell area)
-============================================ ============================
+============================================ ================ ================
+Figure                                       Run 39           Run 20
+============================================ ================ ================
+Lead, ``clk_core`` mean (SS, FF)             34.4 ps, 13.3 ps 28.7 ps, 10.6 ps
+Lead, ``clk_atb`` mean (SS, FF)              45.9 ps, 32.2 ps 29.8 ps, 18.2 ps
+Largest lead at SS                           46.3 ps          37.4 ps
+Worst hold slack into a register file, FF    +76.6 ps         +39.5 ps
+Hold buffers on nets into macro inputs       504 (0.47%)      470 (0.48%)
+============================================ ================ ================
 
-The leads come from the final stage's clock report, the hold slack from
-OpenSTA on the final netlist and SPEF without derates (``make
-compare-start``), and the buffers from the project's hold-share check.
+The leads come from the final stage's clock report and the ECO stage's log,
+the hold slack from OpenSTA on the final netlist and SPEF with 5% OCV
+(``make budget-paths``; run 20's was without derates), and the buffers from
+the project's hold-share check.
+
+Clock gates sit in the engine regions with their registers, and the
+legaliser keeps cells of no region out of a region. A tree buffer whose
+registers all lie in one region therefore joins that region, or it is
+pushed across the table column, away from its registers (design review,
+finding 64). The clock-tree stage sizes clock gates whose registers arrive
+late on placement estimates, and the ECO stage repeats this on the routed
+wires.
 
 The targets at every corner are skew of at most 80 ps per domain over all
 its sinks, and mean insertion of at most 350 ps on ``clk_core`` and
@@ -594,37 +605,42 @@ aligned, on the die and pin plan of release 1.1. Either grade therefore fills
 the same place in the cluster. ``clk_ring`` and ``scan_clk`` stay at
 100 MHz. The port budgets keep their absolute times, because the load-store
 unit, the trace funnel and the ring do not change with the block's grade.
-Setup is judged at SS 0.63 V 100 C with 5% OCV. The figures of this section
-marked run 31 are the sign-off command's on the first 1 GHz layout (run 30),
-and those marked as estimates rest on the register files' typical-only views.
+Setup is judged at SS 0.63 V 100 C with 5% OCV. The measured figures below
+are those of the release layout (run 39): the sign-off command's (run 40,
+SIGNOFF PASS) where it reports the path, and otherwise OpenSTA's on the
+final netlist and SPEF with the same derates (``make budget-paths`` and
+``make compare-views``), named as such. Figures of paths through the
+register files rest on their typical-only views and are estimates.
 
 11.1 Port budgets
 -----------------
 
 What each port budget leaves inside the block is the period less the budget
-and the setup uncertainty, as listed below. The launching or capturing
-register, its clock's offset from the domain's mean arrival, setup time,
-OCV and the wire to the edge all come out of it.
+and the setup uncertainty, as listed below. The budget counts from the
+register nearest the domain's mean clock arrival. The launching or
+capturing register's offset from that reference, its setup time, OCV on the
+shared insertion (a reference pin gets no common-path credit) and the wire
+to the edge all come out of what is left. The last column is OpenSTA's flat
+timing of the hand-off netlist and SPEF.
 
-==================== ========= ======== =========== =========== ==================
-Interface            Budget    Period   Left, 1 GHz Left, 900   Worst setup, run 31
-==================== ========= ======== =========== =========== ==================
-Commit inputs        445 ps    1.0 ns   525 ps      633 ps      +49.7 ps
-ATB inputs           1.0 ns    2.0 ns   940 ps      1,155 ps    +287 ps (estimate)
-ATB outputs          1.22 ns   2.0 ns   720 ps      935 ps      +366 ps (estimate)
-Ring inputs          4.5 ns    10 ns    5,200 ps    5,200 ps    +4,302 ps
-Ring outputs         4.5 ns    10 ns    5,200 ps    5,200 ps    +4,883 ps
-==================== ========= ======== =========== =========== ==================
+==================== ========= ======== =========== =========== ===============
+Interface            Budget    Period   Left, 1 GHz Left, 900   SS setup, run 39
+==================== ========= ======== =========== =========== ===============
+Commit inputs        445 ps    1.0 ns   525 ps      633 ps      +161.1 ps
+ATB inputs           1.0 ns    2.0 ns   940 ps      1,155 ps    +319.1 ps
+ATB outputs          1.22 ns   2.0 ns   720 ps      935 ps      +394.6 ps
+Ring inputs          4.5 ns    10 ns    5,200 ps    5,200 ps    +4,398.3 ps
+Ring outputs         4.5 ns    10 ns    5,200 ps    5,200 ps    +4,866.1 ps
+==================== ========= ======== =========== =========== ===============
 
-The commit inputs are the tight case. The worst one ends at the enable of
-the capture stage's clock gate, whose clock pin lies about 160 ps ahead of
-the register mean that the budget counts from, and which needs 68 ps of
-gating setup at SS. The minimum input delay of zero also puts about 100 ps
-of hold buffers on the same path. Of the 525 ps, about 250 ps are left for
-the port buffer, the valid decode and the wire, and run 31 kept 49.7 ps of
-it. The ATB and ring figures come from OpenSTA on the final netlist and the
-flow's extraction (``make budget-paths``), which read up to 15 ps more
-optimistic than the sign-off command on ``clk_core`` paths.
+The commit inputs are the tight case. Their worst path ends at the enable of
+the capture stage's clock gate, whose clock pin lies about 130 ps ahead of
+the register mean, and the gate needs about 70 ps of gating setup at SS.
+The zero minimum input delay also puts hold padding on the same path. Of the
+525 ps, about 325 ps are therefore left for the port buffer, the padding,
+the valid decode and the wire. In run 31 the padding took 156 ps of it and
+the sign-off command left +49.7 ps. In run 39 OpenSTA leaves +149.7 ps on
+the gate's enable and +161.1 ps over the commit port as a whole.
 
 11.2 Register files
 -------------------
@@ -632,10 +648,12 @@ optimistic than the sign-off command on ``clk_core`` paths.
 The register files have typical views only, so every path through them
 carries a 10% derate and is an estimate. A read costs 218 ps of clock to
 output, 240 ps with the derate. The macro clock pins lead the register mean
-by about 30 ps at SS (section 8), which gives that time back to the read
-paths and takes it from the write paths, whose setup at the macro inputs is
-checked against the earlier clock. Hold at the macro inputs needs about
-50 ps at FF and is met with hold buffers in the strips beside the pins.
+by 34 ps (``clk_core``) and 46 ps (``clk_atb``) at SS in run 39 (section
+8), which gives that time back to the read paths and takes it from the
+write paths, whose setup at the macro inputs is checked against the earlier
+clock. Hold at the macro inputs needs about 50 ps at FF and is met with hold
+buffers in the strips beside the pins, 504 of them in run 39. The worst
+write path kept +276.9 ps at SS and the worst input +76.6 ps of hold at FF.
 
 11.3 Table loop
 ---------------
@@ -656,9 +674,10 @@ Left for select, subtract, compare and update   619        722
 =============================================== ========== ==========
 
 The 3:1 bypass select and the compare registers one stage earlier stay as
-they are. The worst read path of the loop, from a table macro's output into
-the newest-entry register, kept +49 ps at SS in the OpenSTA estimate of
-run 30, so the loop needs no change of RTL at 1 GHz.
+they are. The worst read path of the loop, from bank 0's macro into
+``newest_entry``, kept +55.2 ps in run 40, so the loop needs no change of
+RTL at 1 GHz. A trim of the macro clock costs this path its delay, about
+19 ps, so the ECO stage trims only for skew (section 8).
 
 11.4 Holder delta
 -----------------
@@ -666,11 +685,11 @@ run 30, so the loop needs no change of RTL at 1 GHz.
 At 900 MHz the worst ``clk_core`` path of release 1.1 was the holder delta,
 from the E4 delay-line register through the 48-bit subtract, with +111.5 ps.
 The same logic at 1.0 ns would keep about +3 ps (111 ps less period, 3 ps
-less uncertainty). With synthesis and repair aimed at 1.0 ns, run 31 gave
-+50.6 ps on that path, and the worst ``clk_core`` path became the return
-crossbar's result from the delay line (+32.9 ps). No RTL change was needed
-for either, so the cycle behaviour of the interface specification stands
-unchanged.
+less uncertainty). With synthesis and repair aimed at 1.0 ns, run 40 gave
++49.9 ps on that path. The worst ``clk_core`` path of run 40 is the trace
+filter's interval counter into its due flag, with +48.5 ps. No RTL change
+was needed for either, so the cycle behaviour of the interface
+specification stands unchanged.
 
 11.5 Crossings between clk_core and clk_atb
 -------------------------------------------
@@ -681,22 +700,27 @@ without exceptions. A path from ``clk_core`` to ``clk_atb`` launched on the
 period later, so both directions have 1,000 ps (1,111 ps at 900 MHz) less
 setup uncertainty. Hold is checked on coincident edges with no common clock
 path, so it rests on the two trees' mean insertions lying within 40 ps of
-each other. Run 31 gave +300 ps of setup on the ``clk_atb`` side
-(packet-buffer write pointer into the read pointer), and OpenSTA gave
-+45 ps and +52 ps of hold at FF, ``clk_core`` to ``clk_atb`` and back.
+each other. In run 40 the worst ``clk_atb`` setup path is the packet
+buffer's write pointer into the buffer's read enable, with +279.9 ps. OpenSTA
+gives +178.4 ps from ``clk_atb`` to ``clk_core`` at SS, and +36.2 ps and
++98.1 ps of hold at FF, ``clk_core`` to ``clk_atb`` and back. The means lie
+within 7 ps of each other at every corner (the project's clock-tree check).
 
 11.6 Hold, power and clock trees
 --------------------------------
 
 Hold is fixed at SS, TT and FF in both modes with the same sources as at
-900 MHz (section 8). The faster clock makes repair size more cells up, which
-lowers the fast corner's delays, and the hold buffers stay under 8% of
+900 MHz (section 8). The ECO stage repairs where the flow's view of hold lies
+under 4 ps, a view that takes the reference of ``scan_in`` earlier than the
+shift constraints do and so reads shift hold more harshly than sign-off. Run
+40's worst hold is +12.2 ps at FF, and the hold buffers take 3.67% of
 standard-cell area. The macro powers for IR drop scale with frequency to
 2.23 mW (128x64) and 1.67 mW (64x64), and the standard cells' power scales
-the same way, so the drop of 2.49% on the worse rail at 900 MHz was expected
-to rise to about 2.8%, under the 3% limit. Run 31 gave 2.78%. The idle
-power share is a ratio of two powers at the same clock, so it does not move
-with the grade. The clock trees keep their structure and targets, skew of
-at most 80 ps per domain and mean insertion of at most 350 ps on
-``clk_core`` and ``clk_atb`` with the means within 40 ps, since insertion
-does not depend on the period.
+the same way, so the drop of 2.49% on VSS at 900 MHz was expected to rise to
+about 2.8%, under the 3% limit. Run 40 gave 2.77% on VSS and 2.39% on VDD,
+both at the east packet-buffer macro. The idle power share is a ratio of
+two powers at the same clock and stays near its 900 MHz value (8.7%
+against 8.2%). The clock trees keep their targets of at most 80 ps of skew
+per domain and at most 350 ps of mean insertion on ``clk_core`` and
+``clk_atb`` with the means within 40 ps, since insertion does not depend on
+the period. Run 39 has 72 ps of skew and means of 301 and 306 ps at SS.
