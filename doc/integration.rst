@@ -22,27 +22,20 @@ ATB_ID before it sets ENABLE.
 The hand-off holds the GDS, the LEF abstract, Liberty views of modes
 ``func`` and ``shift`` at the slow, typical and fast corners, the
 scan-inserted netlist, one extracted SPEF for all corners, the SDC of each
-mode and the scan chain order. The release's hand-off is release 1.2's,
-which ``make eco-handoff`` builds in ``build/kaval_dte_geometry/handoff/``
-from the ECO's layout. ``make handoff`` builds release 1.1's views from the
-frozen design in ``build/kaval_dte/handoff/``. Figures in these notes come
-from the layout of release 1.2, run 20: release 1.1's layout (run 18) with
-the GEOMETRY register added by a functional ECO. Release 1.2.1 rebuilds
-both layouts byte for byte. ``make eco-integration-figures`` gathers the
-pin, clock and port tables again from the ECO's build.
+mode and the scan chain order. ``make handoff`` builds them in
+``build/kaval_dte_1g/handoff/``, and ``make compare-views
+integration-figures`` gathers the tables of these notes again. Figures in
+these notes come from the layout of release 2.0, run 39 (commit 2df9a29).
 
-Release 1.2 changes no pin, no LEF shape and no chain. A debug host now
-reads the bank count, the table's rows and the trace format from GEOMETRY
-at ring address 0x09 (Kaval-DTE interface, section 2.2), where release 1.1
-read 0. ``make compare-start`` compares the hand-off views with release
-1.1's. The LEF pins, size and obstructions and the chain order are equal.
-In the Liberty views only the ring inputs move by more than 3 ps: their
-setup constraint grows by up to 0.41 ns at SS (0.17 ns at FF), since the
-new read-value cones stand up to 21 um from their registers, which leaves
-4.0 ns of the 4.5 ns budget. The ``clk_ring`` minimum period arc grows by
-65 ps at SS, the ``ring_in_frame`` and ``ring_out_data[7]`` arcs by up to
-8 ps, and neighbouring routes move the setup of ``scan_in[2]`` to
-``scan_in[5]`` by up to 2.2 ps.
+Release 2.0 is the 1 GHz speed grade: ``clk_core`` at 1 GHz and ``clk_atb``
+at 500 MHz, from one PLL with rising edges aligned. It has the die, the 541
+pins in their places and layers, the supply straps and the register map
+(with GEOMETRY at ring address 0x09) of release 1.2, so either grade fills
+the same place in the cluster, and the eight instances of one cluster must
+be of one grade. The port budgets are those of the 900 MHz grade in
+absolute time. What changes for integration is the clock period, the
+Liberty views, the insertion figures below, the power, and the spare cells
+of section 7.
 
 2 Pins
 ======
@@ -113,32 +106,27 @@ the driving cell as in the views, at SS and FF with 5% OCV.
 ============== ===== =============== ============ ======== ======= ======== =======
 Port           Mode  Clock           Max, min ps  SS setup SS hold FF setup FF hold
 ============== ===== =============== ============ ======== ======= ======== =======
-cmt_* in       func  clk_core        445, 0       +199.2   +93.0   +414.3   +33.0
-atb_ready in   func  clk_atb         1000, 0      +369.3   +101.3  +773.2   +32.5
-atb_* out      func  clk_atb         1220, 0      +671.7   +125.3  +815.9   +55.7
-ring_in_* in   func  clk_ring        4500, 0      +4035.4  +58.0   +4672.3  +22.8
-ring_out_* out func  clk_ring        4500, 0      +4871.5  +146.1  +5042.6  +68.1
-scan_in in     shift scan_clk        2500, 0      +6783.7  +73.4   +6983.0  +25.5
-scan_out out   shift scan_clk        2500, 0      +6820.3  +219.6  +7021.0  +97.7
+cmt_* in       func  clk_core        445, 0       +161.1   +82.5   +334.4   +30.9
+atb_ready in   func  clk_atb         1000, 0      +319.1   +109.9  +605.1   +41.5
+atb_* out      func  clk_atb         1220, 0      +394.6   +122.5  +564.1   +55.2
+ring_in_* in   func  clk_ring        4500, 0      +4398.3  +90.5   +4813.3  +35.1
+ring_out_* out func  clk_ring        4500, 0      +4866.1  +153.2  +5038.0  +72.1
+scan_in in     shift scan_clk        2500, 0      +6789.6  +87.4   +6983.1  +33.9
+scan_out out   shift scan_clk        2500, 0      +6743.4  +176.2  +6994.7  +68.3
 ============== ===== =============== ============ ======== ======= ======== =======
 
-Inside the block a ring input takes about 1.2 ns to its register and a ring
+Inside the block a ring input takes about 0.8 ns to its register and a ring
 output about 0.3 ns from its register at SS (the 10 ns period less the
 4.5 ns budget, the 300 ps uncertainty and the slack), so a direct wire from
 one instance's ``ring_out_*`` to the next one's ``ring_in_*`` has most of
 the period.
 
-The Liberty views read ``atb_ready`` 9.1 ps low on setup and 11.6 ps low on
-hold at SS against the flat slack above, and 5 ps low at FF. The views are
-written by the place-and-route tool's timer, which times the inputs of a
-gate that carry one signal as switching together. OpenSTA, which gives the
-flat figures and which sign-off uses, times each input alone. On
-``atb_ready``'s paths the ``clk_atb`` clock mux carries ``clk_atb`` on two
-inputs of its OA222 cell, and a gate of the ATB master carries one net on
-two inputs of an AO33 cell, so the view's setup and hold constraints are
-both larger. Both checks are pessimistic by that amount and need no
-correction. The same effect puts the hold of ``cmt_*``, ``ring_in_*`` and
-``scan_in`` 2 to 3.4 ps low in the views.
+The Liberty views agree with the flat slack above within 4.2 ps on every
+functional port at every corner. The views read hold 2 to 3.3 ps low on the
+inputs and setup up to 4.2 ps low on the outputs, so both are pessimistic by
+that amount and need no correction. In ``func`` the views of the scan pins,
+which only the 10 ns bound times, differ from flat timing by up to 324 ps,
+and integration need not time them.
 
 ``atb_afvalid`` has the budget of ``atb_ready``. The resets are bounded to
 one period of their own clock with no removal check (section 4). In ``func``
@@ -163,18 +151,18 @@ views, which carry no OCV.
 ======== ====== ======== ===== ====== ======== ========
 Clock    Corner Earliest Mean  Latest View min View max
 ======== ====== ======== ===== ====== ======== ========
-clk_core SS     231.8    291.3 345.7  244.0    331.7
-clk_core TT     179.3    221.6 268.8  189.0    258.1
-clk_core FF     151.7    184.5 227.3  159.8    218.3
-clk_atb  SS     239.4    287.5 312.5  252.2    300.1
-clk_atb  TT     186.2    222.5 241.4  196.2    231.9
-clk_atb  FF     158.4    188.4 204.8  166.8    196.9
-clk_ring SS     266.7    292.5 319.0  281.1    307.0
-clk_ring TT     205.8    224.6 243.7  216.8    234.5
-clk_ring FF     173.7    189.3 205.5  182.9    197.7
-scan_clk SS     342.6    410.1 472.2  360.6    451.7
-scan_clk TT     266.4    315.1 368.2  280.5    352.4
-scan_clk FF     226.3    264.9 312.7  238.4    299.3
+clk_core SS     224.3    287.9 344.7  236.3    331.5
+clk_core TT     177.8    219.8 264.7  187.3    254.5
+clk_core FF     151.6    183.5 222.3  159.6    213.7
+clk_atb  SS     228.0    292.1 320.2  240.2    307.8
+clk_atb  TT     175.2    224.8 246.9  184.7    237.3
+clk_atb  FF     146.6    189.8 208.3  154.4    200.2
+clk_ring SS     270.9    296.6 322.0  285.4    309.8
+clk_ring TT     208.4    228.0 248.6  219.6    239.1
+clk_ring FF     176.0    192.3 211.7  185.4    203.6
+scan_clk SS     334.2    405.6 469.8  351.9    450.3
+scan_clk TT     265.4    313.7 364.6  279.4    349.4
+scan_clk FF     224.1    265.5 309.6  236.0    296.7
 ======== ====== ======== ===== ====== ======== ========
 
 All figures are in ps. The ``scan_clk`` figures are taken with the case
@@ -192,14 +180,14 @@ the block's pins, and their crossings inside the block are timed as
 synchronous paths. The cluster must therefore deliver both clocks to the pins
 of each instance with the same arrival, within the 8 ps hold uncertainty
 that the block was closed with. Inside the block the two means differ by
-3.8 ps at SS and 3.9 ps at FF, so the eight instances can be balanced as
+4.2 ps at SS and 6.3 ps at FF, so the eight instances can be balanced as
 one group on both clocks.
 
 The cluster's own launching and capturing registers for the commit and ATB
 ports are clocked later than the block's pins by the mean insertion of the
 table above, so that each port budget holds as closed. A cluster register
 balanced to the views' maximum clock-tree path would instead launch up to
-40 ps late on ``clk_core`` at SS and eat into the commit input budget, and
+44 ps late on ``clk_core`` at SS and eat into the commit input budget, and
 one balanced to the minimum would lose hold at the ATB outputs. ``clk_ring``
 is asynchronous to both. The ring runs from ``ring_out_*`` of one instance to
 ``ring_in_*`` of the next, and with equal ``clk_ring`` arrival at both pins
@@ -273,16 +261,17 @@ arriving.
 ============================================ ======================== =============================================
 Figure                                       Value                    Source
 ============================================ ======================== =============================================
-Standard cells, full load, TT                16.41 mW                 Project check idle-power, run 20
-Standard cells, idle, TT                     1.35 mW (8.2%)           Project check idle-power, run 20
-Register files, for IR drop                  2.0 mW each 128x64 (7),  Block specification, section 7.4
-                                             1.5 mW each 64x64 (2)
-Worst static drop, VDD                       2.15%, 15.1 mV           Sign-off ir, run 20
-Worst static drop, VSS                       2.49%, 17.4 mV           Sign-off ir, run 20
+Standard cells, full load, TT                16.72 mW                 Project check idle-power, run 39
+Standard cells, idle, TT                     1.46 mW (8.7%)           Project check idle-power, run 39
+Register files, for IR drop                  2.23 mW each 128x64 (7), Block specification, section 7.4
+                                             1.67 mW each 64x64 (2)
+Worst static drop, VDD                       2.39%, 16.7 mV           Sign-off ir, run 40
+Worst static drop, VSS                       2.77%, 19.4 mV           Sign-off ir, run 40
 ============================================ ======================== =============================================
 
 Both drops peak at the east packet-buffer macro (104.3, 15.0 um), which
-the M8 straps alone feed. The limit for the static drop is 3% per rail.
+the M8 straps alone feed. The power figures scale with the clock, so the
+1 GHz grade draws about 11% more than the 900 MHz grade. The limit for the static drop is 3% per rail.
 
 6 Test
 ======
@@ -314,7 +303,20 @@ set and clear), the clock gates and the register-file contents stay off the
 chains. The first stages of the two-flop synchronisers are on the chains but
 never at a chain end.
 
-7 Known limits
+7 Spare cells
+=============
+
+The layout carries 68 clusters of spare gates for metal-only fixes, one at
+the centre of each free cell of a grid of 13.426 by 13.746 um over the core
+(block specification, section 7.5). Each cluster holds two INVx1, a BUFx2,
+a NAND2xp5, a NOR2xp33, an AOI21xp5, an OAI21xp5 and an AO22x1 (the mux,
+with one inverter on its select), all RVT, with every input on the
+cluster's TIELOx1 and every output open. The 544 gates are named
+``spare_rROW_cCOLUMN_GATE``, are 0.99% of the placed instances, and stand in
+the netlist and the GDS of the hand-off. They hold no flip-flop. A fix
+that uses them changes the block's views, which must then be written again.
+
+8 Known limits
 ==============
 
 The limits known at hand-off are listed below.

@@ -46,6 +46,17 @@ No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC  
 27  a378803   7       signoff   +109.8       0          +11.8     0        0     51,687    7,165
 28  a378803   7       release   +111.5       0          +11.8     0        0     51,664    7,163
 29  a378803   7       release   +109.8       0          +11.8     0        0     51,687    7,165
+30  379f1eb   7       final     +17.1        0          +7.5      n/a      1     54,897    7,427
+31  379f1eb   7       signoff   +32.9        0          +12.6     n/a      1     54,888    7,427
+32  402c560   7       final     +48.9        0          -1.3      n/a      0     53,015    7,321
+33  402c560   7       signoff   +59.4        0          +4.2      n/a      0     53,006    7,321
+34  f11b14b*  7       final     +9.6         0          -12.2     n/a      n/a   n/a       n/a
+35  f11b14b   7       final     +29.2        0          +6.7      n/a      n/a   52,938    7,259
+36  98cf933   7       final     +46.4        0          +5.1      n/a      0     53,707    7,305
+37  98cf933   7       signoff   +60.4        0          +12.8     n/a      0     53,698    7,305
+38  2df9a29*  7       final     +8.3         0          +4.1      n/a      0     54,816    7,392
+39  2df9a29   7       final     +32.8        0          +4.4      0        0     55,021    7,404
+40  2df9a29   7       signoff   +48.5        0          +12.2     0        0     55,012    7,404
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 
 Rows 8 to 29 are whole sign-off runs. Run 8 failed on IR drop only, and
@@ -64,5 +75,19 @@ judged by signoff/kaval_dte.toml (runs 24, 26 and 28), and release 1.2's
 is the ECO on it, judged by signoff/kaval_dte_geometry.toml (runs 25, 27
 and 29). Runs 24 and 25 recorded a row set for each configuration, runs 26
 and 27 are one ``make signoff`` in a fresh clone of release 1.2.1, and runs
-28 and 29 the release bars on that build. A sign-off run is named by its row number. Records of the runs that decided something are
+28 and 29 the release bars on that build.
+
+Rows 30 to 42 are the 1 GHz grade, at ``clk_core`` 1.0 ns, judged by
+signoff/kaval_dte_1g.toml. Final rows are the flow's own final report
+(both corners loaded), whose hold figure reads shift paths more harshly
+than sign-off. A star marks a run of that commit's scripts in an earlier
+form, described in the run record: run 34 without the trim rule of
+f11b14b, and run 38 with only the port buffering's own cells held. Run 31
+failed the faults (out of disk space) and the record (no rows yet), run 33
+the record, run 37 the port-buffer item, and run 40 ended SIGNOFF PASS and
+recorded the rows. Overflow counts global-route edges over their
+physical capacity. It was read in the logs of runs 39 and 41, which have
+none (about 165 edges exceed the capacity adjusted for the detailed router,
+all with free tracks); the logs of runs 30 to 38 were not kept. A sign-off
+run is named by its row number. Records of the runs that decided something are
 in this folder, one file each.
