@@ -621,7 +621,7 @@ register nearest the domain's mean clock arrival. The launching or
 capturing register's offset from that reference, its setup time, OCV on the
 shared insertion (a reference pin gets no common-path credit) and the wire
 to the edge all come out of what is left. The last column is OpenSTA's flat
-timing of the hand-off netlist and SPEF.
+timing of the hand-off netlist and SPEF, without the ports' driving cell.
 
 ==================== ========= ======== =========== =========== ===============
 Interface            Budget    Period   Left, 1 GHz Left, 900   SS setup, run 39
@@ -640,7 +640,8 @@ The zero minimum input delay also puts hold padding on the same path. Of the
 525 ps, about 325 ps are therefore left for the port buffer, the padding,
 the valid decode and the wire. In run 31 the padding took 156 ps of it and
 the sign-off command left +49.7 ps. In run 39 OpenSTA leaves +149.7 ps on
-the gate's enable and +161.1 ps over the commit port as a whole.
+the gate's enable, and +161.1 ps in the hand-off's flat timing, whose
+constraints leave out the port's driving cell as the timing views do.
 
 11.2 Register files
 -------------------

@@ -57,6 +57,8 @@ No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC  
 38  2df9a29*  7       final     +8.3         0          +4.1      n/a      0     54,816    7,392
 39  2df9a29   7       final     +32.8        0          +4.4      0        0     55,021    7,404
 40  2df9a29   7       signoff   +48.5        0          +12.2     0        0     55,012    7,404
+41  6ce6ae5   7       signoff   +48.5        0          +12.2     0        0     55,012    7,404
+42  6ce6ae5   7       release   +48.5        0          +12.2     0        0     55,012    7,404
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 
 Rows 8 to 29 are whole sign-off runs. Run 8 failed on IR drop only, and
@@ -85,7 +87,9 @@ form, described in the run record: run 34 without the trim rule of
 f11b14b, and run 38 with only the port buffering's own cells held. Run 31
 failed the faults (out of disk space) and the record (no rows yet), run 33
 the record, run 37 the port-buffer item, and run 40 ended SIGNOFF PASS and
-recorded the rows. Overflow counts global-route edges over their
+recorded the rows. Run 41 is ``make signoff`` in a fresh clone of release
+2.0, with run 39's final DEF, and run 42 the release bars on that build;
+both ended SIGNOFF PASS. Overflow counts global-route edges over their
 physical capacity. It was read in the logs of runs 39 and 41, which have
 none (about 165 edges exceed the capacity adjusted for the detailed router,
 all with free tracks); the logs of runs 30 to 38 were not kept. A sign-off
