@@ -30,6 +30,10 @@ HOLD_SDC         ?= constraints/kaval_dte.flow.sdc
 # Chain order written by the stitching
 SCAN_ORDER       ?= $(CHECKS_BUILD)/layout/scan_chains.tsv
 
+# Layout that a metal-only change starts from. Left empty, the spare check
+# does not compare spare places.
+SPARES_START_DEF ?=
+
 # Simulation models and benches
 MACRO_MODELS     ?= tb/models/fakeregfile_128x64.sv tb/models/fakeregfile_64x64.sv
 CELL_MODELS      := $(CHECKS_DIR)/models/cells.v
@@ -123,7 +127,7 @@ check-utilisation:
 	  $(CHECKS_OPENROAD) scripts/check_utilisation.tcl)
 
 check-spares:
-	$(call run_check,spares,SPARES_DEF=$(FINAL_DEF) \
+	$(call run_check,spares,SPARES_DEF=$(FINAL_DEF) SPARES_START_DEF=$(SPARES_START_DEF) \
 	  $(CHECKS_OPENROAD) scripts/check_spares.tcl)
 
 # ============================================================================
