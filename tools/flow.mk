@@ -30,3 +30,7 @@ EQUIV_RUN   = tools/equiv.sh
 # Registers that differ between the start netlist and the new one, for the
 # functional ECO: eqcheck, register by register
 ECO_DIFF_RUN = tools/eco_diff.sh
+
+# The new functions of a metal-only ECO mapped onto the spare mix: gatesyn
+# on a Liberty file of the spare masters alone
+SPARE_MAP_RUN = tools/map_spares.sh
