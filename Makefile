@@ -114,7 +114,9 @@ $(LAYOUT_DIR)/5_3_eco.odb:   $(call content,$(LAYOUT_DIR)/5_2_route.odb flow/eco
 
 finish: $(LAYOUT_DIR)/6_1_fill.odb
 
+ifneq ($(FLOW),frame)
 $(LAYOUT_DIR)/6_1_fill.odb: $(call content,$(LAYOUT_DIR)/5_3_eco.odb flow/finish.tcl flow/stage_report.tcl flow/clock_report.tcl $(SETTINGS))
+endif
 
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
@@ -149,6 +151,137 @@ $(BUILD_DIR)/reports/3_place.png: $(call content,$(LAYOUT_DIR)/3_2_place.odb flo
 	@mkdir -p $(BUILD_DIR)/reports
 	PICTURE_DEF=$(LAYOUT_DIR)/3_2_place.def PICTURE_PNG=$@ $(VIEW_RUN) flow/picture.tcl > $(BUILD_DIR)/reports/picture.log 2>&1 \
 	  || (tail -20 $(BUILD_DIR)/reports/picture.log; false)
+
+# ============================================================================
+# Metal-only ECO: release 2.1 on release 2.0's routed database
+# ============================================================================
+
+# The checkout builds release 2.0 in FROZEN_BUILD. Release 2.1 drops a ring
+# frame that is open when the port enables, by a metal-only ECO on that
+# database: spare gates joined by new wires, no cell added, moved or
+# resized. Its RTL, bench and specification changes are one patch,
+# eco/frame.patch, applied to a copy of the files it touches in ECO_SRC.
+FROZEN_BUILD  := build/$(CONFIG)
+ECO_NAME      := $(CONFIG)_frame
+ECO_BUILD     := build/$(ECO_NAME)
+ECO_SRC       := $(ECO_BUILD)/src
+ECO_PATCH     := eco/frame.patch
+ECO_SUMS      := eco/frame.md5
+ECO_DESIGN    := $(ECO_BUILD)/design.json
+ECO_TOUCHED   := $(shell sed -n 's|^--- a/||p' $(ECO_PATCH))
+ECO_START_DEF := $(FROZEN_BUILD)/final/$(DESIGN).def
+FROZEN_SUMS   := eco/release_2_0.md5
+ECO_DIR       := $(LAYOUT_DIR)/eco
+
+# Spare mix and bound of the change, as flow/settings.tcl places the spares
+SPARE_PREFIX  := spare
+SPARE_MIX     := INVx1_ASAP7_75t_R,BUFx2_ASAP7_75t_R,NAND2xp5_ASAP7_75t_R,NOR2xp33_ASAP7_75t_R,AOI21xp5_ASAP7_75t_R,OAI21xp5_ASAP7_75t_R,AO22x1_ASAP7_75t_R
+SPARE_TAPS    := M1,M2,M3
+SPARE_MAX     := 24
+SLOW_LIBS     := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                   AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
+                   $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group))) \
+                 $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
+
+# A make of the ECO's build folder, on the patched sources. Any other build
+# folder or design file would mix the two builds, so it stops.
+ECO_MAKE       = $(MAKE) --no-print-directory FLOW=frame BUILD_DIR=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN)
+
+ifeq ($(FLOW),frame)
+ifneq ($(BUILD_DIR) $(DESIGN_JSON),$(ECO_BUILD) $(ECO_DESIGN))
+$(error FLOW=frame needs BUILD_DIR=$(ECO_BUILD) and DESIGN_JSON=$(ECO_DESIGN); use the eco targets)
+endif
+endif
+
+.PHONY: eco-src frozen-check eco eco-gds eco-handoff eco-checks eco-equiv eco-picture
+
+# The patched copy: the checkout's sources checked against release 2.0's,
+# the files that the patch touches copied, the patch applied without fuzz,
+# every patched file checked against release 2.1's, and a design file that
+# points at the copies. It is cheap, so it is written anew each time.
+eco-src: scripts/eco_design.py
+	md5sum --quiet -c $(FROZEN_SUMS) || (echo "eco-src: the checkout's sources are not release 2.0's"; false)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_TOUCHED) $(wildcard tests/faults/*.patch eco/faults/*.patch) $(ECO_SRC)/
+	patch -p1 -s --fuzz=0 -d $(ECO_SRC) < $(ECO_PATCH)
+	cd $(ECO_SRC) && md5sum --quiet -c $(CURDIR)/$(ECO_SUMS) \
+	  || (echo "eco-src: the patched sources are not release 2.1's"; false)
+	$(PYTHON) scripts/eco_design.py --design $(if $(filter design.json,$(ECO_TOUCHED)),$(ECO_SRC)/design.json,design.json) \
+	  --sums $(ECO_SUMS) --src $(ECO_SRC) --out $(ECO_DESIGN)
+
+# The frozen design's final DEF must be release 2.0's, run 39's, byte for
+# byte, before the ECO starts from it.
+frozen-check:
+	$(MAKE) --no-print-directory finish
+	md5sum < $(ECO_START_DEF) | cut -d' ' -f1 | cmp -s - eco/release_2_0.def.md5 \
+	  || (echo "frozen-check: the final DEF differs from release 2.0's"; false)
+
+eco: frozen-check eco-src
+	$(ECO_MAKE) finish
+
+eco-gds: eco
+	$(ECO_MAKE) gds
+
+eco-handoff: eco-gds
+	$(ECO_MAKE) handoff
+
+# The project checks on the ECO's layout and the patched sources
+eco-checks: eco-src
+	$(ECO_MAKE) own-checks SPARES_START_DEF=$(ECO_START_DEF)
+
+# The project's equivalence script on the ECO's final netlist
+eco-equiv: eco
+	$(EQUIV_RUN) $(ECO_BUILD) $(ECO_BUILD)/final/$(DESIGN).v $(ECO_DESIGN)
+
+# Changed registers from the two netlists, their new functions mapped onto
+# spare gates, the spares joined on the frozen design's final layout, the
+# changed nets routed with every other wire held, their routes spliced into
+# the patched layout, and the final views written. The files that the
+# hand-off and the checks read from earlier stages come from the frozen
+# build unchanged.
+ifeq ($(FLOW),frame)
+$(LAYOUT_DIR)/6_1_fill.odb: $(call content,$(ECO_START_DEF) $(NETLIST) $(FROZEN_BUILD)/synth/$(DESIGN).v \
+    $(FROZEN_BUILD)/final/$(DESIGN).v scripts/eco_spares.py scripts/eco_cones.py scripts/splice_def.py \
+    flow/spare_settings.tcl flow/spare_eco.tcl flow/spare_finish.tcl flow/stage_report.tcl flow/clock_report.tcl \
+    $(SETTINGS))
+	@mkdir -p $(ECO_DIR) $(FINAL_DIR)
+	cp $(addprefix $(FROZEN_BUILD)/layout/,2_6_scan.def 3_1_global.def 3_2_place.def 3_2_place.v scan_chains.tsv) $(LAYOUT_DIR)/
+	$(ECO_DIFF_RUN) $(FROZEN_BUILD)/synth/$(DESIGN).v $(NETLIST) $(ECO_DIR)/diff > $(ECO_DIR)/diff.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/diff.log; false)
+	cp $(ECO_DIR)/diff/changed.txt $(ECO_DIR)/changed.txt
+	rm -rf $(ECO_DIR)/map
+	$(PYTHON) scripts/eco_spares.py --start $(FROZEN_BUILD)/final/$(DESIGN).v --start-def $(ECO_START_DEF) \
+	  --new $(NETLIST) --changed $(ECO_DIR)/changed.txt $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --spare-prefix $(SPARE_PREFIX) --spare-cells $(SPARE_MIX) --layers $(SPARE_TAPS) \
+	  --synth "$(SPARE_MAP_RUN)" --max-gates $(SPARE_MAX) --work $(ECO_DIR)/map > $(ECO_DIR)/map.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/map.log; false)
+	cp $(ECO_DIR)/map/patch.tsv $(ECO_DIR)/patch.tsv
+	SPARE_START_DEF=$(ECO_START_DEF) $(LAYOUT_RUN) flow/spare_eco.tcl > $(LAYOUT_DIR)/7_2_spare_route.log 2>&1 \
+	  || (tail -20 $(LAYOUT_DIR)/7_2_spare_route.log; false)
+	@if [ ! -f $(REPORT_DIR)/7_2_spare_route_drc.rpt ] || [ -s $(REPORT_DIR)/7_2_spare_route_drc.rpt ]; then \
+	    echo "spare eco: the router left violations, see $(REPORT_DIR)/7_2_spare_route_drc.rpt"; false; fi
+	$(PYTHON) scripts/splice_def.py --base $(LAYOUT_DIR)/7_1_spare_logic.def --routed $(LAYOUT_DIR)/7_2_spare_route.def \
+	  --nets $(ECO_DIR)/changed_nets.txt --out $(LAYOUT_DIR)/7_3_spare_eco.def
+	$(LAYOUT_RUN) flow/spare_finish.tcl > $(LAYOUT_DIR)/7_3_spare_finish.log 2>&1 \
+	  || (tail -20 $(LAYOUT_DIR)/7_3_spare_finish.log; false)
+	@cat $(REPORT_DIR)/7_3_spare_paths.tsv
+endif
+
+# The used spares and their new nets marked on the ring node's corner of
+# the die, committed as the run record's picture
+ECO_PICTURE ?= runs/14_frame_eco.png
+
+eco-picture: eco
+	$(ECO_MAKE) marked-picture
+
+.PHONY: marked-picture
+marked-picture: $(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl
+	@mkdir -p $(REPORT_DIR)
+	sed -n 's/^use\t\([^\t]*\)\t.*/\1/p' $(ECO_DIR)/patch.tsv > $(REPORT_DIR)/eco_marks.txt
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(ECO_PICTURE) PICTURE_MARKS=$(REPORT_DIR)/eco_marks.txt \
+	  PICTURE_NETS=$(ECO_DIR)/changed_nets.txt PICTURE_RESOLUTION=0.03 PICTURE_AREA="68 125 96 158" \
+	  $(MARK_RUN) flow/picture.tcl > $(REPORT_DIR)/picture_eco.log 2>&1 || (tail -20 $(REPORT_DIR)/picture_eco.log; false)
 
 # ============================================================================
 # Hand-off views

@@ -20,6 +20,13 @@ if {[info exists ::env(PICTURE_MARKS)]} {
   }
   close $marks
 }
+if {[info exists ::env(PICTURE_NETS)]} {
+  set nets [open $::env(PICTURE_NETS)]
+  while {[gets $nets name] >= 0} {
+    if {$name ne ""} { select -type Net -name $name -highlight 1 }
+  }
+  close $nets
+}
 set window {}
 if {[info exists ::env(PICTURE_AREA)]} {
   set window [list -area $::env(PICTURE_AREA)]
