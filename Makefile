@@ -268,6 +268,23 @@ $(LAYOUT_DIR)/6_1_fill.odb: $(call content,$(ECO_START_DEF) $(NETLIST) $(FROZEN_
 	@cat $(REPORT_DIR)/7_3_spare_paths.tsv
 endif
 
+# Release 2.0's views from the frozen build against release 2.1's from the
+# ECO: pins, chain order and the Liberty arcs, then the worst paths of each
+# budget on both layouts. The two builds are made one after the other,
+# since the ECO's make also reaches the frozen build.
+.PHONY: compare-start
+compare-start: scripts/compare_releases.py scripts/worst_paths.tcl
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory eco-handoff
+	@mkdir -p $(ECO_BUILD)/reports
+	$(PYTHON) scripts/compare_releases.py --start $(FROZEN_BUILD)/handoff --eco $(ECO_BUILD)/handoff \
+	  > $(ECO_BUILD)/reports/compare_start.txt
+	for build in $(FROZEN_BUILD) $(ECO_BUILD); do for corner in slow fast; do \
+	  PATHS_CORNER=$$corner PATHS_NETLIST=$$build/final/$(DESIGN).v PATHS_SPEF=$$build/final/$(DESIGN).spef \
+	    $(STA_RUN) scripts/worst_paths.tcl | sed -n "s|^PATH|$$build|p"; \
+	done; done > $(ECO_BUILD)/reports/worst_paths.tsv
+	cat $(ECO_BUILD)/reports/compare_start.txt $(ECO_BUILD)/reports/worst_paths.tsv
+
 # The used spares and their new nets marked on the ring node's corner of
 # the die, committed as the run record's picture
 ECO_PICTURE ?= runs/14_frame_eco.png
@@ -383,20 +400,25 @@ OWN_CHECKS ?=
 
 include scripts/checks.mk
 
-# From a clean checkout: the layout rebuilt to GDS, picture and hand-off
-# views, the command on the grade's configuration, and every project check
-# on its layout. All of them run, and the target fails if any failed. The
-# command's cores are pinned like the flow's threads, so that a rerun
-# repeats the draws and the figures.
+# From a clean checkout: release 2.0's layout rebuilt to GDS, picture and
+# hand-off views, then release 2.1's ECO on it with its own views and
+# picture; the command on both configurations, the project checks on both
+# layouts and the equivalence script on the ECO's netlist. All of them run,
+# and the target fails if any failed. The command's cores are pinned like
+# the flow's threads, so that a rerun repeats the draws and the figures.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT  ?= build/signoff
 
 signoff:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(ECO_BUILD)
 	$(MAKE) gds picture handoff
+	$(MAKE) eco-handoff eco-picture
 	status=0; \
 	$(SIGNOFF_RUN) signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF_RUN) signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(ECO_NAME) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	echo "signoff: exit $$status"; exit $$status
 
 # ============================================================================

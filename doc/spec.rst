@@ -22,7 +22,9 @@ The block is built flat as one level, ``kaval_dte``, on ASAP7. Release 2.0
 is the 1 GHz speed grade (``clk_core`` 1 GHz, ``clk_atb`` 500 MHz), laid out
 afresh with the function of release 1.2 on the die and pin plan of release
 1.1. Releases 1.0 to 1.2 are the 900 MHz grade. Section 11 derives the
-budgets of the faster grade. The ports, registers, trace format and every
+budgets of the faster grade. Release 2.1 changes the ring node's handling
+of a frame that straddles the port's enable by a metal-only ECO on release
+2.0's routed layout (section 12). The ports, registers, trace format and every
 table rule are given in the Kaval-DTE interface document, which the decoder
 follows too.
 
@@ -400,9 +402,16 @@ The clusters hold no flip-flop. A trial with one DFFHQNx1 a cluster, clock
 and data tied low, passed the sign-off command's structure, equivalence,
 RTL, clock and slack checks, but the project's clock-tree check counts a
 flop with a tied clock as a sink without a clock, and a spare flop is on
-no scan chain. A fix reconnects spares with new wires only. No flow stage
-makes such a fix yet, and the functional ECO stage of section 10 places new
-cells instead.
+no scan chain. A fix reconnects spares with new wires only, by the
+metal-only ECO stage of section 12.
+
+The spare check tells used spares from free ones. A spare is used once an
+input has left its cluster's tie net or its output drives a load. A used
+spare must have every input on a driven functional net and its output on a
+load, with no second driver. The free spares keep every rule above, the
+mix and the spread are counted over them alone, and the share over all
+spares. Given the start layout, every spare and tie cell must also keep its
+master, place and orientation.
 
 8 Clock trees and hold
 ======================
@@ -594,7 +603,7 @@ chain order of the hand-off, and the hand-off timing views and LEF. The
 project's own checks ran on both layouts. A later ECO on the 1 GHz
 database can take the same stage and tools. It places new cells, so it is
 not a metal-only change. The spare cells of section 7.5 serve such a change,
-for which no flow stage exists yet.
+which the stage of section 12 makes.
 
 11 Speed grade of 1 GHz
 =======================
@@ -725,3 +734,134 @@ against 8.2%). The clock trees keep their targets of at most 80 ps of skew
 per domain and at most 350 ps of mean insertion on ``clk_core`` and
 ``clk_atb`` with the means within 40 ps, since insertion does not depend on
 the period. Run 39 has 72 ps of skew and means of 301 and 306 ps at SS.
+
+12 Metal-only ECO
+=================
+
+Release 2.1 fixes the ring node's handling of a frame that is already open
+when its port enables after a reset (interface specification, section 2.1).
+The fix is made the way a block whose base layers are committed takes a
+late change: the same cells in the same places, with spare gates of section
+7.5 joined by new wires. Release 2.0 stays the checkout's design, and make
+still builds its database and run 39's final DEF from it.
+
+12.1 The fix in gates
+---------------------
+
+The new rule needs one fact that release 2.0 does not keep: whether the
+strobe was 1 on the last ``clk_ring`` edge before the port enabled, and
+then whether it has fallen since. The ring domain's reset synchroniser
+registers its release, so the ring node's logic reset is still 0 on that
+edge, one edge after the synchroniser has released. The byte counter counts
+0 to 6 and never reaches its eighth code, 7. In reset the counter now loads
+7 when the strobe is 1 and 0 when it is 0. It holds 7 while the strobe stays
+1 and returns to 0 when it falls, and the forwarded strobe is held at 0
+while the count is 7. Every decode of the counter that selects a byte (the
+hop byte at 0, the command at 1, the data at 1 to 5) already excludes 7, so
+a frame seen at 7 is neither executed nor forwarded. The state lives in the
+counter's unused code, so the fix adds no register. Only the data inputs of
+the three counter bits and of the forwarded-strobe register change, and
+gates alone can make them.
+
+12.2 Structure
+--------------
+
+Every RTL, bench, specification and design-file change is one patch,
+``eco/frame.patch``. ``make eco-src`` checks the checkout's sources against
+release 2.0's checksums, copies the files that the patch touches and the
+fault patches into ``build/kaval_dte_1g_frame/src/``, applies the patch
+without fuzz, checks the patched files against release 2.1's checksums,
+and writes a design file that points at the copies. ``make eco`` then checks
+the frozen build's final DEF against run 39's and runs the stage in
+``build/kaval_dte_1g_frame/``. The ECO has its own sign-off configuration
+with the same locked limits, a [frozen] table, its goals and its faults.
+
+12.3 Stage
+----------
+
+The stage works on the frozen build's final DEF as listed below. No step
+is made by hand.
+
+1. The patched RTL is synthesised with the flow's own script.
+2. The start's synthesised netlist and the new one are compared register
+   by register. The data inputs of ``u_ring_node.byte_count`` bits 0 to 2
+   and ``u_ring_node.out_frame`` differ.
+3. The fan-in cone of each changed data pin is traced in the start's final
+   netlist back to registers and ports, and the new function of each pin
+   in the new netlist over the same registers, paired by name, and ports.
+   More than 16 such signals stop the stage, since the functions are
+   tabled over every value of them.
+4. Nets of the start cone may be tapped only if their wires lie on M1 to
+   M3, so that rerouting them changes no upper mask. Of nets with one
+   function, the deepest in the cone is taken, since it arrives latest and
+   helps hold. Cuts of such nets are grown until every new function is a
+   function of the cut, from several starts: none, the old data nets, and
+   the old data nets with each tap in turn.
+5. For each cut the functions are covered in two levels, with the cut
+   values that never occur as don't-cares, and synthesis maps the cover onto
+   a Liberty file that holds only the seven masters of the spare mix. The
+   cut that maps to the fewest gates is taken. More than 24 gates stop the
+   stage.
+6. Each mapped gate takes the free spare of its master nearest the mean
+   place of the changed registers. The spare's inputs leave the tie net for
+   the cut's nets or the new nets between spares, and each changed data pin
+   moves to its new net. The nets that gained or lost a pin lose their
+   wires, and the patched layout is written.
+7. Every other net becomes special, with its shapes as special wires, so
+   that the router sees them as obstacles and cannot move them. The changed
+   nets are routed globally and in detail on M2 and M3 alone. A router
+   violation stops the stage.
+8. Only the changed nets' routes are taken into the patched layout, after a
+   check that each joins the same pins as there. The final views are
+   written, and the parasitics are extracted and read back for each
+   corner, with setup and hold reported at each reloaded data pin. The stage
+   stops if any cell was added, moved or changed.
+
+12.4 Result
+-----------
+
+The cut is the three old data nets of the counter, the node's frame-in
+term ``u_ring_node._0184_`` (strobe, port enable and logic reset), the
+strobe behind its hold buffer (``net11843``) and the inverted logic reset
+(``_3730_``). Eleven spare gates of four clusters carry the change, as
+listed below.
+
+============ ========================================= ===========================
+Cluster      Gates used                                Distance from the counter
+============ ========================================= ===========================
+r10_c05      nor2, nand2, aoi21, oai21                 7.5 um
+r10_c06      inv1, nand2, aoi21, oai21                 9.3 um
+r09_c05      aoi21, nand2                              19.7 um
+r09_c06      nand2                                     20.2 um
+============ ========================================= ===========================
+
+The 21 changed nets are the 11 new ones, the four old data nets (each of
+them also a tap), the two other taps and the four clusters' tie nets, with 207 um of new wire on M2 and
+185 um on M3. The masks that change are M1 (the landing pads of the new
+V1 vias), V1, M2, V2 and M3, five in all. V3 and every layer above it are
+unchanged, which the [frozen] table holds.
+
+12.5 Keeps and goals
+--------------------
+
+The ECO's configuration compares the final layout with release 2.0's final
+DEF under the keeps listed below.
+
+============ ==================================================================
+Keep         Meaning
+============ ==================================================================
+ports        The block's ports, names and directions
+base_layers  The same cells in the same places, fill included
+pins         Pin shapes and places
+pin_order    Pin edges and order
+outline      Die and core
+clock_tree   Clock tree cells, places and sinks
+layers       Wires, vias and fill on V3 to V9, M4 to M9 and the pad layer
+============ ==================================================================
+
+The goals bound the change. No cell is added, removed, moved or resized.
+Each used gate drives one new net, and each net that the change taps, each
+tie net of a cluster touched and each old data net of a changed register
+loses or gains a pin. With 11 gates, 6 taps, 4 clusters and 4 registers
+that bounds the rerouted nets at 25. The old data nets are taps as well,
+so 21 are rerouted.

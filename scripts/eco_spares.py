@@ -394,10 +394,13 @@ def main():
                 cut = trial
         return cut
 
-    # Cuts grown from nothing, from the old data nets, and from the old data
-    # nets with each tap in turn; the cut that maps to the fewest gates wins.
     olds = [old_data[r] for r in registers if old_data[r] in dict(taps)]
+    # Cuts grown from nothing, from the old data nets, and from the old data
+    # nets with each tap in turn. The mapping whose gates land nearest the
+    # changed registers, summed over its gates, wins, so that the new wires
+    # stay short; fewer gates break a tie.
     seeds = [[], olds] + [olds + [net] for net, _ in taps if net not in olds]
+    free, anchor = spare_places(args, registers)
     results = []
     cuts_seen = set()
     for index, seed in enumerate(seeds):
@@ -406,11 +409,16 @@ def main():
             continue
         cuts_seen.add(tuple(sorted(cut)))
         mapped = map_cut(cut, registers, start_values, targets, size, args, texts, index)
-        results.append((len(mapped["gates"]), len(cut), index, cut, mapped))
+        _, distance = assign(mapped, free, anchor)
+        if distance is None:
+            continue
+        print(f"eco_spares: cut {index} of {len(cut)} nets maps to {len(mapped['gates'])} gates, "
+              f"{distance:.1f} um from the registers")
+        results.append((round(distance, 3), len(mapped["gates"]), index, cut, mapped))
     if not results:
-        fail("no cut of the start cone's taps gives the new functions")
+        fail("no cut of the start cone's taps maps onto the free spares")
     results.sort(key=lambda entry: entry[:3])
-    gate_count, _, _, cut, mapped = results[0]
+    _, gate_count, _, cut, mapped = results[0]
     if gate_count > args.max_gates:
         fail(f"{gate_count} gates, over the bound of {args.max_gates}")
 
@@ -528,7 +536,8 @@ def def_places(path):
     return places
 
 
-def assign_and_write(mapped, cut, registers, args, start_nets):
+def spare_places(args, registers):
+    """Free spares of each master, and the changed registers' mean place."""
     places = def_places(args.start_def)
     prefix = args.spare_prefix + "_"
     free = {}
@@ -540,6 +549,29 @@ def assign_and_write(mapped, cut, registers, args, start_nets):
         fail("a changed register has no place in the start DEF")
     anchor = (sum(p[0] for p in anchor_points) / len(anchor_points),
               sum(p[1] for p in anchor_points) / len(anchor_points))
+    for master in free:
+        free[master].sort(key=lambda entry: (math.hypot(entry[1] - anchor[0], entry[2] - anchor[1]), entry[0]))
+    return free, anchor
+
+
+def assign(mapped, free, anchor):
+    """Each gate on the nearest free spare of its master, and the summed
+    distance from the anchor in um; None if a master runs out."""
+    taken = {master: 0 for master in free}
+    chosen = []
+    distance = 0.0
+    for name, master, pins in mapped["gates"]:
+        if master not in free or taken[master] >= len(free[master]):
+            return None, None
+        spare = free[master][taken[master]]
+        taken[master] += 1
+        chosen.append((spare[0], master, name, pins))
+        distance += math.hypot(spare[1] - anchor[0], spare[2] - anchor[1]) / 1000.0
+    return chosen, distance
+
+
+def assign_and_write(mapped, cut, registers, args, start_nets):
+    free, anchor = spare_places(args, registers)
 
     # Patch nets: inputs are cut nets, outputs the targets, the rest new
     def resolve(net):
@@ -554,13 +586,13 @@ def assign_and_write(mapped, cut, registers, args, start_nets):
             return "const:1"
         return "new:eco_" + re.sub(r"[^A-Za-z0-9_]", "_", net)
 
+    chosen, distance = assign(mapped, free, anchor)
+    if chosen is None:
+        fail("the spares run out of a master that the mapping needs")
     steps = []
     used = []
-    for name, master, pins in mapped["gates"]:
-        if master not in free or not free[master]:
-            fail(f"no free spare {master} left for gate {name}")
-        free[master].sort(key=lambda entry: (math.hypot(entry[1] - anchor[0], entry[2] - anchor[1]), entry[0]))
-        spare = free[master].pop(0)
+    for spare_name, master, name, pins in chosen:
+        spare = (spare_name,)
         used.append((spare[0], master, name))
         steps.append(f"use\t{spare[0]}\t{master}")
         for pin, net in sorted(pins.items()):
@@ -582,6 +614,7 @@ def assign_and_write(mapped, cut, registers, args, start_nets):
         "changed_registers": registers,
         "cut": cut,
         "gates": len(mapped["gates"]),
+        "spare_distance_um": round(distance, 1),
         "spares": [{"spare": spare, "master": master, "gate": gate} for spare, master, gate in used],
         "anchor_um": [round(anchor[0] / 1000.0, 3), round(anchor[1] / 1000.0, 3)],
     }
