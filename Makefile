@@ -178,6 +178,7 @@ SPARE_PREFIX  := spare
 SPARE_MIX     := INVx1_ASAP7_75t_R,BUFx2_ASAP7_75t_R,NAND2xp5_ASAP7_75t_R,NOR2xp33_ASAP7_75t_R,AOI21xp5_ASAP7_75t_R,OAI21xp5_ASAP7_75t_R,AO22x1_ASAP7_75t_R
 SPARE_TAPS    := M1,M2,M3
 SPARE_MAX     := 24
+ECO_NET_PREFIX := frame_
 SLOW_LIBS     := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                    AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
                    $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group))) \
@@ -230,6 +231,15 @@ eco-handoff: eco-gds
 eco-checks: eco-src
 	$(ECO_MAKE) own-checks SPARES_START_DEF=$(ECO_START_DEF)
 
+# The ECO's views against flat timing of its layout, and the integration
+# tables from them
+.PHONY: eco-compare-views eco-integration-figures
+eco-compare-views: eco-handoff
+	$(ECO_MAKE) compare-views
+
+eco-integration-figures: eco-compare-views
+	$(ECO_MAKE) integration-figures
+
 # The project's equivalence script on the ECO's final netlist
 eco-equiv: eco
 	$(EQUIV_RUN) $(ECO_BUILD) $(ECO_BUILD)/final/$(DESIGN).v $(ECO_DESIGN)
@@ -253,7 +263,7 @@ $(LAYOUT_DIR)/6_1_fill.odb: $(call content,$(ECO_START_DEF) $(NETLIST) $(FROZEN_
 	rm -rf $(ECO_DIR)/map
 	$(PYTHON) scripts/eco_spares.py --start $(FROZEN_BUILD)/final/$(DESIGN).v --start-def $(ECO_START_DEF) \
 	  --new $(NETLIST) --changed $(ECO_DIR)/changed.txt $(addprefix --lib ,$(SLOW_LIBS)) \
-	  --spare-prefix $(SPARE_PREFIX) --spare-cells $(SPARE_MIX) --layers $(SPARE_TAPS) \
+	  --spare-prefix $(SPARE_PREFIX) --net-prefix $(ECO_NET_PREFIX) --spare-cells $(SPARE_MIX) --layers $(SPARE_TAPS) \
 	  --synth "$(SPARE_MAP_RUN)" --max-gates $(SPARE_MAX) --work $(ECO_DIR)/map > $(ECO_DIR)/map.log 2>&1 \
 	  || (tail -20 $(ECO_DIR)/map.log; false)
 	cp $(ECO_DIR)/map/patch.tsv $(ECO_DIR)/patch.tsv

@@ -800,13 +800,20 @@ is made by hand.
 5. For each cut the functions are covered in two levels, with the cut
    values that never occur as don't-cares, and synthesis maps the cover onto
    a Liberty file that holds only the seven masters of the spare mix. The
-   cut that maps to the fewest gates is taken. More than 24 gates stop the
-   stage.
-6. Each mapped gate takes the free spare of its master nearest the mean
-   place of the changed registers. The spare's inputs leave the tie net for
-   the cut's nets or the new nets between spares, and each changed data pin
-   moves to its new net. The nets that gained or lost a pin lose their
-   wires, and the patched layout is written.
+   mapped gates are evaluated over every value of the cone's signals, and a
+   mapping that does not give each new function, or that assigns more than
+   a plain net, stops the stage.
+6. A spare is free while every input is on its cluster's tie net and its
+   output loads nothing, so a later fix never takes a spare that an earlier
+   one used. Each mapped gate takes the free spare of its master nearest
+   the mean place of the changed registers. Of the mappings of at most 24
+   gates, the one whose gates lie nearest in sum is taken, and the fewer
+   gates break a tie. The spare's inputs leave the tie net for the cut's
+   nets or the new nets between spares, which are named with the release's
+   prefix (``frame_``) and must not exist in the start, and each changed
+   data pin moves to its new net. Every changed net must then have exactly
+   one driver and every new net a load. The nets that gained or lost a pin
+   lose their wires, and the patched layout is written.
 7. Every other net becomes special, with its shapes as special wires, so
    that the router sees them as obstacles and cannot move them. The changed
    nets are routed globally and in detail on M2 and M3 alone. A router
@@ -816,6 +823,16 @@ is made by hand.
    written, and the parasitics are extracted and read back for each
    corner, with setup and hold reported at each reloaded data pin. The stage
    stops if any cell was added, moved or changed.
+
+The method has limits, each of which stops the stage rather than giving a
+wrong layout. A change must reach register data pins only, since the
+comparison names registers; a changed clock-gate enable or output port is
+not mapped. The new functions must depend only on signals that the old
+cones already read, since only their nets can be tapped. The functions are
+tabled, so the cones may have at most 16 signals. The cut search is
+greedy, so it finds a small cut, not the smallest mapping, and it chooses
+taps by function and depth alone, not by their drive or by the port paths
+that they lie on (section 12.4).
 
 12.4 Result
 -----------
@@ -840,6 +857,15 @@ them also a tap), the two other taps and the four clusters' tie nets, with 207 u
 185 um on M3. The masks that change are M1 (the landing pads of the new
 V1 vias), V1, M2, V2 and M3, five in all. V3 and every layer above it are
 unchanged, which the [frozen] table holds.
+
+The taps add load to two nets on ring port paths. ``net11843`` is the
+strobe behind its hold buffer, and ``_3730_`` the inverted reset that also
+gates ``ring_out_frame``. Each gained three AOI21 inputs, one of them 20 um
+away. The setup of ``ring_in_frame`` in the block's views rises by 282 ps
+at SS, the clock to ``ring_out_frame`` by 90 ps, and ``clk_ring``'s minimum
+period arc by 176 ps. Every ring budget still holds by over 4.2 ns
+(integration notes, section 2.3). Hold at the four reloaded data pins is
+at least 101 ps at FF, so no delay was needed.
 
 12.5 Keeps and goals
 --------------------

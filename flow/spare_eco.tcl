@@ -24,6 +24,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 set changed [dict create]
+set created [dict create]
 
 proc patch_net {reference} {
   lassign [split $reference :] kind name
@@ -34,7 +35,12 @@ proc patch_net {reference} {
       if {[$net isSpecial]} { error "spare eco: $name is a supply net" }
     }
     new {
-      if {$net eq "NULL"} { set net [odb::dbNet_create $::block $name] }
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        dict set ::created $name 1
+      } elseif {![dict exists $::created $name]} {
+        error "spare eco: new net $name already exists in the start"
+      }
     }
     default { error "spare eco: reference $reference" }
   }
@@ -93,8 +99,19 @@ foreach name $used {
   }
 }
 
+# Every changed net keeps exactly one driver, and every new net a load
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
+  set drivers 0
+  set loads 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { incr drivers } else { incr loads }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { incr drivers } elseif {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$drivers != 1} { error "spare eco: net $name has $drivers drivers" }
+  if {[dict exists $created $name] && $loads == 0} { error "spare eco: new net $name has no load" }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 set record [open $eco_dir/changed_nets.txt w]

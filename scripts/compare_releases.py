@@ -20,44 +20,117 @@ TABLE = re.compile(r'^\s+(\w+)\(\w*\)\s*\{')
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE]-?\d+)?")
 
 
+def liberty_templates(text):
+    """Index values of each table template."""
+    templates = {}
+    for name, body in re.findall(r"lu_table_template\((\w+)\)\s*\{(.*?)\}", text, re.S):
+        indexes = []
+        for number in ("1", "2"):
+            match = re.search(r"index_%s\s*\(\s*\"([^\"]*)\"" % number, body)
+            if match:
+                indexes.append([float(value) for value in NUMBER.findall(match.group(1))])
+        templates[name] = indexes
+    return templates
+
+
 def liberty_pins(path):
-    """Capacitance and every table value of each pin, keyed by arc."""
+    """Capacitance and every table of each pin, keyed by arc. A pin can
+    have several timing groups of one related pin and type, so each group
+    is keyed by its place among them."""
+    text = open(path).read()
+    templates = liberty_templates(text)
     pins = {}
-    pin = arc = table = None
+    pin = arc = None
     related = kind = ""
+    seen = {}
     in_values = False
-    for line in open(path):
+    for line in text.split("\n"):
         match = PIN.match(line)
         if match:
             pin = match.group(1)
             pins[pin] = {"capacitance": None, "tables": {}}
+            seen = {}
             continue
         if pin is None:
             continue
-        text = line.strip()
-        if text.startswith("capacitance :"):
-            pins[pin]["capacitance"] = float(text.split(":")[1].rstrip(";"))
-        elif text.startswith("timing()"):
+        stripped = line.strip()
+        if stripped.startswith("capacitance :"):
+            pins[pin]["capacitance"] = float(stripped.split(":")[1].rstrip(";"))
+        elif stripped.startswith("timing()"):
             related = kind = ""
-        elif text.startswith("related_pin :"):
-            related = text.split('"')[1]
-        elif text.startswith("timing_type :"):
-            kind = text.split(":")[1].strip().rstrip(";")
-        elif TABLE.match(line) and not text.startswith(("pin(", "timing(")):
+            group = None
+        elif stripped.startswith("related_pin :"):
+            related = stripped.split('"')[1]
+        elif stripped.startswith("timing_type :"):
+            kind = stripped.split(":")[1].strip().rstrip(";")
+        elif TABLE.match(line) and not stripped.startswith(("pin(", "timing(")):
             table = TABLE.match(line).group(1)
-            arc = (related, kind, table)
-            pins[pin]["tables"][arc] = []
-        if "values(" in text:
+            template = re.search(r"\((\w*)\)", stripped).group(1)
+            key = (related, kind, table)
+            seen[key] = seen.get(key, 0) + 1
+            arc = (related, kind, seen[key], table)
+            pins[pin]["tables"][arc] = {"indexes": templates.get(template, []), "values": []}
+        if "values(" in stripped:
             in_values = True
         if in_values and arc:
-            body = text.split("values(", 1)[-1]
-            pins[pin]["tables"][arc] += [float(value) for value in NUMBER.findall(body.replace('"', " "))]
-            if text.endswith(");"):
+            body = stripped.split("values(", 1)[-1]
+            pins[pin]["tables"][arc]["values"] += [float(value) for value in NUMBER.findall(body.replace('"', " "))]
+            if stripped.endswith(");"):
                 in_values = False
     return pins
 
 
+def lookup(table, point):
+    """A table's value at a point of its indexes, linear between the
+    index values and held at the ends."""
+    indexes, values = table["indexes"], table["values"]
+    if not indexes or len(values) == 1:
+        return values[0]
+
+    def bracket(axis, x):
+        if len(axis) == 1:
+            return 0, 0, 0.0
+        if x <= axis[0]:
+            return 0, 1, 0.0
+        if x >= axis[-1]:
+            return len(axis) - 2, len(axis) - 1, 1.0
+        for k in range(len(axis) - 1):
+            if axis[k] <= x <= axis[k + 1]:
+                return k, k + 1, (x - axis[k]) / (axis[k + 1] - axis[k])
+
+    if len(indexes) == 1:
+        low, high, share = bracket(indexes[0], point[0])
+        return values[low] + share * (values[high] - values[low])
+    columns = len(indexes[1])
+    row_low, row_high, row_share = bracket(indexes[0], point[0])
+    col_low, col_high, col_share = bracket(indexes[1], point[1])
+
+    def at(row, column):
+        return values[row * columns + column]
+
+    low = at(row_low, col_low) + col_share * (at(row_low, col_high) - at(row_low, col_low))
+    high = at(row_high, col_low) + col_share * (at(row_high, col_high) - at(row_high, col_low))
+    return low + row_share * (high - low)
+
+
+def table_points(table):
+    """Each index point of a table with its value."""
+    indexes, values = table["indexes"], table["values"]
+    if not indexes or len(values) == 1:
+        return [((), values[0])]
+    if len(indexes) == 1:
+        return [((x,), value) for x, value in zip(indexes[0], values)]
+    points = []
+    for row, x in enumerate(indexes[0]):
+        for column, y in enumerate(indexes[1]):
+            points.append(((x, y), values[row * len(indexes[1]) + column]))
+    return points
+
+
 def compare_liberty(start, eco, threshold):
+    """Each arc of the ECO's view against the start's at the start's index
+    points; where the two tables have other indexes, the ECO's is
+    interpolated there."""
     rows = []
     pins_start, pins_eco = liberty_pins(start), liberty_pins(eco)
     if set(pins_start) != set(pins_eco):
@@ -70,13 +143,15 @@ def compare_liberty(start, eco, threshold):
             rows.append((pin, "arcs differ", float("inf")))
             continue
         for arc in arcs_start:
-            if len(arcs_start[arc]) != len(arcs_eco[arc]):
-                rows.append((pin, f"table size of {arc} differs", float("inf")))
-                continue
-            for old, new in zip(arcs_start[arc], arcs_eco[arc]):
+            old_table, new_table = arcs_start[arc], arcs_eco[arc]
+            same_grid = (old_table["indexes"] == new_table["indexes"]
+                         and len(old_table["values"]) == len(new_table["values"]))
+            for position, (point, old) in enumerate(table_points(old_table)):
+                new = new_table["values"][position] if same_grid else lookup(new_table, point)
                 if abs(new - old) > abs(worst):
                     worst = new - old
-                    where = f"{arc[0]} {arc[1]} {arc[2]}"
+                    where = f"{arc[0]} {arc[1]} {arc[3]}" + (f" (group {arc[2]})" if arc[2] > 1 else "") \
+                        + ("" if same_grid else ", interpolated")
         cap_start, cap_eco = pins_start[pin]["capacitance"], pins_eco[pin]["capacitance"]
         if abs(worst) > threshold:
             rows.append((pin, where, worst))

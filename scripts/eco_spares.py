@@ -265,6 +265,7 @@ def main():
     parser.add_argument("--changed", required=True, help="compare points that differ, one a line")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--spare-prefix", required=True)
+    parser.add_argument("--net-prefix", required=True, help="prefix of the change's new nets")
     parser.add_argument("--spare-cells", required=True, help="masters of the spare mix, comma separated")
     parser.add_argument("--layers", required=True, help="routing layers that the ECO may change, comma separated")
     parser.add_argument("--synth", required=True, help="command that maps the patch: words, then IN OUT LIB")
@@ -400,7 +401,7 @@ def main():
     # changed registers, summed over its gates, wins, so that the new wires
     # stay short; fewer gates break a tie.
     seeds = [[], olds] + [olds + [net] for net, _ in taps if net not in olds]
-    free, anchor = spare_places(args, registers)
+    free, anchor = spare_places(args, registers, start)
     results = []
     cuts_seen = set()
     for index, seed in enumerate(seeds):
@@ -409,20 +410,22 @@ def main():
             continue
         cuts_seen.add(tuple(sorted(cut)))
         mapped = map_cut(cut, registers, start_values, targets, size, args, texts, index)
+        check_mapping(mapped, cut, registers, start_values, targets, mask, cells, index)
         _, distance = assign(mapped, free, anchor)
         if distance is None:
+            print(f"eco_spares: cut {index} needs more spares of a master than are free")
             continue
         print(f"eco_spares: cut {index} of {len(cut)} nets maps to {len(mapped['gates'])} gates, "
               f"{distance:.1f} um from the registers")
+        if len(mapped["gates"]) > args.max_gates:
+            continue
         results.append((round(distance, 3), len(mapped["gates"]), index, cut, mapped))
     if not results:
-        fail("no cut of the start cone's taps maps onto the free spares")
+        fail(f"no cut of the start cone's taps maps onto at most {args.max_gates} free spares")
     results.sort(key=lambda entry: entry[:3])
     _, gate_count, _, cut, mapped = results[0]
-    if gate_count > args.max_gates:
-        fail(f"{gate_count} gates, over the bound of {args.max_gates}")
 
-    assign_and_write(mapped, cut, registers, args, start_nets)
+    assign_and_write(mapped, cut, registers, args, start, free, anchor)
 
 
 def def_wire_layers(path, nets):
@@ -517,9 +520,47 @@ def read_mapped(path, width, outputs):
         pins = {pin: plain(net) for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", body)}
         gates.append((name, master, pins))
     aliases = {}
-    for left, right in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.M):
+    for left, right in re.findall(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", text, re.M):
+        if not re.fullmatch(r"\\?[\w\[\]]+|1'[bh][01]", right.strip()):
+            fail(f"the mapping in {path} assigns an expression: {left} = {right}")
         aliases[plain(left)] = plain(right)
     return {"gates": gates, "aliases": aliases, "width": width, "outputs": outputs}
+
+
+def check_mapping(mapped, cut, registers, start_values, targets, mask, cells, index):
+    """The mapped gates, evaluated over every value of the leaves, must give
+    each changed register's new function."""
+    values = {f"c{bit}": start_values[net] for bit, net in enumerate(cut)}
+    values["1'b0"] = values["1'h0"] = 0
+    values["1'b1"] = values["1'h1"] = mask
+    drivers = {}
+    for name, master, pins in mapped["gates"]:
+        if master not in cells:
+            fail(f"cut {index}: no Liberty for {master}")
+        for pin, net in pins.items():
+            if cells[master]["pins"].get(pin, ("input", None))[0] == "output":
+                drivers[net] = (master, pins, pin)
+
+    def value(net, depth=0):
+        if depth > 100:
+            fail(f"cut {index}: the mapping has a loop at {net}")
+        if net in values:
+            return values[net]
+        if net in mapped["aliases"]:
+            values[net] = value(mapped["aliases"][net], depth + 1)
+        elif net in drivers:
+            master, pins, pin = drivers[net]
+            inputs = {other: value(other_net, depth + 1) for other, other_net in pins.items()
+                      if cells[master]["pins"].get(other, ("output", None))[0] == "input"}
+            function = cells[master]["pins"][pin][1]
+            values[net] = FUNCTIONS.setdefault(function, Function(function)).evaluate(inputs, mask)
+        else:
+            fail(f"cut {index}: net {net} of the mapping has no driver")
+        return values[net]
+
+    for k, register in enumerate(registers):
+        if value(f"t{k}") != targets[register]:
+            fail(f"cut {index}: the mapped gates do not give the new function of {register}")
 
 
 # ============================================================================
@@ -536,13 +577,33 @@ def def_places(path):
     return places
 
 
-def spare_places(args, registers):
-    """Free spares of each master, and the changed registers' mean place."""
+def spare_places(args, registers, start):
+    """Free spares of each master, and the changed registers' mean place. A
+    spare is free while every input is on its own cluster's tie net and its
+    output loads nothing, so a spare that an earlier fix used is never
+    taken again."""
     places = def_places(args.start_def)
     prefix = args.spare_prefix + "_"
+    loads = {}
+    for inst, (master, pins) in start.instances.items():
+        for pin, net in pins.items():
+            if start.cells[master]["pins"].get(pin, ("output", None))[0] == "input":
+                loads[net] = loads.get(net, 0) + 1
     free = {}
     for name, (master, x, y) in places.items():
-        if name.startswith(prefix) and master in args.spare_cells.split(","):
+        if not name.startswith(prefix) or master not in args.spare_cells.split(","):
+            continue
+        cluster = re.match(r"(%s_r\d+_c\d+)_" % re.escape(args.spare_prefix), name)
+        if cluster is None or name not in start.instances:
+            continue
+        tied = True
+        for pin, net in start.instances[name][1].items():
+            direction = start.cells[master]["pins"].get(pin, ("input", None))[0]
+            if direction == "input" and net != cluster.group(1) + "_tie_net":
+                tied = False
+            if direction == "output" and loads.get(net, 0):
+                tied = False
+        if tied:
             free.setdefault(master, []).append((name, x, y))
     anchor_points = [places[register][1:] for register in registers if register in places]
     if len(anchor_points) != len(registers):
@@ -570,8 +631,11 @@ def assign(mapped, free, anchor):
     return chosen, distance
 
 
-def assign_and_write(mapped, cut, registers, args, start_nets):
-    free, anchor = spare_places(args, registers)
+def assign_and_write(mapped, cut, registers, args, start, free, anchor):
+
+    start_net_names = set(start.ports)
+    for _, pins in start.instances.values():
+        start_net_names.update(pins.values())
 
     # Patch nets: inputs are cut nets, outputs the targets, the rest new
     def resolve(net):
@@ -584,7 +648,10 @@ def assign_and_write(mapped, cut, registers, args, start_nets):
             return "const:0"
         if net in ("1'b1", "1'h1", "1"):
             return "const:1"
-        return "new:eco_" + re.sub(r"[^A-Za-z0-9_]", "_", net)
+        name = args.net_prefix + re.sub(r"[^A-Za-z0-9_]", "_", net).strip("_")
+        if name in start_net_names:
+            fail(f"new net {name} already exists in the start")
+        return "new:" + name
 
     chosen, distance = assign(mapped, free, anchor)
     if chosen is None:
