@@ -37,6 +37,17 @@ absolute time. What changes for integration is the clock period, the
 Liberty views, the insertion figures below, the power, and the spare cells
 of section 7.
 
+Release 2.1 is release 2.0's layout with a metal-only fix of the ring node
+(block specification, section 12). A frame that is already open when the
+node's ring port enables after a reset is now dropped whole (Kaval-DTE
+interface, section 2.1, in the release's patched copy). ``make
+eco-handoff`` builds its hand-off in ``build/kaval_dte_1g_frame/handoff/``,
+and ``make compare-start`` compares it with release 2.0's. The die, the 541
+pins, the LEF abstract, the supply straps and the scan chain order are
+release 2.0's, unchanged, and so are the cells and their places. Five masks
+differ: M1, V1, M2, V2 and M3. The timing views change at the ring pins
+alone, as section 2.3 lists, and every budget is still met by over 4 ns.
+
 2 Pins
 ======
 
@@ -127,6 +138,40 @@ inputs and setup up to 4.2 ps low on the outputs, so both are pessimistic by
 that amount and need no correction. In ``func`` the views of the scan pins,
 which only the 10 ns bound times, differ from flat timing by up to 324 ps,
 and integration need not time them.
+
+2.3 Release 2.1
+---------------
+
+The fix's gates load the ring strobe's input net and the ring node's
+inverted reset, so three arcs of the views move, each at the ring port and
+each well inside its budget. The changes from release 2.0's views to
+release 2.1's are listed below (``make compare-start``). The views of
+``shift`` move by the same amounts. No other arc moves by more than
+0.5 ps, but for the setup of ``ring_in_data`` (up to 4.2 ps at SS) and of
+``scan_in[1]`` (0.6 ps at SS).
+
+================== ============================ ======== ======== ========
+Pin                Arc                          SS ps    TT ps    FF ps
+================== ============================ ======== ======== ========
+ring_in_frame      setup to ``clk_ring``        +282.2   +172.7   +111.3
+ring_out_frame     ``clk_ring`` to output, fall +90.0    +53.4    +34.7
+clk_ring           minimum period               +176.4   +108.5   +69.9
+================== ============================ ======== ======== ========
+
+In flat timing the worst ``ring_in_*`` setup path at SS now starts at
+``ring_in_frame`` with 4,212.4 ps of slack (4,388.3 ps in release 2.0), and
+the worst ``ring_out_*`` path keeps 4,786.1 ps (4,866.1 ps). Hold at FF is
+unchanged: 35.7 ps into the ring node and 72.1 ps out of it. A cluster that
+timed the ring with release 2.0's views must time it again with release
+2.1's, and keeps the same budgets.
+
+A debug host follows the rule of the interface specification's section
+2.1 in release 2.1. A frame sent so that its byte 0 arrives before the
+node's first enabled edge may be dropped, and is then not returned. A host
+whose first frame brings byte 0 three ``clk_ring`` cycles or more after
+``rst_ring_n`` rises has it taken, as in earlier releases. One that sends
+earlier waits for the frame and sends it again when it does not come back.
+A frame is never executed in part.
 
 ``atb_afvalid`` has the budget of ``atb_ready``. The resets are bounded to
 one period of their own clock with no removal check (section 4). In ``func``
@@ -315,6 +360,8 @@ cluster's TIELOx1 and every output open. The 544 gates are named
 ``spare_rROW_cCOLUMN_GATE``, are 0.99% of the placed instances, and stand in
 the netlist and the GDS of the hand-off. They hold no flip-flop. A fix
 that uses them changes the block's views, which must then be written again.
+Release 2.1 uses 11 of them, in clusters r10_c05, r10_c06, r09_c05 and
+r09_c06 next to the ring node, and 533 stay free.
 
 8 Known limits
 ==============
