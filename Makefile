@@ -307,7 +307,7 @@ marked-picture: $(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl
 	@mkdir -p $(REPORT_DIR)
 	sed -n 's/^use\t\([^\t]*\)\t.*/\1/p' $(ECO_DIR)/patch.tsv > $(REPORT_DIR)/eco_marks.txt
 	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(ECO_PICTURE) PICTURE_MARKS=$(REPORT_DIR)/eco_marks.txt \
-	  PICTURE_NETS=$(ECO_DIR)/changed_nets.txt PICTURE_RESOLUTION=0.03 PICTURE_AREA="68 125 96 158" \
+	  PICTURE_NETS=$(ECO_DIR)/changed_nets.txt PICTURE_RESOLUTION=0.03 PICTURE_AREA="66 127 96 157" \
 	  $(MARK_RUN) flow/picture.tcl > $(REPORT_DIR)/picture_eco.log 2>&1 || (tail -20 $(REPORT_DIR)/picture_eco.log; false)
 
 # ============================================================================

@@ -586,3 +586,67 @@ measured), the SLVT share with spares, the 80 nm macro spacing, and all 541
 pins equal to the pin-place table. Not checked by the review: the sign-off
 command's structure, equivalence and RTL checks with spares, idle power with
 spares, DRC and LVS of the new spacing, and the typical corner.
+
+10 Review of the frame fix and its metal-only ECO
+=================================================
+
+Release 2.1 drops a ring frame that is already open when the port enables
+after a reset, by a metal-only ECO on release 2.0's routed layout (block
+specification, section 12). The fix, its bench runs and faults, the ECO
+stage and its tools, the sign-off configuration and the spare check were
+reviewed independently on the first complete ECO build, with the
+specification and the repository. The review ran the new bench runs, both
+fault patches and three planted mutants of the fix in the simulator, a
+crafted mapping through the stage's own functions, and the spare listing
+on release 2.1's layout. It read the rest, including the sign-off and
+stage reports. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - 71
+     - The mapping counted every spare of the mix as free. On release 2.1's layout a later fix would take the 11 gates that 2.1 uses, and reusing ``spare_r10_c06_nand2`` would leave ``out_frame``'s data pin undriven. A new net whose name already existed would be joined as it was, with a second driver.
+     - medium
+     - Fixed. A spare is free only while every input is on its cluster's tie net and its output loads nothing. On release 2.1's layout 533 spares are free and none of the 11 used. New nets carry the release's prefix, and the stage stops when one exists in the start, when a changed net has other than one driver, or when a new net has no load. Each guard was seen to fail on a bad patch.
+     - ECO stage, spare check
+   * - 72
+     - A mapped file ending in ``assign t0 = ~_01_;`` gave a patch that put a register's data pin on an undriven net, and the stage ended without error. The mapped gates were never checked against the new functions.
+     - low
+     - Fixed. The stage evaluates each cut's mapped gates over every value of the cone's signals against the new functions, and stops on an assign of anything but a plain net. Both were seen to fail, on a NAND2 swapped for a NOR2 and on the inverted assign. ``make signoff`` also runs the equivalence script on the ECO's netlist, beside the command's equivalence and RTL checks.
+     - ECO stage, eco-equiv, equiv, rtl
+   * - 73
+     - The taps load two nets on ring port paths (``_3730_`` and the hold-buffered strobe ``net11843``). ``ring_out_frame``'s clock to output rose by 90 ps at SS and the worst ``ring_in_*`` slack fell by 176 ps, but the release comparison merged the pin's two ``clk_ring`` timing groups and printed a table-size mismatch instead of the change.
+     - low
+     - The comparison now keys each timing group by its place and interpolates between other indexes, and reads +90.0 ps. The moved arcs are stated in the block specification, section 12.4, and the integration notes, section 2.3. Every ring budget holds by over 4.2 ns. Tap choice by drive and port path is listed as a limit of the stage, not changed.
+     - compare-start, slack
+   * - 74
+     - The integration notes and README still gave release 2.0's ring figures for release 2.1.
+     - low
+     - Fixed. The integration notes give release 2.1's unchanged pins, the moved ring arcs, the flat slack and the host rule, and the README gives release 2.1's figures beside release 2.0's.
+     - text
+   * - 75
+     - The stage ranked cuts by distance and checked the 24-gate bound only on the winner, so a near cut over the bound stopped it although a farther one fitted. The block specification said the fewest gates won.
+     - low
+     - Fixed. Mappings over the bound are dropped before ranking, and the specification gives the order: nearest in sum, then fewer gates.
+     - ECO stage
+   * - 76
+     - The method cannot change a clock-gate enable or an output port, cannot tap a signal outside the old cones, has no time bound on the cut search at 16 signals, and picks taps by depth alone.
+     - low
+     - Listed as the stage's limits in the block specification, section 12.3. Each stops the stage with a message rather than giving a wrong layout. The search was not bounded in time.
+     - text
+   * - 77
+     - Interface section 2.1 cited section 3.1 for ``test_mode`` and gave no figure for the recovery time that defines R1. After scan, ``test_mode`` falling with ``rst_ring_n`` high leaves the counter at its shifted value, so a frame can be taken from its middle.
+     - low
+     - Fixed in the patched interface text. R1 is the first edge at which the synchroniser's first stage sees the release, the library gives that stage no recovery time, and a host counts from the later edge. ``rst_ring_n`` must be held low for its minimum length after ``test_mode`` falls.
+     - text
+   * - 78
+     - ``frame_first`` ran 24 cases but only 12 combinations, each twice, so a frame ending at E1-2 after a minimum reset was only ever a write.
+     - low
+     - Fixed. ``frame_first`` loops over the three reset kinds, four preludes and both accesses, 24 cases each once. The sign-off command allows twelve bench runs, so the eleven frame runs now follow release 2.0's runs in the same simulation (``+then``, ``+then_seed``) after every domain is reset again. Release 2.0's twelve runs keep their plusargs and checks, the workload, rate, config and table runs take no continuation, and each fault still fails a named run.
+     - bench, faults ``frame_undone`` and ``frame_late``

@@ -1,4 +1,4 @@
-7bcb02ca378fc919e17096111b032224  design.json
-53ef8f32c9ab6894a04ad4161dfc5db8  doc/interface.rst
+33905a2c506eea9301abee9c49080f8f  design.json
+a265d22d3f3a8cf93898b8d5b6f0c59a  doc/interface.rst
 a632ebebad61ef4e23cd0e47a6e5ea8d  rtl/dte_ring_node.sv
-bad2c4b512e40473e17ece86d4953907  tb/kaval_dte_tb.sv
+327baaa226da3bdff4ae9a6463abb271  tb/kaval_dte_tb.sv

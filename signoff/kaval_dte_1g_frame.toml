@@ -269,9 +269,9 @@ fails = "bench:run/test=workload"
 [[fault]]
 name  = "frame_undone"
 build = "patch -p1 --fuzz=0 -d build/kaval_dte_1g_frame/src -i eco/faults/frame_undone.patch"
-fails = "bench:run/test=frame_straddle,seed=1"
+fails = "bench:run/test=model,then=frame_straddle,then_seed=1"
 
 [[fault]]
 name  = "frame_late"
 build = "patch -p1 --fuzz=0 -d build/kaval_dte_1g_frame/src -i eco/faults/frame_late.patch"
-fails = "bench:run/test=frame_first,seed=1"
+fails = "bench:run/test=sync,then=frame_first,then_seed=1"
