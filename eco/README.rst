@@ -55,13 +55,15 @@ File                      Change
 ``rtl/dte_ring_node.sv``  In reset the byte counter follows the strobe, code
                           7 drops a frame open at the enable, and the
                           forwarded strobe is held at 0 while it is dropped
-``tb/kaval_dte_tb.sv``    Runs ``frame_straddle``, ``frame_strobe``,
-                          ``frame_reset`` and ``frame_first``, and the ring
-                          monitor's rule for dropped frames. Lines are only
-                          added.
+``tb/kaval_dte_tb.sv``    Tests ``frame_straddle``, ``frame_strobe``,
+                          ``frame_reset`` and ``frame_first``, the
+                          continuation that runs them after a run's own
+                          test, and the ring monitor's rule for dropped
+                          frames. Lines are only added.
 ``doc/interface.rst``     Section 2.1: the frame rule at the enable, its
                           cases and the host's rule that remains
-``design.json``           The eleven new bench runs
+``design.json``           The eleven frame runs, as continuations of eight of
+                          release 2.0's twelve runs
 ========================= =====================================================
 
 A change to a file that the patch touches stops ``make eco-src`` at the
