@@ -515,6 +515,30 @@ geometry_rows_bit       workload Bit 15 of ROWS flipped
 geometry_format_zero    workload FORMAT reads 0
 ======================= ======== ================================================
 
+Release 2.1's bench, in the ECO's patched copy, adds four frame tests for
+the rule of interface section 2.1. ``frame_straddle`` opens a read and a
+write frame in each cycle from eight before the first enabled edge E1 to
+four after it, with an own write hidden at the byte sampled at E1, and
+reads every writable register back. ``frame_strobe`` holds the strobe
+across the enable and releases it from E1 to E1+14, or holds it for 300 to
+500 cycles. ``frame_reset`` sweeps 40 ns ring resets alone and with the
+other resets, and a second ring reset during a drop. ``frame_first`` sends
+a read or a write whose byte 0 arrives at E1, after each kind of reset and
+prelude. The command allows twelve bench runs, so the eleven seeded frame
+runs follow eight of release 2.0's runs in the same simulation, each after
+all three domains are reset again, and release 2.0's runs keep their
+plusargs and checks. The ECO's configuration plants two more faults.
+
+======================= ================================ ======================================
+Fault                   Run                              Change
+======================= ================================ ======================================
+frame_undone            model, then ``frame_straddle``   The node counts from the first enabled
+                                                         cycle again, as release 2.0 did
+frame_late              sync, then ``frame_first``       Every reset leaves the count at the
+                                                         drop code, so frames are taken a
+                                                         cycle late
+======================= ================================ ======================================
+
 10 Functional ECO
 =================
 

@@ -59,6 +59,8 @@ No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC  
 40  2df9a29   7       signoff   +48.5        0          +12.2     0        0     55,012    7,404
 41  6ce6ae5   7       signoff   +48.5        0          +12.2     0        0     55,012    7,404
 42  6ce6ae5   7       release   +48.5        0          +12.2     0        0     55,012    7,404
+43  7ba8f28   7       eco       +48.5        0          +12.2     0        0     55,012    7,404
+44  518c14f   7       eco       +48.5        0          +12.2     0        0     55,012    7,404
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 
 Rows 8 to 29 are whole sign-off runs. Run 8 failed on IR drop only, and
@@ -92,6 +94,11 @@ recorded the rows. Run 41 is ``make signoff`` in a fresh clone of release
 both ended SIGNOFF PASS. Overflow counts global-route edges over their
 physical capacity. It was read in the logs of runs 39 and 41, which have
 none (about 165 edges exceed the capacity adjusted for the detailed router,
-all with free tracks); the logs of runs 30 to 38 were not kept. A sign-off
+all with free tracks); the logs of runs 30 to 38 were not kept. Rows 43 on are
+release 2.1, the ring-frame fix as a metal-only ECO on release 2.0's layout,
+judged by signoff/kaval_dte_1g_frame.toml. Run 43 failed the bench's run
+count and the record, and run 44 ended SIGNOFF PASS and recorded the rows.
+The ECO's global route of its 21 nets had no overflow, and its detailed
+route no marker. A sign-off
 run is named by its row number. Records of the runs that decided something are
 in this folder, one file each.
