@@ -181,4 +181,28 @@ What failed or went unchecked
 Release run
 ===========
 
-The release run, runs 45 to 48, follows this record's commit.
+Runs 45 and 46 were one ``make signoff`` in a fresh clone of commit c925ad9
+with an empty build folder, the flow's threads and the command's cores
+pinned at 8. It exited 0 in 60 minutes. Release 2.0's final DEF equalled run
+39's byte for byte (89922f406b4c11ef46097da6eb52cc81) and the ECO's equalled
+run 44's (3ad6a484615107e43f89c550db3d9f09), with the same patch of spare
+steps and the same marked picture.
+
+.. code-block:: text
+
+   SIGNOFF PASS kaval_dte_1g: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  frozen       20 of 20 items passed, 165 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 212 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS kaval_dte_1g_frame: 31 passed; not applicable: antenna, rebuilt, levels
+   EQUIVALENCE PASS
+   signoff: exit 0
+
+Every project check passed on both layouts, with the spare check at 0 used
+on release 2.0's and 11 used, 533 free on release 2.1's. Runs 47 and 48
+applied the release bars (``signoff run --release``) to the same build,
+with signoff/pending empty: SIGNOFF PASS on kaval_dte_1g with 30 checks
+passed and on kaval_dte_1g_frame with 31. CI (``.ci/run`` in a fresh clone of c925ad9, empty HOME, 7
+cores beside the release run) passed 7 of 7 steps in 7 minutes 37 seconds,
+the new frame step in 137 seconds.

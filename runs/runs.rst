@@ -61,6 +61,10 @@ No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC  
 42  6ce6ae5   7       release   +48.5        0          +12.2     0        0     55,012    7,404
 43  7ba8f28   7       eco       +48.5        0          +12.2     0        0     55,012    7,404
 44  518c14f   7       eco       +48.5        0          +12.2     0        0     55,012    7,404
+45  c925ad9   7       signoff   +48.5        0          +12.2     0        0     55,012    7,404
+46  c925ad9   7       eco       +48.5        0          +12.2     0        0     55,012    7,404
+47  c925ad9   7       release   +48.5        0          +12.2     0        0     55,012    7,404
+48  c925ad9   7       release   +48.5        0          +12.2     0        0     55,012    7,404
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 
 Rows 8 to 29 are whole sign-off runs. Run 8 failed on IR drop only, and
@@ -98,6 +102,9 @@ all with free tracks); the logs of runs 30 to 38 were not kept. Rows 43 on are
 release 2.1, the ring-frame fix as a metal-only ECO on release 2.0's layout,
 judged by signoff/kaval_dte_1g_frame.toml. Run 43 failed the bench's run
 count and the record, and run 44 ended SIGNOFF PASS and recorded the rows.
+Runs 45 and 46 are one ``make signoff`` in a fresh clone of release 2.1,
+judging release 2.0's layout and the ECO's, and runs 47 and 48 the release
+bars of each on that build; all four ended SIGNOFF PASS.
 The ECO's global route of its 21 nets had no overflow, and its detailed
 route no marker. A sign-off
 run is named by its row number. Records of the runs that decided something are
