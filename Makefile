@@ -114,7 +114,7 @@ $(LAYOUT_DIR)/5_3_eco.odb:   $(call content,$(LAYOUT_DIR)/5_2_route.odb flow/eco
 
 finish: $(LAYOUT_DIR)/6_1_fill.odb
 
-ifneq ($(FLOW),frame)
+ifneq ($(FLOW),eco)
 $(LAYOUT_DIR)/6_1_fill.odb: $(call content,$(LAYOUT_DIR)/5_3_eco.odb flow/finish.tcl flow/stage_report.tcl flow/clock_report.tcl $(SETTINGS))
 endif
 
@@ -153,70 +153,79 @@ $(BUILD_DIR)/reports/3_place.png: $(call content,$(LAYOUT_DIR)/3_2_place.odb flo
 	  || (tail -20 $(BUILD_DIR)/reports/picture.log; false)
 
 # ============================================================================
-# Metal-only ECO: release 2.1 on release 2.0's routed database
+# Metal-only ECO stage
 # ============================================================================
 
-# The checkout builds release 2.0 in FROZEN_BUILD. Release 2.1 drops a ring
-# frame that is open when the port enables, by a metal-only ECO on that
-# database: spare gates joined by new wires, no cell added, moved or
-# resized. Its RTL, bench and specification changes are one patch,
-# eco/frame.patch, applied to a copy of the files it touches in ECO_SRC.
-FROZEN_BUILD  := build/$(CONFIG)
-ECO_NAME      := $(CONFIG)_frame
-ECO_BUILD     := build/$(ECO_NAME)
-ECO_SRC       := $(ECO_BUILD)/src
-ECO_PATCH     := eco/frame.patch
-ECO_SUMS      := eco/frame.md5
-ECO_DESIGN    := $(ECO_BUILD)/design.json
-ECO_TOUCHED   := $(shell sed -n 's|^--- a/||p' $(ECO_PATCH))
-ECO_START_DEF := $(FROZEN_BUILD)/final/$(DESIGN).def
-FROZEN_SUMS   := eco/release_2_0.md5
-ECO_DIR       := $(LAYOUT_DIR)/eco
+# A metal-only change starts from a frozen build's routed database: spare
+# gates joined by new wires, no cell added, moved or resized. Its RTL and
+# bench changes are one patch (ECO_PATCH), applied to a copy of the files it
+# touches in ECO_SRC. ECO_SUMS holds the patched files' checksums, and
+# FROZEN_SUMS and FROZEN_DEF_SUM those of the frozen sources and final DEF.
+# No patch stands on this release; release 2.1, the one change made this
+# way, rebuilds from its release commit (eco/README.rst).
+FROZEN_BUILD   := build/$(CONFIG)
+ECO_NAME       ?= $(CONFIG)_eco
+ECO_BUILD      := build/$(ECO_NAME)
+ECO_SRC        := $(ECO_BUILD)/src
+ECO_PATCH      ?=
+ECO_SUMS       ?=
+FROZEN_SUMS    ?=
+FROZEN_DEF_SUM ?=
+ECO_DESIGN     := $(ECO_BUILD)/design.json
+ECO_TOUCHED     = $(shell sed -n 's|^--- a/||p' $(ECO_PATCH))
+ECO_START_DEF  := $(FROZEN_BUILD)/final/$(DESIGN).def
+ECO_DIR        := $(LAYOUT_DIR)/eco
 
 # Spare mix and bound of the change, as flow/settings.tcl places the spares
-SPARE_PREFIX  := spare
-SPARE_MIX     := INVx1_ASAP7_75t_R,BUFx2_ASAP7_75t_R,NAND2xp5_ASAP7_75t_R,NOR2xp33_ASAP7_75t_R,AOI21xp5_ASAP7_75t_R,OAI21xp5_ASAP7_75t_R,AO22x1_ASAP7_75t_R
-SPARE_TAPS    := M1,M2,M3
-SPARE_MAX     := 24
-ECO_NET_PREFIX := frame_
-SLOW_LIBS     := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-                   AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
-                   $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group))) \
-                 $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
+SPARE_PREFIX   := spare
+SPARE_MIX      := INVx1_ASAP7_75t_R,BUFx2_ASAP7_75t_R,NAND2xp5_ASAP7_75t_R,NOR2xp33_ASAP7_75t_R,AOI21xp5_ASAP7_75t_R,OAI21xp5_ASAP7_75t_R,AO22x1_ASAP7_75t_R
+SPARE_TAPS     := M1,M2,M3
+SPARE_MAX      ?= 24
+ECO_NET_PREFIX ?= eco_
+SLOW_LIBS      := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                    AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
+                    $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group))) \
+                  $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
 
 # A make of the ECO's build folder, on the patched sources. Any other build
 # folder or design file would mix the two builds, so it stops.
-ECO_MAKE       = $(MAKE) --no-print-directory FLOW=frame BUILD_DIR=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN)
+ECO_MAKE        = $(MAKE) --no-print-directory FLOW=eco BUILD_DIR=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN)
 
-ifeq ($(FLOW),frame)
+ifeq ($(FLOW),eco)
 ifneq ($(BUILD_DIR) $(DESIGN_JSON),$(ECO_BUILD) $(ECO_DESIGN))
-$(error FLOW=frame needs BUILD_DIR=$(ECO_BUILD) and DESIGN_JSON=$(ECO_DESIGN); use the eco targets)
+$(error FLOW=eco needs BUILD_DIR=$(ECO_BUILD) and DESIGN_JSON=$(ECO_DESIGN); use the eco targets)
 endif
 endif
 
-.PHONY: eco-src frozen-check eco eco-gds eco-handoff eco-checks eco-equiv eco-picture
+.PHONY: eco-given eco-src frozen-check eco eco-gds eco-handoff eco-checks eco-equiv eco-picture
 
-# The patched copy: the checkout's sources checked against release 2.0's,
-# the files that the patch touches copied, the patch applied without fuzz,
-# every patched file checked against release 2.1's, and a design file that
-# points at the copies. It is cheap, so it is written anew each time.
-eco-src: scripts/eco_design.py
-	md5sum --quiet -c $(FROZEN_SUMS) || (echo "eco-src: the checkout's sources are not release 2.0's"; false)
+eco-given:
+	@for variable in ECO_PATCH=$(ECO_PATCH) ECO_SUMS=$(ECO_SUMS) FROZEN_SUMS=$(FROZEN_SUMS) FROZEN_DEF_SUM=$(FROZEN_DEF_SUM); do \
+	  case $$variable in *=) echo "eco: $${variable%=} is not given; no metal-only change stands on this release"; exit 1 ;; esac; \
+	done
+
+# The patched copy: the checkout's sources checked against the frozen
+# release's, the files that the patch touches copied, the patch applied
+# without fuzz, every patched file checked against the new release's, and
+# a design file that points at the copies. It is cheap, so it is written
+# anew each time.
+eco-src: eco-given scripts/eco_design.py
+	md5sum --quiet -c $(FROZEN_SUMS) || (echo "eco-src: the checkout's sources are not the frozen release's"; false)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp --parents $(ECO_TOUCHED) $(wildcard tests/faults/*.patch eco/faults/*.patch) $(ECO_SRC)/
 	patch -p1 -s --fuzz=0 -d $(ECO_SRC) < $(ECO_PATCH)
 	cd $(ECO_SRC) && md5sum --quiet -c $(CURDIR)/$(ECO_SUMS) \
-	  || (echo "eco-src: the patched sources are not release 2.1's"; false)
+	  || (echo "eco-src: the patched sources are not the new release's"; false)
 	$(PYTHON) scripts/eco_design.py --design $(if $(filter design.json,$(ECO_TOUCHED)),$(ECO_SRC)/design.json,design.json) \
 	  --sums $(ECO_SUMS) --src $(ECO_SRC) --out $(ECO_DESIGN)
 
-# The frozen design's final DEF must be release 2.0's, run 39's, byte for
-# byte, before the ECO starts from it.
-frozen-check:
+# The frozen design's final DEF must be the frozen release's byte for byte
+# before the ECO starts from it.
+frozen-check: eco-given
 	$(MAKE) --no-print-directory finish
-	md5sum < $(ECO_START_DEF) | cut -d' ' -f1 | cmp -s - eco/release_2_0.def.md5 \
-	  || (echo "frozen-check: the final DEF differs from release 2.0's"; false)
+	md5sum < $(ECO_START_DEF) | cut -d' ' -f1 | cmp -s - $(FROZEN_DEF_SUM) \
+	  || (echo "frozen-check: the final DEF differs from the frozen release's"; false)
 
 eco: frozen-check eco-src
 	$(ECO_MAKE) finish
@@ -250,7 +259,7 @@ eco-equiv: eco
 # the patched layout, and the final views written. The files that the
 # hand-off and the checks read from earlier stages come from the frozen
 # build unchanged.
-ifeq ($(FLOW),frame)
+ifeq ($(FLOW),eco)
 $(LAYOUT_DIR)/6_1_fill.odb: $(call content,$(ECO_START_DEF) $(NETLIST) $(FROZEN_BUILD)/synth/$(DESIGN).v \
     $(FROZEN_BUILD)/final/$(DESIGN).v scripts/eco_spares.py scripts/eco_cones.py scripts/splice_def.py \
     flow/spare_settings.tcl flow/spare_eco.tcl flow/spare_finish.tcl flow/stage_report.tcl flow/clock_report.tcl \
@@ -278,10 +287,10 @@ $(LAYOUT_DIR)/6_1_fill.odb: $(call content,$(ECO_START_DEF) $(NETLIST) $(FROZEN_
 	@cat $(REPORT_DIR)/7_3_spare_paths.tsv
 endif
 
-# Release 2.0's views from the frozen build against release 2.1's from the
-# ECO: pins, chain order and the Liberty arcs, then the worst paths of each
-# budget on both layouts. The two builds are made one after the other,
-# since the ECO's make also reaches the frozen build.
+# The frozen release's views against the ECO's: pins, chain order and the
+# Liberty arcs, then the worst paths of each budget on both layouts. The
+# two builds are made one after the other, since the ECO's make also
+# reaches the frozen build.
 .PHONY: compare-start
 compare-start: scripts/compare_releases.py scripts/worst_paths.tcl
 	$(MAKE) --no-print-directory handoff
@@ -295,9 +304,9 @@ compare-start: scripts/compare_releases.py scripts/worst_paths.tcl
 	done; done > $(ECO_BUILD)/reports/worst_paths.tsv
 	cat $(ECO_BUILD)/reports/compare_start.txt $(ECO_BUILD)/reports/worst_paths.tsv
 
-# The used spares and their new nets marked on the ring node's corner of
-# the die, committed as the run record's picture
-ECO_PICTURE ?= runs/14_frame_eco.png
+# The used spares and their new nets marked on an area of the die
+ECO_PICTURE      ?= $(ECO_BUILD)/reports/eco_marked.png
+ECO_PICTURE_AREA ?= 0 0 100 160
 
 eco-picture: eco
 	$(ECO_MAKE) marked-picture
@@ -307,7 +316,7 @@ marked-picture: $(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl
 	@mkdir -p $(REPORT_DIR)
 	sed -n 's/^use\t\([^\t]*\)\t.*/\1/p' $(ECO_DIR)/patch.tsv > $(REPORT_DIR)/eco_marks.txt
 	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(ECO_PICTURE) PICTURE_MARKS=$(REPORT_DIR)/eco_marks.txt \
-	  PICTURE_NETS=$(ECO_DIR)/changed_nets.txt PICTURE_RESOLUTION=0.03 PICTURE_AREA="66 127 96 157" \
+	  PICTURE_NETS=$(ECO_DIR)/changed_nets.txt PICTURE_RESOLUTION=0.03 PICTURE_AREA="$(ECO_PICTURE_AREA)" \
 	  $(MARK_RUN) flow/picture.tcl > $(REPORT_DIR)/picture_eco.log 2>&1 || (tail -20 $(REPORT_DIR)/picture_eco.log; false)
 
 # ============================================================================
@@ -410,25 +419,20 @@ OWN_CHECKS ?=
 
 include scripts/checks.mk
 
-# From a clean checkout: release 2.0's layout rebuilt to GDS, picture and
-# hand-off views, then release 2.1's ECO on it with its own views and
-# picture; the command on both configurations, the project checks on both
-# layouts and the equivalence script on the ECO's netlist. All of them run,
-# and the target fails if any failed. The command's cores are pinned like
-# the flow's threads, so that a rerun repeats the draws and the figures.
+# From a clean checkout: the layout rebuilt to GDS, picture and hand-off
+# views, the command on the grade's configuration, and every project check
+# on its layout. All of them run, and the target fails if any failed. The
+# command's cores are pinned like the flow's threads, so that a rerun
+# repeats the draws and the figures.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT  ?= build/signoff
 
 signoff:
-	rm -rf $(BUILD_DIR) $(ECO_BUILD)
+	rm -rf $(BUILD_DIR)
 	$(MAKE) gds picture handoff
-	$(MAKE) eco-handoff eco-picture
 	status=0; \
 	$(SIGNOFF_RUN) signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF_RUN) signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(ECO_NAME) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	echo "signoff: exit $$status"; exit $$status
 
 # ============================================================================

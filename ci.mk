@@ -1,14 +1,13 @@
 # ============================================================================
 # ci.mk
 # Landing checks: the command's function checks, flow to placement,
-# equivalence, early sign-off, the floorplan check with its probe, and the
-# ECO's function checks on its patched copy
+# equivalence, early sign-off, and the floorplan check with its probe
 # ============================================================================
 
 CI_DIR     = $(BUILD_DIR)/ci
 CI_CHECKS  ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-probe floorplan-probe ci-frame
+.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-probe floorplan-probe
 
 # Each step appends PASS or FAIL to the summary, so one failure does not hide
 # the others; the last step prints the count and fails if anything did.
@@ -20,7 +19,6 @@ ci:
 	-@$(MAKE) --no-print-directory ci-early
 	-@$(MAKE) --no-print-directory ci-floorplan
 	-@$(MAKE) --no-print-directory ci-floorplan-probe
-	-@$(MAKE) --no-print-directory ci-frame
 	@python3 scripts/ci_summary.py $(CI_DIR)/summary.txt
 
 ci-function:
@@ -67,10 +65,3 @@ floorplan-probe:
 	  echo "probe: no order failure names $(PROBE_BITS)"; exit 1; \
 	fi; \
 	echo "probe: the check failed on the order of $(PROBE_BITS)"
-
-# Release 2.1's patched copy is written and checked, then the command runs
-# its function checks on the ECO's configuration, so that the frame fix's
-# bench, mutants and coverage run on every landing
-ci-frame:
-	@scripts/ci_step.sh $(CI_DIR) frame sh -c '$(MAKE) --no-print-directory eco-src && \
-	  $(SIGNOFF_RUN) signoff/$(CONFIG)_frame.toml --only $(CI_CHECKS) --out $(CI_DIR)/frame'

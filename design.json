@@ -76,17 +76,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=model",
+      "+test=model +then=frame_straddle +then_seed=1",
       "+test=workload",
-      "+test=sync",
-      "+test=overflow",
-      "+test=overflow +seed=2",
+      "+test=sync +then=frame_first +then_seed=1",
+      "+test=overflow +then=frame_reset,frame_strobe +then_seed=1",
+      "+test=overflow +seed=2 +then=frame_straddle +then_seed=2",
       "+test=table",
       "+test=config",
-      "+test=reset_alone",
-      "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2",
-      "+test=conflict",
+      "+test=reset_alone +then=frame_reset,frame_strobe +then_seed=2",
+      "+test=reset_min +seed=1 +then=frame_straddle +then_seed=3",
+      "+test=reset_min +seed=2 +then=frame_reset,frame_first +then_seed=3",
+      "+test=conflict +then=frame_first +then_seed=2",
       "+test=rate"
     ]
   },

@@ -95,7 +95,9 @@ The ring carries frames of exactly six bytes on six consecutive ``clk_ring``
 cycles with ``ring_in_frame`` at 1. At least one idle cycle separates two
 frames. Every byte is forwarded to ``ring_out_data`` one ``clk_ring`` cycle
 after it arrives, with ``ring_out_frame`` delayed alike. The node changes
-only the bytes named below.
+only the bytes named below. Between frames, while ``ring_out_frame`` is 0,
+the value on ``ring_out_data`` is not specified (an idle byte may leave
+changed by the hop rule), and the next node ignores it.
 
 The frame bytes are listed below in the order sent.
 
@@ -117,12 +119,65 @@ arrived. A frame that ends before its sixth byte is forwarded but not executed.
 Bytes past the sixth are forwarded unchanged.
 
 The node counts bytes from the first cycle in which it sees ``ring_in_frame``
-at 1 with its port enabled. A frame that is already open when the port
-enables after a reset (section 3.1) is therefore taken from its middle. Its
-tail can come back as a short frame with another register's value, so a
-host must send its first frame no earlier than three ``clk_ring`` cycles
-after ``rst_ring_n`` rises, and accept a read only from a returned frame of
-six bytes whose hop byte is 0x80.
+at 1 with its port enabled, and only from a cycle whose previous
+``ring_in_frame`` it saw at 0.
+
+After a reset of ``clk_ring`` (section 3.1) the port enables on a
+``clk_ring`` edge, and the first byte that the node can take is the one that
+it samples on the next edge. Call that edge E1. With R1 the first rising
+edge of ``clk_ring`` at which the synchroniser's first stage sees
+``rst_ring_n`` high, E1 is edge R4. The library gives that stage no
+recovery time, so where ``rst_ring_n`` rises so close to an edge that the
+stage may or may not take it, R1 and E1 may each be one edge later, and a
+host counts its cycles from the later edge. The node treats a frame by the
+strobe that it sampled on the last edge before E1, while its port was still
+disabled, as listed below.
+
+* The strobe was 0 there. A frame whose byte 0 arrives at E1 or later is
+  taken as every other frame: it is forwarded with its hop byte counted and,
+  if it is the node's own, executed.
+* The strobe was 1 there: a frame was already open. That frame is dropped
+  whole. None of its bytes is executed, no register changes, and none
+  leaves with ``ring_out_frame`` at 1, so the frame does not come back to
+  the host and no later node sees a part of it. A dropped byte still
+  passes to ``ring_out_data`` unchanged one cycle later, with the strobe at
+  0. The node drops bytes until it samples the strobe at 0 with its port enabled,
+  and takes the next frame whose byte 0 follows that idle cycle.
+
+The cases that follow from these rules:
+
+* A strobe held at 1 across the enable and then released: every byte up to
+  the release is dropped, and the next frame after at least one idle cycle
+  is answered exactly.
+* A strobe stuck at 1: nothing is executed and ``ring_out_frame`` stays 0
+  for as long as the strobe stays 1.
+* A second reset while a frame is being dropped: the node is in reset again,
+  and the rules above apply from its end. A frame that runs into a reset
+  ends there and is not executed, and what is left of it after the reset is
+  dropped.
+* Scan shift and ``test_mode``: the byte counter is a scan register and is
+  loaded by the shift alone. While ``test_mode`` is 1 the resets are held
+  released (section 1.1), so ``rst_ring_n`` has no effect and no enable
+  takes place. A scan load leaves the counter, like every register, at the
+  value shifted in, so a frame can be taken from its middle after
+  ``test_mode`` falls. ``rst_ring_n`` must therefore be held low for its
+  minimum length after ``test_mode`` falls and before the ring is used,
+  and the rules above then apply from that reset's end.
+
+The host's rule that remains: a frame sent so that its byte 0 arrives before
+E1 may be dropped, and is then not returned. A host whose first frame
+brings byte 0 on R4 or later, counted from the later edge where the
+release is close to one, has it taken; that is the rule of releases 1.0 to
+2.0, three ``clk_ring`` cycles after ``rst_ring_n`` rises. A host that sends
+a frame earlier waits for it to come back and sends it again when it does
+not, since it may be dropped but is never executed in part. A host still accepts a read only from
+a returned frame of six bytes whose hop byte is 0x80, since a frame that
+ends before its sixth byte is forwarded but not executed.
+
+Releases 1.0 to 2.0 counted from the first cycle with the port enabled,
+whatever the strobe had been, so a frame already open when the port enabled
+was taken from its middle, and its tail could come back as a short frame
+with another register's value.
 
 2.2 Registers
 -------------

@@ -21,10 +21,13 @@ top_layer = "M7"
 # Macro power for IR drop
 # ------------------------------------------------------------------------------
 
-# 2.0 and 1.5 mW at 900 MHz, scaled with frequency to 1 GHz and rounded up
+# 2.0 and 1.5 mW at 900 MHz, scaled with frequency to 1 GHz and rounded up.
+# Power is judged on the bench's full-load run, four operations every
+# clk_core cycle, over the whole run.
 [power]
 macro_mw.fakeregfile_128x64 = 2.23
 macro_mw.fakeregfile_64x64  = 1.67
+workload = "+test=workload"
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -107,3 +110,12 @@ min    = 1000
 [[goal]]
 figure = "die_area_um2"
 max    = 16803.1
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Full-load power, the macro figures above included (release 2.1: 79.3 mW)
+[[goal]]
+figure = "power_mw"
+max    = 55.0

@@ -1,10 +1,10 @@
 # ==============================================================================
 # kaval_dte_1g.toml
-# Sign-off configuration of the 1 GHz speed grade (release 2.0)
+# Sign-off configuration of the 1 GHz speed grade
 # ==============================================================================
 
-# The locked 1 GHz limits; the design file names release 1.2's RTL and the
-# locked bench and model, with clk_core at 1.0 ns and clk_atb at 2.0 ns.
+# The locked 1 GHz limits; the design file names the RTL and the locked
+# bench and model, with clk_core at 1.0 ns and clk_atb at 2.0 ns.
 include  = "signoff/kaval_dte_1g.limits.toml"
 design   = "design.json"
 patience = 6
@@ -216,3 +216,12 @@ fails = "bench:run/test=workload"
 [[fault]]
 patch = "tests/faults/geometry_format_zero.patch"
 fails = "bench:run/test=workload"
+
+# The ring node's frame fix undone, and frames taken a cycle late
+[[fault]]
+patch = "tests/faults/frame_undone.patch"
+fails = "bench:run/test=model,then=frame_straddle,then_seed=1"
+
+[[fault]]
+patch = "tests/faults/frame_late.patch"
+fails = "bench:run/test=sync,then=frame_first,then_seed=1"

@@ -185,6 +185,8 @@ class kaval_dte_bench #(int BANKS = 7);
   real   watchdog_us = 200.0;
   int    errors      = 0;
   bit    checks_on   = 1'b0;
+  string running_test;
+  real   test_start_us = 0.0;
 
   int    decode_shown = 0;
   int    shown_kind[string];
@@ -288,6 +290,15 @@ class kaval_dte_bench #(int BANKS = 7);
   int           ring_expect_capture = -1;
   bit           ring_expect_silent  = 1'b0;
   bit           ring_out_before   = 1'b0;
+  bit           ring_strict       = 1'b0;
+  bit           ring_dropping     = 1'b0;
+  bit           ring_drop_out     = 1'b0;
+  bit [7:0]     ring_drop_data;
+  bit           ring_quiet_out    = 1'b0;
+  longint       ring_samples      = 0;
+  longint       ring_enable_sample = -1;
+  int           ring_drop_frames  = 0;
+  int           ring_drop_bytes   = 0;
 
   // Register model
   bit [2:0]     reg_ctrl;
@@ -605,6 +616,8 @@ class kaval_dte_bench #(int BANKS = 7);
   endfunction
 
   function void sample_ring();
+    ring_samples++;
+
     if (!pins.rst_ring_n) begin
       ring_since = 0;
       if (checks_on && pins.ring_out_frame === 1'b1)
@@ -632,6 +645,18 @@ class kaval_dte_bench #(int BANKS = 7);
         ring_pending_open = 1'b0;
       end
     end
+
+    // Dropped and early bytes out
+    if (checks_on && pins.rst_ring_n) begin
+      if (ring_drop_out && pins.ring_out_frame !== 1'b0)
+        fail("dropped ring byte left with ring_out_frame high");
+      else if (ring_drop_out && pins.ring_out_data !== ring_drop_data)
+        fail($sformatf("dropped ring byte out 0x%02x, expected 0x%02x", pins.ring_out_data, ring_drop_data));
+      if (ring_quiet_out && pins.ring_out_frame !== 1'b0)
+        fail("ring_out_frame high for a byte taken before the port enabled");
+    end
+    ring_drop_out = 1'b0;
+
     ring_out_before = (pins.ring_out_frame === 1'b1);
 
     // Byte taken at this edge
@@ -639,6 +664,7 @@ class kaval_dte_bench #(int BANKS = 7);
     ring_expect_check   = 1'b0;
     ring_expect_capture = -1;
     ring_expect_silent  = pins.rst_ring_n && ring_since > 3;
+    ring_quiet_out      = ring_strict && (!pins.rst_ring_n || ring_since <= 3);
     if (!pins.rst_ring_n || ring_since <= 3) begin
       ring_in_pos     = pins.ring_in_frame ? 99 : -1;
       ring_prev_frame = pins.ring_in_frame;
@@ -649,6 +675,30 @@ class kaval_dte_bench #(int BANKS = 7);
       end
       return;
     end
+
+    // A frame already open when the port enabled is dropped whole, up to the
+    // first idle byte (Kaval-DTE interface, section 2.1). A frame that ran
+    // into the reset ends there.
+    if (ring_since == 4) begin
+      ring_enable_sample = ring_samples;
+      ring_dropping      = ring_prev_frame;
+      if (ring_dropping)
+        ring_drop_frames++;
+      if (ring_dropping && ring_pending_open) begin
+        ring_pending_open   = 1'b0;
+        ring_pending.length = -1;
+        ring_results.push_back(ring_pending);
+      end
+    end
+    if (ring_dropping && pins.ring_in_frame) begin
+      ring_drop_out   = 1'b1;
+      ring_drop_data  = pins.ring_in_data;
+      ring_prev_frame = 1'b1;
+      ring_drop_bytes++;
+      return;
+    end
+    ring_dropping = 1'b0;
+
     if (pins.ring_in_frame) begin
       ring_in_pos       = ring_prev_frame ? ring_in_pos + 1 : 0;
       ring_expect_frame = 1'b1;
@@ -3320,6 +3370,690 @@ class kaval_dte_bench #(int BANKS = 7);
   endtask
 
   // ==========================================================================
+  // Tests: frames across the ring port enable
+  // ==========================================================================
+
+  // A plan drives one ring item a cycle from the edge after it starts, so
+  // item i is sampled at edge i + 1. Its ring resets fall on those edges.
+  bit [8:0]  plan[$];
+  int        plan_low_at[$];
+  real       plan_low_ns[$];
+  real       plan_length_ns[$];
+  int        plan_enable[$];
+  bit        plan_others        = 1'b0;
+  bit [31:0] plan_registers[5];
+  int        plan_results_first = 0;
+  int        plan_drops_first   = 0;
+  int        plan_bytes_first   = 0;
+  int        plan_cases         = 0;
+  int        plan_answered      = 0;
+  int        plan_dropped       = 0;
+  int        plan_dropped_bytes = 0;
+  int        plan_changes       = 0;
+
+  function bit [31:0] register_reset_value(int address);
+    case (address)
+      0:       return 32'h0000_0006;
+      3:       return 32'h0000_0400;
+      4:       return 32'h0000_0010;
+      default: return 32'h0000_0000;
+    endcase
+  endfunction
+
+  function bit [31:0] writable_mask(int address);
+    case (address)
+      0:       return 32'h0000_0007;
+      4:       return 32'h0000_007f;
+      default: return 32'h0000_ffff;
+    endcase
+  endfunction
+
+  function void plan_registers_reset();
+    for (int address = 0; address < 5; address++)
+      plan_registers[address] = register_reset_value(address);
+  endfunction
+
+  function bit [31:0] plan_value(bit [6:0] address);
+    if (address < 5)
+      return plan_registers[address];
+    if (address == REG_IDENT)
+      return IDENT_VALUE;
+    if (address == REG_GEOMETRY)
+      return GEOMETRY_VALUE;
+    return 32'h0;
+  endfunction
+
+  // Random delay in steps of 10 ps
+  function real phase_ns(real low, real high);
+    return low + real'($urandom_range(0, int'((high - low) * 100.0))) / 100.0;
+  endfunction
+
+  // The simulator pads the shorter string of a conditional to the longer
+  function string choose(bit condition, string yes, string no);
+    if (condition)
+      return yes;
+    return no;
+  endfunction
+
+  function string edge_name(int offset);
+    if (offset == 0)
+      return "E1";
+    return $sformatf("E1%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  // Values differ from the reset value, and CTRL keeps ENABLE at 0. The loop
+  // is a plain while, since a do-while in a function was seen to return 0 in
+  // the simulator.
+  function bit [31:0] fresh_data(int address);
+    bit [31:0] data;
+    data = 32'($urandom()) & ~32'(address == 0);
+    while ((data & writable_mask(address)) == register_reset_value(address))
+      data = 32'($urandom()) & ~32'(address == 0);
+    return data;
+  endfunction
+
+  function bit [6:0] any_read_address();
+    case ($urandom_range(0, 3))
+      0:       return 7'($urandom_range(0, 4));
+      1:       return REG_IDENT;
+      2:       return REG_GEOMETRY;
+      default: return 7'($urandom_range(10, 127));
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Plan building
+  // --------------------------------------------------------------------------
+
+  function void plan_begin(bit others);
+    plan.delete();
+    plan_low_at.delete();
+    plan_low_ns.delete();
+    plan_length_ns.delete();
+    plan_enable.delete();
+    plan_others = others;
+    plan_cases++;
+  endfunction
+
+  // rst_ring_n low from low_ns after edge low_at to high_ns after edge
+  // high_at. The first edge that sees it high is high_at + 1, so E1 is edge
+  // high_at + 4, which samples item high_at + 3. The function returns that
+  // index.
+  function int plan_reset(int low_at, real low_ns, int high_at, real high_ns);
+    plan_low_at.push_back(low_at);
+    plan_low_ns.push_back(low_ns);
+    plan_length_ns.push_back(real'(high_at - low_at) * 10.0 + high_ns - low_ns);
+    plan_enable.push_back(high_at + 3);
+    return high_at + 3;
+  endfunction
+
+  function void plan_idle(int count);
+    repeat (count)
+      plan.push_back({1'b0, 8'($urandom())});
+  endfunction
+
+  function void plan_idle_until(int index);
+    while (plan.size() < index)
+      plan_idle(1);
+  endfunction
+
+  // Own writes every six bytes from item anchor on
+  function void plan_strobe(int count, int anchor);
+    for (int k = 0; k < count; k++) begin
+      int       position;
+      bit [7:0] value;
+      position = plan.size() - anchor;
+      value    = 8'($urandom());
+      if (position >= 0 && position % 6 == 0)
+        value = 8'h00;
+      else if (position >= 0 && position % 6 == 1)
+        value = {1'b1, 7'($urandom_range(1, 3))};
+      plan.push_back({1'b1, value});
+    end
+  endfunction
+
+  // Own access, with an optional write inside
+  function void plan_access(bit write, bit [6:0] address, bit [31:0] data, int inner_at = -1,
+                            bit [6:0] inner_address = 7'h0, bit [31:0] inner_data = 32'h0);
+    bit [7:0] frame_bytes[$];
+    frame_bytes = '{8'h00, {write, address}, data[7:0], data[15:8], data[23:16], data[31:24]};
+    if (inner_at >= 0) begin
+      while (frame_bytes.size() < inner_at + 6)
+        frame_bytes.push_back(8'($urandom()));
+      frame_bytes[inner_at]     = 8'h00;
+      frame_bytes[inner_at + 1] = {1'b1, inner_address};
+      for (int k = 0; k < 4; k++)
+        frame_bytes[inner_at + 2 + k] = inner_data[8*k +: 8];
+    end
+    foreach (frame_bytes[k])
+      plan.push_back({1'b1, frame_bytes[k]});
+  endfunction
+
+  // Write, read back, read IDENT
+  function void plan_probes(int gap);
+    bit [6:0]  address;
+    bit [31:0] data;
+    address = 7'($urandom_range(1, 4));
+    data    = fresh_data(address);
+    plan_idle(gap);
+    plan_access(1'b1, address, data);
+    plan_idle(1);
+    plan_access(1'b0, address, 32'($urandom()));
+    plan_idle(2);
+    plan_access(1'b0, REG_IDENT, 32'($urandom()));
+    plan_idle(3);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Plan running and checking
+  // --------------------------------------------------------------------------
+
+  function bit plan_disabled(int index);
+    foreach (plan_low_at[k])
+      if (index >= plan_low_at[k] && index < plan_enable[k])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Frames taken and dropped by section 2.1
+  function void plan_expect(ref int starts[$], ref int lengths[$], output int drops, output int dropped_bytes);
+    bit dropping;
+    bit disabled_before;
+    int open;
+    dropping        = 1'b0;
+    disabled_before = 1'b0;
+    open            = -1;
+    drops           = 0;
+    dropped_bytes   = 0;
+    for (int i = 0; i < plan.size(); i++) begin
+      bit strobe;
+      bit disabled;
+      strobe   = plan[i][8];
+      disabled = plan_disabled(i);
+      if (disabled) begin
+        open     = -1;
+        dropping = strobe;
+      end else begin
+        if (disabled_before && dropping)
+          drops++;
+        if (dropping) begin
+          dropping = strobe;
+          if (strobe)
+            dropped_bytes++;
+        end else if (strobe && open < 0) begin
+          open = i;
+        end else if (!strobe && open >= 0) begin
+          starts.push_back(open);
+          lengths.push_back(i - open);
+          open = -1;
+        end
+      end
+      disabled_before = disabled;
+    end
+  endfunction
+
+  task plan_drive();
+    bit [8:0] saved[$];
+    longint   start;
+    plan_results_first = ring_results.size();
+    plan_drops_first   = ring_drop_frames;
+    plan_bytes_first   = ring_drop_bytes;
+    @(posedge pins.clk_ring);
+    start      = ring_samples;
+    ring_queue = plan;
+    foreach (plan_low_at[k]) begin
+      while (ring_samples - start < plan_low_at[k])
+        @(posedge pins.clk_ring);
+      #(plan_low_ns[k]);
+      saved = ring_queue;
+      ring_reset_begin();
+      ring_queue = saved;
+      if (plan_others) begin
+        pins.rst_core_n = 1'b0;
+        pins.rst_atb_n  = 1'b0;
+        #(8 * core_ps / 1000.0);
+        pins.rst_core_n = 1'b1;
+        pins.rst_atb_n  = 1'b1;
+        #(plan_length_ns[k] - 8 * core_ps / 1000.0);
+      end else begin
+        #(plan_length_ns[k]);
+      end
+      pins.rst_ring_n = 1'b1;
+      if (ring_samples - start + 3 != plan_enable[k])
+        fail($sformatf("ring reset %0d released before edge %0d, planned before edge %0d", k,
+                       ring_samples - start + 1, plan_enable[k] - 2));
+    end
+    while (ring_queue.size() > 0)
+      @(posedge pins.clk_ring);
+    ring_wait(4);
+    if (plan_enable.size() > 0 && ring_enable_sample != start + plan_enable[plan_enable.size() - 1] + 1)
+      fail("bench took its first byte after the last ring reset off the planned edge");
+  endtask
+
+  // Answers against the plan
+  function void plan_check(string name);
+    int           starts[$];
+    int           lengths[$];
+    int           found[$];
+    int           drops;
+    int           dropped_bytes;
+    int           reset_next;
+    ring_result_t result;
+    plan_expect(starts, lengths, drops, dropped_bytes);
+    for (int k = plan_results_first; k < ring_results.size(); k++)
+      if (ring_results[k].length >= 0)
+        found.push_back(k);
+    if (found.size() != starts.size())
+      fail($sformatf("%s: %0d frames came back, %0d expected", name, found.size(), starts.size()));
+    if (ring_drop_frames - plan_drops_first != drops || ring_drop_bytes - plan_bytes_first != dropped_bytes)
+      fail($sformatf("%s: bench dropped %0d frames of %0d bytes, planned %0d of %0d", name,
+                     ring_drop_frames - plan_drops_first, ring_drop_bytes - plan_bytes_first, drops, dropped_bytes));
+    reset_next = 0;
+    foreach (starts[f]) begin
+      bit        own;
+      bit [7:0]  command;
+      bit [31:0] data;
+      while (reset_next < plan_low_at.size() && plan_low_at[reset_next] < starts[f]) begin
+        plan_registers_reset();
+        reset_next++;
+      end
+      own     = plan[starts[f]][7:0] == 8'h00 && lengths[f] >= 6;
+      command = plan[starts[f] + 1][7:0];
+      data    = {plan[starts[f] + 5][7:0], plan[starts[f] + 4][7:0], plan[starts[f] + 3][7:0], plan[starts[f] + 2][7:0]};
+      // After a missing or extra frame the answers are not compared in order
+      if (found.size() == starts.size()) begin
+        result = ring_results[found[f]];
+        if (result.length != lengths[f] || result.own != own)
+          fail($sformatf("%s: frame at item %0d came back with %0d bytes, own %0d, sent %0d bytes", name,
+                         starts[f], result.length, result.own, lengths[f]));
+        else if (own && (result.write != command[7] || result.address != command[6:0]))
+          fail($sformatf("%s: frame at item %0d taken as command 0x%02x, sent 0x%02x", name, starts[f],
+                         {result.write, result.address}, command));
+        else if (own && !command[7] && result.data_out !== plan_value(command[6:0]))
+          fail($sformatf("%s: read of 0x%02x answered 0x%08x, expected 0x%08x", name, command[6:0],
+                         result.data_out, plan_value(command[6:0])));
+        else if (own && command[7] && result.data_out !== data)
+          fail($sformatf("%s: write of 0x%02x left with data 0x%08x, sent 0x%08x", name, command[6:0],
+                         result.data_out, data));
+      end
+      if (own && command[7] && command[6:0] < 5 && plan_registers[command[6:0]] != (data & writable_mask(command[6:0])))
+        plan_changes++;
+      if (own && command[7] && command[6:0] < 5)
+        plan_registers[command[6:0]] = data & writable_mask(command[6:0]);
+    end
+    while (reset_next < plan_low_at.size()) begin
+      plan_registers_reset();
+      reset_next++;
+    end
+    plan_answered      += starts.size();
+    plan_dropped       += drops;
+    plan_dropped_bytes += dropped_bytes;
+  endfunction
+
+  // Writable registers over the ring
+  task plan_readback(string name);
+    bit [31:0] value;
+    for (int address = 0; address < 5; address++) begin
+      if (register_value(7'(address)) != plan_registers[address])
+        fail($sformatf("%s: bench model holds 0x%08x at 0x%02x, plan 0x%08x", name,
+                       register_value(7'(address)), address, plan_registers[address]));
+      ring_read(7'(address), value);
+      if (value !== plan_registers[address])
+        fail($sformatf("%s: register 0x%02x reads 0x%08x, expected 0x%08x", name, address, value,
+                       plan_registers[address]));
+    end
+  endtask
+
+  task plan_finish(string name);
+    plan_drive();
+    plan_check(name);
+    plan_readback(name);
+  endtask
+
+  // Counts restart, since a run may hold several frame tests
+  task frame_start();
+    watchdog_us        = test_start_us + 400.0;
+    plan_cases         = 0;
+    plan_answered      = 0;
+    plan_dropped       = 0;
+    plan_dropped_bytes = 0;
+    plan_changes       = 0;
+    power_up();
+    ring_strict = 1'b1;
+    plan_registers_reset();
+  endtask
+
+  // Runs that tested nothing fail
+  task frame_summary(int least_drops);
+    $display("FRAMES test=%s cases=%0d answered=%0d dropped=%0d dropped_bytes=%0d register_changes=%0d", running_test,
+             plan_cases, plan_answered, plan_dropped, plan_dropped_bytes, plan_changes);
+    if (plan_dropped < least_drops)
+      fail($sformatf("%0d frames dropped at an enable, at least %0d planned", plan_dropped, least_drops));
+    if (plan_changes < plan_cases / 2)
+      fail($sformatf("writes changed a register %0d times in %0d cases", plan_changes, plan_cases));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: frame_straddle
+  // --------------------------------------------------------------------------
+
+  // Byte 0 at E1 plus offset
+  task straddle_case(int offset, bit write, bit inner);
+    string     name;
+    int        enable;
+    bit [6:0]  address;
+    bit [6:0]  inner_address;
+    bit [31:0] data;
+    name = $sformatf("%s with byte 0 at %s%s", choose(write, "write", "read"), edge_name(offset),
+                     choose(inner, " and a write inside", ""));
+    plan_begin(1'b0);
+    enable = plan_reset(2, phase_ns(1.0, 8.0), 8, phase_ns(1.0, 8.5));
+    plan_idle_until(enable + offset);
+    address       = write ? 7'($urandom_range(0, 4)) : any_read_address();
+    data          = write ? fresh_data(address) : 32'($urandom());
+    inner_address = 7'($urandom_range(1, 3));
+    if (inner_address == address)
+      inner_address = 7'(address % 3 + 1);
+    if (inner)
+      plan_access(write, address, data, offset < 0 ? -offset : 6, inner_address, fresh_data(inner_address));
+    else
+      plan_access(write, address, data);
+    plan_idle($urandom_range(1, 3));
+    plan_access(1'b0, inner ? inner_address : (address < 5 ? address : REG_GEOMETRY), 32'($urandom()));
+    plan_probes(2);
+    plan_finish(name);
+  endtask
+
+  task test_frame_straddle();
+    frame_start();
+    for (int offset = -8; offset <= 4; offset++)
+      for (int write = 0; write < 2; write++)
+        for (int inner = 0; inner < 2; inner++)
+          straddle_case(offset, 1'(write), 1'(inner));
+    frame_summary(28);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: frame_strobe
+  // --------------------------------------------------------------------------
+
+  // Strobe held across the enable
+  task held_case(int held, int first, bit minimum);
+    int  enable;
+    real low_ns;
+    plan_begin(1'b0);
+    low_ns = phase_ns(1.0, 8.0);
+    if (minimum)
+      enable = plan_reset(4, low_ns, 8, low_ns);
+    else
+      enable = plan_reset(4, phase_ns(1.0, 8.0), 4 + $urandom_range(4, 9), phase_ns(1.0, 8.5));
+    if (first < 0)
+      first = $urandom_range(4, enable - 1);
+    plan_idle_until(first);
+    plan_strobe(enable - first, first);
+    plan_strobe(held, enable);
+
+    // A frame for a later node is dropped alike
+    if (held % 2 == 0)
+      plan[first] = {1'b1, 8'($urandom_range(1, 255))};
+    plan_probes(1 + held % 3);
+    plan_finish($sformatf("strobe from item %0d held to %s", first, edge_name(held)));
+  endtask
+
+  task test_frame_strobe();
+    frame_start();
+
+    // Held across the enable, released up to 14 cycles after E1
+    for (int held = 0; held <= 14; held++)
+      held_case(held, (held % 3 == 0) ? 1 : -1, held % 2 == 1);
+
+    // Stuck high for hundreds of cycles
+    held_case($urandom_range(300, 500), 1, 1'b1);
+    held_case($urandom_range(300, 500), -1, 1'b0);
+    held_case($urandom_range(300, 500), 6, 1'b1);
+    frame_summary(18);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: frame_reset
+  // --------------------------------------------------------------------------
+
+  // Minimum resets and a straddling frame
+  task reset_case(int offset, bit write, bit others);
+    string     name;
+    int        enable;
+    real       low_ns;
+    bit        inner;
+    bit [6:0]  address;
+    bit [6:0]  inner_address;
+    bit [31:0] data;
+    inner = 1'($urandom());
+    name  = $sformatf("%s with byte 0 at %s%s, minimum ring reset%s", choose(write, "write", "read"),
+                      edge_name(offset), choose(inner, " and a write inside", ""),
+                      choose(others, " with core and trace resets", ""));
+    plan_begin(others);
+    low_ns = phase_ns(1.0, 8.0);
+    enable = plan_reset(5, low_ns, 9, low_ns);
+    plan_idle_until(enable + offset);
+    address       = write ? 7'($urandom_range(0, 4)) : any_read_address();
+    data          = write ? fresh_data(address) : 32'($urandom());
+    inner_address = 7'(address % 3 + 1);
+    if (inner)
+      plan_access(write, address, data, offset < 0 ? -offset : 6, inner_address, fresh_data(inner_address));
+    else
+      plan_access(write, address, data);
+    plan_probes($urandom_range(1, 3));
+    plan_finish(name);
+  endtask
+
+  // Second reset while dropping
+  task second_case(int offset, bit others);
+    int  enable;
+    int  second_at;
+    int  second_enable;
+    int  first;
+    real low_ns;
+    plan_begin(others);
+    low_ns        = phase_ns(1.0, 8.0);
+    enable        = plan_reset(3, low_ns, 7, low_ns);
+    second_at     = enable + $urandom_range(1, 5);
+    low_ns        = phase_ns(1.0, 8.0);
+    second_enable = plan_reset(second_at, low_ns, second_at + 4, low_ns);
+    first         = enable - $urandom_range(1, 4);
+    plan_idle_until(first);
+    plan_strobe(second_at - first, enable);
+    plan_strobe(second_enable + offset + 1 - second_at, second_enable);
+    plan_probes($urandom_range(1, 2));
+    plan_finish($sformatf("second reset at %s while dropping, frame to %s of the second%s",
+                          edge_name(second_at - enable), edge_name(offset), choose(others, ", all resets", "")));
+  endtask
+
+  task test_frame_reset();
+    frame_start();
+
+    // Ring reset alone
+    for (int offset = -10; offset <= 3; offset++)
+      for (int write = 0; write < 2; write++)
+        reset_case(offset, 1'(write), 1'b0);
+
+    // With the core and trace resets
+    for (int offset = -10; offset <= 3; offset++)
+      for (int write = 0; write < 2; write++)
+        reset_case(offset, 1'(write), 1'b1);
+
+    // Second ring reset while a frame is being dropped
+    for (int offset = -8; offset <= 3; offset++)
+      second_case(offset, offset % 3 == 0);
+    frame_summary(36);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: frame_first
+  // --------------------------------------------------------------------------
+
+  // Access with byte 0 at E1
+  task first_case(int length_kind, int prelude, bit write);
+    string     names[4];
+    int        enable;
+    real       low_ns;
+    bit [6:0]  address;
+    bit [31:0] data;
+    names = '{"idle", "a frame ending at E1-2", "strobe noise", "a frame cut by the reset"};
+    plan_begin(length_kind == 2);
+    low_ns = phase_ns(0.5, 9.0);
+    if (length_kind == 1)
+      enable = plan_reset(3, low_ns, 3 + $urandom_range(5, 12), phase_ns(0.5, 9.0));
+    else
+      enable = plan_reset(3, low_ns, 7, low_ns);
+    case (prelude)
+      1: begin
+        plan_idle_until(enable - 7);
+        plan_access(1'b0, any_read_address(), 32'($urandom()));
+      end
+      2: begin
+        plan_idle_until(3);
+        while (plan.size() < enable - 1)
+          plan.push_back({1'($urandom()), 8'($urandom())});
+      end
+      3: begin
+        plan_idle_until(1);
+        plan_strobe(enable - 2, 1);
+      end
+      default: ;
+    endcase
+    plan_idle_until(enable);
+    address = write ? 7'($urandom_range(0, 4)) : any_read_address();
+    data    = write ? fresh_data(address) : 32'($urandom());
+    plan_access(write, address, data);
+    plan_probes($urandom_range(1, 2));
+    plan_finish($sformatf("%s with byte 0 at E1 after %s", choose(write, "write", "read"), names[prelude]));
+  endtask
+
+  task test_frame_first();
+    frame_start();
+    for (int length_kind = 0; length_kind < 3; length_kind++)
+      for (int prelude = 0; prelude < 4; prelude++)
+        for (int write = 0; write < 2; write++)
+          first_case(length_kind, prelude, 1'(write));
+    frame_summary(0);
+  endtask
+
+  // ==========================================================================
+  // Further tests in the same run
+  // ==========================================================================
+
+  // +then=NAME[,NAME] runs frame tests after the run's own test, each with
+  // $urandom reseeded from +then_seed, and the verdict covers them all
+  string further_names[$];
+
+  function void split_names(string text, ref string names[$]);
+    string name;
+    name = "";
+    for (int k = 0; k < text.len(); k++)
+      if (text[k] == ",") begin
+        names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, string'(text[k])};
+      end
+    names.push_back(name);
+  endfunction
+
+  function bit further_known(string name);
+    case (name)
+      "frame_straddle", "frame_strobe", "frame_reset", "frame_first": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // The earlier test has made all its checks when it returns, so checks go
+  // off before its processes are stopped. The bench state it leaves is set
+  // back to that of time 0, and the block is held in reset for six ring
+  // cycles, longer than any minimum, before the next test's power-up.
+  task further_clear();
+    checks_on = 1'b0;
+    disable fork;
+
+    // Commit and ATB sides
+    traffic_on      = 1'b0;
+    status_reading  = 1'b0;
+    status_busy     = 1'b0;
+    core_queue.delete();
+    exact           = 1'b0;
+    optional_offers = 1'b0;
+    ready_percent   = 100;
+    ready_hold_low  = 1'b0;
+    flush_active    = 1'b0;
+    flush_first     = 1'b0;
+    flush_need      = -1;
+    hold_pending    = 1'b0;
+    afready_before  = 1'b0;
+    beat_window     = 1'b0;
+    cut_watch       = -1;
+
+    // Ring monitor
+    ring_queue.delete();
+    ring_pending_open   = 1'b0;
+    ring_in_pos         = -1;
+    ring_prev_frame     = 1'b0;
+    ring_expect_frame   = 1'b0;
+    ring_expect_check   = 1'b0;
+    ring_expect_capture = -1;
+    ring_expect_silent  = 1'b0;
+    ring_out_before     = 1'b0;
+    ring_strict         = 1'b0;
+    ring_dropping       = 1'b0;
+    ring_drop_out       = 1'b0;
+    ring_quiet_out      = 1'b0;
+
+    // Block in reset
+    pins.rst_core_n = 1'b0;
+    pins.rst_atb_n  = 1'b0;
+    pins.rst_ring_n = 1'b0;
+    ring_wait(6);
+  endtask
+
+  task run_further();
+    string text;
+    int    then_seed;
+    bit    have_names;
+    bit    have_seed;
+    have_names = $value$plusargs("then=%s", text);
+    have_seed  = $value$plusargs("then_seed=%d", then_seed);
+    if (!have_names && !have_seed)
+      return;
+    if (!have_names || !have_seed) begin
+      fail("+then and +then_seed must be given together");
+      return;
+    end
+    split_names(text, further_names);
+    foreach (further_names[k])
+      if (!further_known(further_names[k])) begin
+        fail($sformatf("+then names \"%s\", which is no frame test", further_names[k]));
+        return;
+      end
+
+    foreach (further_names[k]) begin
+      int errors_before;
+      errors_before = errors;
+      running_test  = further_names[k];
+      test_start_us = $realtime / 1000.0;
+      watchdog_us   = test_start_us + 400.0;
+      further_clear();
+      seed = then_seed;
+      void'($urandom(then_seed));
+      $display("FURTHER test=%s seed=%0d from %0.3f us", running_test, then_seed, test_start_us);
+      case (running_test)
+        "frame_straddle": test_frame_straddle();
+        "frame_strobe":   test_frame_strobe();
+        "frame_reset":    test_frame_reset();
+        "frame_first":    test_frame_first();
+      endcase
+      $display("FURTHER test=%s seed=%0d errors=%0d", running_test, then_seed, errors - errors_before);
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -3338,6 +4072,7 @@ class kaval_dte_bench #(int BANKS = 7);
   endfunction
 
   task run();
+    running_test = test_name;
     case (test_name)
       "model":            test_model();
       "workload":         test_workload();
@@ -3349,8 +4084,13 @@ class kaval_dte_bench #(int BANKS = 7);
       "reset_min":        test_reset_min();
       "conflict":         test_conflict();
       "rate":             test_rate();
+      "frame_straddle":   test_frame_straddle();
+      "frame_strobe":     test_frame_strobe();
+      "frame_reset":      test_frame_reset();
+      "frame_first":      test_frame_first();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
+    run_further();
     // The simulator's exit code follows $error, not the printed verdict
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -3528,6 +4268,8 @@ module kaval_dte_tb;
     while ($realtime < bench.watchdog_us * 1000.0)
       #(1000.0);
     $display("watchdog expired in test %s", bench.test_name);
+    if (bench.running_test != bench.test_name)
+      $display("watchdog expired in further test %s", bench.running_test);
     $display("BENCH FAIL");
     $finish;
   end
