@@ -91,6 +91,7 @@ module dte_bank_engine
   // E4 result writes it at E5.
   dte_table_ram u_table_ram (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (request.valid),
     .read_row     (request.row),
     .read_data    (read_entry),

@@ -4,6 +4,7 @@
 // ============================================================================
 
 module dte_buffer_ram (
+  input  logic         scan_en,
   input  logic         clk_core,
   input  logic         write_enable,
   input  logic [5:0]   write_address,
@@ -14,16 +15,56 @@ module dte_buffer_ram (
   output logic [127:0] read_data
 );
 
+  logic low_write_clk;
+  logic low_read_clk;
+  logic high_write_clk;
+  logic high_read_clk;
+
+  // ==========================================================================
+  // Port clock gates
+  // ==========================================================================
+
+  // One gate for each port of each macro, beside its macro. A port is
+  // clocked only at the edges where its enable is high, and a read port
+  // that is not clocked holds its data, as one whose enable is low.
+  dte_clock_gate u_low_write_gate (
+    .clk         (clk_core),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (low_write_clk)
+  );
+
+  dte_clock_gate u_low_read_gate (
+    .clk         (clk_atb),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (low_read_clk)
+  );
+
+  dte_clock_gate u_high_write_gate (
+    .clk         (clk_core),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (high_write_clk)
+  );
+
+  dte_clock_gate u_high_read_gate (
+    .clk         (clk_atb),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (high_read_clk)
+  );
+
   // ==========================================================================
   // Low half, bytes 0 to 7 of each word
   // ==========================================================================
 
   fakeregfile_64x64 u_low (
-    .rclk      (clk_atb),
+    .rclk      (low_read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data[63:0]),
-    .wclk      (clk_core),
+    .wclk      (low_write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data[63:0]),
@@ -35,11 +76,11 @@ module dte_buffer_ram (
   // ==========================================================================
 
   fakeregfile_64x64 u_high (
-    .rclk      (clk_atb),
+    .rclk      (high_read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data[127:64]),
-    .wclk      (clk_core),
+    .wclk      (high_write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data[127:64]),

@@ -384,6 +384,7 @@ module kaval_dte
   );
 
   dte_buffer_ram u_buffer_ram (
+    .scan_en       (scan_en),
     .clk_core      (clk_core_int),
     .write_enable  (buffer_write_enable),
     .write_address (buffer_write_address),
