@@ -93,14 +93,28 @@ proc mux_output {clock} {
 # ----------------------------------------------------------------------------
 
 # The tree builder would give the macros a tree of their own, clocked well
-# before the registers. Their clock pins are taken off here and joined to
-# the register tree below, one level early.
+# before the registers. Each register-file port has its own clock gate,
+# which drives that port's pin alone. The gate's clock pin, or the macro
+# pin where no gate stands, is taken off here and joined to the register
+# tree below, one level early.
+proc is_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {![string match *clk [[$iterm getMTerm] getName]] || [set net [$iterm getNet]] eq "NULL"} continue
     set driver [driver_of $net]
+    set gate NULL
+    if {$driver ne "NULL" && [is_gate [$driver getInst]]} {
+      set gate [$driver getInst]
+      if {[llength [$net getITerms]] != 2} {
+        error "cts: gate [$gate getName] drives more than [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      set driver [driver_of [[$gate findITerm CLK] getNet]]
+    }
     while {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
       set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
     }
@@ -111,11 +125,16 @@ foreach inst [$block getInsts] {
     if {$found eq ""} {
       error "cts: [$inst getName]/[[$iterm getMTerm] getName] is not on a domain clock"
     }
-    lappend macro_clocks [list $iterm $found]
-    $iterm disconnect
+    lappend macro_clocks [list $iterm $found $gate]
+    if {$gate eq "NULL"} {
+      $iterm disconnect
+    } else {
+      [$gate findITerm CLK] disconnect
+    }
   }
 }
-puts "cts: [llength $macro_clocks] macro clock pins taken off"
+puts "cts: [llength $macro_clocks] macro clock pins taken off,\
+  [llength [lsearch -all -not -index 2 $macro_clocks NULL]] of them behind a gate"
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -260,12 +279,17 @@ proc macro_latency {buffer clock} {
   return ""
 }
 
-# Buffers by macro and clock
+# Buffers by macro and clock, or by gate. A gated pin's buffer stands
+# between its gate and the pin, so that the gate drives only the buffer,
+# and the tree reaches the gate's clock pin instead of the buffer's input.
+# The gate leaves its engine's region, which kept it up to 20 um from its
+# buffer (65 ps of gate delay at the slow corner against 30 ps beside it).
 set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_gate_master   [[ord::get_db] findMaster $macro_gate_cell]
 set macro_buffers {}
 foreach entry $macro_clocks {
-  lassign $entry iterm clock
-  set key "[[$iterm getInst] getName] $clock"
+  lassign $entry iterm clock gate
+  set key "[[$iterm getInst] getName] $clock[expr {$gate eq "NULL" ? "" : " [$gate getName]"}]"
   if {![dict exists $macro_buffers $key]} {
     set index [dict size $macro_buffers]
     set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
@@ -275,9 +299,27 @@ foreach entry $macro_clocks {
     lassign [iterm_place $iterm] x y
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
-    dict set macro_buffers $key [list $buffer $clock]
+    if {$gate eq "NULL"} {
+      set tap [$buffer findITerm A]
+    } else {
+      set gated_net [$iterm getNet]
+      $iterm disconnect
+      [$buffer findITerm A] connect $gated_net
+      $gated_net setSigType CLOCK
+      set region [$gate getRegion]
+      if {$region ne "NULL"} { $region removeInst $gate }
+      $gate swapMaster $macro_gate_master
+      $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $gate setPlacementStatus PLACED
+      set tap [$gate findITerm CLK]
+    }
+    dict set macro_buffers $key [list $buffer $clock $tap]
   }
   $iterm connect [[[lindex [dict get $macro_buffers $key] 0] findITerm Y] getNet]
+}
+
+proc tap_pin {tap} {
+  get_pins [[$tap getInst] getName]/[[$tap getMTerm] getName]
 }
 
 # The buffers leave the macros' outlines before any delay is measured
@@ -286,9 +328,8 @@ detailed_placement
 set buffer_delays [dict create]
 for {set round 0} {$round < 2} {incr round} {
   dict for {key entry} $macro_buffers {
-    lassign $entry buffer clock
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} { $input disconnect }
+    lassign $entry buffer clock tap
+    if {[$tap getNet] ne "NULL"} { $tap disconnect }
   }
   estimate_parasitics -placement
   foreach clock $domain_clocks {
@@ -300,11 +341,13 @@ for {set round 0} {$round < 2} {incr round} {
       lappend candidates [list $net $latency [iterm_place [driver_of $net]]]
     }
     dict for {key entry} $macro_buffers {
-      lassign $entry buffer entry_clock
+      lassign $entry buffer entry_clock tap
       if {$entry_clock ne $clock} continue
-      set delay [expr {[dict exists $buffer_delays $key] ? [dict get $buffer_delays $key] : $macro_buffer_delay}]
+      set delay $macro_buffer_delay
+      if {[is_gate [$tap getInst]]} { set delay [expr {$delay + $macro_gate_delay}] }
+      if {[dict exists $buffer_delays $key]} { set delay [dict get $buffer_delays $key] }
       set aim [expr {$mean - $macro_clock_lead - $delay}]
-      lassign [iterm_place [$buffer findITerm A]] x y
+      lassign [iterm_place $tap] x y
       set best ""
       set best_cost 1e12
       foreach candidate $candidates {
@@ -320,23 +363,23 @@ for {set round 0} {$round < 2} {incr round} {
           set best $net
         }
       }
-      [$buffer findITerm A] connect $best
+      $tap connect $best
     }
   }
   estimate_parasitics -placement
 
+  # Delay from the tapped net to the pin, the gate's included
   dict for {key entry} $macro_buffers {
-    lassign $entry buffer clock
+    lassign $entry buffer clock tap
     dict set buffer_delays $key [expr {[macro_latency $buffer $clock]
-                                       - [net_latency [[$buffer findITerm A] getNet] $clock]}]
+                                       - [net_latency [$tap getNet] $clock]}]
   }
 
   # Trim delay, measured by one trial insertion
   if {![info exists trim_delay]} {
-    lassign [lindex [dict values $macro_buffers] 0] buffer clock
+    lassign [lindex [dict values $macro_buffers] 0] buffer clock tap
     set before [macro_latency $buffer $clock]
-    set trial [insert_pad $macro_trim_cell [list [get_pins [$buffer getName]/A]] \
-      [iterm_place [$buffer findITerm A]] macro_clock_trim]
+    set trial [insert_pad $macro_trim_cell [list [tap_pin $tap]] [iterm_place $tap] macro_clock_trim]
     estimate_parasitics -placement
     set trim_delay [expr {[macro_latency $buffer $clock] - $before}]
     remove_pad $trial
@@ -345,7 +388,7 @@ for {set round 0} {$round < 2} {incr round} {
   }
 }
 
-# Trims in front of the macro buffers, one a round, while each brings the
+# Trims in front of the macro buffers, or of their gates, one a round, while each brings the
 # pin nearer the aim. The nets of a small tree lie too far apart in time
 # (clk_atb's root net reached the packet buffer 63 ps ahead of the mean),
 # and a trim that overshoots is taken out again.
@@ -370,9 +413,8 @@ while 1 {
   dict for {key miss} $misses {
     if {$miss >= 0 || $key in $settled} continue
     if {[dict exists $trims $key] && [llength [dict get $trims $key]] >= $macro_trim_limit} continue
-    set buffer [lindex [dict get $macro_buffers $key] 0]
-    set trim [insert_pad $macro_trim_cell [list [get_pins [$buffer getName]/A]] \
-      [iterm_place [$buffer findITerm A]] macro_clock_trim]
+    set tap [lindex [dict get $macro_buffers $key] 2]
+    set trim [insert_pad $macro_trim_cell [list [tap_pin $tap]] [iterm_place $tap] macro_clock_trim]
     dict lappend trims $key $trim
     lappend added $key
   }

@@ -79,10 +79,23 @@ proc macro_pin {buffer} {
   return ""
 }
 
+# Trims go ahead of a port's clock gate, where the buffer has one
+proc trim_point {buffer} {
+  set input [$buffer findITerm A]
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] findITerm CLK]
+    }
+  }
+  return $input
+}
+
 proc add_trim {buffer} {
-  set box [[$buffer findITerm A] getBBox]
+  set point [trim_point $buffer]
+  set box [$point getBBox]
   set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-  set trim [insert_buffer -buffer_cell $::macro_trim_cell -load_pins [list [get_pins [$buffer getName]/A]] \
+  set trim [insert_buffer -buffer_cell $::macro_trim_cell \
+    -load_pins [list [get_pins [[$point getInst] getName]/[[$point getMTerm] getName]]] \
     -location $place -buffer_name macro_clock_eco_trim -net_name macro_clock_eco_trim_net]
   $::block findInst [get_full_name $trim]
 }

@@ -313,10 +313,15 @@ set clock_pad_step    12
 set clock_pad_limit   16
 
 # Macro clock pins lie this many ps ahead of the register mean, behind a
-# buffer of their own with about the delay given at the slow corner
-set macro_clock_lead  30
+# buffer of their own with about the delay given at the slow corner. A
+# port's clock gate ahead of the buffer adds about the gate delay given.
+# The wrapper's ICGx1 RVT gate takes 35 to 41 ps there, the SLVT x2 18 to
+# 21 ps, and every ps of it moves the tap further up the tree.
+set macro_clock_lead   30
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set macro_buffer_delay 30
+set macro_gate_cell    ICGx2_ASAP7_75t_SL
+set macro_gate_delay   20
 
 # Trims in front of a macro's buffer, at most so many. A trim delays the
 # macro's reads, which the table loop needs at 1 GHz, so a pin is trimmed
