@@ -420,10 +420,11 @@ OWN_CHECKS ?=
 include scripts/checks.mk
 
 # From a clean checkout: the layout rebuilt to GDS, picture and hand-off
-# views, the command on the grade's configuration, and every project check
-# on its layout. All of them run, and the target fails if any failed. The
-# command's cores are pinned like the flow's threads, so that a rerun
-# repeats the draws and the figures.
+# views, the command on the grade's configuration, every project check on
+# its layout, and the power breakdown of the command's power outputs. All
+# of them run, and the target fails if any failed. The command's cores are
+# pinned like the flow's threads, so that a rerun repeats the draws and the
+# figures.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT  ?= build/signoff
 
@@ -433,7 +434,19 @@ signoff:
 	status=0; \
 	$(SIGNOFF_RUN) signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	echo "signoff: exit $$status"; exit $$status
+
+# Power by class and clock domain from the command's power outputs
+POWER_RUN ?= this build
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(REPORT_DIR)
+	$(PYTHON) scripts/power_breakdown.py $(SIGNOFF_OUT)/$(CONFIG) --netlist $(FINAL_DIR)/$(DESIGN).v \
+	  --limits signoff/$(CONFIG).limits.toml --run "$(POWER_RUN)" --tsv $(REPORT_DIR)/power_breakdown.tsv \
+	  > $(REPORT_DIR)/power_breakdown.txt || (cat $(REPORT_DIR)/power_breakdown.txt; false)
+	@sed -n '/^Power by class/,/^total/p' $(REPORT_DIR)/power_breakdown.txt
 
 # ============================================================================
 # Checks
