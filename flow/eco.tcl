@@ -128,7 +128,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A trial trim takes the routed wires off the net it lands on, so the
+# round below reroutes whenever one was made, even if no trim stays.
 set trims 0
+set trial_made 0
 if {[llength $misses]} {
   lassign [lindex $misses 0] inst clock miss
   estimate_parasitics -placement
@@ -136,6 +139,7 @@ if {[llength $misses]} {
   set trial [add_trim $inst]
   set trim_delay [expr {[clock_pin_latency [macro_pin $inst] $clock slow] - $before}]
   remove_trim $trial
+  set trial_made 1
   puts [format "eco: a macro clock trim adds %.1f ps" $trim_delay]
 
   foreach entry $misses {
@@ -167,8 +171,8 @@ if {$setup < $eco_setup_margin || $hold < $hold_margin} {
   set_dont_use $hold_cells
 }
 
-# Reroute after repair, gate sizes or trims
-if {$setup < $eco_setup_margin || $hold < $hold_margin || $gates_raised || $trims} {
+# Reroute after repair, gate sizes, trims or a trial trim
+if {$setup < $eco_setup_margin || $hold < $hold_margin || $gates_raised || $trims || $trial_made} {
   detailed_placement
   global_route -end_incremental
   detailed_route \
