@@ -21,6 +21,10 @@ set ring_cells   [get_cells {u_ring_node.*}]
 set memories     [get_cells * -filter "is_memory"]
 set core_flops   [all_registers -clock clk_core]
 set atb_flops    [all_registers -clock clk_atb]
+set port_gates   [get_pins -quiet {*u_table_ram.u_*_gate.u_icg/ENA u_buffer_ram.u_*_gate.u_icg/ENA}]
+if {[llength $port_gates] != 18} {
+  error "worst paths: [llength $port_gates] register-file port gates found, 18 expected"
+}
 set selections [list \
   "commit inputs"             [list -from [get_ports {cmt_*}]] \
   "ATB inputs"                [list -from [get_ports {atb_ready atb_afvalid}]] \
@@ -31,6 +35,7 @@ set selections [list \
   "out of the ring node"      [list -from [get_pins -of_objects $ring_cells -filter "direction == output"]] \
   "register-file reads"       [list -from $memories] \
   "into the register files"   [list -to [get_pins -of_objects $memories -filter "direction == input"]] \
+  "into the port clock gates" [list -to $port_gates] \
   "into the holder delta"     [list -to [get_pins u_holder_delta.*/D]] \
   "clk_core to clk_atb"       [list -from $core_flops -to $atb_flops] \
   "clk_atb to clk_core"       [list -from $atb_flops -to $core_flops] \

@@ -225,3 +225,13 @@ fails = "bench:run/test=model,then=frame_straddle,then_seed=1"
 [[fault]]
 patch = "tests/faults/frame_late.patch"
 fails = "bench:run/test=sync,then=frame_first,then_seed=1"
+
+# A table's write gate a cycle late, and the high buffer half's read gate
+# shut: the gating must keep each port's edges exactly
+[[fault]]
+patch = "tests/faults/table_write_gate_late.patch"
+fails = "bench:run/test=table"
+
+[[fault]]
+patch = "tests/faults/buffer_read_gate_shut.patch"
+fails = "bench:run/test=workload"
