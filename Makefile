@@ -440,11 +440,16 @@ signoff:
 # Power by class and clock domain from the command's power outputs
 POWER_RUN ?= this build
 
+# A register-file clock pin clocked at more than this share of its clock's
+# edges has lost its gate; the full load enables each port at most 47%.
+POWER_GATED_SHARE ?= 0.9
+
 .PHONY: power-breakdown
 power-breakdown:
 	@mkdir -p $(REPORT_DIR)
 	$(PYTHON) scripts/power_breakdown.py $(SIGNOFF_OUT)/$(CONFIG) --netlist $(FINAL_DIR)/$(DESIGN).v \
-	  --limits signoff/$(CONFIG).limits.toml --run "$(POWER_RUN)" --tsv $(REPORT_DIR)/power_breakdown.tsv \
+	  --limits signoff/$(CONFIG).limits.toml --run "$(POWER_RUN)" --gated-share $(POWER_GATED_SHARE) \
+	  --tsv $(REPORT_DIR)/power_breakdown.tsv \
 	  > $(REPORT_DIR)/power_breakdown.txt || (cat $(REPORT_DIR)/power_breakdown.txt; false)
 	@sed -n '/^Power by class/,/^total/p' $(REPORT_DIR)/power_breakdown.txt
 

@@ -732,13 +732,16 @@ def write_text(result, args):
               "claims. Leakage here is the standard cells' only.", ""]
 
     lines += ["Register files", "=============="]
-    lines.append(f"{'Instance':<42}{'Pin':<6}{'Toggles/s':>11}{'pJ':>8}{'mW':>8}  Domain")
+    lines.append(f"{'Instance':<42}{'Pin':<6}{'Toggles/s':>11}{'Edges %':>9}{'pJ':>8}{'mW':>8}  Domain")
     for row in result["macros"]:
         for pin in row["pins"]:
-            lines.append(f"{row['name']:<42}{pin['pin']:<6}{pin['rate']:11.4g}{pin['energy_pj']:8.3f}"
+            rate = result["rates"].get(pin["domain"])
+            share = f"{100 * pin['rate'] / rate:9.1f}" if rate else f"{'-':>9}"
+            lines.append(f"{row['name']:<42}{pin['pin']:<6}{pin['rate']:11.4g}{share}{pin['energy_pj']:8.3f}"
                          f"{pin['mw']:8.3f}  {pin['domain']}")
     spread = max(pin["spread_pj"] for row in result["macros"] for pin in row["pins"])
     lines += ["",
+              "Edges % is the pin's toggle rate against its clock port's.",
               "Each clock pin's power is the toggle rate of its net times the mean of",
               "its Liberty rise and fall energy tables, "
               + ("which are flat over slew." if spread == 0 else f"whose entries differ by up to {spread:.3f} pJ."), ""]
@@ -784,6 +787,22 @@ def write_tsv(result, path):
         handle.write("\n".join(lines) + "\n")
 
 
+def check_gated(result, bound):
+    """A gated port is clocked at its enabled edges only. A pin clocked at
+    nearly every edge of its clock has lost its gate or has it held open,
+    which the bench and the equivalence check cannot see."""
+    for row in result["macros"]:
+        for pin in row["pins"]:
+            clock = pin["domain"]
+            if clock not in result["clocks"] or not result["rates"].get(clock):
+                raise InputError(f"clock pin {pin['pin']} of {row['name']} has no single active clock ({clock})")
+            share = pin["rate"] / result["rates"][clock]
+            pin["share"] = share
+            if share > bound:
+                raise InputError(f"clock pin {pin['pin']} of {row['name']} takes {share:.1%} of the edges of {clock}, "
+                                 f"over the {bound:.0%} bound: its gate is missing or held open")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Split the sign-off power by class and clock domain.")
     parser.add_argument("folder", help="sign-off output folder of one configuration")
@@ -791,9 +810,13 @@ def main():
     parser.add_argument("--limits", default="signoff/kaval_dte_1g.limits.toml")
     parser.add_argument("--run", help="run and release named in the header")
     parser.add_argument("--tsv", help="also write the tables as TSV")
+    parser.add_argument("--gated-share", type=float,
+                        help="fail where a register-file clock pin toggles at more than this share of its clock's edges")
     args = parser.parse_args()
     try:
         result = breakdown(args.folder, args.netlist, args.limits)
+        if args.gated_share is not None:
+            check_gated(result, args.gated_share)
         text = write_text(result, args)
         if args.tsv:
             write_tsv(result, args.tsv)
