@@ -19,10 +19,12 @@ set_propagated_clock [all_clocks]
 set delay [expr {$corner eq "fast" ? "min" : "max"}]
 set ring_cells   [get_cells {u_ring_node.*}]
 set memories     [get_cells * -filter "is_memory"]
+set tables       [get_cells * -filter "ref_name == fakeregfile_128x64"]
 set core_flops   [all_registers -clock clk_core]
 set atb_flops    [all_registers -clock clk_atb]
 set port_gates   [get_pins -quiet {*u_table_ram.u_*_gate.u_icg/ENA u_buffer_ram.u_*_gate.u_icg/ENA}]
-if {[llength $port_gates] != 18} {
+# Releases before 2.2 have no port gates; a partial set is an error
+if {[llength $port_gates] ni {0 18}} {
   error "worst paths: [llength $port_gates] register-file port gates found, 18 expected"
 }
 set selections [list \
@@ -34,6 +36,7 @@ set selections [list \
   "into the ring node"        [list -to [get_pins -of_objects $ring_cells -filter "direction == input"]] \
   "out of the ring node"      [list -from [get_pins -of_objects $ring_cells -filter "direction == output"]] \
   "register-file reads"       [list -from $memories] \
+  "table reads (table loop)"  [list -from $tables] \
   "into the register files"   [list -to [get_pins -of_objects $memories -filter "direction == input"]] \
   "into the port clock gates" [list -to $port_gates] \
   "into the holder delta"     [list -to [get_pins u_holder_delta.*/D]] \
@@ -42,7 +45,10 @@ set selections [list \
   "clk_core to clk_core"      [list -from $core_flops -to $core_flops]]
 
 foreach {name selection} $selections {
-  set path [lindex [find_timing_paths {*}$selection -path_delay $delay -group_path_count 1] 0]
+  set path ""
+  if {[llength [lindex $selection 1]]} {
+    set path [lindex [find_timing_paths {*}$selection -path_delay $delay -group_path_count 1] 0]
+  }
   if {$path eq ""} {
     puts "PATH\t$corner\t$delay\t$name\tnone"
     continue
