@@ -319,6 +319,22 @@ marked-picture: $(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl
 	  PICTURE_NETS=$(ECO_DIR)/changed_nets.txt PICTURE_RESOLUTION=0.03 PICTURE_AREA="$(ECO_PICTURE_AREA)" \
 	  $(MARK_RUN) flow/picture.tcl > $(REPORT_DIR)/picture_eco.log 2>&1 || (tail -20 $(REPORT_DIR)/picture_eco.log; false)
 
+# The 18 port clock gates with their macro buffers and trims marked on the
+# whole die, committed as the run record's picture. The window is given,
+# since the offscreen view wrote no image without one.
+GATE_PICTURE ?= runs/15_power.png
+
+.PHONY: gate-picture
+gate-picture: $(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl
+	@mkdir -p $(REPORT_DIR)
+	grep -E '^ *- [^ ]*(u_table_ram|u_buffer_ram)\.u_[a-z_]*gate\.u_icg |^ *- macro_clock_(buffer|trim)[^ ]* ' \
+	  $(FINAL_DIR)/$(DESIGN).def | awk '{print $$2}' > $(REPORT_DIR)/gate_marks.txt
+	test $$(grep -c '_gate\.u_icg$$' $(REPORT_DIR)/gate_marks.txt) -eq 18
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(GATE_PICTURE) PICTURE_MARKS=$(REPORT_DIR)/gate_marks.txt \
+	  PICTURE_RESOLUTION=0.15 PICTURE_AREA="0 0 109.566 153.36" \
+	  $(MARK_RUN) flow/picture.tcl > $(REPORT_DIR)/picture_gates.log 2>&1 || (tail -20 $(REPORT_DIR)/picture_gates.log; false)
+	test -s $(GATE_PICTURE)
+
 # ============================================================================
 # Hand-off views
 # ============================================================================
