@@ -1,11 +1,20 @@
 # ============================================================================
 # check_clock_tree.tcl
-# Skew and insertion of every clock at every corner
+# Skew, insertion and register-file clock pins at every corner
 # ============================================================================
 
 set skew_limit_ps      80.0
 set insertion_limit_ps 350.0
 set match_limit_ps     40.0
+
+# Register-file clock pins that each clock reaches, by mode
+set macro_pin_counts {
+  func  {clk_core 16 clk_atb 2}
+  shift {scan_clk 18}
+}
+
+# Lead at SS, aimed at 30 ps: a lag slows the table reads, a wider lead costs write setup
+set macro_lead_ps      {0.0 60.0}
 
 set corners {ss tt ff}
 set mode_clocks {
@@ -34,6 +43,15 @@ foreach variable {CLOCK_DEF CLOCK_SPEF_SS CLOCK_SPEF_TT CLOCK_SPEF_FF} {
 }
 file mkdir $::env(CLOCK_DIR)
 
+if {[info exists ::env(CLOCK_MACRO_LEAD_PS)]} {
+  set macro_lead_ps $::env(CLOCK_MACRO_LEAD_PS)
+}
+lassign $macro_lead_ps lead_low lead_high
+if {[llength $macro_lead_ps] != 2 || ![string is double -strict $lead_low] || ![string is double -strict $lead_high]
+    || $lead_low > $lead_high} {
+  fail "the macro lead bound '$macro_lead_ps' is not two rising numbers in ps"
+}
+
 # ============================================================================
 # Measurement
 # ============================================================================
@@ -41,16 +59,21 @@ file mkdir $::env(CLOCK_DIR)
 # One session a corner and mode, so that no corner's delays leak into
 # another's
 set header "clock\tcorner\tmode\tsinks\tmacro_sinks\tmean_ps\tmin_ps\tmax_ps\tskew_ps\tearliest\tlatest\tunclocked\tno_rise"
+set macro_header "pin\tcorner\tmode\tclock\tarrival_ps\tregister_mean_ps\tlead_ps\tslew_ps\tslew_limit_ps\tmux\tdomain\tgates\tgate_drives\tpath"
 set rows [dict create]
+set macro_rows [dict create]
+set faults {}
 foreach corner $corners {
   foreach {mode clocks} $mode_clocks {
     set table $::env(CLOCK_DIR)/${corner}_$mode.tsv
+    set macro_table $::env(CLOCK_DIR)/${corner}_${mode}_macro.tsv
     set log   $::env(CLOCK_DIR)/${corner}_$mode.log
-    file delete $table
+    file delete $table $macro_table
     set ::env(CLOCK_SPEF)   $::env(CLOCK_SPEF_[string toupper $corner])
     set ::env(CLOCK_CORNER) $corner
     set ::env(CLOCK_MODE)   $mode
     set ::env(CLOCK_OUT)    $table
+    set ::env(CLOCK_MACRO_OUT) $macro_table
     if {[catch {exec {*}$::env(OPENROAD) scripts/clock_tree_measure.tcl > $log 2>@1}]} {
       set reason ""
       catch {
@@ -64,8 +87,10 @@ foreach corner $corners {
       }
       fail "the $corner $mode measurement stopped$reason, see $log"
     }
-    if {![file readable $table]} {
-      fail "the $corner $mode measurement wrote no table, see $log"
+    foreach path [list $table $macro_table] {
+      if {![file readable $path]} {
+        fail "the $corner $mode measurement wrote no [file tail $path], see $log"
+      }
     }
 
     set file [open $table]
@@ -92,8 +117,10 @@ foreach corner $corners {
       if {$row_corner ne $corner || $row_mode ne $mode} {
         fail "$table holds a row of $row_corner $row_mode"
       }
-      if {$unclocked > 0 || $no_rise > 0} {
-        fail "$corner $mode: $unclocked sinks without a clock and $no_rise without a rising arrival, see $log"
+      set bare [format "%s %s: %d sinks without a clock and %d without a rising arrival, see %s" \
+        $corner $mode $unclocked $no_rise $log]
+      if {($unclocked > 0 || $no_rise > 0) && $bare ni $faults} {
+        lappend faults $bare
       }
       dict set rows $clock,$corner [list $sinks $macros $mean $skew $earliest $latest]
     }
@@ -103,14 +130,58 @@ foreach corner $corners {
         fail "the $corner $mode measurement has no row for $clock"
       }
     }
+
+    # Register-file clock pins
+    set file [open $macro_table]
+    gets $file line
+    if {$line ne $macro_header} {
+      fail "$macro_table has the header '$line'"
+    }
+    while {[gets $file line] >= 0} {
+      set fields [split $line \t]
+      if {[llength $fields] != 14} {
+        fail "$macro_table line not understood: $line"
+      }
+      lassign $fields pin row_corner row_mode clock arrival mean lead slew limit mux domain gates gate_drives path
+      foreach value [list $arrival $mean $lead $slew] {
+        if {$value ne "-" && ![string is double -strict $value]} {
+          fail "$macro_table line not understood: $line"
+        }
+      }
+      if {![string is double -strict $limit] || ![string is integer -strict $gates] || $gate_drives ni {0 1}} {
+        fail "$macro_table line not understood: $line"
+      }
+      if {$row_corner ne $corner || $row_mode ne $mode} {
+        fail "$macro_table holds a row of $row_corner $row_mode"
+      }
+      dict set macro_rows $mode $pin $corner $fields
+    }
+    close $file
+    if {![dict exists $macro_rows $mode]} {
+      fail "the $corner $mode measurement found no macro clock pins, see $log"
+    }
   }
 }
+
+# One table of every macro clock pin, by mode, pin and corner
+set file [open $::env(CLOCK_DIR)/macro_pins.tsv w]
+puts $file $macro_header
+dict for {mode pins} $macro_rows {
+  dict for {pin by_corner} $pins {
+    foreach corner $corners {
+      if {![dict exists $by_corner $corner]} {
+        fail "$pin has no $corner $mode row"
+      }
+      puts $file [join [dict get $by_corner $corner] \t]
+    }
+  }
+}
+close $file
 
 # ============================================================================
 # Verdict
 # ============================================================================
 
-set faults {}
 set worst_skew -1.0
 set worst_gap  -1.0
 foreach corner $corners {
@@ -143,12 +214,174 @@ foreach corner $corners {
   lappend means [format "%s %.0f/%.0f" [string toupper $corner] $mean_of(clk_core) $mean_of(clk_atb)]
 }
 
+# ============================================================================
+# Register-file clock pins
+# ============================================================================
+
+# Faults that recur at several corners are written once, with the corners
+set macro_faults [dict create]
+proc note {text corner} {
+  dict lappend ::macro_faults $text [string toupper $corner]
+}
+
+proc pin_list {pins} {
+  set shown [join [lrange $pins 0 2] ", "]
+  if {[llength $pins] > 3} {
+    append shown " and [expr {[llength $pins] - 3}] more"
+  }
+  return $shown
+}
+
+set worst_slew -1.0
+set ss_leads {}
+set gated 0
+dict for {mode pins} $macro_rows {
+  foreach corner $corners {
+    set counts [dict create]
+    set unclocked {}
+    set no_rise {}
+    set outside {}
+    set steep {}
+    set gate_driven {}
+    set no_mux {}
+    set off_domain {}
+    dict for {pin by_corner} $pins {
+      lassign [dict get $by_corner $corner] pin - - clock arrival mean lead slew limit mux domain gates gate_drives
+      if {$clock eq "-"} {
+        lappend unclocked $pin
+        continue
+      }
+      dict incr counts $clock
+      if {$arrival eq "-"} {
+        lappend no_rise $pin
+      }
+      if {$mode eq "func" && $corner eq "ss"} {
+        if {$lead eq "-" || $lead < $lead_low || $lead > $lead_high} {
+          lappend outside "$pin $lead"
+        }
+        if {$lead ne "-"} {
+          lappend ss_leads $lead
+        }
+      }
+      if {$slew eq "-" || $slew > $limit} {
+        lappend steep "$pin $slew of $limit"
+      }
+      if {$slew ne "-" && $slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_slew_limit $limit
+      }
+      if {$gate_drives} {
+        lappend gate_driven $pin
+      }
+      if {$mux eq "-"} {
+        lappend no_mux $pin
+      } elseif {$mode eq "func" && $domain ne $clock} {
+        lappend off_domain "$pin ($clock from the $domain mux)"
+      }
+      if {$mode eq "func" && $corner eq "ss" && $gates > 0} {
+        incr gated
+      }
+    }
+
+    dict for {clock expected} [dict get $macro_pin_counts $mode] {
+      set count [expr {[dict exists $counts $clock] ? [dict get $counts $clock] : 0}]
+      if {$count < $expected} {
+        note "$clock reaches $count macro clock pins in $mode mode, not $expected" $corner
+      }
+    }
+    if {[llength $unclocked]} {
+      note "[llength $unclocked] macro clock pins without a clock in $mode mode ([pin_list $unclocked])" $corner
+    }
+    if {[llength $no_rise]} {
+      note "[llength $no_rise] macro clock pins without a rising arrival in $mode mode ([pin_list $no_rise])" $corner
+    }
+    if {[llength $outside]} {
+      note [format "%d macro clock pins lead the register mean by less than %g or more than %g ps (%s)" \
+        [llength $outside] $lead_low $lead_high [pin_list $outside]] $corner
+    }
+    if {[llength $steep]} {
+      note "[llength $steep] macro clock pins over their slew limit in $mode mode ([pin_list $steep] ps)" $corner
+    }
+    if {[llength $gate_driven]} {
+      note "a clock gate drives [llength $gate_driven] macro clock pins with no buffer between ([pin_list $gate_driven])" $corner
+    }
+    if {[llength $no_mux]} {
+      note "no clock mux found on the path of [llength $no_mux] macro clock pins in $mode mode ([pin_list $no_mux])" $corner
+    }
+    if {[llength $off_domain]} {
+      note "[llength $off_domain] macro clock pins hang off another domain's mux ([pin_list $off_domain])" $corner
+    }
+  }
+}
+
+# Scan shift must reach every register-file clock pin that the netlist has
+if {![dict exists $macro_rows shift] || ![dict exists $macro_rows func]} {
+  fail "the macro clock pins of a mode were not measured"
+}
+set macro_total [dict size [dict get $macro_rows func]]
+foreach corner $corners {
+  set missing {}
+  dict for {pin by_corner} [dict get $macro_rows shift] {
+    lassign [dict get $by_corner $corner] - - - clock arrival
+    if {$clock ne "scan_clk" || $arrival eq "-"} {
+      lappend missing $pin
+    }
+  }
+  if {[llength $missing]} {
+    note "[llength $missing] of $macro_total macro clock pins missing from scan_clk's sinks in shift mode ([pin_list $missing])" $corner
+  }
+}
+foreach pin [dict keys [dict get $macro_rows func]] {
+  if {![dict exists $macro_rows shift $pin]} {
+    note "$pin measured in func mode but not in shift mode" ss
+  }
+}
+dict for {text at} $macro_faults {
+  lappend faults "$text at [join [lsort -unique $at] /]"
+}
+
+# ============================================================================
+# Register-file clock pin listing
+# ============================================================================
+
+puts "Register-file clock pins in func mode: arrival, lead on the domain's register mean and slew in ps"
+puts [format "%-44s %-9s %-20s %-20s %-20s %s" pin clock "SS arr/lead/slew" "TT arr/lead/slew" "FF arr/lead/slew" "cells from the mux output"]
+dict for {pin by_corner} [dict get $macro_rows func] {
+  set figures {}
+  foreach corner $corners {
+    lassign [dict get $by_corner $corner] - - - clock arrival - lead slew
+    lappend figures "$arrival/$lead/$slew"
+  }
+  lassign [dict get $by_corner ss] - - - clock - - - - - mux - - - path
+  puts [format "%-44s %-9s %-20s %-20s %-20s %s: %s" $pin $clock {*}$figures $mux $path]
+}
+puts ""
+puts "Register-file clock pins among scan_clk's sinks in shift mode, arrival in ps at SS/TT/FF"
+dict for {pin by_corner} [dict get $macro_rows shift] {
+  set figures {}
+  foreach corner $corners {
+    lassign [dict get $by_corner $corner] - - - clock arrival
+    lappend figures [expr {$clock eq "scan_clk" ? $arrival : "missing"}]
+  }
+  puts [format "  %-44s %s" $pin [join $figures /]]
+}
+puts ""
+
+if {[llength $ss_leads]} {
+  set lead_range [format "%.0f to %.0f ps" [tcl::mathfunc::min {*}$ss_leads] [tcl::mathfunc::max {*}$ss_leads]]
+} else {
+  set lead_range "none"
+}
+set slew_figure [expr {$worst_slew < 0 ? "none" : [format "%.0f/%.0f ps" $worst_slew $worst_slew_limit]}]
+puts [format "macro clock pins: %d in the netlist, %d behind a clock gate, SS lead %s (bound %g to %g), worst slew against limit %s, table %s" \
+  $macro_total $gated $lead_range $lead_low $lead_high $slew_figure $::env(CLOCK_DIR)/macro_pins.tsv]
+
 set sink_counts [lmap clock {clk_core clk_atb clk_ring scan_clk} {
   lassign [dict get $rows $clock,ss] sinks macros
   format "%s %d (%d macro)" $clock $sinks $macros
 }]
-set figure [format "worst skew %.0f ps (%s), clk_core/clk_atb mean insertion %s ps, worst gap %.0f ps (%s); sinks %s" \
-  $worst_skew $worst_skew_at [join $means {, }] $worst_gap $worst_gap_at [join $sink_counts {, }]]
+set figure [format "worst skew %.0f ps (%s), clk_core/clk_atb mean insertion %s ps, worst gap %.0f ps (%s); sinks %s; macro pin lead %s at SS, slew %s" \
+  $worst_skew $worst_skew_at [join $means {, }] $worst_gap $worst_gap_at [join $sink_counts {, }] $lead_range $slew_figure]
 if {[llength $faults]} {
   puts "CHECK clock-tree FAIL $figure; [join $faults {; }]"
   exit 1
