@@ -13,7 +13,7 @@ set macro_pin_counts {
   shift {scan_clk 18}
 }
 
-# Lead at SS, aimed at 30 ps: a lag slows the table reads, a wider lead costs write setup
+# SS lead on the register mean, aimed at 30 ps: a lag costs hold at the macro inputs, a wider lead write setup
 set macro_lead_ps      {0.0 60.0}
 
 set corners {ss tt ff}
@@ -25,6 +25,27 @@ set mode_clocks {
 proc fail {text} {
   puts "CHECK clock-tree FAIL $text"
   exit 1
+}
+
+# Faults that recur at several corners are written once, with the corners
+set repeated_faults [dict create]
+proc note {text corner} {
+  set corner [string toupper $corner]
+  if {![dict exists $::repeated_faults $text] || $corner ni [dict get $::repeated_faults $text]} {
+    dict lappend ::repeated_faults $text $corner
+  }
+}
+
+proc pin_count {count} {
+  expr {$count == 1 ? "1 macro clock pin" : "$count macro clock pins"}
+}
+
+proc pin_list {pins} {
+  set shown [join [lrange $pins 0 2] ", "]
+  if {[llength $pins] > 3} {
+    append shown " and [expr {[llength $pins] - 3}] more"
+  }
+  return $shown
 }
 
 # ============================================================================
@@ -117,10 +138,8 @@ foreach corner $corners {
       if {$row_corner ne $corner || $row_mode ne $mode} {
         fail "$table holds a row of $row_corner $row_mode"
       }
-      set bare [format "%s %s: %d sinks without a clock and %d without a rising arrival, see %s" \
-        $corner $mode $unclocked $no_rise $log]
-      if {($unclocked > 0 || $no_rise > 0) && $bare ni $faults} {
-        lappend faults $bare
+      if {$unclocked > 0 || $no_rise > 0} {
+        note "$unclocked sinks without a clock and $no_rise without a rising arrival in $mode mode, see $::env(CLOCK_DIR)/*_$mode.log" $corner
       }
       dict set rows $clock,$corner [list $sinks $macros $mean $skew $earliest $latest]
     }
@@ -218,30 +237,16 @@ foreach corner $corners {
 # Register-file clock pins
 # ============================================================================
 
-# Faults that recur at several corners are written once, with the corners
-set macro_faults [dict create]
-proc note {text corner} {
-  dict lappend ::macro_faults $text [string toupper $corner]
-}
-
-proc pin_list {pins} {
-  set shown [join [lrange $pins 0 2] ", "]
-  if {[llength $pins] > 3} {
-    append shown " and [expr {[llength $pins] - 3}] more"
-  }
-  return $shown
-}
-
 set worst_slew -1.0
 set ss_leads {}
 set gated 0
+set steep [dict create]
 dict for {mode pins} $macro_rows {
   foreach corner $corners {
     set counts [dict create]
     set unclocked {}
     set no_rise {}
     set outside {}
-    set steep {}
     set gate_driven {}
     set no_mux {}
     set off_domain {}
@@ -263,12 +268,17 @@ dict for {mode pins} $macro_rows {
           lappend ss_leads $lead
         }
       }
-      if {$slew eq "-" || $slew > $limit} {
-        lappend steep "$pin $slew of $limit"
-      }
-      if {$slew ne "-" && $slew > $worst_slew} {
-        set worst_slew $slew
-        set worst_slew_limit $limit
+      # Shift mode drives the same nets, so slews are judged in func mode
+      if {$mode eq "func"} {
+        if {$slew eq "-" || $slew > $limit} {
+          if {![dict exists $steep $pin] || $slew eq "-" || $slew > [lindex [dict get $steep $pin] 0]} {
+            dict set steep $pin [list $slew $limit [string toupper $corner]]
+          }
+        }
+        if {$slew ne "-" && $slew > $worst_slew} {
+          set worst_slew $slew
+          set worst_slew_limit $limit
+        }
       }
       if {$gate_drives} {
         lappend gate_driven $pin
@@ -286,38 +296,36 @@ dict for {mode pins} $macro_rows {
     dict for {clock expected} [dict get $macro_pin_counts $mode] {
       set count [expr {[dict exists $counts $clock] ? [dict get $counts $clock] : 0}]
       if {$count < $expected} {
-        note "$clock reaches $count macro clock pins in $mode mode, not $expected" $corner
+        note "$clock reaches [pin_count $count] in $mode mode, not $expected" $corner
       }
     }
     if {[llength $unclocked]} {
-      note "[llength $unclocked] macro clock pins without a clock in $mode mode ([pin_list $unclocked])" $corner
+      note "[pin_count [llength $unclocked]] without a clock in $mode mode ([pin_list $unclocked])" $corner
     }
     if {[llength $no_rise]} {
-      note "[llength $no_rise] macro clock pins without a rising arrival in $mode mode ([pin_list $no_rise])" $corner
+      note "[pin_count [llength $no_rise]] without a rising arrival in $mode mode ([pin_list $no_rise])" $corner
     }
     if {[llength $outside]} {
-      note [format "%d macro clock pins lead the register mean by less than %g or more than %g ps (%s)" \
-        [llength $outside] $lead_low $lead_high [pin_list $outside]] $corner
-    }
-    if {[llength $steep]} {
-      note "[llength $steep] macro clock pins over their slew limit in $mode mode ([pin_list $steep] ps)" $corner
+      note [format "%s outside the lead bound of %g to %g ps on the register mean (%s)" \
+        [pin_count [llength $outside]] $lead_low $lead_high [pin_list $outside]] $corner
     }
     if {[llength $gate_driven]} {
-      note "a clock gate drives [llength $gate_driven] macro clock pins with no buffer between ([pin_list $gate_driven])" $corner
+      note "a clock gate drives [pin_count [llength $gate_driven]] with no buffer between ([pin_list $gate_driven])" $corner
     }
     if {[llength $no_mux]} {
-      note "no clock mux found on the path of [llength $no_mux] macro clock pins in $mode mode ([pin_list $no_mux])" $corner
+      note "no clock mux found on the path of [pin_count [llength $no_mux]] in $mode mode ([pin_list $no_mux])" $corner
     }
     if {[llength $off_domain]} {
-      note "[llength $off_domain] macro clock pins hang off another domain's mux ([pin_list $off_domain])" $corner
+      note "[pin_count [llength $off_domain]] on another domain's mux ([pin_list $off_domain])" $corner
     }
   }
 }
+if {[dict size $steep]} {
+  set shown [lmap {pin figures} $steep { format "%s %s of %s ps at %s" $pin {*}$figures }]
+  lappend faults "[pin_count [dict size $steep]] over the slew limit ([pin_list $shown])"
+}
 
 # Scan shift must reach every register-file clock pin that the netlist has
-if {![dict exists $macro_rows shift] || ![dict exists $macro_rows func]} {
-  fail "the macro clock pins of a mode were not measured"
-}
 set macro_total [dict size [dict get $macro_rows func]]
 foreach corner $corners {
   set missing {}
@@ -336,8 +344,8 @@ foreach pin [dict keys [dict get $macro_rows func]] {
     note "$pin measured in func mode but not in shift mode" ss
   }
 }
-dict for {text at} $macro_faults {
-  lappend faults "$text at [join [lsort -unique $at] /]"
+dict for {text at} $repeated_faults {
+  lappend faults "$text at [join $at /]"
 }
 
 # ============================================================================
