@@ -650,3 +650,71 @@ stage reports. The findings are listed below.
      - low
      - Fixed. ``frame_first`` loops over the three reset kinds, four preludes and both accesses, 24 cases each once. The sign-off command allows twelve bench runs, so the eleven frame runs now follow release 2.0's runs in the same simulation (``+then``, ``+then_seed``) after every domain is reset again. Release 2.0's twelve runs keep their plusargs and checks, the workload, rate, config and table runs take no continuation, and each fault still fails a named run.
      - bench, faults ``frame_undone`` and ``frame_late``
+
+11 Review of the register-file clock gating
+===========================================
+
+Release 2.2 gates each register-file port's clock by that port's enable
+(block specification, section 13). The plan's own review of the change
+raised two findings, listed below as 79 and 80, and was fixed in the plan
+before the RTL was changed. The change was then reviewed independently,
+from the requirements, the plan, the block specification and the interface
+specification alone, by concrete cases of ordinary operation, of limits and
+mode changes, and of budgets. It worked each case by hand from the
+documents' figures, with one small script that recomputed the power
+estimate and the idle share. Its findings are 81 to 84. Each outcome below
+was checked on the layout of run 51.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - 79
+     - A gate beside each macro as an ICGx1 driving the 25 fF register-file clock pin gives about 203 ps of delay and 399 ps of slew at SS, so the electrical check fails on all 18 pins at SS and TT, and every ps of extra read-clock delay comes off the table loop.
+     - high
+     - The gate stands ahead of the kept BUFx12f SLVT macro buffer and drives only it, trims stand ahead of the gate, and the tree is tapped earlier by the gate's delay. The gate leaves its engine's region to sit beside its buffer and is ICGx2 SLVT in the layout (18 to 20 ps at SS). Sign-off electrical passes at every corner in both modes. The project's clock-tree check lists each macro pin's lead (21 to 42 ps at SS) and slew (39 ps at worst, against the macro Liberty's 227 ps), and fails where a gate drives a pin directly. The table loop's worst path at SS is +57.6 ps against +44.6 ps on release 2.1's layout with the same script.
+     - electrical, slack, budget paths, clock-tree check
+   * - 80
+     - A gate whose test pin took ``test_mode`` would be held open by a constant in shift, so the project's shift clock measure, which frees ``scan_en`` only, would find no edge at the 18 macro pins.
+     - medium
+     - Every port gate's test pin takes ``scan_en`` alone. The project's clock-tree check lists the 18 macro pins among ``scan_clk``'s sinks in shift at every corner.
+     - clock-tree check
+   * - 81
+     - The specification gave the table's write gate the enable "E5 write valid", which reads as a flag loaded at E5, a cycle after the one the macro's write enable holds. Built that way the first write of a run of writes gets no edge, and a PC recurring every third group on an idle bank would read a stale row.
+     - high as written
+     - The text was wrong, the RTL was not: each gate takes the very net that drives its port's enable pin (``newest_valid`` for the write port, loaded with the E4 result and written at E5). Section 13.1 now names each enable by its net. A fault that delays the write gate's enable by a cycle fails the ``table`` run and eight others.
+     - fault ``table_write_gate_late``
+   * - 82
+     - The gate and its port share one enable, so a gate enable held high, a test pin held high or a macro enable held high changes no output or stored word in any bench run. The same bug in the RTL would put back up to 28 mW while the bench and equivalence pass.
+     - medium
+     - The sign-off's mutant analysis replaces such mutants as proved to change no output, so they neither pass nor fail the bars. Run 51 drew none at the 18 gates, and its survivors are release 2.1's two. A gate held open is now caught by the power breakdown, which fails where a macro clock pin takes more than 90% of its clock's edges (it fails on release 2.1's outputs at the first table pin). No assertion was added to the wrappers.
+     - power breakdown, mutants
+   * - 83
+     - The 55 mW goal holds only if the power run takes the gated toggles from simulation. A timer that estimated the gated clock's toggles as an AND gate's would report about 57 mW, and one that gave every clock pin the full clock rate about 79 mW.
+     - medium
+     - The sign-off's activity annotates every pin from the simulated full-load run (100% of 207,473 pins). The macro clock pins toggle at 34 to 47% of ``clk_core``'s edges and the packet buffer's at 10% (write) and 20% (read), and a write gate's output toggles at twice the clock rate times its enable's duty (0.0999 of the time, 1.996e8 per second). power_mw is 49.85 mW.
+     - power, power breakdown
+   * - 84
+     - Not every enable comes from a flip-flop. The packet buffer's read enable is combinational in ``clk_atb``, from the read pointer against the write pointer that crosses from ``clk_core``, and was already the worst ``clk_atb`` setup path. The gate takes its setup earlier than the macro did.
+     - low
+     - Section 13.1 now says so. The budget paths report the worst path into the 18 gate enables: +271.0 ps at SS, from ``u_packer.write_pointer[4]`` into the high read gate, and +151.5 ps of hold at FF.
+     - budget paths, slack
+
+The cases found sound include a table read and write at one edge, which
+the bypass resolves whichever gated pin rises first; a read port that is
+not clocked, which holds its word as a low read enable did; the packet
+buffer's word readable only through the pointer crossing; back-pressure and
+resets of one domain or all, in which the enables are reset and the gates'
+latches hold them while the clock is high; unknown enables before the first
+reset, which the macros saw in release 2.1 too; shift, where ``scan_en``
+opens every gate, and capture; the gates' enable setup, about 0.5 ns at
+SS, and their hold, eased by the early gate clock; skew and insertion,
+since the macro pins keep their arrival by construction; slew, since each
+gate drives only its buffer; the idle share against the lower full load;
+IR drop at the lower power; the SLVT share; and equivalence, which
+compares the macro clock pins as black-box inputs.

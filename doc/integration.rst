@@ -25,7 +25,8 @@ scan-inserted netlist, one extracted SPEF for all corners, the SDC of each
 mode and the scan chain order. ``make handoff`` builds them in
 ``build/kaval_dte_1g/handoff/``, and ``make compare-views
 integration-figures`` gathers the tables of these notes again. Figures in
-these notes come from the layout of release 2.0, run 39 (commit 2df9a29).
+these notes come from the layout of release 2.2, run 51, unless a section
+names another.
 
 Release 2.0 is the 1 GHz speed grade: ``clk_core`` at 1 GHz and ``clk_atb``
 at 500 MHz, from one PLL with rising edges aligned. It has the die, the 541
@@ -40,13 +41,24 @@ of section 7.
 Release 2.1 is release 2.0's layout with a metal-only fix of the ring node
 (block specification, section 12). A frame that is already open when the
 node's ring port enables after a reset is now dropped whole (Kaval-DTE
-interface, section 2.1, in the release's patched copy). ``make
+interface, section 2.1). At its release commit, c925ad9, ``make
 eco-handoff`` builds its hand-off in ``build/kaval_dte_1g_frame/handoff/``,
 and ``make compare-start`` compares it with release 2.0's. The die, the 541
 pins, the LEF abstract, the supply straps and the scan chain order are
 release 2.0's, unchanged, and so are the cells and their places. Five masks
 differ: M1, V1, M2, V2 and M3. The timing views change at the ring pins
 alone, as section 2.3 lists, and every budget is still met by over 4 ns.
+
+Release 2.2 gates the clock of each register-file port by its enable
+(block specification, section 13) and holds release 2.1's ring fix in its
+RTL, so its function and register map are release 2.1's. It is laid out
+afresh on the same die: the 541 pins, their layers, the LEF abstract and
+the supply straps equal release 2.1's, and the cluster grid lands as
+before. Every cell place, every arc of the timing views, the SPEF and the
+scan chain order are new and must be taken whole from its hand-off, which
+``make handoff`` builds in ``build/kaval_dte_1g/handoff/``. Full-load power
+falls from 79.3 to 49.9 mW (section 5.2), every port budget is met (section
+2.2), and the clock insertion moves by a few ps (section 3.1).
 
 2 Pins
 ======
@@ -117,13 +129,13 @@ the driving cell as in the views, at SS and FF with 5% OCV.
 ============== ===== =============== ============ ======== ======= ======== =======
 Port           Mode  Clock           Max, min ps  SS setup SS hold FF setup FF hold
 ============== ===== =============== ============ ======== ======= ======== =======
-cmt_* in       func  clk_core        445, 0       +161.1   +82.5   +334.4   +30.9
-atb_ready in   func  clk_atb         1000, 0      +319.1   +109.9  +605.1   +41.5
-atb_* out      func  clk_atb         1220, 0      +394.6   +122.5  +564.1   +55.2
-ring_in_* in   func  clk_ring        4500, 0      +4398.3  +90.5   +4813.3  +35.1
-ring_out_* out func  clk_ring        4500, 0      +4866.1  +153.2  +5038.0  +72.1
-scan_in in     shift scan_clk        2500, 0      +6789.6  +87.4   +6983.1  +33.9
-scan_out out   shift scan_clk        2500, 0      +6743.4  +176.2  +6994.7  +68.3
+cmt_* in       func  clk_core        445, 0       +163.4   +65.2   +323.9   +19.1
+atb_ready in   func  clk_atb         1000, 0      +366.9   +104.0  +657.9   +33.0
+atb_* out      func  clk_atb         1220, 0      +467.9   +120.0  +599.4   +53.5
+ring_in_* in   func  clk_ring        4500, 0      +4246.4  +78.2   +4753.0  +27.3
+ring_out_* out func  clk_ring        4500, 0      +4758.2  +134.7  +4984.2  +64.0
+scan_in in     shift scan_clk        2500, 0      +6775.4  +96.5   +6973.9  +37.2
+scan_out out   shift scan_clk        2500, 0      +6715.6  +147.3  +6962.7  +58.5
 ============== ===== =============== ============ ======== ======= ======== =======
 
 Inside the block a ring input takes about 0.8 ns to its register and a ring
@@ -132,15 +144,18 @@ output about 0.3 ns from its register at SS (the 10 ns period less the
 one instance's ``ring_out_*`` to the next one's ``ring_in_*`` has most of
 the period.
 
-The Liberty views agree with the flat slack above within 4.2 ps on every
-functional port at every corner. The views read hold 2 to 3.3 ps low on the
-inputs and setup up to 4.2 ps low on the outputs, so both are pessimistic by
-that amount and need no correction. In ``func`` the views of the scan pins,
-which only the 10 ns bound times, differ from flat timing by up to 324 ps,
-and integration need not time them.
+The Liberty views agree with the flat slack above within 3.7 ps on every
+functional port at every corner. The views read hold 1.9 to 2.9 ps low on
+the inputs and setup up to 3.7 ps low on the outputs, so both are
+pessimistic by that amount and need no correction. In ``func`` the views of
+the scan pins, which only the 10 ns bound times, differ from flat timing by
+up to 320 ps, and integration need not time them.
 
 2.3 Release 2.1
 ---------------
+
+This section gives release 2.1's views against release 2.0's, for a cluster
+that still holds them.
 
 The fix's gates load the ring strobe's input net and the ring node's
 inverted reset, so three arcs of the views move, each at the ring port and
@@ -196,18 +211,18 @@ views, which carry no OCV.
 ======== ====== ======== ===== ====== ======== ========
 Clock    Corner Earliest Mean  Latest View min View max
 ======== ====== ======== ===== ====== ======== ========
-clk_core SS     224.3    287.9 344.7  236.3    331.5
-clk_core TT     177.8    219.8 264.7  187.3    254.5
-clk_core FF     151.6    183.5 222.3  159.6    213.7
-clk_atb  SS     228.0    292.1 320.2  240.2    307.8
-clk_atb  TT     175.2    224.8 246.9  184.7    237.3
-clk_atb  FF     146.6    189.8 208.3  154.4    200.2
-clk_ring SS     270.9    296.6 322.0  285.4    309.8
-clk_ring TT     208.4    228.0 248.6  219.6    239.1
-clk_ring FF     176.0    192.3 211.7  185.4    203.6
-scan_clk SS     334.2    405.6 469.8  351.9    450.3
-scan_clk TT     265.4    313.7 364.6  279.4    349.4
-scan_clk FF     224.1    265.5 309.6  236.0    296.7
+clk_core SS     224.4    289.6 348.2  236.5    333.9
+clk_core TT     173.7    221.3 265.9  183.1    255.3
+clk_core FF     147.1    185.0 223.8  155.0    215.0
+clk_atb  SS     250.3    299.9 325.7  263.6    312.9
+clk_atb  TT     195.2    231.4 252.8  205.7    242.9
+clk_atb  FF     166.6    195.6 214.6  175.4    206.2
+clk_ring SS     263.2    288.8 315.0  277.3    302.8
+clk_ring TT     202.5    222.0 241.4  213.4    232.0
+clk_ring FF     171.1    187.4 203.3  180.2    195.4
+scan_clk SS     353.9    424.9 489.0  372.8    467.8
+scan_clk TT     276.1    328.3 377.4  290.7    361.3
+scan_clk FF     235.5    277.5 320.1  248.0    306.6
 ======== ====== ======== ===== ====== ======== ========
 
 All figures are in ps. The ``scan_clk`` figures are taken with the case
@@ -225,7 +240,7 @@ the block's pins, and their crossings inside the block are timed as
 synchronous paths. The cluster must therefore deliver both clocks to the pins
 of each instance with the same arrival, within the 8 ps hold uncertainty
 that the block was closed with. Inside the block the two means differ by
-4.2 ps at SS and 6.3 ps at FF, so the eight instances can be balanced as
+10.3 ps at SS and 10.6 ps at FF, so the eight instances can be balanced as
 one group on both clocks.
 
 The cluster's own launching and capturing registers for the commit and ATB
@@ -298,25 +313,33 @@ east 16.7 um of the die, over the packet buffer, is fed through M8 alone.
 5.2 Power figures
 -----------------
 
-The power figures are listed below. Standard-cell power is at the typical
-corner over 2,000-cycle windows of the workload at full load (four
-operations every ``clk_core`` cycle) and of trace enabled with nothing
-arriving.
+The power figures are listed below. The full-load power is the sign-off's,
+on the bench's full-load run (four operations every ``clk_core`` cycle) at
+the typical corner, with the limits' fixed figure for each register file
+added. The standard-cell figures are the project's idle-power check, over
+2,000-cycle windows of that run and of trace enabled with nothing arriving.
 
 ============================================ ======================== =============================================
 Figure                                       Value                    Source
 ============================================ ======================== =============================================
-Standard cells, full load, TT                16.72 mW                 Project check idle-power, run 39
-Standard cells, idle, TT                     1.46 mW (8.7%)           Project check idle-power, run 39
+Full load, whole block, TT                   49.85 mW (79.30 mW in    Sign-off power, run 51 (run 46)
+                                             release 2.1)
+Register-file clock pins in it               15.96 mW (45.68 mW)      Power breakdown, run 51 (run 46)
+Standard cells, full load, TT                17.17 mW                 Project check idle-power, run 51
+Standard cells, idle, TT                     1.32 mW (7.7%)           Project check idle-power, run 51
 Register files, for IR drop                  2.23 mW each 128x64 (7), Block specification, section 7.4
                                              1.67 mW each 64x64 (2)
-Worst static drop, VDD                       2.39%, 16.7 mV           Sign-off ir, run 40
-Worst static drop, VSS                       2.77%, 19.4 mV           Sign-off ir, run 40
+Worst static drop, VDD                       1.30%, 9.1 mV            Sign-off ir, run 51
+Worst static drop, VSS                       1.33%, 9.3 mV            Sign-off ir, run 51
 ============================================ ======================== =============================================
 
-Both drops peak at the east packet-buffer macro (104.3, 15.0 um), which
-the M8 straps alone feed. The power figures scale with the clock, so the
-1 GHz grade draws about 11% more than the 900 MHz grade. The limit for the static drop is 3% per rail.
+The register-file clock pins are clocked only at the edges where their
+port's enable is high, so the block's power follows the trace load more
+closely than before, and idle trace draws less than the full-load figure
+suggests. The drop peaks over the clock tree in the north on VDD
+(53.8, 128.8 um) and at bank 1's table macro on VSS (46.9, 59.7 um). The
+power figures scale with the clock. The limit for the static drop is 3%
+per rail.
 
 6 Test
 ======
@@ -357,11 +380,11 @@ the centre of each free cell of a grid of 13.426 by 13.746 um over the core
 a NAND2xp5, a NOR2xp33, an AOI21xp5, an OAI21xp5 and an AO22x1 (the mux,
 with one inverter on its select), all RVT, with every input on the
 cluster's TIELOx1 and every output open. The 544 gates are named
-``spare_rROW_cCOLUMN_GATE``, are 0.99% of the placed instances, and stand in
+``spare_rROW_cCOLUMN_GATE``, are 1.00% of the placed instances, and stand in
 the netlist and the GDS of the hand-off. They hold no flip-flop. A fix
 that uses them changes the block's views, which must then be written again.
-Release 2.1 uses 11 of them, in clusters r10_c05, r10_c06, r09_c05 and
-r09_c06 next to the ring node, and 533 stay free.
+Release 2.1 used 11 of them for its ring fix. Release 2.2 holds that fix in
+its RTL, so all 544 are free.
 
 8 Known limits
 ==============

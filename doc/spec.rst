@@ -24,7 +24,10 @@ afresh with the function of release 1.2 on the die and pin plan of release
 1.1. Releases 1.0 to 1.2 are the 900 MHz grade. Section 11 derives the
 budgets of the faster grade. Release 2.1 changes the ring node's handling
 of a frame that straddles the port's enable by a metal-only ECO on release
-2.0's routed layout (section 12). The ports, registers, trace format and every
+2.0's routed layout (section 12). Release 2.2 holds that fix in its RTL,
+gates the clock of every register-file port by the port's enable and is
+laid out afresh on the same die and pin plan, at 49.9 mW of full-load power
+against 79.3 mW (section 13). The ports, registers, trace format and every
 table rule are given in the Kaval-DTE interface document, which the decoder
 follows too.
 
@@ -174,7 +177,8 @@ checks that.
 
 Every register group with an enable is behind an integrated clock gate
 (ICGx1, test enable on ``scan_en``): each slot at each stage, each bank
-engine, the valid array by row group, the packer and the ATB side. With trace
+engine, the valid array by row group, the packer and the ATB side. From
+release 2.2 each register-file port has a gate of its own too (section 13). With trace
 enabled and nothing arriving only the C0 valid flip-flops, the gate enables
 and the clock tree up to the gates switch, which keeps idle power under 15%
 of full load. The supply is one pair, VDD and VSS.
@@ -417,7 +421,8 @@ master, place and orientation.
 ======================
 
 ``clk_core`` enters west, ``clk_atb`` east, ``clk_ring`` and ``scan_clk``
-north. Macro clock pins hang on the register tree one level early, aimed at
+north. Macro clock pins hang on the register tree one level early, behind
+their port's gate from release 2.2 on (section 13.2), aimed at
 30 ps ahead of the register mean at the slow corner, which eases hold at the
 macro inputs and gives time back to the table loop. The lead is a means to
 hold, not a target of its own, and it adds to skew. The clock-tree stage aims
@@ -766,8 +771,10 @@ Release 2.1 fixes the ring node's handling of a frame that is already open
 when its port enables after a reset (interface specification, section 2.1).
 The fix is made the way a block whose base layers are committed takes a
 late change: the same cells in the same places, with spare gates of section
-7.5 joined by new wires. Release 2.0 stays the checkout's design, and make
-still builds its database and run 39's final DEF from it.
+7.5 joined by new wires. This section describes release 2.1 as built at its
+release commit, where release 2.0 stays the checkout's design. From release
+2.2 on the fix is part of the RTL, and the stage stays in the flow for a
+later change (section 12.3).
 
 12.1 The fix in gates
 ---------------------
@@ -915,3 +922,144 @@ tie net of a cluster touched and each old data net of a changed register
 loses or gains a pin. With 11 gates, 6 taps, 4 clusters and 4 registers
 that bounds the rerouted nets at 25. The old data nets are taps as well,
 so 21 are rerouted.
+
+13 Register-file clock gating
+=============================
+
+Release 2.2 gates the clock of every register-file port by that port's
+enable, to bring full-load power from 79.3 mW to at most 55 mW. Release 2.1
+clocked both ports of all nine register files every cycle, and their clock
+pins took 45.7 mW of it (1.345 pJ an edge on each port), while the table's
+read and write enables are high in 34 to 47% of ``clk_core`` cycles, the
+packet buffer's write enable in 10% of them and its read enable in 18% of
+``clk_atb`` cycles. The function, the trace format and the interface are
+those of release 2.1.
+
+13.1 Gates and enables
+----------------------
+
+Each port has its own gate in its register file's wrapper, 18 in all, as
+listed below. A gate's enable is the very net that drives its port's
+enable pin, and its test pin takes ``scan_en``, as every other gate of the
+block does.
+
+==================================== ============ ======================== ====================
+Gate                                 Clock        Enable (port's own)      Macro pin
+==================================== ============ ======================== ====================
+``u_table_ram.u_read_gate``          ``clk_core`` ``request.valid``        ``rclk`` of a table
+``u_table_ram.u_write_gate``         ``clk_core`` ``newest_valid``         ``wclk`` of a table
+``u_buffer_ram.u_low_write_gate``    ``clk_core`` ``buffer_write_enable``  ``u_low`` ``wclk``
+``u_buffer_ram.u_high_write_gate``   ``clk_core`` ``buffer_write_enable``  ``u_high`` ``wclk``
+``u_buffer_ram.u_low_read_gate``     ``clk_atb``  ``buffer_read_enable``   ``u_low`` ``rclk``
+``u_buffer_ram.u_high_read_gate``    ``clk_atb``  ``buffer_read_enable``   ``u_high`` ``rclk``
+==================================== ============ ======================== ====================
+
+Each of the seven bank engines holds one table's two gates. The table's
+read enable is the valid bit of the E2 request register, so the read is
+taken at the edge that ends E2. Its write enable is the valid bit of the
+write register loaded with the E4 result, so the write is taken at the edge
+that ends E5 (section 3.2). The packet buffer's write enable comes from the
+packer's registers. Its read enable is combinational in ``clk_atb``, from
+the read pointer against the write pointer, which crosses from
+``clk_core`` as a timed path (section 11.5). The gates' latches hold the
+enable while the clock is high, so a change of any enable in that phase
+cannot cut a pulse short.
+
+A port writes only at an edge where its enable is high, gated or not. A
+read port that is not clocked holds its data, exactly as one whose read
+enable is low, so no output of the block changes (section 4). The bank
+bypass discards a word read at the edge of its write whatever the macro
+returns, so the skew between a table's two gates changes no result, and
+the packet buffer still never reads a word at the edge at which it is
+written.
+
+13.2 Macro clock branch
+-----------------------
+
+A gate that drove a register-file clock pin (about 25 fF) directly would
+give about 400 ps of slew at SS, over the limits at SS and TT (design
+review, finding 13). Each branch is therefore, from the register tree:
+trims, the gate, then the BUFx12f SLVT macro buffer of section 8, which
+drives the pin alone. The clock-tree stage takes each gate's clock pin off
+the tree builder, places the gate beside its buffer, outside its engine's
+region, and taps the tree for the gate's clock pin earlier by the delay
+of the gate, so that the pin keeps its 30 ps lead on the register mean. A
+gate in its engine's region was held up to 20 um from its buffer, with
+65 ps of delay at SS against about 20 ps beside it. The gate is ICGx2 SLVT
+in the layout, 18 to 20 ps at SS, where the wrapper's ICGx1 RVT took 35 to
+41 ps, and every ps of gate delay moves the tap further up the tree.
+
+13.3 Shift and capture
+----------------------
+
+In shift ``scan_en`` is high, so every gate is open and ``scan_clk``
+reaches all 18 macro clock pins, which the project's clock-tree check lists
+among ``scan_clk``'s sinks. A gate whose test pin took ``test_mode`` would be
+held open by a constant in shift, and the project's shift measure, which
+frees ``scan_en`` only, would find no edge at the macro pins (design review,
+finding 14). In capture the gates follow the functional enables.
+
+The project's clock-tree check lists every macro clock pin at each corner
+in both modes, with its arrival, its lead on the domain's register mean,
+its slew and the cells on its path from the clock mux
+(``checks/clock_tree/macro_pins.tsv``). It fails where ``clk_core`` reaches
+fewer than 16 macro pins in ``func``, ``clk_atb`` fewer than 2 or
+``scan_clk`` fewer than 18 in shift, where a pin has no clock or no rising
+edge, where a gate drives a pin with no buffer between, where a pin's slew
+exceeds the macro Liberty's limit (227 ps), and where the lead at SS lies
+outside 0 to 60 ps, since a lag costs hold at the macro inputs and a wider
+lead costs write setup. On the layout of run 51 the leads run from 21 to
+42 ps at SS and the worst pin slew is 39 ps.
+
+13.4 Timing
+-----------
+
+The gates change the clock branches of the macros and add 18 enable
+endpoints. The layout of release 2.2 (run 51) gave the figures below, with
+those of release 2.1's layout (runs 45 and 46) beside them. The table loop
+and gate enable rows come from OpenSTA on the final netlist and SPEF with
+5% OCV (``make budget-paths``), run on both layouts with the same script.
+
+=============================================== ================= =================
+Figure                                          Release 2.1       Release 2.2
+=============================================== ================= =================
+Table loop, worst macro read path, SS           +44.6 ps          +57.6 ps
+Lead of the ``clk_core`` macro pins, SS mean    34.4 ps           30.3 ps
+Into the port gates' enables, SS setup          n/a               +271.0 ps
+Into the port gates' enables, FF hold           n/a               +151.5 ps
+Setup, func, SS (sign-off)                      +48.5 ps          +38.7 ps
+Hold, FF (sign-off)                             +12.2 ps          +6.9 ps
+=============================================== ================= =================
+
+The worst enable path starts at the packer's write pointer and ends at the
+packet buffer's high read gate. The table gates' enables come from
+flip-flops and keep more. The gates' clocks arrive 40 to 60 ps before
+their macro pins, which eases hold at the gates.
+
+13.5 Power by class
+-------------------
+
+Power on the full-load run (``+test=workload``, four operations every
+``clk_core`` cycle, typical corner) is split by class below, by the
+project's power breakdown of the sign-off's power outputs.
+
+================================= ============ ============
+Class                             Release 2.1  Release 2.2
+================================= ============ ============
+Register-file clock pins          45.68 mW     15.96 mW
+Register-file data pins, leakage  1.30 mW      1.30 mW
+Macro figures of the limits       18.95 mW     18.95 mW
+Clock-tree cells and clock gates  4.41 mW      4.51 mW
+Flip-flops and latches            6.57 mW      6.56 mW
+Other logic                       2.34 mW      2.51 mW
+Standard-cell leakage             0.05 mW      0.06 mW
+Total                             79.30 mW     49.85 mW
+================================= ============ ============
+
+The table ports are clocked at 34 to 47% of ``clk_core``'s edges in this
+run, the packet buffer's write ports at 10% and its read ports at 20% of
+``clk_atb``'s. The macro figures of the limits are added by the sign-off
+for every instance whatever its activity, and are 38% of the total. The
+breakdown fails where a macro clock pin takes more than 90% of its clock's
+edges, because a gate held open changes power alone and neither the bench
+nor the equivalence check sees it.
