@@ -68,8 +68,10 @@ macro's gate. Inserting it took the routed wires off the tree net it landed
 on, and since no trim stayed (two pins led their aim by under 1 ps) the
 round did not reroute. A trial now always brings the reroute. Run 51
 signed off the rebuilt layout with every check passing but the record,
-which still held release 2.0's figures (power_mw 79.299). Run 52 recorded
-the new figures on the same build.
+which still held release 2.0's figures (power_mw 79.299). Run 52 judged
+the same build with ``--record``, wrote the new figures to
+``runs/signoff.csv`` and ended SIGNOFF PASS with 29 checks passed (frozen,
+antenna, rebuilt, levels and the record not applicable).
 
 Timing and clocks
 =================

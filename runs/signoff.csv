@@ -10,19 +10,19 @@ kaval_dte_1g,bench_region_alternate_lost_percent,87.4
 kaval_dte_1g,bench_stack_reload_bytes_per_group,7.088
 kaval_dte_1g,bench_stack_reload_lost_percent,43.1
 kaval_dte_1g,bench_unrolled_pair_bytes_per_group,3.008
-kaval_dte_1g,cell_area_um2,7404.38
+kaval_dte_1g,cell_area_um2,7388.41
 kaval_dte_1g,core_area_um2,16239.8
 kaval_dte_1g,die_area_um2,16803
-kaval_dte_1g,excepted_endpoints,1398
+kaval_dte_1g,excepted_endpoints,1402
 kaval_dte_1g,exceptions,28
-kaval_dte_1g,hold_slack_ns,0.012244
+kaval_dte_1g,hold_slack_ns,0.006864
 kaval_dte_1g,max_delays_ns,13
 kaval_dte_1g,period_ns,1
-kaval_dte_1g,power_mw,79.2987
-kaval_dte_1g,setup_slack_ns,0.048488
-kaval_dte_1g,synth_cells,45112
-kaval_dte_1g,timed_endpoints,45238
-kaval_dte_1g,wire_length_um,411301
+kaval_dte_1g,power_mw,49.8537
+kaval_dte_1g,setup_slack_ns,0.038664
+kaval_dte_1g,synth_cells,44854
+kaval_dte_1g,timed_endpoints,45274
+kaval_dte_1g,wire_length_um,436707
 kaval_dte_1g_frame,bench_alias_group_bytes_per_group,2.86
 kaval_dte_1g_frame,bench_atb_beats_per_kcycle,1000
 kaval_dte_1g_frame,bench_conflict_loop_load_first_bytes_per_group,2.008
