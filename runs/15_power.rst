@@ -159,7 +159,29 @@ High buffer half's read gate shut (fault)            ``bench:run/test=workload``
 Release runs
 ============
 
-Runs 53 and 54 are to be made from a fresh clone of the release commit.
+Run 53 is one ``make signoff`` in a fresh clone of commit 594ffcf, with an
+empty build folder and HOME. It rebuilt run 51's final DEF byte for byte
+(md5 df88122e8253560425392a751d3f648d) and exited 0 in 35 minutes 44
+seconds:
+
+.. code-block:: text
+
+   SIGNOFF PASS kaval_dte_1g: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   CHECK clock-tree PASS worst skew 71 ps (clk_core SS), ... macro pin lead 21 to 42 ps at SS, slew 39/227 ps
+   CHECK idle-power PASS idle 1.320 mW is 7.7% of full load 17.168 mW (standard cells, typical corner)
+   total                                49.854  100.00
+   signoff: exit 0
+
+Every figure of the command and the nine project checks equals run 51's
+and the README's. Run 54 applied the release bars to that build:
+
+.. code-block:: text
+
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS kaval_dte_1g: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed its 6 steps in
+6 minutes 39 seconds at commit 1228b6f.
 
 Not checked
 ===========

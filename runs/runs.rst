@@ -69,6 +69,8 @@ No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC  
 50  71020cf   7       signoff   +33.8        0          +6.9      0        0     54,514    7,388
 51  adf3b7e   7       signoff   +38.7        0          +6.9      0        0     54,514    7,388
 52  1228b6f   7       signoff   +38.7        0          +6.9      0        0     54,514    7,388
+53  594ffcf   7       signoff   +38.7        0          +6.9      0        0     54,514    7,388
+54  594ffcf   7       release   +38.7        0          +6.9      0        0     54,514    7,388
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 
 Rows 8 to 29 are whole sign-off runs. Run 8 failed on IR drop only, and
@@ -116,7 +118,9 @@ run 49's layout and failed routing, LVS and parasitics on one tree net that
 a trial trim had left open, and the record. Run 51 signed off the layout
 rebuilt from the fixed ECO stage and failed only the record, which still
 held release 2.0's figures. Run 52 judged the same build again, with the
-record written anew, and ended SIGNOFF PASS. Run 49's global route had no overflow, with
+record written anew, and ended SIGNOFF PASS. Run 53 is ``make signoff`` in
+a fresh clone of release 2.2, with run 51's final DEF, and run 54 the
+release bars on that build; both ended SIGNOFF PASS. Run 49's global route had no overflow, with
 1,390 edges over the adjusted capacity (164 in run 39), all with free
 tracks. A sign-off
 run is named by its row number. Records of the runs that decided something are
