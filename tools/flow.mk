@@ -4,7 +4,7 @@
 # ============================================================================
 
 # Synthesis: gatesyn runs tools/synth.tcl with the output folder, the top,
-# the top's parameters and the RTL files as words.
+# the top's parameters, the design file's defines and the RTL files as words.
 SYNTH_RUN   = gatesyn tools/synth.tcl
 
 # The synthesis log's timing estimate line, printed after each run

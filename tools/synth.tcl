@@ -3,9 +3,10 @@
 # gatesyn script: RTL to ASAP7 slow-corner netlist
 # ============================================================================
 
-# Words: output folder, top, parameter list (NAME=VALUE, may be empty), sources
-lassign $argv out_dir top parameters
-set sources [lrange $argv 3 end]
+# Words: output folder, top, parameter and define lists (NAME=VALUE, may be
+# empty), sources
+lassign $argv out_dir top parameters defines
+set sources [lrange $argv 4 end]
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
@@ -46,6 +47,9 @@ flow_source $platform/setRC.tcl
 set rtl_options [list -top $top]
 foreach parameter $parameters {
   lappend rtl_options -parameter $parameter
+}
+foreach define $defines {
+  lappend rtl_options -define $define
 }
 read_rtl {*}$rtl_options {*}$sources
 
