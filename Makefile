@@ -6,17 +6,19 @@
 include tools/flow.mk
 include ci.mk
 
-# DESIGN names the top module and its files; CONFIG the speed grade's
-# sign-off configuration and build folder.
+# DESIGN names the top module; CONFIG the level's sign-off configuration,
+# which names its design file, and its build folder: kaval_dte_1g for the
+# seven-bank grade, kaval_dte_1g_b12 for the twelve-bank derivative.
 DESIGN     := kaval_dte
-CONFIG     := kaval_dte_1g
+CONFIG     ?= kaval_dte_1g
 BUILD_DIR  ?= build/$(CONFIG)
 
 PARAMETERS  ?=
-DESIGN_JSON ?= design.json
+DESIGN_JSON ?= $(shell sed -n 's/^design *= *"\(.*\)"/\1/p' signoff/$(CONFIG).toml)
 RTL_FILES   ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+DEFINES     ?= $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in json.load(open(sys.argv[1])).get("defines", {}).items()))' $(DESIGN_JSON))
 
-export BUILD_DIR
+export BUILD_DIR CONFIG
 
 # Platform views for the GDS merge
 PLATFORM      := $(FLOW_HOME)/platforms/asap7
@@ -61,9 +63,9 @@ FORCE:
 
 synth: $(NETLIST)
 
-$(NETLIST): $(call content,$(RTL_FILES) tools/synth.tcl constraints/$(DESIGN).func.sdc)
+$(NETLIST): $(call content,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl constraints/$(DESIGN).func.sdc)
 	@mkdir -p $(SYNTH_DIR)
-	$(SYNTH_RUN) $(SYNTH_DIR) $(DESIGN) "$(PARAMETERS)" $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH_RUN) $(SYNTH_DIR) $(DESIGN) "$(PARAMETERS)" "$(DEFINES)" $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(SYNTH_DIR)/synth.log; false)
 	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
 

@@ -3,10 +3,16 @@
 // Data-address trace encoder top level
 // ============================================================================
 
+// The bank count is 7 unless the design file defines KAVAL_DTE_BANKS, as
+// the twelve-bank derivative's does (block specification, section 14).
+`ifndef KAVAL_DTE_BANKS
+`define KAVAL_DTE_BANKS 7
+`endif
+
 module kaval_dte
   import dte_pkg::*;
 #(
-  parameter int NUM_BANKS = 7
+  parameter int NUM_BANKS = `KAVAL_DTE_BANKS
 ) (
   // Commit port, west
   input  logic         clk_core,
