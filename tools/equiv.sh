@@ -35,7 +35,8 @@ lib_flags="$lib_flags --lib $lib_dir/fakeregfile_128x64.lib --lib $lib_dir/faker
 
 # Reference without the scan outputs, which only the stitched netlist drives
 files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
-gatesyn ref --top $top $lib_flags --remove-port scan_out -o "$work/in/reference.v" $files \
+defines=$(python3 -c 'import json, sys; print(" ".join(f"-D {k}={v}" for k, v in json.load(open(sys.argv[1])).get("defines", {}).items()))' "$design")
+gatesyn ref --top $top $lib_flags $defines --remove-port scan_out -o "$work/in/reference.v" $files \
   > "$work/ref.log" 2>&1 || { tail -5 "$work/ref.log"; echo "EQUIVALENCE FAIL (reference)"; exit 1; }
 
 # Netlist copy with scan_out turned into an inner wire
