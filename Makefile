@@ -37,7 +37,7 @@ FINAL_DIR   := $(BUILD_DIR)/final
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 REPORT_DIR  := $(BUILD_DIR)/reports
 NETLIST     := $(SYNTH_DIR)/$(DESIGN).v
-SETTINGS    := flow/settings.tcl flow/libraries.tcl constraints/$(DESIGN).flow.sdc constraints/$(DESIGN).func.sdc
+SETTINGS    := flow/settings.tcl $(wildcard flow/$(CONFIG).tcl) flow/libraries.tcl constraints/$(DESIGN).flow.sdc constraints/$(DESIGN).func.sdc
 SOURCED     := flow/scan_stitch.tcl flow/clock_report.tcl flow/stage_report.tcl
 
 # A stage is redone when the content of an input changes, not its date.
@@ -321,19 +321,22 @@ marked-picture: $(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl
 	  PICTURE_NETS=$(ECO_DIR)/changed_nets.txt PICTURE_RESOLUTION=0.03 PICTURE_AREA="$(ECO_PICTURE_AREA)" \
 	  $(MARK_RUN) flow/picture.tcl > $(REPORT_DIR)/picture_eco.log 2>&1 || (tail -20 $(REPORT_DIR)/picture_eco.log; false)
 
-# The 18 port clock gates with their macro buffers and trims marked on the
-# whole die, committed as the run record's picture. The window is given,
-# since the offscreen view wrote no image without one.
+# The port clock gates (two a table, four on the packet buffer) with their
+# macro buffers and trims marked on the whole die, committed as the run
+# record's picture. The window is given, since the offscreen view wrote no
+# image without one.
 GATE_PICTURE ?= runs/15_power.png
+GATE_COUNT   ?= $(if $(filter kaval_dte_1g_b12,$(CONFIG)),28,18)
+GATE_AREA    ?= 0 0 $(shell sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2/p' $(FINAL_DIR)/$(DESIGN).def 2>/dev/null | awk '{print $$1 / 1000, $$2 / 1000}')
 
 .PHONY: gate-picture
 gate-picture: $(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl
 	@mkdir -p $(REPORT_DIR)
 	grep -E '^ *- [^ ]*(u_table_ram|u_buffer_ram)\.u_[a-z_]*gate\.u_icg |^ *- macro_clock_(buffer|trim)[^ ]* ' \
 	  $(FINAL_DIR)/$(DESIGN).def | awk '{print $$2}' > $(REPORT_DIR)/gate_marks.txt
-	test $$(grep -c '_gate\.u_icg$$' $(REPORT_DIR)/gate_marks.txt) -eq 18
+	test $$(grep -c '_gate\.u_icg$$' $(REPORT_DIR)/gate_marks.txt) -eq $(GATE_COUNT)
 	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(GATE_PICTURE) PICTURE_MARKS=$(REPORT_DIR)/gate_marks.txt \
-	  PICTURE_RESOLUTION=0.15 PICTURE_AREA="0 0 109.566 153.36" \
+	  PICTURE_RESOLUTION=0.15 PICTURE_AREA="$(GATE_AREA)" \
 	  $(MARK_RUN) flow/picture.tcl > $(REPORT_DIR)/picture_gates.log 2>&1 || (tail -20 $(REPORT_DIR)/picture_gates.log; false)
 	test -s $(GATE_PICTURE)
 
@@ -484,6 +487,16 @@ check-floorplan: $(LAYOUT_DIR)/3_2_place.odb
 	CHECK_DEF=$(LAYOUT_DIR)/3_2_place.def CHECK_GLOBAL_DEF=$(LAYOUT_DIR)/3_1_global.def \
 	  CHECK_SCAN_DEF=$(LAYOUT_DIR)/2_6_scan.def \
 	  $(CHECK_RUN) scripts/check_floorplan.tcl
+
+# A level's pin-place table from its pin stage, which the floorplan check
+# then holds every later layout to. The seven-bank grade's table comes from
+# release 1.1's final layout and is not rewritten.
+PIN_TABLE ?= constraints/$(CONFIG).pins.tsv
+
+.PHONY: pin-plan
+pin-plan: $(LAYOUT_DIR)/2_3_pins.odb scripts/pin_places.tcl
+	PINS_DEF=$(LAYOUT_DIR)/2_3_pins.def PINS_TABLE=$(PIN_TABLE) PINS_SOURCE="the pin stage of $(CONFIG)" \
+	  $(CHECK_RUN) scripts/pin_places.tcl > $(REPORT_DIR)/pin_plan.log 2>&1 || (tail -20 $(REPORT_DIR)/pin_plan.log; false)
 
 # Port slack and wire length of one stage, to judge a pin plan before
 # detailed routing

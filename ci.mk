@@ -1,29 +1,40 @@
 # ============================================================================
 # ci.mk
-# Landing checks: the command's function checks, flow to placement,
-# equivalence, early sign-off, and the floorplan check with its probe
+# Landing checks of each level: the command's function checks, flow to
+# placement, equivalence, early sign-off, and the floorplan check with its
+# probe
 # ============================================================================
 
 CI_DIR     = $(BUILD_DIR)/ci
 CI_CHECKS  ?= lock,design,bench,mutants,coverage
+CI_LEVELS  ?= kaval_dte_1g kaval_dte_1g_b12
+CI_JOBS    ?= 6
 
-.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-probe floorplan-probe
+.PHONY: ci ci-level ci-function ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-probe floorplan-probe
 
-# Each step appends PASS or FAIL to the summary, so one failure does not hide
-# the others; the last step prints the count and fails if anything did.
+# Both levels run side by side, each with its own build folder and log.
+# Each step appends PASS or FAIL to its level's summary, so one failure does
+# not hide the others; the last step prints the counts and fails if
+# anything did.
 ci:
-	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
+	@for level in $(CI_LEVELS); do rm -rf build/$$level/ci; mkdir -p build/$$level/ci; done
+	@for level in $(CI_LEVELS); do \
+	  $(MAKE) --no-print-directory ci-level CONFIG=$$level > build/$$level/ci/steps.log 2>&1 & \
+	done; wait
+	@for level in $(CI_LEVELS); do echo "=== $$level"; cat build/$$level/ci/steps.log; done
+	@python3 scripts/ci_summary.py $(foreach level,$(CI_LEVELS),build/$(level)/ci/summary.txt)
+
+ci-level:
 	-@$(MAKE) --no-print-directory ci-function
 	-@$(MAKE) --no-print-directory ci-flow
 	-@$(MAKE) --no-print-directory ci-equiv
 	-@$(MAKE) --no-print-directory ci-early
 	-@$(MAKE) --no-print-directory ci-floorplan
 	-@$(MAKE) --no-print-directory ci-floorplan-probe
-	@python3 scripts/ci_summary.py $(CI_DIR)/summary.txt
 
 ci-function:
 	@scripts/ci_step.sh $(CI_DIR) function \
-	  $(SIGNOFF_RUN) signoff/$(CONFIG).toml --only $(CI_CHECKS) --out $(CI_DIR)/function
+	  $(SIGNOFF_RUN) signoff/$(CONFIG).toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/function
 
 ci-flow:
 	@scripts/ci_step.sh $(CI_DIR) flow $(MAKE) --no-print-directory place

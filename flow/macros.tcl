@@ -41,11 +41,11 @@ set macro_height [expr {double([$table_size getHeight]) / $dbu}]
 # Columns
 # ----------------------------------------------------------------------------
 
-# Back to back pairs of columns of at most column_limit macros, the banks
-# shared out evenly in order: 8 banks give two columns of four, 10 give
-# four columns of 3, 3, 2 and 2.
-set pairs   [expr {int(ceil([llength $tables] / double(2 * $column_limit)))}]
-set columns [expr {2 * $pairs}]
+# Columns of at most column_limit macros, the banks shared out evenly in
+# order: 7 and 8 banks give two columns, 12 give three of four. Columns
+# stand in back to back pairs, A with its pins west and B mirrored with its
+# pins east, and an odd last column faces west.
+set columns [expr {int(ceil([llength $tables] / double($column_limit)))}]
 set column_of {}
 set first 0
 for {set column 0} {$column < $columns} {incr column} {
@@ -54,14 +54,20 @@ for {set column 0} {$column < $columns} {incr column} {
   incr first $size
 }
 
+# A block is a pair or the odd last column; regions lie between blocks.
+set blocks [expr {int(ceil($columns / 2.0))}]
+proc column_region {column} {
+  expr {$column / 2 + $column % 2}
+}
+
 # ----------------------------------------------------------------------------
 # Region areas
 # ----------------------------------------------------------------------------
 
-# Regions run west to east between the column pairs: the west region, one
-# between each two pairs, and the east region. A bank engine goes to the
+# Regions run west to east between the blocks: the west region, one
+# between each two blocks, and the east region. A bank engine goes to the
 # pin side of its macro's column: column A (even) faces the region before
-# its pair, column B the region after it.
+# its block, column B the region after it.
 set unit_file [open $unit_area]
 gets $unit_file
 set unit_list {}
@@ -78,7 +84,7 @@ proc matches {name patterns} {
   return 0
 }
 
-set regions [expr {$pairs + 1}]
+set regions [expr {$blocks + 1}]
 for {set region 0} {$region < $regions} {incr region} {
   set region_area($region) 0.0
 }
@@ -88,7 +94,7 @@ dict for {unit area} $unit_list {
   dict for {column names} $column_of {
     foreach name $names {
       if {[string first "$unit." [string map {\\ ""} $name]] == 0} {
-        set region [expr {$column / 2 + $column % 2}]
+        set region [column_region $column]
       }
     }
   }
@@ -204,8 +210,7 @@ create_blockage -max_density $hold_strip_fill \
 # Region widths give every region the same density of cells over its free
 # area. The packet buffer and its strip take room from the east region,
 # which is the rest of the core.
-set pair_width    [expr {2 * $macro_width}]
-set free_width    [expr {$core_right - $core_left - $pairs * $pair_width}]
+set free_width    [expr {$core_right - $core_left - $columns * $macro_width}]
 set buffer_block  [expr {($buffer_width + $strip_gap + $buffer_strip) * ($buffer_top - $core_bottom)}]
 set region_total  0.0
 for {set region 0} {$region < $regions} {incr region} {
@@ -218,13 +223,17 @@ if {$density > $region_density} {
 }
 
 set x $core_left
-for {set pair 0} {$pair < $pairs} {incr pair} {
-  set width [expr {$region_area($pair) / $density / $core_height}]
+for {set block_index 0} {$block_index < $blocks} {incr block_index} {
+  set width [expr {$region_area($block_index) / $density / $core_height}]
   set x [on_sites [expr {$x + $width}]]
-  puts [format "macros: region %d, %.1f um2 of cells, %.2f um wide" $pair $region_area($pair) $width]
+  puts [format "macros: region %d, %.1f um2 of cells, %.2f um wide" $block_index $region_area($block_index) $width]
 
+  set block_columns 0
   foreach side {0 1} orientation {R0 MY} {
-    set names [dict get $column_of [expr {2 * $pair + $side}]]
+    set column [expr {2 * $block_index + $side}]
+    if {$column >= $columns} break
+    incr block_columns
+    set names [dict get $column_of $column]
     set left  [expr {$x + $side * $macro_width}]
     set y [expr {$core_bottom + ($core_height - [llength $names] * $macro_height) / 2}]
     set bottom ""
@@ -244,7 +253,7 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     create_blockage -max_density $hold_strip_fill \
       -region [list $strip_left $bottom [expr {$strip_left + $strip}] $y]
   }
-  set x [expr {$x + $pair_width}]
+  set x [expr {$x + $block_columns * $macro_width}]
 }
 set last [expr {$regions - 1}]
 puts [format "macros: region %d, %.1f um2 of cells, %.2f um wide" $last $region_area($last) [expr {$core_right - $x}]]

@@ -8,7 +8,8 @@
 # ============================================================================
 
 set design            kaval_dte
-set build_dir         [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/kaval_dte_1g"}]
+set level             [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "kaval_dte_1g"}]
+set build_dir         [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set synth_dir         $build_dir/synth
 set layout_dir        $build_dir/layout
 set final_dir         $build_dir/final
@@ -377,3 +378,13 @@ set eco_setup_margin  5
 # The routed database that fill starts from
 set finish_source     5_3_eco
 set fill_cells        {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+
+# ============================================================================
+# Level
+# ============================================================================
+
+# The seven-bank grade takes the values above; another level's outline,
+# pins, spares and tree settings follow in a file of its own.
+if {$level ne "kaval_dte_1g"} {
+  source flow/$level.tcl
+}

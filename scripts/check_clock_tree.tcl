@@ -7,10 +7,11 @@ set skew_limit_ps      80.0
 set insertion_limit_ps 350.0
 set match_limit_ps     40.0
 
-# Register-file clock pins that each clock reaches, by mode
-set macro_pin_counts {
-  func  {clk_core 16 clk_atb 2}
-  shift {scan_clk 18}
+# Register-file clock pins that each clock reaches, by level and mode
+set level [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "kaval_dte_1g"}]
+set level_pin_counts {
+  kaval_dte_1g     {func {clk_core 16 clk_atb 2} shift {scan_clk 18}}
+  kaval_dte_1g_b12 {func {clk_core 26 clk_atb 2} shift {scan_clk 28}}
 }
 
 # SS lead on the register mean, aimed at 30 ps: a lag costs hold at the macro inputs, a wider lead write setup
@@ -26,6 +27,11 @@ proc fail {text} {
   puts "CHECK clock-tree FAIL $text"
   exit 1
 }
+
+if {![dict exists $level_pin_counts $level]} {
+  fail "no register-file clock pin counts for level $level"
+}
+set macro_pin_counts [dict get $level_pin_counts $level]
 
 # Faults that recur at several corners are written once, with the corners
 set repeated_faults [dict create]

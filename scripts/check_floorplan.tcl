@@ -13,7 +13,10 @@
 # ============================================================================
 
 set target_utilisation   0.54
-set target_die           {109.566 153.360}
+set target_dies          {
+  kaval_dte_1g     {109.566 153.360}
+  kaval_dte_1g_b12 {130.302 182.520}
+}
 set target_aspect        1.4
 set target_tolerance     0.01
 set target_density       0.65
@@ -147,10 +150,16 @@ set ratio [expr {$die_height / $die_width}]
 check outline/aspect [expr {abs($ratio - $target_aspect) <= $target_tolerance * $target_aspect}] \
   [format "die %.2f x %.2f um, height over width %.3f" $die_width $die_height $ratio]
 
-# The outline was fixed at RTL freeze of the 900 MHz grade at 54%, and
-# both grades keep it. The starting utilisation (the scan netlist on the
+# Each level's outline was fixed at its RTL freeze at 54%: the seven-bank
+# grades keep the 900 MHz grade's, the twelve-bank derivative has its own. The starting utilisation (the scan netlist on the
 # floorplan, cells and macros over the core, taps left out) is reported
 # only, since the region density below bounds what placement can take.
+if {![dict exists $target_dies $level]} {
+  check outline/frozen 0 "no outline is given for level $level"
+  set target_die {0 0}
+} else {
+  set target_die [dict get $target_dies $level]
+}
 check outline/frozen [expr {abs($die_width - [lindex $target_die 0]) < 1e-6 && abs($die_height - [lindex $target_die 1]) < 1e-6}] \
   [format "die %.3f x %.3f um, frozen %.3f x %.3f um" $die_width $die_height {*}$target_die]
 
@@ -202,13 +211,14 @@ foreach inst [concat $tables $buffers] {
 check macros/inside_core [expr {[llength $outside] == 0}] "outside or unplaced: [llength $outside] [lrange $outside 0 2]"
 
 # Columns by x; each holds at most the limit, and they pair back to back
-# with column A's pins west and column B's east.
+# with column A's pins west and column B's east. An odd last column faces
+# west.
 set column_insts [dict create]
 foreach inst $tables {
   dict lappend column_insts [[$inst getBBox] xMin] $inst
 }
 set column_edges [lsort -integer [dict keys $column_insts]]
-set expected_columns [expr {2 * int(ceil($banks / (2.0 * $column_limit)))}]
+set expected_columns [expr {int(ceil($banks / double($column_limit)))}]
 check macros/columns [expr {[llength $column_edges] == $expected_columns}] \
   "[llength $column_edges] columns for $banks banks, expected $expected_columns"
 
@@ -234,7 +244,7 @@ foreach {edge_a edge_b} $column_edges {
   lappend pairs [list $column_a $column_b]
 }
 check macros/orientation [expr {[llength $column_faults] == 0}] \
-  "[llength $pairs] back-to-back pairs; faults: [llength $column_faults] [lrange $column_faults 0 2]"
+  "[llength $pairs] column blocks; faults: [llength $column_faults] [lrange $column_faults 0 2]"
 
 set buffer_faults {}
 foreach inst $buffers {
@@ -670,7 +680,7 @@ check routing/layers [expr {[llength $high_wires] == 0}] "nets above $target_top
 set edges [list $core_left]
 foreach pair $pairs {
   set first [lindex $pair 0 0]
-  set last  [lindex $pair end 0]
+  set last  [lindex [lsearch -all -inline -not -exact $pair {}] end end]
   lappend edges [um [[$first getBBox] xMin]] [um [[$last getBBox] xMax]]
 }
 lappend edges $core_right

@@ -42,6 +42,9 @@ CHECKS_DESIGN    := $(or $(DESIGN_JSON),design.json)
 RTL_LIST          = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECKS_DESIGN))
 WORKLOAD_BENCH   ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(CHECKS_DESIGN))
 GEOMETRY_BENCH   ?= tests/cases/geometry_banks_tb.sv
+
+# The level's defines, for the RTL and the bench alike (the bank count)
+DEFINE_FLAGS      = $(shell python3 -c 'import json, sys; print(" ".join(f"-D{k}={v}" for k, v in json.load(open(sys.argv[1])).get("defines", {}).items()))' $(CHECKS_DESIGN))
 WORKLOAD_ARGS    ?= +test=workload
 
 # ============================================================================
@@ -93,7 +96,7 @@ check-scan-shift: $(CELL_MODELS)
 	  $(CHECKS_OPENROAD) scripts/check_scan_shift.tcl)
 
 check-reset-x: $(CELL_MODELS)
-	$(call run_check,reset-x,RESET_X_DIR=$(CHECKS_DIR)/reset_x RESET_X_SIM="$(RESET_X_SIM)" \
+	$(call run_check,reset-x,RESET_X_DIR=$(CHECKS_DIR)/reset_x RESET_X_SIM="$(RESET_X_SIM) $(DEFINE_FLAGS)" \
 	  RESET_X_FILES="$(CELL_MODELS) $(MACRO_MODELS) $(RTL_LIST) tests/cases/reset_x_tb.sv" \
 	  $(CHECKS_TCLSH) scripts/check_reset_x.tcl)
 
@@ -115,7 +118,7 @@ check-idle-power: $(CELL_MODELS)
 	  POWER_SPEF=$(SPEF_TT) POWER_DIR=$(CHECKS_DIR)/power CELL_MODELS=$(CELL_MODELS) \
 	  MACRO_MODELS="$(MACRO_MODELS)" IDLE_BENCH=tests/cases/idle_trace_tb.sv \
 	  WORKLOAD_BENCH="$(WORKLOAD_BENCH)" WORKLOAD_ARGS="$(WORKLOAD_ARGS)" \
-	  ACTIVITY_TOP=tests/cases/activity_dump.sv VERILATOR="$(CHECKS_VERILATOR)" \
+	  ACTIVITY_TOP=tests/cases/activity_dump.sv VERILATOR="$(CHECKS_VERILATOR) $(DEFINE_FLAGS)" \
 	  OPENROAD="$(CHECKS_OPENROAD)" $(CHECKS_TCLSH) scripts/check_idle_power.tcl)
 
 check-slvt-share:

@@ -7,24 +7,32 @@ import sys
 
 EXPECTED = ["function", "flow", "equivalence", "early", "floorplan", "floorplan-probe"]
 
-path = sys.argv[1]
-try:
-    lines = [line.split() for line in open(path) if line.strip()]
-except OSError:
-    print(f"ci: no summary at {path}")
-    sys.exit(1)
-
 verdicts = {}
-for fields in lines:
-    if len(fields) < 2 or fields[0] not in ("PASS", "FAIL"):
-        print(f"ci: unparsed summary line: {' '.join(fields)}")
+for path in sys.argv[1:]:
+    level = path.split("/")[-3] if path.count("/") >= 2 else path
+    try:
+        lines = [line.split() for line in open(path) if line.strip()]
+    except OSError:
+        print(f"ci: no summary at {path}")
         sys.exit(1)
-    verdicts[fields[1]] = fields[0]
 
-missing = [name for name in EXPECTED if name not in verdicts]
-for name in missing:
-    verdicts[name] = "FAIL"
-    print(f"ci: step {name} left no verdict")
+    steps = {}
+    for fields in lines:
+        if len(fields) < 2 or fields[0] not in ("PASS", "FAIL"):
+            print(f"ci: unparsed summary line in {path}: {' '.join(fields)}")
+            sys.exit(1)
+        steps[fields[1]] = fields[0]
+
+    for name in EXPECTED:
+        if name not in steps:
+            steps[name] = "FAIL"
+            print(f"ci: {level} step {name} left no verdict")
+    for name, verdict in steps.items():
+        verdicts[f"{level} {name}"] = verdict
+
+if not verdicts:
+    print("ci: no summary given")
+    sys.exit(1)
 
 passed = sum(1 for verdict in verdicts.values() if verdict == "PASS")
 failed = len(verdicts) - passed

@@ -23,9 +23,11 @@ set tables       [get_cells * -filter "ref_name == fakeregfile_128x64"]
 set core_flops   [all_registers -clock clk_core]
 set atb_flops    [all_registers -clock clk_atb]
 set port_gates   [get_pins -quiet {*u_table_ram.u_*_gate.u_icg/ENA u_buffer_ram.u_*_gate.u_icg/ENA}]
-# Releases before 2.2 have no port gates; a partial set is an error
-if {[llength $port_gates] ni {0 18}} {
-  error "worst paths: [llength $port_gates] register-file port gates found, 18 expected"
+# Releases before 2.2 have no port gates; a partial set is an error. Each
+# table has a read and a write gate, and the packet buffer four.
+set gate_count [expr {2 * [llength $tables] + 4}]
+if {[llength $port_gates] ni [list 0 $gate_count]} {
+  error "worst paths: [llength $port_gates] register-file port gates found, $gate_count expected"
 }
 set selections [list \
   "commit inputs"             [list -from [get_ports {cmt_*}]] \

@@ -18,6 +18,16 @@ def   = "build/kaval_dte_1g_b12/final/kaval_dte.def"
 gds   = "build/kaval_dte_1g_b12/final/kaval_dte.gds"
 
 # ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The derivative's die as fixed from its netlist at 54% (130.302 x 182.520
+# um, block specification, section 14)
+[[goal]]
+figure = "die_area_um2"
+max    = 23782.8
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
@@ -137,22 +147,24 @@ reason = "each reset pin asserts its domain's synchroniser at once and two flops
 # Power
 # ------------------------------------------------------------------------------
 
-# Feed points on the block's M9 straps at the cluster's feed pitch of
-# 21.6 um, along each strap
+# Feed points on the block's six pairs of M9 straps at the cluster's feed
+# pitch of 21.6 um, along each strap
 [power]
 sources.VDD = [
-  ["M9", 5.68, 10.8], ["M9", 5.68, 32.4], ["M9", 5.68, 54.0], ["M9", 5.68, 75.6], ["M9", 5.68, 97.2], ["M9", 5.68, 118.8], ["M9", 5.68, 140.4],
-  ["M9", 27.28, 10.8], ["M9", 27.28, 32.4], ["M9", 27.28, 54.0], ["M9", 27.28, 75.6], ["M9", 27.28, 97.2], ["M9", 27.28, 118.8], ["M9", 27.28, 140.4],
-  ["M9", 48.88, 10.8], ["M9", 48.88, 32.4], ["M9", 48.88, 54.0], ["M9", 48.88, 75.6], ["M9", 48.88, 97.2], ["M9", 48.88, 118.8], ["M9", 48.88, 140.4],
-  ["M9", 70.48, 10.8], ["M9", 70.48, 32.4], ["M9", 70.48, 54.0], ["M9", 70.48, 75.6], ["M9", 70.48, 97.2], ["M9", 70.48, 118.8], ["M9", 70.48, 140.4],
-  ["M9", 92.08, 10.8], ["M9", 92.08, 32.4], ["M9", 92.08, 54.0], ["M9", 92.08, 75.6], ["M9", 92.08, 97.2], ["M9", 92.08, 118.8], ["M9", 92.08, 140.4],
+  ["M9", 5.68, 10.8], ["M9", 5.68, 32.4], ["M9", 5.68, 54.0], ["M9", 5.68, 75.6], ["M9", 5.68, 97.2], ["M9", 5.68, 118.8], ["M9", 5.68, 140.4], ["M9", 5.68, 162.0],
+  ["M9", 27.28, 10.8], ["M9", 27.28, 32.4], ["M9", 27.28, 54.0], ["M9", 27.28, 75.6], ["M9", 27.28, 97.2], ["M9", 27.28, 118.8], ["M9", 27.28, 140.4], ["M9", 27.28, 162.0],
+  ["M9", 48.88, 10.8], ["M9", 48.88, 32.4], ["M9", 48.88, 54.0], ["M9", 48.88, 75.6], ["M9", 48.88, 97.2], ["M9", 48.88, 118.8], ["M9", 48.88, 140.4], ["M9", 48.88, 162.0],
+  ["M9", 70.48, 10.8], ["M9", 70.48, 32.4], ["M9", 70.48, 54.0], ["M9", 70.48, 75.6], ["M9", 70.48, 97.2], ["M9", 70.48, 118.8], ["M9", 70.48, 140.4], ["M9", 70.48, 162.0],
+  ["M9", 92.08, 10.8], ["M9", 92.08, 32.4], ["M9", 92.08, 54.0], ["M9", 92.08, 75.6], ["M9", 92.08, 97.2], ["M9", 92.08, 118.8], ["M9", 92.08, 140.4], ["M9", 92.08, 162.0],
+  ["M9", 113.68, 10.8], ["M9", 113.68, 32.4], ["M9", 113.68, 54.0], ["M9", 113.68, 75.6], ["M9", 113.68, 97.2], ["M9", 113.68, 118.8], ["M9", 113.68, 140.4], ["M9", 113.68, 162.0],
 ]
 sources.VSS = [
-  ["M9", 3.08, 10.8], ["M9", 3.08, 32.4], ["M9", 3.08, 54.0], ["M9", 3.08, 75.6], ["M9", 3.08, 97.2], ["M9", 3.08, 118.8], ["M9", 3.08, 140.4],
-  ["M9", 24.68, 10.8], ["M9", 24.68, 32.4], ["M9", 24.68, 54.0], ["M9", 24.68, 75.6], ["M9", 24.68, 97.2], ["M9", 24.68, 118.8], ["M9", 24.68, 140.4],
-  ["M9", 46.28, 10.8], ["M9", 46.28, 32.4], ["M9", 46.28, 54.0], ["M9", 46.28, 75.6], ["M9", 46.28, 97.2], ["M9", 46.28, 118.8], ["M9", 46.28, 140.4],
-  ["M9", 67.88, 10.8], ["M9", 67.88, 32.4], ["M9", 67.88, 54.0], ["M9", 67.88, 75.6], ["M9", 67.88, 97.2], ["M9", 67.88, 118.8], ["M9", 67.88, 140.4],
-  ["M9", 89.48, 10.8], ["M9", 89.48, 32.4], ["M9", 89.48, 54.0], ["M9", 89.48, 75.6], ["M9", 89.48, 97.2], ["M9", 89.48, 118.8], ["M9", 89.48, 140.4],
+  ["M9", 3.08, 10.8], ["M9", 3.08, 32.4], ["M9", 3.08, 54.0], ["M9", 3.08, 75.6], ["M9", 3.08, 97.2], ["M9", 3.08, 118.8], ["M9", 3.08, 140.4], ["M9", 3.08, 162.0],
+  ["M9", 24.68, 10.8], ["M9", 24.68, 32.4], ["M9", 24.68, 54.0], ["M9", 24.68, 75.6], ["M9", 24.68, 97.2], ["M9", 24.68, 118.8], ["M9", 24.68, 140.4], ["M9", 24.68, 162.0],
+  ["M9", 46.28, 10.8], ["M9", 46.28, 32.4], ["M9", 46.28, 54.0], ["M9", 46.28, 75.6], ["M9", 46.28, 97.2], ["M9", 46.28, 118.8], ["M9", 46.28, 140.4], ["M9", 46.28, 162.0],
+  ["M9", 67.88, 10.8], ["M9", 67.88, 32.4], ["M9", 67.88, 54.0], ["M9", 67.88, 75.6], ["M9", 67.88, 97.2], ["M9", 67.88, 118.8], ["M9", 67.88, 140.4], ["M9", 67.88, 162.0],
+  ["M9", 89.48, 10.8], ["M9", 89.48, 32.4], ["M9", 89.48, 54.0], ["M9", 89.48, 75.6], ["M9", 89.48, 97.2], ["M9", 89.48, 118.8], ["M9", 89.48, 140.4], ["M9", 89.48, 162.0],
+  ["M9", 111.08, 10.8], ["M9", 111.08, 32.4], ["M9", 111.08, 54.0], ["M9", 111.08, 75.6], ["M9", 111.08, 97.2], ["M9", 111.08, 118.8], ["M9", 111.08, 140.4], ["M9", 111.08, 162.0],
 ]
 
 # ------------------------------------------------------------------------------

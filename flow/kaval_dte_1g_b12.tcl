@@ -1,0 +1,43 @@
+# ============================================================================
+# kaval_dte_1g_b12.tcl
+# Layout settings of the twelve-bank derivative
+# ============================================================================
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Outline fixed from the twelve-bank netlist at 54% (core width and height
+# in um)
+set frozen_core       {128.142 180.360}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set pin_plan          constraints/kaval_dte_1g_b12.pins.tsv
+
+# The seven-bank plan on the wider die: pins keep their offsets from the
+# west end of the north edge and from the south end of the east edge, pins
+# in the east half of the north edge keep theirs from its east end (20.736
+# um further), and scan_en keeps its offset from the edge's middle.
+set ring_out_east     127.020
+set held_pins         {
+  {rst_atb_n   right 75.276}
+  {clk_atb     right 111.372}
+  {scan_in     top   2.028   0.096 {7 6 5 4}}
+  {scan_out    top   14.700  0.096 {7 6 5 4 3 2 1 0}}
+  {scan_en     top   67.980}
+  {rst_ring_n  top   114.636}
+  {test_mode   top   116.844}
+  {scan_clk    top   118.572}
+  {clk_ring    top   118.668}
+  {scan_in     top   127.596 0.096 {3 2 1 0}}
+}
+
+# ============================================================================
+# Placement: spare cells
+# ============================================================================
+
+# The core split 9 by 13
+set spare_pitch       {14.238 13.874}
