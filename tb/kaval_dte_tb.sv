@@ -2165,6 +2165,7 @@ class kaval_dte_bench #(int BANKS = 7);
 
   task test_table();
     int        first;
+    int        row;
     int        check_first[$];
     int        check_last[$];
     string     check_name[$];
@@ -2237,12 +2238,13 @@ class kaval_dte_bench #(int BANKS = 7);
     // Bank and row shared with other tags, true aliases, and conflicts
     restart_trace(trace_config(16'd0));
     phase("shared rows, aliases, conflicts");
-    // Word addresses BANKS * 128 apart share bank and row with the next tag,
-    // BANKS * 8192 apart differ only in the quotient bit that folds into the
-    // tag, and PCs 2^18 apart alias exactly; 0x2000 and 0x2028 come from the
-    // review of the first index.
+    // Word addresses BANKS * 128 apart share bank and row with the next tag.
+    // Below 8 banks, BANKS * 8192 apart differ only in the quotient bit that
+    // folds into the tag, and from 8 banks up BANKS * 4096 apart differ only
+    // in the tag's top bit. PCs 2^18 apart alias exactly; 0x2000 and 0x2028
+    // come from the review of the first index.
     pairs = '{48'(4 * 35), 48'(4 * (35 + BANKS * 128)),
-              48'(4 * 70), 48'(4 * (70 + BANKS * 8192)),
+              48'(4 * 70), 48'(4 * (70 + BANKS * ((BANKS < 8) ? 8192 : 4096))),
               48'h1000, 48'h41000,
               48'h2000, 48'h2028};
     for (int p = 0; p < pairs.size(); p += 2) begin
@@ -2265,6 +2267,42 @@ class kaval_dte_bench #(int BANKS = 7);
                        dte_ops::load_op(48'h1004, 48'h0000_0f50_0000 + 48'(8 * g))}));
     end
     offers_done();
+
+    // Above 8 banks, banks b and b + 8 differ only in the top bit of the bank
+    // number and must not conflict. The pair takes every two slots of a group
+    // in turn, beside two banks that have no such partner, on fresh rows.
+    if (BANKS > 8)
+      phase("banks apart in the top bit");
+    row = 48;
+    for (int bank = 0; bank + 8 < BANKS; bank++)
+      for (int low_slot = 0; low_slot < 3; low_slot++)
+        for (int high_slot = low_slot + 1; high_slot < 4; high_slot++) begin
+          int slot_banks[4];
+          int filler;
+          filler = BANKS - 8;
+          for (int i = 0; i < 4; i++)
+            if (i == low_slot)
+              slot_banks[i] = bank;
+            else if (i == high_slot)
+              slot_banks[i] = bank + 8;
+            else
+              slot_banks[i] = filler++;
+          first = offers.size();
+          for (int g = 0; g < 12; g++) begin
+            dte_op_t ops[$];
+            ops = {};
+            for (int i = 0; i < 4; i++)
+              ops.push_back(dte_ops::load_op(48'h0000_00d4_0000 + 48'(4 * (BANKS * row + slot_banks[i])),
+                                             48'h0000_0f70_0000 + 48'(row * 65536 + i * 4096 + 8 * g)));
+            offer(dte_ops::group_of(ops));
+          end
+          offers_done();
+          row++;
+          check_first.push_back(first + 2);
+          check_last.push_back(offers.size());
+          check_name.push_back($sformatf("banks %0d and %0d in slots %0d and %0d", bank, bank + 8,
+                                         low_slot, high_slot));
+        end
 
     // Consecutive PCs from any start never share a bank: all four predicted
     phase("consecutive PCs");
@@ -3138,6 +3176,78 @@ class kaval_dte_bench #(int BANKS = 7);
     end
   endfunction
 
+  // Bank conflicts, holder-form records and index aliases of each phase,
+  // by the model's table over the phase's groups as offered, from the sync
+  // that starts the phase. An index alias is a conflicted slot on its
+  // holder's bank, row and tag under another PC.
+  int phase_conflicts[int];
+  int phase_holder_forms[int];
+  int phase_aliases[int];
+  bit phase_needs_conflicts[int];
+  bit phase_needs_holder_forms[int];
+  bit phase_needs_aliases[int];
+
+  // The cases that the phase begun last exists to produce
+  function void phase_needs(bit conflicts, bit holder_forms, bit aliases);
+    int p;
+    p                           = phase_name.size() - 1;
+    phase_needs_conflicts[p]    = conflicts;
+    phase_needs_holder_forms[p] = holder_forms;
+    phase_needs_aliases[p]      = aliases;
+  endfunction
+
+  function void count_cases(int p, dte_group_t groups[$]);
+    dte_tracker tracker;
+    tracker                = new(BANKS);
+    phase_conflicts[p]     = 0;
+    phase_holder_forms[p]  = 0;
+    phase_aliases[p]       = 0;
+    foreach (groups[g]) begin
+      bit [3:0]  mask;
+      bit [47:0] holder_pc[16];
+      mask = dte_traced_mask(cfg_core, groups[g]);
+      tracker.start_group();
+      for (int i = 0; i < 4; i++)
+        if (mask[i]) begin
+          dte_op_t      op;
+          bit [47:0]    base;
+          bit           has_holder;
+          bit [47:0]    holder;
+          bit [1:0]     code;
+          byte unsigned record[$];
+          op = groups[g].slot[i];
+          tracker.look(op.pc, op.store);
+          base       = tracker.base();
+          has_holder = tracker.has_holder();
+          holder     = tracker.holder_addr();
+          if (tracker.conflicted)
+            phase_conflicts[p]++;
+          else
+            holder_pc[tracker.bank] = op.pc;
+          if (tracker.same_index && op.pc != holder_pc[tracker.bank])
+            phase_aliases[p]++;
+          if (!tracker.settle(op.addr)) begin
+            record = {};
+            code   = dte_encode_slot(op.addr, base, has_holder, holder, op.size, record);
+            if (code == 2'b10 && record[0][2:0] >= 3'd6)
+              phase_holder_forms[p]++;
+          end
+        end
+    end
+  endfunction
+
+  // A phase that lost the case it exists for tests nothing of it
+  function void case_report(int p);
+    $display("CASES %s: %0d bank conflicts, %0d holder-form records, %0d index aliases", phase_name[p],
+             phase_conflicts[p], phase_holder_forms[p], phase_aliases[p]);
+    if (phase_needs_conflicts.exists(p) && phase_needs_conflicts[p])
+      phase_check(phase_conflicts[p] > 0, $sformatf("%s: no bank conflict at %0d banks", phase_name[p], BANKS));
+    if (phase_needs_holder_forms.exists(p) && phase_needs_holder_forms[p])
+      phase_check(phase_holder_forms[p] > 0, $sformatf("%s: no holder-form record at %0d banks", phase_name[p], BANKS));
+    if (phase_needs_aliases.exists(p) && phase_needs_aliases[p])
+      phase_check(phase_aliases[p] > 0, $sformatf("%s: no index alias at %0d banks", phase_name[p], BANKS));
+  endfunction
+
   // Offers one phase of groups, one every core cycle, then a tail, and
   // keeps the model's bytes per group over the phase's own groups
   task offer_phase(dte_group_t groups[$]);
@@ -3145,6 +3255,7 @@ class kaval_dte_bench #(int BANKS = 7);
     int groups_before;
     int p;
     p             = phase_name.size() - 1;
+    count_cases(p, groups);
     bytes_before  = expected.size();
     groups_before = encoder.traced_groups;
     foreach (groups[g]) begin
@@ -3168,16 +3279,33 @@ class kaval_dte_bench #(int BANKS = 7);
   localparam int HISTOGRAM_GROUPS = 3000;
   localparam int ALIAS_GROUPS     = 2000;
 
-  // A heap load and a frame store on one bank but different rows (PC 0x1000
-  // and 0x101c at seven banks), in both slot orders. The conflicted slot
-  // takes its own kind's previous address, the holder being far away.
+  // PCs of the conflict and rate runs. PC 0x1000 + 4 * BANKS lies on the
+  // bank of 0x1000 one row further on (0x101c at seven banks, 0x1030 at
+  // twelve), and 0x1004 + 4 * BANKS likewise on the bank of 0x1004.
+  localparam bit [47:0] FIRST_PC              = 48'h1000;
+  localparam bit [47:0] NEIGHBOUR_PC          = 48'h1004;
+  localparam bit [47:0] FIRST_NEXT_ROW_PC     = 48'h1000 + 48'(4 * BANKS);
+  localparam bit [47:0] NEIGHBOUR_NEXT_ROW_PC = 48'h1004 + 48'(4 * BANKS);
+
+  // Alias pairs. PC 0x41000 has the word index of 0x1000 at any count.
+  // Below 8 banks the stack pair differs in the word index and meets only
+  // through the tag fold (0x0e00 and 0x38000 at seven banks). From 8 banks
+  // up the row and tag hold the whole quotient, so only PCs of one word
+  // index alias, and the stack pair is 0x0e00 and 0x40e00.
+  localparam bit [47:0] HEAP_ALIAS_PC         = 48'h41000;
+  localparam bit [47:0] STACK_PC              = (BANKS < 8) ? 48'(4 * 128 * BANKS) : 48'h0e00;
+  localparam bit [47:0] STACK_ALIAS_PC        = (BANKS < 8) ? 48'(4 * 8192 * BANKS) : 48'h40e00;
+
+  // A heap load and a frame store on one bank but different rows, in both
+  // slot orders. The conflicted slot takes its own kind's previous address,
+  // the holder being far away.
   function void conflict_loop_groups(int order, ref dte_group_t groups[$]);
     groups = {};
     for (int g = 0; g < CONFLICT_GROUPS; g++) begin
       dte_op_t heap_load;
       dte_op_t frame_store;
-      heap_load   = dte_ops::load_op((order == 0) ? 48'h1000 : 48'h101c, 48'h0000_1000_0000 + 48'(8 * g));
-      frame_store = dte_ops::store_op((order == 0) ? 48'h101c : 48'h1000, 48'h7ffe_ff00_0000 + 48'(8 * g));
+      heap_load   = dte_ops::load_op((order == 0) ? FIRST_PC : FIRST_NEXT_ROW_PC, 48'h0000_1000_0000 + 48'(8 * g));
+      frame_store = dte_ops::store_op((order == 0) ? FIRST_NEXT_ROW_PC : FIRST_PC, 48'h7ffe_ff00_0000 + 48'(8 * g));
       if (order == 0)
         groups.push_back(dte_ops::group_of('{heap_load, frame_store}));
       else
@@ -3186,9 +3314,9 @@ class kaval_dte_bench #(int BANKS = 7);
   endfunction
 
   // Loop over two arrays unrolled twice: a[i] and b[i] at PC 0x1000 and
-  // 0x1004, a[i+1] and b[i+1] at 0x101c and 0x1020, b 1 MB above a. The
-  // second pair conflicts with the first on other rows; the holder form
-  // carries each as one byte from its holder.
+  // 0x1004, a[i+1] and b[i+1] one row further on in the same two banks, b
+  // 1 MB above a. The second pair conflicts with the first on other rows;
+  // the holder form carries each as one byte from its holder.
   function void unrolled_pair_groups(ref dte_group_t groups[$]);
     bit [47:0] a;
     bit [47:0] b;
@@ -3196,15 +3324,15 @@ class kaval_dte_bench #(int BANKS = 7);
     a      = 48'h0000_1000_0000;
     b      = a + 48'h10_0000;
     for (int g = 0; g < PAIR_GROUPS; g++)
-      groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h1000, a + 48'(16 * g)),
-                                           dte_ops::load_op(48'h1004, b + 48'(16 * g)),
-                                           dte_ops::load_op(48'h101c, a + 48'(16 * g + 8)),
-                                           dte_ops::load_op(48'h1020, b + 48'(16 * g + 8))}));
+      groups.push_back(dte_ops::group_of('{dte_ops::load_op(FIRST_PC, a + 48'(16 * g)),
+                                           dte_ops::load_op(NEIGHBOUR_PC, b + 48'(16 * g)),
+                                           dte_ops::load_op(FIRST_NEXT_ROW_PC, a + 48'(16 * g + 8)),
+                                           dte_ops::load_op(NEIGHBOUR_NEXT_ROW_PC, b + 48'(16 * g + 8))}));
   endfunction
 
   // Histogram update h[key[i]]++: key load at PC 0x0ffc (stride 4), bin load
-  // at 0x1000 and bin store at 0x101c, 256 bins of 4 bytes, random keys. The
-  // store conflicts with the load on another row and repeats its address.
+  // at 0x1000 and bin store one row further on, 256 bins of 4 bytes, random
+  // keys. The store conflicts with the load and repeats its address.
   function void histogram_groups(ref dte_group_t groups[$]);
     bit [47:0] keys;
     bit [47:0] bin_base;
@@ -3215,17 +3343,16 @@ class kaval_dte_bench #(int BANKS = 7);
       bit [47:0] bin;
       bin = bin_base + 48'(4 * $urandom_range(0, 255));
       groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h0ffc, keys + 48'(4 * g), 3'd2),
-                                           dte_ops::load_op(48'h1000, bin, 3'd2),
-                                           dte_ops::store_op(48'h101c, bin, 3'd2)}));
+                                           dte_ops::load_op(FIRST_PC, bin, 3'd2),
+                                           dte_ops::store_op(FIRST_NEXT_ROW_PC, bin, 3'd2)}));
     end
   endfunction
 
-  // Aliases at seven banks: PC 0x41000 gives the word index of 0x1000, and
-  // 0x38000 differs from 0x0e00 in the word index but gives the same bank,
-  // row and tag. Each pair is one entry, so the later slot of a pair takes
-  // the holder's address as its base and never the holder form. Slot order
-  // and kinds change at random, and the holder of each pair keeps to its
-  // stride, so the entry's prediction holds whichever PC reads it.
+  // Two alias pairs, on the heap and on the stack. Each pair is one entry,
+  // so the later slot of a pair takes the holder's address as its base and
+  // never the holder form. Slot order and kinds change at random, and the
+  // holder of each pair keeps to its stride, so the entry's prediction holds
+  // whichever PC reads it.
   function void alias_group_groups(ref dte_group_t groups[$]);
     bit [47:0] heap;
     bit [47:0] stack;
@@ -3242,14 +3369,14 @@ class kaval_dte_bench #(int BANKS = 7);
       a_near = a + 48'(8 * ($urandom_range(0, 12) - 6));
       y_near = y + 48'(8 * (($urandom_range(0, 9) == 0) ? $urandom_range(0, 400) - 200 : $urandom_range(0, 12) - 6));
       case ($urandom_range(0, 3))
-        0: groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h1000, a), dte_ops::store_op(48'h41000, a_near),
-                                                dte_ops::load_op(48'h0e00, y), dte_ops::store_op(48'h38000, y_near)}));
-        1: groups.push_back(dte_ops::group_of('{dte_ops::store_op(48'h41000, a), dte_ops::load_op(48'h1000, a_near),
-                                                dte_ops::store_op(48'h38000, y), dte_ops::load_op(48'h0e00, y_near)}));
-        2: groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h0e00, y), dte_ops::load_op(48'h1000, a),
-                                                dte_ops::load_op(48'h38000, y_near), dte_ops::store_op(48'h41000, a_near)}));
-        default: groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h38000, y), dte_ops::store_op(48'h0e00, y_near),
-                                                      dte_ops::load_op(48'h1000, a)}));
+        0: groups.push_back(dte_ops::group_of('{dte_ops::load_op(FIRST_PC, a), dte_ops::store_op(HEAP_ALIAS_PC, a_near),
+                                                dte_ops::load_op(STACK_PC, y), dte_ops::store_op(STACK_ALIAS_PC, y_near)}));
+        1: groups.push_back(dte_ops::group_of('{dte_ops::store_op(HEAP_ALIAS_PC, a), dte_ops::load_op(FIRST_PC, a_near),
+                                                dte_ops::store_op(STACK_ALIAS_PC, y), dte_ops::load_op(STACK_PC, y_near)}));
+        2: groups.push_back(dte_ops::group_of('{dte_ops::load_op(STACK_PC, y), dte_ops::load_op(FIRST_PC, a),
+                                                dte_ops::load_op(STACK_ALIAS_PC, y_near), dte_ops::store_op(HEAP_ALIAS_PC, a_near)}));
+        default: groups.push_back(dte_ops::group_of('{dte_ops::load_op(STACK_ALIAS_PC, y), dte_ops::store_op(STACK_PC, y_near),
+                                                      dte_ops::load_op(FIRST_PC, a)}));
       endcase
     end
   endfunction
@@ -3270,22 +3397,26 @@ class kaval_dte_bench #(int BANKS = 7);
     for (int order = 0; order < 2; order++) begin
       restart_trace(trace_config(16'd0));
       tagged_phase($sformatf("conflict loop, %s", order_name[order]), {"conflict_loop_", order_tag[order]});
+      phase_needs(1'b1, 1'b0, 1'b0);
       conflict_loop_groups(order, groups);
       offer_phase(groups);
     end
 
     restart_trace(trace_config(16'd0));
     tagged_phase("unrolled pair", "unrolled_pair");
+    phase_needs(1'b1, 1'b1, 1'b0);
     unrolled_pair_groups(groups);
     offer_phase(groups);
 
     restart_trace(trace_config(16'd0));
     tagged_phase("histogram", "histogram");
+    phase_needs(1'b1, 1'b1, 1'b0);
     histogram_groups(groups);
     offer_phase(groups);
 
     restart_trace(trace_config(16'd0));
     tagged_phase("alias group", "alias_group");
+    phase_needs(1'b1, 1'b0, 1'b1);
     alias_group_groups(groups);
     offer_phase(groups);
 
@@ -3294,6 +3425,8 @@ class kaval_dte_bench #(int BANKS = 7);
     for (int p = 0; p < 4; p++)
       exact_phase_checks(p, 4.0);
     exact_phase_checks(4, 0.0);
+    for (int p = 0; p < 5; p++)
+      case_report(p);
     raise_failures();
   endtask
 
@@ -3321,14 +3454,14 @@ class kaval_dte_bench #(int BANKS = 7);
       groups.push_back(loop.group());
   endfunction
 
-  // A heap walk at PC 0x1000 and a reload of one stack slot at 0x101c, on
-  // one bank but another row. The reload's base is the heap load and the
-  // holder is far too, so every group sends a long record.
+  // A heap walk at PC 0x1000 and a reload of one stack slot on its bank one
+  // row further on. The reload's base is the heap load and the holder is
+  // far too, so every group sends a long record.
   function void stack_reload_groups(ref dte_group_t groups[$]);
     groups = {};
     for (int g = 0; g < RELOAD_GROUPS; g++)
-      groups.push_back(dte_ops::group_of('{dte_ops::load_op(48'h1000, 48'h0000_1000_0000 + 48'(8 * g)),
-                                           dte_ops::load_op(48'h101c, 48'h7fff_ffff_e010)}));
+      groups.push_back(dte_ops::group_of('{dte_ops::load_op(FIRST_PC, 48'h0000_1000_0000 + 48'(8 * g)),
+                                           dte_ops::load_op(FIRST_NEXT_ROW_PC, 48'h7fff_ffff_e010)}));
   endfunction
 
   // Both phases overflow, so each is checked against a replay of what the
@@ -3350,6 +3483,7 @@ class kaval_dte_bench #(int BANKS = 7);
 
     restart_trace(trace_config(16'd0));
     tagged_phase("stack slot reload", "stack_reload");
+    phase_needs(1'b1, 1'b0, 1'b0);
     stack_reload_groups(groups);
     offer_phase(groups);
 
@@ -3366,6 +3500,8 @@ class kaval_dte_bench #(int BANKS = 7);
     end
     $display("rate: LOST_OPS %0d, %0d overflows", status_lost[status_lost.size() - 1],
              status_overflows[status_overflows.size() - 1]);
+    for (int p = 0; p < 2; p++)
+      case_report(p);
     raise_failures();
   endtask
 
@@ -4106,6 +4242,12 @@ endclass
 // Top
 // ============================================================================
 
+// The design file of each level gives the bench the count it builds the
+// block with
+`ifndef KAVAL_DTE_BANKS
+`define KAVAL_DTE_BANKS 7
+`endif
+
 module kaval_dte_tb;
 
   // The block's NUM_BANKS as built (Kaval-DTE interface, section 4.2). The
@@ -4113,7 +4255,7 @@ module kaval_dte_tb;
   // same bench runs on netlists. The encoder model, the stimulus and the
   // check of GEOMETRY take this one, and the decoder takes the count that
   // GEOMETRY reads.
-  localparam int NUM_BANKS = 7;
+  localparam int NUM_BANKS = `KAVAL_DTE_BANKS;
 
   kaval_dte_tb_pins                    pins ();
   kaval_dte_bench #(.BANKS(NUM_BANKS))  bench;
