@@ -89,6 +89,25 @@ proc mux_output {clock} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gate flavour
+# ----------------------------------------------------------------------------
+
+# A level whose tree runs near the insertion limit takes its clock gates in
+# a faster flavour of the same size. The port gates are swapped again below.
+if {$clock_gate_flavour ne ""} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] -> size]} continue
+    set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$clock_gate_flavour]
+    if {$master ne "NULL" && $master ne [$inst getMaster]} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  puts "cts: $swapped clock gates to the $clock_gate_flavour flavour"
+}
+
+# ----------------------------------------------------------------------------
 # Macro clock pins off the tree builder
 # ----------------------------------------------------------------------------
 
@@ -221,7 +240,7 @@ foreach clock $padded_clocks {
   while {[dict get $pads $clock] < $clock_pad_limit} {
     set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival $clock slow]}]
     puts [format "cts: %s %.1f ps before clk_core with %d pads" $clock $gap [dict get $pads $clock]]
-    if {$gap < $clock_pad_step} break
+    if {$gap < $clock_pad_step + $clock_pad_lead} break
     lassign [iterm_place [lindex [$clock_mux($clock) getITerms] 0]] x y
     insert_buffer -buffer_cell $pad_cell -net [[mux_output $clock] getName] \
       -location [list $x $y] -buffer_name ${clock}_pad -net_name ${clock}_pad_net

@@ -58,6 +58,11 @@ puts "global route: $keepouts macro pin keep-outs on $pin_keepout_layer"
 # Global routes
 # ----------------------------------------------------------------------------
 
+# Hooks of the level, ahead of the routes
+foreach hook $route_hooks {
+  source $hook
+}
+
 global_route \
   -congestion_report_file $report_dir/5_1_congestion.rpt \
   -congestion_iterations  $congestion_rounds

@@ -36,8 +36,34 @@ set held_pins         {
 }
 
 # ============================================================================
+# Placement
+# ============================================================================
+
+# The lone third column walls the east region off from the middle one, and
+# only M6 crosses it. The east units are held east of it while the placer
+# spreads them.
+set east_fence        1
+
+# ============================================================================
 # Placement: spare cells
 # ============================================================================
 
 # The core split 9 by 13
 set spare_pitch       {14.238 13.874}
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+# With RVT gates clk_core's mean sat at the 350 ps limit on this die, and
+# clk_atb padded to meet it went over. SLVT gates took the mean to about
+# 300 ps, and the small trees may stop up to 32 ps ahead of it.
+set clock_pad_lead    20
+set clock_gate_flavour SL
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Trunk nets into clock gates held to the clock layers
+set route_hooks       {tools/trunk_layers.tcl}

@@ -152,12 +152,54 @@ foreach group $groups {
 }
 
 # ----------------------------------------------------------------------------
+# East fence
+# ----------------------------------------------------------------------------
+
+# Where a lone table column stands west of the east region, timing-driven
+# placement spread the packer and group assembly west across it, and the
+# nets back over the column overflowed its only free horizontal layer
+# (M6). A level may hold the east units to the region east of the last
+# column for global placement. The fence goes before repair, since
+# repair, tree and hold buffers join no region and the legaliser would
+# push them out of it.
+if {$east_fence} {
+  set fence_left 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $table_master} {
+      set fence_left [expr {max($fence_left, [[$inst getBBox] xMax] + round($keepout_x * $dbu))}]
+    }
+  }
+  set fence [odb::dbRegion_create $block east_units]
+  odb::dbBox_create $fence $fence_left [$core yMin] [$core xMax] [$core yMax]
+  $fence setRegionType INCLUSIVE
+  set fenced 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getRegion] ne "NULL"} continue
+    set name [string map {\\ ""} [$inst getName]]
+    set unit [lindex [split $name .] 0]
+    if {[string first . $name] < 0} continue
+    foreach pattern $east_units {
+      if {[string match $pattern $unit]} {
+        $fence addInst $inst
+        incr fenced
+        break
+      }
+    }
+  }
+  puts [format "east fence: %d cells from %.2f um" $fenced [expr {double($fence_left) / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven \
   -density     $place_density \
   -random_seed $place_seed
+
+if {$east_fence} {
+  odb::dbRegion_destroy $fence
+}
 
 write_db  $layout_dir/3_1_global.odb
 write_def $layout_dir/3_1_global.def

@@ -260,6 +260,9 @@ set engine_density    0.50
 # is sized
 set capture_density   0.50
 
+# Whether the east units are held east of the last table column
+set east_fence        0
+
 # Setup slack in ps that timing repair after placement aims to keep in hand
 set place_setup_margin 20
 
@@ -313,6 +316,14 @@ set padded_clocks     {clk_atb clk_ring}
 set clock_pad_step    12
 set clock_pad_limit   16
 
+# A padded tree may stop this many ps ahead of clk_core's mean, within the
+# 40 ps match, where clk_core itself runs near the insertion limit
+set clock_pad_lead    0
+
+# Flavour that every clock gate takes before the tree is built; empty
+# keeps the netlist's
+set clock_gate_flavour {}
+
 # Macro clock pins lie this many ps ahead of the register mean, behind a
 # buffer of their own with about the delay given at the slow corner. A
 # port's clock gate ahead of the buffer adds about the gate delay given.
@@ -360,6 +371,9 @@ set hold_buffer_share 8
 # the detailed router, and the rounds that each router may take
 set route_adjustment  0.25
 set congestion_rounds 50
+
+# Scripts sourced ahead of global routing
+set route_hooks       {}
 set detail_rounds     64
 
 # Via keep-out over the macros' pin edges, and its reach past the pins (um)

@@ -24,6 +24,10 @@ set target_top_layer     M7
 set target_tap_reach     30.0
 set target_column_limit  4
 set target_banks         {6 12}
+set target_level_banks   {
+  kaval_dte_1g     7
+  kaval_dte_1g_b12 12
+}
 set target_hold_buffers  5
 
 # Edge and layer of each interface, by port pattern
@@ -200,7 +204,9 @@ proc inside_core {inst} {
 
 set banks [llength $tables]
 lassign $target_banks least most
-check macros/banks [expr {$banks >= $least && $banks <= $most}] "$banks table macros, [llength $buffers] packet-buffer macros"
+set level_banks [expr {[dict exists $target_level_banks $level] ? [dict get $target_level_banks $level] : 0}]
+check macros/banks [expr {$banks >= $least && $banks <= $most && $banks == $level_banks}] \
+  "$banks table macros for $level_banks banks, [llength $buffers] packet-buffer macros"
 
 set outside {}
 foreach inst [concat $tables $buffers] {
