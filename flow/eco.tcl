@@ -123,7 +123,11 @@ foreach inst [$block getInsts] {
     set spread [expr {[tcl::mathfunc::max {*}[dict values [dict get [::clock_arrival::sinks $clock] slow]]] - $latency}]
     puts [format "eco: %s %s lead %.1f ps against the aim of %.1f ps, %.1f ps before the latest register" \
       [get_full_name [macro_pin $inst]] $clock [expr {$miss + $macro_clock_lead}] $macro_clock_lead $spread]
-    set miss [expr {min($miss, $spread - $macro_trim_skew)}]
+    if {$macro_trim_by_spread} {
+      set miss [expr {$spread - $macro_trim_skew}]
+    } else {
+      set miss [expr {min($miss, $spread - $macro_trim_skew)}]
+    }
     if {$miss > 0} { lappend misses [list $inst $clock $miss] }
   }
 }
@@ -157,6 +161,58 @@ if {[llength $misses]} {
 puts "eco: $trims macro clock trims"
 
 # ----------------------------------------------------------------------------
+# Leaf trims on the routed wires
+# ----------------------------------------------------------------------------
+
+# On the twelve-bank die the leaves nearest the clk_core root (capture,
+# index and request registers, west) came 80 ps and more before the latest
+# registers behind the middle and east gates, which no tree setting closed.
+# A level may put a trim at the root of each leaf net whose registers all
+# lie more than leaf_trim_skew before the latest register of their clock.
+set leaf_trims 0
+if {$leaf_trim_skew > 0} {
+  foreach clock $domain_clocks {
+    set times [dict get [::clock_arrival::sinks $clock] slow]
+    set bound [expr {[tcl::mathfunc::max {*}[dict values $times]] - $leaf_trim_skew}]
+    set leaves [dict create]
+    dict for {pin time} $times {
+      if {[get_cells -quiet -of_objects $pin -filter "is_memory"] ne ""} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      dict lappend leaves [get_full_name $net] $time
+    }
+    dict for {name leaf_times} $leaves {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [tcl::mathfunc::max {*}$leaf_times] >= $bound} continue
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$loads != [llength $leaf_times]} continue
+      set place {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set box [$iterm getBBox]
+          set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        }
+      }
+      if {$place eq ""} continue
+      insert_buffer -buffer_cell $leaf_trim_cell -net $name -location $place \
+        -buffer_name leaf_trim -net_name leaf_trim_net
+      incr leaf_trims
+    }
+  }
+  if {$leaf_trims} {
+    detailed_placement
+    extract_corners
+    set setup [worst_slack max]
+    set hold  [worst_slack min]
+  }
+}
+puts "eco: $leaf_trims leaf clock trims"
+set trims [expr {$trims + $leaf_trims}]
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
@@ -184,6 +240,70 @@ if {$setup < $eco_setup_margin || $hold < $hold_margin || $gates_raised || $trim
   extract_corners
   puts [format "eco: after the round setup %.1f ps, hold %.1f ps" \
     [worst_slack max] [worst_slack min]]
+}
+
+# ----------------------------------------------------------------------------
+# Slew repair on the rerouted wires
+# ----------------------------------------------------------------------------
+
+# Repair buffers stand on estimated wires until the reroute. On the
+# twelve-bank die repair_design drove an engine's result to the return
+# crossbar from a buffer 90 um west of its loads, and the route left 12
+# slews over the limit at SS. A level may repeat repair_design on the
+# rerouted, extracted wires, and size up the driver of a long wire that
+# still comes near the limit.
+proc slew_violations {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  regexp -all {VIOLATED} $text
+}
+
+# A buffer that drives a two-pin net over more than eco_slew_wire um is
+# taken to the strongest buffer where its load's slew is over 60% of the
+# limit. The command's extraction put one such load (a BUFx3 driving
+# 90 um) at 0.47 ns where this stage's saw it under 0.32 ns.
+proc long_wire_drivers {} {
+  global block dbu eco_slew_wire
+  set_max_transition 192 [current_design]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set_max_transition 100000 [current_design]
+  set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set sized 0
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} continue
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+    set places {}
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend places [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    lassign $places x0 y0 x1 y1
+    if {$driver eq "NULL" || abs($x1 - $x0) + abs($y1 - $y0) <= $eco_slew_wire} continue
+    if {![string match BUF* [[$driver getMaster] getName]] || [$driver getMaster] eq $strong} continue
+    $driver swapMaster $strong
+    incr sized
+  }
+  puts "eco: $sized long-wire drivers sized up"
+}
+for {set round 0} {$round < $eco_slew_rounds && [slew_violations] > 0} {incr round} {
+  puts "eco: [slew_violations] slew violations after the reroute"
+  global_route -start_incremental
+  repair_design
+  long_wire_drivers
+  detailed_placement
+  global_route -end_incremental
+  detailed_route \
+    -output_drc           $build_dir/reports/5_3_eco_drc.rpt \
+    -droute_end_iter      $detail_rounds \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer    [lindex [split $signal_layers -] end]
+  extract_corners
+  puts [format "eco: after slew round %d, %d slew violations, setup %.1f ps, hold %.1f ps" \
+    [expr {$round + 1}] [slew_violations] [worst_slack max] [worst_slack min]]
 }
 
 write_db  $layout_dir/5_3_eco.odb

@@ -67,3 +67,13 @@ set clock_gate_flavour SL
 
 # Trunk nets into clock gates held to the clock layers
 set route_hooks       {tools/trunk_layers.tcl}
+
+# Repair nets from the west region to the return crossbar routed longer
+# than estimated
+set eco_slew_rounds   4
+
+# The west leaves by the clk_core root and the earliest macro pins came
+# 80 ps and more before the latest registers. Both are trimmed to lie at
+# most 70 ps before them.
+set leaf_trim_skew    70
+set macro_trim_by_spread 1

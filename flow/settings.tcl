@@ -343,6 +343,10 @@ set macro_trim_cell   BUFx2_ASAP7_75t_SL
 set macro_trim_limit  6
 set macro_trim_skew   70
 
+# Whether a macro pin is trimmed by its distance from the latest register
+# alone, whatever its lead over the mean
+set macro_trim_by_spread 0
+
 # scan_clk pads at the muxes mix the root pad cell with this one, at most
 # so many of it a mux
 set scan_fine_pad     BUFx6f_ASAP7_75t_SL
@@ -384,6 +388,15 @@ set pin_keepout_reach 0.048
 # in ps
 set route_setup_margin 10
 set eco_setup_margin  5
+
+# Leaf nets whose registers all lie more than this many ps before their
+# clock's latest register get a trim of the cell given (0: none), and
+# repair_design runs at most so many more rounds while slews are over,
+# each splitting a failing wire longer than the length given in um
+set leaf_trim_skew    0
+set leaf_trim_cell    BUFx6f_ASAP7_75t_SL
+set eco_slew_rounds   0
+set eco_slew_wire     40
 
 # ============================================================================
 # Finish
