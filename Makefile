@@ -440,23 +440,36 @@ OWN_CHECKS ?=
 
 include scripts/checks.mk
 
-# From a clean checkout: the layout rebuilt to GDS, picture and hand-off
-# views, the command on the grade's configuration, every project check on
-# its layout, and the power breakdown of the command's power outputs. All
-# of them run, and the target fails if any failed. The command's cores are
-# pinned like the flow's threads, so that a rerun repeats the draws and the
-# figures.
-SIGNOFF_JOBS ?= 8
-SIGNOFF_OUT  ?= build/signoff
+# From a clean checkout, for each level: the layout rebuilt to GDS,
+# picture and hand-off views, the command on the level's configuration,
+# every project check on its layout, and the power breakdown of the
+# command's power outputs. All of them run, and the target fails if any
+# failed. The two levels run side by side, each with its log in build/;
+# the command's cores are pinned like the flow's threads, so that a rerun
+# repeats the draws and the figures.
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_OUT    ?= build/signoff
+SIGNOFF_LEVELS ?= kaval_dte_1g kaval_dte_1g_b12
 
+.PHONY: signoff-level
 signoff:
+	@mkdir -p build
+	@status=0; pids=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-level CONFIG=$$level BUILD_DIR=build/$$level > build/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(SIGNOFF_LEVELS); do echo "=== $$level"; tail -n 40 build/signoff_$$level.log; done; \
+	echo "signoff: exit $$status"; exit $$status
+
+signoff-level:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) gds picture handoff
 	status=0; \
 	$(SIGNOFF_RUN) signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
-	echo "signoff: exit $$status"; exit $$status
+	echo "signoff $(CONFIG): exit $$status"; exit $$status
 
 # Power by class and clock domain from the command's power outputs
 POWER_RUN ?= this build

@@ -19,7 +19,7 @@ CI_JOBS    ?= 6
 ci:
 	@for level in $(CI_LEVELS); do rm -rf build/$$level/ci; mkdir -p build/$$level/ci; done
 	@for level in $(CI_LEVELS); do \
-	  $(MAKE) --no-print-directory ci-level CONFIG=$$level > build/$$level/ci/steps.log 2>&1 & \
+	  $(MAKE) --no-print-directory ci-level CONFIG=$$level BUILD_DIR=build/$$level > build/$$level/ci/steps.log 2>&1 & \
 	done; wait
 	@for level in $(CI_LEVELS); do echo "=== $$level"; cat build/$$level/ci/steps.log; done
 	@python3 scripts/ci_summary.py $(foreach level,$(CI_LEVELS),build/$(level)/ci/summary.txt)
