@@ -143,9 +143,11 @@ $(LAYOUT_DIR)/%.odb:
 	  || (tail -20 $(LAYOUT_DIR)/$*.log; false)
 
 # The README's picture is the final layout at 0.3 um a pixel, committed as
-# doc/layout.png
+# doc/layout.png, and as doc/layout_b12.png for the twelve-bank derivative
+README_PICTURE ?= $(if $(filter kaval_dte_1g_b12,$(CONFIG)),doc/layout_b12.png,doc/layout.png)
+
 readme-picture: $(call content,$(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl)
-	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.3 \
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(README_PICTURE) PICTURE_RESOLUTION=0.3 \
 	  $(VIEW_RUN) flow/picture.tcl > $(REPORT_DIR)/picture_readme.log 2>&1 \
 	  || (tail -20 $(REPORT_DIR)/picture_readme.log; false)
 
@@ -325,7 +327,7 @@ marked-picture: $(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl
 # macro buffers and trims marked on the whole die, committed as the run
 # record's picture. The window is given, since the offscreen view wrote no
 # image without one.
-GATE_PICTURE ?= runs/15_power.png
+GATE_PICTURE ?= $(if $(filter kaval_dte_1g_b12,$(CONFIG)),runs/16_derivative.png,runs/15_power.png)
 GATE_COUNT   ?= $(if $(filter kaval_dte_1g_b12,$(CONFIG)),28,18)
 GATE_AREA    ?= 0 0 $(shell sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2/p' $(FINAL_DIR)/$(DESIGN).def 2>/dev/null | awk '{print $$1 / 1000, $$2 / 1000}')
 

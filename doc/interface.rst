@@ -205,14 +205,18 @@ unused address is ignored, and its data bytes leave unchanged.
 GEOMETRY is present from release 1.2 on. Releases 1.0 and 1.1 have no
 register at 0x09 and read 0 there. GEOMETRY is a constant of the build, with
 the fields listed below. Its reset value above is that of the built
-``NUM_BANKS`` of 7. A build at another bank
-count reads that count in BANKS, so a debug host can configure its decoder
-from the block alone.
+``NUM_BANKS`` of 7. A build at another bank count reads that count in
+BANKS, so a debug host can configure its decoder from the block alone. The
+twelve-bank derivative of release 3.0 reads 0x0100800C. The stream carries
+no bank count, so a decoder must read GEOMETRY before it decodes, and a
+decoder written for releases 1.0 and 1.1, which assumes 7 banks, must not
+be used on the derivative.
 
 ====== ======= ===== ==========================================================
 Bits   Field   Value Meaning
 ====== ======= ===== ==========================================================
-7:0    BANKS   7     ``NUM_BANKS``, the table banks of section 4.2
+7:0    BANKS   7     ``NUM_BANKS``, the table banks of section 4.2 (12 on the
+                     twelve-bank derivative)
 23:8   ROWS    128   Entries of each bank, one a row, 128 in format 1
 31:24  FORMAT  1     Revision of the trace format, sections 4 to 7
 ====== ======= ===== ==========================================================
@@ -322,8 +326,10 @@ The table has ``NUM_BANKS`` banks of 128 entries. With the word address
 quotient ``q = m div NUM_BANKS`` gives the row ``q[6:0]`` and the tag
 ``q[12:7]``. With 6 or 7 banks the quotient has 14 bits, and the tag is
 ``q[12:7] ^ {5'b0, q[13]}``. For 8 banks this is bank PC[4:2], row PC[11:5]
-and tag PC[17:12]. The block is built with ``NUM_BANKS`` = 7, and a decoder
-must use the value that GEOMETRY gives (section 2.2).
+and tag PC[17:12]. The block is built with ``NUM_BANKS`` = 7, and its
+derivative with 12, where the quotient has 13 bits and the tag is
+``q[12:7]`` with no fold. A decoder must use the value that GEOMETRY gives
+(section 2.2).
 
 4.3 Entries
 -----------
