@@ -718,3 +718,165 @@ since the macro pins keep their arrival by construction; slew, since each
 gate drives only its buffer; the idle share against the lower full load;
 IR drop at the lower power; the SLVT share; and equivalence, which
 compares the macro clock pins as black-box inputs.
+
+12 Review of the twelve-bank derivative
+=======================================
+
+Release 3.0 builds the same RTL at 12 banks on an outline of its own
+(block specification, section 14). The plan's own review of the derivative
+raised three findings, listed below as 85 to 87. The derivative was then
+reviewed independently, from the requirements, the plan, the block
+specification and the interface specification alone, with concrete cases
+of function, timing and layout, and integration. The reviewer recomputed
+each figure with a small script and marked those that rest on the first
+size estimate, on an assumed wire delay or on the typical-only
+register-file views as estimates. Its findings are 88 to 102. Each outcome
+below was checked on the layout of run 73, judged in run 74, unless it
+says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - 85
+     - The bench picks its directed conflict PCs by seven-bank arithmetic. At 12 banks 0x1000 and 0x101C fall on banks 4 and 11, and 0x1004 and 0x1020 on banks 5 and 0, so the conflict loop in both slot orders, the unrolled pair, the histogram and the stack reload run without one bank conflict, and no holder-form record is sent. The alias pair 0x0E00 and 0x38000 is one entry only through the tag fold below 8 banks. A bank compare that dropped its top bit (banks 3 and 11 as one) is driven only by random traffic (the plan's finding 15).
+     - medium
+     - The bench, changed by its own author, takes the bank count from ``KAVAL_DTE_BANKS`` and derives every directed PC from it (0x1000 + 4 x BANKS x k, 0x1004 + 4 x BANKS). Each conflict and rate phase prints its conflict, holder-form and alias counts from the model and fails where the case it exists for is zero. At 12 banks the alias group uses 0x0E00 and 0x40E00, and the table run adds groups that pair banks b and b + 8 in every slot order; with the RTL's bank compare cut to three bits it fails with 1,041 wrong operations. At 7 banks ten run logs equal release 2.2's line for line and the other two differ only by the added count lines; every FIGURE value is equal. Each count check was seen to fail with the old PCs.
+     - bench ``conflict``, ``rate``, ``table`` at both counts
+   * - 86
+     - The bench leaves the lock to take the bank count, and with it the guard that keeps the RTL's author from editing the checks that judge the RTL (the plan's finding 16).
+     - low
+     - The bench was changed by its own author, not the RTL's, and only the bench file changed. Release 2.2 is judged again against it (run 75, SIGNOFF PASS). Locking it again is outside the project.
+     - sign-off of both levels
+   * - 87
+     - The derivative's limits carry no outline, so a die that grew after its outline was fixed would still pass sign-off (the plan's finding 17).
+     - low
+     - The derivative's configuration bounds ``die_area_um2`` at 23,782.8 um2, its die as fixed from its netlist, and the floorplan check holds its outline to 130.302 x 182.520 um.
+     - goals, floorplan check
+   * - 88
+     - The derivative keeps ``kaval_dte`` as its top module, so its netlist module, LEF macro, Liberty cell and GDS top cell carry the same name as those of release 2.2. The two blocks differ in size (about 128.9 x 179.8 um against 109.566 x 153.360 um), in pins' places and in timing. A chip that carries a cluster of each core type then reads two different abstracts under one name, its netlist holds two definitions of ``kaval_dte`` and of every submodule, and a GDS merge meets two different top cells of one name. Which one survives depends on the reading order, and nothing in either block's own sign-off sees it.
+     - high
+     - Open. The plan keeps ``kaval_dte`` as the top of both levels, so that one RTL and one bench serve both, and the hand-off views keep that name. The integration notes say that a chip holding both blocks must give one level's views another cell name when it reads them; no check of the two hand-offs together was written.
+     - none (open)
+   * - 89
+     - The locked reference model gives the expected stream cycle for cycle, and the overflow packet counts the traced operations dropped up to the cycle at which C7 sees the buffer drained to 4 words. Section 5 of the plan lets a stage be added wherever a path needs one. If the 12-bank build adds one register on the request path (E1 to E2, up to about 140 um to column C) or on the 12:1 return, every chunk reaches C7 one ``clk_core`` cycle later against the same ATB drain. The group that stands in C7 at the resume is then one group earlier, and the overflow packet's count falls by that group's traced operations (1 to 4). The bench fails against a model that may not change.
+     - medium
+     - No stage was added: the derivative is the same RTL at ``NUM_BANKS`` = 12, and the locked model and bench pass at 12 banks with release 2.2's stage counts, the overflow runs included.
+     - bench (overflow, reset runs at 12 banks)
+   * - 90
+     - The derivative serves loops over more PCs than 7 banks hold. Take 1,536 strided loads, four to a group (384 groups an iteration), each slot on its own array 1 MB from the next, size 8, stride 8. After a sync a group costs 13 bytes in the first iteration (header and four 3-byte deltas), 5 bytes in the second (1-byte deltas that train the stride) and 1 byte from the third on. With the reset SYNC_INTERVAL of 0x400 traced groups, only groups 768 to 1,023 of every 1,024 are predicted (25%), at 7.0 bytes a group. At 7 banks the same loop predicts 256 of its 1,536 PCs (16.7%), since the rest share entries. After an overflow the first iteration grows the buffer by (13 - 4c) x 384 bytes for one group every c cycles. That exceeds the about 1,000 bytes free at a resume unless c is at least 2.6, so above about 1.5 traced operations a cycle every resume overflows again before the table warms, and the five extra banks give nothing.
+     - medium
+     - No change of format. Section 14 of the block specification states the warm-up cost and advises a sync interval of at least 0x1000 on the derivative for loops that fill the table. The directed run proposed was not written.
+     - none (documented)
+   * - 91
+     - The plan's example PCs do not produce the 12-bank cases it promises. The shared-bank form 0x1000 + 48k gives w = 1,024 + 12k, so every directed conflict lands in bank 4 (rows 85 to 88, tag 0), and banks 8 to 11 are never forced. These are the first banks of any build that need a fourth bank bit. A 3-bit field maps bank 11 to 3, so a group with PCs 0xC (bank 3) and 0x2C (bank 11) would be falsely conflicted. The alias of release 2.2 relies on the fold at 7 banks (0xE00 and 0x38000 both give bank 0, row 0, tag 1). At 12 banks these PCs give bank 8 with rows 74 and 42, and the same derivation from BANKS (0x1800 and 0x60000) gives banks 0 and 8. At 12 banks two PCs alias only when bits 17:2 are equal (0x1000 and 0x41000). A reciprocal divider m x 21,846 >> 18 is exact only below m = 32,771 (PC 0x2000C), while the directed cases use m from 1,024.
+     - medium
+     - The bench takes every directed PC from the bank count and checks, per phase and from the model, that each conflict, holder-form and alias case occurs (finding 85). Above 8 banks the table run adds groups that put banks b and b + 8 in every pair of slot positions. With the RTL's bank compare cut to three bits the table run fails (1,041 wrong operations in that phase). The alias pair at 8 banks and more is 0x0E00 and 0x40E00. No exhaustive simulation of the index over all 65,536 word addresses was written; the RTL's index uses exact quotient and residue tables, not a reciprocal.
+     - bench ``table``, ``conflict``, ``rate``
+   * - 92
+     - Two of the planted faults leave the legal range at 12 banks. ``decoder_bank_count`` builds the model's decoder with BANKS + 1 = 13 banks, and ``geometry_banks_off`` makes GEOMETRY read 13. The decoder refuses BANKS outside 6 to 12, so the second fault fails on a refused word, and the first fails on a refusal or an index out of range in the locked model. Neither shows the failed decode that each shows at 7 banks (8 banks, in range).
+     - medium
+     - Seen: at 12 banks ``geometry_banks_off`` fails its run on the decoder's refusal of 13 banks, and ``decoder_bank_count`` on a wrong decode or the refusal. Both faults still fail their named runs on both levels, so they stay shared; a fault at 11 banks for the derivative was not added.
+     - faults
+   * - 93
+     - The project's clock-tree check fails where ``clk_core`` reaches fewer than 16 macro clock pins in ``func``, ``clk_atb`` fewer than 2, or ``scan_clk`` fewer than 18 in shift. These are the 7-bank counts. At 12 banks the counts are 26, 2 and 28. A derivative layout in which the port gates of banks 7 to 11 lost their clock (10 pins) still shows 16 pins on ``clk_core`` and passes.
+     - medium
+     - Fixed before it could pass wrongly: the clock-tree check takes the counts by level, 16, 2 and 18 for seven banks and 26, 2 and 28 for twelve, and requires them exactly.
+     - clock-tree check
+   * - 94
+     - Insertion and skew are left to "one more level within 350 ps" without a figure. Insertion was 302 ps at SS. With sinks spread evenly, the mean path from the ``clk_core`` pin grows from 122.5 um to 134.2 um, and the farthest from 251 um to 284 um, since the die is 17.3% taller and 18.0% wider (38% more area), not 16%. At about 1 ps per um of buffered trunk at SS (an assumption) and 20 to 35 ps for one added stage (a trim buffer costs about 19 ps, an ICGx1 RVT 35 to 41 ps), the mean reaches 334 to 349 ps. The ``clk_atb`` mean of 306 ps then needs about 30 ps more padding to stay within 40 ps. Skew was 72 ps of 80 ps, with the largest macro lead at 46 ps, and the derivative spreads 24 table pins over three columns.
+     - medium
+     - Seen on the first layout: with RVT clock gates ``clk_core``'s mean was 350.0 ps at the tree stage and ``clk_atb``, padded to meet it, 364.2 ps. SLVT clock gates and a lead of up to 32 ps for the padded trees brought the final means to 318 and 304 ps at SS. Skew came out at 84.3 ps at SS after routing; leaf and macro-pin trims after routing (section 14.5 of the block specification) brought it to 77 ps at SS and 76 ps at FF (project's clock-tree check), at a cost to the table loop, which keeps +2.3 ps at SS.
+     - clock-tree check, run records
+   * - 95
+     - Static IR drop was 2.77% on VSS at the east packet-buffer macro, 0.23% under the limit. With the limits' macro figures (30.10 mW against 18.95 mW) and standard cells scaled by area (17.9 mW against 13.6 mW), the average density rises from 2.01 to 2.14 uW/um2 (6.4%), which scales the drop to about 2.95%. The outline is set by utilisation alone, so the M9 feeds fall on the new die by chance. If the straps keep their offset from the west die edge at the 21.6 um pitch, a strap at x = 108.0 um lies over the buffer macros (x 100.1 to 108.5 um) at 7 banks. On the derivative's die (128.9 um wide) the last strap is still at 108.0 um and the buffer macros stand at x 119.5 to 127.8 um, 11.5 um away at the edge of the grid.
+     - medium
+     - Measured by the sign-off on the derivative: 1.24% on the worse rail against 3%, below release 2.2's 1.33%. The straps keep their offset from the west edge, and the packet buffer's M7 straps join its M6 to the M8 straps above it as at seven banks.
+     - ir
+   * - 96
+     - Section 12 puts NUM_BANKS/2 macros in each of columns A and B. At 12 banks that is 6 a column, 201.6 um against a core of about 177.4 um. The plan's three columns of four leave the third column's orientation and its engines' region unstated. If column C faces west, the engines of B and C share one gap. At about 600 um2 of region per engine (65% density), that gap is 36 um wide, while column A's four engines need 18 um.
+     - low
+     - Section 14 of the block specification gives the derivative's region table: banks 0 to 3 in column A (pins west), 4 to 7 in column B (pins east), 8 to 11 in column C (pins west), with the engines of B and C sharing the middle region. The floorplan check holds the column count, orientation and back-to-back pairing on both levels.
+     - floorplan check
+   * - 97
+     - "The same plan rules" do not place every pin. Of the 541 pins, ``rst_atb_n``, ``clk_atb``, ``scan_en``, ``rst_ring_n``, ``test_mode``, ``scan_clk`` and ``clk_ring`` stand at places of release 1.0, the ATB group starts at 59.148 um, its place in release 1.1, and ``scan_out`` keeps its old span. That is 93 pins with no rule. The commit span of 124.128 um, centred on an edge of about 179.8 um, moves from y 14.652 to about y 27.8 um, with ``clk_core`` near y 158.3 um, so the derivative's load-store unit must meet new offsets. A pin table regenerated by rule for both levels would also move release 2.2's pins and change run 51's DEF.
+     - low
+     - The derivative's held pins keep their offsets from the west end of the north edge and the south end of the east edge, those in the east half of the north edge keep theirs from its east end, and ``scan_en`` keeps its offset from the middle. Its table is generated from its pin stage and committed; the seven-bank table is unchanged and release 2.2's final DEF rebuilt byte for byte.
+     - floorplan check, run records
+   * - 98
+     - The spare grid is 8 x 11 cells at 13.426 x 13.746 um, which is the 7-bank core divided by 8 and 11. Kept as 8 x 11 on the derivative's core, about 26% of the 88 cells fall in macros, keep-outs and strips (23% at 7 banks, scaled by macro area), leaving about 65 clusters, or 520 gates, 0.75% of 69,000 and under the check's 0.8%. Kept as a pitch with rounding down, the 7-bank core gives 107.406 / 13.426 = 7.9999 and 151.2 / 13.746 = 10.9996, so 7 x 10 cells, and release 2.2's DEF changes.
+     - low
+     - The derivative's spare grid is its own, the core split 9 by 13, which gave 688 gates, 0.93% of 73,704 placed instances.
+     - spare check
+   * - 99
+     - Section 6 of the plan says that only 6 banks fold the top quotient bit into the tag. At 7 banks the quotient reaches 9,362, above 8,191, so q[13] is 1 for m of 57,344 and above and the fold applies (interface specification, section 4.2, says 6 or 7). Without it, PCs 0xE00 and 0x38000 would not alias at 7 banks. A host decoder written from section 6 decodes 7-bank streams wrongly.
+     - low
+     - The plan's text is not the design's: the RTL, the model and the interface specification fold the tag below 8 banks (6 and 7). No change.
+     - bench ``model`` round trips
+   * - 100
+     - Nothing outside the design file pins the derivative to 12 banks. The bench and the RTL take NUM_BANKS from the same design file. A value of 11 gives 13 macros in columns of 4, 4 and 3, GEOMETRY 0x0100800B and a bench that agrees with itself, and every limit of the derivative (cells, clocks, IR drop, throughput) can still pass.
+     - low
+     - Fixed: the floorplan check holds each level to its own table-macro count (7 and 12), and the bench at 12 banks reads GEOMETRY 0x0100800C from its own define. The own check was not seen to fail on an 11-bank build.
+     - floorplan check
+   * - 101
+     - The stream carries no bank count, and FORMAT stays 1. A host decoder that does not read GEOMETRY, such as one written for releases 1.0 and 1.1, decodes a 12-bank stream as 7 banks without any error. For example, PCs 0x1000 and 0x1030 in one group are in bank 4 at 12 banks, so the second is conflicted. At 7 banks they are in banks 2 and 0, so that decoder looks the second up in the table and rebuilds a wrong address from a record that parses.
+     - low
+     - By the format, which is locked. The interface specification says that a decoder reads GEOMETRY before it decodes, and the integration notes repeat it for the derivative.
+     - none (documented)
+   * - 102
+     - The throughput goal of 1,000 ATB beats per 1,000 cycles holds only while bytes wait, that is, at 4 bytes or more per ``clk_core`` cycle. A conflicted slot is never predicted. For four random banks a group has 0.78 conflicted slots at 7 banks and 0.47 at 12 banks. A workload that met the byte rate at 7 banks partly through conflicts can then fall short at 12, and the figure fails with a correct design.
+     - low
+     - The workload run at 12 banks gives 4,000 operations and 1,000 beats per 1,000 cycles. The beat figure was not split into cycles with data waiting.
+     - bench ``workload``
+
+Several cases were worked through and found sound. At 12 banks the
+quotient m div 12 is at most 5,461 (13 bits, tag at most 42), so no fold is
+needed and the 65,536 values of m map to distinct bank, row and tag.
+Consecutive words always differ in bank, and the bank sequence restarts at
+PC 0x40000 because 2^16 mod 12 = 4, which the model mirrors. A reciprocal
+with a shift of 19 (74,899 for 7 banks, 43,691 for 12) is exact for every
+m.
+GEOMETRY at 12 banks reads 0x0100800C, which the decoder rules accept. A
+group stays within 25 bytes (1 + 4 x 6), a chunk within 40 bytes (15 + 25),
+and staging at 64 bytes, whatever the bank count. The outline follows from
+8,300 + 3,370.8 + 468.2 = 12,138.9 um2 at 54%, or 22,479 um2, which gives
+126.7 x 177.4 um of core (126.738 x 177.66 um snapped). Three columns of
+134.4 um fit that height, and six macros (201.6 um) would not. The size
+estimate holds, since 54,523 + 5 x 2,500 = 67,023 instances, or 68,400
+with the 1 GHz growth of 11% applied to the 900 MHz count, and the ceiling
+of 140,000 is twice that. The pins still number 541 (420 commit, 78 ATB,
+18 ring, 19 test, 6 clock and reset), the port gates 28 (24 + 4), and the
+macros 14. The macro figures add 12 x 2.23 + 2 x 1.67 = 30.10 mW, and
+full-load power comes out at about 67 mW against the plan's 66 mW, since
+the table ports are clocked about 3.1 times a cycle against 2.8 at 7 banks.
+The longest request wire, from C1 to a column C engine, is about 140 um
+and the return from column A to the crossbar about 75 to 100 um. At about
+1 ps per um at SS, four mux levels and flop overheads, both use about
+400 ps of 1,000 ps. About 960 signal wires cross column C's line (four
+request buses, eight return buses of about 55 bits, the slot delay line),
+against 2,100 M6 tracks over the column and about 2,600 tracks on M2, M4
+and M6 above and below it, so about 20% are used. The table loop stays
+local to each engine, with +55.2 ps and +57.6 ps on a 619 ps budget that
+the bank count does not change. Hold buffers into the macros scale from
+504 to about 784, and the hold-buffer share stays near 3.7%, well under
+8%. The idle share rises from 8.7% to about 10% with 40% more clock gates,
+under 15%. The crossings kept +36.2 ps and +98.1 ps of hold at FF, and 5%
+OCV on both FF insertions costs about 17 ps. Eight chains of about 1,475
+flip-flops each shift in about 14.8 us at 100 MHz. A host decoder that
+reads GEOMETRY serves both blocks, folding the tag at 7 banks and not at
+12.
+
+The layout disagreed with one of the sound cases. The review put the
+traffic over column C at about a fifth of the free tracks, but the first
+layout's global route had 1,330 gcell edges over their adjusted capacity,
+all over column C and its ends, because the placer had spread east logic
+west across the column. Holding the east units east of column C during
+global placement took them to 877 in run 60. Holding the trunk nets to M4
+to M7 (block specification, section 14.5) then raised them to 1,517 in run
+73, over column C's north end and along the top of the packet buffer, none
+over physical capacity, and detailed routing was clean.

@@ -410,3 +410,56 @@ The limits known at hand-off are listed below.
   bound set with ``-ignore_clock_latency`` becomes an arc that includes the
   insertion. The held pins (scan pins in ``func``, functional pins in
   ``shift``) therefore read a few hundred ps apart in views and flat timing.
+
+9 Twelve-bank derivative
+========================
+
+Release 3.0's derivative, level ``kaval_dte_1g_b12``, is the same block
+built with 12 table banks (block specification, section 14), for a core
+whose loads and stores come from more distinct PCs than seven banks hold.
+``make handoff CONFIG=kaval_dte_1g_b12`` builds its views in
+``build/kaval_dte_1g_b12/handoff/``, and the figures below come from run
+73's layout, signed off in run 74.
+
+The derivative is a hard block of 130.302 x 182.520 um with the same 541
+ports, layers, port budgets, clocks, resets and register map as release
+2.2, and the cluster's M9 feed pitch of 21.6 um lands on its six pairs of
+straps. Its pins keep release 2.2's plan on the larger edges: the commit
+span is centred on the west edge (y 29.196 to 153.324 um, ``rst_core_n``
+at 157.644 and ``clk_core`` at 159.660), the ATB pins, ``rst_atb_n`` and
+``clk_atb`` keep their offsets from the south-east corner, and the north
+pins of the east half keep theirs from the north-east corner (block
+specification, section 14.4). The load-store unit and the ring wiring
+must therefore be drawn for the derivative's pin table,
+``constraints/kaval_dte_1g_b12.pins.tsv``.
+
+Both levels keep the top module name ``kaval_dte``, so their netlists,
+LEF macros, Liberty cells and GDS top cells share one name. A chip that
+carries both must give one level's views another cell name when it reads
+them; this is not checked.
+
+The derivative's figures for integration are listed below.
+
+================================== ==========================================
+Item                               Derivative
+================================== ==========================================
+``clk_core`` / ``clk_atb`` mean    318 / 304 ps at SS, 247 / 233 ps at TT,
+insertion                          210 / 196 ps at FF
+Skew, ``clk_core``                 77 ps at SS
+Full-load power                    61.24 mW, 30.10 mW of it the limits'
+                                   macro figures
+Static IR drop                     1.24% on the worse rail, with feeds at the
+                                   cluster's pitch
+Scan chains                        8 chains of 1,781 to 1,782 flip-flops,
+                                   order in ``scan_chains.tsv``
+Spare gates                        688 in 86 clusters on a 9 by 13 grid
+GEOMETRY                           0x0100800C
+================================== ==========================================
+
+A decoder must read GEOMETRY before it decodes a derivative's stream, since
+the stream carries no bank count, and a decoder written for releases 1.0
+and 1.1 must not be used on it (Kaval-DTE interface, section 2.2). Loops
+over many PCs warm up over more groups after each sync, so on the
+derivative a sync interval of at least 0x1000 groups is advised for such
+loops (block specification, section 14.6).
+

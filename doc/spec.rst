@@ -500,10 +500,11 @@ addresses.
 The model run checks the decoder rules on nine words. The words 0 and
 0x01008007 give 7 banks, 0x01008006 gives 6 and 0x0100800C gives 12, each
 followed by a round trip through encoder and decoder at that count, while
-BANKS of 5 or 13, FORMAT 0 or 2 and ROWS of 256 are refused. Because the
-bench builds 7 banks only, the own check geometry-banks builds the block at
-every count from 6 to 12, reads GEOMETRY over the ring from each build and
-requires its own count in BANKS (``make check-geometry-banks``).
+BANKS of 5 or 13, FORMAT 0 or 2 and ROWS of 256 are refused. The bench
+runs at the bank count of its level, 7 or 12 (section 14.1), so the own
+check geometry-banks builds the block at every count from 6 to 12, reads
+GEOMETRY over the ring from each build and requires its own count in BANKS
+(``make check-geometry-banks``).
 
 The sign-off configuration plants seven faults, each of which must fail a
 named bench run. They are listed below.
@@ -1063,3 +1064,211 @@ for every instance whatever its activity, and are 38% of the total. The
 breakdown fails where a macro clock pin takes more than 90% of its clock's
 edges, because a gate held open changes power alone and neither the bench
 nor the equivalence check sees it.
+
+14 Twelve-bank derivative
+=========================
+
+Release 3.0 adds a second level, ``kaval_dte_1g_b12``: the same RTL built
+with ``NUM_BANKS`` = 12, for a core whose loads and stores come from more
+distinct PCs than seven banks hold. The table has 1,536 entries in twelve
+128x64 register files, and the packet buffer keeps its two 64x64 files. The
+trace format, the interface, the port budgets, the 1 GHz clocks and the
+register-file clock gating of release 2.2 are unchanged, so one host
+decoder serves both levels and reads the bank count from GEOMETRY, which
+reads 0x0100800C. Release 2.2 stays the seven-bank level and rebuilds its
+signed-off layout byte for byte.
+
+14.1 Build
+----------
+
+The top's ``NUM_BANKS`` defaults to ``KAVAL_DTE_BANKS``, which is 7 unless
+defined. The derivative's design file, ``design_b12.json``, defines it as
+12 for the RTL and for the testbench alike, and
+``signoff/kaval_dte_1g_b12.toml`` judges that level against its own locked
+limits. The testbench never sets or reads the design's parameter. Every
+directed case derives its PCs from the bank count, so at 7 banks each run
+keeps release 2.2's stimulus, and at 12 banks each conflict, holder-form and
+alias case occurs, which the runs check against the model (design review,
+finding 85).
+
+``make CONFIG=kaval_dte_1g_b12`` builds the derivative in
+``build/kaval_dte_1g_b12/``. Its layout settings that differ from the seven-
+bank grade's stand in ``flow/kaval_dte_1g_b12.tcl``.
+
+14.2 Size and outline
+---------------------
+
+Synthesis gave 57,962 cells with 14,257 registers (44,863 and 10,817 at 7
+banks), and the first placement with repair 66,240 placed instances
+(50,015 at 7 banks), against the plan's estimate of about 69,000 at the
+end of the flow. The outline follows from the netlist by the rule of
+section 7.1, as the floorplan stage of run 55 derived it
+(runs/16_derivative.rst).
+
+================================ ==============
+Item                             Value
+================================ ==============
+Standard cells with scan         8,636.2 um2
+Table macros (12 x 8.36 x 33.6)  3,370.8 um2
+Buffer macros (2 x 8.36 x 28.0)  468.2 um2
+Core area at 54%                 23,102.0 um2
+Core width x height (snapped)    128.142 x 180.360 um
+Core area (snapped)              23,111.7 um2
+Die width x height               130.302 x 182.520 um
+Die area                         23,782.7 um2
+================================ ==============
+
+The outline is fixed from this run. The floorplan check holds each level
+to its own outline and table-macro count, and the derivative's
+configuration bounds its die area at 23,782.8 um2 (design review, finding
+87).
+
+14.3 Regions
+------------
+
+Four macros stack to 134.4 um and six would need 201.6 um, more than the
+core's height, so the twelve table macros stand in three columns of four.
+Columns A and B stand back to back as at seven banks, and column C faces
+west, so each engine sits beside its own macro's pins. The regions are
+sized from each unit's measured area at one density, 42.2% before repair,
+and are listed below from west to east.
+
+================= =================================================================
+Region            Contents
+================= =================================================================
+West              Commit pins, ``clk_core`` entry, C0 to C2, engines of banks 0 to 3
+Table column A    Banks 0 to 3, pins facing west (x 37.692 um)
+Table column B    Banks 4 to 7, mirrored, pins facing east (x 46.052 um)
+Middle            Engines of banks 4 to 11
+Table column C    Banks 8 to 11, pins facing west (x 94.662 um)
+East              Return crossbar, encoders, group assembly, packer, ATB side
+East edge         Packet buffer, flush with the edge from the south corner
+================= =================================================================
+
+Only M6 crosses a column horizontally, since the register files block M1 to
+M4 and M8 carries the grid. Left to itself the timing-driven placer spread
+the packer and group assembly west across column C, and global routing had
+1,330 gcell edges over their adjusted capacity, all of them over column C
+and its ends. The east units are therefore held east of column C during
+global placement, and free again for repair and the tree. The spare grid
+splits the core 9 by 13.
+
+14.4 Pins
+---------
+
+The derivative has the same 541 ports under the same plan as section 7.3.
+The commit span is centred on the longer west edge, and the pins that keep
+places of release 1.0 keep their offsets from the west end of the north
+edge and the south end of the east edge. Those in the east half of the
+north edge keep their offsets from its east end (20.736 um further east),
+and ``scan_en`` keeps its offset from the edge's middle. The table below
+lists the offsets that differ from section 7.3. ``scripts/pin_places.tcl``
+writes the derivative's pin-place table from its pin stage
+(``constraints/kaval_dte_1g_b12.pins.tsv``), and the floorplan check holds
+the layout to it.
+
+================== ===== ======================================================
+Interface          Edge  Offsets (um)
+================== ===== ======================================================
+Commit, 4 slots    west  y 29.196 to 153.324, ``cmt_ctx`` y 89.100 to 93.420
+``rst_core_n``     west  y 157.644
+``clk_core``       west  y 159.660
+``ring_out_*``     north x 125.484 to 127.020
+``scan_in[3:0]``   north x 127.596 to 127.884
+``scan_en``        north x 67.980
+``rst_ring_n``     north x 114.636
+``test_mode``      north x 116.844
+``scan_clk``       north x 118.572
+``clk_ring``       north x 118.668
+================== ===== ======================================================
+
+14.5 Clock trees
+----------------
+
+The derivative has 28 port clock gates (24 on the tables, 4 on the packet
+buffer), each ahead of its kept macro buffer with its test pin on
+``scan_en``, by the rules of section 13.2. ``clk_core`` reaches 26 macro
+clock pins and ``clk_atb`` 2, and ``scan_clk`` reaches all 28 in shift.
+
+With the RTL's RVT clock gates the tree stage put ``clk_core``'s mean at
+350.0 ps at SS, and ``clk_atb``, padded to meet it, at 364.2 ps. Three
+settings of the derivative bring the tree within its targets:
+
+* every clock gate is swapped to the SLVT cell of the same size before the
+  tree is built, which took the mean to about 301 ps at the tree stage;
+* the padded trees (``clk_atb``, ``clk_ring``) may stop up to 32 ps ahead
+  of ``clk_core``'s mean, within the 40 ps match;
+* after routing, a leaf net whose registers all lie more than 70 ps before
+  the latest register of their clock gets a trim at its root, and a macro
+  clock pin that far ahead is trimmed by that distance alone (51 leaf and
+  17 macro trims). The leaves by the ``clk_core`` root and the earliest
+  macro pins had come 80 ps before the registers behind the middle and east
+  gates, a spread that no setting of the tree closed.
+
+The macro trims cost the table loop its margin: its worst path at SS keeps
++2.3 ps by the sign-off's timing (bank 0, read data to ``newest_entry``),
+against +57.6 ps at seven banks.
+
+Nets into clock gates count as leaves for the router's clock layer range,
+so the router took the trunk rule's nets into clock gates down to M2 and
+M3, where their delays reached 270 ps at global route. A hook holds every
+trunk-rule net to M4 to M7 (``tools/README.rst``).
+
+After routing, repair_design runs again on the rerouted, extracted wires
+while slews are over the limit, and the driver of a two-pin net longer
+than 40 um whose load comes above 60% of the limit is taken to BUFx12f.
+Repair in the routed round had driven an engine's result to the return
+crossbar from a BUFx3 90 um west of its load (0.41 ns of slew at SS
+against 0.32 ns).
+
+14.6 Figures
+------------
+
+The derivative's figures are those of run 74, the sign-off of run 73's
+layout, and of the project's checks on it (runs/16_derivative.rst),
+beside release 2.2's from run 51. Both levels meet every target.
+
+================================== ================== ==================
+Figure                             Release 2.2        Derivative
+================================== ================== ==================
+Die                                109.566 x 153.360  130.302 x 182.520
+Placed instances                   54,523             73,704
+Standard-cell area                 7,388 um2          9,941 um2
+Setup, SS                          +38.7 ps           +2.3 ps
+Hold, FF                           +6.9 ps            +3.8 ps
+Skew, ``clk_core`` at SS           71 ps              77 ps
+Mean insertion core / ATB, SS      302 / 316 ps       318 / 304 ps
+Insertion match, worst corner      13 ps (SS)         14 ps (FF)
+Hold buffers                       3.19%              3.56%
+Idle share of full load            7.7%               10.0%
+SLVT share                         6.2%               9.0%
+Static IR drop, worst rail         1.33%              1.24%
+Spare gates                        544, 1.00%         688, 0.93%
+Scan chains (flops a chain)        1,351 to 1,352     1,781 to 1,782
+Full-load power                    49.85 mW           61.24 mW
+================================== ================== ==================
+
+The power split by class is listed below (``make power-breakdown``). The
+twelve table clock pins of the derivative take less than the seven of
+release 2.2, since each bank is enabled in a smaller share of the cycles,
+and the limits' fixed macro figures (30.10 mW) are half of the total. The
+derivative has no power goal.
+
+====================================== =========== ===========
+Class (mW)                             Release 2.2 Derivative
+====================================== =========== ===========
+Register-file clock pins               15.96       14.75
+Register-file data pins and leakage    1.30        1.96
+Macro figures of the limits            18.95       30.10
+Clock-tree cells and clock gates       4.51        5.05
+Flip-flops and latches                 6.56        6.16
+Other logic                            2.51        3.10
+Standard-cell leakage                  0.06        0.12
+Total                                  49.85       61.24
+====================================== =========== ===========
+
+Loops over more PCs than seven banks hold warm up over
+more groups after each sync: with the reset sync interval of 0x400 groups
+a loop of 1,536 strided PCs is predicted in about a quarter of its groups,
+so a sync interval of at least 0x1000 is advised on the derivative for such
+loops (design review, finding 90).

@@ -71,6 +71,27 @@ No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC  
 52  1228b6f   7       signoff   +38.7        0          +6.9      0        0     54,514    7,388
 53  594ffcf   7       signoff   +38.7        0          +6.9      0        0     54,514    7,388
 54  594ffcf   7       release   +38.7        0          +6.9      0        0     54,514    7,388
+55  ab1b6fd   12      grt       -305.2       -76,806    -417.2    0        n/a   n/a       n/a
+56  ab1b6fd   12      place     n/a          n/a        n/a       n/a      n/a   n/a       n/a
+57  ab1b6fd   12      grt       n/a          n/a        n/a       0        n/a   n/a       n/a
+58  ab1b6fd   12      grt       n/a          n/a        n/a       0        n/a   n/a       n/a
+59  ab1b6fd   12      cts       -112.2       -1,091.5   n/a       n/a      n/a   n/a       n/a
+60  ab1b6fd   12      grt       -243.0       -627.4     -398.3    0        n/a   74,764    n/a
+61  ab1b6fd   12      final     +5.6         0          +4.8      0        0     n/a       n/a
+62  ab1b6fd   12      cts       +13.2        0          +12.7     n/a      n/a   n/a       n/a
+63  0756b65   12      final     -7.9         -21.7      +4.5      0        0     73,431    9,910
+64  0756b65   12      signoff   +6.3         0          +2.5      0        0     73,417    9,910
+65  0756b65   12      final     -1.9         -1.9       +6.7      0        0     n/a       n/a
+66  0756b65   12      final     +16.4        0          +4.6      0        0     n/a       n/a
+67  0756b65   12      final     +2.7         0          +5.9      0        0     n/a       n/a
+68  0756b65   12      final     -5.6         -8.3       -6.5      0        0     n/a       n/a
+69  0756b65   12      eco       n/a          n/a        n/a       0        n/a   n/a       n/a
+70  0756b65   12      signoff   +3.1         0          +3.8      0        n/a   n/a       n/a
+71  0756b65   12      signoff   -13.4        -53.9      +3.9      0        n/a   n/a       n/a
+72  0756b65   12      signoff   +2.3         0          +3.8      0        n/a   n/a       n/a
+73  3efe565   12      final     -5.4         -8.3       +4.5      0        0     73,704    9,941
+74  3efe565   12      signoff   +2.3         0          +3.8      0        0     73,690    9,941
+75  0756b65   7       signoff   +38.7        0          +6.9      0        0     54,514    7,388
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 
 Rows 8 to 29 are whole sign-off runs. Run 8 failed on IR drop only, and
@@ -122,6 +143,15 @@ record written anew, and ended SIGNOFF PASS. Run 53 is ``make signoff`` in
 a fresh clone of release 2.2, with run 51's final DEF, and run 54 the
 release bars on that build; both ended SIGNOFF PASS. Run 49's global route had no overflow, with
 1,390 edges over the adjusted capacity (164 in run 39), all with free
-tracks. A sign-off
+tracks. Rows 55 on are release 3.0, the twelve-bank derivative, on
+signoff/kaval_dte_1g_b12.toml (runs/16_derivative.rst). Runs 56 to 62 and
+65 to 72 were trials of one change each on top of the commit named, not
+committed as tried; the changes kept are in the commit of the next
+committed row. Run 56 stopped in detailed placement, and runs 57 to 60, 62
+and 69 were stopped at the stage given. Runs 70 to 72 ran the command's
+slack and electrical checks alone; their slack is the command's, and
+electrical failed on 2, 3 and 1 pins. Run 74 is the derivative's sign-off
+with the record written, SIGNOFF PASS. Run 75 judged release 2.2 against
+the changed bench, SIGNOFF PASS. A sign-off
 run is named by its row number. Records of the runs that decided something are
 in this folder, one file each.
