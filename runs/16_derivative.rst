@@ -178,4 +178,20 @@ equal release 2.2's, and the nine project checks and the power breakdown
 Release runs
 ============
 
-RELEASE_RUNS_TEXT
+One ``make signoff`` in a fresh clone of commit b9ffd30, with an empty
+build folder and HOME, built and judged both levels side by side (runs 76
+and 77) and exited 0 in 57 min 38 s. The final DEFs equal those of run 51
+(df88122e8253560425392a751d3f648d) and run 73
+(7f6628dd0d7b02e8748f0743eb7724e4) byte for byte, and each configuration
+ended SIGNOFF PASS with 30 checks passed, the record among them; the 123
+figures of the derivative's report equal run 74's. The nine project checks
+and the power breakdown passed on both levels (49.854 and 61.235 mW). The
+release bars (``signoff run --release``) on the same builds ended SIGNOFF
+PASS for the seven-bank level (run 78, 30 passed) and for the derivative
+(run 79, 30 passed, record 26 of 26), with signoff/pending empty.
+
+``.ci/run`` in a fresh clone of commit 37085e1 with an empty HOME passed
+12 of 12 steps, six for each level, in 12 min 42 s, while run 74 shared
+the machine. A first trial of it had sent the derivative's steps into the
+seven-bank build folder, because the calling make exported its own; each
+level's make now gets its folder on the command line.

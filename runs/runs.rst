@@ -92,6 +92,10 @@ No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC  
 73  3efe565   12      final     -5.4         -8.3       +4.5      0        0     73,704    9,941
 74  3efe565   12      signoff   +2.3         0          +3.8      0        0     73,690    9,941
 75  0756b65   7       signoff   +38.7        0          +6.9      0        0     54,514    7,388
+76  b9ffd30   7       signoff   +38.7        0          +6.9      0        0     54,514    7,388
+77  b9ffd30   12      signoff   +2.3         0          +3.8      0        0     73,690    9,941
+78  b9ffd30   7       release   +38.7        0          +6.9      0        0     54,514    7,388
+79  b9ffd30   12      release   +2.3         0          +3.8      0        0     73,690    9,941
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 
 Rows 8 to 29 are whole sign-off runs. Run 8 failed on IR drop only, and
@@ -152,6 +156,8 @@ and 69 were stopped at the stage given. Runs 70 to 72 ran the command's
 slack and electrical checks alone; their slack is the command's, and
 electrical failed on 2, 3 and 1 pins. Run 74 is the derivative's sign-off
 with the record written, SIGNOFF PASS. Run 75 judged release 2.2 against
-the changed bench, SIGNOFF PASS. A sign-off
+the changed bench, SIGNOFF PASS. Runs 76 and 77 are one ``make signoff`` of
+both levels in a fresh clone of release 3.0, and runs 78 and 79 the
+release bars on those builds; all four ended SIGNOFF PASS. A sign-off
 run is named by its row number. Records of the runs that decided something are
 in this folder, one file each.
