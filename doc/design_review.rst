@@ -727,10 +727,10 @@ Release 3.0 builds the same RTL at 12 banks on an outline of its own
 raised three findings, listed below as 85 to 87. The derivative was then
 reviewed independently, from the requirements, the plan, the block
 specification and the interface specification alone, with concrete cases
-of function, timing and layout, and integration. The reviewer recomputed
-each figure with a small script and marked those that rest on the first
-size estimate, on an assumed wire delay or on the typical-only
-register-file views as estimates. Its findings are 88 to 102. Each outcome
+of function, timing and layout, and integration. Each figure was
+recomputed with a small script, and those that rest on the first size
+estimate, on an assumed wire delay or on the typical-only register-file
+views are marked as estimates. Its findings are 88 to 102. Each outcome
 below was checked on the layout of run 73, judged in run 74, unless it
 says otherwise.
 
