@@ -8,7 +8,7 @@
 # packet-buffer register files). Clocks, uncertainties, port budgets, macro
 # figures, workload, IR drop, top layer and throughput are those of the
 # seven-bank 1 GHz grade. The derivative has an outline of its own, derived
-# from its netlist at 54% starting utilisation, so no die goal is set here.
+# from its netlist at 54% starting utilisation and fixed at release 3.0.
 
 kind  = "block"
 kit   = "asap7"
@@ -104,3 +104,12 @@ min    = 4000
 [[goal]]
 figure = "bench_atb_beats_per_kcycle"
 min    = 1000
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# the derivative's die as fixed from its netlist at 54% (130.302 x 182.520 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 23782.8

@@ -18,16 +18,6 @@ def   = "build/kaval_dte_1g_b12/final/kaval_dte.def"
 gds   = "build/kaval_dte_1g_b12/final/kaval_dte.gds"
 
 # ------------------------------------------------------------------------------
-# Outline
-# ------------------------------------------------------------------------------
-
-# The derivative's die as fixed from its netlist at 54% (130.302 x 182.520
-# um, block specification, section 14)
-[[goal]]
-figure = "die_area_um2"
-max    = 23782.8
-
-# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
