@@ -352,10 +352,18 @@ STA_RUN      ?= sta -no_init -no_splash -exit
 VIEW_MODES   := func shift
 VIEW_CORNERS := slow typical fast
 VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+SIGNED_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(VIEW_LIBS) \
+                $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef \
+                $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(DESIGN).$(mode).sdc)
 
-handoff: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(VIEW_LIBS) \
-         $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/scan_chains.tsv $(HANDOFF_DIR)/$(DESIGN).spef \
-         $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(DESIGN).$(mode).sdc)
+# Cell name of each level's hand-off views. Both levels are built from the
+# top kaval_dte, so the twelve-bank level's views are renamed for a chip
+# that holds both blocks. Its layout is still signed off as kaval_dte.
+handoff_cell   = $(if $(filter kaval_dte_1g_b12,$(1)),kaval_dte_b12,$(DESIGN))
+HANDOFF_CELL  ?= $(call handoff_cell,$(CONFIG))
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+handoff: $(SIGNED_VIEWS) $(HANDOFF_DIR)/scan_chains.tsv
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
 	@mkdir -p $(HANDOFF_DIR)
@@ -399,6 +407,24 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/6_1_fill.odb flow/timing_view.tcl 
 	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(LAYOUT_RUN) flow/timing_view.tcl > $(HANDOFF_DIR)/view_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_DIR)/view_$*.log; false)
+
+# The renamed views are written beside the signed-off ones, which the view
+# comparison and the integration tables keep reading. The comparison's
+# report stays after a failure, so the hand-off reads its verdict each time.
+ifneq ($(HANDOFF_CELL),$(DESIGN))
+RENAMED_VIEWS  := $(patsubst $(HANDOFF_DIR)/$(DESIGN)%,$(HANDOFF_DIR)/$(HANDOFF_CELL)%,$(SIGNED_VIEWS))
+RENAME_REPORT  := $(HANDOFF_DIR)/rename_compare.txt
+
+handoff: $(RENAMED_VIEWS) $(RENAME_REPORT)
+	@grep -q '^rename compare PASS' $(RENAME_REPORT) || (cat $(RENAME_REPORT); false)
+
+$(RENAMED_VIEWS): $(HANDOFF_DIR)/$(HANDOFF_CELL)%: $(HANDOFF_DIR)/$(DESIGN)% scripts/rename_views.py
+	$(KLAYOUT_PYTHON) scripts/rename_views.py rename --cell $(DESIGN) --new-cell $(HANDOFF_CELL) $< $@
+
+$(RENAME_REPORT): $(SIGNED_VIEWS) $(RENAMED_VIEWS) scripts/rename_views.py
+	$(KLAYOUT_PYTHON) scripts/rename_views.py compare --cell $(DESIGN) --new-cell $(HANDOFF_CELL) \
+	  --report $@ $(RENAMED_VIEWS)
+endif
 
 # Liberty views read as a black box against flat timing of the final
 # layout, each mode and corner in a session of its own
@@ -448,7 +474,8 @@ include scripts/checks.mk
 # command's power outputs. All of them run, and the target fails if any
 # failed. The two levels run side by side, each with its log in build/;
 # the command's cores are pinned like the flow's threads, so that a rerun
-# repeats the draws and the figures.
+# repeats the draws and the figures. When both are done, their hand-off
+# views are read together for cells that one chip could not hold.
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_OUT    ?= build/signoff
 SIGNOFF_LEVELS ?= kaval_dte_1g kaval_dte_1g_b12
@@ -462,6 +489,8 @@ signoff:
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(SIGNOFF_LEVELS); do echo "=== $$level"; tail -n 40 build/signoff_$$level.log; done; \
+	echo "=== hand-off cells"; \
+	$(MAKE) --no-print-directory check-handoff-cells || status=1; \
 	echo "signoff: exit $$status"; exit $$status
 
 signoff-level:
