@@ -79,6 +79,18 @@ if {[llength $macro_lead_ps] != 2 || ![string is double -strict $lead_low] || ![
   fail "the macro lead bound '$macro_lead_ps' is not two rising numbers in ps"
 }
 
+# Bound on each table read pin's lead over its own bank's newest_entry
+# registers; without it the table is listed only
+set table_lead_ps {}
+if {[info exists ::env(CLOCK_TABLE_LEAD_PS)] && [string trim $::env(CLOCK_TABLE_LEAD_PS)] ne ""} {
+  set table_lead_ps $::env(CLOCK_TABLE_LEAD_PS)
+  lassign $table_lead_ps table_low table_high
+  if {[llength $table_lead_ps] != 2 || ![string is double -strict $table_low] || ![string is double -strict $table_high]
+      || $table_low > $table_high} {
+    fail "the table lead bound '$table_lead_ps' is not two rising numbers in ps"
+  }
+}
+
 # ============================================================================
 # Measurement
 # ============================================================================
@@ -202,6 +214,109 @@ dict for {mode pins} $macro_rows {
   }
 }
 close $file
+
+# ============================================================================
+# Table read pins against their own registers
+# ============================================================================
+
+# The newest_entry registers of each bank capture its table's read data,
+# so the read pin's lead over their mean is measured at SS in func mode
+# in a session of its own, by clk_core's sink groups.
+set groups_table $::env(CLOCK_DIR)/sink_groups.tsv
+set groups_log   $::env(CLOCK_DIR)/sink_groups.log
+set ::env(SINK_GROUPS_DEF)    $::env(CLOCK_DEF)
+set ::env(SINK_GROUPS_SPEF)   $::env(CLOCK_SPEF_SS)
+set ::env(SINK_GROUPS_REPORT) $::env(CLOCK_DIR)/sink_groups.txt
+set ::env(SINK_GROUPS_TABLE)  $groups_table
+if {[catch {exec {*}$::env(OPENROAD) scripts/clock_sink_groups.tcl > $groups_log 2>@1}]} {
+  set reason ""
+  catch {
+    set file [open $groups_log]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^sink groups: error: (.*)$} $line -> text] || [regexp {^Error: (.*)$} $line -> text]} {
+        set reason ": $text"
+      }
+    }
+    close $file
+  }
+  fail "the SS sink group measurement stopped$reason, see $groups_log"
+}
+if {![file readable $groups_table]} {
+  fail "the SS sink group measurement wrote no [file tail $groups_table], see $groups_log"
+}
+
+set group_rows [dict create]
+set file [open $groups_table]
+set groups_header ""
+while {[gets $file line] >= 0} {
+  if {[string match "#*" $line]} continue
+  if {$groups_header eq ""} {
+    set groups_header $line
+    if {$groups_header ne "group\tkind\tsinks\tmean_ps\tmin_ps\tmax_ps\tmedian_sink\tmedian_ps\tlevels\troute_um\tlow_um"} {
+      fail "$groups_table has the header '$groups_header'"
+    }
+    continue
+  }
+  set fields [split $line \t]
+  if {[llength $fields] != 11} {
+    fail "$groups_table line not understood: $line"
+  }
+  lassign $fields group - count group_mean - - median median_arrival
+  if {![string is integer -strict $count] || ![string is double -strict $group_mean] || ![string is double -strict $median_arrival]} {
+    fail "$groups_table line not understood: $line"
+  }
+  dict set group_rows $group [list $count $group_mean $median $median_arrival]
+}
+close $file
+
+# Banks as the layout has them: one row of read pin per table macro
+set banks {}
+dict for {group row} $group_rows {
+  if {[regexp {^bank (\d+) read pin$} $group -> bank]} {
+    lappend banks $bank
+  }
+}
+set banks [lsort -integer $banks]
+if {[llength $banks] == 0} {
+  fail "the SS sink group measurement found no table read pin, see $groups_log"
+}
+set table_pins [lsearch -all -inline -regexp [dict keys [dict get $macro_rows func]] {^g_bank\[\d+\]\.}]
+if {[llength $table_pins] != 2 * [llength $banks]} {
+  fail "[llength $banks] banks by their read pins, but [llength $table_pins] table clock pins in the macro table"
+}
+
+set table_leads {}
+foreach bank $banks {
+  if {![dict exists $group_rows "bank $bank newest_entry"]} {
+    fail "bank $bank has no newest_entry registers among clk_core's sinks, see $groups_log"
+  }
+  lassign [dict get $group_rows "bank $bank read pin"] - - pin arrival
+  lassign [dict get $group_rows "bank $bank newest_entry"] registers mean
+  if {![dict exists $macro_rows func $pin ss]} {
+    fail "read pin $pin of bank $bank is not in the macro table"
+  }
+  set listed [lindex [dict get $macro_rows func $pin ss] 4]
+  if {![string is double -strict $listed] || abs($listed - $arrival) > 0.15} {
+    fail "read pin $pin arrives at $arrival ps among the sink groups but $listed ps in the macro table"
+  }
+  lappend table_leads [list $bank $pin $arrival $mean $registers [expr {$mean - $arrival}]]
+}
+
+set leads [lmap row $table_leads { lindex $row 5 }]
+set table_range [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+if {[llength $table_lead_ps]} {
+  set outside {}
+  foreach row $table_leads {
+    lassign $row bank - - - - lead
+    if {$lead < $table_low || $lead > $table_high} {
+      lappend outside [format "bank %d %.1f" $bank $lead]
+    }
+  }
+  if {[llength $outside]} {
+    lappend faults [format "%d of %d table read pins outside the lead bound of %g to %g ps on their own newest_entry mean at SS (%s)" \
+      [llength $outside] [llength $banks] $table_low $table_high [pin_list $outside]]
+  }
+}
 
 # ============================================================================
 # Verdict
@@ -379,6 +494,15 @@ dict for {pin by_corner} [dict get $macro_rows shift] {
   }
   puts [format "  %-44s %s" $pin [join $figures /]]
 }
+puts ""
+
+puts "Table read pins against their own bank's newest_entry registers at SS in func mode, ps"
+puts [format "%-5s %-44s %8s %13s %9s %6s" bank "read pin" arrival "register mean" registers lead]
+foreach row $table_leads {
+  puts [format "%-5d %-44s %8.1f %13.1f %9d %6.1f" {*}$row]
+}
+puts [format "table read pin lead: %d banks, %s, %s, table %s" [llength $banks] $table_range \
+  [expr {[llength $table_lead_ps] ? "bound $table_low to $table_high" : "no bound set"}] $::env(CLOCK_DIR)/sink_groups.txt]
 puts ""
 
 if {[llength $ss_leads]} {

@@ -148,6 +148,23 @@ check-handoff-cells:
 	$(call run_check,handoff-cells,$(KLAYOUT_PYTHON) scripts/check_handoff_cells.py $(HANDOFF_CELL_VIEWS))
 
 # ============================================================================
+# Reports
+# ============================================================================
+
+# clk_core's arrival by sink group at SS with the clock path to each
+# group's median sink. A report, not a check, but it stops on a missing
+# input or data it cannot read.
+.PHONY: clock-sink-groups
+
+clock-sink-groups:
+	@mkdir -p $(REPORT_DIR)
+	SINK_GROUPS_DEF=$(FINAL_DEF) SINK_GROUPS_SPEF=$(SPEF_SS) \
+	  SINK_GROUPS_REPORT=$(REPORT_DIR)/clock_sink_groups.txt SINK_GROUPS_TABLE=$(REPORT_DIR)/clock_sink_groups.tsv \
+	  $(CHECKS_OPENROAD) scripts/clock_sink_groups.tcl > $(REPORT_DIR)/clock_sink_groups.log 2>&1 \
+	  || (tail -5 $(REPORT_DIR)/clock_sink_groups.log; false)
+	@cat $(REPORT_DIR)/clock_sink_groups.txt
+
+# ============================================================================
 # All checks
 # ============================================================================
 
