@@ -108,7 +108,7 @@ route: $(LAYOUT_DIR)/5_3_eco.odb
 
 $(LAYOUT_DIR)/5_1_grt.odb:   $(call content,$(LAYOUT_DIR)/4_2_cts_repair.odb flow/global_route.tcl flow/stage_report.tcl flow/clock_report.tcl $(SETTINGS))
 $(LAYOUT_DIR)/5_2_route.odb: $(call content,$(LAYOUT_DIR)/5_1_grt.odb flow/detail_route.tcl $(SETTINGS))
-$(LAYOUT_DIR)/5_3_eco.odb:   $(call content,$(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl $(SETTINGS))
+$(LAYOUT_DIR)/5_3_eco.odb:   $(call content,$(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl flow/clock_report.tcl $(SETTINGS))
 
 # ============================================================================
 # Fill, final views, GDS and picture
@@ -341,6 +341,21 @@ gate-picture: $(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl
 	  PICTURE_RESOLUTION=0.15 PICTURE_AREA="$(GATE_AREA)" \
 	  $(MARK_RUN) flow/picture.tcl > $(REPORT_DIR)/picture_gates.log 2>&1 || (tail -20 $(REPORT_DIR)/picture_gates.log; false)
 	test -s $(GATE_PICTURE)
+
+# The clock trees' routed wires alone, the nets that the layout marks as
+# clock nets, for the run record of the derivative's tree
+CLOCK_PICTURE ?= runs/17_clock_tree.png
+
+.PHONY: clock-picture
+clock-picture: $(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl
+	@mkdir -p $(REPORT_DIR)
+	awk '/^NETS /{nets = 1} /^END NETS/{nets = 0} nets && /^ *- /{name = $$2} nets && /USE CLOCK/{print name}' \
+	  $(FINAL_DIR)/$(DESIGN).def > $(REPORT_DIR)/clock_nets.txt
+	test -s $(REPORT_DIR)/clock_nets.txt
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(CLOCK_PICTURE) PICTURE_NETS=$(REPORT_DIR)/clock_nets.txt \
+	  PICTURE_CLOCKS=1 PICTURE_RESOLUTION=0.15 PICTURE_AREA="$(GATE_AREA)" \
+	  $(MARK_RUN) flow/picture.tcl > $(REPORT_DIR)/picture_clocks.log 2>&1 || (tail -20 $(REPORT_DIR)/picture_clocks.log; false)
+	test -s $(CLOCK_PICTURE)
 
 # ============================================================================
 # Hand-off views

@@ -171,3 +171,217 @@ proc raise_late_gates {refresh} {
   }
   return $report
 }
+
+# ----------------------------------------------------------------------------
+# Capture registers of a table's read data
+# ----------------------------------------------------------------------------
+
+# Mean latency at the slow corner of the registers that capture a register
+# file's read data, by the macro's instance name. The table loop keeps only
+# the read clock's lead on these.
+proc read_capture_mean {macro clock} {
+  global read_capture_pins
+  if {![info exists read_capture_pins($macro)]} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach iterm [[$block findInst $macro] getITerms] {
+      if {[string match rdata_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+    set seen [dict create]
+    set pins {}
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} {
+          if {[$inst findITerm CLK] ne "NULL"} { lappend pins [get_pins [$inst getName]/CLK] }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+      }
+    }
+    set read_capture_pins($macro) [lsort -unique $pins]
+    if {![llength $read_capture_pins($macro)]} { error "no register captures the read data of $macro" }
+  }
+  set times {}
+  foreach pin $read_capture_pins($macro) {
+    set time [clock_pin_latency $pin $clock slow]
+    if {$time ne ""} { lappend times $time }
+  }
+  if {![llength $times]} { error "no capture register of $macro is clocked by $clock" }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# ----------------------------------------------------------------------------
+# Clock network edits
+# ----------------------------------------------------------------------------
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc iterm_place {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
+}
+
+proc remove_pad {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc insert_pad {cell pins place name} {
+  set inst [insert_buffer -buffer_cell $cell -load_pins $pins -location $place \
+    -buffer_name $name -net_name ${name}_net]
+  $::block findInst [get_full_name $inst]
+}
+
+proc is_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+
+proc upstream_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [set driver [driver_of $net]] ne "NULL"} {
+    set up [$driver getInst]
+    if {[is_gate $up]} { return 1 }
+    if {![is_repeater $up]} { return 0 }
+    set net [[$up findITerm A] getNet]
+  }
+  return 0
+}
+
+# Branches are the clock gates at the top of a gated subtree, port gates
+# aside, and the leaf nets of registers behind no gate; the macro pins
+# keep their own aim. The gates of one bank's engine form one branch, so
+# that the bank's registers move together: padded one by one, a bank's
+# previous_entry gate once passed its update gate by 60 ps.
+proc branch_of {gate} {
+  if {[regexp {^(g_bank\\\[[0-9]+\\\]\.u_engine)\.} $gate -> bank]} { return "bank $bank" }
+  return "gate $gate"
+}
+
+proc balance_branches {clock} {
+  set times [dict get [::clock_arrival::sinks $clock] slow]
+  set covered [dict create]
+  set branches [dict create]
+  set ::branch_gates [dict create]
+  foreach inst [$::block getInsts] {
+    if {![is_gate $inst] || [upstream_gate $inst] || [regexp $::port_gate_pattern [$inst getName]]} continue
+    if {[clock_pin_latency [get_pins [$inst getName]/CLK] $clock slow] eq ""} continue
+    set key [branch_of [$inst getName]]
+    foreach pin [gate_registers $inst] {
+      if {![dict exists $times $pin]} continue
+      dict lappend branches $key [dict get $times $pin]
+      dict set covered [get_full_name $pin] 1
+    }
+    dict lappend ::branch_gates $key [$inst getName]
+  }
+  dict for {pin time} $times {
+    if {[dict exists $covered [get_full_name $pin]]} continue
+    if {[get_cells -quiet -of_objects $pin -filter "is_memory || is_macro"] ne ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} { dict lappend branches "leaf [get_full_name $net]" $time }
+  }
+  set ::branch_latest [dict map {key branch_times} $branches { tcl::mathfunc::max {*}$branch_times }]
+  dict map {key branch_times} $branches {
+    expr {[tcl::mathop::+ {*}$branch_times] / [llength $branch_times]}
+  }
+}
+
+# One pad at the root of a branch: at the clock pin of each of its gates,
+# or behind a leaf net's driver. Returns the pads made.
+proc add_balance_pad {key} {
+  set kind [string range $key 0 [string first " " $key]-1]
+  set name [string range $key [string first " " $key]+1 end]
+  if {$kind ne "leaf"} {
+    set pads {}
+    foreach gate [dict get $::branch_gates $key] {
+      set inst [$::block findInst $gate]
+      lappend pads [insert_pad $::balance_pad_cell [list [get_pins $gate/CLK]] [iterm_place [$inst findITerm CLK]] clock_balance]
+    }
+    return $pads
+  }
+  set net [$::block findNet $name]
+  set driver [driver_of $net]
+  if {[string match clock_balance* [[$driver getInst] getName]]} {
+    set pin [get_pins [[$driver getInst] getName]/A]
+    return [list [insert_pad $::balance_pad_cell [list $pin] [iterm_place $driver] clock_balance]]
+  }
+  set inst [insert_buffer -buffer_cell $::balance_leaf_cell -net $name -location [iterm_place $driver] \
+    -buffer_name clock_balance_leaf -net_name clock_balance_leaf_net]
+  list [$::block findInst [get_full_name $inst]]
+}
+
+# Pads each branch of a clock whose registers' mean lies more than half a
+# step before the target, the same number again in later rounds while it
+# stays early, and takes out the last pad of one that overshoots. With
+# below set, a branch is padded only as far as it stays below the target,
+# so that no branch passes one it was behind, and none of its registers
+# passes the latest register of the clock. The refresh script brings
+# placement and parasitics up to date after a round.
+proc balance_to {clock target refresh {below 0}} {
+  set means [balance_branches $clock]
+  set ceiling [tcl::mathfunc::max {*}[dict values $::branch_latest]]
+  set pads [dict create]
+  for {set round 0} {$round < 3} {incr round} {
+    set added 0
+    set removed 0
+    dict for {key mean} $means {
+      if {![dict exists $pads $key]} { dict set pads $key {} }
+      set count [expr {int(floor(($target - $mean) / $::balance_pad_step + ($below ? 0 : 0.5)))}]
+      if {$below} {
+        set count [expr {min($count, int(floor(($ceiling - [dict get $::branch_latest $key]) / $::balance_pad_step)))}]
+      }
+      if {$round > 0 && $count > 1} { set count 1 }
+      for {set index 0} {$index < $count} {incr index} {
+        dict lappend pads $key [add_balance_pad $key]
+        incr added
+      }
+      if {$count < 0 && [llength [dict get $pads $key]]} {
+        foreach pad [lindex [dict get $pads $key] end] { remove_pad $pad }
+        dict set pads $key [lrange [dict get $pads $key] 0 end-1]
+        incr removed
+      }
+    }
+    puts [format "balance: %s round %d, target %.1f ps, %d pads added, %d taken out" \
+      $clock $round $target $added $removed]
+    if {!$added && !$removed} break
+    uplevel #0 $refresh
+    set means [balance_branches $clock]
+  }
+  set values [dict values $means]
+  set count [llength [concat {*}[concat {*}[dict values $pads]]]]
+  set line [format "%s: %d branches at %.1f to %.1f ps, target %.1f ps, %d pads" \
+    $clock [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target $count]
+  puts "balance: $line"
+  return $line
+}

@@ -16,41 +16,6 @@ set dbu   [$block getDbUnitsPerMicron]
 
 source flow/clock_report.tcl
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return NULL
-}
-
-proc iterm_place {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-}
-
-proc is_repeater {inst} {
-  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
-}
-
-proc remove_pad {inst} {
-  set input  [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-
-proc insert_pad {cell pins place name} {
-  set inst [insert_buffer -buffer_cell $cell -load_pins $pins -location $place \
-    -buffer_name $name -net_name ${name}_net]
-  $::block findInst [get_full_name $inst]
-}
-
 # ----------------------------------------------------------------------------
 # Clock muxes
 # ----------------------------------------------------------------------------
@@ -108,6 +73,41 @@ if {$clock_gate_flavour ne ""} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates at their registers
+# ----------------------------------------------------------------------------
+
+# A level may place each clock gate, port gates aside, that stands further
+# than the given distance from the centre of the registers it drives at
+# that centre, so that the tree reaches a gate where its subtree starts.
+if {$clock_gate_centre > 0} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [regexp $port_gate_pattern [$inst getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+    if {!$count} continue
+    set box [$inst getBBox]
+    set dx [expr {$x / $count - ([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {$y / $count - ([$box yMin] + [$box yMax]) / 2}]
+    if {abs($dx) + abs($dy) < $clock_gate_centre * $dbu} continue
+    $inst setLocation [expr {round([$box xMin] + $dx)}] [expr {round([$box yMin] + $dy)}]
+    incr moved
+  }
+  detailed_placement
+  puts "cts: $moved clock gates moved to the centre of their registers"
+}
+
+# ----------------------------------------------------------------------------
 # Macro clock pins off the tree builder
 # ----------------------------------------------------------------------------
 
@@ -116,9 +116,6 @@ if {$clock_gate_flavour ne ""} {
 # which drives that port's pin alone. The gate's clock pin, or the macro
 # pin where no gate stands, is taken off here and joined to the register
 # tree below, one level early.
-proc is_gate {inst} {
-  string match ICG* [[$inst getMaster] getName]
-}
 
 set macro_clocks {}
 foreach inst [$block getInsts] {
@@ -221,6 +218,32 @@ estimate_parasitics -placement
 set gate_report [raise_late_gates {estimate_parasitics -placement}]
 
 # ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+
+# The tree builder balances the branches behind clock gates coarsely: on
+# the twelve-bank die the gates nearest the clk_core root (capture, index,
+# request) came up to 50 ps before the row groups of the middle column. A
+# level may feed every early branch through pads at its root, the clock
+# gate's clock pin or, for registers behind no gate, their leaf net, until
+# its registers' mean meets a target: the given percentile of all branch
+# means, measured on legal places. A pad that overshoots by more than half
+# a step is taken out again.
+set balance_report {}
+if {$balance_percentile ne ""} {
+  detailed_placement
+  estimate_parasitics -placement
+  foreach clock $balance_clocks {
+    set sorted [lsort -real [dict values [balance_branches $clock]]]
+    set target [lindex $sorted [expr {int($balance_percentile / 100.0 * ([llength $sorted] - 1))}]]
+    lappend balance_report [balance_to $clock $target {
+      detailed_placement
+      estimate_parasitics -placement
+    }]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Root padding of the small trees
 # ----------------------------------------------------------------------------
 
@@ -289,6 +312,52 @@ proc net_latency {net clock} {
   set driver [driver_of $net]
   if {$driver eq "NULL"} { return "" }
   pin_latency $driver $clock
+}
+
+# A level may aim each table's read port ahead of the registers that
+# capture its read data, not the domain's mean: the table loop gains only
+# the lead on those. Routing moves a pin by up to 15 ps either way and a
+# trim after routing can only delay it, so the tree stage aims the read
+# ports a reserve further ahead. The key names the macro, the clock and
+# the port's gate.
+proc read_aimed {key} {
+  expr {$::macro_read_aim ne "" && [string match *u_table_ram.u_read_gate* [lindex $key end]]}
+}
+
+proc aim_mean {key mean} {
+  if {![read_aimed $key]} { return $mean }
+  expr {[read_capture_mean [lindex $key 0] [lindex $key 1]] - $::macro_read_reserve}
+}
+
+# Such a read port is tapped only from the nets above the gate that clocks
+# most of its capture registers, so that routing moves the port and those
+# registers together. The nets run from that gate's clock pin up to the
+# clock mux.
+proc capture_ancestors {macro} {
+  global read_capture_pins
+  read_capture_mean $macro clk_core
+  set counts [dict create]
+  foreach pin $read_capture_pins($macro) {
+    set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && [set driver [driver_of $net]] ne "NULL" && [is_repeater [$driver getInst]]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net ne "NULL" && $driver ne "NULL" && [is_gate [$driver getInst]]} {
+      dict incr counts [[$driver getInst] getName]
+    }
+  }
+  if {![dict size $counts]} { error "cts: the capture registers of $macro are behind no clock gate" }
+  set gate [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+  set nets {}
+  set net [[[$::block findInst $gate] findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    lappend nets [$net getName]
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $nets
 }
 
 proc macro_latency {buffer clock} {
@@ -365,11 +434,20 @@ for {set round 0} {$round < 2} {incr round} {
       set delay $macro_buffer_delay
       if {[is_gate [$tap getInst]]} { set delay [expr {$delay + $macro_gate_delay}] }
       if {[dict exists $buffer_delays $key]} { set delay [dict get $buffer_delays $key] }
-      set aim [expr {$mean - $macro_clock_lead - $delay}]
+      set aim [expr {[aim_mean $key $mean] - $macro_clock_lead - $delay}]
       lassign [iterm_place $tap] x y
       set best ""
       set best_cost 1e12
-      foreach candidate $candidates {
+      set own $candidates
+      if {[read_aimed $key]} {
+        set ancestors [capture_ancestors [lindex $key 0]]
+        set own [lmap candidate $candidates {
+          if {[[lindex $candidate 0] getName] ni $ancestors} continue
+          set candidate
+        }]
+        if {![llength $own]} { error "cts: no tree net above the capture registers of [lindex $key 0]" }
+      }
+      foreach candidate $own {
         lassign $candidate net latency place
         set miss [expr {$aim - $latency}]
         if {$miss > 0 && [info exists trim_delay]} {
@@ -418,7 +496,7 @@ proc macro_misses {} {
     dict for {key entry} $::macro_buffers {
       lassign $entry buffer entry_clock
       if {$entry_clock ne $clock} continue
-      dict set misses $key [expr {[macro_latency $buffer $clock] - ($mean - $::macro_clock_lead)}]
+      dict set misses $key [expr {[macro_latency $buffer $clock] - ([aim_mean $key $mean] - $::macro_clock_lead)}]
     }
   }
   return $misses
@@ -458,8 +536,14 @@ while 1 {
 
 # Nets of the trees that drive no register or macro get wide, double-spaced
 # routes. The leaf nets keep the default rule so that the sinks stay easy
-# to reach.
+# to reach, and so may a level's short nets, such as those between pads,
+# which the rule would take up to the clock layers and back.
 create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
+
+proc net_span {net} {
+  set box [$net getTermBBox]
+  expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double($::dbu)}
+}
 
 set trunks 0
 set seen {}
@@ -484,7 +568,7 @@ foreach clock $all_clock_ports {
         }
       }
     }
-    if {!$leaf} {
+    if {!$leaf && ($trunk_min_span == 0 || [net_span $net] >= $trunk_min_span)} {
       assign_ndr -ndr clock_trunk -net [$net getName]
       incr trunks
     }
@@ -715,6 +799,7 @@ set file [open $report_dir/4_1_cts_skew.txt w]
 puts $file $text
 puts $file "root pads of $pad_cell: $pads"
 puts $file [join $gate_report \n]
+puts $file [join $balance_report \n]
 puts $file [join $lead_report \n]
 puts $file [join $scan_report \n]
 close $file

@@ -33,12 +33,12 @@ proc worst_slack {delay} {
   lindex $text end
 }
 
+source flow/clock_report.tcl
 set setup [worst_slack max]
 set hold  [worst_slack min]
 puts [format "eco: setup %.1f ps, hold %.1f ps on extracted wires" $setup $hold]
 
 global_route -start_incremental
-source flow/clock_report.tcl
 
 # ----------------------------------------------------------------------------
 # Late clock gates on the routed wires
@@ -57,6 +57,117 @@ foreach line $gate_report {
 }
 
 # ----------------------------------------------------------------------------
+# Tail of the routed tree
+# ----------------------------------------------------------------------------
+
+# The latest registers of a tree hang off gates far from them: a delay-line
+# stage's 600 registers spread over 90 um behind one gate, and the buffers
+# behind it came 16 ps after the next group. A level may give every buffer
+# between a gate and the registers that lie beyond the given share of its
+# clock's registers the root cell.
+proc raise_tail_drivers {clock share} {
+  global block cts_root_buffer
+  set times [dict get [::clock_arrival::sinks $clock] slow]
+  set sorted [lsort -real [dict values $times]]
+  set bound [lindex $sorted [expr {int($share / 100.0 * ([llength $sorted] - 1))}]]
+  set strong [[ord::get_db] findMaster $cts_root_buffer]
+  set raised {}
+  dict for {pin time} $times {
+    if {$time <= $bound} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set net [$block findNet [get_full_name $net]]
+    while {$net ne "NULL" && [set driver [driver_of $net]] ne "NULL"} {
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} break
+      if {[$inst getMaster] ne $strong && [$inst getName] ni $raised} {
+        $inst swapMaster $strong
+        lappend raised [$inst getName]
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  puts [format "eco: %s registers after %.1f ps, %d buffers behind their gates take %s" \
+    $clock $bound [llength $raised] $cts_root_buffer]
+  llength $raised
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set tail_raised 0
+if {$eco_tail_share ne ""} {
+  foreach clock $balance_clocks {
+    incr tail_raised [raise_tail_drivers $clock $eco_tail_share]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Branch balance on the routed wires
+# ----------------------------------------------------------------------------
+
+# The tree stage balances the branches on placement estimates, and the
+# long trunks to the middle and east gates route later than estimated. A
+# level may pad, as a fallback, every branch whose registers' mean lies
+# more than a window before the latest register of its clock, up to that
+# window. The timer estimates the nets that the pads change until the
+# reroute below.
+set eco_balance_report {}
+set eco_balance_pads 0
+if {$eco_balance_window ne ""} {
+  foreach clock $balance_clocks {
+    set latest [tcl::mathfunc::max {*}[dict values [dict get [::clock_arrival::sinks $clock] slow]]]
+    set line [balance_to $clock [expr {$latest - $eco_balance_window}] {} 1]
+    lappend eco_balance_report $line
+    regexp {, (\d+) pads$} $line -> count
+    incr eco_balance_pads $count
+    puts "eco: $line"
+  }
+}
+
+# The padded trees get more root pads while the balance leaves them
+# further behind clk_core's mean than the tree stage allowed. Each new pad
+# goes ahead of the first one, at the clock mux.
+set root_pads 0
+if {$eco_balance_window ne ""} {
+  foreach clock $padded_clocks {
+    for {set count 0} {$count < $clock_pad_limit} {incr count} {
+      set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival $clock slow]}]
+      if {$gap < $clock_pad_step + $clock_pad_lead} break
+      set first NULL
+      foreach inst [$block getInsts] {
+        if {![string match ${clock}_pad* [$inst getName]]} continue
+        set driver [driver_of [[$inst findITerm A] getNet]]
+        if {$driver ne "NULL" && ![string match ${clock}_pad* [[$driver getInst] getName]]} { set first $inst }
+      }
+      if {$first eq "NULL"} break
+      insert_buffer -buffer_cell [[$first getMaster] getName] -net [[[$first findITerm A] getNet] getName] \
+        -location [iterm_place [$first findITerm A]] -buffer_name ${clock}_pad -net_name ${clock}_pad_net
+      incr root_pads
+    }
+    puts [format "eco: %s %.1f ps before clk_core" $clock \
+      [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival $clock slow]}]]
+  }
+  puts "eco: $root_pads root pads"
+  incr eco_balance_pads $root_pads
+}
+
+# The pads are routed and extracted before the macro pins are aimed: on
+# estimated pad nets one table's read pin was trimmed 36 ps past its
+# capture registers.
+if {$eco_balance_pads} {
+  detailed_placement
+  global_route -end_incremental
+  detailed_route \
+    -output_drc           $build_dir/reports/5_3_eco_drc.rpt \
+    -droute_end_iter      $detail_rounds \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer    [lindex [split $signal_layers -] end]
+  extract_corners
+  puts [format "eco: after the balance pads setup %.1f ps, hold %.1f ps" [worst_slack max] [worst_slack min]]
+  global_route -start_incremental
+}
+
+# ----------------------------------------------------------------------------
 # Macro clock trims on the routed wires
 # ----------------------------------------------------------------------------
 
@@ -67,9 +178,6 @@ foreach line $gate_report {
 # nearest whole number of trims ahead of its buffer, as far as it lies more
 # than macro_trim_skew before the latest register. One trial trim on
 # estimated wires gives their delay.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-
 proc macro_pin {buffer} {
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -113,12 +221,79 @@ proc remove_trim {trim} {
   odb::dbNet_destroy $output
 }
 
-set misses {}
+# A table's read port aimed at its read data's capture registers keeps
+# that aim here: it is trimmed or loses trims by its lead on them, and a
+# level may hold its table loop at a floor, which no trim takes it under
+# and for which trims are taken out again, as far as the pin stays within
+# macro_trim_skew of the latest register (the skew limit comes first).
+proc read_port {buffer} {
+  expr {$::macro_read_aim ne "" && [string match *u_table_ram*/rclk [get_full_name [macro_pin $buffer]]]}
+}
+
+# Worst setup slack of the paths that a register file launches
+proc loop_slack {macro} {
+  set path [lindex [find_timing_paths -from [get_cells $macro] -path_delay max -group_path_count 1] 0]
+  if {$path eq ""} { return 1e9 }
+  expr {[get_property $path slack] * 1.0}
+}
+
+proc trims_ahead {buffer} {
+  set trims {}
+  set net [[trim_point $buffer] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || ![string match macro_clock_*trim* [$driver getName]]} break
+    lappend trims $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $trims
+}
+
+set macro_buffers {}
 foreach inst [$block getInsts] {
-  if {![string match macro_clock_buffer_* [$inst getName]]} continue
+  if {[string match macro_clock_buffer_* [$inst getName]]} { lappend macro_buffers $inst }
+}
+set misses {}
+set read_removed 0
+foreach inst $macro_buffers {
   foreach clock $domain_clocks {
     set latency [clock_pin_latency [macro_pin $inst] $clock slow]
     if {$latency eq ""} continue
+    if {[read_port $inst]} {
+      set macro [get_full_name [get_cells -of_objects [macro_pin $inst]]]
+      set miss [expr {[read_capture_mean $macro $clock] - $latency - $macro_clock_lead}]
+      set loop [loop_slack $macro]
+      puts [format "eco: %s %s lead %.1f ps on its read data's capture registers, aim %.1f ps, table loop %.1f ps" \
+        [get_full_name [macro_pin $inst]] $clock [expr {$miss + $macro_clock_lead}] $macro_clock_lead $loop]
+      set short [expr {$table_loop_floor eq "" ? 0 : int(ceil(($table_loop_floor - $loop) / $macro_trim_step))}]
+      set early [expr {$latency - ([tcl::mathfunc::max {*}[dict values [dict get [::clock_arrival::sinks $clock] slow]]] - $macro_trim_skew)}]
+      set short [expr {min($short, int(floor($early / $macro_trim_step)))}]
+      if {$short > 0} {
+        foreach trim [trims_ahead $inst] {
+          if {$short <= 0} break
+          remove_trim $trim
+          incr short -1
+          incr read_removed
+        }
+      } elseif {$miss > 0} {
+        if {$table_loop_floor ne ""} {
+          set room [expr {int(floor(($loop - $table_loop_floor) / $macro_trim_step))}]
+          set miss [expr {min($miss, $room * $macro_trim_step - 1)}]
+        }
+        if {$miss > 0} { lappend misses [list $inst $clock $miss] }
+      } else {
+        foreach trim [trims_ahead $inst] {
+          if {$miss > -$macro_trim_step / 2} break
+          remove_trim $trim
+          set miss [expr {$miss + $macro_trim_step}]
+          incr read_removed
+        }
+      }
+      continue
+    }
     set miss [expr {[mean_clock_arrival $clock slow] - $latency - $macro_clock_lead}]
     set spread [expr {[tcl::mathfunc::max {*}[dict values [dict get [::clock_arrival::sinks $clock] slow]]] - $latency}]
     puts [format "eco: %s %s lead %.1f ps against the aim of %.1f ps, %.1f ps before the latest register" \
@@ -158,7 +333,8 @@ if {[llength $misses]} {
 
   extract_corners
 }
-puts "eco: $trims macro clock trims"
+puts "eco: $trims macro clock trims, $read_removed taken out"
+set trims [expr {$trims + $read_removed + $tail_raised}]
 
 # ----------------------------------------------------------------------------
 # Leaf trims on the routed wires
@@ -289,11 +465,65 @@ proc long_wire_drivers {} {
   }
   puts "eco: $sized long-wire drivers sized up"
 }
+
+# A pin that repair_design leaves over the limit gets a stronger driver:
+# a buffer the strongest one, a gate the next drive of its own function.
+proc next_drive {master} {
+  if {![regexp {^(.*?)(xp|x)([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> function kind size fast suffix]} {
+    return NULL
+  }
+  set current [expr {$kind eq "xp" ? "0.$size" : $size}]
+  set best NULL
+  set best_drive 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {![regexp "^[string map {[ \\[ ] \\]} $function](xp|x)(\[0-9\]+)f?_$suffix\$" [$candidate getName] -> other_kind other_size]} continue
+      set drive [expr {$other_kind eq "xp" ? "0.$other_size" : $other_size}]
+      if {$drive > $current && $drive < $best_drive} {
+        set best $candidate
+        set best_drive $drive
+      }
+    }
+  }
+  return $best
+}
+
+proc slew_drivers {} {
+  global block
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set sized 0
+  set seen {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} continue
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL"} continue
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || [$driver getName] in $seen} continue
+    lappend seen [$driver getName]
+    set master [$driver getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set next [expr {$master eq $strong ? "NULL" : $strong}]
+    } else {
+      set next [next_drive $master]
+    }
+    if {$next eq "NULL"} continue
+    $driver swapMaster $next
+    incr sized
+  }
+  puts "eco: $sized drivers of pins over the slew limit sized up"
+}
 for {set round 0} {$round < $eco_slew_rounds && [slew_violations] > 0} {incr round} {
   puts "eco: [slew_violations] slew violations after the reroute"
   global_route -start_incremental
   repair_design
   long_wire_drivers
+  slew_drivers
   detailed_placement
   global_route -end_incremental
   detailed_route \

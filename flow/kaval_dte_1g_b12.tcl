@@ -72,8 +72,38 @@ set route_hooks       {tools/trunk_layers.tcl}
 # than estimated
 set eco_slew_rounds   4
 
-# The west leaves by the clk_core root and the earliest macro pins came
-# 80 ps and more before the latest registers. Both are trimmed to lie at
-# most 70 ps before them.
-set leaf_trim_skew    70
-set macro_trim_by_spread 1
+# The trunks to the middle and east gates routed up to 40 ps later than
+# estimated, so after routing the buffers behind the latest 1% of the
+# registers take the root cell, and the branches more than 30 ps before the
+# latest register are padded up to it.
+set eco_balance_window 30
+set eco_tail_share    99
+
+# ============================================================================
+# Clock trees: branch balance and table read aim
+# ============================================================================
+
+# The tree builder left the branches nearest the clk_core root up to 50 ps
+# before the row groups of the middle column. Early branches are padded at
+# their gate up to the 90th percentile of the branch means, and each
+# table's read port is aimed ahead of its own bank's registers that capture
+# its read data (newest_entry and the result registers).
+set balance_percentile 90
+set trunk_min_span    10
+set macro_read_aim    capture
+set macro_read_reserve 10
+
+# ============================================================================
+# Repair margins
+# ============================================================================
+
+# The release holds setup at SS to +25 ps on every path and hold to the
+# seven-bank grade's +6.9 ps, so repair keeps more than that in hand.
+set cts_setup_margin  30
+set hold_margin       12
+set route_setup_margin 30
+set eco_setup_margin  25
+
+# Read-clock trims after routing keep every table loop at +45 ps or more
+# on the flow's timing, for the +40 ps of the specification at sign-off.
+set table_loop_floor  45

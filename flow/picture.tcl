@@ -32,10 +32,13 @@ if {[info exists ::env(PICTURE_AREA)]} {
   set window [list -area $::env(PICTURE_AREA)]
 }
 
-# With marks the wires are left out, so the cells show
+# With marks the wires are left out, so the cells show; a picture of the
+# clock trees shows their wires alone
 set wires {}
 if {[info exists ::env(PICTURE_MARKS)]} {
   set wires {-display_option {Nets/Signal false} -display_option {Nets/Clock false}}
+} elseif {[info exists ::env(PICTURE_CLOCKS)]} {
+  set wires {-display_option {Nets/Signal false}}
 }
 
 # Cells and macros only, without the supply straps

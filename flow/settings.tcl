@@ -310,6 +310,20 @@ set clock_wire_layer  M5
 # Clock gates behind the late tail of a tree are taken up this ladder
 set clock_gate_sizes  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 
+# Clock gates, port gates aside, further than this from the centre of
+# their registers are placed there before the tree is built (um, 0: none)
+set clock_gate_centre 0
+set port_gate_pattern {u_(table|buffer)_ram\.}
+
+# Branch balance: early branches of these trees are padded at their root
+# up to this percentile of all branch means (empty: off), one pad cell a
+# step of about so many ps; registers behind no gate get a leaf buffer first
+set balance_percentile {}
+set balance_clocks    {clk_core}
+set balance_pad_cell  BUFx2_ASAP7_75t_SL
+set balance_pad_step  16
+set balance_leaf_cell BUFx6f_ASAP7_75t_SL
+
 # Root pads go on these trees until each mean is within this many ps of
 # clk_core's, at most so many a tree
 set padded_clocks     {clk_atb clk_ring}
@@ -335,11 +349,18 @@ set macro_buffer_delay 30
 set macro_gate_cell    ICGx2_ASAP7_75t_SL
 set macro_gate_delay   20
 
+# Whether each table's read port is aimed ahead of the registers that
+# capture its read data (capture) or the domain's mean (empty), and how
+# many ps further ahead the tree stage aims it than routing keeps
+set macro_read_aim    {}
+set macro_read_reserve 0
+
 # Trims in front of a macro's buffer, at most so many. A trim delays the
 # macro's reads, which the table loop needs at 1 GHz, so a pin is trimmed
 # only where it lies more than this many ps before the domain's latest
 # register, which keeps 10 ps of the 80 ps skew target for routing.
 set macro_trim_cell   BUFx2_ASAP7_75t_SL
+set macro_trim_step   16
 set macro_trim_limit  6
 set macro_trim_skew   70
 
@@ -356,6 +377,10 @@ set scan_fine_limit   3
 set trunk_width       {M5:M6 *2}
 set trunk_spacing     {M4:M7 *2}
 
+# Trunk nets whose pins span less than this many um keep the default rule
+# (0: none does)
+set trunk_min_span    0
+
 # ============================================================================
 # Repair behind the tree
 # ============================================================================
@@ -363,6 +388,10 @@ set trunk_spacing     {M4:M7 *2}
 # Setup and hold slack to keep in hand, in ps. The HB delay cells are
 # freed for hold repair alone, which may add buffers up to the share given.
 set cts_setup_margin  15
+
+# The table loop's slack in ps that read-clock trims after routing keep
+# (empty: none)
+set table_loop_floor  {}
 set hold_margin       4
 set hold_cells        {*HB*}
 set hold_buffer_share 8
@@ -394,6 +423,13 @@ set eco_setup_margin  5
 # repair_design runs at most so many more rounds while slews are over,
 # each splitting a failing wire longer than the length given in um
 set leaf_trim_skew    0
+
+# Branches of the balanced clocks whose registers lie further than this
+# many ps before the latest register are padded up to it after routing
+# (empty: none), after the buffers behind the gates of the registers
+# beyond this percentile take the root cell (empty: none)
+set eco_balance_window {}
+set eco_tail_share    {}
 set leaf_trim_cell    BUFx6f_ASAP7_75t_SL
 set eco_slew_rounds   0
 set eco_slew_wire     40
