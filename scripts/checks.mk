@@ -55,6 +55,7 @@ CHECKS_OPENROAD  ?= openroad -no_init -exit
 CHECKS_YOSYS     ?= yosys -q -c
 CHECKS_VERILATOR ?= verilator
 CHECKS_TCLSH     ?= tclsh
+CHECKS_STA       ?= sta -no_init -no_splash -exit
 
 # $(call run_check,NAME,COMMAND) runs one check with its log in CHECKS_DIR.
 # It passes only on exit 0 with a last CHECK line of PASS; any other end
@@ -71,10 +72,16 @@ define run_check
 endef
 
 .PHONY: own-checks check-scan-shift check-reset-x check-geometry-banks check-hold-share \
-        check-clock-tree check-idle-power check-slvt-share check-utilisation check-spares
+        check-clock-tree check-idle-power check-slvt-share check-utilisation check-spares \
+        check-table-loop
 
 OWN_CHECKS += check-scan-shift check-reset-x check-geometry-banks check-hold-share \
-              check-clock-tree check-idle-power check-slvt-share check-utilisation check-spares
+              check-clock-tree check-idle-power check-slvt-share check-utilisation check-spares \
+              check-table-loop
+
+# Floor of every bank's table loop at SS (block specification, section 14.7)
+TABLE_LOOP_FLOOR_PS ?= 40
+TABLE_BANKS      = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("defines", {}).get("KAVAL_DTE_BANKS", 7))' $(CHECKS_DESIGN))
 
 # ============================================================================
 # Cell models
@@ -132,6 +139,14 @@ check-utilisation:
 check-spares:
 	$(call run_check,spares,SPARES_DEF=$(FINAL_DEF) SPARES_START_DEF=$(SPARES_START_DEF) \
 	  $(CHECKS_OPENROAD) scripts/check_spares.tcl)
+
+check-table-loop:
+	@mkdir -p $(CHECKS_DIR)
+	PATHS_CORNER=slow PATHS_NETLIST=$(FINAL_NETLIST) PATHS_SPEF=$(SPEF_SS) \
+	  $(CHECKS_STA) scripts/worst_paths.tcl > $(CHECKS_DIR)/table_loop_sta.log 2>&1; \
+	  grep '^PATH' $(CHECKS_DIR)/table_loop_sta.log > $(CHECKS_DIR)/table_loop_paths.tsv || true
+	$(call run_check,table-loop,python3 scripts/check_table_loop.py $(CHECKS_DIR)/table_loop_paths.tsv \
+	  --banks $(TABLE_BANKS) --floor-ps $(TABLE_LOOP_FLOOR_PS))
 
 # ============================================================================
 # Cross-level checks
