@@ -880,3 +880,112 @@ global placement took them to 877 in run 60. Holding the trunk nets to M4
 to M7 (block specification, section 14.5) then raised them to 1,517 in run
 73, over column C's north end and along the top of the packet buffer, none
 over physical capacity, and detailed routing was clean.
+
+13 Review of the derivative's margin and cell name
+==================================================
+
+Release 3.1 rebuilds the derivative's clock tree for its table loop and
+hands it off under the cell name ``kaval_dte_b12`` (block specification,
+section 14.7). The plan's own review of that change raised the four
+findings below, 18 to 21 of the plan's numbering. Each outcome was
+checked on run 98's layout, judged in run 101, unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - 18
+     - A trunk from the ``clk_core`` pin to the middle of the sinks delays the capture column by 40 to 75 ps, and the pin can move only about 6 um within the commit span, so the far side cannot come much earlier.
+     - medium
+     - The pin stays at y 159.66 um. The trunk was tried at the tree stage and took the mean to 371 ps kept by the builder and to 416 ps with 226 ps of skew when the builder was given the net below it. The near branches are instead padded at their roots up to the 90th percentile of the branch means. The mean is 315.0 ps at the tree stage and 316.4 ps at SS after routing (325 to 335 ps estimated), and the ``clk_atb`` gap 19.7 ps at SS and 13.2 ps at FF (about 30 ps estimated).
+     - clock-tree check; runs/17_margin.rst
+   * - 19
+     - Hold repair stops at a 4 ps margin, so hold lands near +4 ps, under the +6.9 ps target.
+     - high
+     - The derivative repairs hold to 12 ps. Sign-off hold is +12.5 ps at FF on run 98's layout, and the configuration's goal holds it at +6.9 ps or more. A margin of 8 ps drew a new routed tree whose hold ended at -1.0 ps in the flow (run 91), and one of 10 ps a tree whose run stopped after routing (run 96).
+     - goals; hold-share check
+   * - 20
+     - The routed repair keeps 10 ps and the ECO round 5 ps, so setup lands under the +25 ps target once the spread is gone, worst at the encoder after the return crossbar.
+     - medium
+     - Repair keeps 30 ps after the tree and on global wires and 25 ps after routing. Sign-off setup is +40.7 ps at SS; the return crossbar and encoder keeps +84.3 ps, the request crossbar +131.7 ps, the index +86.0 ps, the packer +103.3 ps, and the crossings +186.1 and +229.1 ps.
+     - goals; worst-path report
+   * - 21
+     - The read clock is aimed at the domain's mean, but the table loop gains only the lead over its own bank's registers; a bank 20 ps before the mean keeps about +28 ps.
+     - medium
+     - Each read port is tapped above the gate of its own read data's capture registers and aimed at their mean, 40 ps ahead at the tree stage and 30 ps after routing, trimmed only while its loop keeps 45 ps. Eleven banks keep +44.1 to +81.1 ps at SS. Bank 6 keeps +32.9 ps: its loop logic is about 60 ps longer than the others', and the lead it needs would break the 80 ps skew limit. It stands in signoff/pending, after four attempts (runs 80, 89, 98, 99).
+     - table-loop check; clock-tree check (lead by bank)
+
+The result was then reviewed independently, from the requirements, the
+plan and the project's documents alone, with concrete cases of timing and
+integration, each figure recomputed with a small script; figures resting
+on assumptions are marked as estimates. Its findings are 103 to 113.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - 103
+     - The +40 ps table-loop target allows a read about 15% slower than the typical view, 36 ps on 240 ps. The kit's clock trees run 1.31 times slower at SS than at TT, so a 218 ps typical read could be 285.6 ps at SS, 45.6 ps over the budget (estimate); bank 6 would then land at -12.7 ps and bank 5 at -1.5 ps.
+     - medium
+     - Open. The register files have typical views only, and no derated re-timing of the read arcs was run. The target stands as the block specification gives it, and the README lists the typical-only views.
+     - none
+   * - 104
+     - Bank 6's open loop is given two causes: loop logic about 60 ps longer, and about 70 ps of hold cells on it. The four attempts changed the tree and the setup repair, not the hold repair.
+     - medium
+     - The two are one cause: the 671 ps path from the read data to ``newest_entry`` in run 89 holds about 70 ps of hold cells, which hold repair put on endpoints that short paths share. Repair against 15 ps more setup uncertainty on the capture registers (runs 99 and 100) took the loop to +54.5 ps, so the cells are not fixed, but it drew a routed tree with 110 ps of skew. No run kept run 98's tree and changed only the hold repair. Open, in signoff/pending.
+     - table-loop check
+   * - 105
+     - Sign-off's worst setup is +40.7 ps over every path, so by sign-off's timing bank 6's loop has at least +40.7 ps, while the project check gives +32.9 ps; the two disagree by about 8 ps, as in release 3.0 (+2.3 against -5.3 ps).
+     - medium
+     - The project check times the final netlist on the flow's own extraction with the func constraints, one corner, as the worst-path report does; sign-off extracts its own parasitics. On release 2.2 both give +57.6 ps. The check stands as the judge of the target, so the item stays open; no path was reconciled arc by arc.
+     - table-loop check; sign-off slack
+   * - 106
+     - The worst-path table by class leaves out the design's worst path: the flow's WNS of +31.7 ps lies under every class entry.
+     - low
+     - By the worst-path report the worst ``clk_core`` path is the table loop (+32.9 ps), and the flow's +31.7 ps is on its own constraints. No write-path class was added.
+     - worst-path report
+   * - 107
+     - The record gave no hold-buffer share, and finding 19 named the wrong margin for run 91.
+     - low
+     - The record gives 2.35% (run 103), split by the hold-share check into macro inputs 0.29%, ports 0.46%, shift paths 0.43%, ring crossings 0.14% and paths within a domain 1.03%. Finding 19 is corrected. The fall from 3.56% was not traced to a source.
+     - hold-share check
+   * - 108
+     - A renamed view that still declared ``kaval_dte`` would map back to itself, equal the signed-off view, and pass; the cross-level check reads no Liberty, SPEF or SDC.
+     - high
+     - The comparison also counts each name declaration and fails on one that still reads the old name: an unrenamed shift-mode fast Liberty file and an unrenamed SPEF fail it ("0 declarations ... expected 1", "a declaration still reads ..."). The cross-level check still reads only LEF, netlists and GDS; open.
+     - hand-off comparison
+   * - 109
+     - The derivative's hand-off folder also holds the signed-off ``kaval_dte`` views, and ``scan_chains.tsv`` carries no cell name, so a flow that gathers the folder by pattern meets a second ``kaval_dte``.
+     - medium
+     - The integration notes list the views to take by name. The signed-off views stay in the folder and the chain file keeps its name; open.
+     - integration notes, section 9
+   * - 110
+     - Release 2.2's GDS keeps the router's generic via-cell names, which any other block routed by the same tool can share with other shapes.
+     - low
+     - Open; the integration notes name the case. Only the two levels are read together.
+     - none
+   * - 111
+     - The netlist module ``kaval_dte_b12`` has no RTL module of that name, and the bank count comes from a compile-wide define, so one chip simulation of both clusters gives all instances one count.
+     - medium
+     - The top's ``NUM_BANKS`` parameter can be set per instance; the integration notes map ``kaval_dte_b12`` to ``kaval_dte`` with ``NUM_BANKS`` = 12. No two-instance simulation was run; open.
+     - integration notes, section 9
+   * - 112
+     - The derivative's integration figures lack release 2.2's insertion and port-slack tables, and the order of the two clocks' means is reversed (``clk_core`` later by 19.7 ps at SS).
+     - low
+     - Open; the integration notes give the means and the sign-off figures only.
+     - none
+   * - 113
+     - The README did not say that release 3.1 is not signed off while the table loop stands in signoff/pending, and runs 102 to 104 had no rows.
+     - medium
+     - The README's releases section says so, and runs.rst holds runs 80 to 105 with both final DEF checksums.
+     - README; runs.rst

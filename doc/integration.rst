@@ -414,12 +414,12 @@ The limits known at hand-off are listed below.
 9 Twelve-bank derivative
 ========================
 
-Release 3.0's derivative, level ``kaval_dte_1g_b12``, is the same block
+The twelve-bank derivative, level ``kaval_dte_1g_b12``, is the same block
 built with 12 table banks (block specification, section 14), for a core
 whose loads and stores come from more distinct PCs than seven banks hold.
-``make handoff CONFIG=kaval_dte_1g_b12`` builds its views in
-``build/kaval_dte_1g_b12/handoff/``, and the figures below come from run
-73's layout, signed off in run 74.
+Release 3.1 is its current layout. ``make handoff CONFIG=kaval_dte_1g_b12``
+builds its views in ``build/kaval_dte_1g_b12/handoff/``, and the figures
+below come from run 98's layout, signed off in run 101.
 
 The derivative is a hard block of 130.302 x 182.520 um with the same 541
 ports, layers, port budgets, clocks, resets and register map as release
@@ -433,20 +433,58 @@ specification, section 14.4). The load-store unit and the ring wiring
 must therefore be drawn for the derivative's pin table,
 ``constraints/kaval_dte_1g_b12.pins.tsv``.
 
-Both levels keep the top module name ``kaval_dte``, so their netlists,
-LEF macros, Liberty cells and GDS top cells share one name. A chip that
-carries both must give one level's views another cell name when it reads
-them; this is not checked.
+The derivative is handed off under the cell name ``kaval_dte_b12``, and
+release 2.2 keeps ``kaval_dte``. The views below are the only ones a chip
+takes from the derivative's hand-off folder, which also holds the
+signed-off views under ``kaval_dte`` that they were written from.
+
+================================ =================================================
+View                             File
+================================ =================================================
+GDS, top cell and via cells      ``kaval_dte_b12.gds`` (via cells carry the prefix
+                                 ``kaval_dte_b12_``)
+LEF abstract                     ``kaval_dte_b12.lef``, macro ``kaval_dte_b12``
+Liberty, per mode and corner     ``kaval_dte_b12_func_slow.lib`` and the five
+                                 others, library and cell ``kaval_dte_b12``
+Netlist                          ``kaval_dte_b12.v``, module ``kaval_dte_b12``
+SPEF, all corners                ``kaval_dte_b12.spef``, design ``kaval_dte_b12``
+SDC per mode                     ``kaval_dte_b12.func.sdc``, ``kaval_dte_b12.shift.sdc``
+Scan chain order                 ``scan_chains.tsv``
+================================ =================================================
+
+The renamed views equal the signed-off ones apart from the name: the text
+views byte for byte once the name is mapped back, the GDS shape for shape
+over the whole hierarchy (``rename_compare.txt`` in the folder). The
+router names its generated via cells by shape, and one of them,
+``VIA_VIA56_2_2_66_58``, has an M6 enclosure of 0.182 um at seven banks
+and 0.152 um at twelve; the prefix keeps both. ``make check-handoff-cells``
+reads both levels' LEF, netlists and GDS in one run and fails on a cell
+defined in both with different content; ``make signoff`` runs it after
+both levels. On release 3.0's views, which both named their top
+``kaval_dte``, it fails on the top and on that via cell.
+
+The netlist module ``kaval_dte_b12`` is the RTL top ``kaval_dte`` with
+``NUM_BANKS`` = 12, which a chip's RTL sets by parameter on each instance
+of the derivative rather than by the compile-wide ``KAVAL_DTE_BANKS``,
+since one compile holds both clusters. No simulation of both counts in one
+compile was run. Release 2.2's GDS keeps the router's own via-cell names,
+which another block routed by the same tool can share with other shapes,
+so a chip reading it beside other blocks must compare them.
+
+Bank 6's table loop keeps +32.9 ps at SS by the project's check on the
+flow's extraction, against the block specification's +40 ps target
+(section 14.7); sign-off's worst setup over every path is +40.7 ps.
 
 The derivative's figures for integration are listed below.
 
 ================================== ==========================================
 Item                               Derivative
 ================================== ==========================================
-``clk_core`` / ``clk_atb`` mean    318 / 304 ps at SS, 247 / 233 ps at TT,
-insertion                          210 / 196 ps at FF
-Skew, ``clk_core``                 77 ps at SS
-Full-load power                    61.24 mW, 30.10 mW of it the limits'
+``clk_core`` / ``clk_atb`` mean    316.4 / 296.7 ps at SS, 206.3 / 193.1 ps
+insertion (flow)                   at FF
+Skew, ``clk_core`` (flow)          75.9 ps at SS, 59.4 ps at FF
+Setup / hold, sign-off             +40.7 ps at SS / +12.5 ps at FF
+Full-load power                    61.52 mW, 30.10 mW of it the limits'
                                    macro figures
 Static IR drop                     1.24% on the worse rail, with feeds at the
                                    cluster's pitch

@@ -1119,9 +1119,8 @@ Die area                         23,782.7 um2
 ================================ ==============
 
 The outline is fixed from this run. The floorplan check holds each level
-to its own outline and table-macro count, and the derivative's
-configuration bounds its die area at 23,782.8 um2 (design review, finding
-87).
+to its own outline and table-macro count, and the derivative's locked
+limits bound its die area at 23,782.8 um2 (design review, finding 87).
 
 14.3 Regions
 ------------
@@ -1209,6 +1208,9 @@ The macro trims cost the table loop its margin: its worst path at SS keeps
 +2.3 ps by the sign-off's timing (bank 0, read data to ``newest_entry``),
 against +57.6 ps at seven banks.
 
+Release 3.1 replaces these trims by a balance of the tree's branches and
+aims each table's read port at its own bank (section 14.7).
+
 Nets into clock gates count as leaves for the router's clock layer range,
 so the router took the trunk rule's nets into clock gates down to M2 and
 M3, where their delays reached 270 ps at global route. A hook holds every
@@ -1272,3 +1274,91 @@ more groups after each sync: with the reset sync interval of 0x400 groups
 a loop of 1,536 strided PCs is predicted in about a quarter of its groups,
 so a sync interval of at least 0x1000 is advised on the derivative for such
 loops (design review, finding 90).
+
+14.7 Release 3.1: margin and cell name
+--------------------------------------
+
+Release 3.1 keeps the derivative's RTL, testbench, models and limits, and
+rebuilds its clock tree so that the table loop keeps its margin; its
+hand-off views carry the cell name ``kaval_dte_b12``. The locked limits
+stay the contract. The targets below are this specification's, tighter
+where a receiving team needs room that the limits leave to the block.
+
+================================ ============= ==========================================================
+Target                           Value         Reason
+================================ ============= ==========================================================
+Setup at SS, every path in func  +25 ps or     Flat timing at a cluster top read hold and setup 4 to 6 ps
+                                 more          worse inside a block, and the flow's slack came within
+                                               10 ps of sign-off's; a goal of the derivative's
+                                               configuration
+Table loop of every bank at SS   +40 ps or     The register files have typical views only, and their
+                                 more          240 ps read is the one arc in the loop that a slow view
+                                               could lengthen, by about 15%; a project check
+Hold, every corner and mode      +6.9 ps or    Release 2.2's margin, for the same flat-timing loss; a
+                                 more          goal of the derivative's configuration
+Skew per domain, every corner    80 ps or less The locked limit, with the macro pins counted
+Mean insertion at SS; match      350 ps; 40 ps The locked limits
+Hold buffers; idle; SLVT; IR     8%; 15%;      The locked limits
+drop                             28%; 3%
+Operations, beats per 1,000      4,000; 1,000  The locked goals
+cycles
+Global-route edges over the      1,517 or      No worse than release 3.0
+adjusted capacity                fewer
+================================ ============= ==========================================================
+
+The release 3.0 tree reached the sinks by the ``clk_core`` pin (capture,
+index and request registers, column A) about 50 ps before the registers
+of the middle and east gates. The spread was wire from the pin, which
+enters in the north-west corner and stays there: the late groups hang off
+two tree nets of 109 and 180 um. The derivative's tree is therefore
+balanced at its branches. A branch is the set of clock gates of one
+bank's engine, or any other gate at the top of a gated subtree, or the
+leaf net of registers behind no gate. After the tree is built, every
+branch whose registers' mean lies before the 90th percentile of the
+branch means at SS gets pads (BUFx2) at its root, the clock pins of its
+gates, until it meets that percentile. The near branches so take the same
+depth as the far ones, and a bank moves as a whole. Nets of the tree that
+span under 10 um keep the default routing rule.
+
+Each table's read port is tapped only from the nets above the gate of
+its read data's capture registers (``newest_entry`` and the result
+registers of its bank), so that routing moves the port and those
+registers together. It is aimed 40 ps ahead of their mean at the tree
+stage, and trimmed after routing to a 30 ps lead.
+
+Routing brought the latest registers of a new tree anywhere from 358 to
+394 ps at SS, far more than the tree stage foretold. After routing, the
+buffers between the gates and the latest 1% of the registers take
+BUFx16f, every branch more than 30 ps before the latest register is
+padded up to that, and the padded trees get root pads to keep their
+match. A read pin is trimmed only while its table loop keeps 45 ps, and a
+trim is taken out for a loop under that only while the pin stays within
+70 ps of the latest register, since the skew limit comes first.
+
+The figures of the release are those of run 98's layout (runs 101 to
+105; runs/17_margin.rst). Every target is met but one: bank 6's table
+loop keeps +32.9 ps at SS by the project check, which times the final
+netlist on the flow's extraction (sign-off's own worst setup, over every
+path, is +40.7 ps). Its loop path is about 60 ps longer than the other
+banks', most of it hold cells that hold repair put on endpoints shared
+with short paths, and the read lead it would need puts its read pin more
+than 80 ps before the latest register. It stands in signoff/pending.
+
+================================== ==================== ====================
+Figure                             Release 3.0          Release 3.1
+================================== ==================== ====================
+Setup at SS, sign-off              +2.3 ps              +40.7 ps
+Table loop, worst bank at SS       -5.3 ps (bank 6)     +32.9 ps (bank 6)
+Table loop, the other banks        -3.4 to +113.4 ps    +44.1 to +81.1 ps
+Hold, sign-off                     +3.8 ps              +12.5 ps
+Skew ``clk_core`` at SS (flow)     77.3 ps              75.9 ps
+Mean ``clk_core`` / ``clk_atb``    314.1 / 299.9 ps     316.4 / 296.7 ps
+at SS (flow)
+Trims after routing                51 leaf, 17 macro    5 macro, 14 buffers
+                                                        sized
+Global-route edges over capacity   1,517                391
+Placed instances                   73,704               72,834
+Hold buffers, share of cell area   3.56%                2.35%
+Idle share; SLVT share             10.0%; 9.0%          11.5%; 11.9%
+Full-load power                    61.24 mW             61.52 mW
+================================== ==================== ====================

@@ -96,6 +96,32 @@ No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC  
 77  b9ffd30   12      signoff   +2.3         0          +3.8      0        0     73,690    9,941
 78  b9ffd30   7       release   +38.7        0          +6.9      0        0     54,514    7,388
 79  b9ffd30   12      release   +2.3         0          +3.8      0        0     73,690    9,941
+80  8de1ea8   12      signoff   +34.5        0          +4.4      0        n/a   n/a       n/a
+81  8de1ea8   12      final     -65.6        n/a        n/a       0        n/a   n/a       n/a
+82  8de1ea8   12      final     +21.3        n/a        +11.4     0        n/a   n/a       n/a
+83  8de1ea8   12      final     +24.5        n/a        +8.8      0        n/a   n/a       n/a
+84  ddcae33   12      final     +10.8        n/a        +8.2      0        n/a   n/a       n/a
+85  ddcae33   12      final     +10.3        n/a        +15.0     0        n/a   n/a       n/a
+86  ddcae33   12      final     +8.9         n/a        +6.9      0        n/a   n/a       n/a
+87  ddcae33   12      final     +9.5         n/a        +9.1      0        n/a   n/a       n/a
+88  ddcae33   12      signoff   +40.4        0          +12.6     0        n/a   n/a       n/a
+89  ddcae33   12      signoff   +36.7        0          +10.6     0        n/a   n/a       n/a
+90  ddcae33   12      eco       +7.3         n/a        -13.9     0        n/a   n/a       n/a
+91  ddcae33   12      final     +26.2        n/a        -1.0      0        n/a   n/a       n/a
+92  ddcae33   12      final     +29.1        n/a        +7.1      0        n/a   n/a       n/a
+93  ddcae33   12      final     +25.7        n/a        +3.0      0        n/a   n/a       n/a
+94  ddcae33   12      final     +23.0        n/a        +11.4     0        n/a   n/a       n/a
+95  ddcae33   12      eco       n/a          n/a        n/a       0        n/a   n/a       n/a
+96  ddcae33   12      eco       n/a          n/a        n/a       0        n/a   n/a       n/a
+97  ddcae33   12      final     +44.0        n/a        +14.1     0        n/a   n/a       n/a
+98  9afc00c   12      signoff   +40.7        0          +12.5     0        n/a   72,834    9,872
+99  9afc00c   12      final     +25.1        n/a        +14.4     0        n/a   n/a       n/a
+100 9afc00c   12      final     +30.2        n/a        +12.0     0        n/a   n/a       n/a
+101 d8df540   12      signoff   +40.7        0          +12.5     0        0     72,820    9,872
+102 f09e02f   7       signoff   +38.7        0          +6.9      0        0     54,514    7,388
+103 f09e02f   12      signoff   +40.7        0          +12.5     0        0     72,820    9,872
+104 f09e02f   7       release   +38.7        0          +6.9      0        0     54,514    7,388
+105 f09e02f   12      release   +40.7        0          +12.5     0        0     72,820    9,872
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 
 Rows 8 to 29 are whole sign-off runs. Run 8 failed on IR drop only, and
@@ -159,5 +185,5 @@ with the record written, SIGNOFF PASS. Run 75 judged release 2.2 against
 the changed bench, SIGNOFF PASS. Runs 76 and 77 are one ``make signoff`` of
 both levels in a fresh clone of release 3.0, and runs 78 and 79 the
 release bars on those builds; all four ended SIGNOFF PASS. A sign-off
-run is named by its row number. Records of the runs that decided something are
+run is named by its row number. Rows 80 on are release 3.1, the derivative's margin and cell name (runs/17_margin.rst). Runs 80 to 100 were trials of one change each on top of the commit named, the changes kept being in the commit of the next committed row; runs 81, 90, 95 and 96 stopped at the stage given, 96 and 95 on a legalisation or script fault. Figures of a final or eco row are the flow's own; runs 80, 88, 89 and 98 ran the command's slack and electrical checks alone, and run 80 failed electrical on 8 pins. Run 98's layout is the release layout: run 101 signed it off at d8df540 with the record written, SIGNOFF PASS. Runs 102 and 103 are one ``make signoff`` of both levels in a fresh clone of the release commit f09e02f, SIGNOFF PASS on both, and runs 104 and 105 the release bars on those builds. Records of the runs that decided something are
 in this folder, one file each.
