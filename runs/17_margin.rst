@@ -288,7 +288,14 @@ the derivative's table loop, which is listed in signoff/pending, so
 ``make signoff`` exits 1 after 51 minutes. The clock-tree check lists the
 read pins' lead on their own bank's ``newest_entry`` registers at SS from
 21.5 ps (bank 1) to 52.8 ps (bank 6). Runs 104 and 105 applied the release
-bars (``signoff run --release``) to those builds. CI (``.ci/run`` in a
+bars (``signoff run --release``) to those builds::
+
+    SIGNOFF PASS kaval_dte_1g: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS kaval_dte_1g_b12: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The record passed 26 of 26 items on each. The release bars do not read
+the project's own row in signoff/pending, so the derivative stays not
+signed off by the project's rules while its table loop is open. CI (``.ci/run`` in a
 fresh clone of f09e02f, empty HOME) passed 12 of 12 steps in 12 minutes
 43 seconds, while the release runs used the machine.
 
