@@ -113,3 +113,17 @@ min    = 1000
 [[goal]]
 figure = "die_area_um2"
 max    = 23782.8
+
+# ------------------------------------------------------------------------------
+# Margins
+# ------------------------------------------------------------------------------
+
+# Setup on every func path at SS and hold at every corner and mode, kept
+# above zero for the flat timing of a cluster top (release 3.1)
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0069

@@ -18,20 +18,6 @@ def   = "build/kaval_dte_1g_b12/final/kaval_dte.def"
 gds   = "build/kaval_dte_1g_b12/final/kaval_dte.gds"
 
 # ------------------------------------------------------------------------------
-# Margin targets (block specification, section 14.7)
-# ------------------------------------------------------------------------------
-
-# Setup on every func path at SS and hold at every corner and mode, above
-# the locked limits' zero; the table loop's own floor is a project check
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min    = 0.025
-
-[[goal]]
-figure = "hold_slack_ns"
-min    = 0.0069
-
-# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
