@@ -110,6 +110,13 @@ $(LAYOUT_DIR)/5_1_grt.odb:   $(call content,$(LAYOUT_DIR)/4_2_cts_repair.odb flo
 $(LAYOUT_DIR)/5_2_route.odb: $(call content,$(LAYOUT_DIR)/5_1_grt.odb flow/detail_route.tcl $(SETTINGS))
 $(LAYOUT_DIR)/5_3_eco.odb:   $(call content,$(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl flow/clock_report.tcl $(SETTINGS))
 
+# Hold repair of the table loops' short paths on the routed database, with
+# every clock cell and clock wire held, where the level's settings name it
+# as the source of fill
+FINISH_SOURCE := $(or $(shell sed -n 's/^set finish_source *\([^ ]*\).*/\1/p' flow/$(CONFIG).tcl 2>/dev/null),5_3_eco)
+
+$(LAYOUT_DIR)/5_4_loop_hold.odb: $(call content,$(LAYOUT_DIR)/5_3_eco.odb flow/loop_hold.tcl flow/clock_report.tcl $(SETTINGS))
+
 # ============================================================================
 # Fill, final views, GDS and picture
 # ============================================================================
@@ -117,7 +124,7 @@ $(LAYOUT_DIR)/5_3_eco.odb:   $(call content,$(LAYOUT_DIR)/5_2_route.odb flow/eco
 finish: $(LAYOUT_DIR)/6_1_fill.odb
 
 ifneq ($(FLOW),eco)
-$(LAYOUT_DIR)/6_1_fill.odb: $(call content,$(LAYOUT_DIR)/5_3_eco.odb flow/finish.tcl flow/stage_report.tcl flow/clock_report.tcl $(SETTINGS))
+$(LAYOUT_DIR)/6_1_fill.odb: $(call content,$(LAYOUT_DIR)/$(FINISH_SOURCE).odb flow/finish.tcl flow/stage_report.tcl flow/clock_report.tcl $(SETTINGS))
 endif
 
 gds: $(FINAL_DIR)/$(DESIGN).gds
