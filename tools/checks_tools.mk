@@ -10,3 +10,7 @@ RESET_X_SIM = poppy sim --threads 4 --build-threads 4 --seed 1 --timescale 1ns/1
 # GEOMETRY read of the builds at 6 to 12 banks, all in one run; the
 # testbench prints the CHECK line itself.
 GEOMETRY_BANKS_SIM = poppy sim --threads 4 --build-threads 4 --seed 1 --timescale 1ns/1ps --top geometry_banks_tb
+
+# Chip bench of kaval_dte and kaval_dte_b12 in one compile; the testbench
+# prints the CHECK line itself.
+TWO_CELLS_SIM = poppy sim --threads 4 --build-threads 4 --seed 1 --timescale 1ns/1ps --top two_cells_tb
