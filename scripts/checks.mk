@@ -43,6 +43,11 @@ RTL_LIST          = $(shell python3 -c 'import json, sys; print(" ".join(json.lo
 WORKLOAD_BENCH   ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(CHECKS_DESIGN))
 GEOMETRY_BENCH   ?= tests/cases/geometry_banks_tb.sv
 
+# The chip bench of both cells runs once for the project, in a folder of
+# its own, and builds its own cell models there
+TWO_CELLS_DIR    ?= build/two_cells
+TWO_CELLS_MODELS := $(TWO_CELLS_DIR)/models/cells.v
+
 # The level's defines, for the RTL and the bench alike (the bank count)
 DEFINE_FLAGS      = $(shell python3 -c 'import json, sys; print(" ".join(f"-D{k}={v}" for k, v in json.load(open(sys.argv[1])).get("defines", {}).items()))' $(CHECKS_DESIGN))
 WORKLOAD_ARGS    ?= +test=workload
@@ -87,7 +92,7 @@ TABLE_BANKS      = $(shell python3 -c 'import json, sys; print(json.load(open(sy
 # Cell models
 # ============================================================================
 
-$(CELL_MODELS): scripts/cell_models.tcl flow/settings.tcl
+$(CELL_MODELS) $(TWO_CELLS_MODELS): scripts/cell_models.tcl flow/settings.tcl
 	@mkdir -p $(dir $@)
 	MODEL_FILE=$@ $(CHECKS_YOSYS) scripts/cell_models.tcl > $(dir $@)cells.log 2>&1 \
 	  || (tail -5 $(dir $@)cells.log; rm -f $@; false)
@@ -197,3 +202,44 @@ own-checks:
 	    else echo "CHECK $$name FAIL no result"; status=1; fi; \
 	  done > $(CHECKS_DIR)/summary.txt; \
 	  echo "own checks: $(CHECKS_DIR)/summary.txt"; cat $(CHECKS_DIR)/summary.txt; exit $$status
+
+# ============================================================================
+# Chip bench of both cells
+# ============================================================================
+
+# kaval_dte at its default of 7 banks and kaval_dte_b12 in one compile, each
+# with its own traffic, checked against the model at its own bank count.
+# The RTL list is the seven-bank design file's, with no bank define.
+TWO_CELLS_RTL     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+TWO_CELLS_BENCH  ?= model/dte_model_pkg.sv tests/cases/two_cells_tb.sv
+TWO_CELLS_FAULT  ?= tests/faults/two_cells_b11.patch
+TWO_CELLS_PROBE   = $(TWO_CELLS_DIR)/probe
+
+.PHONY: check-two-cells two-cells-probe
+
+check-two-cells: CHECKS_DIR = $(TWO_CELLS_DIR)
+check-two-cells: $(TWO_CELLS_MODELS)
+	$(call run_check,two-cells,$(TWO_CELLS_SIM) $(TWO_CELLS_MODELS) $(MACRO_MODELS) $(TWO_CELLS_RTL) \
+	  rtl/kaval_dte_b12.sv $(TWO_CELLS_BENCH))
+
+# The bench on a copy of kaval_dte_b12 built with 11 banks. The probe passes
+# only when the bench fails, its verdict blames kaval_dte_b12 and it passes
+# kaval_dte, so a bench that passes everything or blames the wrong cell is
+# caught.
+two-cells-probe: $(TWO_CELLS_MODELS)
+	@rm -rf $(TWO_CELLS_PROBE)
+	@mkdir -p $(TWO_CELLS_PROBE)
+	cp rtl/kaval_dte_b12.sv $(TWO_CELLS_PROBE)/
+	patch -s -p2 -d $(TWO_CELLS_PROBE) < $(TWO_CELLS_FAULT)
+	@$(TWO_CELLS_SIM) $(TWO_CELLS_MODELS) $(MACRO_MODELS) $(TWO_CELLS_RTL) $(TWO_CELLS_PROBE)/kaval_dte_b12.sv \
+	  $(TWO_CELLS_BENCH) > $(TWO_CELLS_PROBE)/bench.log 2>&1; \
+	status=$$?; line=$$(grep '^CHECK two-cells ' $(TWO_CELLS_PROBE)/bench.log | tail -1); \
+	echo "$${line:-no CHECK line, exit $$status}"; \
+	if [ $$status -eq 0 ]; then \
+	  echo "probe: the bench passed kaval_dte_b12 built with 11 banks"; exit 1; \
+	fi; \
+	case "$$line" in \
+	  "CHECK two-cells FAIL kaval_dte_b12: "*"; kaval_dte: pass, "*) ;; \
+	  *) echo "probe: no FAIL line that blames kaval_dte_b12 alone"; exit 1 ;; \
+	esac; \
+	echo "probe: the bench failed kaval_dte_b12 built with 11 banks and passed kaval_dte"
