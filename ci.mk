@@ -2,27 +2,35 @@
 # ci.mk
 # Landing checks of each level: the command's function checks, flow to
 # placement, equivalence, early sign-off, and the floorplan check with its
-# probe
+# probe; once for both, the chip bench of both cells with its probe
 # ============================================================================
 
 CI_DIR     = $(BUILD_DIR)/ci
 CI_CHECKS  ?= lock,design,bench,mutants,coverage
 CI_LEVELS  ?= kaval_dte_1g kaval_dte_1g_b12
 CI_JOBS    ?= 6
+CI_ONCE    = build/two_cells/ci
 
-.PHONY: ci ci-level ci-function ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-probe floorplan-probe
+.PHONY: ci ci-level ci-function ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-probe floorplan-probe \
+        ci-once ci-two-cells ci-two-cells-probe
 
-# Both levels run side by side, each with its own build folder and log.
-# Each step appends PASS or FAIL to its level's summary, so one failure does
+# Both levels run side by side, each with its own build folder and log,
+# and the steps that run once for both go beside them in a folder of their
+# own. Each step appends PASS or FAIL to its summary, so one failure does
 # not hide the others; the last step prints the counts and fails if
 # anything did.
 ci:
 	@for level in $(CI_LEVELS); do rm -rf build/$$level/ci; mkdir -p build/$$level/ci; done
+	@rm -rf $(CI_ONCE); mkdir -p $(CI_ONCE)
 	@for level in $(CI_LEVELS); do \
 	  $(MAKE) --no-print-directory ci-level CONFIG=$$level BUILD_DIR=build/$$level > build/$$level/ci/steps.log 2>&1 & \
-	done; wait
+	done; \
+	$(MAKE) --no-print-directory ci-once > $(CI_ONCE)/steps.log 2>&1 & \
+	wait
 	@for level in $(CI_LEVELS); do echo "=== $$level"; cat build/$$level/ci/steps.log; done
-	@python3 scripts/ci_summary.py $(foreach level,$(CI_LEVELS),build/$(level)/ci/summary.txt)
+	@echo "=== both cells"; cat $(CI_ONCE)/steps.log
+	@python3 scripts/ci_summary.py $(foreach level,$(CI_LEVELS),build/$(level)/ci/summary.txt) \
+	  --steps two-cells,two-cells-probe $(CI_ONCE)/summary.txt
 
 ci-level:
 	-@$(MAKE) --no-print-directory ci-function
@@ -31,6 +39,10 @@ ci-level:
 	-@$(MAKE) --no-print-directory ci-early
 	-@$(MAKE) --no-print-directory ci-floorplan
 	-@$(MAKE) --no-print-directory ci-floorplan-probe
+
+ci-once:
+	-@$(MAKE) --no-print-directory ci-two-cells
+	-@$(MAKE) --no-print-directory ci-two-cells-probe
 
 ci-function:
 	@scripts/ci_step.sh $(CI_DIR) function \
@@ -76,3 +88,11 @@ floorplan-probe:
 	  echo "probe: no order failure names $(PROBE_BITS)"; exit 1; \
 	fi; \
 	echo "probe: the check failed on the order of $(PROBE_BITS)"
+
+# The chip bench of both cells, and the bench on a copy of kaval_dte_b12
+# built with 11 banks, which passes only when the bench fails that cell
+ci-two-cells:
+	@scripts/ci_step.sh $(CI_ONCE) two-cells $(MAKE) --no-print-directory check-two-cells
+
+ci-two-cells-probe:
+	@scripts/ci_step.sh $(CI_ONCE) two-cells-probe $(MAKE) --no-print-directory two-cells-probe

@@ -5,10 +5,25 @@
 
 import sys
 
+# Steps of each level's summary; --steps LIST names those of the summaries
+# that follow it
 EXPECTED = ["function", "flow", "equivalence", "early", "floorplan", "floorplan-probe"]
 
+summaries = []
+expected = EXPECTED
+args = sys.argv[1:]
+while args:
+    arg = args.pop(0)
+    if arg == "--steps":
+        if not args:
+            print("ci: --steps without a list")
+            sys.exit(1)
+        expected = args.pop(0).split(",")
+    else:
+        summaries.append((arg, expected))
+
 verdicts = {}
-for path in sys.argv[1:]:
+for path, names in summaries:
     level = path.split("/")[-3] if path.count("/") >= 2 else path
     try:
         lines = [line.split() for line in open(path) if line.strip()]
@@ -23,7 +38,7 @@ for path in sys.argv[1:]:
             sys.exit(1)
         steps[fields[1]] = fields[0]
 
-    for name in EXPECTED:
+    for name in names:
         if name not in steps:
             steps[name] = "FAIL"
             print(f"ci: {level} step {name} left no verdict")
