@@ -545,6 +545,41 @@ frame_late              sync, then ``frame_first``       Every reset leaves the 
                                                          cycle late
 ======================= ================================ ======================================
 
+A chip bench, ``tests/cases/two_cells_tb.sv``, compiles ``kaval_dte`` at
+its default of 7 banks and ``kaval_dte_b12`` (section 14) into one
+simulation, as a chip holds them, on one register ring with ``kaval_dte``
+at hop 0 and ``kaval_dte_b12`` at hop 1. It reads IDENT and GEOMETRY of
+each cell and requires the cell's own count in BANKS, then gives each its
+own ATB ID, sync interval and traffic. The traffic holds loops of
+distinct PCs drawn over the whole index, four PCs that share a bank and a
+row at 7 banks and four that do so at 12, and load and store pairs whose
+PCs lie 7 or 12 words apart. Which slots conflict, which entries evict
+each other and which records take the holder form therefore depend on
+the bank count. Each ATB stream is compared byte for byte with the
+model's encoder at the cell's own count and decoded back to the offered
+addresses at the count that GEOMETRY gave, and the ATB handshake, the
+flush and the status counters are checked as in the block's bench. Groups
+are offered no faster than staging and half the packet buffer take, so
+no group is dropped. The bench also fails if its traffic misses a bank,
+or if the model's stream at the cell's count equals its stream at any
+other count from 6 to 12. It prints one CHECK line with each cell's
+figures (``make check-two-cells``), and CI runs it once beside the two
+levels. Its run gave the figures below, in about 1 s of simulation.
+
+================= ===== ===== ====== ========== ========= ========== ============ =====
+Cell              Banks PCs   Groups Operations Predicted Conflicted Stream bytes Syncs
+================= ===== ===== ====== ========== ========= ========== ============ =====
+``kaval_dte``     7     336   2,816  10,354     4,798     1,926      24,561       11
+``kaval_dte_b12`` 12    335   2,816  10,330     4,662     1,145      23,239       15
+================= ===== ===== ====== ========== ========= ========== ============ =====
+
+The bench must fail on a cell built with a wrong count. ``make
+two-cells-probe``, which CI also runs, gives it a copy of ``kaval_dte_b12``
+patched to 11 banks (``tests/faults/two_cells_b11.patch``) and passes only
+when the CHECK line fails ``kaval_dte_b12`` and passes ``kaval_dte``. On
+that copy GEOMETRY read 0x0100800B, and 16,465 of the 17,522 stream bytes
+differed from the model at 12 banks.
+
 10 Functional ECO
 =================
 
