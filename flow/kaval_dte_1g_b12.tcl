@@ -107,3 +107,15 @@ set eco_setup_margin  25
 # Read-clock trims after routing keep every table loop at +45 ps or more
 # on the flow's timing, for the +40 ps of the specification at sign-off.
 set table_loop_floor  45
+
+# ============================================================================
+# Routed layout: table loops' hold cells
+# ============================================================================
+
+# Hold repair before routing left up to 123 ps of delay cells on bank 6's
+# loop for short paths that join it at its registers. After routing they
+# come out of every loop and the short paths are padded on their own legs,
+# with each clock cell and clock wire held, on the routed layout of
+# release 3.1 alone (run 98: md5 of 5_3_eco.def).
+set finish_source     5_4_loop_hold
+set loop_hold_start   9b70a9e86f6d9fd579fb4505b0cfa30e

@@ -243,3 +243,35 @@ two-cells-probe: $(TWO_CELLS_MODELS)
 	  *) echo "probe: no FAIL line that blames kaval_dte_b12 alone"; exit 1 ;; \
 	esac; \
 	echo "probe: the bench failed kaval_dte_b12 built with 11 banks and passed kaval_dte"
+
+# ============================================================================
+# Clock held through the loop hold stage
+# ============================================================================
+
+# Where fill starts from the loop hold stage, the clock cells and clock
+# wires must be those of the routed layout it started from, and every
+# clock sink must arrive within 0.1 ps of it at SS, TT and FF. Both sides
+# are extracted in the stage, before fill.
+ifeq ($(FINISH_SOURCE),5_4_loop_hold)
+OWN_CHECKS += check-clock-hold check-loop-hold-cells
+CLOCK_HOLD_LAYOUT ?= $(CHECKS_BUILD)/layout
+
+.PHONY: check-clock-hold
+check-clock-hold:
+	$(call run_check,clock-hold,python3 scripts/check_clock_hold.py \
+	  --start-def $(CLOCK_HOLD_LAYOUT)/5_3_eco.def --start-spef $(CLOCK_HOLD_LAYOUT)/5_4_start.spef \
+	  --end-def $(CLOCK_HOLD_LAYOUT)/5_4_loop_hold.def --end-spef $(CLOCK_HOLD_LAYOUT)/5_4_loop_hold.spef \
+	  --clock-cells $(CLOCK_HOLD_LAYOUT)/5_4_clock_cells.txt --clock-nets $(CLOCK_HOLD_LAYOUT)/5_4_clock_nets.txt \
+	  --openroad "$(CHECKS_OPENROAD)" --work $(CHECKS_DIR)/clock_hold)
+
+# The stage takes every hold cell off the loops, so none may stand in any
+# bank's loop cone of the final layout.
+.PHONY: check-loop-hold-cells
+check-loop-hold-cells:
+	@mkdir -p $(CHECKS_DIR)
+	PATHS_CORNER=slow PATHS_NETLIST=$(FINAL_NETLIST) PATHS_SPEF=$(SPEF_SS) \
+	  $(CHECKS_STA) scripts/loop_hold_report.tcl > $(CHECKS_DIR)/loop_hold_sta.log 2>&1; \
+	  grep '^LOOP' $(CHECKS_DIR)/loop_hold_sta.log > $(CHECKS_DIR)/loop_hold_paths.tsv || true
+	$(call run_check,loop-hold-cells,python3 scripts/check_loop_hold_cells.py $(CHECKS_DIR)/loop_hold_paths.tsv \
+	  --banks $(TABLE_BANKS))
+endif

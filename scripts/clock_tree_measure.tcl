@@ -158,6 +158,17 @@ foreach cell [get_cells *] {
   }
 }
 
+# Every sink's arrival, where a comparison of two layouts asks for them
+if {[info exists ::env(CLOCK_SINKS_OUT)] && $::env(CLOCK_SINKS_OUT) ne ""} {
+  set listing [open $::env(CLOCK_SINKS_OUT) w]
+  dict for {clock sinks} $arrivals {
+    foreach sink $sinks {
+      puts $listing [format "%s\t%s\t%.4f" $clock [lindex $sink 0] [lindex $sink 1]]
+    }
+  }
+  close $listing
+}
+
 # Sinks that no clock reaches, or no rising edge, are counted in every row
 # for the judgement, since their insertion cannot be measured.
 set table [open $::env(CLOCK_OUT) w]
