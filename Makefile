@@ -373,10 +373,6 @@ STA_RUN      ?= sta -no_init -no_splash -exit
 
 VIEW_MODES   := func shift
 VIEW_CORNERS := slow typical fast
-VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
-SIGNED_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(VIEW_LIBS) \
-                $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef \
-                $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(DESIGN).$(mode).sdc)
 
 # Cell name of each level's hand-off views. Both levels are built from the
 # top kaval_dte, so the twelve-bank level's views are renamed for a chip
@@ -385,67 +381,86 @@ handoff_cell   = $(if $(filter kaval_dte_1g_b12,$(1)),kaval_dte_b12,$(DESIGN))
 HANDOFF_CELL  ?= $(call handoff_cell,$(CONFIG))
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-handoff: $(SIGNED_VIEWS) $(HANDOFF_DIR)/scan_chains.tsv
+# Views of the layout's own cell and their logs. A level handed off under
+# another name keeps them in views/, out of its hand-off folder, where the
+# renaming, the view comparison and the integration tables read them.
+VIEW_DIR     := $(if $(filter $(DESIGN),$(HANDOFF_CELL)),$(HANDOFF_DIR),$(BUILD_DIR)/views)
 
-$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
-	@mkdir -p $(HANDOFF_DIR)
+VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+SIGNED_VIEWS := $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).lef $(VIEW_LIBS) \
+                $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).spef \
+                $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN).$(mode).sdc)
+CHAIN_ORDER  := $(VIEW_DIR)/scan_chains.tsv
+
+handoff: $(SIGNED_VIEWS) $(CHAIN_ORDER)
+
+$(VIEW_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
+	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/6_1_fill.odb
-	@mkdir -p $(HANDOFF_DIR)
+$(VIEW_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/6_1_fill.odb
+	@mkdir -p $(VIEW_DIR)
 	cp $(FINAL_DIR)/$(DESIGN).v $@
 
 # The chain order is traced through the final layout and checked against
 # the stitching's own record
-$(HANDOFF_DIR)/scan_chains.tsv: $(LAYOUT_DIR)/6_1_fill.odb flow/chain_order.tcl
-	@mkdir -p $(HANDOFF_DIR)
-	$(LAYOUT_RUN) flow/chain_order.tcl > $(HANDOFF_DIR)/chain_order.log 2>&1 \
-	  || (tail -20 $(HANDOFF_DIR)/chain_order.log; false)
+$(CHAIN_ORDER): $(LAYOUT_DIR)/6_1_fill.odb flow/chain_order.tcl
+	@mkdir -p $(VIEW_DIR)
+	VIEW_DIR=$(VIEW_DIR) $(LAYOUT_RUN) flow/chain_order.tcl > $(VIEW_DIR)/chain_order.log 2>&1 \
+	  || (tail -20 $(VIEW_DIR)/chain_order.log; false)
 
 # The kit has one set of extraction rules, so one SPEF serves every corner
-$(HANDOFF_DIR)/$(DESIGN).spef: $(LAYOUT_DIR)/6_1_fill.odb
-	@mkdir -p $(HANDOFF_DIR)
+$(VIEW_DIR)/$(DESIGN).spef: $(LAYOUT_DIR)/6_1_fill.odb
+	@mkdir -p $(VIEW_DIR)
 	cp $(FINAL_DIR)/$(DESIGN).spef $@
 
-$(HANDOFF_DIR)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc $(LAYOUT_DIR)/6_1_fill.odb flow/handoff_sdc.tcl
-	@mkdir -p $(HANDOFF_DIR)
-	SDC_MODE=$* $(LAYOUT_RUN) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/sdc_$*.log 2>&1 \
-	  || (tail -20 $(HANDOFF_DIR)/sdc_$*.log; false)
+$(VIEW_DIR)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc $(LAYOUT_DIR)/6_1_fill.odb flow/handoff_sdc.tcl
+	@mkdir -p $(VIEW_DIR)
+	VIEW_DIR=$(VIEW_DIR) SDC_MODE=$* $(LAYOUT_RUN) flow/handoff_sdc.tcl > $(VIEW_DIR)/sdc_$*.log 2>&1 \
+	  || (tail -20 $(VIEW_DIR)/sdc_$*.log; false)
 
-$(HANDOFF_DIR)/$(DESIGN).lef: $(LAYOUT_DIR)/6_1_fill.odb flow/abstract.tcl
-	@mkdir -p $(HANDOFF_DIR)
-	$(LAYOUT_RUN) flow/abstract.tcl > $(HANDOFF_DIR)/abstract.log 2>&1 \
-	  || (tail -20 $(HANDOFF_DIR)/abstract.log; false)
+$(VIEW_DIR)/$(DESIGN).lef: $(LAYOUT_DIR)/6_1_fill.odb flow/abstract.tcl
+	@mkdir -p $(VIEW_DIR)
+	VIEW_DIR=$(VIEW_DIR) $(LAYOUT_RUN) flow/abstract.tcl > $(VIEW_DIR)/abstract.log 2>&1 \
+	  || (tail -20 $(VIEW_DIR)/abstract.log; false)
 
 # One session for each mode and corner, so that no view takes another
 # corner's delays. The constraints lose their driving cells, which the
 # model would otherwise count into every arc.
-$(HANDOFF_DIR)/view_%.sdc: constraints/$(DESIGN).%.sdc
-	@mkdir -p $(HANDOFF_DIR)
+$(VIEW_DIR)/view_%.sdc: constraints/$(DESIGN).%.sdc
+	@mkdir -p $(VIEW_DIR)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/6_1_fill.odb flow/timing_view.tcl \
-    $(HANDOFF_DIR)/view_func.sdc $(HANDOFF_DIR)/view_shift.sdc
-	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
-	  $(LAYOUT_RUN) flow/timing_view.tcl > $(HANDOFF_DIR)/view_$*.log 2>&1 \
-	  || (tail -20 $(HANDOFF_DIR)/view_$*.log; false)
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/6_1_fill.odb flow/timing_view.tcl \
+    $(VIEW_DIR)/view_func.sdc $(VIEW_DIR)/view_shift.sdc
+	VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(LAYOUT_RUN) flow/timing_view.tcl > $(VIEW_DIR)/view_$*.log 2>&1 \
+	  || (tail -20 $(VIEW_DIR)/view_$*.log; false)
 
-# The renamed views are written beside the signed-off ones, which the view
-# comparison and the integration tables keep reading. The comparison's
-# report stays after a failure, so the hand-off reads its verdict each time.
+# A renamed level's hand-off folder holds its own cell's views alone: each
+# view renamed from views/, and the chain order under the cell's name. The
+# comparison's report stays after a failure, so the hand-off reads its
+# verdict each time, and then checks that nothing else lies in the folder.
 ifneq ($(HANDOFF_CELL),$(DESIGN))
-RENAMED_VIEWS  := $(patsubst $(HANDOFF_DIR)/$(DESIGN)%,$(HANDOFF_DIR)/$(HANDOFF_CELL)%,$(SIGNED_VIEWS))
-RENAME_REPORT  := $(HANDOFF_DIR)/rename_compare.txt
+RENAMED_VIEWS  := $(patsubst $(VIEW_DIR)/$(DESIGN)%,$(HANDOFF_DIR)/$(HANDOFF_CELL)%,$(SIGNED_VIEWS))
+RENAMED_CHAINS := $(HANDOFF_DIR)/$(HANDOFF_CELL).scan_chains.tsv
+RENAME_REPORT  := $(VIEW_DIR)/rename_compare.txt
 
-handoff: $(RENAMED_VIEWS) $(RENAME_REPORT)
+handoff: $(RENAMED_VIEWS) $(RENAMED_CHAINS) $(RENAME_REPORT)
 	@grep -q '^rename compare PASS' $(RENAME_REPORT) || (cat $(RENAME_REPORT); false)
+	@$(MAKE) --no-print-directory check-handoff-folder
 
-$(RENAMED_VIEWS): $(HANDOFF_DIR)/$(HANDOFF_CELL)%: $(HANDOFF_DIR)/$(DESIGN)% scripts/rename_views.py
+$(RENAMED_VIEWS): $(HANDOFF_DIR)/$(HANDOFF_CELL)%: $(VIEW_DIR)/$(DESIGN)% scripts/rename_views.py
+	@mkdir -p $(HANDOFF_DIR)
 	$(KLAYOUT_PYTHON) scripts/rename_views.py rename --cell $(DESIGN) --new-cell $(HANDOFF_CELL) $< $@
 
-$(RENAME_REPORT): $(SIGNED_VIEWS) $(RENAMED_VIEWS) scripts/rename_views.py
+$(RENAMED_CHAINS): $(CHAIN_ORDER) scripts/rename_views.py
+	@mkdir -p $(HANDOFF_DIR)
+	$(KLAYOUT_PYTHON) scripts/rename_views.py rename --cell $(DESIGN) --new-cell $(HANDOFF_CELL) $< $@
+
+$(RENAME_REPORT): $(SIGNED_VIEWS) $(CHAIN_ORDER) $(RENAMED_VIEWS) $(RENAMED_CHAINS) scripts/rename_views.py
 	$(KLAYOUT_PYTHON) scripts/rename_views.py compare --cell $(DESIGN) --new-cell $(HANDOFF_CELL) \
-	  --report $@ $(RENAMED_VIEWS)
+	  --signed $(VIEW_DIR) --report $@ $(RENAMED_VIEWS) $(RENAMED_CHAINS)
 endif
 
 # Liberty views read as a black box against flat timing of the final
@@ -456,15 +471,15 @@ COMPARE_DIR := $(BUILD_DIR)/compare
 
 compare-views: handoff scripts/compare_views.py
 	@mkdir -p $(COMPARE_DIR)
-	$(PYTHON) scripts/compare_views.py --netlist $(HANDOFF_DIR)/$(DESIGN).v \
-	  --spef $(HANDOFF_DIR)/$(DESIGN).spef --handoff $(HANDOFF_DIR) --out $(COMPARE_DIR) \
+	$(PYTHON) scripts/compare_views.py --netlist $(VIEW_DIR)/$(DESIGN).v \
+	  --spef $(VIEW_DIR)/$(DESIGN).spef --views $(VIEW_DIR) --out $(COMPARE_DIR) \
 	  --threads 4 --sta "$(STA_RUN)" > $(COMPARE_DIR)/compare.log 2>&1 \
 	  || (tail -20 $(COMPARE_DIR)/compare.log; false)
 	@cat $(COMPARE_DIR)/paths.tsv $(COMPARE_DIR)/clocks.tsv
 
 # Pin, clock and slack tables for the integration notes, from the same build
-integration-figures: $(HANDOFF_DIR)/$(DESIGN).lef scripts/integration_figures.py
-	$(PYTHON) scripts/integration_figures.py --lef $(HANDOFF_DIR)/$(DESIGN).lef \
+integration-figures: $(VIEW_DIR)/$(DESIGN).lef scripts/integration_figures.py
+	$(PYTHON) scripts/integration_figures.py --lef $(VIEW_DIR)/$(DESIGN).lef \
 	  --compare $(COMPARE_DIR) --commit-file $(FINAL_DIR)/commit.txt \
 	  --out $(COMPARE_DIR)/integration_tables.rst
 

@@ -434,9 +434,13 @@ must therefore be drawn for the derivative's pin table,
 ``constraints/kaval_dte_1g_b12.pins.tsv``.
 
 The derivative is handed off under the cell name ``kaval_dte_b12``, and
-release 2.2 keeps ``kaval_dte``. The views below are the only ones a chip
-takes from the derivative's hand-off folder, which also holds the
-signed-off views under ``kaval_dte`` that they were written from.
+release 2.2 keeps ``kaval_dte``. The derivative's hand-off folder holds
+the views below and no other file. The signed-off views under
+``kaval_dte`` that they are written from stay in the build, in
+``build/kaval_dte_1g_b12/views/`` with the logs of the steps that wrote
+them, and the rename comparison, the view comparison and the tables of
+this section read them there. Release 2.2's hand-off folder keeps its
+files and names.
 
 ================================ =================================================
 View                             File
@@ -449,12 +453,14 @@ Liberty, per mode and corner     ``kaval_dte_b12_func_slow.lib`` and the five
 Netlist                          ``kaval_dte_b12.v``, module ``kaval_dte_b12``
 SPEF, all corners                ``kaval_dte_b12.spef``, design ``kaval_dte_b12``
 SDC per mode                     ``kaval_dte_b12.func.sdc``, ``kaval_dte_b12.shift.sdc``
-Scan chain order                 ``scan_chains.tsv``
+Scan chain order                 ``kaval_dte_b12.scan_chains.tsv``
 ================================ =================================================
 
 The renamed views equal the signed-off ones apart from the name: the text
 views byte for byte once the name is mapped back, the GDS shape for shape
-over the whole hierarchy (``rename_compare.txt`` in the folder). The
+over the whole hierarchy (``views/rename_compare.txt``). The chain order
+names instances below the top and never the cell, so its file is the
+flow's ``scan_chains.tsv`` byte for byte under the cell's name. The
 router names its generated via cells by shape, and one of them,
 ``VIA_VIA56_2_2_66_58``, has an M6 enclosure of 0.182 um at seven banks
 and 0.152 um at twelve; the prefix keeps both. ``make check-handoff-cells``
@@ -462,6 +468,18 @@ reads both levels' LEF, netlists and GDS in one run and fails on a cell
 defined in both with different content; ``make signoff`` runs it after
 both levels. On release 3.0's views, which both named their top
 ``kaval_dte``, it fails on the top and on that via cell.
+
+``make handoff CONFIG=kaval_dte_1g_b12`` ends with the project check
+handoff-folder, which fails if the folder holds a file that is not named
+for ``kaval_dte_b12`` or is not one of the 13 views, or lacks one of them.
+It failed on a folder left by the earlier hand-off rules and on one stray
+file, and passes on the folder of the 13 views:
+
+.. code-block:: text
+
+   CHECK handoff-folder FAIL 26 not named for kaval_dte_b12 (abstract.log, chain_order.log, kaval_dte.func.sdc, ...); 39 files in ..., 13 views expected
+   CHECK handoff-folder FAIL 1 not named for kaval_dte_b12 (notes.txt); 14 files in ..., 13 views expected
+   CHECK handoff-folder PASS every file is a view named for kaval_dte_b12; 13 files in ..., 13 views expected
 
 The netlist module ``kaval_dte_b12`` is the RTL top ``kaval_dte`` with
 ``NUM_BANKS`` = 12, which a chip's RTL sets by parameter on each instance
@@ -489,7 +507,7 @@ Full-load power                    61.52 mW, 30.10 mW of it the limits'
 Static IR drop                     1.24% on the worse rail, with feeds at the
                                    cluster's pitch
 Scan chains                        8 chains of 1,781 to 1,782 flip-flops,
-                                   order in ``scan_chains.tsv``
+                                   order in ``kaval_dte_b12.scan_chains.tsv``
 Spare gates                        688 in 86 clusters on a 9 by 13 grid
 GEOMETRY                           0x0100800C
 ================================== ==========================================

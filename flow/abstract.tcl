@@ -5,6 +5,12 @@
 
 source flow/settings.tcl
 
+# A level handed off under another cell name keeps the views of the
+# layout's own cell out of its hand-off folder
+if {[info exists ::env(VIEW_DIR)]} {
+  set handoff_dir $::env(VIEW_DIR)
+}
+
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef

@@ -6,6 +6,12 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 
+# A level handed off under another cell name keeps the views of the
+# layout's own cell out of its hand-off folder
+if {[info exists ::env(VIEW_DIR)]} {
+  set handoff_dir $::env(VIEW_DIR)
+}
+
 read_db $layout_dir/6_1_fill.odb
 read_spef -corner slow $final_dir/$design.spef
 read_spef -corner fast $final_dir/$design.spef

@@ -5,6 +5,12 @@
 
 source flow/settings.tcl
 
+# A level handed off under another cell name keeps the views of the
+# layout's own cell out of its hand-off folder
+if {[info exists ::env(VIEW_DIR)]} {
+  set handoff_dir $::env(VIEW_DIR)
+}
+
 # Only this corner's libraries are loaded, so the view takes no other
 # corner's clock-to-output.
 set mode   $::env(VIEW_MODE)

@@ -154,6 +154,20 @@ check-table-loop:
 	  --banks $(TABLE_BANKS) --floor-ps $(TABLE_LOOP_FLOOR_PS))
 
 # ============================================================================
+# Renamed level
+# ============================================================================
+
+# A level handed off under another cell name holds its own cell's views
+# alone in its hand-off folder; the hand-off runs this check last.
+ifneq ($(HANDOFF_CELL),$(DESIGN))
+.PHONY: check-handoff-folder
+
+check-handoff-folder:
+	$(call run_check,handoff-folder,python3 scripts/check_handoff_folder.py --cell $(HANDOFF_CELL) \
+	  $(HANDOFF_DIR) $(notdir $(RENAMED_VIEWS) $(RENAMED_CHAINS)))
+endif
+
+# ============================================================================
 # Cross-level checks
 # ============================================================================
 

@@ -83,7 +83,7 @@ def flat_script(args, mode, corner, out, sdc):
 
 def view_script(args, mode, corner, out, sdc, top):
     return "\n".join([
-        f"read_liberty {args.handoff}/kaval_dte_{mode}_{corner}.lib",
+        f"read_liberty {args.views}/kaval_dte_{mode}_{corner}.lib",
         f"read_verilog {top}",
         "link_design kaval_dte_top",
         "set ::clock_tree_built 1",
@@ -188,7 +188,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
-    parser.add_argument("--handoff", required=True)
+    parser.add_argument("--views", required=True, help="folder of the views of cell kaval_dte")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--sta", default="sta -no_init -no_splash -exit")
@@ -206,11 +206,11 @@ def main():
     path_rows = ["mode\tcorner\tpath\tcheck\tview_ps\tflat_ps\tdifference_ps"]
     clock_rows = ["mode\tcorner\tclock\tview_min_ps\tview_max_ps\tflat_min_ps\tflat_mean_ps\tflat_max_ps"]
     for mode in args.modes.split(","):
-        sdc = os.path.join(args.handoff, f"view_{mode}.sdc")
+        sdc = os.path.join(args.views, f"view_{mode}.sdc")
         if not os.path.isfile(sdc):
             fail(f"no input file {sdc}")
         for corner in args.corners.split(","):
-            lib = os.path.join(args.handoff, f"kaval_dte_{mode}_{corner}.lib")
+            lib = os.path.join(args.views, f"kaval_dte_{mode}_{corner}.lib")
             if not os.path.isfile(lib):
                 fail(f"no input file {lib}")
             flat = session(args, "flat", mode, corner, sdc, top)
