@@ -463,11 +463,43 @@ names instances below the top and never the cell, so its file is the
 flow's ``scan_chains.tsv`` byte for byte under the cell's name. The
 router names its generated via cells by shape, and one of them,
 ``VIA_VIA56_2_2_66_58``, has an M6 enclosure of 0.182 um at seven banks
-and 0.152 um at twelve; the prefix keeps both. ``make check-handoff-cells``
-reads both levels' LEF, netlists and GDS in one run and fails on a cell
-defined in both with different content; ``make signoff`` runs it after
-both levels. On release 3.0's views, which both named their top
-``kaval_dte``, it fails on the top and on that via cell.
+and 0.152 um at twelve; the prefix keeps both.
+
+``make check-handoff-cells`` reads the hand-offs of both levels in one
+run: LEF, netlists, GDS, the six Liberty views, SPEF and SDC. A cell name
+that both levels define must have the same content in both. Such names are
+the standard cells and via cells of the GDS, and any library cell or
+register-file macro of the LEF, the netlists or the Liberty views, whose
+cells are paired by mode and corner. The two block cells must differ by
+name. Each level's Liberty views must name its own cell in their
+``library`` and ``cell`` groups, its SPEF in ``*DESIGN`` and its SDC in
+``current_design`` where the SDC sets one, and none of these files may
+name the other level's cell. ``make signoff`` runs the check after both
+levels, and ``HANDOFF_BUILDS`` points it at other build folders. Its LEF,
+netlist and GDS part failed on release 3.0's views, which both named their
+top ``kaval_dte``, on the top and on that via cell. On the current views
+of both levels it passes:
+
+.. code-block:: text
+
+   CHECK handoff-cells PASS 0 shared cells differ, each level's Liberty, SPEF and SDC name its own cell alone; 2 levels, shared LEF macros 0, modules 0, GDS cells 320, Liberty cells 0, libraries 0
+
+It was run on three altered copies of the views, each with the func slow
+Liberty view changed. The first adds release 2.2's ``cell ("kaval_dte")``
+group to the derivative's view, with the first ``atb_afready`` delay value
+raised from 448.43 to 458.43 ps. The second adds the register file's
+``fakeregfile_128x64`` cell group to both levels' views, with the area
+raised by 1% in the derivative's. The third adds that group unchanged to
+the derivative's view and to release 2.2's. The first two fail and the
+third passes:
+
+.. code-block:: text
+
+   FAIL  .../kaval_dte_b12_func_slow.lib names kaval_dte, another level's cell, once
+   FAIL  Liberty cell kaval_dte in func_slow differs between .../kaval_dte_1g/handoff/kaval_dte and .../kaval_dte_1g_b12/handoff/kaval_dte_b12
+   CHECK handoff-cells FAIL 1 shared cells differ: kaval_dte in func_slow (Liberty); 1 views name another level's cell or share its name; 2 levels, shared LEF macros 0, modules 0, GDS cells 320, Liberty cells 1, libraries 0
+   CHECK handoff-cells FAIL 1 shared cells differ: fakeregfile_128x64 in func_slow (Liberty); 2 levels, shared LEF macros 0, modules 0, GDS cells 320, Liberty cells 1, libraries 0
+   CHECK handoff-cells PASS 0 shared cells differ, each level's Liberty, SPEF and SDC name its own cell alone; 2 levels, shared LEF macros 0, modules 0, GDS cells 320, Liberty cells 1, libraries 0
 
 ``make handoff CONFIG=kaval_dte_1g_b12`` ends with the project check
 handoff-folder, which fails if the folder holds a file that is not named

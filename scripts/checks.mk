@@ -173,13 +173,16 @@ endif
 
 # Both levels' hand-off views, each given as FOLDER/CELL, are read in one
 # run after both levels are built, so this check stays out of OWN_CHECKS.
+# HANDOFF_BUILDS holds the levels' build folders.
 HANDOFF_LEVELS     ?= kaval_dte_1g kaval_dte_1g_b12
-HANDOFF_CELL_VIEWS ?= $(foreach level,$(HANDOFF_LEVELS),build/$(level)/handoff/$(call handoff_cell,$(level)))
+HANDOFF_BUILDS     ?= build
+HANDOFF_CELL_VIEWS ?= $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILDS)/$(level)/handoff/$(call handoff_cell,$(level)))
 
 .PHONY: check-handoff-cells
-check-handoff-cells: CHECKS_DIR = build/checks
+check-handoff-cells: CHECKS_DIR = $(HANDOFF_BUILDS)/checks
 check-handoff-cells:
-	$(call run_check,handoff-cells,$(KLAYOUT_PYTHON) scripts/check_handoff_cells.py $(HANDOFF_CELL_VIEWS))
+	$(call run_check,handoff-cells,$(KLAYOUT_PYTHON) scripts/check_handoff_cells.py \
+	  --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)" $(HANDOFF_CELL_VIEWS))
 
 # ============================================================================
 # Reports
