@@ -521,6 +521,27 @@ compile was run. Release 2.2's GDS keeps the router's own via-cell names,
 which another block routed by the same tool can share with other shapes,
 so a chip reading it beside other blocks must compare them.
 
+``make equiv-cell CONFIG=kaval_dte_1g_b12`` proves the hand-off netlist
+``kaval_dte_b12.v`` equal, with the equivalence tool, to the module
+``kaval_dte_b12`` of ``rtl/kaval_dte_b12.sv``, which instantiates
+``kaval_dte`` with ``NUM_BANKS`` = 12 as ``u_dte``. The reference names its
+registers below ``u_dte`` and the netlist names them from the top, so the
+tool's script pairs the two by taking that prefix off the reference's
+inner names (tools/README.rst). The check is one of the derivative's
+project checks, so ``make signoff`` fails when it fails. On the current
+hand-off it passed in 17 s. It failed in 3 s on a copy of
+``rtl/kaval_dte_b12.sv`` with ``NUM_BANKS`` = 11, given as
+``EQUIV_CELL_RTL``, where bank 11's table macro has no partner. On a copy
+of the netlist with one AND2 of the packer made an OR2, given as
+``HANDOFF_DIR``, the tool gave no answer after 8 minutes, which the check
+counts as a failure:
+
+.. code-block:: text
+
+   CHECK equiv-cell PASS kaval_dte_b12.v equals module kaval_dte_b12 of rtl/kaval_dte_b12.sv
+   CHECK equiv-cell FAIL kaval_dte_b12.v against module kaval_dte_b12 of .../rtl/kaval_dte_b12.sv
+   CHECK equiv-cell FAIL kaval_dte_b12.v against module kaval_dte_b12 of rtl/kaval_dte_b12.sv
+
 Bank 6's table loop keeps +32.9 ps at SS by the project's check on the
 flow's extraction, against the block specification's +40 ps target
 (section 14.7); sign-off's worst setup over every path is +40.7 ps.

@@ -157,14 +157,28 @@ check-table-loop:
 # Renamed level
 # ============================================================================
 
-# A level handed off under another cell name holds its own cell's views
-# alone in its hand-off folder; the hand-off runs this check last.
+# A level handed off under another cell name: its hand-off folder holds its
+# own cell's views alone (the hand-off runs this check last), and the
+# renamed netlist is proved against the RTL module of that name, which
+# instantiates kaval_dte with the level's bank count.
 ifneq ($(HANDOFF_CELL),$(DESIGN))
-.PHONY: check-handoff-folder
+.PHONY: check-handoff-folder check-equiv-cell equiv-cell
 
 check-handoff-folder:
 	$(call run_check,handoff-folder,python3 scripts/check_handoff_folder.py --cell $(HANDOFF_CELL) \
 	  $(HANDOFF_DIR) $(notdir $(RENAMED_VIEWS) $(RENAMED_CHAINS)))
+
+OWN_CHECKS += check-equiv-cell
+EQUIV_CELL_RTL      ?= rtl/$(HANDOFF_CELL).sv
+EQUIV_CELL_INSTANCE ?= u_dte
+
+check-equiv-cell:
+	$(call run_check,equiv-cell,{ $(EQUIV_RUN) $(CHECKS_BUILD) $(HANDOFF_DIR)/$(HANDOFF_CELL).v $(CHECKS_DESIGN) \
+	  $(HANDOFF_CELL) $(EQUIV_CELL_INSTANCE) $(EQUIV_CELL_RTL) \
+	  && echo "CHECK equiv-cell PASS $(HANDOFF_CELL).v equals module $(HANDOFF_CELL) of $(EQUIV_CELL_RTL)" \
+	  || { echo "CHECK equiv-cell FAIL $(HANDOFF_CELL).v against module $(HANDOFF_CELL) of $(EQUIV_CELL_RTL)"; false; }; })
+
+equiv-cell: check-equiv-cell
 endif
 
 # ============================================================================
