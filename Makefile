@@ -477,11 +477,12 @@ compare-views: handoff scripts/compare_views.py
 	  || (tail -20 $(COMPARE_DIR)/compare.log; false)
 	@cat $(COMPARE_DIR)/paths.tsv $(COMPARE_DIR)/clocks.tsv
 
-# Pin, clock and slack tables for the integration notes, from the same build
+# Pin, slack and clock tables for the integration notes, each naming the
+# level, commit and final DEF of the build they come from
 integration-figures: $(VIEW_DIR)/$(DESIGN).lef scripts/integration_figures.py
 	$(PYTHON) scripts/integration_figures.py --lef $(VIEW_DIR)/$(DESIGN).lef \
-	  --compare $(COMPARE_DIR) --commit-file $(FINAL_DIR)/commit.txt \
-	  --out $(COMPARE_DIR)/integration_tables.rst
+	  --compare $(COMPARE_DIR) --commit-file $(FINAL_DIR)/commit.txt --def $(FINAL_DIR)/$(DESIGN).def \
+	  --level $(CONFIG) --out $(COMPARE_DIR)/integration_tables.rst
 
 # Worst path of each budget of the specification on the final layout, at
 # the slow corner for setup and the fast one for hold

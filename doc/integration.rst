@@ -565,6 +565,78 @@ Spare gates                        688 in 86 clusters on a 9 by 13 grid
 GEOMETRY                           0x0100800C
 ================================== ==========================================
 
+The derivative's port slack and clock insertion are listed below in the
+form of sections 2.2 and 3.1, from flat timing of the hand-off netlist and
+SPEF with the same constraints, driver, load and OCV. They were written by
+``make compare-views integration-figures CONFIG=kaval_dte_1g_b12`` from
+the build of commit f09e02f, run 98's layout, whose final DEF
+(``final/kaval_dte.def``) has the MD5 sum
+475ea319141edc163eafc1f97904cfa4. A stage after routing will change the
+layout later in release 3.1, and the same target will then write the
+tables again from the final layout, so a table holds only for the DEF sum
+it names. On release 2.2's build (final DEF
+df88122e8253560425392a751d3f648d) the same target gives the tables of
+sections 2.2 and 3.1 figure for figure. The budgets are release 2.2's. The Liberty views agree with the
+flat slack within 8.7 ps on every functional port and corner, with the
+largest difference at the hold of ``atb_ready`` at SS, which the views
+read low.
+
+The port slack of build ``kaval_dte_1g_b12``, final DEF
+475ea319141edc163eafc1f97904cfa4, is listed below.
+
+============== ===== ======== =========== ======== ======= ======== =======
+Port           Mode  Clock    Max, min ps SS setup SS hold FF setup FF hold
+============== ===== ======== =========== ======== ======= ======== =======
+cmt_* in       func  clk_core 445, 0      +197.4   +41.3   +328.2   +12.3
+atb_ready in   func  clk_atb  1000, 0     +382.6   +90.2   +640.1   +33.5
+atb_* out      func  clk_atb  1220, 0     +439.7   +127.0  +590.3   +57.3
+ring_in_* in   func  clk_ring 4500, 0     +4111.1  +84.9   +4691.2  +32.1
+ring_out_* out func  clk_ring 4500, 0     +4820.6  +189.7  +5020.5  +86.3
+scan_in in     shift scan_clk 2500, 0     +6740.5  +105.1  +6940.2  +41.8
+scan_out out   shift scan_clk 2500, 0     +6703.5  +173.7  +6957.1  +70.5
+============== ===== ======== =========== ======== ======= ======== =======
+
+The clock insertion of build ``kaval_dte_1g_b12``, final DEF
+475ea319141edc163eafc1f97904cfa4, is listed below in ps, with the columns
+of section 3.1.
+
+======== ====== ======== ===== ====== ======== ========
+Clock    Corner Earliest Mean  Latest View min View max
+======== ====== ======== ===== ====== ======== ========
+clk_core SS     234.5    307.3 363.5  247.1    348.3
+clk_core TT     185.0    238.7 289.2  195.0    277.1
+clk_core FF     158.6    202.6 250.3  167.1    239.9
+clk_atb  SS     243.6    284.9 310.9  256.5    298.6
+clk_atb  TT     189.7    221.3 241.6  199.9    232.2
+clk_atb  FF     161.8    188.2 205.7  170.4    197.8
+clk_ring SS     255.4    280.2 304.6  269.0    292.7
+clk_ring TT     198.8    217.7 236.6  209.5    227.5
+clk_ring FF     169.5    185.4 201.6  178.6    193.9
+scan_clk SS     343.5    421.0 482.0  361.8    461.0
+scan_clk TT     272.8    330.4 384.8  287.2    368.1
+scan_clk FF     235.5    283.1 334.4  248.0    319.8
+======== ====== ======== ===== ====== ======== ========
+
+The order of the clocks by mean insertion in build ``kaval_dte_1g_b12``,
+final DEF 475ea319141edc163eafc1f97904cfa4, is listed below.
+
+====== ===================================== ==========================
+Corner Mean insertion, earliest first        clk_core less clk_atb (ps)
+====== ===================================== ==========================
+SS     clk_ring, clk_atb, clk_core, scan_clk +22.4
+TT     clk_ring, clk_atb, clk_core, scan_clk +17.4
+FF     clk_ring, clk_atb, clk_core, scan_clk +14.4
+====== ===================================== ==========================
+
+In the derivative ``clk_core`` reaches its registers later than
+``clk_atb``, by 22.4 ps at SS and 14.4 ps at FF. In release 2.2 the order
+of the two is the other way round, with ``clk_atb`` 10.3 ps later at SS
+and 10.6 ps later at FF (section 3.2). The cluster's own commit and ATB
+registers beside a derivative are therefore clocked later than its pins by
+the means of this table, not by release 2.2's. The flow's means in the
+table above, from the layout stages' own timing, are 9 to 12 ps later at
+SS than these.
+
 A decoder must read GEOMETRY before it decodes a derivative's stream, since
 the stream carries no bank count, and a decoder written for releases 1.0
 and 1.1 must not be used on it (Kaval-DTE interface, section 2.2). Loops

@@ -105,8 +105,9 @@ def run(args, script, log):
 # Reading
 # ----------------------------------------------------------------------------
 
-# Worst path: slack, and the clock latency of the launching and capturing
-# edges, which locate the budget's reference
+# Worst path: slack, the clock latency of the launching and capturing
+# edges, which locate the budget's reference, the port's external delay
+# (its budget) and the clock that times it
 def read_path(path):
     text = open(path).read()
     if "No paths found" in text or "slack" not in text:
@@ -116,10 +117,14 @@ def read_path(path):
                  re.findall(r"^\s*(-?[\d.]+)\s+-?[\d.]+\s+clock network delay", text, re.M)]
     launch_edge = bool(re.search(r"input external delay", text))
     capture_edge = bool(re.search(r"output external delay", text))
+    external = re.search(r"^\s*(-?[\d.]+)\s+-?[\d.]+\s+(?:[v^]\s+)?(?:input|output) external delay", text, re.M)
+    group = re.search(r"^Path Group: (\S+)", text, re.M)
     return {
         "slack": float(match.group(1)) if match else None,
         "launch": latencies[0] if launch_edge and latencies else 0.0,
         "capture": latencies[-1] if capture_edge and latencies else 0.0,
+        "budget": abs(float(external.group(1))) if external else None,
+        "clock": group.group(1) if group else None,
     }
 
 
@@ -203,7 +208,7 @@ def main():
     top = os.path.join(args.out, "kaval_dte_top.v")
     wrapper(args.netlist, top)
 
-    path_rows = ["mode\tcorner\tpath\tcheck\tview_ps\tflat_ps\tdifference_ps"]
+    path_rows = ["mode\tcorner\tpath\tcheck\tview_ps\tflat_ps\tdifference_ps\tclock\tbudget_ps"]
     clock_rows = ["mode\tcorner\tclock\tview_min_ps\tview_max_ps\tflat_min_ps\tflat_mean_ps\tflat_max_ps"]
     for mode in args.modes.split(","):
         sdc = os.path.join(args.views, f"view_{mode}.sdc")
@@ -224,7 +229,9 @@ def main():
                     difference = None if None in (flat_slack, view_slack) else view_slack - flat_slack
                     check = "setup" if side == "max" else "hold"
                     path_rows.append("\t".join([mode, corner, name, check, number(view_slack),
-                                                number(flat_slack), number(difference)]))
+                                                number(flat_slack), number(difference),
+                                                (flat_path or {}).get("clock") or "n/a",
+                                                number((flat_path or {}).get("budget"))]))
 
             for clock in CLOCKS[mode]:
                 view_min, view_max = view["latency"].get(clock, (None, None))

@@ -5,8 +5,8 @@
 # ============================================================================
 
 import argparse
-import collections
 import csv
+import hashlib
 import re
 
 INTERFACES = [
@@ -98,42 +98,111 @@ def table(header, rows):
     return "\n".join(lines)
 
 
+# Ports by interface in the order of the notes, each in the mode whose
+# constraints set its budget
+SLACK_PATHS = [
+    ("cmt_* in", "func"), ("atb_ready in", "func"), ("atb_* out", "func"),
+    ("ring_in_* in", "func"), ("ring_out_* out", "func"),
+    ("scan_in in", "shift"), ("scan_out out", "shift"),
+]
+INSERTION_CLOCKS = [("clk_core", "func"), ("clk_atb", "func"), ("clk_ring", "func"), ("scan_clk", "shift")]
+CORNER_NAMES = [("slow", "SS"), ("typical", "TT"), ("fast", "FF")]
+
+
+# A figure that the comparison could not read stops the tables
+def figure(found, key, column):
+    row = found.get(key)
+    value = row.get(column) if row else None
+    if value in ("", "n/a", None):
+        raise SystemExit(f"integration figures: no {column} for {' '.join(key)}")
+    return value
+
+
+def slack_table(paths):
+    found = {}
+    for row in paths:
+        found[row["mode"], row["corner"], row["path"], row["check"]] = row
+    rows = []
+    for path, mode in SLACK_PATHS:
+        budgets = [f"{float(figure(found, (mode, 'slow', path, check), 'budget_ps')):.0f}"
+                   for check in ("setup", "hold")]
+        slack = [f"{float(figure(found, (mode, corner, path, check), 'flat_ps')):+.1f}"
+                 for corner in ("slow", "fast") for check in ("setup", "hold")]
+        rows.append([path, mode, figure(found, (mode, "slow", path, "setup"), "clock"), ", ".join(budgets)] + slack)
+    return table(["Port", "Mode", "Clock", "Max, min ps", "SS setup", "SS hold", "FF setup", "FF hold"], rows)
+
+
+def insertion_table(clocks):
+    found = {(row["clock"], row["mode"], row["corner"]): row for row in clocks}
+    rows = []
+    for clock, mode in INSERTION_CLOCKS:
+        for corner, name in CORNER_NAMES:
+            rows.append([clock, name] + [figure(found, (clock, mode, corner), column) for column in
+                                         ("flat_min_ps", "flat_mean_ps", "flat_max_ps", "view_min_ps", "view_max_ps")])
+    return table(["Clock", "Corner", "Earliest", "Mean", "Latest", "View min", "View max"], rows)
+
+
+# Clocks by mean insertion at each corner, and clk_core's mean less
+# clk_atb's, the two clocks that the cluster balances together
+def order_table(clocks):
+    found = {(row["clock"], row["mode"], row["corner"]): row for row in clocks}
+    rows = []
+    for corner, name in CORNER_NAMES:
+        means = [(float(found[clock, mode, corner]["flat_mean_ps"]), clock) for clock, mode in INSERTION_CLOCKS]
+        core = float(found["clk_core", "func", corner]["flat_mean_ps"])
+        atb = float(found["clk_atb", "func", corner]["flat_mean_ps"])
+        rows.append([name, ", ".join(clock for _, clock in sorted(means)), f"{core - atb:+.1f}"])
+    return table(["Corner", "Mean insertion, earliest first", "clk_core less clk_atb (ps)"], rows)
+
+
+# Largest difference of the views from flat timing on the functional ports
+def view_agreement(paths):
+    differences = [abs(float(row["difference_ps"])) for row in paths
+                   if row["mode"] == "func" and not row["path"].startswith("scan_")
+                   and row["difference_ps"] not in ("", "n/a")]
+    if not differences:
+        raise SystemExit("integration figures: no functional port compared")
+    return f"The views agree with flat timing within {max(differences):.1f} ps on every functional port and corner."
+
+
+def file_md5(path):
+    digest = hashlib.md5()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--compare", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--commit-file", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="final DEF that the views come from")
+    parser.add_argument("--level", required=True)
     args = parser.parse_args()
     commit = open(args.commit_file).read().strip()
-
-    sections = [f"Figures from the build of commit {commit}.", ""]
-    sections.append(table(["Interface", "Port", "Bits", "Dir", "Side", "Layer", "Pitch (um)", "Span (um)",
-                           "Order from S or W"],
-                          pin_table(args.lef)))
+    source = f"build {args.level}, commit {commit}, final DEF md5 {file_md5(args.def_file)}"
 
     clocks = list(csv.DictReader(open(f"{args.compare}/clocks.tsv"), delimiter="\t"))
-    rows = []
-    for row in clocks:
-        rows.append([row["clock"], row["mode"], row["corner"], row["flat_min_ps"], row["flat_mean_ps"],
-                     row["flat_max_ps"], row["view_min_ps"], row["view_max_ps"]])
-    sections += ["", table(["Clock", "Mode", "Corner", "Earliest", "Mean", "Latest", "View min", "View max"], rows)]
-
     paths = list(csv.DictReader(open(f"{args.compare}/paths.tsv"), delimiter="\t"))
-    slack = collections.OrderedDict()
-    for row in paths:
-        if row["corner"] not in ("slow", "fast"):
-            continue
-        key = (row["mode"], row["path"])
-        slack.setdefault(key, {})[row["corner"], row["check"]] = row["flat_ps"]
-    rows = [[mode, path, values.get(("slow", "setup"), ""), values.get(("slow", "hold"), ""),
-             values.get(("fast", "setup"), ""), values.get(("fast", "hold"), "")]
-            for (mode, path), values in slack.items()]
-    sections += ["", table(["Mode", "Path", "SS setup", "SS hold", "FF setup", "FF hold"], rows)]
+
+    sections = [f"Pins from the LEF abstract of {source}.", "",
+                table(["Interface", "Port", "Bits", "Dir", "Side", "Layer", "Pitch (um)", "Span (um)",
+                       "Order from S or W"], pin_table(args.lef)),
+                "", f"Port slack from flat timing of {source}.", "",
+                slack_table(paths),
+                "", view_agreement(paths),
+                "", f"Clock insertion in ps from flat timing of {source}.", "",
+                insertion_table(clocks),
+                "", f"Order of the clocks from flat timing of {source}.", "",
+                order_table(clocks)]
 
     with open(args.out, "w") as file:
         file.write("\n".join(sections) + "\n")
     print(f"integration figures: {args.out}")
+    print("\n".join(sections))
 
 
 if __name__ == "__main__":
