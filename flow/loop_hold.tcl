@@ -139,7 +139,7 @@ foreach bank $banks {
 }
 puts [format "loop hold: %d hold cells out; setup %.1f ps, hold %.1f ps" $removed [worst_slack max] [worst_slack min]]
 
-# Each loop register that misses the hold margin gets a delay cell on the
+# Each loop register that misses the loop hold margin gets a delay cell on the
 # leg of its worst short path, ahead of the first loop cell that the path
 # enters, and the cell grows while the miss stays. A cell that leaves
 # less than the routed repair's setup margin on any path through it is
@@ -173,7 +173,7 @@ set missed {}
 foreach round {1 2 3 4} {
   set misses {}
   foreach path [find_timing_paths -to $loop_ends -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-      -slack_max [expr {$hold_margin - 0.05}]] {
+      -slack_max [expr {$loop_hold_margin - 0.05}]] {
     lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack] [leg_pin $path]]
   }
   if {![llength $misses]} break
@@ -184,10 +184,10 @@ foreach round {1 2 3 4} {
     # A cell put in for an earlier register of this round may serve this one
     set path [lindex [find_timing_paths -to [get_pins $end] -path_delay min] 0]
     set slack [get_property $path slack]
-    if {$slack >= $hold_margin - 0.05} continue
+    if {$slack >= $loop_hold_margin - 0.05} continue
     set leg [leg_pin $path]
     if {$leg eq ""} {
-      puts "loop hold: $end misses hold by [format %.1f [expr {$hold_margin - $slack}]] ps with no leg outside the loop"
+      puts "loop hold: $end misses hold by [format %.1f [expr {$loop_hold_margin - $slack}]] ps with no leg outside the loop"
       lappend missed $end
       continue
     }
@@ -196,7 +196,7 @@ foreach round {1 2 3 4} {
     set inst [insert_buffer -buffer_cell $cell -load_pins [list $leg] -buffer_name hold_leg -net_name hold_leg_net]
     set name [get_full_name $inst]
     foreach cell [lrange $delay_cells 1 end] {
-      if {[hold_of [get_pins $end]] >= $hold_margin} break
+      if {[hold_of [get_pins $end]] >= $loop_hold_margin} break
       replace_cell $inst $cell
     }
     set slack [setup_through [get_pins $name/Y]]
@@ -212,7 +212,7 @@ foreach round {1 2 3 4} {
   }
 }
 puts [format "loop hold: %d delay cells on short legs, %d registers left under %.1f ps; setup %.1f ps, hold %.1f ps" \
-  [llength $leg_cells] [llength $missed] $hold_margin [worst_slack max] [worst_slack min]]
+  [llength $leg_cells] [llength $missed] $loop_hold_margin [worst_slack max] [worst_slack min]]
 
 # ============================================================================
 # Legal places and wires
