@@ -34,7 +34,7 @@ kaval_dte_1g_b12,bench_region_alternate_lost_percent,87.4
 kaval_dte_1g_b12,bench_stack_reload_bytes_per_group,7.088
 kaval_dte_1g_b12,bench_stack_reload_lost_percent,43.1
 kaval_dte_1g_b12,bench_unrolled_pair_bytes_per_group,3.008
-kaval_dte_1g_b12,cell_area_um2,9872.18
+kaval_dte_1g_b12,cell_area_um2,9868.37
 kaval_dte_1g_b12,core_area_um2,23111.7
 kaval_dte_1g_b12,die_area_um2,23782.7
 kaval_dte_1g_b12,excepted_endpoints,1402
@@ -42,11 +42,11 @@ kaval_dte_1g_b12,exceptions,28
 kaval_dte_1g_b12,hold_slack_ns,0.012522
 kaval_dte_1g_b12,max_delays_ns,13
 kaval_dte_1g_b12,period_ns,1
-kaval_dte_1g_b12,power_mw,61.5194
-kaval_dte_1g_b12,setup_slack_ns,0.040686
+kaval_dte_1g_b12,power_mw,61.5192
+kaval_dte_1g_b12,setup_slack_ns,0.054424
 kaval_dte_1g_b12,synth_cells,57948
 kaval_dte_1g_b12,timed_endpoints,60062
-kaval_dte_1g_b12,wire_length_um,684547
+kaval_dte_1g_b12,wire_length_um,684507
 kaval_dte_1g_frame,bench_alias_group_bytes_per_group,2.86
 kaval_dte_1g_frame,bench_atb_beats_per_kcycle,1000
 kaval_dte_1g_frame,bench_conflict_loop_load_first_bytes_per_group,2.008
