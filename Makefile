@@ -364,6 +364,20 @@ clock-picture: $(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl
 	  $(MARK_RUN) flow/picture.tcl > $(REPORT_DIR)/picture_clocks.log 2>&1 || (tail -20 $(REPORT_DIR)/picture_clocks.log; false)
 	test -s $(CLOCK_PICTURE)
 
+# The delay cells that the loop hold stage put on the short legs, marked on
+# the whole die, for the run record of release 3.2
+LEG_PICTURE ?= runs/18_loop_hold.png
+
+.PHONY: leg-picture
+leg-picture: $(LAYOUT_DIR)/6_1_fill.odb flow/picture.tcl
+	@mkdir -p $(REPORT_DIR)
+	grep -E '^ *- hold_leg[0-9]* ' $(FINAL_DIR)/$(DESIGN).def | awk '{print $$2}' > $(REPORT_DIR)/leg_marks.txt
+	test -s $(REPORT_DIR)/leg_marks.txt
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(LEG_PICTURE) PICTURE_MARKS=$(REPORT_DIR)/leg_marks.txt \
+	  PICTURE_RESOLUTION=0.15 PICTURE_AREA="$(GATE_AREA)" \
+	  $(MARK_RUN) flow/picture.tcl > $(REPORT_DIR)/picture_legs.log 2>&1 || (tail -20 $(REPORT_DIR)/picture_legs.log; false)
+	test -s $(LEG_PICTURE)
+
 # ============================================================================
 # Hand-off views
 # ============================================================================

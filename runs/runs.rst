@@ -122,6 +122,8 @@ No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC  
 103 f09e02f   12      signoff   +40.7        0          +12.5     0        0     72,820    9,872
 104 f09e02f   7       release   +38.7        0          +6.9      0        0     54,514    7,388
 105 f09e02f   12      release   +40.7        0          +12.5     0        0     72,820    9,872
+106 8609d68   12      signoff   +54.4        0          +9.1      0        0     72,771    9,868
+107 bddf39f   12      signoff   +54.4        0          +12.5     0        0     72,778    9,868
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 
 Rows 8 to 29 are whole sign-off runs. Run 8 failed on IR drop only, and
@@ -185,5 +187,5 @@ with the record written, SIGNOFF PASS. Run 75 judged release 2.2 against
 the changed bench, SIGNOFF PASS. Runs 76 and 77 are one ``make signoff`` of
 both levels in a fresh clone of release 3.0, and runs 78 and 79 the
 release bars on those builds; all four ended SIGNOFF PASS. A sign-off
-run is named by its row number. Rows 80 on are release 3.1, the derivative's margin and cell name (runs/17_margin.rst). Runs 80 to 100 were trials of one change each on top of the commit named, the changes kept being in the commit of the next committed row; runs 81, 90, 95 and 96 stopped at the stage given, 96 and 95 on a legalisation or script fault. Figures of a final or eco row are the flow's own; runs 80, 88, 89 and 98 ran the command's slack and electrical checks alone, and run 80 failed electrical on 8 pins. Run 98's layout is the release layout: run 101 signed it off at d8df540 with the record written, SIGNOFF PASS. Runs 102 and 103 are one ``make signoff`` of both levels in a fresh clone of the release commit f09e02f, SIGNOFF PASS on both, and runs 104 and 105 the release bars on those builds. Records of the runs that decided something are
+run is named by its row number. Rows 80 on are release 3.1, the derivative's margin and cell name (runs/17_margin.rst). Runs 80 to 100 were trials of one change each on top of the commit named, the changes kept being in the commit of the next committed row; runs 81, 90, 95 and 96 stopped at the stage given, 96 and 95 on a legalisation or script fault. Figures of a final or eco row are the flow's own; runs 80, 88, 89 and 98 ran the command's slack and electrical checks alone, and run 80 failed electrical on 8 pins. Run 98's layout is the release layout: run 101 signed it off at d8df540 with the record written, SIGNOFF PASS. Runs 102 and 103 are one ``make signoff`` of both levels in a fresh clone of the release commit f09e02f, SIGNOFF PASS on both, and runs 104 and 105 the release bars on those builds. Rows 106 on are release 3.2, the derivative's loops without hold cells (runs/18_loop_hold.rst): both rebuilt run 98's routed layout byte for byte up to the routed repair and ran the new stage after it, which pads the short paths to 12 ps in run 106 and to 16 ps in run 107, each judged by the command in full; run 107 wrote the record. Their overflow column is the full global route's (stage 5_1, unchanged); the stage's incremental global route reported none. Records of the runs that decided something are
 in this folder, one file each.
