@@ -989,3 +989,51 @@ on assumptions are marked as estimates. Its findings are 103 to 113.
      - medium
      - The README's releases section says so, and runs.rst holds runs 80 to 105 with both final DEF checksums.
      - README; runs.rst
+
+Findings 104, 105, 108, 109, 111 and 112 are closed in release 3.2
+(section 14); 103 and 110 stay open.
+
+14 Review of the derivative's loop and hand-off completion
+==========================================================
+
+Release 3.2 takes the hold cells off the derivative's table loops in a
+stage after routing, on release 3.1's routed layout, and completes its
+hand-off (block specification, section 14.8). The plan's own review of
+the change raised the five findings below, 22 to 26 of the plan's
+numbering. Each outcome was checked on run 107's layout, signed off in
+the same run, unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - 22
+     - The 8 ps between the loop check and sign-off was put down to via resistances without a finding, and the records show no fixed offset; a change of extraction alone could lift bank 6 past +40 ps with its hold cells still in the loop.
+     - high
+     - Named first, on run 98: the project's timing on sign-off's SS parasitics gives sign-off's figures (bank 5 +52.40 ps, bank 6 +44.09 ps, every cell of bank 6's path within the report's 0.1 ps rounding), so the parasitics are the whole gap. On the flow's parasitics the data-path cells are 8.7 ps (bank 5) and 10.4 ps (bank 6) slower, because the flow's extraction gives every net more capacitance (sign-off's is 0.87 times the flow's, median over all nets); wires, table read, pessimism credit, setup time and uncertainty agree within 0.2 ps. At seven banks the same gap is 8.7 to 14.0 ps, so "+57.6 ps on both" had compared different paths. The extraction was not changed: it is pessimistic for setup, and the check still reads it. Bank 6 passes with no hold cell in any loop (+79.1 ps on the check, +86.2 ps on sign-off's parasitics).
+     - runs/18_loop_hold.rst (timer gap; 18_arcs_bank5.tsv, 18_arcs_bank6.tsv); table-loop and loop-hold-cells checks
+   * - 23
+     - Hold repair runs before routing and legalisation, and every change there drew a new routed tree; both stages are shared with release 2.2.
+     - high
+     - The fix is a stage after the routed repair (``5_4_loop_hold``), named as fill's source in the derivative's settings only. It checks that its start is run 98's ``5_3_eco.def`` (9b70a9e8...), which the flow rebuilt byte for byte in runs 106 and 107, removes the 67 hold cells of the loop cones, and pads the short paths on their own legs (11 cells). Release 2.2 keeps fill on ``5_3_eco`` and its final DEF (df88122e...).
+     - clock-hold and loop-hold-cells checks; ``make signoff`` (runs 108, 109)
+   * - 24
+     - Nothing held the clock cells while the ECO legalised, a new cell could push one and reroute its net, and the skew had 4.1 ps of room.
+     - medium
+     - Every cell that a clock passes (1,532) is fixed and every clock net (1,536) marked so that the router keeps its wires; all other cells are locked while the new ones are placed, and the stage fails if a clock cell moved or changed. The clock-hold check compares the clock cells' places and the clock nets' DEF wiring with the start and every sink's arrival at SS, TT and FF: largest shift +0.018 ps, no trim. It failed on a copy with one pad moved by 1 nm and one leaf net's capacitance tripled.
+     - clock-hold check
+   * - 25
+     - The finish and ECO stages serve both levels and release 2.2's trims are counted from the extracted lead, so an extraction change there could change release 2.2's DEF.
+     - medium
+     - No extraction was changed. The new stage is the derivative's alone, and the finish stage reads the database the level names. Run 98's own figures were taken before any repair on both extractions (runs/18_loop_hold.rst, per bank).
+     - ``make signoff`` (release 2.2's checksum)
+   * - 26
+     - The locked bench fixes its bank count at compile time, so the two-instance chip simulation cannot run on it.
+     - low
+     - A separate bench (``tests/cases/two_cells_tb.sv``) compiles ``kaval_dte`` at 7 banks and the RTL module ``kaval_dte_b12`` together, checks each ATB stream byte for byte against the reference model at its own count and each GEOMETRY, and runs in CI. It failed with the module set to 11 banks (GEOMETRY reads 11, 16,465 of 17,522 stream bytes differ). The ``kaval_dte_b12`` hand-off netlist is proved equal to that module by the equivalence tool.
+     - two-cells check and its probe (CI); equiv-cell check

@@ -417,9 +417,11 @@ The limits known at hand-off are listed below.
 The twelve-bank derivative, level ``kaval_dte_1g_b12``, is the same block
 built with 12 table banks (block specification, section 14), for a core
 whose loads and stores come from more distinct PCs than seven banks hold.
-Release 3.1 is its current layout. ``make handoff CONFIG=kaval_dte_1g_b12``
-builds its views in ``build/kaval_dte_1g_b12/handoff/``, and the figures
-below come from run 98's layout, signed off in run 101.
+Release 3.2 is its current layout: release 3.1's routed layout with the
+hold cells taken off its table loops after routing and its clock tree
+unchanged. ``make handoff CONFIG=kaval_dte_1g_b12`` builds its views in
+``build/kaval_dte_1g_b12/handoff/``, and the figures below come from run
+107's layout, signed off in the same run.
 
 The derivative is a hard block of 130.302 x 182.520 um with the same 541
 ports, layers, port budgets, clocks, resets and register map as release
@@ -513,11 +515,13 @@ file, and passes on the folder of the 13 views:
    CHECK handoff-folder FAIL 1 not named for kaval_dte_b12 (notes.txt); 14 files in ..., 13 views expected
    CHECK handoff-folder PASS every file is a view named for kaval_dte_b12; 13 files in ..., 13 views expected
 
-The netlist module ``kaval_dte_b12`` is the RTL top ``kaval_dte`` with
-``NUM_BANKS`` = 12, which a chip's RTL sets by parameter on each instance
-of the derivative rather than by the compile-wide ``KAVAL_DTE_BANKS``,
-since one compile holds both clusters. No simulation of both counts in one
-compile was run. Release 2.2's GDS keeps the router's own via-cell names,
+The netlist module ``kaval_dte_b12`` is the RTL module of the same name,
+``rtl/kaval_dte_b12.sv``: the top ``kaval_dte`` with ``NUM_BANKS`` = 12 set
+by parameter, whatever the compile-wide ``KAVAL_DTE_BANKS`` says, so a
+chip's RTL holds both clusters in one compile. The chip bench of both
+cells (``make check-two-cells``, block specification, section 9) runs
+that compile and checks each cell against the reference model at its own
+bank count. Release 2.2's GDS keeps the router's own via-cell names,
 which another block routed by the same tool can share with other shapes,
 so a chip reading it beside other blocks must compare them.
 
@@ -542,9 +546,12 @@ counts as a failure:
    CHECK equiv-cell FAIL kaval_dte_b12.v against module kaval_dte_b12 of .../rtl/kaval_dte_b12.sv
    CHECK equiv-cell FAIL kaval_dte_b12.v against module kaval_dte_b12 of rtl/kaval_dte_b12.sv
 
-Bank 6's table loop keeps +32.9 ps at SS by the project's check on the
-flow's extraction, against the block specification's +40 ps target
-(section 14.7); sign-off's worst setup over every path is +40.7 ps.
+Every bank's table loop keeps +57.0 ps or more at SS by the project's
+check on the flow's extraction, and +62.6 ps or more on sign-off's
+parasitics, against the block specification's +40 ps target (section
+14.8). The stage after routing changed no clock cell or clock wire: every
+clock sink arrives within 0.035 ps of release 3.1's layout at SS, TT and
+FF, so the insertion below and the tables above hold for both.
 
 The derivative's figures for integration are listed below.
 
@@ -554,7 +561,7 @@ Item                               Derivative
 ``clk_core`` / ``clk_atb`` mean    316.4 / 296.7 ps at SS, 206.3 / 193.1 ps
 insertion (flow)                   at FF
 Skew, ``clk_core`` (flow)          75.9 ps at SS, 59.4 ps at FF
-Setup / hold, sign-off             +40.7 ps at SS / +12.5 ps at FF
+Setup / hold, sign-off             +54.4 ps at SS / +12.5 ps at FF
 Full-load power                    61.52 mW, 30.10 mW of it the limits'
                                    macro figures
 Static IR drop                     1.24% on the worse rail, with feeds at the
@@ -569,12 +576,12 @@ The derivative's port slack and clock insertion are listed below in the
 form of sections 2.2 and 3.1, from flat timing of the hand-off netlist and
 SPEF with the same constraints, driver, load and OCV. They were written by
 ``make compare-views integration-figures CONFIG=kaval_dte_1g_b12`` from
-the build of commit f09e02f, run 98's layout, whose final DEF
-(``final/kaval_dte.def``) has the MD5 sum
-475ea319141edc163eafc1f97904cfa4. A stage after routing will change the
-layout later in release 3.1, and the same target will then write the
-tables again from the final layout, so a table holds only for the DEF sum
-it names. On release 2.2's build (final DEF
+the build of commit bddf39f, run 107's layout of release 3.2, whose final
+DEF (``final/kaval_dte.def``) has the MD5 sum
+929c08cae41be5a7f02808569aaf086c. The same target gave every figure
+equal on release 3.1's layout (final DEF 475ea319141edc163eafc1f97904cfa4),
+since release 3.2 keeps its clock tree and changes no port path, and a
+table holds only for the DEF sums it names. On release 2.2's build (final DEF
 df88122e8253560425392a751d3f648d) the same target gives the tables of
 sections 2.2 and 3.1 figure for figure. The budgets are release 2.2's. The Liberty views agree with the
 flat slack within 8.7 ps on every functional port and corner, with the
@@ -582,7 +589,7 @@ largest difference at the hold of ``atb_ready`` at SS, which the views
 read low.
 
 The port slack of build ``kaval_dte_1g_b12``, final DEF
-475ea319141edc163eafc1f97904cfa4, is listed below.
+929c08cae41be5a7f02808569aaf086c, is listed below.
 
 ============== ===== ======== =========== ======== ======= ======== =======
 Port           Mode  Clock    Max, min ps SS setup SS hold FF setup FF hold
@@ -597,7 +604,7 @@ scan_out out   shift scan_clk 2500, 0     +6703.5  +173.7  +6957.1  +70.5
 ============== ===== ======== =========== ======== ======= ======== =======
 
 The clock insertion of build ``kaval_dte_1g_b12``, final DEF
-475ea319141edc163eafc1f97904cfa4, is listed below in ps, with the columns
+929c08cae41be5a7f02808569aaf086c, is listed below in ps, with the columns
 of section 3.1.
 
 ======== ====== ======== ===== ====== ======== ========
@@ -618,7 +625,7 @@ scan_clk FF     235.5    283.1 334.4  248.0    319.8
 ======== ====== ======== ===== ====== ======== ========
 
 The order of the clocks by mean insertion in build ``kaval_dte_1g_b12``,
-final DEF 475ea319141edc163eafc1f97904cfa4, is listed below.
+final DEF 929c08cae41be5a7f02808569aaf086c, is listed below.
 
 ====== ===================================== ==========================
 Corner Mean insertion, earliest first        clk_core less clk_atb (ps)

@@ -1397,3 +1397,72 @@ Hold buffers, share of cell area   3.56%                2.35%
 Idle share; SLVT share             10.0%; 9.0%          11.5%; 11.9%
 Full-load power                    61.24 mW             61.52 mW
 ================================== ==================== ====================
+
+14.8 Release 3.2: loops without hold cells, and the hand-off by level
+----------------------------------------------------------------------
+
+Release 3.2 keeps release 3.1's routed layout of the derivative (run 98)
+and its clock tree, and changes only the hold repair, in a stage after
+routing. The targets of section 14.7 stand, and the locked limits now
+hold the margins as goals: setup at SS in func of +25 ps or more and
+hold of +6.9 ps or more. The table loop of every bank must keep +40 ps
+at SS by the project check with no hold cell on a loop path that the
+loop's own hold does not need, and the clock tree must stay as it was:
+every clock cell in place, every clock wire kept, and every sink within
+0.1 ps of run 98 at SS, TT and FF.
+
+Hold repair before routing had left 67 delay cells in the loop cones,
+the cells between a table's read data and the data pins of its own
+engine's registers: 57 in bank 6 (two of them, 123.4 ps at SS, on its
+worst loop path) and 10 in banks 0, 4, 5 and 7. They served short paths
+from the engine's own registers (``previous_entry``, ``lookup_addr``,
+``lookup_use_*``) that join the loop at the mux before ``newest_entry``
+and the result registers, and those paths kept 32.6 ps or more of hold
+with them at FF. The loops' own hold, from the table, is 167 ps or more.
+
+The stage (``5_4_loop_hold``) starts only from run 98's routed layout. It
+fixes every cell that a clock passes and holds every clock net's wiring,
+removes the hold cells of the loop cones, and pads each loop register
+under 16 ps of hold on the leg of its worst short path, ahead of the
+first loop cell that the path enters, with the smallest HB cell that
+clears it and 25 ps of setup left through it. New cells are placed with
+every other cell locked and routed around the held clock wires. The
+16 ps stand for the 12 ps of the flow's hold repair and about 3 ps that
+the flow's extraction reads these paths slower than sign-off's.
+
+The flow's extraction gives every net more capacitance than sign-off's
+(sign-off's is 0.87 times the flow's, median over all nets), so the loop
+check, which reads the flow's parasitics, sits 8 to 14 ps under
+sign-off's timing of the same loop; the rest of each path agrees within
+0.2 ps. The check keeps the flow's parasitics and so judges the loops
+with that margin.
+
+The figures of the release are those of run 107's layout
+(runs/18_loop_hold.rst).
+
+================================== ==================== ====================
+Figure                             Release 3.1          Release 3.2
+================================== ==================== ====================
+Table loop, worst bank at SS       +32.9 ps (bank 6)    +57.0 ps (bank 1)
+(check)
+Bank 6's loop, check / sign-off    +32.9 / +40.7 ps     +79.1 / +86.2 ps
+parasitics
+Hold cells in the loop cones       67                   0
+Delay cells on short legs          none                 11
+Setup at SS, sign-off              +40.7 ps             +54.4 ps
+Hold, sign-off                     +12.5 ps (FF)        +12.5 ps (FF)
+Skew ``clk_core`` at SS            76 ps                76 ps
+Mean ``clk_core`` / ``clk_atb``    320 / 300 ps         320 / 300 ps
+at SS (clock-tree check)
+Hold buffers, share of cell area   2.35%                2.31%
+Idle share; SLVT share             11.5%; 11.9%         11.5%; 12.0%
+Global-route edges over capacity   391                  391
+Full-load power                    61.52 mW             61.52 mW
+================================== ==================== ====================
+
+The derivative's hand-off folder holds its own ``kaval_dte_b12`` views
+alone, and the ``kaval_dte`` views that they are renamed from stay in the
+build (integration notes, section 9). The RTL module ``kaval_dte_b12``
+(``rtl/kaval_dte_b12.sv``) is ``kaval_dte`` with ``NUM_BANKS`` = 12; the
+hand-off netlist is proved equal to it, and a bench with both cells in
+one compile checks each against the reference model at its own count.
