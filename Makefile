@@ -38,7 +38,7 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 REPORT_DIR  := $(BUILD_DIR)/reports
 NETLIST     := $(SYNTH_DIR)/$(DESIGN).v
 SETTINGS    := flow/settings.tcl $(wildcard flow/$(CONFIG).tcl) flow/libraries.tcl constraints/$(DESIGN).flow.sdc constraints/$(DESIGN).func.sdc
-SOURCED     := flow/scan_stitch.tcl flow/clock_report.tcl flow/stage_report.tcl
+SOURCED     := flow/scan_stitch.tcl flow/clock_report.tcl flow/stage_report.tcl flow/loop_cone.tcl
 
 # A stage is redone when the content of an input changes, not its date.
 # Each input has a checksum file that is rewritten only when the sum
@@ -115,7 +115,8 @@ $(LAYOUT_DIR)/5_3_eco.odb:   $(call content,$(LAYOUT_DIR)/5_2_route.odb flow/eco
 # as the source of fill
 FINISH_SOURCE := $(or $(shell sed -n 's/^set finish_source *\([^ ]*\).*/\1/p' flow/$(CONFIG).tcl 2>/dev/null),5_3_eco)
 
-$(LAYOUT_DIR)/5_4_loop_hold.odb: $(call content,$(LAYOUT_DIR)/5_3_eco.odb flow/loop_hold.tcl flow/clock_report.tcl $(SETTINGS))
+$(LAYOUT_DIR)/5_4_loop_hold.odb: $(call content,$(LAYOUT_DIR)/5_3_eco.odb flow/loop_hold.tcl flow/loop_cone.tcl \
+    flow/clock_report.tcl tools/extraction.tcl $(SETTINGS))
 
 # ============================================================================
 # Fill, final views, GDS and picture

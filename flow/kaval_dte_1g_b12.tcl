@@ -119,6 +119,7 @@ set table_loop_floor  45
 # release 3.1 alone (run 98: md5 of 5_3_eco.def).
 set finish_source     5_4_loop_hold
 set loop_hold_start   9b70a9e86f6d9fd579fb4505b0cfa30e
+set loop_hold_hooks   {tools/extraction.tcl}
 
 # Hold that the padded short paths keep, in ps. The flow's extraction
 # reads them up to 3 ps slower than sign-off's (run 106: 12.0 ps in the

@@ -8,27 +8,31 @@ source flow/libraries.tcl
 source flow/clock_report.tcl
 source flow/loop_cone.tcl
 
-# The stage starts only from the routed layout that the level names
-set start_sum [lindex [exec md5sum $layout_dir/5_3_eco.def] 0]
-if {$start_sum ne $loop_hold_start} {
-  error "loop hold: 5_3_eco.def is $start_sum, the stage starts from $loop_hold_start"
-}
-
 read_db $layout_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The stage starts only from the routed layout that the level names: the
+# database read must write that layout's DEF again
+file mkdir $layout_dir/5_4_start
+write_def $layout_dir/5_4_start/5_3_eco.def
+set start_sum [lindex [exec md5sum $layout_dir/5_4_start/5_3_eco.def] 0]
+if {$start_sum ne $loop_hold_start} {
+  error "loop hold: 5_3_eco.odb writes a DEF of md5 $start_sum, the stage starts from $loop_hold_start"
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-set_extraction_rules_file $platform/rcx_patterns.rules
+foreach hook $loop_hold_hooks {
+  source $hook
+}
 proc extract_corners {name} {
-  extract_parasitics -for_timing
-  write_spef $::layout_dir/$name.spef
+  extract_for_timing $::layout_dir/$name.spef
   foreach corner {slow fast} {
     read_spef -corner $corner $::layout_dir/$name.spef
   }
