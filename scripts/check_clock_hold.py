@@ -11,6 +11,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 CORNERS = ("ss", "tt", "ff")
+MODES = ("func", "shift")
 
 
 def verdict(ok, text):
@@ -44,18 +45,18 @@ def def_sections(path, cells, nets):
     return found
 
 
-def measure(openroad, layout, corner, work):
-    sinks = os.path.join(work, f"{layout['name']}_{corner}_sinks.tsv")
+def measure(openroad, layout, corner, mode, work):
+    stem = os.path.join(work, f"{layout['name']}_{corner}_{mode}")
+    sinks = f"{stem}_sinks.tsv"
     environment = dict(os.environ, CLOCK_DEF=layout["def"], CLOCK_SPEF=layout["spef"], CLOCK_CORNER=corner,
-                       CLOCK_MODE="func", CLOCK_OUT=os.path.join(work, f"{layout['name']}_{corner}.tsv"),
-                       CLOCK_MACRO_OUT=os.path.join(work, f"{layout['name']}_{corner}_macros.tsv"),
+                       CLOCK_MODE=mode, CLOCK_OUT=f"{stem}.tsv", CLOCK_MACRO_OUT=f"{stem}_macros.tsv",
                        CLOCK_SINKS_OUT=sinks)
-    log = os.path.join(work, f"{layout['name']}_{corner}.log")
+    log = f"{stem}.log"
     with open(log, "w") as handle:
         status = subprocess.run(openroad.split() + ["scripts/clock_tree_measure.tcl"], env=environment,
                                 stdout=handle, stderr=subprocess.STDOUT).returncode
     if status != 0 or not os.path.exists(sinks):
-        return None, f"the measurement of {layout['name']} at {corner} failed, see {log}"
+        return None, f"the measurement of {layout['name']} at {corner} in {mode} mode failed, see {log}"
     arrivals = {}
     for line in open(sinks):
         fields = line.rstrip("\n").split("\t")
@@ -101,28 +102,30 @@ def main():
             problems.append(f"{len(changed)} clock {key} changed, such as {changed[0]}")
     print(f"clock hold: {len(start['cells'])} clock cells and {len(start['nets'])} clock nets compared in the DEFs")
 
-    # Every sink's arrival at each corner, func mode
+    # Every sink's arrival at each corner, in func mode and in shift mode,
+    # where scan_clk reaches every register
     layouts = [{"name": "start", "def": arguments.start_def, "spef": arguments.start_spef},
                {"name": "end", "def": arguments.end_def, "spef": arguments.end_spef}]
-    jobs = [(layout, corner) for corner in CORNERS for layout in layouts]
+    cases = [(corner, mode) for mode in MODES for corner in CORNERS]
+    jobs = [(layout, corner, mode) for corner, mode in cases for layout in layouts]
     with ThreadPoolExecutor(max_workers=3) as pool:
-        results = list(pool.map(lambda job: measure(arguments.openroad, job[0], job[1], arguments.work), jobs))
-    for (layout, corner), (arrivals, error) in zip(jobs, results):
+        results = list(pool.map(lambda job: measure(arguments.openroad, *job, arguments.work), jobs))
+    for (arrivals, error) in results:
         if arrivals is None:
             verdict(False, error)
     figures = []
-    for index, corner in enumerate(CORNERS):
+    for index, (corner, mode) in enumerate(cases):
         before = results[2 * index][0]
         after = results[2 * index + 1][0]
         if set(before) != set(after):
-            problems.append(f"{corner}: {len(set(before) ^ set(after))} sinks differ between the layouts")
+            problems.append(f"{corner} {mode}: {len(set(before) ^ set(after))} sinks differ between the layouts")
             continue
         worst = max(before, key=lambda sink: abs(after[sink] - before[sink]))
         shift = after[worst] - before[worst]
         over = sum(1 for sink in before if abs(after[sink] - before[sink]) > arguments.tolerance_ps)
-        figures.append(f"{corner.upper()} {len(before)} sinks, largest shift {shift:+.3f} ps at {worst[1]}")
+        figures.append(f"{corner.upper()} {mode} {len(before)} sinks, largest shift {shift:+.3f} ps at {worst[1]}")
         if over:
-            problems.append(f"{corner}: {over} sinks moved by more than {arguments.tolerance_ps} ps")
+            problems.append(f"{corner} {mode}: {over} sinks moved by more than {arguments.tolerance_ps} ps")
         print(f"clock hold: {figures[-1]}, {over} over {arguments.tolerance_ps} ps")
 
     text = "; ".join(figures)

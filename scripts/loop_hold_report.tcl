@@ -48,7 +48,8 @@ proc path_cells {path} {
 # ============================================================================
 
 # LOOP lines: bank, slack, endpoint, hold cells on the path and their delay,
-# cells and hold cells in the cone, then each hold cell with its delay
+# cells, hold cells (by the repair's names) and delay cells (HB masters) in
+# the cone, then each hold cell of the path with its delay
 if {$corner eq "slow"} {
   foreach bank $banks {
     lassign [loop_cone $bank] cells nets ends
@@ -64,8 +65,12 @@ if {$corner eq "slow"} {
       }
     }
     set cone_hold [llength [lmap cell $cells { expr {[is_hold_cell $cell] ? $cell : [continue]} }]]
-    puts [format "LOOP\t%d\t%.1f\t%s\t%d\t%.1f\t%d\t%d\t%s" $bank [get_property $path slack] \
-      [get_full_name [get_property $path endpoint]] [llength $held] $delay [llength $cells] $cone_hold [join $held " "]]
+    set cone_delay [llength [lmap cell $cells {
+      expr {[string match HB* [get_property [get_cells $cell] ref_name]] ? $cell : [continue]}
+    }]]
+    puts [format "LOOP\t%d\t%.1f\t%s\t%d\t%.1f\t%d\t%d\t%d\t%s" $bank [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]] [llength $held] $delay [llength $cells] $cone_hold $cone_delay \
+      [join $held " "]]
   }
 }
 
