@@ -1000,8 +1000,8 @@ Release 3.2 takes the hold cells off the derivative's table loops in a
 stage after routing, on release 3.1's routed layout, and completes its
 hand-off (block specification, section 14.8). The plan's own review of
 the change raised the five findings below, 22 to 26 of the plan's
-numbering. Each outcome was checked on run 107's layout, signed off in
-the same run, unless it says otherwise.
+numbering. Each outcome was checked on run 107's layout, which ended
+SIGNOFF PASS in the same run, unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -1015,7 +1015,7 @@ the same run, unless it says otherwise.
    * - 22
      - The 8 ps between the loop check and sign-off was put down to via resistances without a finding, and the records show no fixed offset; a change of extraction alone could lift bank 6 past +40 ps with its hold cells still in the loop.
      - high
-     - Named first, on run 98: the project's timing on sign-off's SS parasitics gives sign-off's figures (bank 5 +52.40 ps, bank 6 +44.09 ps, every cell of bank 6's path within the report's 0.1 ps rounding), so the parasitics are the whole gap. On the flow's parasitics the data-path cells are 8.7 ps (bank 5) and 10.4 ps (bank 6) slower, because the flow's extraction gives every net more capacitance (sign-off's is 0.87 times the flow's, median over all nets); wires, table read, pessimism credit, setup time and uncertainty agree within 0.2 ps. At seven banks the same gap is 8.7 to 14.0 ps, so "+57.6 ps on both" had compared different paths. The extraction was not changed: it is pessimistic for setup, and the check still reads it. Bank 6 passes with no hold cell in any loop (+79.1 ps on the check, +86.2 ps on sign-off's parasitics).
+     - Named first, on run 98, on three paths: the check's worst of banks 5 and 6 and sign-off's worst of bank 6. The project's timing on sign-off's SS parasitics gives sign-off's figures (+52.40, +44.09 and +40.69 ps; the last two equal sign-off's own path reports within 0.05 ps a cell), so on each path the parasitics are the whole gap (8.3, 11.2 and 7.2 ps). On the flow's parasitics the data-path cells are 6.4 to 10.4 ps slower and the capture clock up to 1.6 ps earlier, because the flow's extraction gives every net more capacitance (sign-off's is 0.87 times the flow's, median over all nets); table read, pessimism credit, setup time and uncertainty agree within 0.2 ps. Each bank's worst on the check sits 3.2 to 8.3 ps under its worst on sign-off's parasitics; at seven banks 8.7 to 14.0 ps, so "+57.6 ps on both" had compared different paths. The extraction was not changed: it is pessimistic for setup, and the check still reads it. Bank 6 passes with no hold cell in any loop (+79.1 ps on the check, +86.2 ps on sign-off's parasitics).
      - runs/18_loop_hold.rst (timer gap; 18_arcs_bank5.tsv, 18_arcs_bank6.tsv); table-loop and loop-hold-cells checks
    * - 23
      - Hold repair runs before routing and legalisation, and every change there drew a new routed tree; both stages are shared with release 2.2.
@@ -1025,7 +1025,7 @@ the same run, unless it says otherwise.
    * - 24
      - Nothing held the clock cells while the ECO legalised, a new cell could push one and reroute its net, and the skew had 4.1 ps of room.
      - medium
-     - Every cell that a clock passes (1,532) is fixed and every clock net (1,536) marked so that the router keeps its wires; all other cells are locked while the new ones are placed, and the stage fails if a clock cell moved or changed. The clock-hold check compares the clock cells' places and the clock nets' DEF wiring with the start and every sink's arrival at SS, TT and FF: largest shift +0.018 ps, no trim. It failed on a copy with one pad moved by 1 nm and one leaf net's capacitance tripled.
+     - Every cell that a clock passes (1,532) is fixed and every clock net (1,536) marked so that the router keeps its wires; all other cells are locked while the new ones are placed, and the stage fails if a clock cell moved or changed. The clock-hold check compares the clock cells' places and the clock nets' DEF wiring with the start and every sink's arrival at SS, TT and FF in func and shift mode: largest shift +0.035 ps, no trim. It failed on a copy with one pad moved by 1 nm and one leaf net's capacitance tripled, and on one with one point of one clock net's wiring moved by 1 nm alone.
      - clock-hold check
    * - 25
      - The finish and ECO stages serve both levels and release 2.2's trims are counted from the extracted lead, so an extraction change there could change release 2.2's DEF.
@@ -1037,3 +1037,99 @@ the same run, unless it says otherwise.
      - low
      - A separate bench (``tests/cases/two_cells_tb.sv``) compiles ``kaval_dte`` at 7 banks and the RTL module ``kaval_dte_b12`` together, checks each ATB stream byte for byte against the reference model at its own count and each GEOMETRY, and runs in CI. It failed with the module set to 11 banks (GEOMETRY reads 11, 16,465 of 17,522 stream bytes differ). The ``kaval_dte_b12`` hand-off netlist is proved equal to that module by the equivalence tool.
      - two-cells check and its probe (CI); equiv-cell check
+
+The result was then reviewed independently, from the requirements, the
+plan and the project's documents alone, with the scripts they name read
+to check each claim and the figures recomputed from the documents. Its
+findings are 114 to 129.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - 114
+     - The gap was named on the check's worst path of bank 6 (+44.09 ps on sign-off's parasitics), not on sign-off's worst path of that bank (+40.7 ps), which was never compared arc by arc.
+     - high
+     - Sign-off's worst bank-6 path (to ``result_predicted_low[38]``) is now compared in three columns: flow's parasitics +33.44 ps, sign-off's +40.69 ps, sign-off's own report +40.70 ps (0.05 ps a cell at most). Its 7.2 ps are 6.4 ps of cells, 1.6 ps of capture clock and 0.55 ps of launch clock, the parasitics alone. The +44.09 ps is sign-off's figure of the check's worst path, and the record says so.
+     - runs/18_arcs_bank6_signoff_worst.tsv
+   * - 115
+     - The gap was given as 11 ps (README) and 8 to 14 ps (README, specification), the seven-bank range; per bank it is 3.2 to 8.3 ps on run 98, and the clocks differ by 1.6 ps, not within 0.2 ps.
+     - medium
+     - The documents give 7.2 to 11.2 ps on the same path, 3.2 to 8.3 ps between each bank's worst paths (3.2 to 7.1 ps on run 107), and the clock terms; the claim that the gap grows with the path's length was taken out.
+     - README; block specification, section 14.8; runs/18_loop_hold.rst
+   * - 116
+     - Release 2.2's rebuild byte for byte and its new sign-off were claimed without a run after the flow changed.
+     - medium
+     - Release 2.2 is rebuilt and judged again in the release run of release 3.2 (runs 108 and 109), whose result the README's releases section gives.
+     - ``make signoff`` (runs 108, 109)
+   * - 117
+     - The integration notes and this review called run 107's layout signed off, while the README said the release run had not been made.
+     - medium
+     - The documents say SIGNOFF PASS in run 107; the release is signed off by its ``make signoff`` and release bars, which the README names.
+     - README, releases
+   * - 118
+     - Run 107 passed 29 checks where the other runs passed 30, with no reason given.
+     - medium
+     - Run 107 wrote the record, and the record check is not applicable in a run that writes it; the record names it. Runs 106, 108 and 109 count 30.
+     - runs/18_loop_hold.rst
+   * - 119
+     - The hand-off SPEF is the flow's extraction, which reads hold about 3 ps better than sign-off on the padded legs, and the notes' +12.3 ps port hold lies under the +12.5 ps worst hold they quote.
+     - medium
+     - The integration notes name the SPEF's extraction and its measured bias against sign-off's (setup 7 to 11 ps pessimistic on the loops, hold about 3 ps optimistic on the short legs), and say that the port table times the view's SPEF while +12.5 ps is sign-off's worst on its own parasitics.
+     - integration notes, section 9
+   * - 120
+     - No hold figure at TT was given.
+     - low
+     - Run 107's sign-off gives hold at TT of +23.3 ps in both modes, +27.0 ps on the loop registers.
+     - runs/18_loop_hold.rst
+   * - 121
+     - The loop-hold-cells check found hold cells by the repair's names only.
+     - low
+     - It also counts HB delay cells by master; with every hold cell of run 98 renamed it failed on banks 0, 4, 5, 6 and 7 by delay cells alone.
+     - loop-hold-cells check
+   * - 122
+     - The stage hashed ``5_3_eco.def`` and read ``5_3_eco.odb``.
+     - low
+     - The stage writes the DEF of the database it read and compares that; on run 107's build it wrote 9b70a9e8... again.
+     - the stage's guard
+   * - 123
+     - The stage's rule did not name ``flow/loop_cone.tcl``, which it sources.
+     - low
+     - The rule names it and the extraction hook.
+     - Makefile
+   * - 124
+     - The record compared instance counts of two counting rules (72,820 and 72,778).
+     - low
+     - The record gives the spare check's counts on both sides (72,834 and 72,778) and says that rows 101 to 105 counted 14 fewer.
+     - runs/18_loop_hold.rst
+   * - 125
+     - Finding 24 quoted run 106's clock shift, the wiring comparison was never seen to fail alone, and shift-mode arrivals were not compared.
+     - low
+     - Finding 24 gives run 107's +0.035 ps; the check compares shift mode too and failed on one moved wiring point alone.
+     - clock-hold check
+   * - 126
+     - The global-route target was judged on stage 5_1's count, which the stage cannot change.
+     - low
+     - Open. The stage's incremental route reports no count against the adjusted capacity; the record lists the nets it changed (those of 78 cells and 34 more) and gives 391 as stage 5_1's.
+     - runs/18_loop_hold.rst
+   * - 127
+     - The documents gave three insertion figures (320/300, 316.4/296.7 and 307.3/284.9 ps at SS) without their sources.
+     - low
+     - The README names each: the clock-tree check, the flow's own timing and flat timing of the hand-off views, with the hand-off's order (``clk_core`` 22.4 ps after ``clk_atb``).
+     - README
+   * - 128
+     - The equivalence check was seen to fail only by a missing macro and a time-out.
+     - low
+     - With the output buffer of ``atb_valid`` made an inverter in a copy of the hand-off netlist the tool answered not equivalent in 52 s.
+     - equiv-cell check
+   * - 129
+     - The new stage called the router's own extraction commands outside tools/.
+     - low
+     - The stage takes them from a hook, ``tools/extraction.tcl``; the finish, routed-repair and ECO stages keep theirs so that release 2.2 rebuilds byte for byte, and the README lists that.
+     - tools/README.rst
+

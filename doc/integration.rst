@@ -421,7 +421,7 @@ Release 3.2 is its current layout: release 3.1's routed layout with the
 hold cells taken off its table loops after routing and its clock tree
 unchanged. ``make handoff CONFIG=kaval_dte_1g_b12`` builds its views in
 ``build/kaval_dte_1g_b12/handoff/``, and the figures below come from run
-107's layout, signed off in the same run.
+107's layout, which ended SIGNOFF PASS in the same run.
 
 The derivative is a hard block of 130.302 x 182.520 um with the same 541
 ports, layers, port budgets, clocks, resets and register map as release
@@ -457,6 +457,18 @@ SPEF, all corners                ``kaval_dte_b12.spef``, design ``kaval_dte_b12`
 SDC per mode                     ``kaval_dte_b12.func.sdc``, ``kaval_dte_b12.shift.sdc``
 Scan chain order                 ``kaval_dte_b12.scan_chains.tsv``
 ================================ =================================================
+
+The SPEF view is the flow's own extraction, the one that the layout
+stages and the project's checks read. Against sign-off's extraction of
+the same layout it gives every net more capacitance (sign-off's is 0.87
+times it, median over all nets), so timing on it reads long paths slower
+(7 to 11 ps on the table loops) and short paths faster (about 3 ps on the
+short legs into the loop registers, whose hold is +13.7 ps or more at
+sign-off). The port table below times this SPEF, so its +12.3 ps of
+``cmt_*`` hold at FF is not sign-off's figure, whose worst hold over all
+paths on its own parasitics is +12.5 ps. A chip that times the
+derivative flat should keep that bias in mind or extract the block
+itself.
 
 The renamed views equal the signed-off ones apart from the name: the text
 views byte for byte once the name is mapped back, the GDS shape for shape

@@ -1431,11 +1431,14 @@ every other cell locked and routed around the held clock wires. The
 the flow's extraction reads these paths slower than sign-off's.
 
 The flow's extraction gives every net more capacitance than sign-off's
-(sign-off's is 0.87 times the flow's, median over all nets), so the loop
-check, which reads the flow's parasitics, sits 8 to 14 ps under
-sign-off's timing of the same loop; the rest of each path agrees within
-0.2 ps. The check keeps the flow's parasitics and so judges the loops
-with that margin.
+(sign-off's is 0.87 times the flow's, median over all nets). On one path
+the loop check, which reads the flow's parasitics, sits 7.2 to 11.2 ps
+under sign-off's timing (run 98, banks 5 and 6): the cells of the data
+path are slower and the capture clock up to 1.6 ps earlier, while the
+table read, the pessimism credit, the setup time and the uncertainty
+agree within 0.2 ps. Each bank's worst loop on the check sits 3.2 to
+8.3 ps under its worst on sign-off's parasitics. The check keeps the
+flow's parasitics and so judges the loops with that margin.
 
 The figures of the release are those of run 107's layout
 (runs/18_loop_hold.rst).

@@ -18,16 +18,25 @@ layout are unchanged, and release 2.2's final DEF rebuilds byte for byte
 Timer gap
 =========
 
-The project's loop check and sign-off differed by 11.2 ps on bank 6 and
-8.3 ps on bank 5 (runs 98 and 103). Both loop paths were timed with the
-project's script (``scripts/loop_arcs.tcl``) on run 98's netlist, once
-on the flow's parasitics and once on sign-off's SS parasitics, through
-the same pins, and set side by side by ``scripts/compare_loop_arcs.py``.
-On sign-off's parasitics the project's timing gives bank 5 +52.40 ps and
-bank 6 +44.09 ps, sign-off's own figures, and bank 6's path equals
-sign-off's SS path report within its 0.1 ps rounding on every cell. The
-netlist, the libraries, the constraints and their derates are the same
-on both sides, so the parasitics are the whole gap. The sums (ps):
+On run 98 the project's loop check gave bank 6 +32.9 ps and bank 5
++44.1 ps, and sign-off's worst loop paths of the same banks keep +40.7
+and +52.4 ps (run 103). Three paths were timed with the project's script
+(``scripts/loop_arcs.tcl``) on run 98's netlist, once on the flow's
+parasitics and once on sign-off's SS parasitics, through the same pins,
+and set side by side by ``scripts/compare_loop_arcs.py``: the check's
+worst path of bank 5 (to ``newest_entry[3]``, also sign-off's worst of
+that bank) and of bank 6 (to ``newest_entry[9]``), and sign-off's worst
+path of bank 6 (to ``result_predicted_low[38]``). On sign-off's
+parasitics the project's timing gives +52.40, +44.09 and +40.69 ps. The
+last two equal sign-off's own SS path reports of those paths within
+their 0.1 ps rounding on every cell (0.05 ps at most), and the first
+equals the +52.4 ps of sign-off's timing table, whose report does not
+list that path. The netlist, the libraries, the constraints and their
+derates are the same on both sides, so on each path the parasitics are
+the whole gap: 8.3, 11.2 and 7.2 ps. Between each bank's worst path on
+the check and its worst on sign-off's parasitics the gap is 3.2 to
+8.3 ps (per-bank table below). The sums of the check's two worst paths
+(ps):
 
 ================================ ============ ============ ============ ============
 Part of the path                 Bank 5, flow Bank 5, s/o  Bank 6, flow Bank 6, s/o
@@ -43,7 +52,8 @@ Slack                            +44.06       +52.40       +32.90       +44.09
 ================================ ============ ============ ============ ============
 
 Every cell of the data path is 0.1 to 1.3 ps slower on the flow's
-parasitics, because every net it drives carries more capacitance. The
+parasitics, because every net it drives carries more capacitance, and
+the clocks differ by up to 1.6 ps (bank 6's capture clock). The
 flow extracts with the router's own extraction, written for timing
 without a list of couplings and with the rules file's resistances;
 sign-off extracts with the same rules file, lists the couplings and
@@ -51,9 +61,11 @@ takes the kit's via resistances. Over all nets of run 98, sign-off's net
 capacitance is 0.87 times the flow's (median) and its resistance 1.02
 times. The table read, the clock reconvergence pessimism, the setup time
 and the uncertainty agree within 0.2 ps, so no derate, macro arc or
-constraint differs. The gap grows with the number of cells on a path,
-which is why bank 6's loop, the longest, showed the most. At seven banks
-the same comparison gives the loops 8.7 to 14.0 ps more on sign-off's
+constraint differs. Sign-off's worst path of bank 6 gives the same
+split: cells 6.4 ps, capture clock 1.6 ps and launch clock 0.55 ps
+(``runs/18_arcs_bank6_signoff_worst.tsv``, with sign-off's report as a
+third column); it also carries a hold cell (``hold13958``). At seven
+banks each bank's worst loop is 8.7 to 14.0 ps better on sign-off's
 parasitics (check +57.6 to +88.1 ps, sign-off's parasitics +66.3 to
 +96.6 ps); the plan's "+57.6 ps on both" compared the check with a
 different path.
@@ -119,8 +131,12 @@ design's worst hold. Run 107 pads to 16 ps: 11 cells (two HB2 and one HB4
 on bank 6's ``previous_entry`` legs into the result registers, eight HB1
 on the legs into ``newest_entry``), and sign-off's worst hold is +12.5 ps
 again, on the ATB master's scan path as in release 3.1. The router left
-no violation; the incremental global route of 34 nets reported no edge
-over capacity, and the full global route (stage 5_1, unchanged) 391.
+no violation. The stage's incremental global route reported no edge over
+capacity and gave no count against the adjusted capacity, so the figure
+of 391 edges is the full global route's (stage 5_1, unchanged); the
+stage changed the nets of the 67 removed and 11 added cells and rerouted
+34 more around them. Instances are counted by the spare check (placed,
+fill and taps left out); rows 101 to 105 of runs.rst counted 14 fewer.
 
 Clock held
 ==========
@@ -128,8 +144,9 @@ Clock held
 The clock-hold check compares the stage's start and end: the
 ``COMPONENTS`` entries of the 1,532 clock cells and the ``NETS`` entries,
 wiring included, of the 1,536 clock nets in the two DEFs, and every clock
-sink's arrival at SS, TT and FF in func mode on both sides' extraction
-before fill. On run 107::
+sink's arrival at SS, TT and FF on both sides' extraction before fill, in
+func mode and, since review finding 125, in shift mode. On run 107, func
+mode::
 
     CHECK clock-hold PASS 1532 clock cells and 1536 clock nets unchanged;
       SS 14287 sinks, largest shift +0.035 ps at g_bank[6].u_engine.previous_entry[21]$_DFF_P_/CLK;
@@ -181,7 +198,8 @@ Run 106 judged the stage padding to 12 ps (commit 8609d68): SIGNOFF PASS,
 30 passed, setup +54.4 ps at SS and hold +9.1 ps at FF, on bank 6's
 ``newest_entry[3]``. Run 107 judged the stage padding to 16 ps (commit
 bddf39f) with the record written (``signoff run --record``): SIGNOFF PASS,
-29 passed. The figures below are those of run 103 (release 3.1) and run
+29 passed, the record check not applicable while it is written, as in
+every run that writes it. The figures below are those of run 103 (release 3.1) and run
 107, with the project checks on the same builds.
 
 ================================== ==================== ====================
@@ -192,6 +210,8 @@ Setup at SS, sign-off              +40.7 ps (bank 6     +54.4 ps (holder
 Hold, sign-off                     +12.5 ps (FF)        +12.5 ps (FF)
 Loop registers' hold at FF,        n/a                  +13.7 ps or more
 sign-off
+Hold at TT, sign-off               n/a                  +23.3 ps (loop
+                                                        registers +27.0 ps)
 Skew ``clk_core`` at SS            76 ps                76 ps
 Mean ``clk_core`` / ``clk_atb``    320 / 300 ps         320 / 300 ps
 at SS; gap                         20 ps                20 ps
@@ -201,7 +221,7 @@ Static IR drop, worse rail         1.24%                1.24%
 Full-load power                    61.52 mW             61.52 mW
 Global-route edges over adjusted   391                  391 (stage 5_1
 capacity                                                unchanged)
-Placed instances; cell area        72,820; 9,872.2 um2  72,778; 9,868.4 um2
+Placed instances; cell area        72,834; 9,872.2 um2  72,778; 9,868.4 um2
 Wire length                        684,547 um           684,507 um
 ================================== ==================== ====================
 
@@ -241,10 +261,14 @@ Not done
 ========
 
 * The flow's extraction was not changed for the derivative. It is
-  pessimistic for setup by up to 11 ps on the loops and optimistic for
-  hold by about 3 ps on the short paths; the stage's 16 ps covers the
+  pessimistic for setup by 7 to 11 ps on a loop path and optimistic for
+  hold by about 3 ps on the short paths; the stage's 16 ps cover the
   latter, measured on one layout only.
 * The stage's legs were found on the flow's timing; a short path that
   only sign-off's parasitics put under 16 ps is not padded. On run 107 the
-  loop registers' worst hold at sign-off is +13.7 ps (bank 6's
-  ``result_predicted_low[32]``).
+  loop registers' worst hold at sign-off is +13.7 ps at FF (bank 6's
+  ``result_predicted_low[32]``) and +27.0 ps at TT.
+* The stage's incremental global route gives no count against the
+  adjusted capacity (review finding 126).
+* The independent review's findings are in design review section 14
+  (114 to 129), each with its outcome.
