@@ -1015,13 +1015,13 @@ SIGNOFF PASS in the same run, unless it says otherwise.
    * - 22
      - The 8 ps between the loop check and sign-off was put down to via resistances without a finding, and the records show no fixed offset; a change of extraction alone could lift bank 6 past +40 ps with its hold cells still in the loop.
      - high
-     - Named first, on run 98, on three paths: the check's worst of banks 5 and 6 and sign-off's worst of bank 6. The project's timing on sign-off's SS parasitics gives sign-off's figures (+52.40, +44.09 and +40.69 ps; the last two equal sign-off's own path reports within 0.05 ps a cell), so on each path the parasitics are the whole gap (8.3, 11.2 and 7.2 ps). On the flow's parasitics the data-path cells are 6.4 to 10.4 ps slower and the capture clock up to 1.6 ps earlier, because the flow's extraction gives every net more capacitance (sign-off's is 0.87 times the flow's, median over all nets); table read, pessimism credit, setup time and uncertainty agree within 0.2 ps. Each bank's worst on the check sits 3.2 to 8.3 ps under its worst on sign-off's parasitics; at seven banks 8.7 to 14.0 ps, so "+57.6 ps on both" had compared different paths. The extraction was not changed: it is pessimistic for setup, and the check still reads it. Bank 6 passes with no hold cell in any loop (+79.1 ps on the check, +86.2 ps on sign-off's parasitics).
+     - Named first, on run 98, on three paths: the check's worst of banks 5 and 6 and sign-off's worst of bank 6. The project's timing on sign-off's SS parasitics gives sign-off's figures (+52.40, +44.09 and +40.69 ps; the last two equal sign-off's own path reports within 0.05 ps a cell), so on each path the parasitics are the whole gap (8.3, 11.2 and 7.2 ps). On the flow's parasitics the data-path cells are 6.4 to 10.4 ps slower and the capture clock up to 1.6 ps earlier, because the flow's extraction gives every net more capacitance (sign-off's is 0.87 times the flow's, median over all nets); table read, pessimism credit, setup time and uncertainty agree within 0.2 ps. Each bank's worst on the check sits 3.2 to 8.3 ps under its worst on sign-off's parasitics; at seven banks 8.7 to 14.0 ps, so "+57.6 ps on both" had compared different paths. The extraction was not changed: it is pessimistic for setup, and the check still reads it. Bank 6 passes with no hold cell in any loop (+80.2 ps on the check in the release run, run 113, +86.2 ps on sign-off's parasitics).
      - runs/18_loop_hold.rst (timer gap; 18_arcs_bank5.tsv, 18_arcs_bank6.tsv); table-loop and loop-hold-cells checks
    * - 23
      - Hold repair runs before routing and legalisation, and every change there drew a new routed tree; both stages are shared with release 2.2.
      - high
      - The fix is a stage after the routed repair (``5_4_loop_hold``), named as fill's source in the derivative's settings only. It checks that its start is run 98's ``5_3_eco.def`` (9b70a9e8...), which the flow rebuilt byte for byte in runs 106 and 107, removes the 67 hold cells of the loop cones, and pads the short paths on their own legs (11 cells). Release 2.2 keeps fill on ``5_3_eco`` and its final DEF (df88122e...).
-     - clock-hold and loop-hold-cells checks; ``make signoff`` (runs 108, 109)
+     - clock-hold and loop-hold-cells checks; ``make signoff`` (runs 112, 113)
    * - 24
      - Nothing held the clock cells while the ECO legalised, a new cell could push one and reroute its net, and the skew had 4.1 ps of room.
      - medium
@@ -1065,8 +1065,8 @@ findings are 114 to 129.
    * - 116
      - Release 2.2's rebuild byte for byte and its new sign-off were claimed without a run after the flow changed.
      - medium
-     - Release 2.2 is rebuilt and judged again in the release run of release 3.2 (runs 108 and 109), whose result the README's releases section gives.
-     - ``make signoff`` (runs 108, 109)
+     - Release 2.2 is rebuilt and judged again in the release run of release 3.2: run 112 rebuilt its final DEF byte for byte (df88122e...) and ended SIGNOFF PASS with 30 checks and every project check passed, and run 114 applied the release bars to that build.
+     - ``make signoff`` (runs 112, 113); release bars (runs 114, 115)
    * - 117
      - The integration notes and this review called run 107's layout signed off, while the README said the release run had not been made.
      - medium
@@ -1075,7 +1075,7 @@ findings are 114 to 129.
    * - 118
      - Run 107 passed 29 checks where the other runs passed 30, with no reason given.
      - medium
-     - Run 107 wrote the record, and the record check is not applicable in a run that writes it; the record names it. Runs 106, 108 and 109 count 30.
+     - Run 107 wrote the record, and the record check is not applicable in a run that writes it; the record names it. Runs 106, 112 and 113 count 30.
      - runs/18_loop_hold.rst
    * - 119
      - The hand-off SPEF is the flow's extraction, which reads hold about 3 ps better than sign-off on the padded legs, and the notes' +12.3 ps port hold lies under the +12.5 ps worst hold they quote.

@@ -1448,7 +1448,7 @@ Figure                             Release 3.1          Release 3.2
 ================================== ==================== ====================
 Table loop, worst bank at SS       +32.9 ps (bank 6)    +57.0 ps (bank 1)
 (check)
-Bank 6's loop, check / sign-off    +32.9 / +40.7 ps     +79.1 / +86.2 ps
+Bank 6's loop, check / sign-off    +32.9 / +40.7 ps     +80.2 / +86.2 ps
 parasitics
 Hold cells in the loop cones       67                   0
 Delay cells on short legs          none                 11

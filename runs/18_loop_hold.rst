@@ -1,10 +1,10 @@
 .. ============================================================================
 .. 18_loop_hold.rst
-.. Runs 106 to 111: the derivative's loops without hold cells
+.. Runs 106 to 115: the derivative's loops without hold cells
 .. ============================================================================
 
 =====================================================
-Runs 106 to 111: derivative loops without hold cells
+Runs 106 to 115: derivative loops without hold cells
 =====================================================
 
 Release 3.2 closes the twelve-bank derivative at bank 6's table loop,
@@ -160,7 +160,7 @@ SS). No trim was added or removed.
 Per bank
 ========
 
-Run 98 (release 3.1) before the slash, run 107 after. The check is the
+Run 98 (release 3.1) before the slash, run 107's layout after. The check is the
 project's loop check on the flow's parasitics after fill; "sign-off RC"
 is the same timing on sign-off's SS parasitics, which gives sign-off's
 own figures. Hold cells are counted on the bank's worst loop path (with
@@ -178,7 +178,7 @@ Bank Check, ps     Sign-off RC, ps Hold cells on path In cone Read lead, ps
 3    +73.0 / +73.0 +77.9 / +77.9   0 / 0              0 / 0   31.1 / 31.1
 4    +75.8 / +75.8 +81.4 / +81.4   0 / 0              2 / 0   30.0 / 30.0
 5    +44.1 / +67.3 +52.4 / +72.3   1, 42.3 ps / 0     5 / 0   31.6 / 31.6
-6    +32.9 / +79.1 +40.7 / +86.2   2, 123.4 ps / 0    57 / 0  52.8 / 52.8
+6    +32.9 / +80.2 +40.7 / +86.2   2, 123.4 ps / 0    57 / 0  52.8 / 52.8
 7    +81.1 / +81.1 +84.3 / +84.3   0 / 0              1 / 0   36.0 / 36.0
 8    +64.2 / +64.2 +70.6 / +70.6   0 / 0              0 / 0   25.0 / 25.0
 9    +58.1 / +58.1 +63.0 / +63.0   0 / 0              0 / 0   22.6 / 22.6
@@ -190,6 +190,15 @@ Every bank keeps +57.0 ps or more on the check and +62.6 ps or more on
 sign-off's parasitics, and no hold cell stands in any loop cone (project
 check loop-hold-cells, which failed on run 98 for banks 0, 4, 5, 6 and
 7). The read leads are unchanged, since the tree is.
+
+As first written from run 107's build, the table gave bank 6 +79.1 ps on
+the check. The release run (run 113) rebuilt run 107's final DEF byte for
+byte, and there the table-loop check and the loop report both give bank 6
++80.2 ps (to ``result_predicted_low[30]``), on the stage's parasitics and
+on those after fill alike, while every other figure of the table is
+equal, sign-off's parasitics included; the table above gives the release
+run's figure. Run 107's build was deleted before the difference was seen,
+so the 1.1 ps were not traced to a file.
 
 Figures
 =======
@@ -248,6 +257,57 @@ The derivative's worst setup path at sign-off is now the holder delta
 (``u_holder_delta.record_q[44]``, +54.4 ps), and release 2.2's, from the
 same ``make signoff``, is given in runs.rst (+38.7 ps, unchanged).
 
+Release run
+===========
+
+Runs 108 and 109 were one ``make signoff`` of both levels in a fresh
+clone of 3b9f966. It rebuilt both final DEFs byte for byte, and release
+2.2's level ended SIGNOFF PASS with 30 checks passed, but the disk filled:
+the derivative's fault check ended in an error (no space to copy the
+project), four project checks of release 2.2's level gave no verdict, and
+the run failed. Its build was deleted to free space, so the derivative's
+figures of that run were not kept. Runs 110 and 111, the same command at
+d160766, were ended by a stop of the machine with no result.
+
+Runs 112 and 113 are one ``make signoff`` in a fresh clone of d160766
+with an empty build folder and HOME, both levels side by side with the
+flow's threads and the command's cores pinned at 8 each. It rebuilt both
+final DEFs byte for byte (df88122e8253560425392a751d3f648d and
+929c08cae41be5a7f02808569aaf086c), ran the derivative's stage from run
+98's ``5_3_eco.def`` rebuilt byte for byte, and exited 0 after 91 minutes
+(CI ran beside it for the first 15). Excerpts of its log::
+
+    SIGNOFF PASS kaval_dte_1g: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    CHECK table-loop PASS 7 banks, worst bank 1 at +57.6 ps, floor +40.0 ps at SS; ...
+    SIGNOFF PASS kaval_dte_1g_b12: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    figures: ... setup_slack_ns=0.054424 hold_slack_ns=0.012522 ... power_mw=61.519
+    CHECK table-loop PASS 12 banks, worst bank 1 at +57.0 ps, floor +40.0 ps at SS; 0 +77.8,
+      1 +57.0, 2 +64.0, 3 +73.0, 4 +75.8, 5 +67.3, 6 +80.2, 7 +81.1, 8 +64.2, 9 +58.1,
+      10 +78.9, 11 +75.1
+    CHECK clock-hold PASS 1532 clock cells and 1536 clock nets unchanged; SS func 14287
+      sinks, largest shift +0.035 ps at g_bank[6].u_engine.previous_entry[21]$_DFF_P_/CLK; ...
+    CHECK loop-hold-cells PASS 12 banks, 6104 cells in the loop cones, none a hold cell or a delay cell
+    CHECK equiv-cell PASS kaval_dte_b12.v equals module kaval_dte_b12 of rtl/kaval_dte_b12.sv
+    CHECK handoff-folder PASS every file is a view named for kaval_dte_b12; 13 files in
+      build/kaval_dte_1g_b12/handoff, 13 views expected
+    CHECK handoff-cells PASS 0 shared cells differ, each level's Liberty, SPEF and SDC name
+      its own cell alone; 2 levels, shared LEF macros 0, modules 0, GDS cells 320, ...
+    signoff: exit 0
+
+Every other project check passed on both levels (scan-shift, reset-x,
+geometry-banks, hold-share, clock-tree, idle-power, slvt-share,
+utilisation, spares), with the figures of the table above, and the power
+breakdown on both levels. Release 2.2's level gave setup +38.7 ps at SS
+and hold +6.9 ps at FF, as in run 102. Runs 114 and 115 applied the
+release bars (``signoff run --release``) to those builds::
+
+    SIGNOFF PASS kaval_dte_1g: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS kaval_dte_1g_b12: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The record passed 26 of 26 items on each, and signoff/pending is empty.
+CI (``.ci/run`` in a fresh clone of d160766, empty HOME) passed 14 of 14
+steps in 15 minutes 9 seconds while the release run used the machine.
+
 Layout
 ======
 
@@ -270,5 +330,8 @@ Not done
   ``result_predicted_low[32]``) and +27.0 ps at TT.
 * The stage's incremental global route gives no count against the
   adjusted capacity (review finding 126).
+* Bank 6's loop read +79.1 ps on the check in run 107's build and
+  +80.2 ps in the release run's, on the same final DEF; run 107's build
+  was gone before this was seen, so the difference was not traced.
 * The independent review's findings are in design review section 14
   (114 to 129), each with its outcome.
