@@ -38,14 +38,19 @@ module dte_config_sink #(
   // Request loop
   // ==========================================================================
 
-  // Request is high after reset, so the first capture may take a held word
-  // whose ack predates this reset. That word is still stable, because the
-  // ring reloads it only a full ring cycle after ack falls.
+  // Request stays low until the acknowledge has been sampled at or after the
+  // edge that leaves reset. An ack raised before then may hold a word loaded
+  // before this reset ended, or before a ring reset took effect, so the first
+  // capture waits for ack to fall and rise again.
+  logic [1:0] settle;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      request <= 1'b1;
+      settle  <= '0;
+      request <= 1'b0;
     end else begin
-      request <= ~ack_sync;
+      settle  <= {settle[0], 1'b1};
+      request <= settle[1] & ~ack_sync;
     end
   end
 

@@ -64,6 +64,7 @@ module dte_packer
   logic [WPTR_BITS-1:0]    issue_pointer;
   logic                    flush_seen;
   logic                    flush_active;
+  logic                    resume_outstanding;
 
   // ==========================================================================
   // Buffer space and word write
@@ -230,14 +231,12 @@ module dte_packer
       issue_pointer  <= '0;
       write_pointer  <= '0;
       state          <= PACK_DROP;
-      resume_request <= 1'b0;
     end else begin
       stage_head     <= stage_head + {1'b0, word_write};
       stage_count    <= next_count;
       stage_tail     <= tail + (append ? append_length : 6'd0);
       issue_pointer  <= next_issue;
       write_pointer  <= issue_pointer;
-      resume_request <= resume_due;
       case (state)
         PACK_APPEND: begin
           if (overflow_event) begin
@@ -257,6 +256,28 @@ module dte_packer
           end
         end
       endcase
+    end
+  end
+
+  // ==========================================================================
+  // Resume request
+  // ==========================================================================
+
+  // One request is outstanding until its marked chunk arrives, across resets
+  // of clk_atb, because the filter keeps the mark pending through them. A
+  // marked chunk that arrives while the packer still drops (in an ATB reset or
+  // at the resume edge) is lost, so the request is made again.
+  logic marked_arrival;
+
+  assign marked_arrival = chunk.valid && chunk.resume;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      resume_outstanding <= 1'b0;
+      resume_request     <= 1'b0;
+    end else begin
+      resume_outstanding <= resume_due || (resume_outstanding && !marked_arrival);
+      resume_request     <= resume_due && (!resume_outstanding || marked_arrival);
     end
   end
 
