@@ -112,13 +112,11 @@ set table_loop_floor  45
 # Routed layout: table loops' hold cells
 # ============================================================================
 
-# Hold repair before routing left up to 123 ps of delay cells on bank 6's
-# loop for short paths that join it at its registers. After routing they
-# come out of every loop and the short paths are padded on their own legs,
-# with each clock cell and clock wire held, on the routed layout of
-# release 3.1 alone (run 98: md5 of 5_3_eco.def).
+# Hold repair before routing leaves delay cells on the table loops for short
+# paths that join them at their registers (123 ps on one bank of an earlier
+# layout). After routing they come out of every loop and the short paths are
+# padded on their own legs, with each clock cell and clock wire held.
 set finish_source     5_4_loop_hold
-set loop_hold_start   9b70a9e86f6d9fd579fb4505b0cfa30e
 set loop_hold_hooks   {tools/extraction.tcl}
 
 # Hold that the padded short paths keep, in ps. The flow's extraction

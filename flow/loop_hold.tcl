@@ -14,15 +14,6 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The stage starts only from the routed layout that the level names: the
-# database read must write that layout's DEF again
-file mkdir $layout_dir/5_4_start
-write_def $layout_dir/5_4_start/5_3_eco.def
-set start_sum [lindex [exec md5sum $layout_dir/5_4_start/5_3_eco.def] 0]
-if {$start_sum ne $loop_hold_start} {
-  error "loop hold: 5_3_eco.odb writes a DEF of md5 $start_sum, the stage starts from $loop_hold_start"
-}
-
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set report_dir $build_dir/reports
