@@ -72,7 +72,8 @@ which ``atb_ready`` is 1. ``atb_bytes`` is 7 on every beat but the last beat
 of a flushed partial word. Bytes of the trace stream are sent in order, byte
 0 of a beat first. ``atb_id`` is the value of register ATB_ID. The ATB side
 takes a new value only while the packet buffer is empty, so every byte leaves
-with the ID in force when it was written. After its own reset the ATB side
+with the ID that the ATB side held when the byte was written into the packet
+buffer. After its own reset the ATB side
 sends nothing until it has received the configuration.
 
 A flush request (``atb_afvalid`` = 1, held until ``atb_afready``) is answered
@@ -80,9 +81,15 @@ when every byte that the encoder had accepted before the request has been
 sent, including bytes of a partial 16-byte word. ``atb_afready`` is then 1
 for exactly one cycle. Whether bytes of a group that enters the packer in the
 same cycle as the request are sent before ``atb_afready`` is not specified.
+A flush covers every operation offered at least 16 ``clk_core`` cycles
+before ``atb_afvalid`` rises. Whether it covers later ones is not specified.
+``atb_afready`` follows within 42 ``clk_atb`` cycles of the request, plus one
+cycle for each beat waiting at the request and one for each cycle in which
+``atb_ready`` is 0.
 A reset of ``clk_core`` during a flush does not end it, and ``atb_afready``
-follows once the
-held beat (section 3.1) is accepted. A reset of ``clk_atb`` ends the flush
+follows within 40 ``clk_atb`` cycles of the held beat's acceptance
+(section 3.1), plus the cycles in which ``atb_ready`` is 0. A reset of
+``clk_atb`` ends the flush
 without ``atb_afready``, and the requester starts again after the reset.
 
 2 Register ring
@@ -115,8 +122,10 @@ the done flag 0 and a hop count of 0 the frame is the node's own: the node
 forwards the hop byte as 0x80 and executes the command. For a read, bytes 2 to
 5 leave with the register's value, which is 0 for an unused address. For a write, the
 data bytes leave unchanged, and the register takes the data after byte 5 has
-arrived. A frame that ends before its sixth byte is forwarded but not executed.
-Bytes past the sixth are forwarded unchanged.
+arrived. A frame that ends before its sixth byte is forwarded but not
+executed: no register changes, and a read's data bytes may leave with the
+register's value. A frame longer than six bytes is executed as its first six. Bytes
+past the sixth are forwarded unchanged.
 
 The node counts bytes from the first cycle in which it sees ``ring_in_frame``
 at 1 with its port enabled, and only from a cycle whose previous
@@ -234,8 +243,10 @@ by a request and acknowledge handshake that each domain repeats without end.
 A write takes effect in both domains within 24 ``clk_ring`` cycles after byte
 5 of its frame. Until a domain has received the configuration after its own
 reset, it acts as if every configuration register held its reset value. The
-first capture comes between two of the domain's own cycles and 24
-``clk_ring`` cycles after the reset ends, so whether an operation offered in
+first capture after a domain's reset brings a configuration that the ring
+held after that reset ended. It comes between two of the domain's own cycles
+and 24 ``clk_ring`` cycles after the reset ends, or after the end of a reset
+of ``clk_ring`` where that is later, so whether an operation offered in
 that window is traced is not specified.
 Every write of CTRL that sets ENABLE while it is 0 also toggles an epoch bit
 that travels with the configuration, so ``clk_core`` sees the restart even
@@ -281,7 +292,10 @@ until ``atb_ready`` accepts it, and the rest of its word is discarded. No beat
 is withdrawn. The core domain then drops every traced group as after an
 overflow (section 6.3) until it may resume, and the stream after the reset
 starts with a sync packet, with no overflow packet (section 5.3). Operations
-whose bytes a reset discards are not counted in LOST_OPS. A reset of
+whose bytes a reset discards are not counted in LOST_OPS. Whether LOST_OPS
+counts a traced group committed within 16 ``clk_core`` cycles of the
+assertion of a reset of ``clk_atb`` is not specified. Later ones, until the
+stream resumes, are counted. A reset of
 ``clk_core`` also clears the configuration that the core domain holds, which
 it requests again. A reset of ``clk_ring`` alone returns every register to its
 reset value, and the handshake carries ENABLE = 0 to the other domains.
@@ -309,8 +323,9 @@ oldest operation and slot 3 the youngest. A slot is traced when ENABLE is 1,
 its valid bit is 1, LOAD_EN (for a load) or STORE_EN (for a store) is 1, and
 ``(cmt_ctx & CTX_MASK) == (CTX_MATCH & CTX_MASK)``. A traced group has at
 least one traced slot. Groups without a traced slot leave no trace and change
-no state. Changes of CTX_MATCH, CTX_MASK, LOAD_EN and STORE_EN while ENABLE is
-1 take effect at a group boundary that is not specified. A decoder needs them
+no state. Changes of CTX_MATCH, CTX_MASK, LOAD_EN, STORE_EN and
+SYNC_INTERVAL while ENABLE is 1 take effect at a group boundary that is not
+specified. A decoder needs them
 changed with ENABLE at 0 to follow the filter exactly.
 
 Traced operations are numbered from 0 in program order. The number restarts at
@@ -492,8 +507,9 @@ A sync is placed before a traced group, the marked group, in these cases: the
 first traced group after ENABLE rises or the enable epoch changes; the first
 traced group allowed after
 an overflow or a reset of ``clk_core`` or ``clk_atb`` (section 6.3); and,
-with SYNC_INTERVAL = N above 0, the group that follows N traced groups after
-the last marked group, that group included. A sync resets the table (all
+with SYNC_INTERVAL = N above 0, the first traced group after N or more
+traced groups since the last marked group, that group included, so a
+lowered N marks the next traced group at once. A sync resets the table (all
 entries invalid), the region registers and pointer, and the previous traced
 load and store addresses, before the marked group uses any of them. The marked group is then
 the first to see the cleared state. A sync carries the marked group's context,
@@ -551,10 +567,11 @@ chunk.
 
 After a reset of ``clk_core`` or ``clk_atb`` the core domain starts in the
 dropping state and sends no overflow packet before the sync. A loop whose
-warm-up after a sync needs more than the space free at a resume (about
-1,000 of the 1,088 bytes of the packet buffer and staging, beyond what the
-ATB port drains meanwhile) overflows again after every resume, and its trace
-is lost until the working set shrinks.
+warm-up after a sync needs more than the space free at a resume overflows
+again after every resume, and its trace is lost until the working set
+shrinks. At one group a cycle that space is staging's 64 bytes, which drain
+at one word a cycle, so a warm-up averaging more than 16 bytes a group
+overflows within a few groups.
 
 6.4 Sustained rate
 ------------------
@@ -565,8 +582,9 @@ per ``clk_core`` cycle. While ``atb_ready`` is 1 in every cycle, traced groups t
 average at most 4 bytes, for example a header and three 1-byte delta records
 with one slot predicted. A funnel that grants the port a share ``r`` of its
 cycles carries ``4r`` bytes per cycle.
-Above that rate the excess fills the packet buffer and staging (1,088 bytes)
-and then overflows. For an average of ``b`` bytes a group, about
+Up to 16 bytes a cycle the excess fills the packet buffer and staging
+(1,088 bytes) and then overflows, and above 16 bytes a cycle staging
+overflows first. For an average of ``b`` bytes a group, about
 ``1 - 4 / b`` of the traced operations are then lost, and more where the
 warm-up after each resume costs long records. Groups that arrive less
 often are carried at 4 bytes for each ``clk_core`` cycle between them.

@@ -146,7 +146,7 @@ with the marked group. Each piece of state is reset when the marked group
 reaches it: region registers, previous load and store addresses and context in C1, the valid
 bits and both bypass registers in C2, where the valid set of a pending write
 is also cancelled. Overflow is found in C7, which then drops groups until
-the packet buffer is half empty and staging holds less than a word, and
+the packet buffer holds at most 4 words and staging holds less than a word, and
 asks C1 to mark the next traced group. The groups in flight between the
 request and the marked group are dropped too, so nothing that C1 did for a
 dropped group reaches the decoder.
