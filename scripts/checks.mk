@@ -279,26 +279,29 @@ two-cells-probe: $(TWO_CELLS_MODELS)
 # Reset benches of both cells
 # ============================================================================
 
-# A core or ATB reset released inside a ring reset, each on kaval_dte and
-# kaval_dte_b12 in one compile with the same stimulus. The reset benches take the chip
-# bench's cell models and keep their results in a folder of their own.
-# RESET_RTL_DIR runs them on another copy of the RTL, which must hold the
-# same files.
+# Resets released inside a ring reset, and an ATB reset while a resume mark
+# is pending, each on kaval_dte and kaval_dte_b12 in one compile with the
+# same stimulus. The reset benches take the chip bench's cell models and
+# keep their results in a folder of their own. RESET_RTL_DIR runs them on
+# another copy of the RTL, which must hold the same files.
 RESET_BENCH_DIR   ?= build/reset_benches
 RESET_RTL_DIR     ?= rtl
 RESET_RTL          = $(patsubst rtl/%,$(RESET_RTL_DIR)/%,$(TWO_CELLS_RTL) rtl/kaval_dte_b12.sv)
 RESET_BENCH_FILES  = $(TWO_CELLS_MODELS) $(MACRO_MODELS) $(RESET_RTL) model/dte_model_pkg.sv \
                      tests/cases/reset_harness.sv
 
-.PHONY: check-reset-ring-core check-reset-ring-atb
+.PHONY: check-reset-ring-core check-reset-ring-atb check-reset-atb-resume
 
-check-reset-ring-core check-reset-ring-atb: CHECKS_DIR = $(RESET_BENCH_DIR)
+check-reset-ring-core check-reset-ring-atb check-reset-atb-resume: CHECKS_DIR = $(RESET_BENCH_DIR)
 
 check-reset-ring-core: $(TWO_CELLS_MODELS)
 	$(call run_check,reset-ring-core,$(RESET_RING_CORE_SIM) $(RESET_BENCH_FILES) tests/cases/reset_ring_core_tb.sv)
 
 check-reset-ring-atb: $(TWO_CELLS_MODELS)
 	$(call run_check,reset-ring-atb,$(RESET_RING_ATB_SIM) $(RESET_BENCH_FILES) tests/cases/reset_ring_atb_tb.sv)
+
+check-reset-atb-resume: $(TWO_CELLS_MODELS)
+	$(call run_check,reset-atb-resume,$(RESET_ATB_RESUME_SIM) $(RESET_BENCH_FILES) tests/cases/reset_atb_resume_tb.sv)
 
 # ============================================================================
 # Clock held through the loop hold stage
