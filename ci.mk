@@ -2,7 +2,8 @@
 # ci.mk
 # Landing checks of each level: the command's function checks, flow to
 # placement, equivalence, early sign-off, and the floorplan check with its
-# probe; once for both, the chip bench of both cells with its probe
+# probe; once for both, the chip bench of both cells with its probe and the
+# three reset benches
 # ============================================================================
 
 CI_DIR     = $(BUILD_DIR)/ci
@@ -12,7 +13,7 @@ CI_JOBS    ?= 6
 CI_ONCE    = build/two_cells/ci
 
 .PHONY: ci ci-level ci-function ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-probe floorplan-probe \
-        ci-once ci-two-cells ci-two-cells-probe
+        ci-once ci-two-cells ci-two-cells-probe ci-reset-ring-core ci-reset-ring-atb ci-reset-atb-resume
 
 # Both levels run side by side, each with its own build folder and log,
 # and the steps that run once for both go beside them in a folder of their
@@ -30,7 +31,7 @@ ci:
 	@for level in $(CI_LEVELS); do echo "=== $$level"; cat build/$$level/ci/steps.log; done
 	@echo "=== both cells"; cat $(CI_ONCE)/steps.log
 	@python3 scripts/ci_summary.py $(foreach level,$(CI_LEVELS),build/$(level)/ci/summary.txt) \
-	  --steps two-cells,two-cells-probe $(CI_ONCE)/summary.txt
+	  --steps two-cells,two-cells-probe,reset-ring-core,reset-ring-atb,reset-atb-resume $(CI_ONCE)/summary.txt
 
 ci-level:
 	-@$(MAKE) --no-print-directory ci-function
@@ -43,6 +44,9 @@ ci-level:
 ci-once:
 	-@$(MAKE) --no-print-directory ci-two-cells
 	-@$(MAKE) --no-print-directory ci-two-cells-probe
+	-@$(MAKE) --no-print-directory ci-reset-ring-core
+	-@$(MAKE) --no-print-directory ci-reset-ring-atb
+	-@$(MAKE) --no-print-directory ci-reset-atb-resume
 
 ci-function:
 	@scripts/ci_step.sh $(CI_DIR) function \
@@ -96,3 +100,14 @@ ci-two-cells:
 
 ci-two-cells-probe:
 	@scripts/ci_step.sh $(CI_ONCE) two-cells-probe $(MAKE) --no-print-directory two-cells-probe
+
+# Resets released inside a ring reset, and an ATB reset while a resume mark
+# is pending, on both cells
+ci-reset-ring-core:
+	@scripts/ci_step.sh $(CI_ONCE) reset-ring-core $(MAKE) --no-print-directory check-reset-ring-core
+
+ci-reset-ring-atb:
+	@scripts/ci_step.sh $(CI_ONCE) reset-ring-atb $(MAKE) --no-print-directory check-reset-ring-atb
+
+ci-reset-atb-resume:
+	@scripts/ci_step.sh $(CI_ONCE) reset-atb-resume $(MAKE) --no-print-directory check-reset-atb-resume
