@@ -80,6 +80,16 @@ cycles before the logic reset arrives. ``test_mode`` holds every reset
 released. Inside a domain the reset acts synchronously, because no ASAP7 scan
 flip-flop has an asynchronous reset.
 
+The configuration sink of ``clk_core`` and of ``clk_atb`` leaves reset with
+its request low, and raises it only from an acknowledge sampled at or after
+the edge that leaves reset. An acknowledge raised earlier may carry a word
+that the ring loaded before that reset ended, or before a reset of
+``clk_ring`` took effect, which the ring's registered logic reset clears
+only at its second edge. The first capture therefore follows an
+acknowledge that fell and rose again. The status snapshot's core side takes
+no reset, and the ring raises its request only after it has seen the
+acknowledge low, so neither meets a stale acknowledge.
+
 The behaviour of each reset alone, and the minimum lengths, are in the
 interface document, section 3.1. The minimum of 4 ``clk_atb`` cycles for
 ``rst_core_n`` and ``rst_atb_n`` covers two synchroniser stages, the logic
@@ -149,7 +159,11 @@ is also cancelled. Overflow is found in C7, which then drops groups until
 the packet buffer holds at most 4 words and staging holds less than a word, and
 asks C1 to mark the next traced group. The groups in flight between the
 request and the marked group are dropped too, so nothing that C1 did for a
-dropped group reaches the decoder.
+dropped group reaches the decoder. C1 keeps a pending mark through a reset
+of ``clk_atb``, so C7 keeps its request outstanding until a chunk with the
+resume mark arrives and asks again only when none is outstanding, or when
+the marked chunk arrives while it still drops. One sync therefore follows
+each resume.
 
 4 Memories
 ==========
