@@ -427,6 +427,32 @@ module reset_harness;
     #(whole_ns * CORE_NS);
   endtask
 
+  // clk_ring edges since rst_ring_n last rose. Both configuration
+  // handshakes start afresh at the ring's reset and repeat every six
+  // clk_ring edges at these clocks, so this count fixes their step.
+  int ring_count = 0;
+
+  always @(posedge clk_ring)
+    ring_count++;
+
+  always @(posedge rst_ring_n)
+    ring_count = 0;
+
+  // offset_ns after clk_ring edge number target since the ring's reset. A
+  // round that arrives after that edge has lost its handshake step, so it
+  // fails both cells rather than run at another step.
+  task automatic ring_edge_offset(int target, realtime offset_ns);
+    if (ring_count >= target) begin
+      for (int c = 0; c < CELLS; c++)
+        fail(c, $sformatf("round began at clk_ring edge %0d after the ring reset, past edge %0d", ring_count,
+                          target));
+      @(posedge clk_ring);
+    end else begin
+      wait (ring_count == target);
+    end
+    #(offset_ns);
+  endtask
+
   // ==========================================================================
   // Register ring host
   // ==========================================================================
