@@ -304,6 +304,87 @@ check-reset-atb-resume: $(TWO_CELLS_MODELS)
 	$(call run_check,reset-atb-resume,$(RESET_ATB_RESUME_SIM) $(RESET_BENCH_FILES) tests/cases/reset_atb_resume_tb.sv)
 
 # ============================================================================
+# Probes of the reset benches
+# ============================================================================
+
+# Each probe copies rtl/ to a folder of its own under the bench folder,
+# applies one fault patch there without fuzz and runs benches on that copy,
+# with their results in the same folder. A probe passes only when the
+# benches fail the cells that it names, so a bench that passes everything,
+# or stops without a cell's verdict, as at its watchdog, is caught.
+RESET_PROBE_DIR = $(RESET_BENCH_DIR)/probes
+
+.PHONY: reset-probe-stale-ack reset-probe-no-settle reset-probe-resume
+
+# $(call reset_probe_copy,PROBE,PATCH)
+define reset_probe_copy
+	@rm -rf $(RESET_PROBE_DIR)/$(1)
+	@mkdir -p $(RESET_PROBE_DIR)/$(1)
+	cp -r rtl $(RESET_PROBE_DIR)/$(1)/
+	patch -s -p1 --fuzz=0 -d $(RESET_PROBE_DIR)/$(1) < $(2)
+endef
+
+# $(call reset_probe_bench,PROBE,BENCH) runs check-BENCH on the probe's
+# copy. The bench should fail there, so its status is left to the verdict.
+define reset_probe_bench
+	@$(MAKE) --no-print-directory check-$(2) RESET_RTL_DIR=$(RESET_PROBE_DIR)/$(1)/rtl \
+	  RESET_BENCH_DIR=$(RESET_PROBE_DIR)/$(1) > $(RESET_PROBE_DIR)/$(1)/$(2).make.log 2>&1 || true
+endef
+
+# $(call reset_probe_blame,PROBE,BENCH) sets the shell variable blame to
+# the cells that the bench's CHECK line fails: "both cells", "kaval_dte
+# alone", "kaval_dte_b12 alone", or "no cell" for a pass, a missing line or
+# a line that names no cell's error.
+reset_probe_blame = line=$$(cat $(RESET_PROBE_DIR)/$(1)/$(2).result 2>/dev/null); \
+  case "$$line" in \
+    "CHECK $(2) FAIL kaval_dte: "*"; kaval_dte_b12: pass, "*) blame="kaval_dte alone" ;; \
+    "CHECK $(2) FAIL kaval_dte: "*"; kaval_dte_b12: "*) blame="both cells" ;; \
+    "CHECK $(2) FAIL kaval_dte_b12: "*"; kaval_dte: pass, "*) blame="kaval_dte_b12 alone" ;; \
+    *) blame="no cell" ;; \
+  esac
+
+# Sink request high out of reset: both ring benches must fail both cells
+reset-probe-stale-ack: $(TWO_CELLS_MODELS)
+	$(call reset_probe_copy,stale-ack,tests/faults/config_stale_ack.patch)
+	$(call reset_probe_bench,stale-ack,reset-ring-core)
+	$(call reset_probe_bench,stale-ack,reset-ring-atb)
+	@$(call reset_probe_blame,stale-ack,reset-ring-core); core="$$blame"; \
+	$(call reset_probe_blame,stale-ack,reset-ring-atb); atb="$$blame"; \
+	seen="reset-ring-core failed $$core and reset-ring-atb failed $$atb on config_stale_ack.patch"; \
+	if [ "$$core" = "both cells" ] && [ "$$atb" = "both cells" ]; then \
+	  echo "probe: $$seen"; \
+	else \
+	  echo "probe: $$seen, where both must fail both cells"; exit 1; \
+	fi
+
+# Sink request from an acknowledge sampled before the exit edge: at least
+# one ring bench must fail a cell
+reset-probe-no-settle: $(TWO_CELLS_MODELS)
+	$(call reset_probe_copy,no-settle,tests/faults/config_no_settle.patch)
+	$(call reset_probe_bench,no-settle,reset-ring-core)
+	$(call reset_probe_bench,no-settle,reset-ring-atb)
+	@$(call reset_probe_blame,no-settle,reset-ring-core); core="$$blame"; \
+	$(call reset_probe_blame,no-settle,reset-ring-atb); atb="$$blame"; \
+	seen="reset-ring-core failed $$core and reset-ring-atb failed $$atb on config_no_settle.patch"; \
+	if [ "$$core" != "no cell" ] || [ "$$atb" != "no cell" ]; then \
+	  echo "probe: $$seen"; \
+	else \
+	  echo "probe: $$seen, where at least one must fail"; exit 1; \
+	fi
+
+# A resume request at every resume: reset-atb-resume must fail both cells
+reset-probe-resume: $(TWO_CELLS_MODELS)
+	$(call reset_probe_copy,resume,tests/faults/resume_request_each.patch)
+	$(call reset_probe_bench,resume,reset-atb-resume)
+	@$(call reset_probe_blame,resume,reset-atb-resume); \
+	seen="reset-atb-resume failed $$blame on resume_request_each.patch"; \
+	if [ "$$blame" = "both cells" ]; then \
+	  echo "probe: $$seen"; \
+	else \
+	  echo "probe: $$seen, where it must fail both cells"; exit 1; \
+	fi
+
+# ============================================================================
 # Clock held through the loop hold stage
 # ============================================================================
 
