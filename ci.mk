@@ -3,7 +3,7 @@
 # Landing checks of each level: the command's function checks, flow to
 # placement, equivalence, early sign-off, and the floorplan check with its
 # probe; once for both, the chip bench of both cells with its probe and the
-# three reset benches
+# three reset benches with theirs
 # ============================================================================
 
 CI_DIR     = $(BUILD_DIR)/ci
@@ -12,8 +12,13 @@ CI_LEVELS  ?= kaval_dte_1g kaval_dte_1g_b12
 CI_JOBS    ?= 6
 CI_ONCE    = build/two_cells/ci
 
+# Steps of the once group, which its summary must hold
+CI_ONCE_STEPS = two-cells,two-cells-probe,reset-ring-core,reset-ring-atb,reset-atb-resume,$\
+                reset-probe-stale-ack,reset-probe-no-settle,reset-probe-resume
+
 .PHONY: ci ci-level ci-function ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-probe floorplan-probe \
-        ci-once ci-two-cells ci-two-cells-probe ci-reset-ring-core ci-reset-ring-atb ci-reset-atb-resume
+        ci-once ci-two-cells ci-two-cells-probe ci-reset-ring-core ci-reset-ring-atb ci-reset-atb-resume \
+        ci-reset-probe-stale-ack ci-reset-probe-no-settle ci-reset-probe-resume
 
 # Both levels run side by side, each with its own build folder and log,
 # and the steps that run once for both go beside them in a folder of their
@@ -31,7 +36,7 @@ ci:
 	@for level in $(CI_LEVELS); do echo "=== $$level"; cat build/$$level/ci/steps.log; done
 	@echo "=== both cells"; cat $(CI_ONCE)/steps.log
 	@python3 scripts/ci_summary.py $(foreach level,$(CI_LEVELS),build/$(level)/ci/summary.txt) \
-	  --steps two-cells,two-cells-probe,reset-ring-core,reset-ring-atb,reset-atb-resume $(CI_ONCE)/summary.txt
+	  --steps $(CI_ONCE_STEPS) $(CI_ONCE)/summary.txt
 
 ci-level:
 	-@$(MAKE) --no-print-directory ci-function
@@ -47,6 +52,9 @@ ci-once:
 	-@$(MAKE) --no-print-directory ci-reset-ring-core
 	-@$(MAKE) --no-print-directory ci-reset-ring-atb
 	-@$(MAKE) --no-print-directory ci-reset-atb-resume
+	-@$(MAKE) --no-print-directory ci-reset-probe-stale-ack
+	-@$(MAKE) --no-print-directory ci-reset-probe-no-settle
+	-@$(MAKE) --no-print-directory ci-reset-probe-resume
 
 ci-function:
 	@scripts/ci_step.sh $(CI_DIR) function \
@@ -111,3 +119,14 @@ ci-reset-ring-atb:
 
 ci-reset-atb-resume:
 	@scripts/ci_step.sh $(CI_ONCE) reset-atb-resume $(MAKE) --no-print-directory check-reset-atb-resume
+
+# The reset benches on copies of the RTL with a fault patch each, which
+# pass only when the benches fail those copies
+ci-reset-probe-stale-ack:
+	@scripts/ci_step.sh $(CI_ONCE) reset-probe-stale-ack $(MAKE) --no-print-directory reset-probe-stale-ack
+
+ci-reset-probe-no-settle:
+	@scripts/ci_step.sh $(CI_ONCE) reset-probe-no-settle $(MAKE) --no-print-directory reset-probe-no-settle
+
+ci-reset-probe-resume:
+	@scripts/ci_step.sh $(CI_ONCE) reset-probe-resume $(MAKE) --no-print-directory reset-probe-resume
