@@ -594,6 +594,61 @@ when the CHECK line fails ``kaval_dte_b12`` and passes ``kaval_dte``. On
 that copy GEOMETRY read 0x0100800B, and 16,465 of the 17,522 stream bytes
 differed from the model at 12 banks.
 
+Three reset benches compile both cells on one ring, as the chip bench
+does, and give them the same stimulus. The two ring benches release
+``rst_core_n`` or ``rst_atb_n`` while ``rst_ring_n`` is low. Each first
+runs 46 rounds in whole ns, with both falls in one ``clk_ring`` cycle and
+the release 8 to 30 ns after ``rst_ring_n`` fell. It then runs 1,440 fine
+rounds, in which the domain's reset falls together with ``rst_ring_n``,
+0.5 or 2 ns after it, or 2 or 5 ns before it, and rises 8, 8.5, 9 or 11 ns
+after its own fall. Each of these six settings runs at six steps of the
+configuration handshake, counted in ``clk_ring`` edges from the last ring
+reset, and at 40 places of the first fall, a quarter ns apart across a
+``clk_ring`` cycle. The core bench requires that no beat leaves from the
+core reset until CTRL is written with ENABLE 1 again. The ATB bench
+requires that every beat after the ATB reset carries the ATB_ID that the
+ring held after it, and that the stream after it opens with a sync
+(interface, sections 1.2, 2.2 and 3.1). The third bench resets the ATB
+side for 8 to 12 ``clk_core`` cycles while a resume mark is pending,
+starts traffic 0 to 40 cycles after the release, and requires one sync,
+ahead of the first traced group, with no overflow packet (interface,
+sections 3.1 and 5.3). Each bench prints one CHECK line (``make
+check-reset-ring-core``, ``check-reset-ring-atb`` and
+``check-reset-atb-resume``), and CI runs all three once beside the levels.
+Their runs on the RTL of this release gave the figures below.
+
+================== ====== =============== =================== ======================= ==========================
+Bench              Rounds Beats of        Beats of            Rounds failed on        Probe's fault patch
+                          ``kaval_dte``   ``kaval_dte_b12``   both cells
+================== ====== =============== =================== ======================= ==========================
+reset-ring-core    1,486  80,339          68,905              16                      config_stale_ack,
+                                                                                      config_no_settle
+reset-ring-atb     1,486  78,391          66,973              1                       config_stale_ack,
+                                                                                      config_no_settle
+reset-atb-resume   42     2,083           2,083               0                       resume_request_each
+================== ====== =============== =================== ======================= ==========================
+
+The ring benches fail in fine rounds where the domain's reset falls before
+a ``clk_ring`` edge and ``rst_ring_n`` falls after it, with ``rst_core_n``
+2 or 5 ns ahead and ``rst_atb_n`` 5 ns ahead. The ring's first edge after
+its fall, at which its registered reset has not yet cleared the
+acknowledge, then comes after the domain's exit edge. Where the handshake
+loads at that edge, the sink takes the old word although it waits for an
+acknowledge sampled at or after that exit (section 2.3), and beats leave
+with ENABLE 1 or the old ATB_ID while ``rst_ring_n`` is low.
+
+Three probes, which CI also runs, give the benches a copy of the RTL with
+one fault patch from ``tests/faults/``. ``make reset-probe-stale-ack``
+passes only when both ring benches fail both cells on config_stale_ack,
+``make reset-probe-no-settle`` when either ring bench fails a cell on
+config_no_settle, and ``make reset-probe-resume`` when reset-atb-resume
+fails both cells on resume_request_each. On config_no_settle the core
+bench failed both cells in 36 fine rounds, eight of them with both falls
+in one ``clk_ring`` cycle. The ATB bench failed both cells in 24, each with
+``rst_atb_n`` ahead of a ``clk_ring`` edge, since with both falls in one
+cycle the ATB domain leaves reset at least two ``clk_atb`` cycles after
+the ring's first edge.
+
 10 Functional ECO
 =================
 
