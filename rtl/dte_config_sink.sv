@@ -38,19 +38,14 @@ module dte_config_sink #(
   // Request loop
   // ==========================================================================
 
-  // Request stays low until the acknowledge has been sampled at or after the
-  // edge that leaves reset. An ack raised before then may hold a word loaded
-  // before this reset ended, or before a ring reset took effect, so the first
-  // capture waits for ack to fall and rise again.
-  logic [1:0] settle;
-
+  // Request leaves reset low, so the first capture follows an ack raised for
+  // a request of this reset's own. An ack still high from before the reset
+  // may carry a word that the ring loaded before its own reset began.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      settle  <= '0;
       request <= 1'b0;
     end else begin
-      settle  <= {settle[0], 1'b1};
-      request <= settle[1] & ~ack_sync;
+      request <= ~ack_sync;
     end
   end
 

@@ -8,6 +8,7 @@ module dte_config_source #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             port_enable,
   input  logic             scan_en,
   input  logic [WIDTH-1:0] config_value,
   input  logic             request,
@@ -38,13 +39,18 @@ module dte_config_source #(
   // The held word loads only at the edge that raises ack, after ack has been
   // low for a whole ring cycle. A destination that saw ack high captures
   // within two of its own cycles, so it never meets a load.
-  assign load = request_sync & ~ack;
+  //
+  // The logic reset reaches ack one edge after the reset pin, so the port
+  // gate, which falls with the pin, holds off both the load and ack. A
+  // destination leaving its own reset then never takes the word of a ring
+  // whose reset has begun.
+  assign load = request_sync & ~ack & port_enable;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ack <= 1'b0;
     end else begin
-      ack <= request_sync;
+      ack <= request_sync & port_enable;
     end
   end
 

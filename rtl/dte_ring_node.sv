@@ -360,6 +360,7 @@ module dte_ring_node #(
   ) u_core_config_source (
     .clk          (ring_clk),
     .reset_n      (ring_reset_n),
+    .port_enable  (ring_port_enable),
     .scan_en      (scan_en),
     .config_value (core_config),
     .request      (core_config_request),
@@ -372,6 +373,7 @@ module dte_ring_node #(
   ) u_atb_config_source (
     .clk          (ring_clk),
     .reset_n      (ring_reset_n),
+    .port_enable  (ring_port_enable),
     .scan_en      (scan_en),
     .config_value (atb_id),
     .request      (atb_config_request),
