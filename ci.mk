@@ -14,11 +14,11 @@ CI_ONCE    = build/two_cells/ci
 
 # Steps of the once group, which its summary must hold
 CI_ONCE_STEPS = two-cells,two-cells-probe,reset-ring-core,reset-ring-atb,reset-atb-resume,$\
-                reset-probe-stale-ack,reset-probe-no-settle,reset-probe-resume
+                reset-probe-stale-ack,reset-probe-ungated,reset-probe-resume
 
 .PHONY: ci ci-level ci-function ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-probe floorplan-probe \
         ci-once ci-two-cells ci-two-cells-probe ci-reset-ring-core ci-reset-ring-atb ci-reset-atb-resume \
-        ci-reset-probe-stale-ack ci-reset-probe-no-settle ci-reset-probe-resume
+        ci-reset-probe-stale-ack ci-reset-probe-ungated ci-reset-probe-resume
 
 # Both levels run side by side, each with its own build folder and log,
 # and the steps that run once for both go beside them in a folder of their
@@ -53,7 +53,7 @@ ci-once:
 	-@$(MAKE) --no-print-directory ci-reset-ring-atb
 	-@$(MAKE) --no-print-directory ci-reset-atb-resume
 	-@$(MAKE) --no-print-directory ci-reset-probe-stale-ack
-	-@$(MAKE) --no-print-directory ci-reset-probe-no-settle
+	-@$(MAKE) --no-print-directory ci-reset-probe-ungated
 	-@$(MAKE) --no-print-directory ci-reset-probe-resume
 
 ci-function:
@@ -125,8 +125,8 @@ ci-reset-atb-resume:
 ci-reset-probe-stale-ack:
 	@scripts/ci_step.sh $(CI_ONCE) reset-probe-stale-ack $(MAKE) --no-print-directory reset-probe-stale-ack
 
-ci-reset-probe-no-settle:
-	@scripts/ci_step.sh $(CI_ONCE) reset-probe-no-settle $(MAKE) --no-print-directory reset-probe-no-settle
+ci-reset-probe-ungated:
+	@scripts/ci_step.sh $(CI_ONCE) reset-probe-ungated $(MAKE) --no-print-directory reset-probe-ungated
 
 ci-reset-probe-resume:
 	@scripts/ci_step.sh $(CI_ONCE) reset-probe-resume $(MAKE) --no-print-directory reset-probe-resume

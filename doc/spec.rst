@@ -81,14 +81,16 @@ released. Inside a domain the reset acts synchronously, because no ASAP7 scan
 flip-flop has an asynchronous reset.
 
 The configuration sink of ``clk_core`` and of ``clk_atb`` leaves reset with
-its request low, and raises it only from an acknowledge sampled at or after
-the edge that leaves reset. An acknowledge raised earlier may carry a word
-that the ring loaded before that reset ended, or before a reset of
-``clk_ring`` took effect, which the ring's registered logic reset clears
-only at its second edge. The first capture therefore follows an
-acknowledge that fell and rose again. The status snapshot's core side takes
-no reset, and the ring raises its request only after it has seen the
-acknowledge low, so neither meets a stale acknowledge.
+its request low, so its first capture follows an acknowledge raised for a
+request made after its reset. The ring's configuration source neither
+loads its held word nor raises the acknowledge while its port gate is
+low, because its registered logic reset clears the acknowledge only at
+the second ``clk_ring`` edge after ``rst_ring_n`` falls, and a load at the
+first would carry the word from before the ring reset. A domain that
+leaves reset while ``rst_ring_n`` is low therefore takes the ring's reset
+values once the ring is out of reset. The status snapshot's core side
+takes no reset, and the ring raises its request only after it has seen
+the acknowledge low, so neither meets a stale acknowledge.
 
 The behaviour of each reset alone, and the minimum lengths, are in the
 interface document, section 3.1. The minimum of 4 ``clk_atb`` cycles for
@@ -617,37 +619,29 @@ check-reset-ring-core``, ``check-reset-ring-atb`` and
 ``check-reset-atb-resume``), and CI runs all three once beside the levels.
 Their runs on the RTL of this release gave the figures below.
 
-================== ====== =============== =================== ======================= ==========================
-Bench              Rounds Beats of        Beats of            Rounds failed on        Probe's fault patch
-                          ``kaval_dte``   ``kaval_dte_b12``   both cells
-================== ====== =============== =================== ======================= ==========================
-reset-ring-core    1,486  80,339          68,905              16                      config_stale_ack,
-                                                                                      config_no_settle
-reset-ring-atb     1,486  78,391          66,973              1                       config_stale_ack,
-                                                                                      config_no_settle
-reset-atb-resume   42     2,083           2,083               0                       resume_request_each
-================== ====== =============== =================== ======================= ==========================
-
-The ring benches fail in fine rounds where the domain's reset falls before
-a ``clk_ring`` edge and ``rst_ring_n`` falls after it, with ``rst_core_n``
-2 or 5 ns ahead and ``rst_atb_n`` 5 ns ahead. The ring's first edge after
-its fall, at which its registered reset has not yet cleared the
-acknowledge, then comes after the domain's exit edge. Where the handshake
-loads at that edge, the sink takes the old word although it waits for an
-acknowledge sampled at or after that exit (section 2.3), and beats leave
-with ENABLE 1 or the old ATB_ID while ``rst_ring_n`` is low.
+================== ====== =============== =================== ==========================
+Bench              Rounds Beats of        Beats of            Probe's fault patch
+                          ``kaval_dte``   ``kaval_dte_b12``
+================== ====== =============== =================== ==========================
+reset-ring-core    1,486  80,156          68,780              config_stale_ack,
+                                                              config_source_ungated
+reset-ring-atb     1,486  78,391          66,973              config_stale_ack,
+                                                              config_source_ungated
+reset-atb-resume   42     2,083           2,083               resume_request_each
+================== ====== =============== =================== ==========================
 
 Three probes, which CI also runs, give the benches a copy of the RTL with
 one fault patch from ``tests/faults/``. ``make reset-probe-stale-ack``
 passes only when both ring benches fail both cells on config_stale_ack,
-``make reset-probe-no-settle`` when either ring bench fails a cell on
-config_no_settle, and ``make reset-probe-resume`` when reset-atb-resume
-fails both cells on resume_request_each. On config_no_settle the core
-bench failed both cells in 36 fine rounds, eight of them with both falls
-in one ``clk_ring`` cycle. The ATB bench failed both cells in 24, each with
-``rst_atb_n`` ahead of a ``clk_ring`` edge, since with both falls in one
-cycle the ATB domain leaves reset at least two ``clk_atb`` cycles after
-the ring's first edge.
+whose sink leaves reset with its request high. ``make
+reset-probe-ungated`` passes only when both fail both cells on
+config_source_ungated, whose ring source still loads and acknowledges at
+the first edge after ``rst_ring_n`` falls. ``make reset-probe-resume``
+passes only when reset-atb-resume fails both cells on
+resume_request_each, whose packer asks for a mark at every resume. The
+fine rounds that config_source_ungated fails have the domain's reset fall
+before a ``clk_ring`` edge and ``rst_ring_n`` fall after it, so the ring's
+first edge after its fall comes after the domain's exit edge.
 
 10 Functional ECO
 =================

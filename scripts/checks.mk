@@ -314,7 +314,7 @@ check-reset-atb-resume: $(TWO_CELLS_MODELS)
 # or stops without a cell's verdict, as at its watchdog, is caught.
 RESET_PROBE_DIR = $(RESET_BENCH_DIR)/probes
 
-.PHONY: reset-probe-stale-ack reset-probe-no-settle reset-probe-resume
+.PHONY: reset-probe-stale-ack reset-probe-ungated reset-probe-resume
 
 # $(call reset_probe_copy,PROBE,PATCH)
 define reset_probe_copy
@@ -357,19 +357,19 @@ reset-probe-stale-ack: $(TWO_CELLS_MODELS)
 	  echo "probe: $$seen, where both must fail both cells"; exit 1; \
 	fi
 
-# Sink request from an acknowledge sampled before the exit edge: at least
-# one ring bench must fail a cell
-reset-probe-no-settle: $(TWO_CELLS_MODELS)
-	$(call reset_probe_copy,no-settle,tests/faults/config_no_settle.patch)
-	$(call reset_probe_bench,no-settle,reset-ring-core)
-	$(call reset_probe_bench,no-settle,reset-ring-atb)
-	@$(call reset_probe_blame,no-settle,reset-ring-core); core="$$blame"; \
-	$(call reset_probe_blame,no-settle,reset-ring-atb); atb="$$blame"; \
-	seen="reset-ring-core failed $$core and reset-ring-atb failed $$atb on config_no_settle.patch"; \
-	if [ "$$core" != "no cell" ] || [ "$$atb" != "no cell" ]; then \
+# Ring source loading at the edge after its reset pin: both ring benches
+# must fail both cells
+reset-probe-ungated: $(TWO_CELLS_MODELS)
+	$(call reset_probe_copy,ungated,tests/faults/config_source_ungated.patch)
+	$(call reset_probe_bench,ungated,reset-ring-core)
+	$(call reset_probe_bench,ungated,reset-ring-atb)
+	@$(call reset_probe_blame,ungated,reset-ring-core); core="$$blame"; \
+	$(call reset_probe_blame,ungated,reset-ring-atb); atb="$$blame"; \
+	seen="reset-ring-core failed $$core and reset-ring-atb failed $$atb on config_source_ungated.patch"; \
+	if [ "$$core" = "both cells" ] && [ "$$atb" = "both cells" ]; then \
 	  echo "probe: $$seen"; \
 	else \
-	  echo "probe: $$seen, where at least one must fail"; exit 1; \
+	  echo "probe: $$seen, where both must fail both cells"; exit 1; \
 	fi
 
 # A resume request at every resume: reset-atb-resume must fail both cells
