@@ -106,7 +106,11 @@ $(LAYOUT_DIR)/4_2_cts_repair.odb: $(call content,$(LAYOUT_DIR)/4_1_cts.odb flow/
 
 route: $(LAYOUT_DIR)/5_3_eco.odb
 
-$(LAYOUT_DIR)/5_1_grt.odb:   $(call content,$(LAYOUT_DIR)/4_2_cts_repair.odb flow/global_route.tcl flow/stage_report.tcl flow/clock_report.tcl $(SETTINGS))
+# Hooks that the level's settings source ahead of the global routes
+ROUTE_HOOKS := $(shell sed -n 's/^set route_hooks *{\(.*\)}.*/\1/p' flow/$(CONFIG).tcl 2>/dev/null)
+
+$(LAYOUT_DIR)/5_1_grt.odb:   $(call content,$(LAYOUT_DIR)/4_2_cts_repair.odb flow/global_route.tcl flow/stage_report.tcl flow/clock_report.tcl \
+    $(ROUTE_HOOKS) $(SETTINGS))
 $(LAYOUT_DIR)/5_2_route.odb: $(call content,$(LAYOUT_DIR)/5_1_grt.odb flow/detail_route.tcl $(SETTINGS))
 $(LAYOUT_DIR)/5_3_eco.odb:   $(call content,$(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl flow/clock_report.tcl $(SETTINGS))
 
