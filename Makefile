@@ -107,7 +107,7 @@ $(LAYOUT_DIR)/4_2_cts_repair.odb: $(call content,$(LAYOUT_DIR)/4_1_cts.odb flow/
 route: $(LAYOUT_DIR)/5_3_eco.odb
 
 # Hooks that the level's settings source ahead of the global routes
-ROUTE_HOOKS := $(shell sed -n 's/^set route_hooks *{\(.*\)}.*/\1/p' flow/$(CONFIG).tcl 2>/dev/null)
+ROUTE_HOOKS := $(or $(shell sed -n 's/^set route_hooks *{\(.*\)}.*/\1/p' flow/$(CONFIG).tcl 2>/dev/null),$(shell sed -n 's/^set route_hooks *{\(.*\)}.*/\1/p' flow/settings.tcl))
 
 $(LAYOUT_DIR)/5_1_grt.odb:   $(call content,$(LAYOUT_DIR)/4_2_cts_repair.odb flow/global_route.tcl flow/stage_report.tcl flow/clock_report.tcl \
     $(ROUTE_HOOKS) $(SETTINGS))

@@ -413,6 +413,83 @@ proc tap_pin {tap} {
 # The buffers leave the macros' outlines before any delay is measured
 detailed_placement
 
+# Where the strip beside a pin was full, the legaliser took the pin's
+# buffer and gate round the column (28 um on one seven-bank layout, 122 um
+# of read-clock wire, the read pin 15 ps after the register mean). A cell
+# left further than macro_buffer_reach from its pin is set on free rows
+# beside the pin's edge and held there while the cells around it make room.
+proc macro_pin_of {buffer} {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { return $iterm }
+  }
+  return "NULL"
+}
+
+proc cell_distance {inst x y} {
+  lassign [$inst getLocation] cell_x cell_y
+  expr {abs($cell_x / double($::dbu) - $x) + abs($cell_y / double($::dbu) - $y)}
+}
+
+set far_cells {}
+if {$macro_buffer_reach ne ""} {
+  dict for {key entry} $macro_buffers {
+    lassign $entry buffer clock tap
+    set pin [macro_pin_of $buffer]
+    if {$pin eq "NULL"} continue
+    lassign [iterm_place $pin] pin_x pin_y
+    foreach inst [lsort -unique [list $buffer [$tap getInst]]] {
+      if {[cell_distance $inst $pin_x $pin_y] > $macro_buffer_reach} {
+        lappend far_cells [list $inst $pin]
+      }
+    }
+  }
+}
+
+if {[llength $far_cells]} {
+  set rows [lsort -real -index 0 [lmap row [$block getRows] {
+    list [[$row getBBox] yMin] $row
+  }]]
+  set taken {}
+  foreach entry $far_cells {
+    lassign $entry inst pin
+    set macro [[$pin getInst] getBBox]
+    set pin_box [$pin getBBox]
+    set west [expr {abs([$pin_box xMin] - [$macro xMin]) < abs([$pin_box xMax] - [$macro xMax])}]
+    set width [[$inst getMaster] getWidth]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set order [lsort -integer -index 1 [lmap item $rows {
+      list [lindex $item 1] [expr {abs([lindex $item 0] - $pin_y)}]
+    }]]
+    set placed 0
+    foreach item $order {
+      set row [lindex $item 0]
+      set box [$row getBBox]
+      set site [[$row getSite] getWidth]
+      if {$west} {
+        if {[$box xMax] > [$macro xMin] || [$macro xMin] - [$box xMax] > 5 * $dbu} continue
+        set x [expr {[$box xMin] + (([$box xMax] - $width - [$box xMin]) / $site) * $site}]
+      } else {
+        if {[$box xMin] < [$macro xMax] || [$box xMin] - [$macro xMax] > 5 * $dbu} continue
+        set x [$box xMin]
+      }
+      if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+      if {[dict exists $taken "[$row getName] $x"]} continue
+      dict set taken "[$row getName] $x" 1
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$box yMin]
+      $inst setPlacementStatus FIRM
+      set placed 1
+      break
+    }
+    if {!$placed} { error "cts: no row beside the pin of [$inst getName]" }
+    puts [format "cts: %s set beside %s/%s" [$inst getName] [[$pin getInst] getName] [[$pin getMTerm] getName]]
+  }
+  detailed_placement
+  foreach entry $far_cells {
+    [lindex $entry 0] setPlacementStatus PLACED
+  }
+}
+
 set buffer_delays [dict create]
 for {set round 0} {$round < 2} {incr round} {
   dict for {key entry} $macro_buffers {

@@ -65,9 +65,6 @@ set clock_gate_flavour SL
 # Routing
 # ============================================================================
 
-# Trunk nets into clock gates held to the clock layers
-set route_hooks       {tools/trunk_layers.tcl}
-
 # Repair nets from the west region to the return crossbar routed longer
 # than estimated
 set eco_slew_rounds   4
@@ -92,6 +89,11 @@ set balance_percentile 90
 set trunk_min_span    10
 set macro_read_aim    capture
 set macro_read_reserve 10
+
+# The derivative met every macro pin's lead with the legaliser's places
+# (run 120), so its macro clock buffers and gates are left where it puts
+# them.
+set macro_buffer_reach {}
 
 # ============================================================================
 # Repair margins

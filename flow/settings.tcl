@@ -349,6 +349,10 @@ set macro_buffer_delay 30
 set macro_gate_cell    ICGx2_ASAP7_75t_SL
 set macro_gate_delay   20
 
+# A macro clock buffer or gate that the legaliser leaves further than this
+# from its pin (um, Manhattan) is set beside the pin's edge
+set macro_buffer_reach 10
+
 # Whether each table's read port is aimed ahead of the registers that
 # capture its read data (capture) or the domain's mean (empty), and how
 # many ps further ahead the tree stage aims it than routing keeps
@@ -405,8 +409,10 @@ set hold_buffer_share 8
 set route_adjustment  0.25
 set congestion_rounds 50
 
-# Scripts sourced ahead of global routing
-set route_hooks       {}
+# Scripts sourced ahead of global routing: the clock trunks held to the
+# clock layers, and those that the trunk rule would take round a macro
+# column put on the default rule
+set route_hooks       {tools/trunk_layers.tcl}
 set detail_rounds     64
 
 # Via keep-out over the macros' pin edges, and its reach past the pins (um)
