@@ -163,7 +163,9 @@ if {$eco_balance_pads} {
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer    [lindex [split $signal_layers -] end]
   extract_corners
-  puts [format "eco: after the balance pads setup %.1f ps, hold %.1f ps" [worst_slack max] [worst_slack min]]
+  set setup [worst_slack max]
+  set hold  [worst_slack min]
+  puts [format "eco: after the balance pads setup %.1f ps, hold %.1f ps" $setup $hold]
   global_route -start_incremental
 }
 
