@@ -443,7 +443,7 @@ proc long_wire_drivers {} {
   global block dbu eco_slew_wire
   set_max_transition 192 [current_design]
   with_output_to_variable text {report_check_types -max_slew -violators}
-  set_max_transition 100000 [current_design]
+  set_max_transition $::eco_slew_aim [current_design]
   set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
   set sized 0
   foreach line [split $text \n] {
@@ -520,6 +520,9 @@ proc slew_drivers {} {
   }
   puts "eco: $sized drivers of pins over the slew limit sized up"
 }
+
+# The rounds count and repair slews against an aim under the limit
+if {$eco_slew_rounds > 0} { set_max_transition $eco_slew_aim [current_design] }
 for {set round 0} {$round < $eco_slew_rounds && [slew_violations] > 0} {incr round} {
   puts "eco: [slew_violations] slew violations after the reroute"
   global_route -start_incremental
@@ -537,6 +540,7 @@ for {set round 0} {$round < $eco_slew_rounds && [slew_violations] > 0} {incr rou
   puts [format "eco: after slew round %d, %d slew violations, setup %.1f ps, hold %.1f ps" \
     [expr {$round + 1}] [slew_violations] [worst_slack max] [worst_slack min]]
 }
+if {$eco_slew_rounds > 0} { set_max_transition 100000 [current_design] }
 
 write_db  $layout_dir/5_3_eco.odb
 write_def $layout_dir/5_3_eco.def

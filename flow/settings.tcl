@@ -440,6 +440,11 @@ set leaf_trim_cell    BUFx6f_ASAP7_75t_SL
 set eco_slew_rounds   0
 set eco_slew_wire     40
 
+# Slew those rounds aim under, in ps, 5% below the library's limit of
+# 320 ps: sign-off's extraction read 323 ps on a pin that this stage had
+# put under the limit
+set eco_slew_aim      304
+
 # ============================================================================
 # Finish
 # ============================================================================
