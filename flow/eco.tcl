@@ -227,7 +227,11 @@ proc remove_trim {trim} {
 # that aim here: it is trimmed or loses trims by its lead on them, and a
 # level may hold its table loop at a floor, which no trim takes it under
 # and for which trims are taken out again, as far as the pin stays within
-# macro_trim_skew of the latest register (the skew limit comes first).
+# macro_trim_skew of the latest register (the skew limit comes first). A
+# read port further than that before the latest register is trimmed toward
+# it as far as its loop keeps the floor: one such port, 36 ps ahead of its
+# capture registers and so untrimmed, ended 83 ps before the latest
+# register, over the skew limit of 80 ps.
 proc read_port {buffer} {
   expr {$::macro_read_aim ne "" && [string match *u_table_ram*/rclk [get_full_name [macro_pin $buffer]]]}
 }
@@ -280,7 +284,8 @@ foreach inst $macro_buffers {
           incr short -1
           incr read_removed
         }
-      } elseif {$miss > 0} {
+      } elseif {$miss > 0 || $early < 0} {
+        set miss [expr {max($miss, -$early + $macro_trim_step / 2.0)}]
         if {$table_loop_floor ne ""} {
           set room [expr {int(floor(($loop - $table_loop_floor) / $macro_trim_step))}]
           set miss [expr {min($miss, $room * $macro_trim_step - 1)}]
