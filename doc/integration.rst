@@ -25,8 +25,9 @@ scan-inserted netlist, one extracted SPEF for all corners, the SDC of each
 mode and the scan chain order. ``make handoff`` builds them in
 ``build/kaval_dte_1g/handoff/``, and ``make compare-views
 integration-figures`` gathers the tables of these notes again. Figures in
-these notes come from the layout of release 2.2, run 51, unless a section
-names another.
+these notes come from the layout of release 2.3 (final DEF
+b989bd17f0751ed41d7a38a745816437, the release run of commit 420afef),
+unless a section names another.
 
 Release 2.0 is the 1 GHz speed grade: ``clk_core`` at 1 GHz and ``clk_atb``
 at 500 MHz, from one PLL with rising edges aligned. It has the die, the 541
@@ -59,6 +60,14 @@ scan chain order are new and must be taken whole from its hand-off, which
 ``make handoff`` builds in ``build/kaval_dte_1g/handoff/``. Full-load power
 falls from 79.3 to 49.9 mW (section 5.2), every port budget is met (section
 2.2), and the clock insertion moves by a few ps (section 3.1).
+
+Release 2.3 mends two faults of the RTL for resets that overlap (Kaval-DTE
+interface, sections 2.2, 3.1 and 5.3) and is laid out afresh on the same
+die, with the same 541 pins, layers, LEF abstract and supply straps. As
+with release 2.2, every cell place, timing arc, the SPEF and the scan
+chain order are new and must be taken whole from its hand-off. The port
+budgets are met as before (section 2.2), the clock means move by up to
+10 ps (section 3.1), and full-load power is 50.06 mW (section 5.2).
 
 2 Pins
 ======
@@ -126,17 +135,17 @@ The budgets and the slack left on the final layout are listed below. Slack is
 from flat timing of the netlist and SPEF with the mode's constraints, less
 the driving cell as in the views, at SS and FF with 5% OCV.
 
-============== ===== =============== ============ ======== ======= ======== =======
-Port           Mode  Clock           Max, min ps  SS setup SS hold FF setup FF hold
-============== ===== =============== ============ ======== ======= ======== =======
-cmt_* in       func  clk_core        445, 0       +163.4   +65.2   +323.9   +19.1
-atb_ready in   func  clk_atb         1000, 0      +366.9   +104.0  +657.9   +33.0
-atb_* out      func  clk_atb         1220, 0      +467.9   +120.0  +599.4   +53.5
-ring_in_* in   func  clk_ring        4500, 0      +4246.4  +78.2   +4753.0  +27.3
-ring_out_* out func  clk_ring        4500, 0      +4758.2  +134.7  +4984.2  +64.0
-scan_in in     shift scan_clk        2500, 0      +6775.4  +96.5   +6973.9  +37.2
-scan_out out   shift scan_clk        2500, 0      +6715.6  +147.3  +6962.7  +58.5
-============== ===== =============== ============ ======== ======= ======== =======
+============== ===== ======== =========== ======== ======= ======== =======
+Port           Mode  Clock    Max, min ps SS setup SS hold FF setup FF hold
+============== ===== ======== =========== ======== ======= ======== =======
+cmt_* in       func  clk_core 445, 0      +135.7   +59.6   +310.9   +19.2
+atb_ready in   func  clk_atb  1000, 0     +292.9   +148.3  +624.9   +55.7
+atb_* out      func  clk_atb  1220, 0     +478.5   +118.2  +606.9   +52.2
+ring_in_* in   func  clk_ring 4500, 0     +4311.8  +84.9   +4779.0  +32.0
+ring_out_* out func  clk_ring 4500, 0     +4821.2  +140.7  +5019.4  +67.5
+scan_in in     shift scan_clk 2500, 0     +6813.7  +97.0   +7001.2  +39.0
+scan_out out   shift scan_clk 2500, 0     +6794.2  +184.9  +7011.1  +71.3
+============== ===== ======== =========== ======== ======= ======== =======
 
 Inside the block a ring input takes about 0.8 ns to its register and a ring
 output about 0.3 ns from its register at SS (the 10 ns period less the
@@ -144,10 +153,9 @@ output about 0.3 ns from its register at SS (the 10 ns period less the
 one instance's ``ring_out_*`` to the next one's ``ring_in_*`` has most of
 the period.
 
-The Liberty views agree with the flat slack above within 3.7 ps on every
-functional port at every corner. The views read hold 1.9 to 2.9 ps low on
-the inputs and setup up to 3.7 ps low on the outputs, so both are
-pessimistic by that amount and need no correction. In ``func`` the views of
+The Liberty views agree with the flat slack above within 9.6 ps on every
+functional port at every corner (``make compare-views``), and where they
+differ they read low, so they need no correction. In ``func`` the views of
 the scan pins, which only the 10 ns bound times, differ from flat timing by
 up to 320 ps, and integration need not time them.
 
@@ -211,18 +219,18 @@ views, which carry no OCV.
 ======== ====== ======== ===== ====== ======== ========
 Clock    Corner Earliest Mean  Latest View min View max
 ======== ====== ======== ===== ====== ======== ========
-clk_core SS     224.4    289.6 348.2  236.5    333.9
-clk_core TT     173.7    221.3 265.9  183.1    255.3
-clk_core FF     147.1    185.0 223.8  155.0    215.0
-clk_atb  SS     250.3    299.9 325.7  263.6    312.9
-clk_atb  TT     195.2    231.4 252.8  205.7    242.9
-clk_atb  FF     166.6    195.6 214.6  175.4    206.2
-clk_ring SS     263.2    288.8 315.0  277.3    302.8
-clk_ring TT     202.5    222.0 241.4  213.4    232.0
-clk_ring FF     171.1    187.4 203.3  180.2    195.4
-scan_clk SS     353.9    424.9 489.0  372.8    467.8
-scan_clk TT     276.1    328.3 377.4  290.7    361.3
-scan_clk FF     235.5    277.5 320.1  248.0    306.6
+clk_core SS     241.7    299.2 361.3  254.6    346.4
+clk_core TT     186.3    227.3 274.9  196.4    263.9
+clk_core FF     153.7    188.8 229.0  161.9    219.8
+clk_atb  SS     256.1    307.4 334.2  269.7    320.7
+clk_atb  TT     199.6    237.3 258.5  210.3    248.3
+clk_atb  FF     170.2    200.7 219.2  179.2    210.6
+clk_ring SS     273.2    300.0 326.7  287.8    313.4
+clk_ring TT     210.2    230.6 253.1  221.5    242.9
+clk_ring FF     177.3    194.6 215.7  186.7    207.2
+scan_clk SS     336.3    401.3 469.5  354.1    449.1
+scan_clk TT     261.9    309.0 361.5  275.8    346.1
+scan_clk FF     219.7    260.4 306.6  231.3    293.9
 ======== ====== ======== ===== ====== ======== ========
 
 All figures are in ps. The ``scan_clk`` figures are taken with the case
@@ -239,15 +247,15 @@ about 13 ps longer at SS.
 the block's pins, and their crossings inside the block are timed as
 synchronous paths. The cluster must therefore deliver both clocks to the pins
 of each instance with the same arrival, within the 8 ps hold uncertainty
-that the block was closed with. Inside the block the two means differ by
-10.3 ps at SS and 10.6 ps at FF, so the eight instances can be balanced as
-one group on both clocks.
+that the block was closed with. Inside the block ``clk_atb``'s mean lies
+8.2 ps after ``clk_core``'s at SS and 11.9 ps at FF, so the eight
+instances can be balanced as one group on both clocks.
 
 The cluster's own launching and capturing registers for the commit and ATB
 ports are clocked later than the block's pins by the mean insertion of the
 table above, so that each port budget holds as closed. A cluster register
 balanced to the views' maximum clock-tree path would instead launch up to
-44 ps late on ``clk_core`` at SS and eat into the commit input budget, and
+47 ps late on ``clk_core`` at SS and eat into the commit input budget, and
 one balanced to the minimum would lose hold at the ATB outputs. ``clk_ring``
 is asynchronous to both. The ring runs from ``ring_out_*`` of one instance to
 ``ring_in_*`` of the next, and with equal ``clk_ring`` arrival at both pins
@@ -322,22 +330,21 @@ added. The standard-cell figures are the project's idle-power check, over
 ============================================ ======================== =============================================
 Figure                                       Value                    Source
 ============================================ ======================== =============================================
-Full load, whole block, TT                   49.85 mW (79.30 mW in    Sign-off power, run 51 (run 46)
-                                             release 2.1)
-Register-file clock pins in it               15.96 mW (45.68 mW)      Power breakdown, run 51 (run 46)
-Standard cells, full load, TT                17.17 mW                 Project check idle-power, run 51
-Standard cells, idle, TT                     1.32 mW (7.7%)           Project check idle-power, run 51
+Full load, whole block, TT                   50.06 mW                 Sign-off power, release run 124
+Register-file clock pins in it               15.96 mW                 Power breakdown, release run 124
+Standard cells, full load, TT                17.41 mW                 Project check idle-power, release run 124
+Standard cells, idle, TT                     1.40 mW (8.0%)           Project check idle-power, release run 124
 Register files, for IR drop                  2.23 mW each 128x64 (7), Block specification, section 7.4
                                              1.67 mW each 64x64 (2)
-Worst static drop, VDD                       1.30%, 9.1 mV            Sign-off ir, run 51
-Worst static drop, VSS                       1.33%, 9.3 mV            Sign-off ir, run 51
+Worst static drop, VDD                       1.19%, 8.4 mV            Sign-off ir, release run 124
+Worst static drop, VSS                       1.33%, 9.3 mV            Sign-off ir, release run 124
 ============================================ ======================== =============================================
 
 The register-file clock pins are clocked only at the edges where their
 port's enable is high, so the block's power follows the trace load more
 closely than before, and idle trace draws less than the full-load figure
-suggests. The drop peaks over the clock tree in the north on VDD
-(53.8, 128.8 um) and at bank 1's table macro on VSS (46.9, 59.7 um). The
+suggests. The drop peaks at bank 1's table macro on both rails (47.0,
+60.0 um on VDD and 47.0, 59.7 um on VSS). The
 power figures scale with the clock. The limit for the static drop is 3%
 per rail.
 
@@ -380,11 +387,11 @@ the centre of each free cell of a grid of 13.426 by 13.746 um over the core
 a NAND2xp5, a NOR2xp33, an AOI21xp5, an OAI21xp5 and an AO22x1 (the mux,
 with one inverter on its select), all RVT, with every input on the
 cluster's TIELOx1 and every output open. The 544 gates are named
-``spare_rROW_cCOLUMN_GATE``, are 1.00% of the placed instances, and stand in
+``spare_rROW_cCOLUMN_GATE``, are 1.01% of the placed instances, and stand in
 the netlist and the GDS of the hand-off. They hold no flip-flop. A fix
 that uses them changes the block's views, which must then be written again.
-Release 2.1 used 11 of them for its ring fix. Release 2.2 holds that fix in
-its RTL, so all 544 are free.
+Release 2.1 used 11 of them for its ring fix. Releases 2.2 and 2.3 hold
+that fix in their RTL, so all 544 are free.
 
 8 Known limits
 ==============
@@ -533,7 +540,7 @@ by parameter, whatever the compile-wide ``KAVAL_DTE_BANKS`` says, so a
 chip's RTL holds both clusters in one compile. The chip bench of both
 cells (``make check-two-cells``, block specification, section 9) runs
 that compile and checks each cell against the reference model at its own
-bank count. Release 2.2's GDS keeps the router's own via-cell names,
+bank count. The seven-bank level's GDS keeps the router's own via-cell names,
 which another block routed by the same tool can share with other shapes,
 so a chip reading it beside other blocks must compare them.
 
@@ -558,12 +565,10 @@ counts as a failure:
    CHECK equiv-cell FAIL kaval_dte_b12.v against module kaval_dte_b12 of .../rtl/kaval_dte_b12.sv
    CHECK equiv-cell FAIL kaval_dte_b12.v against module kaval_dte_b12 of rtl/kaval_dte_b12.sv
 
-Every bank's table loop keeps +57.0 ps or more at SS by the project's
-check on the flow's extraction, and +62.6 ps or more on sign-off's
-parasitics, against the block specification's +40 ps target (section
-14.8). The stage after routing changed no clock cell or clock wire: every
-clock sink arrives within 0.035 ps of release 3.1's layout at SS, TT and
-FF, so the insertion below and the tables above hold for both.
+Every bank's table loop keeps +49.3 ps or more (bank 5) at SS by the project's check on
+the flow's extraction, against the block specification's +40 ps target
+(section 14.8). The stage after routing changed no clock cell or clock
+wire (1,747 cells and 1,751 nets; every clock sink within 0.001 ps of the routed repair's layout at SS, TT and FF).
 
 The derivative's figures for integration are listed below.
 
@@ -588,73 +593,65 @@ The derivative's port slack and clock insertion are listed below in the
 form of sections 2.2 and 3.1, from flat timing of the hand-off netlist and
 SPEF with the same constraints, driver, load and OCV. They were written by
 ``make compare-views integration-figures CONFIG=kaval_dte_1g_b12`` from
-the build of commit bddf39f, run 107's layout of release 3.2, whose final
-DEF (``final/kaval_dte.def``) has the MD5 sum
-929c08cae41be5a7f02808569aaf086c. The same target gave every figure
-equal on release 3.1's layout (final DEF 475ea319141edc163eafc1f97904cfa4),
-since release 3.2 keeps its clock tree and changes no port path, and a
-table holds only for the DEF sums it names. On release 2.2's build (final DEF
-df88122e8253560425392a751d3f648d) the same target gives the tables of
-sections 2.2 and 3.1 figure for figure. The budgets are release 2.2's. The Liberty views agree with the
-flat slack within 8.7 ps on every functional port and corner, with the
-largest difference at the hold of ``atb_ready`` at SS, which the views
-read low.
+the release run's build of commit 420afef (release 3.3), whose final DEF
+(``final/kaval_dte.def``) has the MD5 sum
+03f896144533cc95c093dd3c46ae130c, and a table holds only for the DEF sum
+it names. The budgets are release 2.2's. The Liberty views agree with the
+flat slack within 5.5 ps on every functional port and corner.
 
 The port slack of build ``kaval_dte_1g_b12``, final DEF
-929c08cae41be5a7f02808569aaf086c, is listed below.
+03f896144533cc95c093dd3c46ae130c, is listed below.
 
 ============== ===== ======== =========== ======== ======= ======== =======
 Port           Mode  Clock    Max, min ps SS setup SS hold FF setup FF hold
 ============== ===== ======== =========== ======== ======= ======== =======
-cmt_* in       func  clk_core 445, 0      +197.4   +41.3   +328.2   +12.3
-atb_ready in   func  clk_atb  1000, 0     +382.6   +90.2   +640.1   +33.5
-atb_* out      func  clk_atb  1220, 0     +439.7   +127.0  +590.3   +57.3
-ring_in_* in   func  clk_ring 4500, 0     +4111.1  +84.9   +4691.2  +32.1
-ring_out_* out func  clk_ring 4500, 0     +4820.6  +189.7  +5020.5  +86.3
-scan_in in     shift scan_clk 2500, 0     +6740.5  +105.1  +6940.2  +41.8
-scan_out out   shift scan_clk 2500, 0     +6703.5  +173.7  +6957.1  +70.5
+cmt_* in       func  clk_core 445, 0      +156.7   +64.6   +309.6   +24.1
+atb_ready in   func  clk_atb  1000, 0     +334.0   +92.3   +648.2   +33.5
+atb_* out      func  clk_atb  1220, 0     +424.4   +136.8  +587.1   +61.5
+ring_in_* in   func  clk_ring 4500, 0     +4241.3  +97.8   +4748.9  +36.7
+ring_out_* out func  clk_ring 4500, 0     +4650.0  +181.4  +4938.5  +83.6
+scan_in in     shift scan_clk 2500, 0     +6603.7  +91.3   +6905.2  +41.8
+scan_out out   shift scan_clk 2500, 0     +6589.5  +227.9  +6898.6  +100.6
 ============== ===== ======== =========== ======== ======= ======== =======
 
 The clock insertion of build ``kaval_dte_1g_b12``, final DEF
-929c08cae41be5a7f02808569aaf086c, is listed below in ps, with the columns
+03f896144533cc95c093dd3c46ae130c, is listed below in ps, with the columns
 of section 3.1.
 
 ======== ====== ======== ===== ====== ======== ========
 Clock    Corner Earliest Mean  Latest View min View max
 ======== ====== ======== ===== ====== ======== ========
-clk_core SS     234.5    307.3 363.5  247.1    348.3
-clk_core TT     185.0    238.7 289.2  195.0    277.1
-clk_core FF     158.6    202.6 250.3  167.1    239.9
-clk_atb  SS     243.6    284.9 310.9  256.5    298.6
-clk_atb  TT     189.7    221.3 241.6  199.9    232.2
-clk_atb  FF     161.8    188.2 205.7  170.4    197.8
-clk_ring SS     255.4    280.2 304.6  269.0    292.7
-clk_ring TT     198.8    217.7 236.6  209.5    227.5
-clk_ring FF     169.5    185.4 201.6  178.6    193.9
-scan_clk SS     343.5    421.0 482.0  361.8    461.0
-scan_clk TT     272.8    330.4 384.8  287.2    368.1
-scan_clk FF     235.5    283.1 334.4  248.0    319.8
+clk_core SS     255.2    315.2 371.8  268.9    356.9
+clk_core TT     201.4    244.0 292.2  212.2    280.5
+clk_core FF     169.5    206.2 249.6  178.5    239.7
+clk_atb  SS     248.8    294.4 320.7  262.0    308.3
+clk_atb  TT     192.7    228.2 247.8  203.1    238.2
+clk_atb  FF     162.8    193.9 210.8  171.5    202.6
+clk_ring SS     269.6    296.9 322.6  283.9    310.4
+clk_ring TT     210.2    231.0 250.7  221.5    241.1
+clk_ring FF     179.8    197.1 214.4  189.4    206.3
+scan_clk SS     372.6    437.5 499.3  392.4    478.1
+scan_clk TT     295.7    342.6 395.0  311.5    378.2
+scan_clk FF     252.2    292.7 339.9  265.6    325.6
 ======== ====== ======== ===== ====== ======== ========
 
 The order of the clocks by mean insertion in build ``kaval_dte_1g_b12``,
-final DEF 929c08cae41be5a7f02808569aaf086c, is listed below.
+final DEF 03f896144533cc95c093dd3c46ae130c, is listed below.
 
 ====== ===================================== ==========================
 Corner Mean insertion, earliest first        clk_core less clk_atb (ps)
 ====== ===================================== ==========================
-SS     clk_ring, clk_atb, clk_core, scan_clk +22.4
-TT     clk_ring, clk_atb, clk_core, scan_clk +17.4
-FF     clk_ring, clk_atb, clk_core, scan_clk +14.4
+SS     clk_atb, clk_ring, clk_core, scan_clk +20.8
+TT     clk_atb, clk_ring, clk_core, scan_clk +15.8
+FF     clk_atb, clk_ring, clk_core, scan_clk +12.3
 ====== ===================================== ==========================
 
 In the derivative ``clk_core`` reaches its registers later than
-``clk_atb``, by 22.4 ps at SS and 14.4 ps at FF. In release 2.2 the order
-of the two is the other way round, with ``clk_atb`` 10.3 ps later at SS
-and 10.6 ps later at FF (section 3.2). The cluster's own commit and ATB
+``clk_atb``, by 20.8 ps at SS and 12.3 ps at FF. In release 2.3 the order
+of the two is the other way round, with ``clk_atb`` 8.2 ps later at SS
+and 11.9 ps later at FF (section 3.2). The cluster's own commit and ATB
 registers beside a derivative are therefore clocked later than its pins by
-the means of this table, not by release 2.2's. The flow's means in the
-table above, from the layout stages' own timing, are 9 to 12 ps later at
-SS than these.
+the means of this table, not by release 2.3's.
 
 A decoder must read GEOMETRY before it decodes a derivative's stream, since
 the stream carries no bank count, and a decoder written for releases 1.0

@@ -1483,7 +1483,8 @@ from the engine's own registers (``previous_entry``, ``lookup_addr``,
 and the result registers, and those paths kept 32.6 ps or more of hold
 with them at FF. The loops' own hold, from the table, is 167 ps or more.
 
-The stage (``5_4_loop_hold``) starts only from run 98's routed layout. It
+The stage (``5_4_loop_hold``) runs on the layout that the routed repair
+writes, run 98's in this release. It
 fixes every cell that a clock passes and holds every clock net's wiring,
 removes the hold cells of the loop cones, and pads each loop register
 under 16 ps of hold on the leg of its worst short path, ahead of the
@@ -1532,3 +1533,54 @@ build (integration notes, section 9). The RTL module ``kaval_dte_b12``
 (``rtl/kaval_dte_b12.sv``) is ``kaval_dte`` with ``NUM_BANKS`` = 12; the
 hand-off netlist is proved equal to it, and a bench with both cells in
 one compile checks each against the reference model at its own count.
+
+15 Reset fixes on both levels
+=============================
+
+Releases 2.3 (seven banks) and 3.3 (the derivative) carry two fixes of
+the shared RTL, for resets that overlap (sections 2.3 and 3.3),
+and lay both levels out anew from one commit. The targets, limits, die,
+pins and trace format of releases 2.2 and 3.2 stand.
+
+The new netlists drew new layouts, on which three faults of the flow
+showed. Each is mended in the flow, for both levels where it applies.
+
+* Clock trunks on the trunk rule found no way over the derivative's east
+  macro column, since the rule's double spacing left no room on M6, the
+  only layer across it, and the router took them round the column's end.
+  The tree came out of global routing 140 ps later than it was built. The
+  global route now routes once as a trial, and each trunk whose guides run
+  more than half again its pins' span plus 20 um takes the default rule
+  before the route that stands. Both levels route so.
+* On the seven-bank level the legaliser moved one table's read-clock
+  buffer and gate 28 um from the pin, round the column, so that the pin
+  came 14.6 ps after the register mean. The tree stage now sets a macro
+  clock buffer or gate that the legaliser leaves more than 10 um from its
+  pin on free rows beside the pin's edge. The derivative's places met
+  every lead and are kept.
+* The routed repair decided whether to repair hold on the figure from
+  before its balance pads, which had taken hold from 12.0 to 2.3 ps. It
+  now measures again after the pads. Its slew rounds aim at 304 ps, 5%
+  under the library's limit, since sign-off's extraction read 323 ps where
+  they had counted no pin over, and a table's read port further than
+  70 ps before the latest register is trimmed toward it while its loop
+  keeps the floor, which brought one pin back inside the skew limit.
+
+The figures of the release are those of the release run
+(runs/19_reset.rst).
+
+================================ ================= =================
+Figure                           Release 2.3       Release 3.3
+================================ ================= =================
+Setup at SS, sign-off            +49.5 ps          +56.2 ps
+Hold, sign-off                   +11.7 ps (FF)     +9.6 ps (FF)
+Table loop, worst bank at SS     +42.0 ps (bank 4) +49.3 ps (bank 5)
+(check)
+Skew ``clk_core`` at SS          69 ps             68 ps
+Mean ``clk_core`` / ``clk_atb``  312 / 323 ps      328 / 310 ps
+at SS (clock-tree check)
+Hold buffers, share of cell area 2.21%             2.46%
+Idle share; SLVT share           8.0%; 8.2%        12.9%; 12.2%
+Global-route edges over capacity 2,306             722
+Full-load power                  50.06 mW          61.73 mW
+================================ ================= =================
