@@ -132,6 +132,18 @@ No. Commit    Banks   Stage     WNS core ps  TNS ps     Hold ps   Overflow DRC  
 113 d160766   12      signoff   +54.4        0          +12.5     0        0     72,778    9,868
 114 d160766   7       release   +38.7        0          +6.9      0        0     54,514    7,388
 115 d160766   12      release   +54.4        0          +12.5     0        0     72,778    9,868
+116 e06aaad   7       signoff   +26.5        n/a        +13.4     n/a      n/a   n/a       n/a
+117 e06aaad   12      signoff   +56.5        n/a        +10.1     n/a      n/a   n/a       n/a
+118 744c327   7       signoff   +33.0        0          +11.1     0        0     54,292    7,375
+119 744c327   12      final     +14.5        0          -48.2     0        n/a   76,278    10,184
+120 2a6e2d0   12      signoff   +56.6        0          +2.6      0        0     70,804    9,704
+121 33f5ed9   7       signoff   +49.5        0          +11.7     0        0     54,047    7,353
+122 4089772   12      signoff   n/a          n/a        n/a       0        n/a   n/a       n/a
+123 b774eec   12      signoff   +56.5        0          +9.8      0        0     n/a       9,789
+124 420afef   7       signoff   +49.5        0          +11.7     0        0     54,047    7,353
+125 420afef   12      signoff   +56.2        0          +9.6      0        0     72,260    9,789
+126 420afef   7       release   +49.5        0          +11.7     0        0     54,047    7,353
+127 420afef   12      release   +56.2        0          +9.6      0        0     72,260    9,789
 === ========= ======= ========= ============ ========== ========= ======== ===== ========= ===========
 
 Rows 8 to 29 are whole sign-off runs. Run 8 failed on IR drop only, and
@@ -195,5 +207,5 @@ with the record written, SIGNOFF PASS. Run 75 judged release 2.2 against
 the changed bench, SIGNOFF PASS. Runs 76 and 77 are one ``make signoff`` of
 both levels in a fresh clone of release 3.0, and runs 78 and 79 the
 release bars on those builds; all four ended SIGNOFF PASS. A sign-off
-run is named by its row number. Rows 80 on are release 3.1, the derivative's margin and cell name (runs/17_margin.rst). Runs 80 to 100 were trials of one change each on top of the commit named, the changes kept being in the commit of the next committed row; runs 81, 90, 95 and 96 stopped at the stage given, 96 and 95 on a legalisation or script fault. Figures of a final or eco row are the flow's own; runs 80, 88, 89 and 98 ran the command's slack and electrical checks alone, and run 80 failed electrical on 8 pins. Run 98's layout is the release layout: run 101 signed it off at d8df540 with the record written, SIGNOFF PASS. Runs 102 and 103 are one ``make signoff`` of both levels in a fresh clone of the release commit f09e02f, SIGNOFF PASS on both, and runs 104 and 105 the release bars on those builds. Rows 106 on are release 3.2, the derivative's loops without hold cells (runs/18_loop_hold.rst): both rebuilt run 98's routed layout byte for byte up to the routed repair and ran the new stage after it, which pads the short paths to 12 ps in run 106 and to 16 ps in run 107, each judged by the command in full; run 107 wrote the record. Their overflow column is the full global route's (stage 5_1, unchanged); the stage's incremental global route reported none. Runs 108 and 109 are one ``make signoff`` of both levels in a fresh clone of 3b9f966: it rebuilt both final DEFs byte for byte (df88122e... and 929c08ca...), and run 108 ended SIGNOFF PASS with 30 checks passed, but the disk filled during the run, so run 109's fault check ended in an error (no space to copy the project) and four of run 108's project checks (clock-tree, idle-power, slvt-share, utilisation) gave no verdict; the run failed, and its build was deleted to free space, so run 109's figures were not kept. Runs 110 and 111 were the same command at d160766, ended by a stop of the machine with no result. Runs 112 and 113 are one ``make signoff`` in a fresh clone of d160766 with an empty build folder and HOME, the release run of release 3.2, and runs 114 and 115 the release bars on those builds. Records of the runs that decided something are
+run is named by its row number. Rows 80 on are release 3.1, the derivative's margin and cell name (runs/17_margin.rst). Runs 80 to 100 were trials of one change each on top of the commit named, the changes kept being in the commit of the next committed row; runs 81, 90, 95 and 96 stopped at the stage given, 96 and 95 on a legalisation or script fault. Figures of a final or eco row are the flow's own; runs 80, 88, 89 and 98 ran the command's slack and electrical checks alone, and run 80 failed electrical on 8 pins. Run 98's layout is the release layout: run 101 signed it off at d8df540 with the record written, SIGNOFF PASS. Runs 102 and 103 are one ``make signoff`` of both levels in a fresh clone of the release commit f09e02f, SIGNOFF PASS on both, and runs 104 and 105 the release bars on those builds. Rows 106 on are release 3.2, the derivative's loops without hold cells (runs/18_loop_hold.rst): both rebuilt run 98's routed layout byte for byte up to the routed repair and ran the new stage after it, which pads the short paths to 12 ps in run 106 and to 16 ps in run 107, each judged by the command in full; run 107 wrote the record. Their overflow column is the full global route's (stage 5_1, unchanged); the stage's incremental global route reported none. Runs 108 and 109 are one ``make signoff`` of both levels in a fresh clone of 3b9f966: it rebuilt both final DEFs byte for byte (df88122e... and 929c08ca...), and run 108 ended SIGNOFF PASS with 30 checks passed, but the disk filled during the run, so run 109's fault check ended in an error (no space to copy the project) and four of run 108's project checks (clock-tree, idle-power, slvt-share, utilisation) gave no verdict; the run failed, and its build was deleted to free space, so run 109's figures were not kept. Runs 110 and 111 were the same command at d160766, ended by a stop of the machine with no result. Runs 112 and 113 are one ``make signoff`` in a fresh clone of d160766 with an empty build folder and HOME, the release run of release 3.2, and runs 114 and 115 the release bars on those builds. Rows 116 on are releases 2.3 and 3.3, the reset fixes on both levels (runs/19_reset.rst). Runs 116 and 117 were stopped by hand once the RTL under them was superseded, with their slack read from the timing reports; run 119 stopped after its flow, whose figures it gives on the flow's parasitics, and run 122 at the command's electrical check. Runs 120 to 123 judged one level each after the flow built it, with the record written. Runs 124 and 125 are one ``make signoff`` in a fresh clone of 420afef with an empty build folder and HOME, the release run of releases 2.3 and 3.3, and runs 126 and 127 the release bars on those builds. Records of the runs that decided something are
 in this folder, one file each.
