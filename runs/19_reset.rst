@@ -51,12 +51,12 @@ Directed benches
 Each bench compiles ``kaval_dte`` at 7 banks and ``kaval_dte_b12`` at 12
 on one ring with one commit bus, so both cells take the same stimulus
 (block specification, section 9). Their CHECK lines on the RTL before the
-fix (commit aeaf9c5), on the sink's request low with its settle flops alone (commit 6c075f9),
-which the 46 rounds in whole ns passed and the fine sweep failed, and on
-the release's RTL:
+fix (commit aeaf9c5), on the sink's request low with its settle flops and
+no gate at the ring (commit 6c075f9), which the 46 rounds in whole ns
+passed and the fine sweep failed, and on the release's RTL:
 
 ================ ========================== ========================== =====================
-Bench            RTL before the fix         Sink request low alone     RTL of the release
+Bench            RTL before the fix         Sink request low only      RTL of the release
                  (aeaf9c5)                  (6c075f9)
 ================ ========================== ========================== =====================
 reset-ring-core  FAIL both cells, 11 of 46  FAIL both cells, 16 of      PASS, 1,486 rounds
